@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 56000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "phy_clk*"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x128 = 3.0 }

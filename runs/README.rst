@@ -1,0 +1,17 @@
+Runs
+====
+
+One row per run that decided something, failed runs included. Each run has a record beside this file with the report lines, the diagnosis and the fix. Slack figures are in ps at the slow corner (SS, 0.63 V, 100 C) unless the record says otherwise, and area is the standard-cell area in um2 without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area

@@ -1,0 +1,351 @@
+Plan
+====
+
+Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up switch die, which carries twelve of these blocks for its 72 ports. It sits between the switch core on the north side and the PHYs of six ports on the south side. Each port has four 64 Gb/s lanes that are put to sleep one at a time when they are idle and woken before traffic needs them. Flits for a port whose lanes are asleep or relocking are held in SRAM and drained in order once the lanes are up, and the top steers flows away from sleeping ports.
+
+The block is built in ASAP7 for a 1.1 GHz core clock. It moves one flit per port per cycle in each direction, which is 282 Gb/s on the core side against 256 Gb/s on the four lanes of a port. The SerDes and PHY are outside the block. Ports, registers, flit formats, the link protocol and the outcome wherever two requests meet are specified in *Interface*, and this document does not repeat them.
+
+Levels and instances
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 20 28
+
+   * - level
+     - module
+     - instances
+     - cells (placed, estimate)
+     - macros
+   * - top
+     - ``brezno_lpm``
+     - 1
+     - 30,000
+     - six ``lpm_port``
+   * - partition
+     - ``lpm_port``
+     - ``u_port0`` to ``u_port5``
+     - 28,000 each
+     - four ``fakeram_256x128``
+
+The top writes the six partition instances out one by one, without a generate loop, so that netlists and DEF carry plain names. The partition is hardened once and placed six times. It takes no parameter override from the top, and its sizes (``FIFO_DEPTH`` among them) are constants of ``lpm_pkg``. With four macros in each partition the block holds 24 SRAMs.
+
+SRAMs are instantiated only inside ``lpm_sram_bank``. Clock gates, clock muxes and synchronizers are likewise reached only through ``lpm_clock_gate``, ``lpm_clock_mux``, ``lpm_sync`` and ``lpm_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - level
+     - unit
+     - job
+   * - top
+     - stream column (six)
+     - input queue of four flits, registered ready, request to the centre
+   * - top
+     - flow table
+     - 256 entries of home port, current port and grant count in flip-flops, six read ports, configuration and steering writes
+   * - top
+     - arbiter
+     - credits, round robin for each destination, steering decision, configuration slot
+   * - top
+     - crossbar
+     - six 224-bit broadcast buses, destination multiplexers and registers
+   * - top
+     - configuration decoder
+     - register writes from configuration flits to the flow table, the top and the partitions
+   * - partition
+     - CRC generator and checker
+     - CRC-32 over bits 255:32, one stage each
+   * - partition
+     - hold buffer
+     - two-bank FIFO of 512 flits with bypass and in-order drain
+   * - partition
+     - transmit merge
+     - control flit insertion, transmit FIFO write, credit return
+   * - partition
+     - asynchronous FIFOs
+     - ``FIFO_DEPTH`` entries each way, Gray pointers, two-flop synchronizers
+   * - partition
+     - lane transmitter and receiver
+     - striping and gathering at four, three, two or one lanes
+   * - partition
+     - receive filter
+     - removal of link control flits, CRC error flag
+   * - partition
+     - power controller
+     - idle timers, clamped thresholds, peer and PHY handshakes, port state
+   * - partition
+     - configuration registers
+     - thresholds, break-even times, watermark, time-out, enable
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 909 ps
+     - switch-core side of both levels
+   * - ``phy_clk_0`` to ``phy_clk_5`` (top), ``phy_clk`` (partition)
+     - 1,000 ps
+     - PHY side of one port, asynchronous to ``core_clk`` and to the other ports
+   * - ``scan_clk`` (top only)
+     - 10 ns
+     - scan shift
+
+There are two modes, ``func`` and ``shift``. The clock muxes that select ``scan_clk`` are placed at the top only, one for ``core_clk`` near its pin and one for each ``phy_clk_N`` beside partition N. The partition therefore has no ``scan_clk`` port. Its shift-mode constraints create a clock named ``scan_clk`` on both ``core_clk`` and ``phy_clk``, so one timing view of the partition serves both modes at the top. ``scan_mode`` is static and is set by case analysis in both modes, and ``scan_en`` is 1 in shift and 0 in func.
+
+No ASAP7 scan flop has an asynchronous reset, so functional flops use a synchronous reset or none. Each level synchronizes ``core_rst_n`` and ``phy_rst_n`` where they enter their domains, with asynchronous assertion and synchronous release, and the synchronizer is bypassed in ``scan_mode``. The synchronizers of the two levels can release one cycle apart. The top therefore grants a port nothing while the port reports the reset state, and no port accepts a transfer while the logic behind it is in reset.
+
+A reset of one domain alone behaves as follows, and the full table is in *Interface*, "Resets". A ``core_rst_n`` reset clears the top and the core domain of every partition, hold buffers and registers included, and flushes every asynchronous FIFO. The ``phy_clk`` domains keep running, so lanes that are up stay up, each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, which wakes the sleeping lanes. A ``phy_rst_n_N`` reset clears only port N's ``phy_clk`` domain and flushes that port's FIFOs. The flits dropped from the transmit FIFO return their credits, while the hold buffer, the registers and the top keep their state. The PHY of the port is reset with it, so the lanes go down at both ends, relock when the reset ends, and restart at four lanes on a flit boundary.
+
+Flit format
+-----------
+
+Flits are 256 bits on both sides, with the kind, flow, payload and CRC fields given in *Interface*, "Flits".
+
+Pipeline and latency
+--------------------
+
+In the transmit direction each core-side stream enters the top in the band above its partition. A flit is accepted into the stream's queue of four entries, whose ready is driven from a register, and its bits 31:0 are not stored because the partition writes the CRC. The flow number goes to the centre of the band, where the flow table gives the flow's destination and a central arbiter grants each destination to one stream per cycle. The grant returns to the stream's column, and bits 255:32 cross the strip on that stream's 224-bit broadcast bus to the destination column. There a six-to-one multiplexer and a register drive the partition below. Configuration flits are arbitrated as a seventh destination and are consumed by the decoder at the centre.
+
+In the partition the flit gets its CRC. It bypasses the hold buffer only when a lane is usable, the hold buffer and its staging register are empty, the transmit FIFO has room and no link control flit waits, and is otherwise written into the hold buffer. The merge stage puts a waiting link control flit first and writes one flit per cycle into the transmit FIFO. In the ``phy_clk`` domain the lane transmitter sends each flit as four 64-bit words over the enabled lanes, and changes width only between flits.
+
+In the receive direction the lane receiver builds each flit from the next four words marked by ``lane_rx_valid``, in lane order, so the receive width does not depend on decoding a control flit. It writes the receive FIFO. In the core domain the CRC is checked, link control flits go to the power controller, and data flits leave on the partition's north edge straight to the top's north pins through buffers. This side has no ready, since the core clock is faster than the lanes.
+
+The latency limit is 8 ``core_clk`` cycles from the edge that accepts a flit on ``sw_tx_*`` to the edge that writes it into the transmit FIFO, for an awake port with an empty hold buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - edge
+     - stage
+     - place
+   * - 1
+     - flow table read
+     - band centre
+   * - 2
+     - arbitration, grant returned to the columns
+     - band centre, columns
+   * - 3
+     - crossbar, destination register
+     - destination column
+   * - 4
+     - CRC generation
+     - partition
+   * - 5
+     - hold buffer bypass and control flit merge
+     - partition
+   * - 6
+     - transmit FIFO write
+     - partition
+   * - 7, 8
+     - spare
+     - a mid-strip crossbar register or a partition input register, used only if placed timing asks for one
+
+The longest crossbar route, from a corner column to the far destination, is about 540 um and is planned for one cycle, which is why a spare register is reserved. A spare that is taken adds a cycle to the figures of three and six cycles in *Interface*, "Crossbar" and "Partition transmit pipeline", and the two documents change together. The measured figure is left to the bench's ``+test=latency`` run, which prints ``tx_latency_cycles`` and is recorded in runs/.
+
+Throughput is one flit per port per cycle in each direction. On the lanes that is one data flit per ``phy_clk`` cycle per port at four lanes, with the core side held back by ready. The bench reports it as ``lane_flits_per_cycle`` from the sustained ``+test=workload`` run, whose activity also feeds power analysis.
+
+Flow control and credits
+------------------------
+
+Each destination port has a credit counter at the arbiter, set to 512 at reset. A grant takes a credit, and the partition returns it with one ``host_tx_credit`` pulse when the flit leaves the transmit FIFO, as seen through the synchronized read pointer, or is dropped by a flush. Link control flits are made and consumed inside the partition and need no credit. A stream whose head flit has no credit or loses arbitration waits, and its queue closes ``sw_tx_ready``.
+
+Every data flit between its grant and its exit from the transmit FIFO holds a credit, so the partition and the registers that feed it hold at most 512 flits. That is the capacity of the hold buffer. A flit that cannot bypass always finds a free entry, and the partition needs no ready towards the top. A full credit count also means that none of the port's flits is anywhere between the grant and the lanes, which the steering rule relies on.
+
+The hold buffer can only fill to 512 less the flits that hold a credit elsewhere, so a watermark near 512 might not be passed. At the largest accepted ``FIFO_DEPTH`` of 8, those flits are:
+
+* up to 8 in the transmit FIFO,
+* up to 6 in registers outside the buffer (the destination register, the two spare registers, the CRC stage, the write staging register and the merge stage),
+* up to 4 that have left the FIFO while their credit is still in the read-pointer synchronizer and the credit pulse register.
+
+In the worst case the buffer therefore stops at about 494 flits (512 less 18), and a higher watermark might not wake the lanes. The watermark in use is clamped at ``WATERMARK_MAX`` (480), 32 below the credit limit, which leaves 14 flits of margin for a further pipeline register without a new clamp.
+
+Steering
+--------
+
+Each flow table entry holds the flow's home port, written by configuration, and its current port, written by steering. A configuration write changes only the home port, and the current port follows by the rules below. A flow moves off its current port only when all lanes of that port are asleep, all 512 of its credits are back and no other stream's lookup stage holds a flit bound for that port. The flit then goes to the next awake port in ascending order, and the entry's current port is rewritten in the same cycle, with the lookup stage forwarding the pending write to later lookups. If no port is awake, the flit goes to the current port and wakes it.
+
+A steered flow moves back to its home port once the home port is awake and none of the flow's flits waits at its current port. This is decided by grant counts. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits it has returned. The entry records the port's grant count at the flow's last grant, and the flow's flits have all left when the returned count less the recorded count, modulo 1024 and read as a signed number, is zero or more.
+
+Ten bits are enough because the credits allow at most 512 of a port's flits to be outstanding. While any flit of the flow is still at the port, the difference lies between -512 and -1, which the signed 10-bit reading shows correctly as negative. Once the returned count has run more than 511 past the recorded count, the difference wraps and reads negative again. The error is then on the safe side, since the flow stays at its current port for one more flit, whose grant refreshes the record. The count can therefore delay a move home but cannot move a flow while one of its flits waits.
+
+A port that carries steered flows and holds more than ``STEER_WATERMARK`` flits wakes their home ports, so that steered traffic does not pile up on one port. Order is kept for the flits of one flow from one stream, in the order in which they leave the transmit FIFOs.
+
+Lane power
+----------
+
+Each lane has a 20-bit idle timer that counts ``core_clk`` cycles, restarts whenever the port carries a data flit in either direction, and saturates. Lanes sleep one at a time from lane 3 down. A lane is put to sleep when its timer reaches its threshold, the lanes above it are already asleep, and the peer agrees.
+
+The threshold is a prediction that an idle period will last, and sleep is only worth its cost beyond the break-even time. The leakage saved while a unit is off has to repay the energy spent switching it off and on again. "Microarchitectural Techniques for Power Gating of Execution Units" derives this break-even point in section 2.1, "Fundamentals", and section 4, "Time-Based Power Gating", uses an idle-count threshold as the trigger. "Fine-Grained Run-Time Power Gating through Co-optimization of Circuit, Architecture, and System Software Design" states the same balance in section 2.3, "Break-Even Time of Power Gating". The compiler-directed papers build on it, in "Compiler-Directed Fine Grain Power Gating for Leakage Power Reduction in Microprocessor Functional Units", section 2.1, "Leakage Reduction by Power Gating", and in "Compiler-Directed Functional Unit Shutdown for Microarchitecture Power Optimization", section 3.2.1, "Overhead Energy and BreakEven Cycles".
+
+Hardware therefore clamps each lane's threshold in use to at least one above that lane's break-even register, so a lane sleeps only after an idle period that has already outlasted its break-even time. The threshold is also held at or below 2\ :sup:`20` - 2, which the saturating timer can reach. The registers keep what was written, and the clamps are given in *Interface*, "Registers".
+
+Sleep is negotiated with the peer by link control flits that carry a lane mask and a sequence number, and only grant permission. The acknowledge is the responder's width marker, and the requester answers it with a marker of its own. Each end narrows right after its own marker, at a flit boundary, and raises ``lane_pd_req`` only after it has sent its marker and received the peer's. A request or answer lost to a CRC error is repeated with the same sequence number, so the loss costs time and nothing else. Lane 0 commits to sleep only while the port's transmit path is empty. Every sleeping lane is woken when the hold buffer passes its watermark, when a data flit waits while no lane is usable, on ``sw_wake_hint`` for the port, and while ``POWER_ENABLE`` is clear. A wake condition that arises during a handshake is latched and applied when the handshake ends. The handshake, its time-outs and the PHY behaviour assumed are specified in *Interface*, "Lane power".
+
+Memories
+--------
+
+Each partition holds two banks. A bank is two ``fakeram_256x128`` macros side by side in width, giving 256 words of 256 bits, so the buffer holds 512 flits. Entries alternate between banks. Whenever the occupancy is even, a write and a read fall on the same bank in the same cycle, so the read goes first and a write staging register holds the write for one cycle. The buffer takes one write and gives one read in every cycle.
+
+The macro is single-port with a one-cycle read. The kit gives it a typical Liberty view only (218 ps clock to output, 50 ps setup and hold), and no slow or fast view. Sign-off derates its arcs by 10%, and the SRAM timing figures in this project are estimates.
+
+Asynchronous FIFOs
+------------------
+
+Each port has a transmit and a receive FIFO between ``core_clk`` and its ``phy_clk``, with Gray-coded pointers and two-flop synchronizers. ``FIFO_DEPTH`` is 6 as planned, and 6 to 8 is accepted with throughput unchanged.
+
+A FIFO sustains one flit per cycle only if its depth covers the pointer round trip. A write is seen by the reader after two synchronizer stages and up to one cycle of phase, the read pointer moves one cycle later, and it returns to the writer through two more stages. The round trip is close to six cycles, so the depth decides whether a port keeps up, and a shortfall shows as a rate of depth over round trip. The receive FIFO has no back-pressure towards the lanes. Its reader runs on the faster clock, but its writer sees free entries only through the same round trip, so the depth must cover that trip on this side as well.
+
+The bench measures the rate as ``lane_flits_per_cycle`` in the ``+test=workload`` run. The depth rises to 8 only if that figure falls short at 6, and the run that decides it is recorded in runs/.
+
+Scan and clock gating
+---------------------
+
+The technology set-up writes its own dont-use list in place of the platform's default, which bars ``SDF*`` and ``ICG*``. The project's list keeps the ``SDFH*`` scan flops and the ``ICG*`` clock gates usable, and bars ``DFFHQx4``, which has no scan twin.
+
+Scan is full, with separate chains for each clock domain so that no chain crosses from one clock tree to another. A chain holds at most about 1,000 flops. Partition chains are brought out to top ports, as numbered in *Interface*, "Ports of the top", and never cross a partition edge. Reset synchronizer flops stay off the chains, and no chain ends on the first stage of a synchronizer. The flow swaps flops for ``SDFH*`` after the floorplan and stitches the chains by location after a first global placement.
+
+Clock gates (``ICG*``, with the test enable on ``scan_en``) gate the FIFO entries, the hold buffer's staging register, the crossbar registers and the timers. The CI floorplan and scan check holds the placed design to these rules.
+
+Floorplan
+---------
+
+The block is a strip along the die edge, planned at about 3:1. The six partitions stand in a row along the strip's south edge with channels of at most 12 um between them. The top's logic fills a band along the north edge, arranged as six stream columns above the partitions with the flow table, the arbiter and the configuration decoder at the centre. A narrow band along the south edge holds the top's port buffers for ``lane_*``. Each stream's pins sit above its partition, so the home path is short and only steered traffic crosses the strip.
+
+The band's height is set by the crossbar, not by its cells. About 1,470 wires cross the middle of the strip, six 224-bit buses and about 120 control wires, and they run east to west on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - step
+     - result
+   * - M4 at a 48 nm pitch and M6 at 64 nm
+     - 36.5 tracks per um
+   * - less the band's own power grid
+     - about 34 tracks per um
+   * - less the router's 25% capacity reduction
+     - about 26 tracks per um
+   * - at 85% use
+     - about 22 wires per um
+   * - 1,470 wires
+     - about 67 um
+
+The band is sized at 70 um, and the first global route of the top checks it.
+
+Each partition has its ``host_*`` pins on its north edge and its ``lane_*`` pins on its south edge, in bit order, matching the top's ``sw_*`` pins above it and its ``lane_*`` pins below it. Each edge carries 528 pins, an average pitch of about 178 nm along 94 um.
+
+In the partition the four SRAMs stand in two columns, flush with the west and east core edges, one bank to a column with its two macros stacked. The macros' pins, all on one side on M4, are turned to face the centre. The logic runs between the columns, with the transmit path from north to south and the receive path from south to north. The CRC units sit near the north edge and the FIFOs and lane logic near the south edge.
+
+Partition utilization is taken as standard cells with taps, without fill and decap, plus macros, over the core area, measured on the routed design. A macro is 16.72 by 84.0 um (1,404.5 um2), so four take 5,618 um2. At 28,000 cells of about 0.15 um2 (4,200 um2) and 56% utilization, the core is (4,200 + 5,618) / 0.56, about 17,500 um2, which is about 94 by 187 um at 1:2. Six partitions and five channels make the strip about 630 um wide. With the 70 um band and the south buffer band it is about 265 um high, near 2.4:1 rather than 3:1 because of the crossbar band. The outline is fixed at RTL freeze from the areas of the first routed pass of each level, recorded in runs/, and then joins the limits as a goal on ``die_area_um2``.
+
+Partition signals and supplies use M1 to M6, with supply pins on M6. Top signals use up to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+The partition grid has M1 rails and M5 and M6 straps, with M5 straps over the SRAMs to reach their M4 supply stripes. The top adds M7 straps over the partitions' M6 supply pins, and M8 and M9 straps fed from the bump positions, which are given to sign-off as power sources. Each bump's source is spread across its pad, not placed at one point.
+
+The limit is a static drop of 2% per rail at 3 mW per SRAM. The drops of the two levels add, so the limit is shared between them. The bump-fed M8 and M9 grid reads about 1.3% at this power density, and a partition grid about 0.2%. The top is given 1.5% and the partition 0.5%, which keeps about 0.2% of margin at the top and 0.3% in the partition within the 2%. Sign-off ir at both levels measures them.
+
+Timing budgets
+--------------
+
+The cycle budget at SS, 0.63 V and 100 C is derived as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - less
+     - left
+   * - ``core_clk`` period
+     -
+     - 909 ps
+   * - setup uncertainty
+     - 25 ps
+     - 884 ps
+   * - clock derate, about
+     - 40 ps
+     - 844 ps
+   * - setup of the capturing flop
+     - 22 ps
+     - 822 ps
+   * - 5% data derate (822 / 1.05)
+     - 39 ps
+     - 783 ps
+   * - scan flop clock to output, about
+     - 90 ps
+     - about 690 ps
+
+About 690 ps of logic and wire are therefore left in each ``core_clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 48
+
+   * - level
+     - ports
+     - budget
+     - source
+   * - top
+     - ``sw_*``
+     - 410 ps
+     - the specification, in ``func``
+   * - top
+     - ``lane_*``
+     - 350 ps
+     - the specification, in ``func``
+   * - partition
+     - ``host_*``
+     - 450 ps
+     - 410 ps at the top pins plus about 40 ps of top port buffer and wire to the partition edge
+   * - partition
+     - ``lane_*``
+     - 450 ps
+     - 350 ps at the top pins plus about 100 ps through the south buffer band
+
+The partition budget is what the top's budget leaves after its port buffers and wires. Inside the partition that is 459 ps of a ``core_clk`` cycle on ``host_*`` and 550 ps of a ``phy_clk`` cycle on ``lane_*``. The ``host_tx_*`` and ``host_cfg_*`` inputs come from registers in the column above, so 450 ps is conservative for them, and ``host_rx_*`` sets the figure.
+
+RTL long paths are fixed in the RTL until placed worst setup slack is no worse than -5% of the period (-45 ps), with scan, clock gates, derates and uncertainty in place. That gate applies to the RTL only. Placement repair aims first at +40 ps on paths that cross a partition edge, which covers the clock derate of about 40 ps that those paths only see once the clock tree is built, and then at the loss measured from each stage to sign-off on this block. The stage margin table at both levels records those losses in runs/.
+
+SLVT cells are at most 35% of the cells at each level, and LVT and RVT are free.
+
+The resistance and capacitance per layer, M1 to M7, are fitted to extraction on this block. The correlation run after the first routed pass of each level records them in runs/, with the global-route estimate of the 200 worst routed paths against extracted delay (within 5%).
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 20 22
+
+   * - level
+     - placed, estimate
+     - limit
+     - synthesized, at most
+   * - partition
+     - 28,000
+     - 56,000
+     - 84,000
+   * - top
+     - 30,000
+     - 34,000
+     - 51,000
+
+The limit is twice the logic estimate, and the synthesized netlist may reach 1.5 times the limit. The top's 17,000 cells of logic grow to about 30,000 placed with about 6,300 port buffers, one for each of its 6,282 ``sw_*`` and ``lane_*`` pins, about 5,000 repeaters on the crossbar and control wires, and the four-entry queues. The first synthesis and the first placement of each level record the real counts in runs/.
+
+Models
+------
+
+The link handshake and the transmit pipeline are model-checked in Murphi before their RTL is written (``model/link_handshake.m`` and ``model/tx_pipeline.m``, run by ``make model``). doc/models.rst describes the models, what they leave out, and what had to be decided to write them.

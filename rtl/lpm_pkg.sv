@@ -12,6 +12,7 @@ package lpm_pkg;
 
   // asynchronous FIFO depth, 6 to 8 accepted
   localparam int FIFO_DEPTH = 6;
+  localparam int FIFO_POINTER_BITS = 4;
 
   // hold buffer and credits
   localparam int HOLD_FLITS = 512;
@@ -80,7 +81,6 @@ package lpm_pkg;
   localparam logic [7:0] REG_TIMEOUT = 8'h0a;
 
   // top registers
-  localparam logic [7:0] REG_STEER_CONTROL = 8'h00;
   localparam logic [7:0] REG_STEER_WATERMARK = 8'h01;
 
   // CRC-32, IEEE 802.3 polynomial, MSB first, preset and inverted

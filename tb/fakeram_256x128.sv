@@ -1,0 +1,24 @@
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] words [256];
+
+  // a write leaves the read port unknown, so that no caller can rely on it
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        words[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else begin
+        rd_out <= words[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -28,6 +28,7 @@ class lpm_ref_link_end;
   logic [7:0] own_seq;
   logic [7:0] peer_seq;
   logic [7:0] last_seq;
+  int requested_lane;
   bit own_marker_queued;
   bit own_marker_sent;
   bit peer_marker_seen;
@@ -62,6 +63,7 @@ class lpm_ref_link_end;
     silent_requests = 0;
     wake = 1'b0;
     last_seq = 8'hff;
+    requested_lane = -1;
     reset();
   endfunction
 
@@ -150,6 +152,7 @@ class lpm_ref_link_end;
     requester_open = 1'b1;
     own_seq = last_seq + 8'd1;
     last_seq = own_seq;
+    requested_lane = to_lane;
     wait_cycles = 0;
     send(OP_SLEEP_REQ, to_lane, own_seq);
     requests_sent++;

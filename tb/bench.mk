@@ -1,0 +1,38 @@
+# testbench build and runs with Verilator, from the project root: make -f tb/bench.mk bench
+
+BENCH_DIR ?= build/tb
+BENCH_JOBS ?= 4
+BENCH_PERIOD_NS ?= 0.909
+BENCH_SEED ?=
+
+BENCH_RTL := rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES := tb/fakeram_256x128.sv tb/ref/lpm_ref_pkg.sv tb/lpm_tb_pkg.sv tb/lpm_tb_stream.sv \
+  tb/lpm_tb_phy.sv tb/lpm_tb_peer.sv tb/lpm_tb_port_monitor.sv tb/lpm_tb.sv
+BENCH_INCLUDES := $(wildcard tb/*.svh tb/ref/*.svh)
+BENCH_RUNS := workload latency contention steering narrowing hint corrupt config core_reset phy_reset \
+  one_lane last_lane
+BENCH_BINARY := $(BENCH_DIR)/obj/Vlpm_tb
+
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	  --top lpm_tb -Itb -Itb/ref $(BENCH_RTL) $(BENCH_FILES) -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# each run passes when its last line is BENCH PASS
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY)
+	@start=$$(date +%s.%N); \
+	$(BENCH_BINARY) +test=$* $(if $(BENCH_SEED),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/$*.log 2>&1; \
+	end=$$(date +%s.%N); \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$*.log | tail -1); \
+	printf '%-12s %-11s %6.2f s  %s\n' $* "$${last:-BENCH CRASH}" $$(echo "$$end - $$start" | bc) \
+	  "$$(grep '^FIGURE' $(BENCH_DIR)/$*.log | tr '\n' ' ')"; \
+	test "$$(grep -v '^- ' $(BENCH_DIR)/$*.log | grep -v '^$$' | tail -1)" = "BENCH PASS"
+
+bench: $(BENCH_BINARY)
+	@status=0; for run in $(BENCH_RUNS); do $(MAKE) -s -f tb/bench.mk bench-$$run || status=1; done; exit $$status

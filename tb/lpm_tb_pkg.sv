@@ -1,0 +1,125 @@
+`timescale 1ns/1ps
+
+package lpm_tb_pkg;
+
+  import lpm_pkg::*;
+  import lpm_ref_pkg::*;
+
+  localparam int HISTORY_CYCLES = 8192;
+  localparam int PHY_DELAY_CYCLES = 4;
+  localparam int MAX_REPORTED_ERRORS = 40;
+
+  // payload layout of the bench's data flits
+  localparam logic [7:0] TAG_CORE = 8'hc5;
+  localparam logic [7:0] TAG_PEER = 8'h5c;
+
+  // time and cycles
+  longint core_cycle = 0;
+  longint phy_cycle [PORTS] = '{default: 0};
+  real core_period_ns = 0.909;
+  real phy_period_ns [PORTS] = '{default: 1.0};
+  bit core_in_reset = 1'b1;
+  bit phy_in_reset [PORTS] = '{default: 1'b1};
+  realtime core_reset_edge = 0;
+  realtime phy_reset_edge [PORTS] = '{default: 0};
+  realtime core_release_time = 0;
+  realtime reset_assert_time [PORTS] = '{default: 0};
+  realtime reset_release_time [PORTS] = '{default: 0};
+  logic [1:0] state_history [PORTS][HISTORY_CYCLES];
+
+  // errors
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_REPORTED_ERRORS) begin
+      $display("%0.3f ns ERROR %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns %s", $realtime, message);
+  endfunction
+
+  // reference models of the registers and of each link's far end
+  lpm_ref_registers registers = new();
+  lpm_ref_link_end peers [PORTS];
+  lpm_ref_random random_source = new(1);
+
+  // core-side streams
+  int stream_rate [PORTS] = '{default: 0};
+  int stream_own_percent [PORTS] = '{default: 100};
+  int stream_flows [PORTS][$];
+  flit_t stream_queue [PORTS][$];
+  bit stream_hold [PORTS] = '{default: 1'b0};
+  int stream_accepted [PORTS] = '{default: 0};
+  longint stream_first_ready_cycle [PORTS] = '{default: -1};
+
+  // peers and the PHY
+  int peer_rate [PORTS] = '{default: 0};
+  bit peer_odd_kinds [PORTS] = '{default: 1'b0};
+  int peer_corrupt_data [PORTS] = '{default: 0};
+  logic [3:0] peer_corrupt_opcode [PORTS] = '{default: 4'h0};
+  logic [3:0] peer_lose_opcode [PORTS] = '{default: 4'h0};
+  bit peer_cross [PORTS] = '{default: 1'b0};
+  bit peer_send_first [PORTS] = '{default: 1'b0};
+  longint peer_first_sent_id [PORTS] = '{default: -1};
+  bit peer_reset_n [PORTS] = '{default: 1'b1};
+  int relock_cycles [PORTS] = '{default: 24};
+  logic [3:0] lane_stuck [PORTS] = '{default: 4'h0};
+  flit_t peer_extra [PORTS][$];
+
+  // what a port may or must do on its lanes
+  bit dut_may_request [PORTS] = '{default: 1'b1};
+  int expect_verdict [PORTS][$];
+  realtime peer_marker_delivered [PORTS][LANES] = '{default: '{default: 0}};
+  realtime dut_marker_sent [PORTS][LANES] = '{default: '{default: -1}};
+  int dut_requests [PORTS] = '{default: 0};
+  int dut_repeats [PORTS] = '{default: 0};
+  int dut_acks [PORTS] = '{default: 0};
+  int dut_refusals [PORTS] = '{default: 0};
+  int dut_markers [PORTS] = '{default: 0};
+  realtime dut_last_request_time [PORTS] = '{default: 0};
+  realtime dut_last_data_time [PORTS] = '{default: 0};
+  realtime dut_last_repeat_gap [PORTS] = '{default: 0};
+  realtime dut_request_idle [PORTS] = '{default: 0};
+  realtime power_changed [PORTS] = '{default: 0};
+  int dut_last_request_lane [PORTS] = '{default: -1};
+  int dut_last_marker_lane [PORTS] = '{default: -1};
+  bit peer_cross_other [PORTS] = '{default: 1'b0};
+  bit rx_loss_until_up [PORTS] = '{default: 1'b0};
+  longint arrival_log [PORTS][$];
+  realtime stale_reset_time = -1.0;
+
+  // figures
+  bit measuring = 1'b0;
+  realtime measure_start = 0;
+  realtime measure_stop = 0;
+  int tx_measured [PORTS] = '{default: 0};
+  int rx_measured [PORTS] = '{default: 0};
+  longint latency_probe_id = -1;
+  realtime latency_probe_accepted = 0;
+  realtime latency_probe_first_word = 0;
+
+  function automatic int core_cycles_since(realtime moment);
+    return int'(($realtime - moment) / core_period_ns);
+  endfunction
+
+  function automatic void record_states(logic [2*PORTS-1:0] states);
+    for (int port = 0; port < PORTS; port++) begin
+      state_history[port][core_cycle % HISTORY_CYCLES] = states[2*port +: 2];
+    end
+  endfunction
+
+  `include "lpm_tb_scoreboard.svh"
+
+  lpm_tb_scoreboard scoreboard = new();
+
+  function automatic void make_peers();
+    for (int port = 0; port < PORTS; port++) begin
+      peers[port] = new();
+    end
+  endfunction
+
+endpackage

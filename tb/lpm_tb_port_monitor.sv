@@ -1,0 +1,347 @@
+`timescale 1ns/1ps
+
+module lpm_tb_port_monitor
+  import lpm_pkg::*;
+  import lpm_ref_pkg::*;
+  import lpm_tb_pkg::*;
+(
+  input  logic                        core_clk,
+  input  logic                        phy_clk,
+  input  int                          port,
+  input  logic [LANES-1:0]            lane_tx_valid,
+  input  logic [LANES*WORD_BITS-1:0]  lane_tx_data,
+  input  logic [LANES-1:0]            lane_pd_req,
+  input  logic [LANES-1:0]            lane_relock_done,
+  input  logic                        sw_rx_valid,
+  input  logic [FLIT_BITS-1:0]        sw_rx_data,
+  input  logic                        sw_rx_crc_err,
+  input  logic [1:0]                  sw_port_state
+);
+
+  // lane side
+  flit_t gathered;
+  int words;
+  logic [LANES-1:0] flit_mask;
+  logic [LANES-1:0] expected_mask;
+  logic [LANES-1:0] pd_before;
+  logic [LANES-1:0] relock_before;
+  logic [LANES-1:0] disabled;
+  realtime first_word_time;
+  realtime lane_up_time [LANES];
+  int usable_age [LANES];
+  logic [7:0] last_seq;
+  bit seq_known;
+  int count;
+  int remaining;
+  bit phy_checks;
+  int core_reset_edges;
+
+  // core side
+  logic [1:0] computed [8];
+  bit state_ok;
+  realtime reset_age;
+
+  initial begin
+    words = 0;
+    core_reset_edges = 0;
+    disabled = '0;
+    pd_before = '0;
+    relock_before = '0;
+    seq_known = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_up_time[lane] = 0;
+      usable_age[lane] = 0;
+    end
+    for (int index = 0; index < 8; index++) begin
+      computed[index] = STATE_RESET;
+    end
+  end
+
+  function automatic int highest_usable();
+    logic [LANES-1:0] usable;
+    logic [LANES-1:0] asleep;
+    usable = lane_relock_done & ~lane_pd_req;
+    asleep = ~lane_relock_done & lane_pd_req;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (usable[lane]) begin
+        return lane;
+      end
+      if (!asleep[lane]) begin
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void port_control(flit_t flit);
+    int lane;
+    logic [7:0] seq;
+    lane = lane_of_mask(mask_of(flit));
+    seq = seq_of(flit);
+    case (opcode_of(flit))
+      OP_SLEEP_REQ: begin
+        if (!dut_may_request[port]) begin
+          fail($sformatf("port %0d: sleep request for lane %0d where none may be made", port, lane));
+        end
+        if (!registers.power_enable[port] && core_cycles_since(power_changed[port]) > 40) begin
+          fail($sformatf("port %0d: sleep request while POWER_ENABLE is clear", port));
+        end
+        if (lane != highest_usable()) begin
+          fail($sformatf("port %0d: sleep request for lane %0d, the highest usable lane is %0d", port, lane,
+              highest_usable()));
+        end
+        if (seq_known && seq == last_seq) begin
+          dut_repeats[port]++;
+          dut_last_repeat_gap[port] = $realtime - dut_last_request_time[port];
+          if (dut_last_repeat_gap[port] < (registers.timeout_used(port) - 4) * core_period_ns) begin
+            fail($sformatf("port %0d: request repeated after %0.1f ns, the time-out is %0d cycles", port,
+                dut_last_repeat_gap[port], registers.timeout_used(port)));
+          end
+        end else begin
+          if (seq_known && seq != last_seq + 8'd1) begin
+            fail($sformatf("port %0d: request sequence number %0d follows %0d", port, seq, last_seq));
+          end
+          dut_requests[port]++;
+          dut_request_idle[port] = $realtime - dut_last_data_time[port];
+        end
+        last_seq = seq;
+        seq_known = 1'b1;
+        dut_last_request_time[port] = $realtime;
+        dut_last_request_lane[port] = lane;
+        if (peer_cross[port]) begin
+          peers[port].request_lane(lane);
+          peer_cross[port] = 1'b0;
+        end
+        if (peer_cross_other[port] && lane > 0) begin
+          peers[port].request_lane(lane - 1);
+          peer_cross_other[port] = 1'b0;
+        end
+      end
+      OP_SLEEP_ACK, OP_SLEEP_NAK: begin
+        if (seq != peers[port].last_seq || lane != peers[port].requested_lane) begin
+          fail($sformatf("port %0d: answer (opcode %0d, lane %0d, seq %0d) to a request the peer did not make", port,
+              opcode_of(flit), lane, seq));
+        end
+        if (opcode_of(flit) == OP_SLEEP_ACK) begin
+          dut_acks[port]++;
+          disabled[lane] = 1'b1;
+          dut_marker_sent[port][lane] = $realtime;
+        end else begin
+          dut_refusals[port]++;
+        end
+        if (expect_verdict[port].size() > 0) begin
+          if (expect_verdict[port][0] == 1 && opcode_of(flit) != OP_SLEEP_ACK) begin
+            fail($sformatf("port %0d: refused a sleep request for lane %0d that the rules accept", port, lane));
+          end
+          if (expect_verdict[port][0] == 2 && opcode_of(flit) != OP_SLEEP_NAK) begin
+            fail($sformatf("port %0d: accepted a sleep request for lane %0d that the rules refuse", port, lane));
+          end
+          void'(expect_verdict[port].pop_front());
+        end
+      end
+      OP_MARKER: begin
+        dut_markers[port]++;
+        if (seq != last_seq || !seq_known) begin
+          fail($sformatf("port %0d: marker with seq %0d for no request of its own", port, seq));
+        end
+        disabled[lane] = 1'b1;
+        dut_marker_sent[port][lane] = $realtime;
+        dut_last_marker_lane[port] = lane;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  function automatic void flit_done(flit_t flit);
+    if (!crc_ok(flit)) begin
+      fail($sformatf("port %0d: lane_tx carried a flit with a wrong crc: %h", port, flit));
+      return;
+    end
+    if (kind_of(flit) == KIND_CONTROL) begin
+      if (!control_well_formed(flit)) begin
+        fail($sformatf("port %0d: malformed link control flit on lane_tx: %h", port, flit));
+      end else begin
+        port_control(flit);
+      end
+    end else if (kind_of(flit) == KIND_DATA) begin
+      dut_last_data_time[port] = $realtime;
+      if (measuring) begin
+        tx_measured[port]++;
+      end
+      if (latency_probe_id >= 0 && flit[243:236] == TAG_CORE && longint'(flit[235:204]) == latency_probe_id) begin
+        latency_probe_first_word = first_word_time;
+      end
+    end
+  endfunction
+
+  // lane side, sampled at each phy_clk edge
+  always @(posedge phy_clk) begin
+    phy_cycle[port]++;
+    phy_checks = !phy_in_reset[port] && $realtime - phy_reset_edge[port] > 4 * phy_period_ns[port]
+        && !(core_in_reset && $realtime - core_reset_edge < 4 * phy_period_ns[port]);
+    if (phy_in_reset[port]) begin
+      words = 0;
+      disabled = '0;
+      seq_known = 1'b0;
+    end
+    if (core_in_reset) begin
+      seq_known = 1'b0;
+    end
+
+    if (phy_checks && ($isunknown(lane_tx_valid) || $isunknown(lane_pd_req))) begin
+      fail($sformatf("port %0d: lane_tx_valid %b or lane_pd_req %b unknown", port, lane_tx_valid, lane_pd_req));
+    end
+
+    // lanes that come up are enabled again
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_relock_done[lane] && !relock_before[lane]) begin
+        lane_up_time[lane] = $realtime;
+        disabled[lane] = 1'b0;
+        dut_marker_sent[port][lane] = -1;
+      end
+      if (!lane_relock_done[lane]) begin
+        disabled[lane] = 1'b0;
+      end
+      if (disabled[lane] && dut_marker_sent[port][lane] >= 0
+          && $realtime - dut_marker_sent[port][lane] > registers.timeout_used(port) * core_period_ns + 40) begin
+        // the handshake may have given up and the lane may carry words again
+        disabled[lane] = 1'b0;
+      end
+      usable_age[lane] = (lane_relock_done[lane] && lane_pd_req[lane] === 1'b0) ? usable_age[lane] + 1 : 0;
+    end
+
+    if (phy_checks) begin
+      // words only on usable lanes that have not carried their marker
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_tx_valid[lane] && (!lane_relock_done[lane] || lane_pd_req[lane])) begin
+          fail($sformatf("port %0d: word on lane %0d, which is not usable", port, lane));
+        end
+        if (lane_tx_valid[lane] && disabled[lane]) begin
+          fail($sformatf("port %0d: word on lane %0d after its width marker", port, lane));
+        end
+      end
+
+      // striping
+      if (lane_tx_valid != 0) begin
+        if (words == 0) begin
+          flit_mask = lane_tx_valid;
+          first_word_time = $realtime;
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (!flit_mask[lane] && usable_age[lane] > 8 && !disabled[lane]
+                && !(dut_marker_sent[port][lane] >= 0)) begin
+              fail($sformatf("port %0d: flit sent on lanes %b while lane %0d is usable", port, flit_mask, lane));
+            end
+          end
+        end
+        expected_mask = '0;
+        remaining = LANES - words;
+        count = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (flit_mask[lane] && count < remaining) begin
+            expected_mask[lane] = 1'b1;
+            count++;
+          end
+        end
+        if (lane_tx_valid != expected_mask) begin
+          fail($sformatf("port %0d: lanes %b carry words where %b was expected (flit on %b, %0d words sent)", port,
+              lane_tx_valid, expected_mask, flit_mask, words));
+          words = 0;
+        end else begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_tx_valid[lane]) begin
+              gathered[words*WORD_BITS +: WORD_BITS] = lane_tx_data[lane*WORD_BITS +: WORD_BITS];
+              words++;
+            end
+          end
+          if (words == LANES) begin
+            words = 0;
+            flit_done(gathered);
+          end
+        end
+      end else if (words != 0) begin
+        fail($sformatf("port %0d: a cycle without words inside a flit", port));
+        words = 0;
+      end
+
+      // pd_req rises only after both markers
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_pd_req[lane] === 1'b1 && pd_before[lane] === 1'b0) begin
+          if (!(dut_marker_sent[port][lane] >= lane_up_time[lane] && dut_marker_sent[port][lane] >= 0)) begin
+            fail($sformatf("port %0d: lane_pd_req[%0d] raised before the port sent its marker", port, lane));
+          end
+          if (!(peer_marker_delivered[port][lane] > lane_up_time[lane]
+              && peer_marker_delivered[port][lane] <= $realtime)) begin
+            fail($sformatf("port %0d: lane_pd_req[%0d] raised before the peer's marker arrived", port, lane));
+          end
+        end
+      end
+    end
+
+    // every pd_req low from the third phy_clk edge after a core reset's assertion
+    core_reset_edges = core_in_reset ? core_reset_edges + 1 : 0;
+    if (core_reset_edges >= 4 && lane_pd_req != 0) begin
+      fail($sformatf("port %0d: lane_pd_req %b during the core reset", port, lane_pd_req));
+    end
+
+    pd_before = lane_pd_req;
+    relock_before = lane_relock_done;
+  end
+
+  // core side
+  always @(posedge core_clk) begin
+    for (int index = 7; index > 0; index--) begin
+      computed[index] = computed[index-1];
+    end
+    computed[0] = port_state_of(lane_relock_done, lane_pd_req);
+    reset_age = $realtime - reset_assert_time[port];
+
+    if (core_in_reset) begin
+      if (reset_age > 4 * core_period_ns && sw_port_state !== STATE_RESET) begin
+        fail($sformatf("port %0d: sw_port_state %0d during the core reset", port, sw_port_state));
+      end
+      if (reset_age > 2 * core_period_ns && sw_rx_valid !== 1'b0) begin
+        fail($sformatf("port %0d: sw_rx_valid %b during the core reset", port, sw_rx_valid));
+      end
+    end else if ($realtime - core_release_time > 3 * core_period_ns) begin
+      if ($isunknown(sw_rx_valid) || $isunknown(sw_port_state) || (sw_rx_valid && $isunknown(sw_rx_crc_err))) begin
+        fail($sformatf("port %0d: sw_rx_valid %b, sw_rx_crc_err %b or sw_port_state %b unknown", port,
+            sw_rx_valid, sw_rx_crc_err, sw_port_state));
+      end
+      if (sw_rx_valid === 1'b1) begin
+        if (kind_of(sw_rx_data) == KIND_DATA) begin
+          dut_last_data_time[port] = $realtime;
+        end
+        if (measuring && sw_rx_data[243:236] == TAG_PEER && kind_of(sw_rx_data) == KIND_DATA) begin
+          rx_measured[port]++;
+        end
+        scoreboard.rx_delivered(port, sw_rx_data, sw_rx_crc_err);
+      end
+      scoreboard.rx_check_late(port, 120.0);
+
+      // the reported state follows the lane signals by two or three cycles
+      if (phy_in_reset[port]) begin
+        if (reset_age > 4 * core_period_ns && sw_port_state !== STATE_RESET) begin
+          fail($sformatf("port %0d: sw_port_state %0d during the port's phy reset", port, sw_port_state));
+        end
+      end else begin
+        state_ok = 1'b0;
+        for (int index = 1; index < 7; index++) begin
+          if (computed[index] === sw_port_state) begin
+            state_ok = 1'b1;
+          end
+          if ($isunknown(computed[index]) && (sw_port_state == STATE_ASLEEP || sw_port_state == STATE_WAKING)) begin
+            state_ok = 1'b1;
+          end
+        end
+        if ($realtime - reset_release_time[port] < 24 * core_period_ns && sw_port_state === STATE_RESET) begin
+          state_ok = 1'b1;
+        end
+        if (!state_ok) begin
+          fail($sformatf("port %0d: sw_port_state %0d, the lanes give %0d", port, sw_port_state, computed[3]));
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,442 @@
+class lpm_tb_scoreboard;
+
+  typedef struct {
+    flit_t expected;
+    int stream;
+    int flow;
+    int seq;
+    longint accepted_cycle;
+    realtime accepted_time;
+    bit may_be_lost;
+    bit lost;
+    bit arrived;
+    int port;
+    int must_port;
+  } tx_record_t;
+
+  typedef struct {
+    flit_t flit;
+    bit crc_err;
+    bit may_be_lost;
+    realtime sent;
+  } rx_record_t;
+
+  tx_record_t records [longint];
+  longint id_of [longint];
+  longint next_id;
+  int next_seq [PORTS][FLOWS];
+  int last_arrived_seq [PORTS][FLOWS];
+  int current_port [FLOWS];
+  int home_now [FLOWS];
+  int home_before [FLOWS];
+  longint home_changed_cycle [FLOWS];
+  int outstanding_of_stream [PORTS];
+  int outstanding_of_flow [FLOWS];
+  longint other_accepted_cycle [PORTS][$];
+
+  rx_record_t rx_queue [PORTS][$];
+  bit rx_loss_window [PORTS];
+  longint next_peer_id;
+  int next_peer_seq [PORTS];
+
+  int accepted;
+  int arrived;
+  int lost;
+  int dropped_kinds;
+  int configs;
+  int rx_sent;
+  int rx_seen;
+  int rx_lost;
+  int arrived_at [PORTS];
+
+  function new();
+    next_id = 0;
+    next_peer_id = 0;
+    accepted = 0;
+    arrived = 0;
+    lost = 0;
+    dropped_kinds = 0;
+    configs = 0;
+    rx_sent = 0;
+    rx_seen = 0;
+    rx_lost = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      outstanding_of_stream[port] = 0;
+      rx_loss_window[port] = 1'b0;
+      next_peer_seq[port] = 0;
+      arrived_at[port] = 0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        next_seq[port][flow] = 0;
+        last_arrived_seq[port][flow] = -1;
+      end
+    end
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      outstanding_of_flow[flow] = 0;
+    end
+    reset_flow_table();
+  endfunction
+
+  function void reset_flow_table();
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      current_port[flow] = flow % PORTS;
+      home_now[flow] = flow % PORTS;
+      home_before[flow] = flow % PORTS;
+      home_changed_cycle[flow] = -100000;
+    end
+  endfunction
+
+  function longint key_of(int stream, int flow, int seq);
+    return (longint'(stream * FLOWS + flow) << 24) | longint'(seq);
+  endfunction
+
+  // a new data flit for a stream, with its identity in the payload
+  function flit_t new_data_flit(int stream, int flow);
+    flit_t flit;
+    flit = '0;
+    flit[KIND_HI:KIND_LO] = KIND_DATA;
+    flit[FLOW_HI:FLOW_LO] = FLOW_BITS'(flow);
+    flit[243:236] = TAG_CORE;
+    flit[235:204] = 32'(next_id);
+    flit[203:188] = 16'(next_seq[stream][flow]);
+    flit[187:185] = 3'(stream);
+    flit[184:32] = {random_source.next64(), random_source.next64(), random_source.next64()};
+    flit[31:0] = 32'(random_source.next64());
+    id_of[key_of(stream, flow, next_seq[stream][flow])] = next_id;
+    next_seq[stream][flow]++;
+    next_id++;
+    return flit;
+  endfunction
+
+  function longint id_in(flit_t flit);
+    return longint'(flit[235:204]);
+  endfunction
+
+  // sw_tx handshake
+  function void accept(int stream, flit_t flit);
+    tx_record_t record;
+    longint id;
+    if (core_flit_dropped(flit)) begin
+      dropped_kinds++;
+      other_accepted_cycle[stream].push_back(core_cycle);
+      return;
+    end
+    if (kind_of(flit) == KIND_CONFIG) begin
+      configs++;
+      other_accepted_cycle[stream].push_back(core_cycle);
+      apply_config(stream, flit);
+      return;
+    end
+    if (flit[243:236] != TAG_CORE) begin
+      fail($sformatf("stream %0d: the bench offered a data flit without its tag", stream));
+      return;
+    end
+    id = id_in(flit);
+    record.expected = tx_expected(flit);
+    record.stream = int'(flit[187:185]);
+    record.flow = flow_of(flit);
+    record.seq = int'(flit[203:188]);
+    record.accepted_cycle = core_cycle;
+    record.accepted_time = $realtime;
+    record.may_be_lost = 1'b0;
+    record.lost = 1'b0;
+    record.arrived = 1'b0;
+    record.port = -1;
+    record.must_port = -1;
+    records[id] = record;
+    accepted++;
+    outstanding_of_stream[stream]++;
+    outstanding_of_flow[record.flow]++;
+    if (id == latency_probe_id) begin
+      latency_probe_accepted = $realtime;
+    end
+  endfunction
+
+  function void apply_config(int stream, flit_t flit);
+    int flow;
+    int target;
+    logic [31:0] data;
+    bit power_before [PORTS];
+    target = int'(flit[TARGET_HI:TARGET_LO]);
+    data = flit[DATA_HI:DATA_LO];
+    flow = flow_of(flit);
+    for (int port = 0; port < PORTS; port++) begin
+      power_before[port] = registers.power_enable[port];
+    end
+    registers.write(flit);
+    for (int port = 0; port < PORTS; port++) begin
+      if (power_before[port] != registers.power_enable[port]) begin
+        power_changed[port] = $realtime;
+      end
+    end
+    if (target == int'(TARGET_FLOW_TABLE) && int'(data[2:0]) < PORTS && int'(data[2:0]) != home_now[flow]) begin
+      home_before[flow] = home_now[flow];
+      home_now[flow] = int'(data[2:0]);
+      home_changed_cycle[flow] = core_cycle;
+    end
+  endfunction
+
+  // the number of flits that a stream's queue may hold now
+  function int stream_backlog(int stream);
+    while (other_accepted_cycle[stream].size() > 0 && other_accepted_cycle[stream][0] < core_cycle - 64) begin
+      void'(other_accepted_cycle[stream].pop_front());
+    end
+    return outstanding_of_stream[stream] + other_accepted_cycle[stream].size();
+  endfunction
+
+  // every flit not yet delivered may be lost to a reset
+  function void mark_tx_may_be_lost(int port);
+    foreach (records[id]) begin
+      if (!records[id].arrived && (port < 0 || current_port[records[id].flow] == port)) begin
+        records[id].may_be_lost = 1'b1;
+      end
+    end
+  endfunction
+
+  function void mark_rx_may_be_lost(int port);
+    foreach (rx_queue[port][index]) begin
+      rx_queue[port][index].may_be_lost = 1'b1;
+    end
+  endfunction
+
+  function bit state_seen(int port, longint cycle, logic [1:0] state);
+    return state_history[port][cycle % HISTORY_CYCLES] == state;
+  endfunction
+
+  // a flit that left its flow's current port: the grant must have seen that port asleep,
+  // the destination awake, and no awake port between them
+  function bit steering_allowed(int from, int to, longint first_cycle, longint last_cycle);
+    bit between_awake;
+    if (first_cycle < core_cycle - HISTORY_CYCLES + 1) begin
+      first_cycle = core_cycle - HISTORY_CYCLES + 1;
+    end
+    for (longint cycle = first_cycle; cycle <= last_cycle; cycle++) begin
+      if (state_seen(from, cycle, STATE_ASLEEP) && state_seen(to, cycle, STATE_AWAKE)) begin
+        between_awake = 1'b0;
+        for (int step = 1; (from + step) % PORTS != to; step++) begin
+          if (state_seen((from + step) % PORTS, cycle, STATE_AWAKE)) begin
+            between_awake = 1'b1;
+          end
+        end
+        if (!between_awake) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function bit home_awake_seen(int home, longint first_cycle, longint last_cycle);
+    for (longint cycle = first_cycle; cycle <= last_cycle; cycle++) begin
+      if (state_seen(home, cycle, STATE_AWAKE)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a data flit gathered by a port's peer
+  function void arrive(int port, flit_t flit);
+    longint id;
+    int stream;
+    int flow;
+    int seq;
+    int from;
+    longint missing;
+    if (flit[243:236] != TAG_CORE) begin
+      fail($sformatf("port %0d: a data flit that no stream sent reached the peer (%h)", port, flit));
+      return;
+    end
+    id = id_in(flit);
+    if (!records.exists(id)) begin
+      fail($sformatf("port %0d: flit %0d reached the peer but was never accepted", port, id));
+      return;
+    end
+    if (records[id].arrived) begin
+      fail($sformatf("port %0d: flit %0d arrived twice (first at port %0d)", port, id, records[id].port));
+      return;
+    end
+    if (records[id].lost) begin
+      fail($sformatf("port %0d: flit %0d arrived after a later flit of its flow", port, id));
+      return;
+    end
+    if (flit != records[id].expected) begin
+      fail($sformatf("port %0d: flit %0d arrived as %h, expected %h", port, id, flit, records[id].expected));
+    end
+    stream = records[id].stream;
+    flow = records[id].flow;
+    seq = records[id].seq;
+    if (stale_reset_time >= 0 && records[id].accepted_time < stale_reset_time && $realtime > stale_reset_time + 40.0) begin
+      fail($sformatf("port %0d: flit %0d, accepted before the core reset, arrived %0.1f ns after it", port, id,
+          $realtime - stale_reset_time));
+    end
+
+    // order of one flow from one stream
+    if (seq <= last_arrived_seq[stream][flow]) begin
+      fail($sformatf("port %0d: stream %0d flow %0d flit %0d arrived after flit %0d", port, stream, flow, seq,
+          last_arrived_seq[stream][flow]));
+    end else begin
+      for (int earlier = last_arrived_seq[stream][flow] + 1; earlier < seq; earlier++) begin
+        missing = id_of[key_of(stream, flow, earlier)];
+        if (records.exists(missing) && records[missing].may_be_lost && !records[missing].arrived) begin
+          records[missing].lost = 1'b1;
+          lost++;
+          outstanding_of_stream[stream]--;
+          outstanding_of_flow[flow]--;
+        end else if (records.exists(missing)) begin
+          fail($sformatf("port %0d: stream %0d flow %0d flit %0d overtook flit %0d", port, stream, flow, seq, earlier));
+        end
+      end
+      last_arrived_seq[stream][flow] = seq;
+    end
+
+    // destination
+    from = current_port[flow];
+    if (records[id].must_port >= 0 && port != records[id].must_port) begin
+      fail($sformatf("flit %0d of flow %0d reached port %0d, the rules give port %0d", id, flow, port,
+          records[id].must_port));
+    end else if (port != from) begin
+      if (port == home_now[flow] || (port == home_before[flow]
+          && home_changed_cycle[flow] > records[id].accepted_cycle - 400)) begin
+        if (!home_awake_seen(port, records[id].accepted_cycle, core_cycle)) begin
+          fail($sformatf("flit %0d of flow %0d moved home to port %0d, which was never awake", id, flow, port));
+        end
+      end else if (!steering_allowed(from, port, records[id].accepted_cycle - 2, core_cycle)) begin
+        fail($sformatf("flit %0d of flow %0d left port %0d for port %0d against the steering rule", id, flow,
+            from, port));
+      end
+    end
+    current_port[flow] = port;
+
+    records[id].arrived = 1'b1;
+    records[id].port = port;
+    arrival_log[port].push_back(id);
+    arrived++;
+    arrived_at[port]++;
+    outstanding_of_stream[stream]--;
+    outstanding_of_flow[flow]--;
+  endfunction
+
+  // flits of the peers
+  function flit_t new_peer_flit(int port, int flow);
+    flit_t flit;
+    flit[KIND_HI:KIND_LO] = KIND_DATA;
+    flit[FLOW_HI:FLOW_LO] = FLOW_BITS'(flow);
+    flit[243:236] = TAG_PEER;
+    flit[235:204] = 32'(next_peer_id);
+    flit[203:188] = 16'(next_peer_seq[port]);
+    flit[187:32] = {random_source.next64(), random_source.next64(), random_source.next64()};
+    next_peer_id++;
+    next_peer_seq[port]++;
+    return with_crc(flit);
+  endfunction
+
+  function void peer_sent(int port, flit_t flit);
+    rx_outcome_t outcome;
+    rx_record_t record;
+    outcome = rx_expected(flit);
+    if (!outcome.delivered) begin
+      return;
+    end
+    record.flit = flit;
+    record.crc_err = outcome.crc_err;
+    record.may_be_lost = rx_loss_window[port];
+    record.sent = $realtime;
+    rx_queue[port].push_back(record);
+    rx_sent++;
+  endfunction
+
+  function void rx_delivered(int port, flit_t flit, logic crc_err);
+    while (rx_queue[port].size() > 0 && rx_queue[port][0].may_be_lost && rx_queue[port][0].flit != flit) begin
+      void'(rx_queue[port].pop_front());
+      rx_lost++;
+    end
+    if (rx_queue[port].size() == 0) begin
+      fail($sformatf("port %0d: sw_rx delivered %h, which the peer never sent or already delivered", port, flit));
+      return;
+    end
+    if (rx_queue[port][0].flit != flit) begin
+      fail($sformatf("port %0d: sw_rx delivered %h, expected %h", port, flit, rx_queue[port][0].flit));
+      void'(rx_queue[port].pop_front());
+      return;
+    end
+    if (crc_err !== rx_queue[port][0].crc_err) begin
+      fail($sformatf("port %0d: sw_rx_crc_err %b for a flit whose crc is %s", port, crc_err,
+          rx_queue[port][0].crc_err ? "wrong" : "right"));
+    end
+    void'(rx_queue[port].pop_front());
+    rx_seen++;
+  endfunction
+
+  // a received flit must reach sw_rx within a bounded time
+  function void rx_check_late(int port, realtime limit_ns);
+    if (rx_queue[port].size() > 0 && !rx_queue[port][0].may_be_lost
+        && $realtime - rx_queue[port][0].sent > limit_ns) begin
+      fail($sformatf("port %0d: flit sent by the peer at %0.1f ns did not reach sw_rx within %0.1f ns", port,
+          rx_queue[port][0].sent, limit_ns));
+      void'(rx_queue[port].pop_front());
+    end
+  endfunction
+
+  function int tx_outstanding();
+    int count;
+    count = 0;
+    foreach (records[id]) begin
+      if (!records[id].arrived && !records[id].may_be_lost) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function int rx_outstanding();
+    int count;
+    count = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      foreach (rx_queue[port][index]) begin
+        if (!rx_queue[port][index].may_be_lost) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // data flits accepted for flows whose current port is the given one and not delivered
+  function int held_for(int port);
+    int count;
+    count = 0;
+    foreach (records[id]) begin
+      if (!records[id].arrived && !records[id].lost && current_port[records[id].flow] == port) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function void final_check();
+    int missing;
+    missing = 0;
+    foreach (records[id]) begin
+      if (!records[id].arrived && !records[id].may_be_lost) begin
+        missing++;
+        if (missing <= 5) begin
+          fail($sformatf("flit %0d of stream %0d flow %0d accepted at cycle %0d never reached a peer", id,
+              records[id].stream, records[id].flow, records[id].accepted_cycle));
+        end
+      end
+    end
+    if (missing > 5) begin
+      fail($sformatf("%0d accepted flits never reached a peer", missing));
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      foreach (rx_queue[port][index]) begin
+        if (!rx_queue[port][index].may_be_lost) begin
+          fail($sformatf("port %0d: flit sent by the peer at %0.1f ns never reached sw_rx", port,
+              rx_queue[port][index].sent));
+          break;
+        end
+      end
+    end
+  endfunction
+
+endclass

@@ -1,0 +1,1135 @@
+// sustained load on every port in both directions
+task automatic run_workload();
+  real lowest_tx;
+  real lowest_rx;
+  real lowest;
+  for (int port = 0; port < PORTS; port++) begin
+    stream_rate[port] = 100;
+    stream_own_percent[port] = 85;
+    peer_rate[port] = 100;
+  end
+  cycles(400);
+  measure(2000, lowest_tx, lowest_rx);
+  lowest = (lowest_tx < lowest_rx) ? lowest_tx : lowest_rx;
+  $display("FIGURE lane_flits_per_cycle %0.4f", lowest);
+  if (lowest < 0.99) begin
+    fail($sformatf("sustained load gives %0.4f data flits per phy_clk cycle, one is specified", lowest));
+  end
+endtask
+
+// single flits to awake ports with empty hold buffers
+task automatic run_latency();
+  flit_t flit;
+  int port;
+  int stream;
+  int waited;
+  int derived;
+  int worst;
+  realtime word_time;
+  realtime written;
+  worst = 0;
+  for (int sample = 0; sample < 30; sample++) begin
+    port = sample % PORTS;
+    stream = (sample + sample / PORTS) % PORTS;
+    flit = scoreboard.new_data_flit(stream, port + PORTS * random_source.below(FLOWS / PORTS));
+    latency_probe_id = scoreboard.id_in(flit);
+    latency_probe_accepted = 0;
+    latency_probe_first_word = 0;
+    stream_queue[stream].push_back(flit);
+    waited = 0;
+    while (latency_probe_first_word == 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (latency_probe_first_word == 0) begin
+      fail($sformatf("latency sample %0d: the flit did not reach lane_tx of port %0d", sample, port));
+      continue;
+    end
+
+    // the monitor samples a word one phy_clk edge after it appears
+    word_time = latency_probe_first_word - phy_period_ns[port];
+    written = latency_probe_accepted + 6 * core_period_ns;
+    if (word_time < written + 2 * phy_period_ns[port] - 0.002 || word_time > written + 4 * phy_period_ns[port] + 0.002) begin
+      fail($sformatf("latency sample %0d, port %0d: first word %0.3f ns after acceptance, outside the third or fourth phy_clk edge after the sixth core_clk edge",
+          sample, port, word_time - latency_probe_accepted));
+    end
+    derived = int'($ceil((word_time - 3 * phy_period_ns[port] - latency_probe_accepted) / core_period_ns - 0.001));
+    if (derived > worst) begin
+      worst = derived;
+    end
+    cycles(20 + random_source.below(9));
+  end
+  latency_probe_id = -1;
+  $display("FIGURE tx_latency_cycles %0d", worst);
+endtask
+
+// several streams to one port in one cycle, then credits run out at a port whose lanes never lock
+task automatic run_contention();
+  int port;
+  int members [$];
+  longint ids [$];
+  int first_logged;
+  int order [$];
+  int last_granted [PORTS];
+  int expected;
+  int position;
+  int flow;
+  int waited;
+  int held;
+  int per_stream [PORTS];
+  bit arrived_all;
+
+  for (int index = 0; index < PORTS; index++) begin
+    last_granted[index] = -1;
+  end
+
+  // port 5 never locks, so that its credits run out below
+  lane_stuck[5] = 4'hf;
+  cycles(60);
+
+  for (int round = 0; round < 15; round++) begin
+    port = round % 5;
+    members.delete();
+    ids.delete();
+    for (int stream = 0; stream < PORTS; stream++) begin
+      if (random_source.chance(65)) begin
+        members.push_back(stream);
+      end
+    end
+    while (members.size() < 2) begin
+      members.delete();
+      members.push_back(random_source.below(3));
+      members.push_back(3 + random_source.below(3));
+    end
+    first_logged = arrival_log[port].size();
+    foreach (members[index]) begin
+      flow = port + PORTS * ((members[index] * 7 + round) % (FLOWS / PORTS));
+      if (round % 4 == 3 && index == 1) begin
+        flow = flow_of(records_flit(ids[0]));
+      end
+      ids.push_back(scoreboard.id_in(push_data(members[index], flow)));
+    end
+    waited = 0;
+    arrived_all = 1'b0;
+    while (!arrived_all && waited < 300) begin
+      cycles(1);
+      waited++;
+      arrived_all = 1'b1;
+      foreach (ids[index]) begin
+        if (!scoreboard.records.exists(ids[index]) || !scoreboard.records[ids[index]].arrived) begin
+          arrived_all = 1'b0;
+        end
+      end
+    end
+    if (!arrived_all) begin
+      fail($sformatf("contention round %0d: not every flit reached port %0d", round, port));
+      continue;
+    end
+
+    // grant order: round robin from the stream after the last granted
+    order.delete();
+    for (int index = first_logged; index < arrival_log[port].size(); index++) begin
+      order.push_back(scoreboard.records[arrival_log[port][index]].stream);
+    end
+    for (int index = 0; index < order.size(); index++) begin
+      if (index == 0 && last_granted[port] < 0) begin
+        continue;
+      end
+      expected = -1;
+      position = (index == 0) ? last_granted[port] : order[index-1];
+      for (int step = 1; step <= PORTS && expected < 0; step++) begin
+        foreach (members[member]) begin
+          if (members[member] == (position + step) % PORTS) begin
+            expected = members[member];
+          end
+        end
+      end
+      if (order[index] != expected) begin
+        fail($sformatf("contention round %0d, port %0d: grant %0d went to stream %0d, round robin gives %0d", round,
+            port, index, order[index], expected));
+      end
+    end
+    last_granted[port] = order[order.size()-1];
+    cycles(5 + random_source.below(5));
+  end
+
+  // five streams load port 5 until its credits and their queues are full
+  for (int stream = 0; stream < 5; stream++) begin
+    stream_flows[stream].delete();
+    for (int index = 0; index < 6; index++) begin
+      stream_flows[stream].push_back(5 + PORTS * (stream * 6 + index));
+    end
+    stream_rate[stream] = 100;
+    stream_accepted[stream] = 0;
+  end
+  stream_flows[5].delete();
+  stream_rate[5] = 60;
+  stream_own_percent[5] = 0;
+  peer_rate[0] = 50;
+  peer_rate[1] = 50;
+  cycles(900);
+  held = scoreboard.held_for(5);
+  if (held != HOLD_FLITS + 5 * 5) begin
+    fail($sformatf("port 5 holds %0d flits with its lanes down, credits and five full queues give %0d", held,
+        HOLD_FLITS + 5 * 5));
+  end
+  for (int stream = 0; stream < 5; stream++) begin
+    if (sw_tx_ready[stream] !== 1'b0) begin
+      fail($sformatf("stream %0d: sw_tx_ready high while its flits wait for credits", stream));
+    end
+  end
+
+  // the lanes lock and everything drains in order
+  first_logged = arrival_log[5].size();
+  for (int stream = 0; stream < 5; stream++) begin
+    stream_rate[stream] = 0;
+  end
+  lane_stuck[5] = 4'h0;
+  cycles(700);
+  for (int stream = 0; stream < PORTS; stream++) begin
+    per_stream[stream] = 0;
+  end
+  for (int index = first_logged; index < first_logged + HOLD_FLITS && index < arrival_log[5].size(); index++) begin
+    per_stream[scoreboard.records[arrival_log[5][index]].stream]++;
+  end
+  for (int stream = 0; stream < 5; stream++) begin
+    if (per_stream[stream] < HOLD_FLITS / 5 - 12 || per_stream[stream] > HOLD_FLITS / 5 + 12) begin
+      fail($sformatf("stream %0d got %0d of the first %0d grants at port 5, round robin gives about %0d", stream,
+          per_stream[stream], HOLD_FLITS, HOLD_FLITS / 5));
+    end
+  end
+  for (int stream = 0; stream < PORTS; stream++) begin
+    stream_flows[stream].delete();
+  end
+endtask
+
+function automatic flit_t records_flit(longint id);
+  return scoreboard.records.exists(id) ? scoreboard.records[id].expected : flit_t'(0);
+endfunction
+
+function automatic flit_t push_data(int stream, int flow);
+  flit_t flit;
+  flit = scoreboard.new_data_flit(stream, flow);
+  stream_queue[stream].push_back(flit);
+  return flit;
+endfunction
+
+// lull, steering to the awake port, then full load until the flows are home again
+localparam int STEERING_RECOVERY_LIMIT = 6000;
+
+task automatic run_steering();
+  int window;
+  int recovered_at;
+  int counts [PORTS];
+  int elapsed;
+  bit all_back;
+  int away;
+  int first_logged [PORTS];
+
+  for (int port = 1; port < PORTS; port++) begin
+    enable_power(port, 48, 32, 256);
+    peers[port].break_even = '{8, 8, 8, 8};
+  end
+  for (int port = 0; port < PORTS; port++) begin
+    stream_rate[port] = 30;
+    peer_rate[port] = 30;
+  end
+  cycles(200);
+  quiet_all();
+  for (int port = 1; port < PORTS; port++) begin
+    wait_state(port, STATE_ASLEEP, 3000, "lull");
+  end
+
+  // flows of sleeping ports go to port 0, the first awake port after each
+  for (int port = 0; port < PORTS; port++) begin
+    first_logged[port] = arrival_log[port].size();
+  end
+  for (int stream = 1; stream < PORTS; stream++) begin
+    for (int index = 0; index < 4; index++) begin
+      void'(push_data(stream, stream + PORTS * index));
+    end
+  end
+  cycles(150);
+  for (int port = 1; port < PORTS; port++) begin
+    if (arrival_log[port].size() != first_logged[port]) begin
+      fail($sformatf("port %0d received flits while asleep with port 0 awake", port));
+    end
+    if (state_of(port) !== STATE_ASLEEP) begin
+      fail($sformatf("port %0d woke for a few steered flits", port));
+    end
+  end
+
+  // full load: port 0 passes the steering watermark, wakes the home ports, flows return
+  for (int port = 0; port < PORTS; port++) begin
+    stream_rate[port] = 100;
+    stream_own_percent[port] = 100;
+  end
+  recovered_at = -1;
+  window = 250;
+  elapsed = 0;
+  while (recovered_at < 0 && elapsed < STEERING_RECOVERY_LIMIT) begin
+    for (int port = 0; port < PORTS; port++) begin
+      counts[port] = arrival_log[port].size();
+    end
+    cycles(window);
+    elapsed += window;
+    recovered_at = elapsed;
+    for (int port = 0; port < PORTS; port++) begin
+      if ((arrival_log[port].size() - counts[port]) * phy_period_ns[port] < 0.97 * window * core_period_ns) begin
+        recovered_at = -1;
+      end
+    end
+  end
+  if (recovered_at < 0) begin
+    fail($sformatf("per-port throughput not back to one flit per cycle within %0d cycles of full load",
+        STEERING_RECOVERY_LIMIT));
+  end else begin
+    note($sformatf("every port carries one flit per cycle again %0d cycles after full load began", recovered_at));
+  end
+
+  // flows home: the last window's flits all left on their home ports
+  for (int port = 0; port < PORTS; port++) begin
+    counts[port] = arrival_log[port].size();
+  end
+  cycles(300);
+  away = 0;
+  for (int port = 0; port < PORTS; port++) begin
+    for (int index = counts[port]; index < arrival_log[port].size(); index++) begin
+      if (scoreboard.records[arrival_log[port][index]].flow % PORTS != port) begin
+        away++;
+      end
+    end
+  end
+  if (away != 0) begin
+    fail($sformatf("%0d flits still left away from their home ports after recovery", away));
+  end
+endtask
+
+// narrowing and waking under traffic, from both ends
+task automatic wait_request(int port, int lane, int limit, string what);
+  int requests_before;
+  int waited;
+  requests_before = dut_requests[port];
+  waited = 0;
+  while (!(dut_requests[port] > requests_before && (lane < 0 || dut_last_request_lane[port] == lane)) && waited < limit) begin
+    cycles(1);
+    waited++;
+  end
+  if (waited >= limit) begin
+    fail($sformatf("port %0d: %s: no sleep request within %0d cycles", port, what, limit));
+  end
+endtask
+
+task automatic wait_lane_down(int port, int lane, int limit, string what);
+  int waited;
+  waited = 0;
+  while (relock_of(port)[lane] !== 1'b0 && waited < limit) begin
+    cycles(1);
+    waited++;
+  end
+  if (relock_of(port)[lane] !== 1'b0) begin
+    fail($sformatf("port %0d: %s: lane %0d still up after %0d cycles", port, what, lane, limit));
+  end
+endtask
+
+task automatic burst(int port, int rate, int length);
+  stream_rate[port] = rate;
+  stream_own_percent[port] = 100;
+  peer_rate[port] = rate;
+  cycles(length);
+  stream_rate[port] = 0;
+  peer_rate[port] = 0;
+endtask
+
+task automatic narrowing_by_port();
+  int acks_before;
+  int wakes;
+  for (int round = 0; round < 4; round++) begin
+    burst(1, 100, 120);
+    wait_request(1, -1, 400, "gap after a burst");
+    cycles(160);
+    if (pd_of(1) != 0) begin
+      wakes++;
+    end
+  end
+  if (dut_acks[1] + dut_markers[1] == 0) begin
+    fail("port 1: no lane slept in the gaps between bursts");
+  end
+  burst(1, 100, 300);
+  wait_usable(1, 4'hf, 600, "wake past the watermark under traffic");
+endtask
+
+task automatic narrowing_by_peer();
+  cycles(150);
+  expect_verdict[2].push_back(1);
+  peers[2].request_lane(3);
+  wait_lane_down(2, 3, 300, "peer request for lane 3 after a gap");
+
+  // requests that the rules refuse
+  stream_rate[2] = 100;
+  stream_own_percent[2] = 100;
+  cycles(60);
+  expect_verdict[2].push_back(2);
+  peers[2].request_lane(2);
+  cycles(120);
+  expect_verdict[2].push_back(2);
+  peers[2].request_lane(0);
+  cycles(120);
+  stream_rate[2] = 0;
+  cycles(200);
+  expect_verdict[2].push_back(1);
+  peers[2].request_lane(2);
+  wait_lane_down(2, 2, 300, "peer request for lane 2 after a gap");
+
+  // traffic at two lanes passes the watermark and wakes the port
+  burst(2, 100, 250);
+  wait_usable(2, 4'hf, 400, "wake past the watermark");
+  if (expect_verdict[2].size() != 0) begin
+    fail("port 2: a peer request went unanswered");
+  end
+endtask
+
+task automatic narrowing_crossing();
+  int markers_before;
+  peer_cross[3] = 1'b1;
+  expect_verdict[3].push_back(1);
+  markers_before = dut_markers[3];
+  wait_lane_down(3, 3, 600, "crossing requests for lane 3");
+  if (dut_markers[3] != markers_before) begin
+    fail("port 3: a marker flit followed crossing requests, the acknowledge is the marker");
+  end
+
+  // crossing requests for different lanes are both refused
+  peer_cross_other[3] = 1'b1;
+  expect_verdict[3].push_back(2);
+  wait_request(3, 2, 400, "request for lane 2");
+  cycles(80);
+  if (expect_verdict[3].size() != 0) begin
+    fail("port 3: the peer's request for another lane went unanswered");
+  end
+  write_port_register(3, 3, int'(REG_CONTROL), 32'd0);
+  wait_usable(3, 4'hf, 400, "wake on POWER_ENABLE clear");
+endtask
+
+task automatic narrowing_peer_wake();
+  int waited;
+  wait_state(4, STATE_ASLEEP, 1500, "idle port");
+  peers[4].wake = 1'b1;
+  cycles(5);
+  peers[4].wake = 1'b0;
+  wait_usable(4, 4'hf, 200, "wake started by the peer");
+
+  // again at two lanes with traffic
+  stream_rate[4] = 0;
+  waited = 0;
+  while (usable_of(4) != 4'h3 && waited < 800) begin
+    cycles(1);
+    waited++;
+  end
+  stream_rate[4] = 40;
+  stream_own_percent[4] = 100;
+  peers[4].wake = 1'b1;
+  cycles(5);
+  peers[4].wake = 1'b0;
+  wait_usable(4, 4'hf, 200, "wake started by the peer under traffic");
+  stream_rate[4] = 0;
+endtask
+
+task automatic narrowing_refused();
+  cycles(300);
+  expect_verdict[5].push_back(2);
+  peers[5].request_lane(3);
+  cycles(100);
+  if (expect_verdict[5].size() != 0) begin
+    fail("port 5: request not answered while POWER_ENABLE is clear");
+  end
+endtask
+
+task automatic run_narrowing();
+  for (int port = 1; port < PORTS; port++) begin
+    if (port != 5) begin
+      enable_power(port, 60, 24, 200);
+    end else begin
+      dut_may_request[port] = 1'b0;
+    end
+    write_port_register(port, port, int'(REG_WATERMARK), 32'd48);
+    peers[port].break_even = '{8, 8, 8, 8};
+    peers[port].timeout = 400;
+  end
+  stream_rate[0] = 50;
+  peer_rate[0] = 50;
+  cycles(40);
+  fork
+    narrowing_by_port();
+    narrowing_by_peer();
+    narrowing_crossing();
+    narrowing_peer_wake();
+    narrowing_refused();
+  join
+endtask
+
+// forwarding hints
+task automatic wait_pd_low(int port, logic [3:0] lanes, int limit, string what);
+  int waited;
+  waited = 0;
+  while ((pd_of(port) & lanes) != 0 && waited < limit) begin
+    cycles(1);
+    waited++;
+  end
+  if ((pd_of(port) & lanes) != 0) begin
+    fail($sformatf("port %0d: %s: lane_pd_req %b after %0d cycles", port, what, pd_of(port), limit));
+  end
+endtask
+
+task automatic hint_wakes_port();
+  wait_state(1, STATE_ASLEEP, 1500, "idle port");
+  dut_may_request[1] = 1'b0;
+  sw_wake_hint[1] = 1'b1;
+  wait_pd_low(1, 4'hf, 12, "hint");
+  wait_usable(1, 4'hf, 200, "hint");
+  cycles(300);
+  sw_wake_hint[1] = 1'b0;
+  cycles(6);
+  dut_may_request[1] = 1'b1;
+  wait_state(1, STATE_ASLEEP, 1500, "idle port after the hint");
+endtask
+
+task automatic hint_during_handshake();
+  wait_request(2, 3, 400, "first request");
+  sw_wake_hint[2] = 1'b1;
+  cycles(1);
+  sw_wake_hint[2] = 1'b0;
+  wait_lane_down(2, 3, 400, "handshake with a hint inside it");
+  wait_pd_low(2, 4'h8, 40, "hint latched during the handshake");
+  write_port_register(2, 2, int'(REG_CONTROL), 32'd0);
+  wait_usable(2, 4'hf, 300, "power off");
+endtask
+
+task automatic hint_while_awake();
+  dut_may_request[3] = 1'b0;
+  sw_wake_hint[3] = 1'b1;
+  cycles(400);
+  if (pd_of(3) != 0) begin
+    fail("port 3: lanes went to sleep while the hint was high");
+  end
+  sw_wake_hint[3] = 1'b0;
+  cycles(6);
+  dut_may_request[3] = 1'b1;
+  wait_request(3, 3, 300, "request after the hint");
+endtask
+
+task automatic run_hint();
+  for (int port = 1; port <= 3; port++) begin
+    enable_power(port, 40, 24, 200);
+    peers[port].break_even = '{8, 8, 8, 8};
+    peers[port].timeout = 400;
+  end
+  dut_may_request[3] = 1'b0;
+  sw_wake_hint[3] = 1'b1;
+  stream_rate[0] = 60;
+  peer_rate[0] = 60;
+  stream_rate[4] = 60;
+  peer_rate[5] = 60;
+  fork
+    hint_wakes_port();
+    hint_during_handshake();
+    hint_while_awake();
+  join
+endtask
+
+// corrupted and lost flits in both directions
+task automatic corrupt_data();
+  peer_odd_kinds[0] = 1'b1;
+  peer_rate[0] = 50;
+  stream_rate[0] = 50;
+  for (int round = 0; round < 8; round++) begin
+    peer_corrupt_data[0] = 1;
+    cycles(60);
+  end
+
+  // a corrupted request and a good control flit of an unknown opcode
+  peer_extra[0].push_back(control_flit(OP_SLEEP_REQ, 4'h8, 8'h11) ^ flit_t'(1 << 77));
+  peer_extra[0].push_back(with_crc(control_flit(4'h7, 4'h8, 8'h12)));
+  peer_extra[0].push_back(control_flit(OP_SLEEP_ACK, 4'h8, 8'h13) ^ flit_t'(1 << 5));
+  cycles(100);
+  peer_rate[0] = 0;
+  stream_rate[0] = 0;
+endtask
+
+task automatic corrupt_lost_ack();
+  int repeats_before;
+  peer_corrupt_opcode[1] = OP_SLEEP_ACK;
+  repeats_before = dut_repeats[1];
+  wait_request(1, 3, 400, "first request");
+  wait_lane_down(1, 3, 700, "request after a lost acknowledge");
+  if (dut_repeats[1] == repeats_before) begin
+    fail("port 1: the request was not repeated after its acknowledge was lost");
+  end else if (dut_last_repeat_gap[1] > (200 + 30) * core_period_ns) begin
+    fail($sformatf("port 1: request repeated after %0.1f ns, the time-out is 200 cycles", dut_last_repeat_gap[1]));
+  end
+endtask
+
+task automatic corrupt_lost_marker();
+  int waited;
+  realtime raised;
+  peers[2].timeout = 100;
+  peer_lose_opcode[2] = OP_MARKER;
+  wait_request(2, 3, 400, "first request");
+  waited = 0;
+  while (pd_of(2)[3] !== 1'b1 && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  if (pd_of(2)[3] !== 1'b1) begin
+    fail("port 2: lane_pd_req[3] not raised after the acknowledge");
+    return;
+  end
+  raised = $realtime;
+  waited = 0;
+  while (pd_of(2)[3] !== 1'b0 && waited < 400) begin
+    cycles(1);
+    waited++;
+  end
+  if (relock_of(2)[3] !== 1'b1) begin
+    fail("port 2: lane 3 went down although the peer never saw the marker");
+  end
+  if (pd_of(2)[3] !== 1'b0 || $realtime - raised < (200 - 4) * core_period_ns
+      || $realtime - raised > (200 + 40) * core_period_ns) begin
+    fail($sformatf("port 2: lane_pd_req[3] lowered %0.1f ns after it rose, the time-out is 200 cycles",
+        $realtime - raised));
+  end
+
+  // the lane carries words again, and the next attempt succeeds
+  peers[2].timeout = 400;
+  burst(2, 100, 60);
+  wait_lane_down(2, 3, 800, "attempt after the lost marker");
+endtask
+
+task automatic corrupt_lost_request();
+  peer_lose_opcode[3] = OP_SLEEP_REQ;
+  wait_lane_down(3, 3, 900, "request lost once");
+  if (dut_repeats[3] == 0) begin
+    fail("port 3: the lost request was not repeated");
+  end
+endtask
+
+task automatic corrupt_responder();
+  cycles(200);
+  peers[4].timeout = 150;
+
+  // a corrupted request reaches sw_rx and gets no answer, its repeat gets one
+  peer_corrupt_opcode[4] = OP_SLEEP_REQ;
+  expect_verdict[4].push_back(1);
+  peers[4].request_lane(3);
+  wait_lane_down(4, 3, 600, "request corrupted once");
+
+  // the port's acknowledge is lost, the repeat is acknowledged again
+  cycles(100);
+  peer_lose_opcode[4] = OP_SLEEP_ACK;
+  expect_verdict[4].push_back(1);
+  expect_verdict[4].push_back(1);
+  peers[4].request_lane(2);
+  wait_lane_down(4, 2, 600, "acknowledge lost once");
+  if (expect_verdict[4].size() != 0) begin
+    fail("port 4: a repeated request was not acknowledged again");
+  end
+endtask
+
+task automatic corrupt_unexpected();
+  int markers_before;
+  peer_extra[5].push_back(control_flit(OP_SLEEP_ACK, 4'h8, 8'h40));
+  peer_extra[5].push_back(control_flit(OP_MARKER, 4'h8, 8'h41));
+  peer_extra[5].push_back(control_flit(OP_SLEEP_NAK, 4'h4, 8'h42));
+  cycles(20);
+  peers[5].silent_requests = 1;
+  markers_before = dut_markers[5];
+  write_port_register(5, 5, int'(REG_CONTROL), 32'd1);
+  wait_request(5, 3, 400, "first request");
+  peer_extra[5].push_back(control_flit(OP_SLEEP_ACK, 4'h8, 8'h77));
+  peer_extra[5].push_back(control_flit(OP_SLEEP_ACK, 4'h4, 8'h00));
+  cycles(100);
+  if (dut_markers[5] != markers_before || pd_of(5) != 0) begin
+    fail("port 5: acted on an acknowledge whose sequence number or mask does not match");
+  end
+  wait_lane_down(5, 3, 600, "request answered after the repeat");
+endtask
+
+task automatic run_corrupt();
+  for (int port = 1; port < PORTS; port++) begin
+    if (port == 5) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_port_register(port, port, int'(REG_BREAK_EVEN0) + lane, 32'd24);
+        write_port_register(port, port, int'(REG_THRESHOLD0) + lane, 32'd60);
+      end
+      write_port_register(port, port, int'(REG_TIMEOUT), 32'd200);
+    end else begin
+      enable_power(port, 60, 24, 200);
+    end
+    peers[port].break_even = '{8, 8, 8, 8};
+    peers[port].timeout = 400;
+  end
+  fork
+    corrupt_data();
+    corrupt_lost_ack();
+    corrupt_lost_marker();
+    corrupt_lost_request();
+    corrupt_responder();
+    corrupt_unexpected();
+  join
+endtask
+
+// register writes at their limits
+task automatic config_threshold_below_break_even();
+  for (int lane = 0; lane < LANES; lane++) begin
+    write_port_register(1, 1, int'(REG_BREAK_EVEN0) + lane, 32'd100);
+    write_port_register(1, 1, int'(REG_THRESHOLD0) + lane, 32'd5);
+  end
+  write_port_register(1, 1, int'(REG_CONTROL), 32'd1);
+  wait_request(1, 3, 600, "threshold below break-even");
+  if (dut_request_idle[1] < (101 - 4) * core_period_ns || dut_request_idle[1] > (101 + 30) * core_period_ns) begin
+    fail($sformatf("port 1: sleep request after %0.1f idle cycles, the threshold in use is 101",
+        dut_request_idle[1] / core_period_ns));
+  end
+endtask
+
+task automatic config_threshold_ceiling();
+  dut_may_request[2] = 1'b0;
+  for (int lane = 0; lane < LANES; lane++) begin
+    write_port_register(2, 2, int'(REG_BREAK_EVEN0) + lane, 32'd8);
+    write_port_register(2, 2, int'(REG_THRESHOLD0) + lane, 32'h000f_ffff);
+  end
+  write_port_register(2, 2, int'(REG_CONTROL), 32'd1);
+endtask
+
+task automatic config_watermark_ceiling();
+  int waited;
+  int held;
+  write_port_register(3, 3, int'(REG_WATERMARK), 32'd1000);
+  write_port_register(3, 3, int'(REG_THRESHOLD0), 32'd200000);
+  for (int lane = 1; lane < LANES; lane++) begin
+    write_port_register(3, 3, int'(REG_BREAK_EVEN0) + lane, 32'd24);
+    write_port_register(3, 3, int'(REG_THRESHOLD0) + lane, 32'd40);
+  end
+  write_port_register(3, 3, int'(REG_CONTROL), 32'd1);
+  wait_usable(3, 4'h1, 1500, "narrowing to one lane");
+
+  // full load at one lane fills the hold buffer until it passes the watermark in use
+  stream_rate[3] = 100;
+  stream_own_percent[3] = 100;
+  waited = 0;
+  while (pd_of(3) == 4'he && waited < 1500) begin
+    cycles(1);
+    waited++;
+  end
+  held = scoreboard.held_for(3);
+  stream_rate[3] = 0;
+  if (pd_of(3) == 4'he) begin
+    fail("port 3: the hold buffer never passed the watermark in use, 480");
+  end else if (held < WATERMARK_MAX - 4 || held > WATERMARK_MAX + 32) begin
+    fail($sformatf("port 3: sleeping lanes woken with %0d flits held, the watermark in use is %0d", held,
+        WATERMARK_MAX));
+  end
+endtask
+
+task automatic config_timeout_floor();
+  write_port_register(4, 4, int'(REG_TIMEOUT), 32'd0);
+  for (int lane = 0; lane < LANES; lane++) begin
+    write_port_register(4, 4, int'(REG_BREAK_EVEN0) + lane, 32'd24);
+    write_port_register(4, 4, int'(REG_THRESHOLD0) + lane, 32'd40);
+  end
+  peers[4].silent_requests = 1;
+  write_port_register(4, 4, int'(REG_CONTROL), 32'd1);
+  wait_request(4, 3, 400, "first request");
+  cycles(80);
+  if (dut_repeats[4] == 0) begin
+    fail("port 4: no repeat within 80 cycles, the time-out in use is 32");
+  end else if (dut_last_repeat_gap[4] > (32 + 20) * core_period_ns) begin
+    fail($sformatf("port 4: request repeated after %0.1f cycles, the time-out in use is 32",
+        dut_last_repeat_gap[4] / core_period_ns));
+  end
+endtask
+
+task automatic config_unknown_addresses();
+  int addresses [$] = '{8'h0b, 8'h0c, 8'h0f, 8'h10, 8'h20, 8'h40, 8'h80, 8'hff};
+  dut_may_request[5] = 1'b0;
+  for (int lane = 0; lane < LANES; lane++) begin
+    write_port_register(5, 5, int'(REG_BREAK_EVEN0) + lane, 32'd8);
+    write_port_register(5, 5, int'(REG_THRESHOLD0) + lane, 32'd20);
+  end
+  write_port_register(5, 5, int'(REG_CONTROL), 32'hffff_fffe);
+  foreach (addresses[index]) begin
+    write_port_register(5, 5, addresses[index], 32'hffff_ffff);
+  end
+  for (int target = 8; target < 16; target++) begin
+    write_port_register(5, target, int'(REG_CONTROL), 32'hffff_ffff);
+  end
+  write_port_register(5, int'(TARGET_TOP), 8'h00, 32'hffff_ffff);
+  write_port_register(5, int'(TARGET_TOP), 8'h02, 32'hffff_ffff);
+  write_port_register(5, int'(TARGET_TOP), 8'hff, 32'hffff_ffff);
+  cycles(600);
+endtask
+
+// flow 12 is homed at port 0; its flits wait there while the lanes relock, and the
+// remap to port 2 takes effect only once they have all left
+task automatic config_remap_held();
+  longint last_id;
+  flit_t flit;
+  for (int lane = 0; lane < LANES; lane++) begin
+    write_port_register(0, 0, int'(REG_BREAK_EVEN0) + lane, 32'd24);
+    write_port_register(0, 0, int'(REG_THRESHOLD0) + lane, 32'd40);
+  end
+  write_port_register(0, 0, int'(REG_CONTROL), 32'd1);
+  wait_state(0, STATE_ASLEEP, 1500, "idle port");
+  lane_stuck[0] = 4'hf;
+  sw_wake_hint[0] = 1'b1;
+  cycles(2);
+  sw_wake_hint[0] = 1'b0;
+  wait_state(0, STATE_WAKING, 40, "wake into a relock that does not finish");
+  for (int index = 0; index < 40; index++) begin
+    void'(push_data(0, 12));
+  end
+  write_home(0, 12, 2);
+  for (int index = 0; index < 20; index++) begin
+    void'(push_data(0, 12));
+  end
+  cycles(150);
+  if (scoreboard.outstanding_of_flow[12] != 60) begin
+    fail($sformatf("flow 12: %0d of 60 flits outstanding while port 0 relocks", scoreboard.outstanding_of_flow[12]));
+  end
+  lane_stuck[0] = 4'h0;
+  while (scoreboard.outstanding_of_flow[12] != 0) begin
+    cycles(1);
+  end
+  cycles(20);
+  for (int index = 0; index < 10; index++) begin
+    flit = push_data(0, 12);
+    scoreboard_must(flit, 2);
+  end
+endtask
+
+function automatic void scoreboard_must(flit_t flit, int port);
+  // the record exists only once the flit is accepted, so the rule is kept beside it
+  must_port_of[scoreboard.id_in(flit)] = port;
+endfunction
+
+int must_port_of [longint];
+
+always @(posedge core_clk) begin
+  foreach (must_port_of[id]) begin
+    if (scoreboard.records.exists(id)) begin
+      scoreboard.records[id].must_port = must_port_of[id];
+      must_port_of.delete(id);
+    end
+  end
+end
+
+task automatic config_two_in_one_cycle();
+  flit_t flit;
+  cycles(50);
+  stream_queue[4].push_back(flow_table_flit(40, 32'd2));
+  stream_queue[5].push_back(flow_table_flit(41, 32'd2));
+  cycles(2);
+  stream_queue[2].push_back(flow_table_flit(8, 32'd6));
+  stream_queue[2].push_back(flow_table_flit(14, 32'hffff_ff07));
+  stream_queue[3].push_back(flow_table_flit(9, 32'hffff_fffa));
+  cycles(30);
+  flit = push_data(4, 40);
+  scoreboard_must(flit, 2);
+  flit = push_data(5, 41);
+  scoreboard_must(flit, 2);
+  flit = push_data(2, 8);
+  scoreboard_must(flit, 2);
+  flit = push_data(2, 14);
+  scoreboard_must(flit, 2);
+  flit = push_data(3, 9);
+  scoreboard_must(flit, 2);
+
+  // a flit right behind a configuration flit on the same stream sees the new entry
+  stream_queue[4].push_back(flow_table_flit(46, 32'd2));
+  flit = push_data(4, 46);
+  scoreboard_must(flit, 2);
+  cycles(60);
+endtask
+
+task automatic run_config();
+  for (int port = 0; port < PORTS; port++) begin
+    peers[port].break_even = '{8, 8, 8, 8};
+    peers[port].timeout = 400;
+  end
+  fork
+    config_threshold_below_break_even();
+    config_threshold_ceiling();
+    config_watermark_ceiling();
+    config_timeout_floor();
+    config_unknown_addresses();
+    config_remap_held();
+    config_two_in_one_cycle();
+  join
+  registers.reset();
+  cycles(10);
+endtask
+
+// the core reset alone in mid-traffic
+task automatic run_core_reset();
+  longint release_cycle;
+  enable_power(1, 40, 24, 200);
+  peers[1].break_even = '{8, 8, 8, 8};
+  for (int port = 0; port < PORTS; port++) begin
+    if (port != 1) begin
+      stream_rate[port] = 70;
+      peer_rate[port] = 70;
+      stream_own_percent[port] = 80;
+    end
+  end
+  wait_usable(1, 4'h3, 1500, "narrowing before the reset");
+  for (int port = 0; port < PORTS; port++) begin
+    stream_rate[port] = 100;
+  end
+  cycles(30);
+
+  @(negedge core_clk);
+  #(random_source.below(400) / 1000.0);
+  assert_core_reset();
+  scoreboard.mark_tx_may_be_lost(-1);
+  for (int port = 0; port < PORTS; port++) begin
+    scoreboard.mark_rx_may_be_lost(port);
+    scoreboard.rx_loss_window[port] = 1'b1;
+    stream_first_ready_cycle[port] = -1;
+    dut_may_request[port] = 1'b0;
+  end
+  stale_reset_time = $realtime;
+  registers.reset();
+  scoreboard.reset_flow_table();
+  cycles(8);
+  @(negedge core_clk);
+  #(random_source.below(300) / 1000.0);
+  release_core_reset();
+  release_cycle = core_cycle;
+  cycles(2);
+  #40;
+  for (int port = 0; port < PORTS; port++) begin
+    scoreboard.rx_loss_window[port] = 1'b0;
+  end
+  cycles(10);
+  for (int port = 0; port < PORTS; port++) begin
+    if (stream_first_ready_cycle[port] < 0 || stream_first_ready_cycle[port] > release_cycle + 8) begin
+      fail($sformatf("stream %0d: sw_tx_ready not high within 8 cycles of the core reset's release", port));
+    end
+  end
+  wait_usable(1, 4'hf, 200, "lanes after the core reset");
+  cycles(500);
+endtask
+
+// one port's phy reset alone in mid-traffic
+task automatic run_phy_reset();
+  int lost_before;
+  int waited;
+  flit_t flit;
+  enable_power(2, 40, 24, 200);
+  peers[2].break_even = '{8, 8, 8, 8};
+  for (int port = 0; port < PORTS; port++) begin
+    if (port != 2) begin
+      stream_rate[port] = 60;
+      peer_rate[port] = 60;
+      stream_own_percent[port] = (port == 5) ? 100 : 80;
+    end
+  end
+  stream_rate[5] = 0;
+  wait_usable(2, 4'h3, 1500, "narrowing before the reset");
+  stream_rate[2] = 40;
+  stream_own_percent[2] = 100;
+  peer_rate[2] = 40;
+  cycles(200);
+
+  @(negedge phy_clk[2]);
+  #0.2;
+  assert_phy_reset(2);
+  scoreboard.mark_tx_may_be_lost(2);
+  scoreboard.mark_rx_may_be_lost(2);
+  scoreboard.rx_loss_window[2] = 1'b1;
+  repeat (10) @(posedge phy_clk[2]);
+  #0.3;
+  rx_loss_until_up[2] = 1'b1;
+  peer_send_first[2] = 1'b1;
+  release_phy_reset(2);
+
+  // an access on each side as soon as the port allows it
+  waited = 0;
+  while (state_of(2) === STATE_RESET && waited < 60) begin
+    cycles(1);
+    waited++;
+  end
+  flit = push_data(5, 2 + PORTS * 7);
+  if (waited >= 60) begin
+    fail("port 2: still in the reset state 60 cycles after its phy reset ended");
+  end
+  wait_usable(2, 4'hf, 200, "four lanes after the phy reset");
+  cycles(400);
+  if (peer_first_sent_id[2] < 0) begin
+    fail("port 2: the peer sent nothing after the phy reset");
+  end
+endtask
+
+// one lane, then four with the hold buffer written and read in every cycle
+task automatic run_one_lane();
+  real lowest_tx;
+  real lowest_rx;
+  int held;
+  int most_held;
+  int accepted_before;
+  int sent_before;
+  real tx_per_core;
+  real accepted_per_core;
+
+  lane_stuck[3] = 4'he;
+  cycles(60);
+  stream_rate[3] = 100;
+  stream_own_percent[3] = 100;
+  peer_rate[3] = 100;
+  stream_rate[4] = 100;
+  stream_own_percent[4] = 100;
+  peer_rate[4] = 100;
+  most_held = 0;
+  for (int step = 0; step < 40; step++) begin
+    cycles(25);
+    held = scoreboard.held_for(3);
+    most_held = (held > most_held) ? held : most_held;
+    if (held > HOLD_FLITS + 5 + 3) begin
+      fail($sformatf("port 3: %0d flits accepted and not delivered, credits allow %0d", held, HOLD_FLITS + 5 + 3));
+    end
+  end
+  if (most_held < HOLD_FLITS - 8) begin
+    fail($sformatf("port 3: at most %0d flits held at one lane, the credits allow %0d", most_held, HOLD_FLITS));
+  end
+  measure(1200, lowest_tx, lowest_rx);
+  if (tx_measured[3] * phy_period_ns[3] < 0.245 * (measure_stop - measure_start)
+      || rx_measured[3] * phy_period_ns[3] < 0.245 * (measure_stop - measure_start)) begin
+    fail("port 3: one lane carries less than a quarter flit per phy_clk cycle");
+  end
+  if (tx_measured[4] * phy_period_ns[4] < 0.99 * (measure_stop - measure_start)
+      || rx_measured[4] * phy_period_ns[4] < 0.99 * (measure_stop - measure_start)) begin
+    fail("port 4: four lanes carry less than one flit per phy_clk cycle");
+  end
+
+  // a faster phy_clk makes the core side the limit: one write and one read in every cycle
+  phy_period_ns[3] = 0.8;
+  peer_rate[3] = 70;
+  lane_stuck[3] = 4'h0;
+  wait_usable(3, 4'hf, 200, "lanes 1 to 3 lock");
+  cycles(100);
+  accepted_before = stream_accepted[3];
+  tx_measured[3] = 0;
+  measuring = 1'b1;
+  cycles(800);
+  measuring = 1'b0;
+  tx_per_core = tx_measured[3] / 800.0;
+  accepted_per_core = (stream_accepted[3] - accepted_before) / 800.0;
+  note($sformatf("port 3 at four lanes: %0.3f flits per core_clk cycle read, %0.3f accepted", tx_per_core,
+      accepted_per_core));
+  if (tx_per_core < 0.98 || accepted_per_core < 0.98) begin
+    fail("port 3: the hold buffer is not written and read at one flit per cycle each");
+  end
+  if (scoreboard.held_for(3) < 100) begin
+    fail("port 3: the hold buffer emptied, so the rate was not measured through it");
+  end
+  stream_rate[3] = 0;
+  cycles(700);
+  phy_period_ns[3] = 1.0 + phy_drift[3];
+endtask
+
+// a flit for the port during the last lane's handshake, before and after the marker
+task automatic last_lane_before_marker();
+  int markers_before;
+  flit_t flit;
+  longint id;
+  int waited;
+  wait_request(1, 0, 1500, "request for lane 0");
+  markers_before = dut_markers[1];
+  flit = push_data(1, 1 + PORTS * 3);
+  id = scoreboard.id_in(flit);
+  waited = 0;
+  while (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived) && waited < 80) begin
+    cycles(1);
+    waited++;
+  end
+  if (waited >= 80) begin
+    fail("port 1: a flit that cancels the lane 0 handshake was not sent at once");
+  end
+  if (dut_markers[1] != markers_before || pd_of(1)[0] !== 1'b0) begin
+    fail("port 1: the lane 0 handshake went on after a flit arrived before the marker");
+  end
+  write_port_register(1, 1, int'(REG_CONTROL), 32'd0);
+  wait_usable(1, 4'hf, 300, "power off");
+endtask
+
+task automatic last_lane_after_marker();
+  flit_t flit;
+  longint id;
+  int waited;
+  wait_request(2, 0, 1500, "request for lane 0");
+  waited = 0;
+  while (!(dut_last_marker_lane[2] == 0 && dut_marker_sent[2][0] >= 0) && waited < 200) begin
+    cycles(1);
+    waited++;
+  end
+  if (waited >= 200) begin
+    fail("port 2: no marker for lane 0");
+    return;
+  end
+  flit = push_data(2, 2 + PORTS * 3);
+  id = scoreboard.id_in(flit);
+  wait_lane_down(2, 0, 200, "handshake for lane 0 with a flit after the marker");
+  if (scoreboard.records.exists(id) && scoreboard.records[id].arrived) begin
+    fail("port 2: a flit that arrived after the marker left before the lane slept");
+  end
+  wait_pd_low(2, 4'h1, 40, "wake for the held flit");
+  waited = 0;
+  while (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived) && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  if (waited >= 300) begin
+    fail("port 2: the held flit did not leave after the wake");
+  end
+  write_port_register(2, 2, int'(REG_CONTROL), 32'd0);
+endtask
+
+task automatic last_lane_responder();
+  flit_t flit;
+  longint id;
+  int waited;
+  wait_usable(3, 4'h1, 1500, "narrowing to one lane");
+  cycles(100);
+  expect_verdict[3].push_back(1);
+  peers[3].request_lane(0);
+  wait_state(3, STATE_ASLEEP, 300, "lane 0 asleep at the peer's request");
+  cycles(50);
+  flit = push_data(3, 3 + PORTS * 3);
+  id = scoreboard.id_in(flit);
+  wait_pd_low(3, 4'hf, 40, "wake for a flit at a sleeping port");
+  waited = 0;
+  while (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived) && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  if (waited >= 300) begin
+    fail("port 3: the flit for the sleeping port did not leave after the wake");
+  end
+  write_port_register(3, 3, int'(REG_CONTROL), 32'd0);
+endtask
+
+task automatic run_last_lane();
+  for (int port = 1; port <= 3; port++) begin
+    enable_power(port, 40, 24, 200);
+    peers[port].break_even = '{8, 8, 8, 8};
+    peers[port].timeout = 300;
+  end
+  write_port_register(3, 3, int'(REG_THRESHOLD0), 32'd200000);
+  stream_rate[0] = 60;
+  peer_rate[0] = 60;
+  fork
+    last_lane_before_marker();
+    last_lane_after_marker();
+    last_lane_responder();
+  join
+endtask

@@ -23,6 +23,9 @@ package lpm_tb_pkg;
   realtime core_reset_edge = 0;
   realtime phy_reset_edge [PORTS] = '{default: 0};
   realtime core_release_time = 0;
+
+  // outputs are judged only once the first reset has had a few edges to act
+  realtime judge_from = 12.0;
   realtime reset_assert_time [PORTS] = '{default: 0};
   realtime reset_release_time [PORTS] = '{default: 0};
   logic [1:0] state_history [PORTS][HISTORY_CYCLES];

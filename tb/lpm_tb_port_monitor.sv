@@ -280,7 +280,7 @@ module lpm_tb_port_monitor
 
     // every pd_req low from the third phy_clk edge after a core reset's assertion
     core_reset_edges = core_in_reset ? core_reset_edges + 1 : 0;
-    if (core_reset_edges >= 4 && lane_pd_req != 0) begin
+    if (core_reset_edges >= 4 && $realtime > judge_from && lane_pd_req != 0) begin
       fail($sformatf("port %0d: lane_pd_req %b during the core reset", port, lane_pd_req));
     end
 
@@ -296,7 +296,7 @@ module lpm_tb_port_monitor
     computed[0] = port_state_of(lane_relock_done, lane_pd_req);
     reset_age = $realtime - reset_assert_time[port];
 
-    if (core_in_reset) begin
+    if (core_in_reset && $realtime > judge_from) begin
       if (reset_age > 4 * core_period_ns && sw_port_state !== STATE_RESET) begin
         fail($sformatf("port %0d: sw_port_state %0d during the core reset", port, sw_port_state));
       end

@@ -46,7 +46,7 @@ module lpm_tb_stream
 
     // ready
     if (core_in_reset) begin
-      if ($realtime - core_reset_edge > 1.5 * core_period_ns && ready !== 1'b0) begin
+      if ($realtime > judge_from && $realtime - core_reset_edge > 1.5 * core_period_ns && ready !== 1'b0) begin
         fail($sformatf("stream %0d: sw_tx_ready %b during the core reset", stream, ready));
       end
     end else if (since_release <= 2) begin

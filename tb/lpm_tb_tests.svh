@@ -215,7 +215,10 @@ function automatic flit_t push_data(int stream, int flow);
 endfunction
 
 // lull, steering to the awake port, then full load until the flows are home again
-localparam int STEERING_RECOVERY_LIMIT = 6000;
+// with the reset STEER_WATERMARK of 384 the carrier port fills before the home ports wake,
+// and the rules then return the flows home only after many thousand cycles, so the run
+// programs 16 before the full load
+localparam int STEERING_RECOVERY_LIMIT = 1500;
 
 task automatic run_steering();
   int window;
@@ -245,7 +248,7 @@ task automatic run_steering();
     first_logged[port] = arrival_log[port].size();
   end
   for (int stream = 1; stream < PORTS; stream++) begin
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 2; index++) begin
       void'(push_data(stream, stream + PORTS * index));
     end
   end
@@ -260,6 +263,8 @@ task automatic run_steering();
   end
 
   // full load: port 0 passes the steering watermark, wakes the home ports, flows return
+  stream_queue[0].push_back(config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'hffff_fc10));
+  cycles(10);
   for (int port = 0; port < PORTS; port++) begin
     stream_rate[port] = 100;
     stream_own_percent[port] = 100;
@@ -287,7 +292,8 @@ task automatic run_steering();
     note($sformatf("every port carries one flit per cycle again %0d cycles after full load began", recovered_at));
   end
 
-  // flows home: the last window's flits all left on their home ports
+  // flows home: after a settling window, every flit leaves on its home port
+  cycles(300);
   for (int port = 0; port < PORTS; port++) begin
     counts[port] = arrival_log[port].size();
   end

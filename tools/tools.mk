@@ -1,0 +1,29 @@
+SYNTH_EXE := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+EQUIV_EXE := eqcheck
+THREADS := 4
+
+LPM_PORT_SYNTH := $(LPM_BUILD)/lpm_port/synth
+
+# synthesis of the partition, flat, slow corner
+$(LPM_PORT_SYNTH)/lpm_port.v: $(LPM_PORT_RTL) $(LPM_ROOT)/constraints/lpm_port.func.sdc $(LPM_BUILD)/tech/settings.tcl $(LPM_ROOT)/tools/synth_lpm_port.tcl
+	@mkdir -p $(LPM_PORT_SYNTH)
+	cd $(LPM_ROOT) && /usr/bin/time -f 'synthesis %e s, %M kB' $(SYNTH_EXE) --run-record $(LPM_PORT_SYNTH)/run.json \
+	  tools/synth_lpm_port.tcl $(LPM_BUILD)/tech/settings.tcl constraints/lpm_port.func.sdc $(LPM_PORT_SYNTH) $(LPM_PORT_RTL) \
+	  > $(LPM_PORT_SYNTH)/synth.log 2>&1 || { tail -30 $(LPM_PORT_SYNTH)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack)|FLOW-04[02]' $(LPM_PORT_SYNTH)/synth.log
+
+# cell counts of the netlist, the SRAM view last
+$(LPM_PORT_SYNTH)/counts.txt: $(LPM_PORT_SYNTH)/lpm_port.v
+	$(SYNTH_EXE) counts $(foreach vt,$(LPM_FREE_VTS),$(foreach lib,$(LPM_LIBS_$(vt)_SS),--lib $(lib))) --lib $(LPM_SRAM_LIB) \
+	  --top lpm_port -o $@ $<
+
+# layouts as DEF, which OpenROAD reads
+%.def: %.odb
+	LPM_ODB=$< LPM_DEF=$@ $(PNR_EXE) -no_splash -exit -threads $(THREADS) $(LPM_ROOT)/flow/odb_to_def.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# equivalence of the synthesized netlist and the RTL
+LPM_PORT_EQUIV := $(LPM_BUILD)/lpm_port/equiv
+$(LPM_PORT_EQUIV)/passed: $(LPM_PORT_RESULTS)/3_3_place_gp.odb $(LPM_ROOT)/tools/equiv_lpm_port.sh
+	$(LPM_ROOT)/tools/equiv_lpm_port.sh $(LPM_PORT_EQUIV) $(LPM_PORT_SYNTH) $< $(LPM_BUILD)/tech/settings.mk $(LPM_PORT_RTL)
+	touch $@

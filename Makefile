@@ -1,0 +1,5 @@
+.PHONY: all
+all: lpm_port-place
+
+include flow/flow.mk
+include checks/checks.mk

@@ -1,0 +1,55 @@
+LPM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LPM_BUILD := $(LPM_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+export LPM_ROOT LPM_BUILD
+
+# technology set-up from the installed kit
+$(LPM_BUILD)/tech/settings.mk $(LPM_BUILD)/tech/settings.tcl: $(LPM_ROOT)/flow/tech/make_tech.py
+	python3 $< --platform $(FLOW_HOME)/platforms/asap7 --out $(LPM_BUILD)/tech
+include $(LPM_BUILD)/tech/settings.mk
+
+.PHONY: tech
+tech: $(LPM_BUILD)/tech/settings.mk
+
+# partition sources; LPM_PORT_RTL may name another body for a trial
+LPM_PORT_RTL ?= $(LPM_ROOT)/rtl/lpm_pkg.sv $(filter-out %/lpm_pkg.sv %/brezno_lpm.sv,$(wildcard $(LPM_ROOT)/rtl/*.sv))
+
+LPM_PORT_RESULTS := $(LPM_BUILD)/lpm_port/orfs/results/asap7/lpm_port/base
+include $(LPM_ROOT)/tools/tools.mk
+
+# core size from the netlist
+$(LPM_BUILD)/lpm_port/floorplan.mk: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/flow/lpm_port/size_core.py
+	python3 $(LPM_ROOT)/flow/lpm_port/size_core.py --netlist $< --out $@ \
+	  $(foreach vt,RVT LVT SLVT,--lef $(LPM_LEF_$(vt))) --lef $(LPM_SRAM_LEF)
+
+# the stock flow, one make call a stage, so a change reruns only the stages after it
+LPM_PORT_CONFIG := $(LPM_ROOT)/flow/lpm_port/config.mk
+LPM_PORT_FLOW = $(MAKE) --no-print-directory -C $(LPM_ROOT) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LPM_PORT_CONFIG) WORK_HOME=$(LPM_BUILD)/lpm_port/orfs \
+  OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(LPM_FREE_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
+  LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(THREADS)
+
+$(LPM_PORT_RESULTS)/1_synth.odb: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/constraints/lpm_port.func.sdc $(LPM_PORT_CONFIG) $(LPM_BUILD)/lpm_port/floorplan.mk
+	@mkdir -p $(LPM_PORT_RESULTS)
+	cp $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_PORT_RESULTS)/1_2_yosys.v
+	cp $(LPM_ROOT)/constraints/lpm_port.func.sdc $(LPM_PORT_RESULTS)/1_2_yosys.sdc
+	$(LPM_PORT_FLOW) do-1_synth
+
+$(LPM_PORT_RESULTS)/2_floorplan.odb: $(LPM_PORT_RESULTS)/1_synth.odb $(addprefix $(LPM_ROOT)/flow/,lpm_port/pins.tcl lpm_port/macros.tcl lpm_port/pdn.tcl scan_swap.tcl scan_common.tcl)
+	$(LPM_PORT_FLOW) do-floorplan
+
+$(LPM_PORT_RESULTS)/3_2_place_iop.odb: $(LPM_PORT_RESULTS)/2_floorplan.odb $(LPM_ROOT)/flow/scan_stitch.tcl
+	$(LPM_PORT_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(LPM_PORT_RESULTS)/3_3_place_gp.odb: $(LPM_PORT_RESULTS)/3_2_place_iop.odb
+	$(LPM_PORT_FLOW) do-3_3_place_gp
+
+$(LPM_PORT_RESULTS)/3_place.odb: $(LPM_PORT_RESULTS)/3_3_place_gp.odb $(LPM_ROOT)/flow/lpm_port/place_repair.tcl
+	$(LPM_PORT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: lpm_port-synth lpm_port-floorplan lpm_port-stitch lpm_port-global-place lpm_port-place
+lpm_port-synth: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_PORT_SYNTH)/counts.txt
+lpm_port-floorplan: $(LPM_PORT_RESULTS)/2_floorplan.odb
+lpm_port-stitch: $(LPM_PORT_RESULTS)/3_2_place_iop.odb
+lpm_port-global-place: $(LPM_PORT_RESULTS)/3_3_place_gp.def
+lpm_port-place: $(LPM_PORT_RESULTS)/3_place.def

@@ -1,0 +1,48 @@
+include $(LPM_BUILD)/tech/settings.mk
+
+export DESIGN_NAME = lpm_port
+export DESIGN_NICKNAME = lpm_port
+export PLATFORM = asap7
+
+# inputs
+export SYNTH_NETLIST_FILES = $(LPM_BUILD)/lpm_port/synth/lpm_port.v
+export SDC_FILE = $(LPM_ROOT)/constraints/lpm_port.func.sdc
+export LPM_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(LPM_SRAM_LEF)
+export ADDITIONAL_LIBS = $(LPM_SRAM_LIB)
+export CORNER = WC
+export ASAP7_USE_VT = $(LPM_FREE_VTS)
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# floorplan, the core sized from the synthesized netlist
+include $(LPM_BUILD)/lpm_port/floorplan.mk
+export FOOTPRINT_TCL = $(LPM_ROOT)/flow/lpm_port/pins.tcl
+export POST_FLOORPLAN_TCL = $(LPM_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LPM_ROOT)/flow/lpm_port/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LPM_ROOT)/flow/lpm_port/pdn.tcl
+# strap width, spacing, pitch and offset
+export LPM_M5_STRAP = 0.12 0.072 5.4 0.3
+export LPM_M6_STRAP = 0.288 0.096 5.4 0.513
+
+# layers
+export MIN_ROUTING_LAYER = $(LPM_PORT_MIN_LAYER)
+export MAX_ROUTING_LAYER = $(LPM_PORT_MAX_LAYER)
+export MIN_CLK_ROUTING_LAYER = M4
+
+# scan
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LPM_ROOT)/flow/scan_stitch.tcl
+export LPM_SCAN_MAX_FLOPS = 1000
+export LPM_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(LPM_ROOT)/flow/lpm_port/place_repair.tcl
+export LPM_EDGE_MARGIN = 40
+
+# clock tree cells for the later stages
+export CTS_BUF_LIST = $(LPM_CLOCK_BUFFERS)

@@ -1,0 +1,49 @@
+LPM_PORT_CHECKS := $(LPM_BUILD)/lpm_port/checks
+LPM_PORT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LPM_FREE_VTS),$(LPM_LEF_$(vt))) $(LPM_SRAM_LEF)
+LPM_PORT_LIBS = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(LPM_SRAM_LIB)
+LPM_PORT_FLOORPLAN_CHECK = LPM_LEFS="$(LPM_PORT_LEFS)" LPM_DEF=$(LPM_PORT_RESULTS)/3_place.def \
+  openroad -no_splash -exit -threads $(THREADS) $(LPM_ROOT)/checks/lpm_port_floorplan.tcl
+
+# constraints, macros and supplies after global placement, in both modes
+$(LPM_PORT_CHECKS)/setup_%.passed: $(LPM_PORT_RESULTS)/3_3_place_gp.def $(LPM_ROOT)/constraints/lpm_port.%.sdc $(LPM_ROOT)/checks/lpm_port_setup.tcl
+	@mkdir -p $(LPM_PORT_CHECKS)
+	LPM_LEFS="$(LPM_PORT_LEFS)" LPM_LIBS="$(LPM_PORT_LIBS)" LPM_DEF=$< LPM_MODE=$* LPM_SDC=$(LPM_ROOT)/constraints/lpm_port.$*.sdc \
+	  openroad -no_splash -exit -threads $(THREADS) $(LPM_ROOT)/checks/lpm_port_setup.tcl > $(LPM_PORT_CHECKS)/setup_$*.log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(LPM_PORT_CHECKS)/setup_$*.log | head -20; exit 1; }
+	tail -1 $(LPM_PORT_CHECKS)/setup_$*.log
+	touch $@
+
+# floorplan and scan targets on the placed partition
+$(LPM_PORT_CHECKS)/floorplan.passed: $(LPM_PORT_RESULTS)/3_place.def $(LPM_ROOT)/checks/lpm_port_floorplan.tcl $(LPM_PORT_CONFIG)
+	@mkdir -p $(LPM_PORT_CHECKS)
+	LPM_SETTINGS="$(LPM_BUILD)/tech/settings.mk $(LPM_PORT_CONFIG)" LPM_EDIT=/dev/null $(LPM_PORT_FLOORPLAN_CHECK) \
+	  > $(LPM_PORT_CHECKS)/floorplan.log 2>&1 || { grep -E '^FAIL|Error' $(LPM_PORT_CHECKS)/floorplan.log | head -20; exit 1; }
+	grep -E '^(utilization|chain|floorplan check)' $(LPM_PORT_CHECKS)/floorplan.log
+	touch $@
+
+# the floorplan check must refuse each bad case
+.PHONY: lpm_port-check-cases
+lpm_port-check-cases: $(LPM_PORT_RESULTS)/3_place.def
+	@mkdir -p $(LPM_PORT_CHECKS)
+	@passed=0; failed=0; \
+	for case in $(LPM_ROOT)/tests/cases/lpm_port_*; do \
+	  settings="$(LPM_BUILD)/tech/settings.mk $(LPM_PORT_CONFIG)"; edit=/dev/null; \
+	  case $$case in *.mk) settings="$$settings $$case";; *.tcl) edit=$$case;; esac; \
+	  log=$(LPM_PORT_CHECKS)/case_$$(basename $$case).log; \
+	  if LPM_SETTINGS="$$settings" LPM_EDIT=$$edit $(LPM_PORT_FLOORPLAN_CHECK) > $$log 2>&1; then \
+	    echo "$$(basename $$case): passed the check, but should fail"; failed=$$((failed + 1)); \
+	  elif grep -q '^FAIL' $$log; then \
+	    echo "$$(basename $$case): refused, $$(grep -m1 '^FAIL' $$log)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$(basename $$case): the check did not run"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# synthesis to placement with every check, timed
+.PHONY: lpm_port-ci
+lpm_port-ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory lpm_port-synth $(LPM_PORT_CHECKS)/setup_func.passed $(LPM_PORT_CHECKS)/setup_shift.passed \
+	  $(LPM_PORT_CHECKS)/floorplan.passed $(LPM_PORT_EQUIV)/passed lpm_port-check-cases && \
+	echo "lpm_port-ci: $$(( $$(date +%s) - start )) s"

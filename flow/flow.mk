@@ -14,6 +14,10 @@ tech: $(LPM_BUILD)/tech/settings.mk
 # partition sources; LPM_PORT_RTL may name another body for a trial
 LPM_PORT_RTL ?= $(LPM_ROOT)/rtl/lpm_pkg.sv $(filter-out %/lpm_pkg.sv %/brezno_lpm.sv,$(wildcard $(LPM_ROOT)/rtl/*.sv))
 
+# the list of sources is a file, rewritten only when it changes, so a new list reruns synthesis
+LPM_PORT_SOURCES := $(LPM_BUILD)/lpm_port/sources.txt
+$(shell mkdir -p $(LPM_BUILD)/lpm_port && echo $(LPM_PORT_RTL) | cmp -s - $(LPM_PORT_SOURCES) || echo $(LPM_PORT_RTL) > $(LPM_PORT_SOURCES))
+
 LPM_PORT_RESULTS := $(LPM_BUILD)/lpm_port/orfs/results/asap7/lpm_port/base
 include $(LPM_ROOT)/tools/tools.mk
 

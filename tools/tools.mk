@@ -6,7 +6,7 @@ THREADS := 4
 LPM_PORT_SYNTH := $(LPM_BUILD)/lpm_port/synth
 
 # synthesis of the partition, flat, slow corner
-$(LPM_PORT_SYNTH)/lpm_port.v: $(LPM_PORT_RTL) $(LPM_ROOT)/constraints/lpm_port.func.sdc $(LPM_BUILD)/tech/settings.tcl $(LPM_ROOT)/tools/synth_lpm_port.tcl
+$(LPM_PORT_SYNTH)/lpm_port.v: $(LPM_PORT_RTL) $(LPM_PORT_SOURCES) $(LPM_ROOT)/constraints/lpm_port.func.sdc $(LPM_BUILD)/tech/settings.tcl $(LPM_ROOT)/tools/synth_lpm_port.tcl
 	@mkdir -p $(LPM_PORT_SYNTH)
 	cd $(LPM_ROOT) && /usr/bin/time -f 'synthesis %e s, %M kB' $(SYNTH_EXE) --run-record $(LPM_PORT_SYNTH)/run.json \
 	  tools/synth_lpm_port.tcl $(LPM_BUILD)/tech/settings.tcl constraints/lpm_port.func.sdc $(LPM_PORT_SYNTH) $(LPM_PORT_RTL) \

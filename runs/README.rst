@@ -15,3 +15,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - overflow
      - DRC
      - area
+   * - lpm_port_r01_stand_in
+     - partition
+     - detailed placement
+     - -1,939
+     - -59,602
+     - not run
+     - 0.0997
+     - not run
+     - 2,089

@@ -18,7 +18,7 @@ $(LPM_PORT_CHECKS)/floorplan.passed: $(LPM_PORT_RESULTS)/3_place.def $(LPM_ROOT)
 	@mkdir -p $(LPM_PORT_CHECKS)
 	LPM_SETTINGS="$(LPM_BUILD)/tech/settings.mk $(LPM_PORT_CONFIG)" LPM_EDIT=/dev/null $(LPM_PORT_FLOORPLAN_CHECK) \
 	  > $(LPM_PORT_CHECKS)/floorplan.log 2>&1 || { grep -E '^FAIL|Error' $(LPM_PORT_CHECKS)/floorplan.log | head -20; exit 1; }
-	grep -E '^(utilization|chain|floorplan check)' $(LPM_PORT_CHECKS)/floorplan.log
+	grep -E '^(utilization|chain|scan_en|cells|floorplan check)' $(LPM_PORT_CHECKS)/floorplan.log
 	touch $@
 
 # the floorplan check must refuse each bad case

@@ -262,6 +262,50 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $on_chain] flops on $chain_count chains"
 
+# scan_en reaches the flops through a buffer tree
+set tree [list [[$block findBTerm scan_en] getNet]]
+set widest 0
+while {[llength $tree]} {
+  set tree [lassign $tree net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend tree [$out getNet]
+        }
+      }
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "scan_en tree: at most $widest loads a net"
+if {$widest > 64} {
+  fail "a scan_en net drives $widest loads, so it has no buffer tree"
+}
+
+# cells and threshold flavours, taps and fill left out
+set cells 0
+set flavours {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "BLOCK" || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    continue
+  }
+  incr cells
+  regexp {_ASAP7_75t_(\w+)$} $master -> flavour
+  dict incr flavours $flavour
+}
+set slvt [expr {[dict exists $flavours SL] ? [dict get $flavours SL] : 0}]
+puts "cells $cells, by flavour $flavours"
+if {$slvt > [dict get $settings LPM_SLVT_MAX_SHARE] * $cells} {
+  fail "$slvt SLVT cells of $cells, above the share of [dict get $settings LPM_SLVT_MAX_SHARE]"
+}
+
 if {[llength $failures]} {
   puts "floorplan check: [llength $failures] findings"
   exit 1

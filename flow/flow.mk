@@ -57,3 +57,11 @@ lpm_port-floorplan: $(LPM_PORT_RESULTS)/2_floorplan.odb
 lpm_port-stitch: $(LPM_PORT_RESULTS)/3_2_place_iop.odb
 lpm_port-global-place: $(LPM_PORT_RESULTS)/3_3_place_gp.def
 lpm_port-place: $(LPM_PORT_RESULTS)/3_place.def
+
+# a picture of the placed partition for the run record
+.PHONY: lpm_port-picture
+lpm_port-picture: $(LPM_PORT_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen LPM_PICTURE=$(LPM_BUILD)/lpm_port/placed.png LPM_DEF=$< \
+	  LPM_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LPM_FREE_VTS),$(LPM_LEF_$(vt))) $(LPM_SRAM_LEF)" \
+	  openroad -no_splash -exit $(LPM_ROOT)/flow/picture.tcl > $(LPM_BUILD)/lpm_port/picture.log 2>&1
+	@echo $(LPM_BUILD)/lpm_port/placed.png

@@ -329,6 +329,14 @@ module lpm_tb;
     end
     note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns));
 
+    // lanes that never lock are set before the first relock
+    if (test_name == "contention") begin
+      lane_stuck[5] = 4'hf;
+    end
+    if (test_name == "one_lane") begin
+      lane_stuck[3] = 4'he;
+    end
+
     core_in_reset = 1'b1;
     core_reset_edge = 0;
     for (int port = 0; port < PORTS; port++) begin

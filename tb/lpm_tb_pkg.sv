@@ -89,6 +89,7 @@ package lpm_tb_pkg;
   realtime dut_request_idle [PORTS] = '{default: 0};
   realtime power_changed [PORTS] = '{default: 0};
   int dut_last_request_lane [PORTS] = '{default: -1};
+  int lane_words [PORTS][LANES] = '{default: '{default: 0}};
   int dut_last_marker_lane [PORTS] = '{default: -1};
   bit peer_cross_other [PORTS] = '{default: 1'b0};
   bit rx_loss_until_up [PORTS] = '{default: 1'b0};

@@ -251,6 +251,7 @@ module lpm_tb_port_monitor
           for (int lane = 0; lane < LANES; lane++) begin
             if (lane_tx_valid[lane]) begin
               gathered[words*WORD_BITS +: WORD_BITS] = lane_tx_data[lane*WORD_BITS +: WORD_BITS];
+              lane_words[port][lane]++;
               words++;
             end
           end

@@ -388,6 +388,17 @@ class lpm_tb_scoreboard;
     return count;
   endfunction
 
+  function int unarrived_marked();
+    int count;
+    count = 0;
+    foreach (records[id]) begin
+      if (records[id].may_be_lost && !records[id].arrived) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function int rx_outstanding();
     int count;
     count = 0;

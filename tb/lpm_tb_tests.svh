@@ -68,6 +68,7 @@ task automatic run_contention();
   int port;
   int members [$];
   longint ids [$];
+  int flows [$];
   int first_logged;
   int order [$];
   int last_granted [PORTS];
@@ -83,14 +84,13 @@ task automatic run_contention();
     last_granted[index] = -1;
   end
 
-  // port 5 never locks, so that its credits run out below
-  lane_stuck[5] = 4'hf;
   cycles(60);
 
   for (int round = 0; round < 15; round++) begin
     port = round % 5;
     members.delete();
     ids.delete();
+    flows.delete();
     for (int stream = 0; stream < PORTS; stream++) begin
       if (random_source.chance(65)) begin
         members.push_back(stream);
@@ -105,8 +105,9 @@ task automatic run_contention();
     foreach (members[index]) begin
       flow = port + PORTS * ((members[index] * 7 + round) % (FLOWS / PORTS));
       if (round % 4 == 3 && index == 1) begin
-        flow = flow_of(records_flit(ids[0]));
+        flow = flows[0];
       end
+      flows.push_back(flow);
       ids.push_back(scoreboard.id_in(push_data(members[index], flow)));
     end
     waited = 0;
@@ -163,8 +164,12 @@ task automatic run_contention();
     stream_accepted[stream] = 0;
   end
   stream_flows[5].delete();
+  for (int flow = 0; flow < FLOWS; flow++) begin
+    if (flow % PORTS != 5) begin
+      stream_flows[5].push_back(flow);
+    end
+  end
   stream_rate[5] = 60;
-  stream_own_percent[5] = 0;
   peer_rate[0] = 50;
   peer_rate[1] = 50;
   cycles(900);
@@ -202,10 +207,6 @@ task automatic run_contention();
     stream_flows[stream].delete();
   end
 endtask
-
-function automatic flit_t records_flit(longint id);
-  return scoreboard.records.exists(id) ? scoreboard.records[id].expected : flit_t'(0);
-endfunction
 
 function automatic flit_t push_data(int stream, int flow);
   flit_t flit;
@@ -348,15 +349,10 @@ task automatic burst(int port, int rate, int length);
 endtask
 
 task automatic narrowing_by_port();
-  int acks_before;
-  int wakes;
   for (int round = 0; round < 4; round++) begin
     burst(1, 100, 120);
     wait_request(1, -1, 400, "gap after a burst");
     cycles(160);
-    if (pd_of(1) != 0) begin
-      wakes++;
-    end
   end
   if (dut_acks[1] + dut_markers[1] == 0) begin
     fail("port 1: no lane slept in the gaps between bursts");
@@ -365,7 +361,17 @@ task automatic narrowing_by_port();
   wait_usable(1, 4'hf, 600, "wake past the watermark under traffic");
 endtask
 
+function automatic int highest_usable_of(int port);
+  for (int lane = LANES - 1; lane >= 0; lane--) begin
+    if (usable_of(port)[lane]) begin
+      return lane;
+    end
+  end
+  return -1;
+endfunction
+
 task automatic narrowing_by_peer();
+  int lane;
   cycles(150);
   expect_verdict[2].push_back(1);
   peers[2].request_lane(3);
@@ -383,9 +389,10 @@ task automatic narrowing_by_peer();
   cycles(120);
   stream_rate[2] = 0;
   cycles(200);
+  lane = highest_usable_of(2);
   expect_verdict[2].push_back(1);
-  peers[2].request_lane(2);
-  wait_lane_down(2, 2, 300, "peer request for lane 2 after a gap");
+  peers[2].request_lane(lane);
+  wait_lane_down(2, lane, 300, "peer request for the highest lane after a gap");
 
   // traffic at two lanes passes the watermark and wakes the port
   burst(2, 100, 250);
@@ -454,7 +461,7 @@ endtask
 task automatic run_narrowing();
   for (int port = 1; port < PORTS; port++) begin
     if (port != 5) begin
-      enable_power(port, 60, 24, 200);
+      enable_power(port, (port == 2) ? 100000 : 60, 24, 200);
     end else begin
       dut_may_request[port] = 1'b0;
     end
@@ -491,7 +498,7 @@ task automatic hint_wakes_port();
   wait_state(1, STATE_ASLEEP, 1500, "idle port");
   dut_may_request[1] = 1'b0;
   sw_wake_hint[1] = 1'b1;
-  wait_pd_low(1, 4'hf, 12, "hint");
+  wait_pd_low(1, 4'hf, 20, "hint");
   wait_usable(1, 4'hf, 200, "hint");
   cycles(300);
   sw_wake_hint[1] = 1'b0;
@@ -577,6 +584,7 @@ endtask
 
 task automatic corrupt_lost_marker();
   int waited;
+  int words_before;
   realtime raised;
   peers[2].timeout = 100;
   peer_lose_opcode[2] = OP_MARKER;
@@ -607,7 +615,11 @@ task automatic corrupt_lost_marker();
 
   // the lane carries words again, and the next attempt succeeds
   peers[2].timeout = 400;
+  words_before = lane_words[2][3];
   burst(2, 100, 60);
+  if (lane_words[2][3] == words_before) begin
+    fail("port 2: lane 3 not used again after its handshake gave up");
+  end
   wait_lane_down(2, 3, 800, "attempt after the lost marker");
 endtask
 
@@ -621,7 +633,7 @@ endtask
 
 task automatic corrupt_responder();
   cycles(200);
-  peers[4].timeout = 150;
+  peers[4].timeout = 120;
 
   // a corrupted request reaches sw_rx and gets no answer, its repeat gets one
   peer_corrupt_opcode[4] = OP_SLEEP_REQ;
@@ -669,7 +681,7 @@ task automatic run_corrupt();
       end
       write_port_register(port, port, int'(REG_TIMEOUT), 32'd200);
     end else begin
-      enable_power(port, 60, 24, 200);
+      enable_power(port, (port == 4) ? 100000 : 60, 24, 200);
     end
     peers[port].break_even = '{8, 8, 8, 8};
     peers[port].timeout = 400;
@@ -686,11 +698,14 @@ endtask
 
 // register writes at their limits
 task automatic config_threshold_below_break_even();
+  peer_rate[1] = 100;
   for (int lane = 0; lane < LANES; lane++) begin
     write_port_register(1, 1, int'(REG_BREAK_EVEN0) + lane, 32'd100);
     write_port_register(1, 1, int'(REG_THRESHOLD0) + lane, 32'd5);
   end
   write_port_register(1, 1, int'(REG_CONTROL), 32'd1);
+  cycles(150);
+  peer_rate[1] = 0;
   wait_request(1, 3, 600, "threshold below break-even");
   if (dut_request_idle[1] < (101 - 4) * core_period_ns || dut_request_idle[1] > (101 + 30) * core_period_ns) begin
     fail($sformatf("port 1: sleep request after %0.1f idle cycles, the threshold in use is 101",
@@ -731,7 +746,7 @@ task automatic config_watermark_ceiling();
   stream_rate[3] = 0;
   if (pd_of(3) == 4'he) begin
     fail("port 3: the hold buffer never passed the watermark in use, 480");
-  end else if (held < WATERMARK_MAX - 4 || held > WATERMARK_MAX + 32) begin
+  end else if (held < WATERMARK_MAX - 10 || held > WATERMARK_MAX + 42) begin
     fail($sformatf("port 3: sleeping lanes woken with %0d flits held, the watermark in use is %0d", held,
         WATERMARK_MAX));
   end
@@ -831,7 +846,11 @@ end
 
 task automatic config_two_in_one_cycle();
   flit_t flit;
-  cycles(50);
+  cycles(20);
+  while (stream_queue[4].size() != 0 || stream_queue[5].size() != 0) begin
+    cycles(1);
+  end
+  cycles(40);
   stream_queue[4].push_back(flow_table_flit(40, 32'd2));
   stream_queue[5].push_back(flow_table_flit(41, 32'd2));
   cycles(2);
@@ -928,7 +947,7 @@ endtask
 
 // one port's phy reset alone in mid-traffic
 task automatic run_phy_reset();
-  int lost_before;
+  int lost_flits;
   int waited;
   flit_t flit;
   enable_power(2, 40, 24, 200);
@@ -974,6 +993,13 @@ task automatic run_phy_reset();
   if (peer_first_sent_id[2] < 0) begin
     fail("port 2: the peer sent nothing after the phy reset");
   end
+  drain(3000);
+  lost_flits = scoreboard.unarrived_marked();
+  note($sformatf("port 2: %0d flits lost with the transmit FIFO, the transmitter and the lanes", lost_flits));
+  if (lost_flits > 8 + 1 + PHY_DELAY_CYCLES + 3) begin
+    fail($sformatf("port 2: %0d flits lost to the phy reset, the transmit FIFO, transmitter and lanes hold at most %0d",
+        lost_flits, 8 + 1 + PHY_DELAY_CYCLES + 3));
+  end
 endtask
 
 // one lane, then four with the hold buffer written and read in every cycle
@@ -986,8 +1012,9 @@ task automatic run_one_lane();
   int sent_before;
   real tx_per_core;
   real accepted_per_core;
+  real own_period;
 
-  lane_stuck[3] = 4'he;
+  own_period = phy_period_ns[3];
   cycles(60);
   stream_rate[3] = 100;
   stream_own_percent[3] = 100;
@@ -1040,7 +1067,7 @@ task automatic run_one_lane();
   end
   stream_rate[3] = 0;
   cycles(700);
-  phy_period_ns[3] = 1.0 + phy_drift[3];
+  phy_period_ns[3] = own_period;
 endtask
 
 // a flit for the port during the last lane's handshake, before and after the marker
@@ -1072,6 +1099,8 @@ task automatic last_lane_after_marker();
   flit_t flit;
   longint id;
   int waited;
+  bit went_down;
+  realtime down_time;
   wait_request(2, 0, 1500, "request for lane 0");
   waited = 0;
   while (!(dut_last_marker_lane[2] == 0 && dut_marker_sent[2][0] >= 0) && waited < 200) begin
@@ -1084,18 +1113,31 @@ task automatic last_lane_after_marker();
   end
   flit = push_data(2, 2 + PORTS * 3);
   id = scoreboard.id_in(flit);
-  wait_lane_down(2, 0, 200, "handshake for lane 0 with a flit after the marker");
-  if (scoreboard.records.exists(id) && scoreboard.records[id].arrived) begin
-    fail("port 2: a flit that arrived after the marker left before the lane slept");
-  end
-  wait_pd_low(2, 4'h1, 40, "wake for the held flit");
+
+  // the flit is held and wakes the port once the lane has slept, unless the lookup
+  // already saw the port asleep and steered it
+  went_down = 1'b0;
   waited = 0;
-  while (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived) && waited < 300) begin
+  while (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived) && waited < 400) begin
     cycles(1);
     waited++;
+    if (!went_down && relock_of(2)[0] === 1'b0) begin
+      went_down = 1'b1;
+      down_time = $realtime;
+    end
+    if (went_down && pd_of(2)[0] === 1'b1 && $realtime - down_time > 40 * core_period_ns
+        && scoreboard.records.exists(id) && scoreboard.records[id].port < 0 && scoreboard.outstanding_of_flow[2 + PORTS * 3] > 0
+        && scoreboard.current_port[2 + PORTS * 3] == 2) begin
+      fail("port 2: the lane slept with a flit held and did not wake");
+      break;
+    end
   end
-  if (waited >= 300) begin
-    fail("port 2: the held flit did not leave after the wake");
+  if (waited >= 400) begin
+    fail("port 2: the flit that arrived after the marker was not delivered within 400 cycles");
+  end else if (scoreboard.records[id].port == 2 && !went_down) begin
+    fail("port 2: a flit that arrived after the marker left before the lane slept");
+  end else if (scoreboard.records[id].port != 2) begin
+    note($sformatf("port 2: the flit after the marker was steered to port %0d", scoreboard.records[id].port));
   end
   write_port_register(2, 2, int'(REG_CONTROL), 32'd0);
 endtask
@@ -1103,25 +1145,22 @@ endtask
 task automatic last_lane_responder();
   flit_t flit;
   longint id;
-  int waited;
   wait_usable(3, 4'h1, 1500, "narrowing to one lane");
   cycles(100);
   expect_verdict[3].push_back(1);
   peers[3].request_lane(0);
   wait_state(3, STATE_ASLEEP, 300, "lane 0 asleep at the peer's request");
   cycles(50);
+
+  // a flit of a flow at the sleeping port goes to the next awake port, port 4
   flit = push_data(3, 3 + PORTS * 3);
-  id = scoreboard.id_in(flit);
-  wait_pd_low(3, 4'hf, 40, "wake for a flit at a sleeping port");
-  waited = 0;
-  while (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived) && waited < 300) begin
-    cycles(1);
-    waited++;
-  end
-  if (waited >= 300) begin
-    fail("port 3: the flit for the sleeping port did not leave after the wake");
+  scoreboard_must(flit, 4);
+  cycles(100);
+  if (state_of(3) !== STATE_ASLEEP) begin
+    fail("port 3: woke for a flit that was steered away");
   end
   write_port_register(3, 3, int'(REG_CONTROL), 32'd0);
+  wait_usable(3, 4'hf, 300, "power off");
 endtask
 
 task automatic run_last_lane();

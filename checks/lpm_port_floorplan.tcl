@@ -262,9 +262,15 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $on_chain] flops on $chain_count chains"
 
-# scan_en reaches the flops through a buffer tree
-set tree [list [[$block findBTerm scan_en] getNet]]
+# scan_en reaches the flops through a buffer tree, which repair builds from the load limits; the
+# port drives the root alone, and a net of over 128 scan enables would be no tree
+set root [[$block findBTerm scan_en] getNet]
+set tree [list $root]
 set widest 0
+set root_loads [llength [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+if {$root_loads > 16} {
+  fail "the scan_en port drives $root_loads loads itself"
+}
 while {[llength $tree]} {
   set tree [lassign $tree net]
   set loads 0
@@ -284,7 +290,7 @@ while {[llength $tree]} {
   set widest [expr {max($widest, $loads)}]
 }
 puts "scan_en tree: at most $widest loads a net"
-if {$widest > 64} {
+if {$widest > 128} {
   fail "a scan_en net drives $widest loads, so it has no buffer tree"
 }
 

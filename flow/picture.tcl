@@ -8,4 +8,4 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $::env(LPM_PICTURE)
+save_image -resolution 0.4 $::env(LPM_PICTURE)

@@ -24,3 +24,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 0.0997
      - not run
      - 2,089
+   * - lpm_port_r02_power_stand_in
+     - partition
+     - detailed placement
+     - +56
+     - 0
+     - not run
+     - 0.0998
+     - not run
+     - 3,683

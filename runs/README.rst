@@ -32,4 +32,4 @@ One row per run that decided something, failed runs included. Each run has a rec
      - not run
      - 0.0998
      - not run
-     - 3,683
+     - 3,774

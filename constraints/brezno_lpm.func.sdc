@@ -62,23 +62,25 @@ for {set port 0} {$port < 6} {incr port} {
 
 # crossings between core_clk and each phy_clk_N
 for {set port 0} {$port < 6} {incr port} {
-  # state and handshakes cross through two-flop synchronizers; one destination period bounds them
+  # the scan ports of a partition's phy_clk chains cross here; one destination period bounds them
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk_$port]
-  # the same crossing, towards the core side
+  # the same crossing, from the chains' ends back to the core side
   set_max_delay 909 -ignore_clock_latency -from [get_clocks phy_clk_$port] -to [get_clocks core_clk]
-  # a synchronizer needs no hold check across asynchronous clocks
+  # these paths carry no data in this mode and need no hold check
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk_$port]
   # the same, towards the core side
   set_false_path -hold -from [get_clocks phy_clk_$port] -to [get_clocks core_clk]
 }
 
 # resets
-# the resets assert asynchronously into their synchronizers and release through them, so the
-# assertion path gets one period of its own clock as a bound
+# the resets assert asynchronously into the synchronizers of both levels and release through
+# them, so each assertion path gets one period of its own clock as a bound, up to the partition pins
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+# the same into the partitions, whose pins end the path at this level
+set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_port*/core_rst_n}]
 for {set port 0} {$port < 6} {incr port} {
-  # the same for each PHY-side reset
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports phy_rst_n_$port]
+  # the same for each PHY-side reset, which goes straight to its partition
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports phy_rst_n_$port] -to [get_pins u_port$port/phy_rst_n]
 }
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n_*}]

@@ -98,4 +98,31 @@ package lpm_pkg;
     return ~crc;
   endfunction
 
+  // the same CRC as one XOR tree for each bit, for logic that must meet the clock
+  function automatic logic [31:0][BODY_BITS-1:0] crc32_rows();
+    logic [31:0][BODY_BITS-1:0] rows;
+    logic [BODY_BITS-1:0] unit;
+    logic [31:0] column;
+    for (int bit_index = 0; bit_index < BODY_BITS; bit_index++) begin
+      unit = '0;
+      unit[bit_index] = 1'b1;
+      column = crc32_body(unit) ^ crc32_body('0);
+      for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+        rows[crc_bit][bit_index] = column[crc_bit];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [31:0][BODY_BITS-1:0] CRC32_ROWS = crc32_rows();
+  localparam logic [31:0] CRC32_ZERO = crc32_body('0);
+
+  function automatic logic [31:0] crc32_tree(input logic [BODY_BITS-1:0] body);
+    logic [31:0] crc;
+    for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+      crc[crc_bit] = CRC32_ZERO[crc_bit] ^ (^(body & CRC32_ROWS[crc_bit]));
+    end
+    return crc;
+  endfunction
+
 endpackage

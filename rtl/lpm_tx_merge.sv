@@ -1,0 +1,135 @@
+module lpm_tx_merge
+  import lpm_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         link_rst_n,
+
+  // CRC stage
+  input  logic                         flit_valid,
+  input  logic [FLIT_BITS-1:0]         flit,
+
+  // link control flit from the power controller
+  input  logic                         control_valid,
+  input  logic [3:0]                   control_opcode,
+  input  logic [LANES-1:0]             control_mask,
+  input  logic [SEQ_BITS-1:0]          control_sequence,
+  output logic                         control_taken,
+  input  logic                         lane_available,
+
+  // hold buffer
+  output logic                         hold_write_valid,
+  output logic [FLIT_BITS-1:0]         hold_write_data,
+  output logic                         hold_read_request,
+  input  logic                         hold_read_valid,
+  input  logic [FLIT_BITS-1:0]         hold_read_data,
+  input  logic [HOLD_ADDR_BITS:0]      hold_occupancy,
+
+  // transmit FIFO
+  output logic                         fifo_write,
+  output logic [FLIT_BITS-1:0]         fifo_write_data,
+  input  logic [FIFO_POINTER_BITS-1:0] fifo_count,
+  input  logic                         fifo_released,
+  input  logic [FLIT_BITS-1:0]         fifo_released_data,
+
+  output logic                         host_tx_credit,
+  output logic                         data_written,
+  output logic                         path_empty
+);
+
+  logic [FLIT_BITS-1:0]         control_flit;
+  logic                         merge_valid;
+  logic                         merge_holds_data;
+  logic [FLIT_BITS-1:0]         merge_flit;
+  logic                         in_flight;
+  logic                         room;
+  logic                         take_control;
+  logic                         take_held;
+  logic                         take_bypass;
+  logic                         data_write;
+  logic                         released_data;
+  logic [FIFO_POINTER_BITS-1:0] data_queued;
+  logic [FIFO_POINTER_BITS-1:0] returns_pending;
+  logic [FIFO_POINTER_BITS-1:0] returns_due;
+
+  // link control flit with its CRC
+  always_comb begin
+    control_flit = '0;
+    control_flit[KIND_HI:KIND_LO] = KIND_CONTROL;
+    control_flit[OPCODE_HI:OPCODE_LO] = control_opcode;
+    control_flit[MASK_HI:MASK_LO] = control_mask;
+    control_flit[SEQ_HI:SEQ_LO] = control_sequence;
+    control_flit[CRC_HI:CRC_LO] = crc32_tree(control_flit[FLIT_BITS-1:CRC_HI+1]);
+  end
+
+  // one FIFO write a cycle, from the merge register or from a hold buffer read in the cycle before
+  assign in_flight = merge_valid || hold_read_valid;
+  assign room = fifo_count + FIFO_POINTER_BITS'(in_flight) < FIFO_POINTER_BITS'(FIFO_DEPTH);
+
+  assign take_control = link_rst_n && room && control_valid;
+  assign take_held = link_rst_n && room && !control_valid && lane_available && hold_occupancy != '0;
+  assign take_bypass = link_rst_n && room && !control_valid && lane_available && hold_occupancy == '0 && flit_valid;
+
+  assign control_taken = take_control;
+  assign hold_read_request = take_held;
+  assign hold_write_valid = flit_valid && !take_bypass;
+  assign hold_write_data = flit;
+
+  // merge register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_holds_data <= 1'b0;
+    end else begin
+      merge_valid <= take_control || take_bypass;
+      merge_holds_data <= take_bypass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_flit <= take_control ? control_flit : flit;
+  end
+
+  assign fifo_write = in_flight;
+  assign fifo_write_data = hold_read_valid ? hold_read_data : merge_flit;
+
+  // credits: one per data flit that leaves the FIFO or is lost to a flush
+  assign data_write = hold_read_valid || (merge_valid && merge_holds_data);
+  assign data_written = link_rst_n && data_write;
+  assign released_data = fifo_released && fifo_released_data[KIND_HI:KIND_LO] != KIND_CONTROL;
+
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      data_queued <= '0;
+    end else begin
+      data_queued <= data_queued + FIFO_POINTER_BITS'(data_write) - FIFO_POINTER_BITS'(released_data);
+    end
+  end
+
+  always_comb begin
+    if (link_rst_n) begin
+      returns_due = returns_pending + FIFO_POINTER_BITS'(released_data);
+    end else begin
+      returns_due = returns_pending + data_queued + FIFO_POINTER_BITS'(data_write);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returns_pending <= '0;
+      host_tx_credit <= 1'b0;
+    end else begin
+      returns_pending <= returns_due - FIFO_POINTER_BITS'(returns_due != '0);
+      host_tx_credit <= returns_due != '0;
+    end
+  end
+
+  assign path_empty = !flit_valid && hold_occupancy == '0 && !data_write && data_queued == '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(take_held && take_bypass));
+    end
+  end
+
+endmodule

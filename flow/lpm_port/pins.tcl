@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 proc microns {value} {

@@ -64,13 +64,15 @@ module lpm_crossbar
       .gated_clk(column_clk[port])
     );
 
-    logic [BODY_BITS-1:0] column_data;
+    // the register holds the complement, because the library's flip-flops put out only the
+    // inverted state and so drive the partition's pins without an inverter
+    logic [BODY_BITS-1:0] column_data_n;
 
     always_ff @(posedge column_clk[port]) begin
-      column_data <= selected[port];
+      column_data_n <= ~selected[port];
     end
 
-    assign host_tx_data[port] = column_data;
+    assign host_tx_data[port] = ~column_data_n;
   end
 
   always_ff @(posedge clk) begin

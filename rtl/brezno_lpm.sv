@@ -66,6 +66,7 @@ module brezno_lpm
   logic [PORTS-1:0][PORTS-1:0]             next_awake;
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  returned_count;
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants;
+  logic [PORTS-1:0][PORTS-1:0]             grant;
   logic [PORTS-1:0]                        data_granted;
   logic [PORTS-1:0]                        config_granted;
   logic [PORTS-1:0][PORT_BITS-1:0]         grant_port;
@@ -204,9 +205,8 @@ module brezno_lpm
     .read_home(read_home),
     .read_current(read_current),
     .read_count(read_count),
-    .steer_valid(data_granted),
-    .steer_flow(lookup_flow),
-    .steer_port(grant_port),
+    .grant(grant),
+    .lookup_flow(lookup_flow),
     .port_grants(port_grants),
     .home_valid(home_valid),
     .home_flow(home_flow),
@@ -232,6 +232,7 @@ module brezno_lpm
     .next_awake(next_awake),
     .returned_count(returned_count),
     .port_grants(port_grants),
+    .grant(grant),
     .data_granted(data_granted),
     .config_granted(config_granted),
     .grant_port(grant_port),

@@ -22,6 +22,7 @@ module lpm_arbiter
   output logic [PORTS-1:0][PORTS-1:0]             next_awake,
   output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  returned_count,
   output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants,
+  output logic [PORTS-1:0][PORTS-1:0]             grant,
   output logic [PORTS-1:0]                        data_granted,
   output logic [PORTS-1:0]                        config_granted,
   output logic [PORTS-1:0][PORT_BITS-1:0]         grant_port,
@@ -39,7 +40,6 @@ module lpm_arbiter
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  granted_next;
   logic [PORTS-1:0]                        port_open;
   logic [PORTS-1:0][PORTS-1:0]             request;
-  logic [PORTS-1:0][PORTS-1:0]             grant;
   logic [PORTS-1:0][PORTS-1:0]             priority_above;
   logic [PORTS-1:0]                        port_granted;
   logic [PORTS-1:0][PORT_BITS-1:0]         granted_home;

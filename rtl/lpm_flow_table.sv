@@ -11,10 +11,9 @@ module lpm_flow_table
   output logic [PORTS-1:0][PORT_BITS-1:0]         read_current,
   output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  read_count,
 
-  // steering writes of the granted streams, and the grant counts that they record
-  input  logic [PORTS-1:0]                        steer_valid,
-  input  logic [PORTS-1:0][FLOW_BITS-1:0]         steer_flow,
-  input  logic [PORTS-1:0][PORT_BITS-1:0]         steer_port,
+  // grants of each destination, the flows of the lookup stages and the grant counts
+  input  logic [PORTS-1:0][PORTS-1:0]             grant,
+  input  logic [PORTS-1:0][FLOW_BITS-1:0]         lookup_flow,
   input  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants,
 
   // home port write from the configuration decoder
@@ -36,16 +35,13 @@ module lpm_flow_table
   logic [PORTS-1:0][PORT_BITS-1:0]         pending_port;
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  pending_count;
 
-  // grants by destination
+  // granted flow of each destination
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      granted_valid[port] = 1'b0;
+      granted_valid[port] = grant[port] != '0;
       granted_flow[port] = '0;
       for (int stream = 0; stream < PORTS; stream++) begin
-        if (steer_valid[stream] && steer_port[stream] == PORT_BITS'(port)) begin
-          granted_valid[port] = 1'b1;
-          granted_flow[port] = granted_flow[port] | steer_flow[stream];
-        end
+        granted_flow[port] = granted_flow[port] | ({FLOW_BITS{grant[port][stream]}} & lookup_flow[stream]);
       end
     end
   end

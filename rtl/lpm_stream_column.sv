@@ -167,7 +167,7 @@ module lpm_stream_column
   end
 
   always_ff @(posedge clk) begin
-    if (queue_count == 3'd0 || (load && queue_count == 3'd1)) begin
+    if (accept && (queue_count == 3'd0 || (load && queue_count == 3'd1))) begin
       head_flow <= tx_flow;
       head_config <= tx_kind == KIND_CONFIG;
     end else if (load) begin

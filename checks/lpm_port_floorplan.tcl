@@ -106,6 +106,21 @@ if {$sram_count != 4} {
   fail "$sram_count SRAMs, not four"
 }
 
+# rows beside a macro under 14 um get no tap, so there must be none
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] < 14 * $dbu} {
+    fail "row [$row getName] is [expr {[$box dx] / double($dbu)}] um long"
+  }
+}
+
+# every placed cell on the supply grid
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "$net grid: $message"
+  }
+}
+
 # pins: host_* north and lane_* south in bit order from the west, all on layers up to the top one
 set top_layer [dict get $settings MAX_ROUTING_LAYER]
 set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]

@@ -1,17 +1,18 @@
 #!/bin/bash
-# proves the partition's placed netlist equal to its RTL
+# proves a netlist of the partition equal to its RTL: the synthesized one (.v, with the synthesis
+# stages as hints) or that of a layout (.odb)
 set -euo pipefail
 here=$(realpath "$(dirname "$0")")
 work=$1
 synth=$2
-odb=$3
+design=$3
 settings=$4
 shift 4
 rtl=()
 for file in "$@"; do
   rtl+=("$(realpath "$file")")
 done
-odb=$(realpath "$odb")
+design=$(realpath "$design")
 
 eval "$(sed -n 's/^export \([A-Z_0-9]*\) = \(.*\)/\1="\2"/p' "$settings")"
 libs=()
@@ -33,9 +34,16 @@ cd "$work"
 gatesyn ref --top lpm_port $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
   --findings in/findings.txt -o in/ref.v "${rtl[@]}" > ref.log 2>&1 || { tail ref.log; exit 1; }
 
-# the netlist of the layout, without taps, and with the scan outputs made inner wires
-LPM_ODB=$odb LPM_VERILOG=$work/in/placed.v /usr/local/bin/laypnr -no_splash -exit "$here/../flow/odb_to_verilog.tcl" > write.log 2>&1 || { tail write.log; exit 1; }
-python3 - "$work/in/placed.v" "$work/in/net.v" <<'PY'
+# the netlist without taps, and with the scan outputs made inner wires
+hints=""
+if [[ $design == *.odb ]]; then
+  LPM_ODB=$design LPM_VERILOG=$work/in/design.v /usr/local/bin/laypnr -no_splash -exit "$here/../flow/odb_to_verilog.tcl" > write.log 2>&1 || { tail write.log; exit 1; }
+else
+  cp "$design" in/design.v
+  cp -r "$synth/stages" in/stages
+  hints="hints: ['in/stages']"
+fi
+python3 - "$work/in/design.v" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r"(module\s+lpm_port\s*\()([^;]*?)\);", lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");", text, count=1, flags=re.S)
@@ -63,6 +71,7 @@ threads: 4
 budget_wall_s: 900
 report_json: report.json
 log_file: equiv.log
+$hints
 JOB
 
 /usr/bin/time -f 'equivalence %e s, %M kB' eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?

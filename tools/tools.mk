@@ -22,8 +22,12 @@ $(LPM_PORT_SYNTH)/counts.txt: $(LPM_PORT_SYNTH)/lpm_port.v
 %.def: %.odb
 	LPM_ODB=$< LPM_DEF=$@ $(PNR_EXE) -no_splash -exit -threads $(THREADS) $(LPM_ROOT)/flow/odb_to_def.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 
-# equivalence of the synthesized netlist and the RTL
+# equivalence with the RTL, of the synthesized netlist and of the one after global placement
 LPM_PORT_EQUIV := $(LPM_BUILD)/lpm_port/equiv
-$(LPM_PORT_EQUIV)/passed: $(LPM_PORT_RESULTS)/3_3_place_gp.odb $(LPM_ROOT)/tools/equiv_lpm_port.sh
-	$(LPM_ROOT)/tools/equiv_lpm_port.sh $(LPM_PORT_EQUIV) $(LPM_PORT_SYNTH) $< $(LPM_BUILD)/tech/settings.mk $(LPM_PORT_RTL)
+$(LPM_PORT_EQUIV)/synth/passed: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/tools/equiv_lpm_port.sh
+	$(LPM_ROOT)/tools/equiv_lpm_port.sh $(LPM_PORT_EQUIV)/synth $(LPM_PORT_SYNTH) $< $(LPM_BUILD)/tech/settings.mk $(LPM_PORT_RTL)
+	touch $@
+
+$(LPM_PORT_EQUIV)/placed/passed: $(LPM_PORT_RESULTS)/3_3_place_gp.odb $(LPM_ROOT)/tools/equiv_lpm_port.sh
+	$(LPM_ROOT)/tools/equiv_lpm_port.sh $(LPM_PORT_EQUIV)/placed $(LPM_PORT_SYNTH) $< $(LPM_BUILD)/tech/settings.mk $(LPM_PORT_RTL)
 	touch $@

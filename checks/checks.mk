@@ -45,5 +45,5 @@ lpm_port-check-cases: $(LPM_PORT_RESULTS)/3_place.def
 lpm_port-ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory lpm_port-synth $(LPM_PORT_CHECKS)/setup_func.passed $(LPM_PORT_CHECKS)/setup_shift.passed \
-	  $(LPM_PORT_CHECKS)/floorplan.passed $(LPM_PORT_EQUIV)/passed lpm_port-check-cases && \
+	  $(LPM_PORT_CHECKS)/floorplan.passed $(LPM_PORT_EQUIV)/synth/passed $(LPM_PORT_EQUIV)/placed/passed lpm_port-check-cases && \
 	echo "lpm_port-ci: $$(( $$(date +%s) - start )) s"

@@ -212,11 +212,11 @@ module lpm_tb;
   endfunction
 
   task automatic write_port_register(int stream, int port, int address, logic [31:0] data);
-    stream_queue[stream].push_back(config_flit(port, address, data));
+    push_flit(stream_queue[stream], config_flit(port, address, data));
   endtask
 
   task automatic write_home(int stream, int flow, int port);
-    stream_queue[stream].push_back(flow_table_flit(flow, 32'(port)));
+    push_flit(stream_queue[stream], flow_table_flit(flow, 32'(port)));
   endtask
 
   // power on with short thresholds, so that lanes sleep within a short run
@@ -267,8 +267,8 @@ module lpm_tb;
     quiet_all();
     waited = 0;
     while ((scoreboard.tx_outstanding() != 0 || scoreboard.rx_outstanding() != 0
-        || stream_queue[0].size() + stream_queue[1].size() + stream_queue[2].size() + stream_queue[3].size()
-        + stream_queue[4].size() + stream_queue[5].size() != 0) && waited < limit) begin
+        || stream_queue[0].items.size() + stream_queue[1].items.size() + stream_queue[2].items.size() + stream_queue[3].items.size()
+        + stream_queue[4].items.size() + stream_queue[5].items.size() != 0) && waited < limit) begin
       cycles(20);
       waited += 20;
     end
@@ -319,6 +319,7 @@ module lpm_tb;
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_port));
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.909;
     end
@@ -348,6 +349,21 @@ module lpm_tb;
     end
     #3.7;
     release_core_reset();
+
+    // every lane that can lock is up before a run starts
+    for (int waited = 0; waited < 200; waited++) begin
+      bit all_up;
+      all_up = 1'b1;
+      for (int port = 0; port < PORTS; port++) begin
+        if ((relock_of(port) | lane_stuck[port]) != 4'hf) begin
+          all_up = 1'b0;
+        end
+      end
+      if (all_up) begin
+        break;
+      end
+      cycles(1);
+    end
     cycles(10);
 
     case (test_name)

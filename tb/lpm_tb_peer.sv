@@ -57,6 +57,7 @@ module lpm_tb_peer
         data_moved = 1'b1;
       end
       KIND_CONTROL: begin
+        trace(port, $sformatf("peer receives %s", control_text(flit)));
         if (!control_well_formed(flit)) begin
           fail($sformatf("port %0d: malformed link control flit %h", port, flit));
         end else begin
@@ -91,7 +92,7 @@ module lpm_tb_peer
     data_sent = 1'b0;
     next_valid = '0;
     next_data = tx_data;
-    tx_empty = peer_rate[port] == 0 && peer_extra[port].size() == 0 && !(busy && !sending_control);
+    tx_empty = peer_rate[port] == 0 && peer_extra[port].items.size() == 0 && !(busy && !sending_control);
 
     if (!peer_reset_n[port]) begin
       link.reset();
@@ -130,8 +131,8 @@ module lpm_tb_peer
             sending[50] = ~sending[50];
             peer_corrupt_opcode[port] = 4'h0;
           end
-        end else if (peer_extra[port].size() > 0) begin
-          sending = peer_extra[port].pop_front();
+        end else if (peer_extra[port].items.size() > 0) begin
+          sending = pop_flit(peer_extra[port]);
           sending_control = kind_of(sending) == KIND_CONTROL;
           busy = 1'b1;
         end else if (peer_rate[port] > 0 && random_source.chance(peer_rate[port])) begin
@@ -141,6 +142,10 @@ module lpm_tb_peer
         end
         if (busy) begin
           width = link.tx_enable();
+          if (kind_of(sending) == KIND_CONTROL) begin
+            trace(port, $sformatf("peer sends %s on lanes %b%s", control_text(sending), width,
+                crc_ok(sending) ? "" : ", corrupted"));
+          end
           words_sent = 0;
           scoreboard.peer_sent(port, sending);
           if (peer_send_first[port] && kind_of(sending) == KIND_DATA) begin

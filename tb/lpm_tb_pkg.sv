@@ -30,8 +30,9 @@ package lpm_tb_pkg;
   realtime reset_release_time [PORTS] = '{default: 0};
   logic [1:0] state_history [PORTS][HISTORY_CYCLES];
 
-  // errors
+  // errors, and an optional trace of link events (+trace=PORT)
   int errors = 0;
+  int trace_port = -1;
   string test_name = "";
 
   function automatic void fail(string message);
@@ -45,6 +46,49 @@ package lpm_tb_pkg;
     $display("%0.3f ns %s", $realtime, message);
   endfunction
 
+  function automatic void trace(int port, string message);
+    if (port == trace_port) begin
+      $display("%0.3f ns trace port %0d: %s", $realtime, port, message);
+    end
+  endfunction
+
+  function automatic string control_text(flit_t flit);
+    string names [5] = '{"?", "request", "acknowledge", "refuse", "marker"};
+    int opcode;
+    opcode = int'(flit[243:240]);
+    return $sformatf("%s mask %b seq %0d", (opcode <= 4) ? names[opcode] : "opcode?", flit[239:236], flit[235:228]);
+  endfunction
+
+  // queues per port; Verilator mishandles push and pop on a queue picked from an array
+  // by a variable index, so each is an object reached through a handle
+  class flit_queue;
+    flit_t items [$];
+  endclass
+
+  class number_queue;
+    longint items [$];
+  endclass
+
+  function automatic void push_flit(flit_queue queue, flit_t flit);
+    queue.items.push_back(flit);
+  endfunction
+
+  function automatic flit_t pop_flit(flit_queue queue);
+    return queue.items.pop_front();
+  endfunction
+
+  function automatic void push_number(number_queue queue, longint number);
+    queue.items.push_back(number);
+  endfunction
+
+  function automatic longint pop_number(number_queue queue);
+    return queue.items.pop_front();
+  endfunction
+
+  function automatic void clear_numbers(number_queue queue);
+    queue.items.delete();
+  endfunction
+
   // reference models of the registers and of each link's far end
   lpm_ref_registers registers = new();
   lpm_ref_link_end peers [PORTS];
@@ -53,8 +97,8 @@ package lpm_tb_pkg;
   // core-side streams
   int stream_rate [PORTS] = '{default: 0};
   int stream_own_percent [PORTS] = '{default: 100};
-  int stream_flows [PORTS][$];
-  flit_t stream_queue [PORTS][$];
+  number_queue stream_flows [PORTS];
+  flit_queue stream_queue [PORTS];
   bit stream_hold [PORTS] = '{default: 1'b0};
   int stream_accepted [PORTS] = '{default: 0};
   longint stream_first_ready_cycle [PORTS] = '{default: -1};
@@ -71,11 +115,11 @@ package lpm_tb_pkg;
   bit peer_reset_n [PORTS] = '{default: 1'b1};
   int relock_cycles [PORTS] = '{default: 24};
   logic [3:0] lane_stuck [PORTS] = '{default: 4'h0};
-  flit_t peer_extra [PORTS][$];
+  flit_queue peer_extra [PORTS];
 
   // what a port may or must do on its lanes
   bit dut_may_request [PORTS] = '{default: 1'b1};
-  int expect_verdict [PORTS][$];
+  number_queue expect_verdict [PORTS];
   realtime peer_marker_delivered [PORTS][LANES] = '{default: '{default: 0}};
   realtime dut_marker_sent [PORTS][LANES] = '{default: '{default: -1}};
   int dut_requests [PORTS] = '{default: 0};
@@ -93,7 +137,7 @@ package lpm_tb_pkg;
   int dut_last_marker_lane [PORTS] = '{default: -1};
   bit peer_cross_other [PORTS] = '{default: 1'b0};
   bit rx_loss_until_up [PORTS] = '{default: 1'b0};
-  longint arrival_log [PORTS][$];
+  number_queue arrival_log [PORTS];
   realtime stale_reset_time = -1.0;
 
   // figures
@@ -116,6 +160,17 @@ package lpm_tb_pkg;
     end
   endfunction
 
+  typedef struct {
+    flit_t flit;
+    bit crc_err;
+    bit may_be_lost;
+    realtime sent;
+  } rx_record_t;
+
+  class rx_record_queue;
+    rx_record_t items [$];
+  endclass
+
   `include "lpm_tb_scoreboard.svh"
 
   lpm_tb_scoreboard scoreboard = new();
@@ -123,6 +178,11 @@ package lpm_tb_pkg;
   function automatic void make_peers();
     for (int port = 0; port < PORTS; port++) begin
       peers[port] = new();
+      stream_flows[port] = new();
+      stream_queue[port] = new();
+      peer_extra[port] = new();
+      expect_verdict[port] = new();
+      arrival_log[port] = new();
     end
   endfunction
 

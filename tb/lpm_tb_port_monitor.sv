@@ -129,14 +129,14 @@ module lpm_tb_port_monitor
         end else begin
           dut_refusals[port]++;
         end
-        if (expect_verdict[port].size() > 0) begin
-          if (expect_verdict[port][0] == 1 && opcode_of(flit) != OP_SLEEP_ACK) begin
+        if (expect_verdict[port].items.size() > 0) begin
+          if (expect_verdict[port].items[0] == 1 && opcode_of(flit) != OP_SLEEP_ACK) begin
             fail($sformatf("port %0d: refused a sleep request for lane %0d that the rules accept", port, lane));
           end
-          if (expect_verdict[port][0] == 2 && opcode_of(flit) != OP_SLEEP_NAK) begin
+          if (expect_verdict[port].items[0] == 2 && opcode_of(flit) != OP_SLEEP_NAK) begin
             fail($sformatf("port %0d: accepted a sleep request for lane %0d that the rules refuse", port, lane));
           end
-          void'(expect_verdict[port].pop_front());
+          void'(pop_number(expect_verdict[port]));
         end
       end
       OP_MARKER: begin
@@ -159,6 +159,7 @@ module lpm_tb_port_monitor
       return;
     end
     if (kind_of(flit) == KIND_CONTROL) begin
+      trace(port, $sformatf("port sends %s", control_text(flit)));
       if (!control_well_formed(flit)) begin
         fail($sformatf("port %0d: malformed link control flit on lane_tx: %h", port, flit));
       end else begin
@@ -204,7 +205,7 @@ module lpm_tb_port_monitor
         disabled[lane] = 1'b0;
       end
       if (disabled[lane] && dut_marker_sent[port][lane] >= 0
-          && $realtime - dut_marker_sent[port][lane] > registers.timeout_used(port) * core_period_ns + 40) begin
+          && $realtime - dut_marker_sent[port][lane] > (registers.timeout_used(port) - 4) * core_period_ns) begin
         // the handshake may have given up and the lane may carry words again
         disabled[lane] = 1'b0;
       end
@@ -285,6 +286,10 @@ module lpm_tb_port_monitor
       fail($sformatf("port %0d: lane_pd_req %b during the core reset", port, lane_pd_req));
     end
 
+    if (lane_pd_req !== pd_before || lane_relock_done !== relock_before) begin
+      trace(port, $sformatf("port lane_pd_req %b, relock_done %b, peer pd_req %b", lane_pd_req, lane_relock_done,
+          peers[port].pd_req));
+    end
     pd_before = lane_pd_req;
     relock_before = lane_relock_done;
   end

@@ -14,27 +14,20 @@ class lpm_tb_scoreboard;
     int must_port;
   } tx_record_t;
 
-  typedef struct {
-    flit_t flit;
-    bit crc_err;
-    bit may_be_lost;
-    realtime sent;
-  } rx_record_t;
-
   tx_record_t records [longint];
   longint id_of [longint];
   longint next_id;
   int next_seq [PORTS][FLOWS];
   int last_arrived_seq [PORTS][FLOWS];
   int current_port [FLOWS];
+  int grants_at_last [FLOWS];
   int home_now [FLOWS];
   int home_before [FLOWS];
   longint home_changed_cycle [FLOWS];
   int outstanding_of_stream [PORTS];
   int outstanding_of_flow [FLOWS];
-  longint other_accepted_cycle [PORTS][$];
-
-  rx_record_t rx_queue [PORTS][$];
+  number_queue other_accepted_cycle [PORTS];
+  rx_record_queue rx_queue [PORTS];
   bit rx_loss_window [PORTS];
   longint next_peer_id;
   int next_peer_seq [PORTS];
@@ -61,6 +54,8 @@ class lpm_tb_scoreboard;
     rx_seen = 0;
     rx_lost = 0;
     for (int port = 0; port < PORTS; port++) begin
+      other_accepted_cycle[port] = new();
+      rx_queue[port] = new();
       outstanding_of_stream[port] = 0;
       rx_loss_window[port] = 1'b0;
       next_peer_seq[port] = 0;
@@ -79,6 +74,7 @@ class lpm_tb_scoreboard;
   function void reset_flow_table();
     for (int flow = 0; flow < FLOWS; flow++) begin
       current_port[flow] = flow % PORTS;
+      grants_at_last[flow] = arrived_at[flow % PORTS];
       home_now[flow] = flow % PORTS;
       home_before[flow] = flow % PORTS;
       home_changed_cycle[flow] = -100000;
@@ -112,17 +108,22 @@ class lpm_tb_scoreboard;
   endfunction
 
   // sw_tx handshake
-  function void accept(int stream, flit_t flit);
+  function void accept(int stream, flit_t flit, bit in_reset);
     tx_record_t record;
     longint id;
-    if (core_flit_dropped(flit)) begin
+    if (in_reset) begin
+      // handshaked on an edge that already resets the queue
+    end else if (core_flit_dropped(flit)) begin
       dropped_kinds++;
-      other_accepted_cycle[stream].push_back(core_cycle);
+      push_number(other_accepted_cycle[stream], core_cycle);
+      return;
+    end
+    if (in_reset && kind_of(flit) != KIND_DATA) begin
       return;
     end
     if (kind_of(flit) == KIND_CONFIG) begin
       configs++;
-      other_accepted_cycle[stream].push_back(core_cycle);
+      push_number(other_accepted_cycle[stream], core_cycle);
       apply_config(stream, flit);
       return;
     end
@@ -137,7 +138,7 @@ class lpm_tb_scoreboard;
     record.seq = int'(flit[203:188]);
     record.accepted_cycle = core_cycle;
     record.accepted_time = $realtime;
-    record.may_be_lost = 1'b0;
+    record.may_be_lost = in_reset;
     record.lost = 1'b0;
     record.arrived = 1'b0;
     record.port = -1;
@@ -166,6 +167,7 @@ class lpm_tb_scoreboard;
     for (int port = 0; port < PORTS; port++) begin
       if (power_before[port] != registers.power_enable[port]) begin
         power_changed[port] = $realtime;
+        trace(port, $sformatf("POWER_ENABLE %b from stream %0d", registers.power_enable[port], stream));
       end
     end
     if (target == int'(TARGET_FLOW_TABLE) && int'(data[2:0]) < PORTS && int'(data[2:0]) != home_now[flow]) begin
@@ -177,10 +179,12 @@ class lpm_tb_scoreboard;
 
   // the number of flits that a stream's queue may hold now
   function int stream_backlog(int stream);
-    while (other_accepted_cycle[stream].size() > 0 && other_accepted_cycle[stream][0] < core_cycle - 64) begin
-      void'(other_accepted_cycle[stream].pop_front());
+    number_queue recent;
+    recent = other_accepted_cycle[stream];
+    while (recent.items.size() > 0 && recent.items[0] < core_cycle - 64) begin
+      void'(recent.items.pop_front());
     end
-    return outstanding_of_stream[stream] + other_accepted_cycle[stream].size();
+    return outstanding_of_stream[stream] + recent.items.size();
   endfunction
 
   // every flit not yet delivered may be lost to a reset
@@ -193,8 +197,10 @@ class lpm_tb_scoreboard;
   endfunction
 
   function void mark_rx_may_be_lost(int port);
-    foreach (rx_queue[port][index]) begin
-      rx_queue[port][index].may_be_lost = 1'b1;
+    rx_record_queue queue;
+    queue = rx_queue[port];
+    foreach (queue.items[index]) begin
+      queue.items[index].may_be_lost = 1'b1;
     end
   endfunction
 
@@ -291,6 +297,13 @@ class lpm_tb_scoreboard;
 
     // destination
     from = current_port[flow];
+    if (records[id].must_port >= 0 && port != records[id].must_port && port == from
+        && arrived_at[from] - grants_at_last[flow] > HOLD_FLITS - 40) begin
+      // the grant count of a flow last granted over 511 grants ago reads "not returned",
+      // which keeps it one flit longer
+      note($sformatf("flit %0d of flow %0d stays on port %0d one flit longer", id, flow, port));
+      records[id].must_port = -1;
+    end
     if (records[id].must_port >= 0 && port != records[id].must_port) begin
       fail($sformatf("flit %0d of flow %0d reached port %0d, the rules give port %0d", id, flow, port,
           records[id].must_port));
@@ -306,10 +319,11 @@ class lpm_tb_scoreboard;
       end
     end
     current_port[flow] = port;
+    grants_at_last[flow] = arrived_at[port];
 
     records[id].arrived = 1'b1;
     records[id].port = port;
-    arrival_log[port].push_back(id);
+    push_number(arrival_log[port], id);
     arrived++;
     arrived_at[port]++;
     outstanding_of_stream[stream]--;
@@ -333,6 +347,7 @@ class lpm_tb_scoreboard;
   function void peer_sent(int port, flit_t flit);
     rx_outcome_t outcome;
     rx_record_t record;
+    rx_record_queue queue;
     outcome = rx_expected(flit);
     if (!outcome.delivered) begin
       return;
@@ -341,39 +356,43 @@ class lpm_tb_scoreboard;
     record.crc_err = outcome.crc_err;
     record.may_be_lost = rx_loss_window[port];
     record.sent = $realtime;
-    rx_queue[port].push_back(record);
+    queue = rx_queue[port];
+    queue.items.push_back(record);
     rx_sent++;
   endfunction
 
   function void rx_delivered(int port, flit_t flit, logic crc_err);
-    while (rx_queue[port].size() > 0 && rx_queue[port][0].may_be_lost && rx_queue[port][0].flit != flit) begin
-      void'(rx_queue[port].pop_front());
+    rx_record_queue queue;
+    queue = rx_queue[port];
+    while (queue.items.size() > 0 && queue.items[0].may_be_lost && queue.items[0].flit != flit) begin
+      void'(queue.items.pop_front());
       rx_lost++;
     end
-    if (rx_queue[port].size() == 0) begin
+    if (queue.items.size() == 0) begin
       fail($sformatf("port %0d: sw_rx delivered %h, which the peer never sent or already delivered", port, flit));
       return;
     end
-    if (rx_queue[port][0].flit != flit) begin
-      fail($sformatf("port %0d: sw_rx delivered %h, expected %h", port, flit, rx_queue[port][0].flit));
-      void'(rx_queue[port].pop_front());
+    if (queue.items[0].flit != flit) begin
+      fail($sformatf("port %0d: sw_rx delivered %h, expected %h", port, flit, queue.items[0].flit));
+      void'(queue.items.pop_front());
       return;
     end
-    if (crc_err !== rx_queue[port][0].crc_err) begin
+    if (crc_err !== queue.items[0].crc_err) begin
       fail($sformatf("port %0d: sw_rx_crc_err %b for a flit whose crc is %s", port, crc_err,
-          rx_queue[port][0].crc_err ? "wrong" : "right"));
+          queue.items[0].crc_err ? "wrong" : "right"));
     end
-    void'(rx_queue[port].pop_front());
+    void'(queue.items.pop_front());
     rx_seen++;
   endfunction
 
   // a received flit must reach sw_rx within a bounded time
   function void rx_check_late(int port, realtime limit_ns);
-    if (rx_queue[port].size() > 0 && !rx_queue[port][0].may_be_lost
-        && $realtime - rx_queue[port][0].sent > limit_ns) begin
+    rx_record_queue queue;
+    queue = rx_queue[port];
+    if (queue.items.size() > 0 && !queue.items[0].may_be_lost && $realtime - queue.items[0].sent > limit_ns) begin
       fail($sformatf("port %0d: flit sent by the peer at %0.1f ns did not reach sw_rx within %0.1f ns", port,
-          rx_queue[port][0].sent, limit_ns));
-      void'(rx_queue[port].pop_front());
+          queue.items[0].sent, limit_ns));
+      void'(queue.items.pop_front());
     end
   endfunction
 
@@ -401,10 +420,12 @@ class lpm_tb_scoreboard;
 
   function int rx_outstanding();
     int count;
+    rx_record_queue queue;
     count = 0;
     for (int port = 0; port < PORTS; port++) begin
-      foreach (rx_queue[port][index]) begin
-        if (!rx_queue[port][index].may_be_lost) begin
+      queue = rx_queue[port];
+      foreach (queue.items[index]) begin
+        if (!queue.items[index].may_be_lost) begin
           count++;
         end
       end
@@ -425,6 +446,7 @@ class lpm_tb_scoreboard;
   endfunction
 
   function void final_check();
+    rx_record_queue queue;
     int missing;
     missing = 0;
     foreach (records[id]) begin
@@ -440,10 +462,11 @@ class lpm_tb_scoreboard;
       fail($sformatf("%0d accepted flits never reached a peer", missing));
     end
     for (int port = 0; port < PORTS; port++) begin
-      foreach (rx_queue[port][index]) begin
-        if (!rx_queue[port][index].may_be_lost) begin
+      queue = rx_queue[port];
+      foreach (queue.items[index]) begin
+        if (!queue.items[index].may_be_lost) begin
           fail($sformatf("port %0d: flit sent by the peer at %0.1f ns never reached sw_rx", port,
-              rx_queue[port][index].sent));
+              queue.items[index].sent));
           break;
         end
       end

@@ -25,8 +25,10 @@ module lpm_tb_stream
   end
 
   function automatic int pick_flow();
-    if (stream_flows[stream].size() > 0) begin
-      return stream_flows[stream][random_source.below(stream_flows[stream].size())];
+    number_queue flows;
+    flows = stream_flows[stream];
+    if (flows.items.size() > 0) begin
+      return int'(flows.items[random_source.below(flows.items.size())]);
     end
     if (random_source.chance(stream_own_percent[stream])) begin
       return stream + PORTS * random_source.below(FLOWS / PORTS);
@@ -39,7 +41,7 @@ module lpm_tb_stream
 
     // the offer that stood before this edge
     if (offered && ready === 1'b1) begin
-      scoreboard.accept(stream, offer);
+      scoreboard.accept(stream, offer, core_in_reset);
       stream_accepted[stream]++;
       offered = 1'b0;
     end
@@ -53,6 +55,8 @@ module lpm_tb_stream
       if (ready !== 1'b0) begin
         fail($sformatf("stream %0d: sw_tx_ready high %0d cycles after the core reset", stream, since_release));
       end
+    end else if (since_release <= 5 && ready === 1'b0) begin
+      // the synchronizer's release and the ready register take a few edges
     end else begin
       if ($isunknown(ready)) begin
         fail($sformatf("stream %0d: sw_tx_ready unknown", stream));
@@ -67,8 +71,8 @@ module lpm_tb_stream
 
     // next offer
     if (!offered) begin
-      if (stream_queue[stream].size() > 0) begin
-        offer = stream_queue[stream].pop_front();
+      if (stream_queue[stream].items.size() > 0) begin
+        offer = pop_flit(stream_queue[stream]);
         offered = 1'b1;
       end else if (!stream_hold[stream] && stream_rate[stream] > 0 && random_source.chance(stream_rate[stream])) begin
         flow = pick_flow();

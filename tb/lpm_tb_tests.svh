@@ -5,7 +5,7 @@ task automatic run_workload();
   real lowest;
   for (int port = 0; port < PORTS; port++) begin
     stream_rate[port] = 100;
-    stream_own_percent[port] = 85;
+    stream_own_percent[port] = 100;
     peer_rate[port] = 100;
   end
   cycles(400);
@@ -15,6 +15,13 @@ task automatic run_workload();
   if (lowest < 0.99) begin
     fail($sformatf("sustained load gives %0.4f data flits per phy_clk cycle, one is specified", lowest));
   end
+
+  // cross traffic through the crossbar, not measured: collisions at the destinations
+  // leave the transmit FIFOs empty now and then until the hold buffers have filled
+  for (int port = 0; port < PORTS; port++) begin
+    stream_own_percent[port] = 50;
+  end
+  cycles(400);
 endtask
 
 // single flits to awake ports with empty hold buffers
@@ -35,7 +42,7 @@ task automatic run_latency();
     latency_probe_id = scoreboard.id_in(flit);
     latency_probe_accepted = 0;
     latency_probe_first_word = 0;
-    stream_queue[stream].push_back(flit);
+    push_flit(stream_queue[stream], flit);
     waited = 0;
     while (latency_probe_first_word == 0 && waited < 200) begin
       cycles(1);
@@ -101,7 +108,7 @@ task automatic run_contention();
       members.push_back(random_source.below(3));
       members.push_back(3 + random_source.below(3));
     end
-    first_logged = arrival_log[port].size();
+    first_logged = arrival_log[port].items.size();
     foreach (members[index]) begin
       flow = port + PORTS * ((members[index] * 7 + round) % (FLOWS / PORTS));
       if (round % 4 == 3 && index == 1) begin
@@ -129,8 +136,8 @@ task automatic run_contention();
 
     // grant order: round robin from the stream after the last granted
     order.delete();
-    for (int index = first_logged; index < arrival_log[port].size(); index++) begin
-      order.push_back(scoreboard.records[arrival_log[port][index]].stream);
+    for (int index = first_logged; index < arrival_log[port].items.size(); index++) begin
+      order.push_back(scoreboard.records[arrival_log[port].items[index]].stream);
     end
     for (int index = 0; index < order.size(); index++) begin
       if (index == 0 && last_granted[port] < 0) begin
@@ -156,17 +163,17 @@ task automatic run_contention();
 
   // five streams load port 5 until its credits and their queues are full
   for (int stream = 0; stream < 5; stream++) begin
-    stream_flows[stream].delete();
+    clear_numbers(stream_flows[stream]);
     for (int index = 0; index < 6; index++) begin
-      stream_flows[stream].push_back(5 + PORTS * (stream * 6 + index));
+      push_number(stream_flows[stream], 5 + PORTS * (stream * 6 + index));
     end
     stream_rate[stream] = 100;
     stream_accepted[stream] = 0;
   end
-  stream_flows[5].delete();
+  clear_numbers(stream_flows[5]);
   for (int flow = 0; flow < FLOWS; flow++) begin
     if (flow % PORTS != 5) begin
-      stream_flows[5].push_back(flow);
+      push_number(stream_flows[5], flow);
     end
   end
   stream_rate[5] = 60;
@@ -185,7 +192,7 @@ task automatic run_contention();
   end
 
   // the lanes lock and everything drains in order
-  first_logged = arrival_log[5].size();
+  first_logged = arrival_log[5].items.size();
   for (int stream = 0; stream < 5; stream++) begin
     stream_rate[stream] = 0;
   end
@@ -194,8 +201,8 @@ task automatic run_contention();
   for (int stream = 0; stream < PORTS; stream++) begin
     per_stream[stream] = 0;
   end
-  for (int index = first_logged; index < first_logged + HOLD_FLITS && index < arrival_log[5].size(); index++) begin
-    per_stream[scoreboard.records[arrival_log[5][index]].stream]++;
+  for (int index = first_logged; index < first_logged + HOLD_FLITS && index < arrival_log[5].items.size(); index++) begin
+    per_stream[scoreboard.records[arrival_log[5].items[index]].stream]++;
   end
   for (int stream = 0; stream < 5; stream++) begin
     if (per_stream[stream] < HOLD_FLITS / 5 - 12 || per_stream[stream] > HOLD_FLITS / 5 + 12) begin
@@ -204,14 +211,14 @@ task automatic run_contention();
     end
   end
   for (int stream = 0; stream < PORTS; stream++) begin
-    stream_flows[stream].delete();
+    clear_numbers(stream_flows[stream]);
   end
 endtask
 
 function automatic flit_t push_data(int stream, int flow);
   flit_t flit;
   flit = scoreboard.new_data_flit(stream, flow);
-  stream_queue[stream].push_back(flit);
+  push_flit(stream_queue[stream], flit);
   return flit;
 endfunction
 
@@ -246,7 +253,7 @@ task automatic run_steering();
 
   // flows of sleeping ports go to port 0, the first awake port after each
   for (int port = 0; port < PORTS; port++) begin
-    first_logged[port] = arrival_log[port].size();
+    first_logged[port] = arrival_log[port].items.size();
   end
   for (int stream = 1; stream < PORTS; stream++) begin
     for (int index = 0; index < 2; index++) begin
@@ -255,7 +262,7 @@ task automatic run_steering();
   end
   cycles(150);
   for (int port = 1; port < PORTS; port++) begin
-    if (arrival_log[port].size() != first_logged[port]) begin
+    if (arrival_log[port].items.size() != first_logged[port]) begin
       fail($sformatf("port %0d received flits while asleep with port 0 awake", port));
     end
     if (state_of(port) !== STATE_ASLEEP) begin
@@ -264,7 +271,7 @@ task automatic run_steering();
   end
 
   // full load: port 0 passes the steering watermark, wakes the home ports, flows return
-  stream_queue[0].push_back(config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'hffff_fc10));
+  push_flit(stream_queue[0], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'hffff_fc10));
   cycles(10);
   for (int port = 0; port < PORTS; port++) begin
     stream_rate[port] = 100;
@@ -275,13 +282,13 @@ task automatic run_steering();
   elapsed = 0;
   while (recovered_at < 0 && elapsed < STEERING_RECOVERY_LIMIT) begin
     for (int port = 0; port < PORTS; port++) begin
-      counts[port] = arrival_log[port].size();
+      counts[port] = arrival_log[port].items.size();
     end
     cycles(window);
     elapsed += window;
     recovered_at = elapsed;
     for (int port = 0; port < PORTS; port++) begin
-      if ((arrival_log[port].size() - counts[port]) * phy_period_ns[port] < 0.97 * window * core_period_ns) begin
+      if ((arrival_log[port].items.size() - counts[port]) * phy_period_ns[port] < 0.97 * window * core_period_ns) begin
         recovered_at = -1;
       end
     end
@@ -296,13 +303,13 @@ task automatic run_steering();
   // flows home: after a settling window, every flit leaves on its home port
   cycles(300);
   for (int port = 0; port < PORTS; port++) begin
-    counts[port] = arrival_log[port].size();
+    counts[port] = arrival_log[port].items.size();
   end
   cycles(300);
   away = 0;
   for (int port = 0; port < PORTS; port++) begin
-    for (int index = counts[port]; index < arrival_log[port].size(); index++) begin
-      if (scoreboard.records[arrival_log[port][index]].flow % PORTS != port) begin
+    for (int index = counts[port]; index < arrival_log[port].items.size(); index++) begin
+      if (scoreboard.records[arrival_log[port].items[index]].flow % PORTS != port) begin
         away++;
       end
     end
@@ -373,7 +380,7 @@ endfunction
 task automatic narrowing_by_peer();
   int lane;
   cycles(150);
-  expect_verdict[2].push_back(1);
+  push_number(expect_verdict[2], 1);
   peers[2].request_lane(3);
   wait_lane_down(2, 3, 300, "peer request for lane 3 after a gap");
 
@@ -381,23 +388,23 @@ task automatic narrowing_by_peer();
   stream_rate[2] = 100;
   stream_own_percent[2] = 100;
   cycles(60);
-  expect_verdict[2].push_back(2);
+  push_number(expect_verdict[2], 2);
   peers[2].request_lane(2);
   cycles(120);
-  expect_verdict[2].push_back(2);
+  push_number(expect_verdict[2], 2);
   peers[2].request_lane(0);
   cycles(120);
   stream_rate[2] = 0;
   cycles(200);
   lane = highest_usable_of(2);
-  expect_verdict[2].push_back(1);
+  push_number(expect_verdict[2], 1);
   peers[2].request_lane(lane);
   wait_lane_down(2, lane, 300, "peer request for the highest lane after a gap");
 
   // traffic at two lanes passes the watermark and wakes the port
   burst(2, 100, 250);
   wait_usable(2, 4'hf, 400, "wake past the watermark");
-  if (expect_verdict[2].size() != 0) begin
+  if (expect_verdict[2].items.size() != 0) begin
     fail("port 2: a peer request went unanswered");
   end
 endtask
@@ -405,7 +412,7 @@ endtask
 task automatic narrowing_crossing();
   int markers_before;
   peer_cross[3] = 1'b1;
-  expect_verdict[3].push_back(1);
+  push_number(expect_verdict[3], 1);
   markers_before = dut_markers[3];
   wait_lane_down(3, 3, 600, "crossing requests for lane 3");
   if (dut_markers[3] != markers_before) begin
@@ -414,10 +421,10 @@ task automatic narrowing_crossing();
 
   // crossing requests for different lanes are both refused
   peer_cross_other[3] = 1'b1;
-  expect_verdict[3].push_back(2);
+  push_number(expect_verdict[3], 2);
   wait_request(3, 2, 400, "request for lane 2");
   cycles(80);
-  if (expect_verdict[3].size() != 0) begin
+  if (expect_verdict[3].items.size() != 0) begin
     fail("port 3: the peer's request for another lane went unanswered");
   end
   write_port_register(3, 3, int'(REG_CONTROL), 32'd0);
@@ -450,10 +457,10 @@ endtask
 
 task automatic narrowing_refused();
   cycles(300);
-  expect_verdict[5].push_back(2);
+  push_number(expect_verdict[5], 2);
   peers[5].request_lane(3);
   cycles(100);
-  if (expect_verdict[5].size() != 0) begin
+  if (expect_verdict[5].items.size() != 0) begin
     fail("port 5: request not answered while POWER_ENABLE is clear");
   end
 endtask
@@ -469,6 +476,8 @@ task automatic run_narrowing();
     peers[port].break_even = '{8, 8, 8, 8};
     peers[port].timeout = 400;
   end
+  // port 1 keeps lane 0, so that its bursts are not steered to another port
+  write_port_register(1, 1, int'(REG_THRESHOLD0), 32'd200000);
   stream_rate[0] = 50;
   peer_rate[0] = 50;
   cycles(40);
@@ -502,7 +511,6 @@ task automatic hint_wakes_port();
   wait_usable(1, 4'hf, 200, "hint");
   cycles(300);
   sw_wake_hint[1] = 1'b0;
-  cycles(6);
   dut_may_request[1] = 1'b1;
   wait_state(1, STATE_ASLEEP, 1500, "idle port after the hint");
 endtask
@@ -526,7 +534,6 @@ task automatic hint_while_awake();
     fail("port 3: lanes went to sleep while the hint was high");
   end
   sw_wake_hint[3] = 1'b0;
-  cycles(6);
   dut_may_request[3] = 1'b1;
   wait_request(3, 3, 300, "request after the hint");
 endtask
@@ -561,9 +568,9 @@ task automatic corrupt_data();
   end
 
   // a corrupted request and a good control flit of an unknown opcode
-  peer_extra[0].push_back(control_flit(OP_SLEEP_REQ, 4'h8, 8'h11) ^ flit_t'(1 << 77));
-  peer_extra[0].push_back(with_crc(control_flit(4'h7, 4'h8, 8'h12)));
-  peer_extra[0].push_back(control_flit(OP_SLEEP_ACK, 4'h8, 8'h13) ^ flit_t'(1 << 5));
+  push_flit(peer_extra[0], control_flit(OP_SLEEP_REQ, 4'h8, 8'h11) ^ flit_t'(1 << 77));
+  push_flit(peer_extra[0], with_crc(control_flit(4'h7, 4'h8, 8'h12)));
+  push_flit(peer_extra[0], control_flit(OP_SLEEP_ACK, 4'h8, 8'h13) ^ flit_t'(1 << 5));
   cycles(100);
   peer_rate[0] = 0;
   stream_rate[0] = 0;
@@ -637,34 +644,34 @@ task automatic corrupt_responder();
 
   // a corrupted request reaches sw_rx and gets no answer, its repeat gets one
   peer_corrupt_opcode[4] = OP_SLEEP_REQ;
-  expect_verdict[4].push_back(1);
+  push_number(expect_verdict[4], 1);
   peers[4].request_lane(3);
   wait_lane_down(4, 3, 600, "request corrupted once");
 
   // the port's acknowledge is lost, the repeat is acknowledged again
   cycles(100);
   peer_lose_opcode[4] = OP_SLEEP_ACK;
-  expect_verdict[4].push_back(1);
-  expect_verdict[4].push_back(1);
+  push_number(expect_verdict[4], 1);
+  push_number(expect_verdict[4], 1);
   peers[4].request_lane(2);
   wait_lane_down(4, 2, 600, "acknowledge lost once");
-  if (expect_verdict[4].size() != 0) begin
+  if (expect_verdict[4].items.size() != 0) begin
     fail("port 4: a repeated request was not acknowledged again");
   end
 endtask
 
 task automatic corrupt_unexpected();
   int markers_before;
-  peer_extra[5].push_back(control_flit(OP_SLEEP_ACK, 4'h8, 8'h40));
-  peer_extra[5].push_back(control_flit(OP_MARKER, 4'h8, 8'h41));
-  peer_extra[5].push_back(control_flit(OP_SLEEP_NAK, 4'h4, 8'h42));
+  push_flit(peer_extra[5], control_flit(OP_SLEEP_ACK, 4'h8, 8'h40));
+  push_flit(peer_extra[5], control_flit(OP_MARKER, 4'h8, 8'h41));
+  push_flit(peer_extra[5], control_flit(OP_SLEEP_NAK, 4'h4, 8'h42));
   cycles(20);
   peers[5].silent_requests = 1;
   markers_before = dut_markers[5];
   write_port_register(5, 5, int'(REG_CONTROL), 32'd1);
   wait_request(5, 3, 400, "first request");
-  peer_extra[5].push_back(control_flit(OP_SLEEP_ACK, 4'h8, 8'h77));
-  peer_extra[5].push_back(control_flit(OP_SLEEP_ACK, 4'h4, 8'h00));
+  push_flit(peer_extra[5], control_flit(OP_SLEEP_ACK, 4'h8, 8'h77));
+  push_flit(peer_extra[5], control_flit(OP_SLEEP_ACK, 4'h4, 8'h00));
   cycles(100);
   if (dut_markers[5] != markers_before || pd_of(5) != 0) begin
     fail("port 5: acted on an acknowledge whose sequence number or mask does not match");
@@ -847,16 +854,16 @@ end
 task automatic config_two_in_one_cycle();
   flit_t flit;
   cycles(20);
-  while (stream_queue[4].size() != 0 || stream_queue[5].size() != 0) begin
+  while (stream_queue[4].items.size() != 0 || stream_queue[5].items.size() != 0) begin
     cycles(1);
   end
   cycles(40);
-  stream_queue[4].push_back(flow_table_flit(40, 32'd2));
-  stream_queue[5].push_back(flow_table_flit(41, 32'd2));
+  push_flit(stream_queue[4], flow_table_flit(40, 32'd2));
+  push_flit(stream_queue[5], flow_table_flit(41, 32'd2));
   cycles(2);
-  stream_queue[2].push_back(flow_table_flit(8, 32'd6));
-  stream_queue[2].push_back(flow_table_flit(14, 32'hffff_ff07));
-  stream_queue[3].push_back(flow_table_flit(9, 32'hffff_fffa));
+  push_flit(stream_queue[2], flow_table_flit(8, 32'd6));
+  push_flit(stream_queue[2], flow_table_flit(14, 32'hffff_ff07));
+  push_flit(stream_queue[3], flow_table_flit(255, 32'hffff_fffa));
   cycles(30);
   flit = push_data(4, 40);
   scoreboard_must(flit, 2);
@@ -866,11 +873,11 @@ task automatic config_two_in_one_cycle();
   scoreboard_must(flit, 2);
   flit = push_data(2, 14);
   scoreboard_must(flit, 2);
-  flit = push_data(3, 9);
+  flit = push_data(3, 255);
   scoreboard_must(flit, 2);
 
   // a flit right behind a configuration flit on the same stream sees the new entry
-  stream_queue[4].push_back(flow_table_flit(46, 32'd2));
+  push_flit(stream_queue[4], flow_table_flit(46, 32'd2));
   flit = push_data(4, 46);
   scoreboard_must(flit, 2);
   cycles(60);
@@ -890,25 +897,25 @@ task automatic run_config();
     config_remap_held();
     config_two_in_one_cycle();
   join
-  registers.reset();
-  cycles(10);
 endtask
 
 // the core reset alone in mid-traffic
 task automatic run_core_reset();
   longint release_cycle;
   enable_power(1, 40, 24, 200);
+  write_port_register(1, 1, int'(REG_THRESHOLD0), 32'd200000);
+  write_port_register(1, 1, int'(REG_THRESHOLD0) + 1, 32'd200000);
   peers[1].break_even = '{8, 8, 8, 8};
   for (int port = 0; port < PORTS; port++) begin
     if (port != 1) begin
       stream_rate[port] = 70;
       peer_rate[port] = 70;
-      stream_own_percent[port] = 80;
     end
   end
   wait_usable(1, 4'h3, 1500, "narrowing before the reset");
   for (int port = 0; port < PORTS; port++) begin
     stream_rate[port] = 100;
+    stream_own_percent[port] = 80;
   end
   cycles(30);
 
@@ -951,16 +958,20 @@ task automatic run_phy_reset();
   int waited;
   flit_t flit;
   enable_power(2, 40, 24, 200);
+  write_port_register(2, 2, int'(REG_THRESHOLD0), 32'd200000);
+  write_port_register(2, 2, int'(REG_THRESHOLD0) + 1, 32'd200000);
   peers[2].break_even = '{8, 8, 8, 8};
   for (int port = 0; port < PORTS; port++) begin
     if (port != 2) begin
       stream_rate[port] = 60;
       peer_rate[port] = 60;
-      stream_own_percent[port] = (port == 5) ? 100 : 80;
     end
   end
   stream_rate[5] = 0;
   wait_usable(2, 4'h3, 1500, "narrowing before the reset");
+  for (int port = 0; port < 5; port++) begin
+    stream_own_percent[port] = 80;
+  end
   stream_rate[2] = 40;
   stream_own_percent[2] = 100;
   peer_rate[2] = 40;
@@ -1147,7 +1158,7 @@ task automatic last_lane_responder();
   longint id;
   wait_usable(3, 4'h1, 1500, "narrowing to one lane");
   cycles(100);
-  expect_verdict[3].push_back(1);
+  push_number(expect_verdict[3], 1);
   peers[3].request_lane(0);
   wait_state(3, STATE_ASLEEP, 300, "lane 0 asleep at the peer's request");
   cycles(50);

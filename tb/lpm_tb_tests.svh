@@ -835,12 +835,12 @@ task automatic config_remap_held();
   end
 endtask
 
+// the record exists only once the flit is accepted, so the expected port waits beside it
+int must_port_of [longint];
+
 function automatic void scoreboard_must(flit_t flit, int port);
-  // the record exists only once the flit is accepted, so the rule is kept beside it
   must_port_of[scoreboard.id_in(flit)] = port;
 endfunction
-
-int must_port_of [longint];
 
 always @(posedge core_clk) begin
   foreach (must_port_of[id]) begin

@@ -1,0 +1,134 @@
+Verification
+============
+
+The top level is verified by one self-checking testbench, ``lpm_tb``, written from *Interface* alone by an engineer who did not write the RTL. It drives the six switch-core streams, plays the far end of all six links, and checks every output of ``brezno_lpm`` in every cycle in which *Interface* defines it. The same bench is run by sign-off on the RTL, on the synthesized and routed netlists and on the mutants, so it reaches nothing inside ``dut``, uses no DPI and writes no file.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - file
+     - contents
+   * - ``tb/ref/lpm_ref_pkg.sv``
+     - reference model: CRC-32 (a byte at a time from a table, independent of ``lpm_pkg::crc32_body``), flit builders and fields, the expected transmit flit, the expected receive outcome, the clamped register values, the port state from the lane signals, and a seeded random source so that every simulator draws the same stimulus
+   * - ``tb/ref/lpm_ref_registers.svh``
+     - register decoding by target and address, with unlisted addresses and bits beyond a field ignored
+   * - ``tb/ref/lpm_ref_flow_table.svh``
+     - destination rule, grant and returned counts, credits, round robin and the steering wake
+   * - ``tb/ref/lpm_ref_link_end.svh``
+     - one end of a link: idle timers, sleep handshake as requester and responder, crossing requests, repeats and time-outs, markers, ``lane_pd_req`` and wakes
+   * - ``tb/lpm_tb_pkg.sv``, ``tb/lpm_tb_scoreboard.svh``
+     - shared settings of the runs, error reporting and the scoreboard
+   * - ``tb/lpm_tb_stream.sv``
+     - one core-side stream: valid held until ready, data flits carrying an identity, a per-flow sequence number and the stream number, and ``sw_tx_ready`` checks
+   * - ``tb/lpm_tb_phy.sv``
+     - PHY model of one link: lane up, down and relock, a fixed delay of four ``phy_clk`` cycles, words lost on a lane that goes down, every lane down while the port's ``phy_rst_n`` is low
+   * - ``tb/lpm_tb_peer.sv``
+     - far end of one link: gathers words in lane order, checks the CRC, runs ``lpm_ref_link_end``, sends data flits at a set rate on its enabled lanes, and can corrupt or lose a flit on request
+   * - ``tb/lpm_tb_port_monitor.sv``
+     - checks at the pins of one port, on both clocks
+   * - ``tb/lpm_tb.sv``, ``tb/lpm_tb_tests.svh``
+     - clocks, resets, the design, one instance of each of the above per port, and the runs
+   * - ``tb/fakeram_256x128.sv``
+     - model of the SRAM macro: one-cycle read, a write replaces the word and leaves the read data unknown
+
+``core_clk`` runs at the period given by ``+period_ns``. Each ``phy_clk`` starts at its own phase and runs at 1.000, 1.001, 0.999, 1.001, 0.999 and 1.002 ns for ports 0 to 5, so the clocks drift against each other and against ``core_clk``. Resets are driven low at a random point in a cycle and released mid-cycle.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - output
+     - check
+   * - ``lane_tx_valid``, ``lane_tx_data``
+     - Words appear only on lanes that are usable and have not carried the port's width marker. Each flit starts on a new cycle and its cycles follow one another. Every cycle but the last fills the flit's lanes, and the last carries the remaining words on the lowest of them. A lane usable for more than eight cycles is used from the next flit. Every gathered flit has a correct CRC and is either a data flit that the scoreboard expects or a well-formed link control flit.
+   * - link control flits sent
+     - A request is made only while ``POWER_ENABLE`` is set, for the highest usable lane with every lane above asleep, with the last sequence number plus one. A repeat comes no sooner than the time-out in use. An answer matches the peer's request and the verdict that the run expects. A marker follows the peer's acknowledge of the port's own request.
+   * - ``lane_pd_req``
+     - Rises only after the port's marker has left and the peer's marker has arrived. Low from the third ``phy_clk`` edge of a core reset on.
+   * - ``sw_tx_ready``
+     - Low during a core reset and in the first two cycles after it. Otherwise low only while the stream has at least four flits that are accepted and not delivered.
+   * - ``sw_rx_valid``, ``sw_rx_data``, ``sw_rx_crc_err``
+     - Every flit that the peer sent arrives once, in order and within 120 ns, with ``sw_rx_crc_err`` matching its CRC. Link control flits with a good CRC never arrive.
+   * - ``sw_port_state``
+     - Reset while either reset of the port is low, otherwise the state given by the lane signals at the port's pins one to six cycles earlier. Reset is also accepted for 24 cycles after a release.
+   * - every output above
+     - Never unknown once the first reset has acted.
+
+The scoreboard checks that every accepted data flit reaches exactly one peer with its CRC written, that the flits of one flow from one stream arrive in order, that a flit leaves its flow's current port only for the flow's home port while that port is awake or for the first awake port after a sleeping one, and that a flit whose destination a run predicts reaches that port. Flits that a reset may destroy are named by the run, and only those may be missing at the end.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - stimulus and checks
+   * - ``workload``
+     - Every stream sends at full rate to its own port and every peer sends one flit per cycle, for 2,000 cycles after a warm-up of 400. Then 400 cycles of cross traffic follow. The run measures ``lane_flits_per_cycle`` and fails below 0.99.
+   * - ``latency``
+     - 30 single flits go to awake ports with empty hold buffers, from different streams and at drifting phases. The first word must appear after the third or fourth ``phy_clk`` edge that follows the sixth ``core_clk`` edge. The run reports ``tx_latency_cycles``.
+   * - ``contention``
+     - In 15 rounds two to six streams offer a flit to one port in the same cycle (in some rounds two streams on one flow), and the grant order must be round robin from the stream after the last granted. Then five streams load port 5, whose lanes never lock, until exactly 512 flits plus five per stream (queue and lookup stage) are accepted and the five ``sw_tx_ready`` are low. The lanes then lock, everything drains in order, and each stream has its share of the first 512 grants.
+   * - ``steering``
+     - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 the carrier port fills before the home ports wake, and the return rule then keeps the flows away for many thousand cycles (see `Open misses`_).
+   * - ``narrowing``
+     - Under bursts of traffic a port narrows by its own requests and wakes past its watermark. The peer requests lanes and gets acknowledges when the port is idle, and refusals under traffic or for a lane that is not the highest usable. Crossing requests for one lane agree without a marker flit, and crossing requests for different lanes are both refused. The peer starts a wake at full sleep and at two lanes under traffic. A port with ``POWER_ENABLE`` clear refuses.
+   * - ``hint``
+     - A hint wakes a sleeping port and holds off requests while it is high. A one-cycle hint inside a handshake is applied once the lane has slept. A hint at an awake port changes nothing.
+   * - ``corrupt``
+     - Corrupted data flits and flits of odd kinds from the peer reach ``sw_rx`` with the right flag, and so do a corrupted request and a corrupted acknowledge. A control flit of an unknown opcode is removed. After a lost acknowledge the request is repeated, after a lost marker the port lowers ``lane_pd_req`` at the time-out and uses the lane again, a lost request is repeated with its sequence number, and a repeated request whose acknowledge was lost is acknowledged again. Answers with a wrong sequence number or mask are ignored.
+   * - ``config``
+     - A threshold below break-even gives a request at break-even plus one, and a threshold of 2\ :sup:`20` - 1 gives none. A watermark of 1000 at one lane wakes the sleeping lanes with about 480 flits held. A time-out of 0 repeats a request after 32 cycles. Writes to unlisted addresses and to targets 8 to 15 change nothing. Flow 12 is remapped while 40 of its flits wait at port 0, which relocks, and its later flits reach the new home only after those. Two configuration flits arrive in one cycle, flow table values 6 and 7 are ignored, bits beyond a field are dropped, and a flit right behind a flow table write on its stream uses the new entry.
+   * - ``core_reset``
+     - A core reset alone in mid-traffic, while port 1 sleeps two lanes. ``sw_tx_ready``, ``sw_port_state`` and ``lane_pd_req`` are checked during and after it. The flit offered across the reset is taken in the first cycle in which ``sw_tx_ready`` is high and is delivered. No flit accepted before the reset arrives more than 40 ns after it, and afterwards every lane is awake and no request is made.
+   * - ``phy_reset``
+     - ``phy_rst_n_2`` alone in mid-traffic at two lanes. The other ports lose nothing, and port 2 loses at most the flits of its transmit FIFO, transmitter and lanes (16). The port restarts at four lanes. A flit offered in the first cycle after the port leaves reset, and the peer's first flit after the relock, are both delivered.
+   * - ``one_lane``
+     - Port 3, whose lanes 1 to 3 never lock, runs at full load in both directions and must carry a quarter flit per cycle, while the credits hold at most 512 flits plus the stream's queue. Port 4 runs at four lanes alongside. Then port 3's lanes lock with its ``phy_clk`` at 0.8 ns, so that the core side is the limit, and the hold buffer must be written and read at one flit per ``core_clk`` cycle each.
+   * - ``last_lane``
+     - A flit for the port after its request for lane 0 and before its marker cancels the handshake and leaves at once. A flit after the marker is held until the lane has slept and then wakes the port, or is steered if the lookup already saw the port asleep. A flit of a flow whose port has slept at the peer's request goes to the next awake port.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - figure
+     - run
+     - definition
+   * - ``lane_flits_per_cycle``
+     - ``workload``
+     - lowest over ports and directions of data flits per ``phy_clk`` cycle, on ``lane_tx`` for transmit and ``sw_rx`` for receive, over 2,000 ``core_clk`` cycles after warm-up
+   * - ``tx_latency_cycles``
+     - ``latency``
+     - largest over the samples of the first word's appearance on ``lane_tx`` less three ``phy_clk`` periods, from the accepting edge, rounded up to whole ``core_clk`` cycles
+
+Running
+-------
+
+``make -f tb/bench.mk bench`` builds the bench with Verilator under ``build/tb`` and runs all twelve runs with ``+period_ns=0.909``, printing each run's result, time and figures. ``make -f tb/bench.mk bench-NAME`` runs one. Four-state runs in the simulator are in tools/.
+
+Verilator 5.046 mishandles push, pop and delete on a queue picked from an array of queues by a variable index, so every per-port queue in the bench is an object reached through a handle.
+
+Not checked
+-----------
+
+* The threshold of 2\ :sup:`20` - 2 in use is never reached, because a run would need a million cycles. Only the absence of a request is checked.
+* ``scan_mode`` and ``scan_en`` are held low. The scan chains are checked by their own simulation.
+* Timer values are not observed directly, only the times of requests and answers, with a margin of a few cycles.
+* The transmit FIFO is not seen, so a write into a full FIFO shows only as a lost or duplicated flit.
+* Which of the flits in flight a core reset destroys is not predicted. Only stale flits after it are checked.
+* The steering rule's credit condition (all 512 credits back) is checked through per-flow order only.

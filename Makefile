@@ -5,3 +5,4 @@ all: lpm_port-place
 
 include flow/flow.mk
 include checks/checks.mk
+include model/model.mk

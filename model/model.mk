@@ -1,0 +1,4 @@
+# Murphi models, run outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model model

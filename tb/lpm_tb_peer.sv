@@ -22,6 +22,7 @@ module lpm_tb_peer
   int words_sent;
   bit busy;
   bit sending_control;
+  bit sending_extra;
   logic [LANES-1:0] width;
   logic [LANES-1:0] next_valid;
   logic [LANES*WORD_BITS-1:0] next_data;
@@ -125,6 +126,7 @@ module lpm_tb_peer
         if (link.control_queue.size() > 0) begin
           sending = link.control_queue.pop_front();
           sending_control = 1'b1;
+          sending_extra = 1'b0;
           busy = 1'b1;
           if (peer_corrupt_opcode[port] != 0 && opcode_of(sending) == peer_corrupt_opcode[port]) begin
             note($sformatf("port %0d: the peer corrupts its control flit, opcode %0d", port, opcode_of(sending)));
@@ -134,10 +136,12 @@ module lpm_tb_peer
         end else if (peer_extra[port].items.size() > 0) begin
           sending = pop_flit(peer_extra[port]);
           sending_control = kind_of(sending) == KIND_CONTROL;
+          sending_extra = 1'b1;
           busy = 1'b1;
         end else if (peer_rate[port] > 0 && random_source.chance(peer_rate[port])) begin
           sending = next_peer_flit();
           sending_control = 1'b0;
+          sending_extra = 1'b0;
           busy = 1'b1;
         end
         if (busy) begin
@@ -167,10 +171,10 @@ module lpm_tb_peer
         if (words_sent == LANES) begin
           busy = 1'b0;
           data_sent = !sending_control;
-          if (sending_control) begin
+          if (sending_control && !sending_extra) begin
             link.sent(sending);
           end
-          if (sending_control && crc_ok(sending)) begin
+          if (sending_control && !sending_extra && crc_ok(sending)) begin
             if (opcode_of(sending) == OP_SLEEP_ACK || opcode_of(sending) == OP_MARKER) begin
               if (lane_of_mask(mask_of(sending)) >= 0) begin
                 peer_marker_delivered[port][lane_of_mask(mask_of(sending))] =

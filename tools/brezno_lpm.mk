@@ -1,0 +1,9 @@
+TOP_SYNTH := $(TOP_BUILD)/synth
+
+# synthesis of the top, slow corner, the partitions as black boxes
+$(TOP_SYNTH)/brezno_lpm.v: $(TOP_RTL) $(TOP_SOURCES) $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(LPM_BUILD)/tech/settings.tcl $(LPM_ROOT)/tools/synth_brezno_lpm.tcl
+	@mkdir -p $(TOP_SYNTH)
+	cd $(LPM_ROOT) && /usr/bin/time -f 'synthesis %e s, %M kB' $(SYNTH_EXE) --run-record $(TOP_SYNTH)/run.json \
+	  tools/synth_brezno_lpm.tcl $(LPM_BUILD)/tech/settings.tcl constraints/brezno_lpm.func.sdc $(TOP_SYNTH) $(TOP_RTL) \
+	  > $(TOP_SYNTH)/synth.log 2>&1 || { tail -30 $(TOP_SYNTH)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack)|FLOW-04[02]' $(TOP_SYNTH)/synth.log

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import struct
+import sys
+import zlib
+
+import numpy as np
+
+
+def read_blockages(path):
+    die = None
+    tracks = {}
+    wires = []
+    macros = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "die":
+                die = [int(value) for value in words[1:5]]
+            elif words[0] == "tracks":
+                tracks[words[1]] = (words[2], int(words[3]), int(words[4]), int(words[5]))
+            elif words[0] == "wire":
+                wires.append((words[1], *[int(value) for value in words[2:6]]))
+            elif words[0] == "macro":
+                macros.append([int(value) for value in words[2:6]])
+            else:
+                sys.exit(f"unread line in {path}: {line.strip()}")
+    if die is None or not tracks:
+        sys.exit(f"{path} has no die or no tracks")
+    return die, tracks, wires, macros
+
+
+def read_guides(path):
+    boxes = []
+    pattern = re.compile(r"^(-?\d+) (-?\d+) (-?\d+) (-?\d+) (\S+)$")
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line.strip())
+            if match:
+                boxes.append((match.group(5), *[int(match.group(index)) for index in range(1, 5)]))
+    if not boxes:
+        sys.exit(f"no guides read from {path}")
+    return boxes
+
+
+def write_png(path, rgb):
+    height, width, _ = rgb.shape
+    raw = b"".join(b"\x00" + rgb[row].astype(np.uint8).tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--guides", required=True)
+    parser.add_argument("--blockages", required=True)
+    parser.add_argument("--picture", required=True)
+    parser.add_argument("--adjustment", type=float, default=0.25)
+    parser.add_argument("--macro-layers", default="M1 M2 M3 M4 M5 M6")
+    parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7")
+    args = parser.parse_args()
+
+    die, tracks, wires, macros = read_blockages(args.blockages)
+    guides = read_guides(args.guides)
+    layers = args.layers.split()
+    macro_layers = set(args.macro_layers.split())
+
+    # the router's tiles, from the smallest guide
+    tile = min(min(x2 - x1, y2 - y1) for _, x1, y1, x2, y2 in guides if x2 > x1 and y2 > y1)
+    columns = (die[2] - die[0] + tile - 1) // tile
+    rows = (die[3] - die[1] + tile - 1) // tile
+
+    def span(low, high, origin, count):
+        first = max(0, (low - origin) // tile)
+        last = min(count - 1, (high - 1 - origin) // tile)
+        return first, last
+
+    demand = {layer: np.zeros((rows, columns)) for layer in layers}
+    for layer, x1, y1, x2, y2 in guides:
+        if layer in demand:
+            column_first, column_last = span(x1, x2, die[0], columns)
+            row_first, row_last = span(y1, y2, die[1], rows)
+            demand[layer][row_first:row_last + 1, column_first:column_last + 1] += 1
+
+    # free tracks of each tile, less the supply wires and the partitions, then the router's reduction
+    capacity = {}
+    for layer in layers:
+        direction, origin, pitch, count = tracks[layer]
+        positions = origin + pitch * np.arange(count)
+        free = np.ones((count, columns if direction == "horizontal" else rows), dtype=bool)
+        blocks = [box for name, *box in wires if name == layer]
+        if layer in macro_layers:
+            blocks += macros
+        for x1, y1, x2, y2 in blocks:
+            across_low, across_high = (y1, y2) if direction == "horizontal" else (x1, x2)
+            along_low, along_high = (x1, x2) if direction == "horizontal" else (y1, y2)
+            hit = (positions > across_low - pitch / 2) & (positions < across_high + pitch / 2)
+            tile_first, tile_last = span(along_low, along_high, die[0] if direction == "horizontal" else die[1],
+                                         columns if direction == "horizontal" else rows)
+            free[hit, tile_first:tile_last + 1] = False
+        tile_of_track = np.clip((positions - (die[1] if direction == "horizontal" else die[0])) // tile, 0,
+                                (rows if direction == "horizontal" else columns) - 1)
+        sums = np.zeros((rows if direction == "horizontal" else columns, free.shape[1]))
+        np.add.at(sums, tile_of_track, free)
+        capacity[layer] = (sums if direction == "horizontal" else sums.T) * (1.0 - args.adjustment)
+
+    band_bottom = max(box[3] for box in macros)
+    band_rows = slice((band_bottom - die[1]) // tile + 1, rows)
+    centre = ((die[0] + die[2]) // 2 - die[0]) // tile
+
+    print(f"tile {tile / 1000:.3f} um, {columns} x {rows} tiles, router reduction {args.adjustment:.2f}")
+    print(f"crossbar band from y = {band_bottom / 1000:.1f} um to the north edge")
+    print(f"{'layer':6} {'dir':10} {'band use':>9} {'overflow tiles':>15} {'centre cut':>16}")
+    cut_demand = 0
+    cut_capacity = 0
+    for layer in layers:
+        direction = tracks[layer][0]
+        used = demand[layer][band_rows].sum()
+        room = capacity[layer][band_rows].sum()
+        over = int((demand[layer] > capacity[layer] + 1e-9).sum())
+        cut = ""
+        if direction == "horizontal":
+            wires_across = demand[layer][band_rows, centre].sum()
+            tracks_across = capacity[layer][band_rows, centre].sum()
+            cut_demand += wires_across
+            cut_capacity += tracks_across
+            cut = f"{wires_across:.0f} / {tracks_across:.0f}"
+        print(f"{layer:6} {direction:10} {100 * used / max(room, 1):8.1f}% {over:15d} {cut:>16}")
+    print(f"wires across the centre of the band: {cut_demand:.0f} on {cut_capacity:.0f} usable tracks, "
+          f"{100 * cut_demand / max(cut_capacity, 1):.1f}%")
+
+    # picture: the busier direction of each tile, blue empty, green half, yellow 85 %, red full and over
+    usage = np.zeros((rows, columns))
+    for direction in ("horizontal", "vertical"):
+        used = sum(demand[layer] for layer in layers if tracks[layer][0] == direction)
+        room = sum(capacity[layer] for layer in layers if tracks[layer][0] == direction)
+        usage = np.maximum(usage, np.where(room > 0, used / np.maximum(room, 1e-9), 0.0))
+    stops = np.array([0.0, 0.5, 0.85, 1.0])
+    colours = np.array([[20, 30, 120], [40, 170, 60], [240, 220, 40], [220, 30, 30]], dtype=float)
+    rgb = np.stack([np.interp(np.minimum(usage, 1.0), stops, colours[:, channel]) for channel in range(3)], axis=-1)
+    for x1, y1, x2, y2 in macros:
+        column_first, column_last = span(x1, x2, die[0], columns)
+        row_first, row_last = span(y1, y2, die[1], rows)
+        rgb[row_first:row_last + 1, column_first:column_last + 1] = rgb[row_first:row_last + 1, column_first:column_last + 1] * 0.35
+    scale = 3
+    picture = np.repeat(np.repeat(rgb[::-1], scale, axis=0), scale, axis=1)
+    write_png(args.picture, picture)
+    print(f"map: {args.picture}")
+
+
+if __name__ == "__main__":
+    main()

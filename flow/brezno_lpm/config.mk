@@ -1,0 +1,64 @@
+include $(LPM_BUILD)/tech/settings.mk
+export TOP_FLOW_DIR = $(LPM_ROOT)/flow/brezno_lpm
+
+export DESIGN_NAME = brezno_lpm
+export DESIGN_NICKNAME = brezno_lpm
+export PLATFORM = asap7
+
+# inputs
+export SYNTH_NETLIST_FILES = $(LPM_BUILD)/brezno_lpm/synth/brezno_lpm.v
+export SDC_FILE = $(LPM_ROOT)/constraints/brezno_lpm.func.sdc
+export ADDITIONAL_LEFS = $(TOP_PARTITION_LEF)
+export ADDITIONAL_LIBS = $(TOP_PARTITION_LIB)
+export CORNER = WC
+export ASAP7_USE_VT = $(LPM_FREE_VTS)
+export NUM_CORES = 4
+export OR_SEED = 1
+
+# floorplan: strip outline from the partition's size, partitions in a row on the south edge
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
+export STRIP_EDGE_UM = 5.94
+export PARTITION_CHANNEL_UM = 10.8
+export SOUTH_BAND_UM = 6.48
+export CROSSBAR_BAND_UM = 70.2
+export CORE_MARGIN_UM = 0.54
+export POST_FLOORPLAN_TCL = $(LPM_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export CENTRE_REGION_UM = 108
+export PORT_STRIP_UM = 4.32
+export MACRO_PLACE_HALO = 1.08 1.08
+
+# power grid up to M9, fed from bumps; pins after the grid, clear of its M5 straps
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export BUMP_PITCH_UM = 50
+export BUMP_PAD_UM = 16
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+export TOP_PIN_LAYER = M5
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# layers
+export MIN_ROUTING_LAYER = $(BREZNO_LPM_MIN_LAYER)
+export MAX_ROUTING_LAYER = $(BREZNO_LPM_MAX_LAYER)
+export MIN_CLK_ROUTING_LAYER = M4
+
+# scan
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export TOP_SCAN_MAX_FLOPS = 1000
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_regions.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export TOP_PLACE_MARGIN = 40
+
+# clock tree, built for the first global route only, so without the repair behind it
+export CTS_BUF_LIST = $(LPM_CLOCK_BUFFERS)
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# global route, judged before any repair there
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,0 +1,11 @@
+# stand-in views of the partition for the top, from its latest database, until it writes its own
+foreach lib $::env(PARTITION_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(PARTITION_ODB)
+read_sdc $::env(PARTITION_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_abstract_lef $::env(PARTITION_VIEWS)/lpm_port.lef
+write_timing_model -library_name lpm_port_slow -cell_name lpm_port $::env(PARTITION_VIEWS)/lpm_port_slow.lib

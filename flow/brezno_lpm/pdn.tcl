@@ -1,0 +1,43 @@
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump grid centred on the strip, VSS bumps offset by half a pitch in both directions
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set bump_pitch $::env(BUMP_PITCH_UM)
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+# M8 and M9 carry a strap of each supply every fifth of the bump pitch, so that one strap
+# of its own supply runs under the centre of every bump
+set mesh_pitch [expr {$bump_pitch / 5.0}]
+set mesh_width 1.6
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set m9_offset [format %.3f [expr {fmod($centre_x, $mesh_pitch)}]]
+set m8_offset [format %.3f [expr {fmod($centre_y, $mesh_pitch)}]]
+
+# standard cells, partitions and bumps in one grid
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# default V6 arrays stand closer than the deck's cut spacing allows
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+# default V8 arrays break the GDS wire check
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions join the M7 straps at their M6 supply pins
+define_pdn_grid -name partitions -macro -cells lpm_port -voltage_domains CORE \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,2 @@
+source $::env(TOP_FLOW_DIR)/pins.tcl
+source $::env(TOP_FLOW_DIR)/bumps.tcl

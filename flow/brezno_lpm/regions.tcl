@@ -1,0 +1,111 @@
+# placement guides in the band above the partitions: each stream column and its crossbar
+# destination register over its own partition, the shared units at the centre; a strip along
+# the north edge stays outside them for the switch-side port buffers
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lpm_port"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set band_bottom [expr {[[[$block findInst [lindex $partitions 0]] getBBox] yMax] + $halo}]
+set band_top [expr {[$core yMax] - round($::env(PORT_STRIP_UM) * $dbu)}]
+
+proc make_group {name x_low x_high y_low y_high} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_low $y_low $x_high $y_high
+  return [odb::dbGroup_create $region $name]
+}
+
+# units by the path at the front of their cells' names, brackets escaped as the netlist writes them
+proc add_members {group prefixes} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no cell name begins with [join $prefixes { or }]"
+  }
+}
+
+# columns run from channel centre to channel centre
+set west [$core xMin]
+for {set port 0} {$port < [llength $partitions]} {incr port} {
+  set box [[$block findInst [lindex $partitions $port]] getBBox]
+  if {$port + 1 < [llength $partitions]} {
+    set next [[$block findInst [lindex $partitions [expr {$port + 1}]]] getBBox]
+    set east [expr {([$box xMax] + [$next xMin]) / 2}]
+  } else {
+    set east [$core xMax]
+  }
+  set group [make_group column_$port $west $east $band_bottom $band_top]
+  add_members $group [list "g_stream\\\[$port\\\].u_column." "u_crossbar.g_column\\\[$port\\\]."]
+  set west $east
+}
+
+# flow table, arbiter and configuration decoder straddle the centre of the strip
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set half_width [expr {round($::env(CENTRE_REGION_UM) * $dbu / 2)}]
+set group [make_group centre [expr {$centre - $half_width}] [expr {$centre + $half_width}] $band_bottom $band_top]
+add_members $group {u_flow_table. u_arbiter. u_config_decoder.}
+
+# the placer keeps cells of no group out of every group's area, so the logic between units joins
+# the group that most of its loads belong to, pass by pass back from the registers; a multiplexer
+# then stands by the register that it feeds, not by one of its many sources
+proc load_group {inst} {
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 17} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set group [[$load getInst] getGroup]
+      if {[$load isInputSignal] && $group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  set best ""
+  set most 0
+  dict for {name count} $votes {
+    if {$count > $most} {
+      set best $name
+      set most $count
+    }
+  }
+  return $best
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  set joining {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set name [load_group $inst]
+    if {$name ne ""} {
+      lappend joining $inst $name
+    }
+  }
+  if {[llength $joining] == 0} {
+    break
+  }
+  foreach {inst name} $joining {
+    [$block findGroup $name] addInst $inst
+  }
+}
+foreach group [$block getGroups] {
+  puts "region [$group getName]: [llength [$group getInsts]] cells"
+}

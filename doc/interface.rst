@@ -158,7 +158,7 @@ The partition carries the same signals for one port, with these differences.
      - 1, 1, ``PORT_SCAN_CHAINS``, ``PORT_SCAN_CHAINS``
      - test; the partition has no ``scan_clk`` port, since the top's clock muxes feed it
 
-``host_tx_valid`` is only raised by the top when it holds a credit for the port and the port's state is not reset. The partition holds at most 512 flits, which the credit count guarantees.
+The top grants a port a flit only when it holds a credit for the port and the port's state is not reset. The grant is decided a few cycles before ``host_tx_valid``, so a flit can still arrive in the first cycles of a ``phy_clk`` reset, and the partition then holds it in the hold buffer. The partition holds at most 512 flits, which the credit count guarantees.
 
 Flits
 -----

@@ -331,7 +331,7 @@ The partition computes the CRC in the cycle after ``host_tx_valid``. The flit th
 
 The hold buffer stores 512 flits in two banks of 256, entries alternating between banks, and gives them back in order. It takes one write and gives one read in every cycle. When a write and a read fall on one bank in the same cycle, the read goes first and a staging register holds the write for one cycle. A read of an entry still in the staging register is served from it.
 
-The merge stage writes one flit per cycle into the transmit FIFO. A waiting link control flit goes first, then the oldest held flit, then a bypassing flit. A data flit from an awake port with an empty hold buffer is written into the transmit FIFO six ``core_clk`` cycles after the cycle in which ``sw_tx`` accepted it, if it is granted at once.
+The merge stage writes one flit per cycle into the transmit FIFO, and takes a flit only when the FIFO has room for it and for the flit already in the merge stage. A waiting link control flit goes first, then the oldest held flit, then a bypassing flit. A data flit from an awake port with an empty hold buffer is written into the transmit FIFO six ``core_clk`` cycles after the cycle in which ``sw_tx`` accepted it, if it is granted at once.
 
 Lane transmitter
 ~~~~~~~~~~~~~~~~
@@ -371,10 +371,10 @@ Lanes sleep one at a time from lane 3 down. A port requests sleep for lane L whe
 The request is a sleep request flit with the mask of lane L and a new sequence number (one more than the last, modulo 256). The handshake then runs as follows.
 
 #. The responder acknowledges a new request when ``POWER_ENABLE`` is set, the mask names exactly its highest usable lane L with every lane above asleep, its own timer of lane L is above ``BREAK_EVEN``\ L, no wake condition holds, for lane 0 its own transmit path is empty, and it has no handshake in progress other than its own request for the same lane (crossing requests). Otherwise it refuses.
-#. The acknowledge is the responder's width marker. The requester, on receiving it, sends a marker flit for lane L. Each end stops using lane L right after its own marker.
+#. The acknowledge is the responder's width marker. The requester, on receiving it, sends a marker flit for lane L with the sequence number of its request. Each end stops using lane L right after its own marker.
 #. An end raises ``lane_pd_req`` for lane L once its own marker has left the transmitter and it has received the peer's marker. The lane is asleep when ``lane_relock_done`` falls.
 
-Requests that cross are agreement. An end whose own request for lane L is open and that receives the peer's request for lane L acknowledges it if the conditions above hold, and that acknowledge is its marker. The peer's acknowledge of its own request is then the peer's marker, and no marker flit is sent. A refusal that arrives after the end has sent its own acknowledge is ignored.
+Requests that cross are agreement. An end whose own request for lane L is open and not yet answered, and that receives the peer's request for lane L, acknowledges it if the conditions above hold, and that acknowledge is its marker. The peer's acknowledge of its own request is then the peer's marker, and no marker flit is sent. A refusal that arrives after the end has sent its own acknowledge is ignored.
 
 Repeats and time-outs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -382,10 +382,14 @@ Repeats and time-outs
 Each wait in the handshake is bounded by the time-out in use.
 
 * A requester that has no answer repeats its request with the same sequence number.
-* The responder keeps the sequence number of the request that it acknowledged until its handshake ends, and answers a repeat of it with the acknowledge again. Any other request is evaluated afresh.
+* The responder keeps the lane and sequence number of the last request that it acknowledged. It answers a repeat of that request with the acknowledge again until it has received the requester's marker, and refuses it after that and after its handshake has ended. A late repeat therefore never opens a second handshake that the requester's marker, sent for the first, would complete while the second acknowledge is still on lane L. Any other request is evaluated afresh.
+* An answer to a request that has already been answered is ignored, and so is a marker for a handshake that has already received one.
 * An end that has sent its marker but has not received the peer's within the time-out gives up: it uses the lane again from the next flit, and its handshake ends.
 * An end that has raised ``lane_pd_req`` and does not see ``lane_relock_done`` fall within the time-out lowers the request and uses the lane again.
 * An answer or marker whose sequence number or mask does not match the open handshake is ignored, and so is any link control flit while no handshake is open, except a request.
+* A link control flit that finds no lane enabled (a repeated acknowledge for lane 0 after the marker) is not sent. The peer's time-out covers it.
+
+The sequence counter and the memory of the last acknowledged request are cleared by the port's ``phy_rst_n`` and by no other reset. A ``core_rst_n`` reset leaves the link up with flits on it, and a flit still on the link must never meet a reused sequence number, whereas a ``phy_rst_n`` reset takes every lane of the link down and so clears it.
 
 After a refusal the requester waits one time-out period before it requests again. When no lane is up, every handshake in progress ends.
 
@@ -399,7 +403,7 @@ Every sleeping lane is woken, by lowering its ``lane_pd_req``, when a wake condi
 * ``host_wake_hint`` is high,
 * ``POWER_ENABLE`` is clear.
 
-A wake condition that arises during a handshake is latched and acted on when the handshake ends. For lane 0, a data flit that arrives before the end has sent its marker cancels the request: the end ignores the answer and keeps using the lane, and the peer gives up at its time-out.
+A wake condition that arises during a handshake is latched and acted on when the handshake ends. For lane 0, a data flit that arrives (``host_tx_valid``) before the end has sent its marker cancels the request. The end's handshake ends, it ignores the answer and keeps using the lane, and the peer gives up at its time-out. The marker counts as sent in the cycle in which the merge stage takes it, and a flit that arrives in that cycle cancels the request instead. A flit that arrives after the marker is sent finds the lane still usable and bypasses into the transmit FIFO behind the marker, or is held. It leaves when the lane has slept and woken again, or when the handshake gives up, and it is a wake condition once the lane is no longer usable.
 
 A wake started by the peer shows as ``lane_relock_done`` rising while the local ``lane_pd_req`` is still high. The port then lowers its request. A woken lane is usable from the cycle in which ``lane_relock_done`` is high and ``lane_pd_req`` is low, and the transmitter enables it from the next flit.
 
@@ -453,7 +457,11 @@ Where requests meet
    * - a hint or a wake condition during a sleep handshake
      - latched and applied when the handshake ends
    * - a data flit during the sleep handshake of lane 0
-     - cancels it if it arrives before the end's marker is sent; afterwards it is held and wakes the port when the handshake ends
+     - cancels it if it arrives before the merge stage takes the end's marker, including in that cycle; afterwards it waits behind the marker in the transmit FIFO or in the hold buffer and leaves when the handshake ends, after a wake if the lane slept
+   * - a repeat of an acknowledged request after the requester's marker or after the handshake ended
+     - refused (see `Repeats and time-outs`_)
+   * - a second answer to one request, or a second marker for one handshake
+     - ignored
    * - a write and a read on one hold buffer bank in one cycle
      - the read goes first; the write waits one cycle in the staging register
    * - a link control flit and a data flit for the transmit FIFO in one cycle

@@ -427,7 +427,7 @@ Resets
    * - reset
      - effect
    * - ``core_rst_n``
-     - Resets the top and the core domain of every partition: queues, flow table, credits (512 each), registers, the hold buffers, the timers and every handshake. ``sw_tx_ready`` is low until the top's synchronizer releases. Both sides of every port's two asynchronous FIFOs are flushed. The ``phy_clk`` domains keep running: each transmitter finishes the flit it holds and each receiver keeps its alignment, and words that arrive while the FIFOs are flushed are dropped. Every ``lane_pd_req`` falls within three ``phy_clk`` cycles of the reset's assertion and stays low after it, so every sleeping lane wakes.
+     - Resets the top and the core domain of every partition: queues, flow table, credits (512 each), registers, the hold buffers, the timers and every handshake, but not the link sequence counter or the memory of the last acknowledged request (see `Repeats and time-outs`_). ``sw_tx_ready`` is low until the top's synchronizer releases. Both sides of every port's two asynchronous FIFOs are flushed. The ``phy_clk`` domains keep running: each transmitter finishes the flit it holds and each receiver keeps its alignment, and words that arrive while the FIFOs are flushed are dropped. Every ``lane_pd_req`` falls within three ``phy_clk`` cycles of the reset's assertion and stays low after it, so every sleeping lane wakes.
    * - ``phy_rst_n_N``
      - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The flits in the transmit FIFO are dropped, and their credits are returned. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
 

@@ -33,3 +33,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 0.0998
      - not run
      - 3,774
+   * - lpm_port_r03_first_rtl
+     - partition
+     - detailed placement
+     - +34
+     - 0
+     - not run
+     - 0.0988
+     - not run
+     - 3,824

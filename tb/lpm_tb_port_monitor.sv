@@ -37,7 +37,7 @@ module lpm_tb_port_monitor
   int core_reset_edges;
 
   // core side
-  logic [1:0] computed [8];
+  int computed [8];
   bit state_ok;
   realtime reset_age;
 
@@ -53,7 +53,7 @@ module lpm_tb_port_monitor
       usable_age[lane] = 0;
     end
     for (int index = 0; index < 8; index++) begin
-      computed[index] = STATE_RESET;
+      computed[index] = int'(STATE_RESET);
     end
   end
 
@@ -179,15 +179,20 @@ module lpm_tb_port_monitor
   // lane side, sampled at each phy_clk edge
   always @(posedge phy_clk) begin
     phy_cycle[port]++;
-    phy_checks = !phy_in_reset[port] && $realtime - phy_reset_edge[port] > 4 * phy_period_ns[port]
-        && !(core_in_reset && $realtime - core_reset_edge < 4 * phy_period_ns[port]);
+    phy_checks = !phy_in_reset[port] && $realtime - phy_reset_edge[port] > 4 * phy_period_ns[port];
     if (phy_in_reset[port]) begin
       words = 0;
       disabled = '0;
       seq_known = 1'b0;
     end
+
+    // a core reset ends every handshake, and the transmitter keeps going
     if (core_in_reset) begin
       seq_known = 1'b0;
+      disabled = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        dut_marker_sent[port][lane] = -1;
+      end
     end
 
     if (phy_checks && ($isunknown(lane_tx_valid) || $isunknown(lane_pd_req))) begin
@@ -333,10 +338,10 @@ module lpm_tb_port_monitor
       end else begin
         state_ok = 1'b0;
         for (int index = 1; index < 7; index++) begin
-          if (computed[index] === sw_port_state) begin
+          if (!$isunknown(sw_port_state) && computed[index] == int'(sw_port_state)) begin
             state_ok = 1'b1;
           end
-          if ($isunknown(computed[index]) && (sw_port_state == STATE_ASLEEP || sw_port_state == STATE_WAKING)) begin
+          if (computed[index] == STATE_UNDEFINED && (sw_port_state === STATE_ASLEEP || sw_port_state === STATE_WAKING)) begin
             state_ok = 1'b1;
           end
         end

@@ -1055,9 +1055,11 @@ task automatic run_one_lane();
     fail("port 4: four lanes carry less than one flit per phy_clk cycle");
   end
 
-  // a faster phy_clk makes the core side the limit: one write and one read in every cycle
+  // a faster phy_clk makes the core side the limit: one write and one read in every cycle.
+  // The peer stays quiet, because the receive FIFO is sized for the specified phy_clk only.
+  peer_rate[3] = 0;
+  cycles(40);
   phy_period_ns[3] = 0.8;
-  peer_rate[3] = 70;
   lane_stuck[3] = 4'h0;
   wait_usable(3, 4'hf, 200, "lanes 1 to 3 lock");
   cycles(100);

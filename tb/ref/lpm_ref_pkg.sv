@@ -178,8 +178,11 @@ package lpm_ref_pkg;
     return (written < TIMEOUT_FLOOR) ? TIMEOUT_FLOOR : written;
   endfunction
 
-  // port state from the lane signals at the port's pins
-  function automatic logic [1:0] port_state_of(logic [3:0] relock_done, logic [3:0] pd_req);
+  // port state from the lane signals at the port's pins; -1 where a lane is neither
+  // usable, asleep nor relocking (both high) and no other lane decides the state
+  localparam int STATE_UNDEFINED = -1;
+
+  function automatic int port_state_of(logic [3:0] relock_done, logic [3:0] pd_req);
     logic [3:0] usable;
     logic [3:0] asleep;
     logic [3:0] relocking;
@@ -187,16 +190,15 @@ package lpm_ref_pkg;
     asleep = ~relock_done & pd_req;
     relocking = ~relock_done & ~pd_req;
     if (usable != 0) begin
-      return STATE_AWAKE;
+      return int'(STATE_AWAKE);
     end
     if (asleep == 4'hf) begin
-      return STATE_ASLEEP;
+      return int'(STATE_ASLEEP);
     end
     if (relocking != 0) begin
-      return STATE_WAKING;
+      return int'(STATE_WAKING);
     end
-    // a lane with both high is neither asleep nor relocking, see the state table
-    return 2'bxx;
+    return STATE_UNDEFINED;
   endfunction
 
   // small generator, so that every simulator draws the same stimulus

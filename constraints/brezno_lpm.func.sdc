@@ -60,18 +60,6 @@ for {set port 0} {$port < 6} {incr port} {
   set_output_delay {*}$phy_outside -min 0 $lane_outputs
 }
 
-# crossings between core_clk and each phy_clk_N
-for {set port 0} {$port < 6} {incr port} {
-  # the scan ports of a partition's phy_clk chains cross here; one destination period bounds them
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk_$port]
-  # the same crossing, from the chains' ends back to the core side
-  set_max_delay 909 -ignore_clock_latency -from [get_clocks phy_clk_$port] -to [get_clocks core_clk]
-  # these paths carry no data in this mode and need no hold check
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk_$port]
-  # the same, towards the core side
-  set_false_path -hold -from [get_clocks phy_clk_$port] -to [get_clocks core_clk]
-}
-
 # resets
 # the resets assert asynchronously into the synchronizers of both levels and release through
 # them, so each assertion path gets one period of its own clock as a bound, up to the partition pins
@@ -85,9 +73,33 @@ for {set port 0} {$port < 6} {incr port} {
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n_*}]
 
-# scan ports, core_clk
-# scan_en is held at 0, so these ports carry no data here; a zero delay keeps their ends timed, and
-# the crossing bounds above cover the chains of the phy clocks
-set scan_outside [at_mean_arrival core_clk]
-set_input_delay {*}$scan_outside 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_outside 0 [get_ports {scan_out[*]}]
+# scan ports
+# scan_en is held at 0, so these ports carry no data here; a zero delay on the clock of each chain
+# keeps their ends timed. The top's twelve chains run on core_clk, and of each partition's twelve
+# the first seven on core_clk and the last five on its phy_clk_N.
+set core_outside [at_mean_arrival core_clk]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 12} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+for {set port 0} {$port < 6} {incr port} {
+  set phy_scan_in {}
+  set phy_scan_out {}
+  for {set chain 0} {$chain < 12} {incr chain} {
+    set bit [expr {12 + 12 * $port + $chain}]
+    if {$chain < 7} {
+      lappend core_scan_in "scan_in\[$bit\]"
+      lappend core_scan_out "scan_out\[$bit\]"
+    } else {
+      lappend phy_scan_in "scan_in\[$bit\]"
+      lappend phy_scan_out "scan_out\[$bit\]"
+    }
+  }
+  set phy_outside [at_mean_arrival phy_clk_$port]
+  set_input_delay {*}$phy_outside 0 [get_ports $phy_scan_in]
+  set_output_delay {*}$phy_outside 0 [get_ports $phy_scan_out]
+}
+set_input_delay {*}$core_outside 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]

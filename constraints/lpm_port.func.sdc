@@ -69,9 +69,19 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports phy_rst_n]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
 
-# scan ports, core_clk
-# scan_en is held at 0, so these ports carry no data here; a zero delay keeps their ends timed, and
-# the crossing bounds above cover the chains of phy_clk
-set scan_outside [at_mean_arrival core_clk]
-set_input_delay {*}$scan_outside 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_outside 0 [get_ports {scan_out[*]}]
+# scan ports
+# scan_en is held at 0, so these ports carry no data here; a zero delay on the clock of each chain
+# keeps their ends timed. The flow stitches chains 0 to 6 on core_clk and 7 to 11 on phy_clk.
+set core_scan_in {}
+set core_scan_out {}
+set phy_scan_in {}
+set phy_scan_out {}
+for {set chain 0} {$chain < 12} {incr chain} {
+  set domain [expr {$chain < 7 ? "core" : "phy"}]
+  lappend ${domain}_scan_in "scan_in\[$chain\]"
+  lappend ${domain}_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]
+set_input_delay {*}$phy_outside 0 [get_ports $phy_scan_in]
+set_output_delay {*}$phy_outside 0 [get_ports $phy_scan_out]

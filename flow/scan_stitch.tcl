@@ -25,24 +25,30 @@ foreach inst [scan_flops] {
   dict lappend domains $root $inst
 }
 
-# chains divided among the domains in proportion to their flops
+# chains by domain in index order, as the constraints time the scan ports; the split must follow
+# the flop counts to within one chain
 set scan_ins [lsort -dictionary [lmap bterm [$block getBTerms] {expr {[string match {scan_in\[*\]} [$bterm getName]] ? [$bterm getName] : [continue]}}]]
 set chain_count [llength $scan_ins]
 set flop_count [llength [scan_flops]]
 set max_length $::env(LPM_SCAN_MAX_FLOPS)
-set names [lsort [dict keys $domains]]
-set shares {}
-set left $chain_count
-foreach name [lrange $names 0 end-1] {
-  set share [expr {max(1, round(double($chain_count) * [llength [dict get $domains $name]] / $flop_count))}]
-  dict set shares $name $share
-  incr left -$share
+set shares $::env(LPM_SCAN_SPLIT)
+set names [dict keys $shares]
+if {[lsort [dict keys $domains]] ne [lsort $names]} {
+  error "flops in domains [dict keys $domains], chains split among $names"
 }
-dict set shares [lindex $names end] $left
+if {[tcl::mathop::+ {*}[dict values $shares]] != $chain_count} {
+  error "the split $shares does not add up to $chain_count chains"
+}
 dict for {name share} $shares {
-  set length [expr {int(ceil(double([llength [dict get $domains $name]]) / $share))}]
-  if {$share < 1 || $length > $max_length} {
-    error "$name: [llength [dict get $domains $name]] flops in $share chains, $length a chain, above $max_length"
+  set flops [llength [dict get $domains $name]]
+  set length [expr {int(ceil(double($flops) / $share))}]
+  set even [expr {double($chain_count) * $flops / $flop_count}]
+  puts "scan split: $name $share chains for $flops flops, $length a chain, [format %.2f $even] in proportion"
+  if {$length > $max_length} {
+    error "$name: $flops flops in $share chains, $length a chain, above $max_length"
+  }
+  if {abs($share - $even) > 1} {
+    error "$name: $share chains where its flops ask for [format %.2f $even]"
   }
 }
 

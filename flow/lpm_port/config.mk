@@ -35,6 +35,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # scan
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LPM_ROOT)/flow/scan_stitch.tcl
 export LPM_SCAN_MAX_FLOPS = 1000
+# chains 0 to 6 on core_clk, 7 to 11 on phy_clk, as the constraints time the scan ports
+export LPM_SCAN_SPLIT = core_clk 7 phy_clk 5
 export LPM_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 
 # placement

@@ -216,6 +216,10 @@ proc loads_through_buffers {net} {
 }
 
 set max_length [dict get $settings LPM_SCAN_MAX_FLOPS]
+set chain_domains {}
+dict for {name share} [dict get $settings LPM_SCAN_SPLIT] {
+  lappend chain_domains {*}[lrepeat $share $name]
+}
 set on_chain {}
 set chain_count 0
 foreach bterm [$block getBTerms] {
@@ -256,6 +260,8 @@ foreach bterm [$block getBTerms] {
   }
   if {[dict size $domains] != 1} {
     fail "chain $index mixes clock domains [dict keys $domains]"
+  } elseif {[dict keys $domains] ne [lindex $chain_domains $index]} {
+    fail "chain $index runs on [dict keys $domains], where the split puts [lindex $chain_domains $index]"
   }
   if {$end eq ""} {
     fail "chain $index does not reach scan_out\[$index\]"

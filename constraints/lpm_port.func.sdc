@@ -28,8 +28,9 @@ if {![info exists ::env(LPM_TIMING_VIEW)]} {
 set_load 10 [all_outputs]
 
 # switch-core side, core_clk
-# Not locked: the top keeps 410 ps of sw_* and 350 ps of lane_* outside, and its port buffers and the
-# wire to our edge take about 40 ps more on the north side and 100 ps through the south buffer band.
+# these budgets are ours, not locked: the top keeps 410 ps of sw_* and 350 ps of lane_* outside, and
+# its port buffers and wires to our edge add about 40 ps on the north side and 100 ps through the
+# south buffer band, so 450 ps lie outside on both sides
 set host_inputs [get_ports {host_tx_valid host_tx_data[*] host_wake_hint host_cfg_valid host_cfg_addr[*] host_cfg_data[*]}]
 set host_outputs [get_ports {host_tx_credit host_rx_valid host_rx_data[*] host_rx_crc_err host_port_state[*]}]
 set host_budget 450

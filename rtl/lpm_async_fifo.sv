@@ -80,7 +80,8 @@ module lpm_async_fifo
 
   // storage, one gated clock an entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
 
     lpm_clock_gate u_gate (
       .clk(write_clk),
@@ -90,8 +91,10 @@ module lpm_async_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      storage[entry] <= write_data;
+      word <= write_data;
     end
+
+    assign storage[entry] = word;
   end
 
   // write side

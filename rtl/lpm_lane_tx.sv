@@ -29,6 +29,7 @@ module lpm_lane_tx
   logic [LANES-1:0]                flit_lanes;
   logic [WORDS-1:1][WORD_BITS-1:0] held_words;
   logic                            starting;
+  logic                            discarding;
   logic                            active;
   logic [LANES-1:0]                lanes;
   logic [2:0]                      first_word;
@@ -54,7 +55,10 @@ module lpm_lane_tx
   assign active = busy || starting;
   assign lanes = busy ? flit_lanes : lane_enable;
   assign first_word = busy ? next_word : 3'd0;
-  assign fifo_read = starting;
+
+  // a link control flit that finds no lane enabled is dropped, and the peer's time-out covers it
+  assign discarding = !busy && fifo_valid && lane_enable == '0 && fifo_data[KIND_HI:KIND_LO] == KIND_CONTROL;
+  assign fifo_read = starting || discarding;
 
   always_comb begin
     lane_count = '0;

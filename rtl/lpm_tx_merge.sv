@@ -11,6 +11,7 @@ module lpm_tx_merge
 
   // link control flit from the power controller
   input  logic                         control_valid,
+  input  logic                         control_hold,
   input  logic [3:0]                   control_opcode,
   input  logic [LANES-1:0]             control_mask,
   input  logic [SEQ_BITS-1:0]          control_sequence,
@@ -66,7 +67,8 @@ module lpm_tx_merge
   assign in_flight = merge_valid || hold_read_valid;
   assign room = fifo_count + FIFO_POINTER_BITS'(in_flight) < FIFO_POINTER_BITS'(FIFO_DEPTH);
 
-  assign take_control = link_rst_n && room && control_valid;
+  // a waiting control flit keeps the other flits out even in a cycle in which it may not be taken
+  assign take_control = link_rst_n && room && control_valid && !control_hold;
   assign take_held = link_rst_n && room && !control_valid && lane_available && hold_occupancy != '0;
   assign take_bypass = link_rst_n && room && !control_valid && lane_available && hold_occupancy == '0 && flit_valid;
 
@@ -87,7 +89,7 @@ module lpm_tx_merge
   end
 
   always_ff @(posedge clk) begin
-    merge_flit <= take_control ? control_flit : flit;
+    merge_flit <= control_valid ? control_flit : flit;
   end
 
   assign fifo_write = in_flight;

@@ -61,14 +61,14 @@ for {set port 0} {$port < 6} {incr port} {
 }
 
 # resets
-# the resets assert asynchronously into the synchronizers of both levels and release through
-# them, so each assertion path gets one period of its own clock as a bound, up to the partition pins
+# each reset asserts asynchronously into synchronizers of both domains and releases through them,
+# so its assertion paths get the shorter period of the two as a bound, up to the partition pins
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 # the same into the partitions, whose pins end the path at this level
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_port*/core_rst_n}]
 for {set port 0} {$port < 6} {incr port} {
   # the same for each PHY-side reset, which goes straight to its partition
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports phy_rst_n_$port] -to [get_pins u_port$port/phy_rst_n]
+  set_max_delay 909 -ignore_clock_latency -from [get_ports phy_rst_n_$port] -to [get_pins u_port$port/phy_rst_n]
 }
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n_*}]

@@ -62,11 +62,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
 set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
 
 # resets
-# the resets assert asynchronously into their synchronizers and release through them, so the
-# assertion path gets one period of its own clock as a bound
+# each reset asserts asynchronously into synchronizers of both domains and releases through them,
+# so its assertion paths get the shorter period of the two as a bound
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 # the same for the PHY-side reset
-set_max_delay 1000 -ignore_clock_latency -from [get_ports phy_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports phy_rst_n]
 # an asynchronous assertion has no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
 

@@ -38,7 +38,7 @@ module lpm_rx_filter
 
   always_ff @(posedge clk) begin
     host_rx_data <= checked_flit;
-    host_rx_crc_err <= crc_error;
+    host_rx_crc_err <= checked_valid && crc_error;
   end
 
   // fields are read from the output register

@@ -110,7 +110,7 @@ Vectors are packed by port, port 0 in the low bits: stream or port N uses ``sw_t
      - awake
      - at least one lane is usable
 
-A lane is usable when ``lane_relock_done`` is high and ``lane_pd_req`` is low, asleep when ``lane_relock_done`` is low and ``lane_pd_req`` is high, and relocking when both are low. The state is taken from synchronized copies of the lane signals, so it follows them by two or three ``core_clk`` cycles.
+A lane is usable when ``lane_relock_done`` is high and ``lane_pd_req`` is low, asleep when ``lane_pd_req`` is high (whatever ``lane_relock_done`` shows, since a lane whose request has just risen, or that the peer has just woken, is counted as asleep until the request falls), and relocking when both are low. The state is taken from synchronized copies of the lane signals, so it follows them by two or three ``core_clk`` cycles.
 
 Ports of the partition
 ----------------------
@@ -132,7 +132,7 @@ The partition carries the same signals for one port, with these differences.
    * - ``host_tx_credit``
      - out
      - 1
-     - one pulse for each flit that has left the transmit FIFO or was dropped by a flush
+     - one pulse for each data flit that has left the transmit FIFO or was dropped by a flush; link control flits take no credit
    * - ``host_rx_valid``, ``host_rx_data``, ``host_rx_crc_err``
      - out
      - 1, 256, 1
@@ -329,7 +329,7 @@ Partition transmit pipeline
 
 The partition computes the CRC in the cycle after ``host_tx_valid``. The flit then bypasses the hold buffer only when all of these hold: at least one lane is usable, the hold buffer and its write staging register are empty, the transmit FIFO has room for it, and no link control flit waits. Otherwise it is written to the hold buffer.
 
-The hold buffer stores 512 flits in two banks of 256, entries alternating between banks, and gives them back in order. It takes one write and gives one read in every cycle. When a write and a read fall on one bank in the same cycle, the read goes first and a staging register holds the write for one cycle. A read of an entry still in the staging register is served from it.
+The hold buffer stores 512 flits in two banks of 256, entries alternating between banks, and gives them back in order. It takes one write and gives one read in every cycle. When a write and a read fall on one bank in the same cycle, the read goes first and a staging register holds the write for one cycle. A read never needs an entry that is still in the staging register, because the entry is written to its bank in the next cycle and the read pointer is at least one entry behind it.
 
 The merge stage writes one flit per cycle into the transmit FIFO, and takes a flit only when the FIFO has room for it and for the flit already in the merge stage. A waiting link control flit goes first, then the oldest held flit, then a bypassing flit. A data flit from an awake port with an empty hold buffer is written into the transmit FIFO six ``core_clk`` cycles after the cycle in which ``sw_tx`` accepted it, if it is granted at once.
 

@@ -42,3 +42,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 0.0988
      - not run
      - 3,824
+   * - lpm_port_r04_committed_rtl
+     - partition
+     - detailed placement
+     - +44
+     - 0
+     - not run
+     - 0.0986
+     - not run
+     - 3,829

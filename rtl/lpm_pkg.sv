@@ -11,7 +11,7 @@ package lpm_pkg;
   localparam int PORT_BITS = 3;
 
   // asynchronous FIFO depth, 6 to 8 accepted
-  localparam int FIFO_DEPTH = 6;
+  localparam int FIFO_DEPTH = 8;
   localparam int FIFO_POINTER_BITS = 4;
 
   // hold buffer and credits

@@ -51,3 +51,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 0.0986
      - not run
      - 3,829
+   * - lpm_port_r05_fifo_depth8
+     - partition
+     - detailed placement
+     - +33
+     - 0
+     - not run
+     - 0.0991
+     - not run
+     - 3,915

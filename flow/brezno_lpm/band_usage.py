@@ -33,15 +33,21 @@ def read_blockages(path):
 
 def read_guides(path):
     boxes = []
+    nets = []
     pattern = re.compile(r"^(-?\d+) (-?\d+) (-?\d+) (-?\d+) (\S+)$")
+    net = None
     with open(path) as handle:
         for line in handle:
-            match = pattern.match(line.strip())
+            line = line.strip()
+            match = pattern.match(line)
             if match:
                 boxes.append((match.group(5), *[int(match.group(index)) for index in range(1, 5)]))
+                nets.append(net)
+            elif line not in ("(", ")"):
+                net = line
     if not boxes:
         sys.exit(f"no guides read from {path}")
-    return boxes
+    return boxes, nets
 
 
 def write_png(path, rgb):
@@ -69,7 +75,7 @@ def main():
     args = parser.parse_args()
 
     die, tracks, wires, macros = read_blockages(args.blockages)
-    guides = read_guides(args.guides)
+    guides, guide_nets = read_guides(args.guides)
     layers = args.layers.split()
     macro_layers = set(args.macro_layers.split())
 
@@ -136,6 +142,21 @@ def main():
         print(f"{layer:6} {direction:10} {100 * used / max(room, 1):8.1f}% {over:15d} {cut:>16}")
     print(f"wires across the centre of the band: {cut_demand:.0f} on {cut_capacity:.0f} usable tracks, "
           f"{100 * cut_demand / max(cut_capacity, 1):.1f}%")
+
+    # nets across upright cuts of the band, at each channel and at the centre, the flow table's own apart
+    horizontal = [layer for layer in layers if tracks[layer][0] == "horizontal"]
+    cuts = sorted({(right[0] + left[2]) // 2 for left, right in zip(sorted(macros), sorted(macros)[1:])}
+                  | {(die[0] + die[2]) // 2})
+    print(f"{'cut x um':>9} {'nets':>6} {'flow table':>11} {'others':>7} {'usable tracks':>14}")
+    for cut in cuts:
+        crossing = set()
+        for (layer, x1, y1, x2, y2), net in zip(guides, guide_nets):
+            if layer in horizontal and x1 <= cut < x2 and y2 > band_bottom:
+                crossing.add(net)
+        own = sum(1 for net in crossing if net.startswith("u_flow_table."))
+        column = (cut - die[0]) // tile
+        room = sum(capacity[layer][band_rows, column].sum() for layer in horizontal)
+        print(f"{cut / 1000:9.1f} {len(crossing):6d} {own:11d} {len(crossing) - own:7d} {room:14.0f}")
 
     # picture: the busier direction of each tile, blue empty, green half, yellow 85 %, red full and over
     usage = np.zeros((rows, columns))

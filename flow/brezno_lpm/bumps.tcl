@@ -1,5 +1,6 @@
-# feed points for the drop analysis: points along each M9 strap under a bump pad, five to a pad
-# edge, since one point at the pad centre overstates the drop in the thin top metal
+# feed points for the drop analysis: the bumps whose centre lies on the strip, each as five points
+# along the M9 strap under its pad, since one point at the pad centre overstates the drop in the
+# thin top metal
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -34,13 +35,13 @@ foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2.0}]] {
   set first_y [expr {$centre_y + $shift - ceil(($centre_y + $shift - [lindex $die_box 1]) / $bump_pitch) * $bump_pitch}]
   for {set bump_x $first_x} {$bump_x <= [lindex $die_box 2]} {set bump_x [expr {$bump_x + $bump_pitch}]} {
     for {set bump_y $first_y} {$bump_y <= [lindex $die_box 3]} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+      if {$bump_x < [lindex $die_box 0] || $bump_y < [lindex $die_box 1]} {
+        continue
+      }
       set low_x [expr {max($bump_x - $pad / 2.0, [lindex $die_box 0])}]
       set low_y [expr {max($bump_y - $pad / 2.0, [lindex $die_box 1])}]
       set high_x [expr {min($bump_x + $pad / 2.0, [lindex $die_box 2])}]
       set high_y [expr {min($bump_y + $pad / 2.0, [lindex $die_box 3])}]
-      if {$low_x >= $high_x || $low_y >= $high_y} {
-        continue
-      }
       set found 0
       foreach strap $straps {
         lassign $strap strap_low_x strap_low_y strap_high_x strap_high_y

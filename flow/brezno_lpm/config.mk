@@ -18,8 +18,10 @@ export OR_SEED = 1
 # floorplan: strip outline from the partition's size, partitions in a row on the south edge
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export STRIP_EDGE_UM = 5.94
-export PARTITION_CHANNEL_UM = 10.8
-export SOUTH_BAND_UM = 6.48
+export PARTITION_CHANNEL_UM = 12
+export STRAP_PITCH_UM = 5.4
+export PARTITION_TOP_LAYER = $(LPM_PORT_MAX_LAYER)
+export SOUTH_BAND_UM = 8.64
 export CROSSBAR_BAND_UM = 70.2
 export CORE_MARGIN_UM = 0.54
 export POST_FLOORPLAN_TCL = $(LPM_ROOT)/flow/scan_swap.tcl
@@ -27,7 +29,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
-export CENTRE_REGION_UM = 108
+export CENTRE_REGION_UM = 160
 export PORT_STRIP_UM = 4.32
 export MACRO_PLACE_HALO = 1.08 1.08
 
@@ -60,5 +62,7 @@ export TOP_PLACE_MARGIN = 40
 export CTS_BUF_LIST = $(LPM_CLOCK_BUFFERS)
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# global route, judged before any repair there
+# global route, judged before any repair there, and finished with its overflow so that the
+# congestion can be measured
 export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -1,24 +1,20 @@
 # strip outline from the partition's abstract
+source $::env(TOP_FLOW_DIR)/strip.tcl
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set partition [[ord::get_db] findMaster lpm_port]
-set partition_width [expr {double([$partition getWidth]) / $dbu}]
-set partition_height [expr {double([$partition getHeight]) / $dbu}]
+lassign [partition_grid $partition] x0 y0 pitch
+set site [place_site]
 
-foreach library [[ord::get_db] getLibs] {
-  set found [$library findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-set width [expr {2 * $::env(STRIP_EDGE_UM) + 6 * $partition_width + 5 * $::env(PARTITION_CHANNEL_UM)}]
-set height [expr {$::env(SOUTH_BAND_UM) + $partition_height + $::env(CROSSBAR_BAND_UM)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+# the east edge mirrors the west one, the band above the partitions is as asked, both on the site grid
+set width [expr {2 * $x0 + 5 * $pitch + [$partition getWidth]}]
+set height [expr {$y0 + [$partition getHeight] + round($::env(CROSSBAR_BAND_UM) * $dbu)}]
+set height [expr {int(ceil(double($height) / [$site getHeight])) * [$site getHeight]}]
 
 set margin $::env(CORE_MARGIN_UM)
+set width [expr {double($width) / $dbu}]
+set height [expr {double($height) / $dbu}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-puts "strip [format %.3f $width] x [format %.3f $height] um, partition [format %.3f $partition_width] x [format %.3f $partition_height] um"
+puts [format "strip %.3f x %.3f um, partition %.3f x %.3f um at a pitch of %.3f um from (%.3f, %.3f)" $width $height \
+  [expr {double([$partition getWidth]) / $dbu}] [expr {double([$partition getHeight]) / $dbu}] [expr {double($pitch) / $dbu}] \
+  [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]

@@ -39,12 +39,15 @@ export TOP_PARTITION_LEF TOP_PARTITION_LIB
 
 include $(LPM_ROOT)/tools/brezno_lpm.mk
 
-# the stock flow, one make call a stage, as for the partition
+# the stock flow, one make call a stage, as for the partition; a trial with other settings on
+# the command line takes a variant of its own, e.g. TOP_VARIANT=band100 CROSSBAR_BAND_UM=100
+TOP_VARIANT ?= base
 TOP_CONFIG := $(TOP_FLOW_DIR)/config.mk
-TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/brezno_lpm/base
-TOP_REPORTS := $(TOP_BUILD)/orfs/reports/asap7/brezno_lpm/base
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/brezno_lpm/$(TOP_VARIANT)
+TOP_LOGS := $(TOP_BUILD)/orfs/logs/asap7/brezno_lpm/$(TOP_VARIANT)
+TOP_REPORTS := $(TOP_BUILD)/reports/$(TOP_VARIANT)
 TOP_FLOW = $(MAKE) --no-print-directory -C $(LPM_ROOT) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=$(TOP_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(LPM_FREE_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
   LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(THREADS)
 
@@ -73,28 +76,28 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-5_1_grt
 
 # timing of the placed top at the slow corner, and the router's use of the crossbar band
-$(TOP_BUILD)/reports/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/report_timing.tcl
-	@mkdir -p $(TOP_BUILD)/reports
+$(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/report_timing.tcl
+	@mkdir -p $(TOP_REPORTS)
 	LAYOUT_ODB=$< TOP_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  TOP_LIBS="$(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)" \
 	  $(PNR_EXE) -no_splash -exit -threads $(THREADS) $(TOP_FLOW_DIR)/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^read\|generated-by' $@.log > $@
-	grep -E '^(worst|total|paths|group)' $@
+	sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'
 
-$(TOP_BUILD)/reports/band.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/band_blockages.tcl $(TOP_FLOW_DIR)/band_usage.py
-	@mkdir -p $(TOP_BUILD)/reports
-	LAYOUT_ODB=$< BLOCKAGES=$(TOP_BUILD)/reports/blockages.txt \
-	  $(PNR_EXE) -no_splash -exit -threads $(THREADS) $(TOP_FLOW_DIR)/band_blockages.tcl > $(TOP_BUILD)/reports/blockages.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/reports/blockages.log; exit 1; }
-	python3 $(TOP_FLOW_DIR)/band_usage.py --guides $(TOP_RESULTS)/route.guide --blockages $(TOP_BUILD)/reports/blockages.txt \
-	  --picture $(TOP_BUILD)/reports/congestion.png > $@
+$(TOP_REPORTS)/band.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/band_blockages.tcl $(TOP_FLOW_DIR)/band_usage.py
+	@mkdir -p $(TOP_REPORTS)
+	LAYOUT_ODB=$< BLOCKAGES=$(TOP_REPORTS)/blockages.txt \
+	  $(PNR_EXE) -no_splash -exit -threads $(THREADS) $(TOP_FLOW_DIR)/band_blockages.tcl > $(TOP_REPORTS)/blockages.log 2>&1 \
+	  || { tail -20 $(TOP_REPORTS)/blockages.log; exit 1; }
+	python3 $(TOP_FLOW_DIR)/band_usage.py --guides $(TOP_RESULTS)/route.guide --blockages $(TOP_REPORTS)/blockages.txt \
+	  --picture $(TOP_REPORTS)/congestion.png > $@
 	cat $@
 
-# pictures of the placed top: the whole strip and the centre of the band
+# a picture of the placed top
 TOP_PICTURE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ADDITIONAL_LEFS=$(TOP_PARTITION_LEF) \
   openroad -no_splash -exit $(TOP_FLOW_DIR)/picture.tcl
-$(TOP_BUILD)/reports/placed.png: $(TOP_RESULTS)/3_place.def $(TOP_FLOW_DIR)/picture.tcl
-	@mkdir -p $(TOP_BUILD)/reports
+$(TOP_REPORTS)/placed.png: $(TOP_RESULTS)/3_place.def $(TOP_FLOW_DIR)/picture.tcl
+	@mkdir -p $(TOP_REPORTS)
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ PICTURE_UM_PER_PIXEL=0.5 $(TOP_PICTURE) > $@.log 2>&1 || { tail $@.log; exit 1; }
 
 .PHONY: brezno_lpm-synth brezno_lpm-floorplan brezno_lpm-place brezno_lpm-grt brezno_lpm-reports
@@ -102,4 +105,4 @@ brezno_lpm-synth: $(TOP_SYNTH)/brezno_lpm.v
 brezno_lpm-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 brezno_lpm-place: $(TOP_RESULTS)/3_place.def
 brezno_lpm-grt: $(TOP_RESULTS)/5_1_grt.odb
-brezno_lpm-reports: $(TOP_BUILD)/reports/place_timing.txt $(TOP_BUILD)/reports/placed.png $(TOP_BUILD)/reports/band.txt
+brezno_lpm-reports: $(TOP_REPORTS)/place_timing.txt $(TOP_REPORTS)/placed.png $(TOP_REPORTS)/band.txt

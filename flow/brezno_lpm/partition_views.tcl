@@ -7,5 +7,7 @@ read_sdc $::env(PARTITION_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-write_abstract_lef $::env(PARTITION_VIEWS)/lpm_port.lef
+# the partition owns every layer that it uses over its whole area; its placed database shows only
+# the layers' shapes so far, and the top would otherwise route through it
+write_abstract_lef -bloat_occupied_layers $::env(PARTITION_VIEWS)/lpm_port.lef
 write_timing_model -library_name lpm_port_slow -cell_name lpm_port $::env(PARTITION_VIEWS)/lpm_port_slow.lib

@@ -1,9 +1,7 @@
 # partitions in a row along the south edge, u_port0 at the west end
+source $::env(TOP_FLOW_DIR)/strip.tcl
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
 
 set partitions {}
 foreach inst [$block getInsts] {
@@ -17,12 +15,11 @@ if {[llength $partitions] != 6} {
 }
 
 set die [$block getDieArea]
-set channel [expr {round(($::env(PARTITION_CHANNEL_UM) * $dbu) / $site_width) * $site_width}]
-set x [expr {[$die xMin] + round(($::env(STRIP_EDGE_UM) * $dbu) / $site_width) * $site_width}]
-set y [expr {[$die yMin] + round(($::env(SOUTH_BAND_UM) * $dbu) / $row_height) * $row_height}]
+lassign [partition_grid [[$block findInst [lindex $partitions 0]] getMaster]] x y pitch
+set x [expr {[$die xMin] + $x}]
+set y [expr {[$die yMin] + $y}]
 foreach name $partitions {
-  set inst [$block findInst $name]
   place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation R0 -exact
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + [[$inst getMaster] getWidth] + $channel}]
+  [$block findInst $name] setPlacementStatus FIRM
+  set x [expr {$x + $pitch}]
 }

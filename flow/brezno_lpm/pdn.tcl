@@ -19,12 +19,49 @@ set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set m9_offset [format %.3f [expr {fmod($centre_x, $mesh_pitch)}]]
 set m8_offset [format %.3f [expr {fmod($centre_y, $mesh_pitch)}]]
 
+# M6 straps continue the partitions' own M6 straps across the channels, so that the partitions'
+# M6 signal pins, which sit between those, stay clear of the top's
+set partition [lindex [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] \
+  {expr {[[$inst getMaster] getName] eq "lpm_port" ? $inst : [continue]}}]] 0]
+proc m6_straps {master supply} {
+  set straps {}
+  foreach mpin [[$master findMTerm $supply] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6" && [$box getDX] > [$box getDY]} {
+        lappend straps [list [$box yMin] [$box getDY]]
+      }
+    }
+  }
+  return [lsort -integer -index 0 -unique $straps]
+}
+set vdd_straps [m6_straps [$partition getMaster] VDD]
+set vss_straps [m6_straps [$partition getMaster] VSS]
+set strap_pitch $::env(STRAP_PITCH_UM)
+if {abs(([lindex $vdd_straps 1 0] - [lindex $vdd_straps 0 0]) / double($dbu) - $strap_pitch) > 0.001} {
+  error "the partition's M6 straps are not on the [format %.3f $strap_pitch] um pitch"
+}
+lassign [lindex $vdd_straps 0] vdd_bottom m6_width
+set vss_bottom [lindex $vss_straps 0 0]
+set pair_gap [expr {fmod(($vss_bottom - $vdd_bottom) / double($dbu) + 10 * $strap_pitch, $strap_pitch)}]
+set m6_width [expr {$m6_width / double($dbu)}]
+if {$pair_gap < $strap_pitch / 2} {
+  set m6_first POWER
+  set first_bottom $vdd_bottom
+} else {
+  set m6_first GROUND
+  set first_bottom $vss_bottom
+}
+set m6_spacing [format %.3f [expr {($m6_first eq "POWER" ? $pair_gap : $strap_pitch - $pair_gap) - $m6_width}]]
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+set first_centre [expr {([lindex [$partition getLocation] 1] + $first_bottom) / double($dbu) + $m6_width / 2}]
+set m6_offset [format %.3f [expr {fmod($first_centre - $core_bottom, $strap_pitch)}]]
+
 # standard cells, partitions and bumps in one grid
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset -starts_with $m6_first
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER

@@ -40,7 +40,15 @@ proc add_members {group prefixes} {
   }
 }
 
-# columns run from channel centre to channel centre
+# flow table, arbiter and configuration decoder straddle the centre of the strip
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set half_width [expr {round($::env(CENTRE_REGION_UM) * $dbu / 2)}]
+set centre_west [expr {$centre - $half_width}]
+set centre_east [expr {$centre + $half_width}]
+set group [make_group centre $centre_west $centre_east $band_bottom $band_top]
+add_members $group {u_flow_table. u_arbiter. u_config_decoder.}
+
+# columns run from channel centre to channel centre, the two middle ones up to the centre region
 set west [$core xMin]
 for {set port 0} {$port < [llength $partitions]} {incr port} {
   set box [[$block findInst [lindex $partitions $port]] getBBox]
@@ -50,16 +58,15 @@ for {set port 0} {$port < [llength $partitions]} {incr port} {
   } else {
     set east [$core xMax]
   }
-  set group [make_group column_$port $west $east $band_bottom $band_top]
+  set column_west [expr {$west < $centre_east && $west >= $centre ? $centre_east : $west}]
+  set column_east [expr {$east > $centre_west && $east <= $centre ? $centre_west : $east}]
+  if {$column_east - $column_west < 10 * $dbu} {
+    error "column $port keeps [expr {($column_east - $column_west) / $dbu}] um beside the centre region"
+  }
+  set group [make_group column_$port $column_west $column_east $band_bottom $band_top]
   add_members $group [list "g_stream\\\[$port\\\].u_column." "u_crossbar.g_column\\\[$port\\\]."]
   set west $east
 }
-
-# flow table, arbiter and configuration decoder straddle the centre of the strip
-set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set half_width [expr {round($::env(CENTRE_REGION_UM) * $dbu / 2)}]
-set group [make_group centre [expr {$centre - $half_width}] [expr {$centre + $half_width}] $band_bottom $band_top]
-add_members $group {u_flow_table. u_arbiter. u_config_decoder.}
 
 # the placer keeps cells of no group out of every group's area, so the logic between units joins
 # the group that most of its loads belong to, pass by pass back from the registers; a multiplexer

@@ -60,3 +60,30 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 0.0991
      - not run
      - 3,915
+   * - brezno_lpm_r01_guides
+     - top
+     - detailed placement
+     - -695
+     - -256,034
+     - not run
+     - not run
+     - not run
+     - not kept
+   * - brezno_lpm_r02_band70
+     - top
+     - global route
+     - -594
+     - -168,853
+     - not run
+     - 287,562
+     - not run
+     - 13,769
+   * - brezno_lpm_r03_band100
+     - top
+     - global route
+     - -732
+     - -271,875
+     - not run
+     - 211,640
+     - not run
+     - 14,062

@@ -158,7 +158,8 @@ def main():
         room = sum(capacity[layer][band_rows, column].sum() for layer in horizontal)
         print(f"{cut / 1000:9.1f} {len(crossing):6d} {own:11d} {len(crossing) - own:7d} {room:14.0f}")
 
-    # picture: the busier direction of each tile, blue empty, green half, yellow 85 %, red full and over
+    # picture, a pixel a tile: the busier direction of each tile, blue empty, green half, yellow 85 %,
+    # red full and over, the partitions darkened
     usage = np.zeros((rows, columns))
     for direction in ("horizontal", "vertical"):
         used = sum(demand[layer] for layer in layers if tracks[layer][0] == direction)
@@ -171,9 +172,7 @@ def main():
         column_first, column_last = span(x1, x2, die[0], columns)
         row_first, row_last = span(y1, y2, die[1], rows)
         rgb[row_first:row_last + 1, column_first:column_last + 1] = rgb[row_first:row_last + 1, column_first:column_last + 1] * 0.35
-    scale = 3
-    picture = np.repeat(np.repeat(rgb[::-1], scale, axis=0), scale, axis=1)
-    write_png(args.picture, picture)
+    write_png(args.picture, rgb[::-1])
     print(f"map: {args.picture}")
 
 

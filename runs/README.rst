@@ -87,3 +87,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 211,640
      - not run
      - 14,062
+   * - brezno_lpm_r04_committed
+     - top
+     - global route
+     - -627
+     - -189,414
+     - not run
+     - 217,120
+     - not run
+     - 13,604

@@ -6,8 +6,7 @@ partition's placed database with its whole body and ``FIFO_DEPTH`` = 8
 (94.608 x 188.730 um). ``make -f flow/brezno_lpm/flow.mk brezno_lpm-grt
 brezno_lpm-reports TOP_SCAN_MAX_FLOPS=1200`` took 12 minutes on four threads,
 synthesis 45 s of it. The strip is 592.704 x 267.570 um, with the partitions at
-a pitch of 97.2 um from (6.048, 8.640) um, 2.61 um from the partitions' tops to
-the band and a 70.2 um band.
+a pitch of 97.2 um from (6.048, 8.640) um and the 70.2 um band above them.
 
 .. list-table::
    :header-rows: 1

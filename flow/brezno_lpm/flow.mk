@@ -75,6 +75,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) do-5_1_grt
 
+# feed points for the sign-off drop analysis, as its power.sources
+$(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_RESULTS)/power_sources.toml $@
+
 # timing of the placed top at the slow corner, and the router's use of the crossbar band
 $(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/report_timing.tcl
 	@mkdir -p $(TOP_REPORTS)
@@ -102,7 +106,7 @@ $(TOP_REPORTS)/placed.png: $(TOP_RESULTS)/3_place.def $(TOP_FLOW_DIR)/picture.tc
 
 .PHONY: brezno_lpm-synth brezno_lpm-floorplan brezno_lpm-place brezno_lpm-grt brezno_lpm-reports
 brezno_lpm-synth: $(TOP_SYNTH)/brezno_lpm.v
-brezno_lpm-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+brezno_lpm-floorplan: $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/power_sources.toml
 brezno_lpm-place: $(TOP_RESULTS)/3_place.def
 brezno_lpm-grt: $(TOP_RESULTS)/5_1_grt.odb
 brezno_lpm-reports: $(TOP_REPORTS)/place_timing.txt $(TOP_REPORTS)/placed.png $(TOP_REPORTS)/band.txt

@@ -62,6 +62,10 @@ reduction.
      - 0
      - 2,758
 
+The first version of the script spread M2's grouped tracks too tightly and
+counted 19% too few of them. Corrected, each cut has about 2,990 free tracks,
+1,180 of them on M2.
+
 Findings and fixes
 ------------------
 

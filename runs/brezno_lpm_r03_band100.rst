@@ -28,11 +28,11 @@ um.
      - 18.1%
      - 11.5%
    * - nets across the centre, on free tracks
-     - 3,318 on 2,758
-     - 4,240 on 4,034
+     - 3,318 on about 2,990
+     - 4,240 on 4,247
    * - nets across the other cuts, on free tracks
-     - 1,738 to 2,001 on 2,758
-     - 1,795 to 2,078 on 4,034
+     - 1,738 to 2,001 on about 2,990
+     - 1,795 to 2,078 on 4,247
 
 Findings
 --------

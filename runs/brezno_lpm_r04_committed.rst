@@ -25,7 +25,7 @@ a pitch of 97.2 um from (6.048, 8.640) um and the 70.2 um band above them.
      - M2 51.3%, M3 40.6%, M4 60.5%, M5 37.9%, M6 68.2%, M7 22.6%
    * - share of the die over capacity
      - 10.6%
-   * - nets across the band, on 2,739 free tracks
+   * - nets across the band, on 2,965 free tracks
      - 1,901 to 2,191 between the columns, 3,353 at the centre (794 of the flow table)
    * - scan
      - 12 chains of 1,192 flops on ``core_clk``, ``scan_en`` tree of 1,396 nets, at most 34 loads a net

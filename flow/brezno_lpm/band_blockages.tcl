@@ -15,7 +15,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
   set direction [expr {[$layer getDirection] eq "HORIZONTAL" ? "horizontal" : "vertical"}]
   set coordinates [expr {$direction eq "horizontal" ? [$grid getGridY] : [$grid getGridX]}]
-  puts $out "tracks [$layer getName] $direction [lindex $coordinates 0] [expr {[lindex $coordinates 1] - [lindex $coordinates 0]}] [llength $coordinates]"
+  puts $out "tracks [$layer getName] $direction [lindex $coordinates 0] [lindex $coordinates end] [llength $coordinates]"
 }
 
 foreach net [$block getNets] {

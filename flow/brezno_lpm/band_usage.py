@@ -99,8 +99,10 @@ def main():
     # free tracks of each tile, less the supply wires and the partitions, then the router's reduction
     capacity = {}
     for layer in layers:
-        direction, origin, pitch, count = tracks[layer]
-        positions = origin + pitch * np.arange(count)
+        # M2's tracks come in groups, so positions are spread evenly from the first to the last
+        direction, first, last, count = tracks[layer]
+        positions = np.linspace(first, last, count)
+        pitch = (last - first) / max(count - 1, 1)
         free = np.ones((count, columns if direction == "horizontal" else rows), dtype=bool)
         blocks = [box for name, *box in wires if name == layer]
         if layer in macro_layers:
@@ -113,7 +115,7 @@ def main():
                                          columns if direction == "horizontal" else rows)
             free[hit, tile_first:tile_last + 1] = False
         tile_of_track = np.clip((positions - (die[1] if direction == "horizontal" else die[0])) // tile, 0,
-                                (rows if direction == "horizontal" else columns) - 1)
+                                (rows if direction == "horizontal" else columns) - 1).astype(int)
         sums = np.zeros((rows if direction == "horizontal" else columns, free.shape[1]))
         np.add.at(sums, tile_of_track, free)
         capacity[layer] = (sums if direction == "horizontal" else sums.T) * (1.0 - args.adjustment)

@@ -33,13 +33,15 @@ export CENTRE_REGION_UM = 160
 export PORT_STRIP_UM = 4.32
 export MACRO_PLACE_HALO = 1.08 1.08
 
-# power grid up to M9, fed from bumps; pins after the grid, clear of its M5 straps
+# power grid up to M9, fed from bumps
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export BUMP_PITCH_UM = 50
 export BUMP_PAD_UM = 16
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# pins, placed after the grid so that they keep off its M5 straps
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 export TOP_PIN_LAYER = M5
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # layers
 export MIN_ROUTING_LAYER = $(BREZNO_LPM_MIN_LAYER)

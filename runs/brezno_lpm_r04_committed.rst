@@ -75,6 +75,12 @@ Failing paths by the units at their ends, from ``report_timing.tcl``:
 Findings
 --------
 
+* The band has 25.7 free M4 and M6 tracks a micron across it after the
+  straps and the router's reduction, as the plan reckoned (26). At the plan's
+  85% of those, the 2,191 nets between the columns need a band of 100 um and
+  the 3,353 at the centre one of 154 um. With M2 counted as well (42.2 free
+  tracks a micron) they need 61 and 94 um. The plan counted 1,470 crossing
+  wires.
 * The lookup stages update their entries from the steering writes of the
   same cycle, and those come from another column's lookup register and
   destination logic through the arbiter's grant at the centre. Each such path

@@ -31,3 +31,10 @@ $(LPM_PORT_EQUIV)/synth/passed: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/tools/e
 $(LPM_PORT_EQUIV)/placed/passed: $(LPM_PORT_RESULTS)/3_3_place_gp.odb $(LPM_ROOT)/tools/equiv_lpm_port.sh
 	$(LPM_ROOT)/tools/equiv_lpm_port.sh $(LPM_PORT_EQUIV)/placed $(LPM_PORT_SYNTH) $< $(LPM_BUILD)/tech/settings.mk $(LPM_PORT_RTL)
 	touch $@
+
+# the four tools must be installed on the machine; none is fetched
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) $(EQUIV_EXE) poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

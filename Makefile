@@ -4,5 +4,7 @@
 all: lpm_port-place
 
 include flow/flow.mk
+include flow/brezno_lpm/flow.mk
 include checks/checks.mk
 include model/model.mk
+include ci.mk

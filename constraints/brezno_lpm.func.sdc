@@ -75,20 +75,22 @@ set_false_path -hold -from [get_ports {core_rst_n phy_rst_n_*}]
 
 # scan ports
 # scan_en is held at 0, so these ports carry no data here; a zero delay on the clock of each chain
-# keeps their ends timed. The top's twelve chains run on core_clk, and of each partition's twelve
+# keeps their ends timed. The top's fifteen chains run on core_clk, and of each partition's twelve
 # the first seven on core_clk and the last five on its phy_clk_N.
+set top_chains 15
+set port_chains 12
 set core_outside [at_mean_arrival core_clk]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 12} {incr chain} {
+for {set chain 0} {$chain < $top_chains} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
 for {set port 0} {$port < 6} {incr port} {
   set phy_scan_in {}
   set phy_scan_out {}
-  for {set chain 0} {$chain < 12} {incr chain} {
-    set bit [expr {12 + 12 * $port + $chain}]
+  for {set chain 0} {$chain < $port_chains} {incr chain} {
+    set bit [expr {$top_chains + $port_chains * $port + $chain}]
     if {$chain < 7} {
       lappend core_scan_in "scan_in\[$bit\]"
       lappend core_scan_out "scan_out\[$bit\]"

@@ -28,7 +28,7 @@ package lpm_pkg;
 
   // scan chains per level
   localparam int PORT_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 15;
   localparam int ALL_SCAN_CHAINS = TOP_SCAN_CHAINS + PORTS * PORT_SCAN_CHAINS;
 
   // flit fields

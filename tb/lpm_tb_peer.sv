@@ -153,7 +153,7 @@ module lpm_tb_peer
           words_sent = 0;
           scoreboard.peer_sent(port, sending);
           if (peer_send_first[port] && kind_of(sending) == KIND_DATA) begin
-            peer_first_sent_id[port] = longint'(sending[235:204]);
+            peer_first_sent[port] = 1'b1;
             peer_send_first[port] = 1'b0;
           end
         end

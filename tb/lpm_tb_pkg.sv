@@ -9,9 +9,20 @@ package lpm_tb_pkg;
   localparam int PHY_DELAY_CYCLES = 4;
   localparam int MAX_REPORTED_ERRORS = 40;
 
-  // payload layout of the bench's data flits
-  localparam logic [7:0] TAG_CORE = 8'hc5;
-  localparam logic [7:0] TAG_PEER = 8'h5c;
+  // a core data flit carries its identity in bits 235:204, multiplied by an odd constant
+  // so that every bit of the field varies; the rest of its payload is random
+  localparam logic [31:0] IDENTITY_SCRAMBLE = 32'h9e37_79b1;
+  localparam logic [31:0] IDENTITY_UNSCRAMBLE = 32'h0e8b_2f51;
+
+  function automatic logic [31:0] identity_field(longint id);
+    return 32'(id) * IDENTITY_SCRAMBLE;
+  endfunction
+
+  function automatic longint identity_of(logic [255:0] flit);
+    logic [31:0] id;
+    id = flit[235:204] * IDENTITY_UNSCRAMBLE;
+    return longint'(id);
+  endfunction
 
   // time and cycles
   longint core_cycle = 0;
@@ -111,7 +122,7 @@ package lpm_tb_pkg;
   logic [3:0] peer_lose_opcode [PORTS] = '{default: 4'h0};
   bit peer_cross [PORTS] = '{default: 1'b0};
   bit peer_send_first [PORTS] = '{default: 1'b0};
-  longint peer_first_sent_id [PORTS] = '{default: -1};
+  bit peer_first_sent [PORTS] = '{default: 1'b0};
   bit peer_reset_n [PORTS] = '{default: 1'b1};
   int relock_cycles [PORTS] = '{default: 24};
   logic [3:0] lane_stuck [PORTS] = '{default: 4'h0};
@@ -131,7 +142,9 @@ package lpm_tb_pkg;
   realtime dut_last_data_time [PORTS] = '{default: 0};
   realtime dut_last_repeat_gap [PORTS] = '{default: 0};
   realtime dut_request_idle [PORTS] = '{default: 0};
+  realtime dut_lane_request_idle [PORTS][LANES] = '{default: '{default: -1}};
   realtime power_changed [PORTS] = '{default: 0};
+  realtime registers_changed [PORTS] = '{default: 0};
   int dut_last_request_lane [PORTS] = '{default: -1};
   int lane_words [PORTS][LANES] = '{default: '{default: 0}};
   int dut_last_marker_lane [PORTS] = '{default: -1};

@@ -103,6 +103,14 @@ module lpm_tb_port_monitor
           end
           dut_requests[port]++;
           dut_request_idle[port] = $realtime - dut_last_data_time[port];
+          if (lane >= 0) begin
+            dut_lane_request_idle[port][lane] = dut_request_idle[port];
+          end
+          if (lane >= 0 && core_cycles_since(registers_changed[port]) > 40 && dut_last_data_time[port] > 0
+              && dut_request_idle[port] < (registers.threshold_used(port, lane) - 12) * core_period_ns) begin
+            fail($sformatf("port %0d: request for lane %0d after %0.1f idle cycles, its threshold in use is %0d", port,
+                lane, dut_request_idle[port] / core_period_ns, registers.threshold_used(port, lane)));
+          end
         end
         last_seq = seq;
         seq_known = 1'b1;
@@ -124,6 +132,11 @@ module lpm_tb_port_monitor
         end
         if (opcode_of(flit) == OP_SLEEP_ACK) begin
           dut_acks[port]++;
+          if (lane >= 0 && core_cycles_since(registers_changed[port]) > 40 && dut_last_data_time[port] > 0
+              && $realtime - dut_last_data_time[port] < (registers.break_even[port][lane] - 12) * core_period_ns) begin
+            fail($sformatf("port %0d: acknowledged lane %0d after %0.1f idle cycles, its break-even is %0d", port,
+                lane, ($realtime - dut_last_data_time[port]) / core_period_ns, registers.break_even[port][lane]));
+          end
           disabled[lane] = 1'b1;
           dut_marker_sent[port][lane] = $realtime;
         end else begin
@@ -170,7 +183,7 @@ module lpm_tb_port_monitor
       if (measuring) begin
         tx_measured[port]++;
       end
-      if (latency_probe_id >= 0 && flit[243:236] == TAG_CORE && longint'(flit[235:204]) == latency_probe_id) begin
+      if (latency_probe_id >= 0 && identity_of(flit) == latency_probe_id) begin
         latency_probe_first_word = first_word_time;
       end
     end
@@ -323,7 +336,7 @@ module lpm_tb_port_monitor
         if (kind_of(sw_rx_data) == KIND_DATA) begin
           dut_last_data_time[port] = $realtime;
         end
-        if (measuring && sw_rx_data[243:236] == TAG_PEER && kind_of(sw_rx_data) == KIND_DATA) begin
+        if (measuring && kind_of(sw_rx_data) == KIND_DATA && !sw_rx_crc_err) begin
           rx_measured[port]++;
         end
         scoreboard.rx_delivered(port, sw_rx_data, sw_rx_crc_err);

@@ -14,7 +14,14 @@ class lpm_tb_scoreboard;
     int must_port;
   } tx_record_t;
 
+  typedef struct {
+    int stream;
+    int flow;
+    int seq;
+  } origin_t;
+
   tx_record_t records [longint];
+  origin_t origin_of [longint];
   longint id_of [longint];
   longint next_id;
   int next_seq [PORTS][FLOWS];
@@ -29,8 +36,6 @@ class lpm_tb_scoreboard;
   number_queue other_accepted_cycle [PORTS];
   rx_record_queue rx_queue [PORTS];
   bit rx_loss_window [PORTS];
-  longint next_peer_id;
-  int next_peer_seq [PORTS];
 
   int accepted;
   int arrived;
@@ -44,7 +49,6 @@ class lpm_tb_scoreboard;
 
   function new();
     next_id = 0;
-    next_peer_id = 0;
     accepted = 0;
     arrived = 0;
     lost = 0;
@@ -58,7 +62,6 @@ class lpm_tb_scoreboard;
       rx_queue[port] = new();
       outstanding_of_stream[port] = 0;
       rx_loss_window[port] = 1'b0;
-      next_peer_seq[port] = 0;
       arrived_at[port] = 0;
       for (int flow = 0; flow < FLOWS; flow++) begin
         next_seq[port][flow] = 0;
@@ -88,15 +91,16 @@ class lpm_tb_scoreboard;
   // a new data flit for a stream, with its identity in the payload
   function flit_t new_data_flit(int stream, int flow);
     flit_t flit;
-    flit = '0;
+    origin_t origin;
     flit[KIND_HI:KIND_LO] = KIND_DATA;
     flit[FLOW_HI:FLOW_LO] = FLOW_BITS'(flow);
-    flit[243:236] = TAG_CORE;
-    flit[235:204] = 32'(next_id);
-    flit[203:188] = 16'(next_seq[stream][flow]);
-    flit[187:185] = 3'(stream);
-    flit[184:32] = {random_source.next64(), random_source.next64(), random_source.next64()};
+    flit[243:32] = {random_source.next64(), random_source.next64(), random_source.next64(), random_source.next64()};
+    flit[235:204] = identity_field(next_id);
     flit[31:0] = 32'(random_source.next64());
+    origin.stream = stream;
+    origin.flow = flow;
+    origin.seq = next_seq[stream][flow];
+    origin_of[next_id] = origin;
     id_of[key_of(stream, flow, next_seq[stream][flow])] = next_id;
     next_seq[stream][flow]++;
     next_id++;
@@ -104,7 +108,7 @@ class lpm_tb_scoreboard;
   endfunction
 
   function longint id_in(flit_t flit);
-    return longint'(flit[235:204]);
+    return identity_of(flit);
   endfunction
 
   // sw_tx handshake
@@ -127,15 +131,15 @@ class lpm_tb_scoreboard;
       apply_config(stream, flit);
       return;
     end
-    if (flit[243:236] != TAG_CORE) begin
-      fail($sformatf("stream %0d: the bench offered a data flit without its tag", stream));
+    id = id_in(flit);
+    if (!origin_of.exists(id) || origin_of[id].stream != stream) begin
+      fail($sformatf("stream %0d: the bench offered a data flit it did not make", stream));
       return;
     end
-    id = id_in(flit);
     record.expected = tx_expected(flit);
-    record.stream = int'(flit[187:185]);
+    record.stream = stream;
     record.flow = flow_of(flit);
-    record.seq = int'(flit[203:188]);
+    record.seq = origin_of[id].seq;
     record.accepted_cycle = core_cycle;
     record.accepted_time = $realtime;
     record.may_be_lost = in_reset;
@@ -164,6 +168,9 @@ class lpm_tb_scoreboard;
       power_before[port] = registers.power_enable[port];
     end
     registers.write(flit);
+    if (target < PORTS) begin
+      registers_changed[target] = $realtime;
+    end
     for (int port = 0; port < PORTS; port++) begin
       if (power_before[port] != registers.power_enable[port]) begin
         power_changed[port] = $realtime;
@@ -248,13 +255,9 @@ class lpm_tb_scoreboard;
     int seq;
     int from;
     longint missing;
-    if (flit[243:236] != TAG_CORE) begin
-      fail($sformatf("port %0d: a data flit that no stream sent reached the peer (%h)", port, flit));
-      return;
-    end
     id = id_in(flit);
     if (!records.exists(id)) begin
-      fail($sformatf("port %0d: flit %0d reached the peer but was never accepted", port, id));
+      fail($sformatf("port %0d: a data flit that no stream sent reached the peer (%h)", port, flit));
       return;
     end
     if (records[id].arrived) begin
@@ -335,12 +338,7 @@ class lpm_tb_scoreboard;
     flit_t flit;
     flit[KIND_HI:KIND_LO] = KIND_DATA;
     flit[FLOW_HI:FLOW_LO] = FLOW_BITS'(flow);
-    flit[243:236] = TAG_PEER;
-    flit[235:204] = 32'(next_peer_id);
-    flit[203:188] = 16'(next_peer_seq[port]);
-    flit[187:32] = {random_source.next64(), random_source.next64(), random_source.next64()};
-    next_peer_id++;
-    next_peer_seq[port]++;
+    flit[243:32] = {random_source.next64(), random_source.next64(), random_source.next64(), random_source.next64()};
     return with_crc(flit);
   endfunction
 

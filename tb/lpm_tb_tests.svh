@@ -355,17 +355,17 @@ task automatic burst(int port, int rate, int length);
   peer_rate[port] = 0;
 endtask
 
-task automatic narrowing_by_port();
+task automatic narrowing_by_port(int port);
   for (int round = 0; round < 4; round++) begin
-    burst(1, 100, 120);
-    wait_request(1, -1, 400, "gap after a burst");
+    burst(port, 100, 120);
+    wait_request(port, -1, 400, "gap after a burst");
     cycles(160);
   end
-  if (dut_acks[1] + dut_markers[1] == 0) begin
-    fail("port 1: no lane slept in the gaps between bursts");
+  if (dut_acks[port] + dut_markers[port] == 0) begin
+    fail($sformatf("port %0d: no lane slept in the gaps between bursts", port));
   end
-  burst(1, 100, 300);
-  wait_usable(1, 4'hf, 600, "wake past the watermark under traffic");
+  burst(port, 100, 300);
+  wait_usable(port, 4'hf, 600, "wake past the watermark under traffic");
 endtask
 
 function automatic int highest_usable_of(int port);
@@ -377,12 +377,41 @@ function automatic int highest_usable_of(int port);
   return -1;
 endfunction
 
+// the port's timers restart with each data flit it sends or delivers, which the monitor sees
+task automatic wait_idle(int port, int idle);
+  while ($realtime - dut_last_data_time[port] < idle * core_period_ns) begin
+    cycles(1);
+  end
+endtask
+
+task automatic break_even_probe(int idle, int verdict);
+  realtime sent;
+  int lane;
+  void'(push_data(2, 2));
+  sent = dut_last_data_time[2];
+  while (dut_last_data_time[2] == sent) begin
+    cycles(1);
+  end
+  cycles(idle);
+  lane = highest_usable_of(2);
+  push_number(expect_verdict[2], verdict);
+  peers[2].request_lane(lane);
+  cycles(100);
+  if (verdict == 1) begin
+    wait_lane_down(2, lane, 200, "request over break-even");
+  end
+endtask
+
 task automatic narrowing_by_peer();
   int lane;
   cycles(150);
   push_number(expect_verdict[2], 1);
   peers[2].request_lane(3);
   wait_lane_down(2, 3, 300, "peer request for lane 3 after a gap");
+
+  // just under and just over break-even (120) after the last data flit
+  break_even_probe(70, 2);
+  break_even_probe(150, 1);
 
   // requests that the rules refuse
   stream_rate[2] = 100;
@@ -395,7 +424,7 @@ task automatic narrowing_by_peer();
   peers[2].request_lane(0);
   cycles(120);
   stream_rate[2] = 0;
-  cycles(200);
+  wait_idle(2, 200);
   lane = highest_usable_of(2);
   push_number(expect_verdict[2], 1);
   peers[2].request_lane(lane);
@@ -468,7 +497,7 @@ endtask
 task automatic run_narrowing();
   for (int port = 1; port < PORTS; port++) begin
     if (port != 5) begin
-      enable_power(port, (port == 2) ? 100000 : 60, 24, 200);
+      enable_power(port, (port == 2) ? 100000 : 60, (port == 2) ? 120 : 24, 200);
     end else begin
       dut_may_request[port] = 1'b0;
     end
@@ -476,13 +505,17 @@ task automatic run_narrowing();
     peers[port].break_even = '{8, 8, 8, 8};
     peers[port].timeout = 400;
   end
-  // port 1 keeps lane 0, so that its bursts are not steered to another port
+  // ports 0 and 1 keep lane 0, so that their bursts are not steered to another port
+  enable_power(0, 60, 24, 200);
+  write_port_register(0, 0, int'(REG_WATERMARK), 32'd48);
+  write_port_register(0, 0, int'(REG_THRESHOLD0), 32'd200000);
   write_port_register(1, 1, int'(REG_THRESHOLD0), 32'd200000);
-  stream_rate[0] = 50;
-  peer_rate[0] = 50;
+  peers[0].break_even = '{8, 8, 8, 8};
+  peers[0].timeout = 400;
   cycles(40);
   fork
-    narrowing_by_port();
+    narrowing_by_port(0);
+    narrowing_by_port(1);
     narrowing_by_peer();
     narrowing_crossing();
     narrowing_peer_wake();
@@ -503,57 +536,56 @@ task automatic wait_pd_low(int port, logic [3:0] lanes, int limit, string what);
   end
 endtask
 
-task automatic hint_wakes_port();
-  wait_state(1, STATE_ASLEEP, 1500, "idle port");
-  dut_may_request[1] = 1'b0;
-  sw_wake_hint[1] = 1'b1;
-  wait_pd_low(1, 4'hf, 20, "hint");
-  wait_usable(1, 4'hf, 200, "hint");
+task automatic hint_wakes_port(int port);
+  wait_state(port, STATE_ASLEEP, 1500, "idle port");
+  dut_may_request[port] = 1'b0;
+  sw_wake_hint[port] = 1'b1;
+  wait_pd_low(port, 4'hf, 20, "hint");
+  wait_usable(port, 4'hf, 200, "hint");
   cycles(300);
-  sw_wake_hint[1] = 1'b0;
-  dut_may_request[1] = 1'b1;
-  wait_state(1, STATE_ASLEEP, 1500, "idle port after the hint");
+  sw_wake_hint[port] = 1'b0;
+  dut_may_request[port] = 1'b1;
+  wait_state(port, STATE_ASLEEP, 1500, "idle port after the hint");
 endtask
 
-task automatic hint_during_handshake();
-  wait_request(2, 3, 400, "first request");
-  sw_wake_hint[2] = 1'b1;
+task automatic hint_during_handshake(int port);
+  wait_request(port, 3, 400, "first request");
+  sw_wake_hint[port] = 1'b1;
   cycles(1);
-  sw_wake_hint[2] = 1'b0;
-  wait_lane_down(2, 3, 400, "handshake with a hint inside it");
-  wait_pd_low(2, 4'h8, 40, "hint latched during the handshake");
-  write_port_register(2, 2, int'(REG_CONTROL), 32'd0);
-  wait_usable(2, 4'hf, 300, "power off");
+  sw_wake_hint[port] = 1'b0;
+  wait_lane_down(port, 3, 400, "handshake with a hint inside it");
+  wait_pd_low(port, 4'h8, 40, "hint latched during the handshake");
+  write_port_register(port, port, int'(REG_CONTROL), 32'd0);
+  wait_usable(port, 4'hf, 300, "power off");
 endtask
 
-task automatic hint_while_awake();
-  dut_may_request[3] = 1'b0;
-  sw_wake_hint[3] = 1'b1;
+task automatic hint_while_awake(int port);
   cycles(400);
-  if (pd_of(3) != 0) begin
-    fail("port 3: lanes went to sleep while the hint was high");
+  if (pd_of(port) != 0) begin
+    fail($sformatf("port %0d: lanes went to sleep while the hint was high", port));
   end
-  sw_wake_hint[3] = 1'b0;
-  dut_may_request[3] = 1'b1;
-  wait_request(3, 3, 300, "request after the hint");
+  sw_wake_hint[port] = 1'b0;
+  dut_may_request[port] = 1'b1;
+  wait_request(port, 3, 300, "request after the hint");
 endtask
 
 task automatic run_hint();
-  for (int port = 1; port <= 3; port++) begin
+  for (int port = 0; port < PORTS; port++) begin
     enable_power(port, 40, 24, 200);
     peers[port].break_even = '{8, 8, 8, 8};
     peers[port].timeout = 400;
   end
-  dut_may_request[3] = 1'b0;
-  sw_wake_hint[3] = 1'b1;
-  stream_rate[0] = 60;
-  peer_rate[0] = 60;
-  stream_rate[4] = 60;
-  peer_rate[5] = 60;
+  for (int port = 0; port < PORTS; port += 3) begin
+    dut_may_request[port] = 1'b0;
+    sw_wake_hint[port] = 1'b1;
+  end
   fork
-    hint_wakes_port();
-    hint_during_handshake();
-    hint_while_awake();
+    hint_while_awake(0);
+    hint_wakes_port(1);
+    hint_during_handshake(2);
+    hint_while_awake(3);
+    hint_wakes_port(4);
+    hint_during_handshake(5);
   join
 endtask
 
@@ -704,6 +736,10 @@ task automatic run_corrupt();
 endtask
 
 // register writes at their limits
+
+// a threshold for each lane with mixed bits, so that a request comes neither early nor late
+localparam int LADDER [LANES] = '{677, 501, 300, 101};
+
 task automatic config_threshold_below_break_even();
   peer_rate[1] = 100;
   for (int lane = 0; lane < LANES; lane++) begin
@@ -720,13 +756,22 @@ task automatic config_threshold_below_break_even();
   end
 endtask
 
+// lane 3 takes the complement of the ladder's bits, and lanes 0 to 2 the ceiling that is never reached
 task automatic config_threshold_ceiling();
-  dut_may_request[2] = 1'b0;
+  peer_rate[2] = 100;
   for (int lane = 0; lane < LANES; lane++) begin
     write_port_register(2, 2, int'(REG_BREAK_EVEN0) + lane, 32'd8);
-    write_port_register(2, 2, int'(REG_THRESHOLD0) + lane, 32'h000f_ffff);
+    write_port_register(2, 2, int'(REG_THRESHOLD0) + lane, (lane == 3) ? 32'(~LADDER[3] & 10'h3ff) : 32'h000f_ffff);
   end
   write_port_register(2, 2, int'(REG_CONTROL), 32'd1);
+  cycles(150);
+  peer_rate[2] = 0;
+  wait_request(2, 3, 2000, "request for lane 3");
+  dut_may_request[2] = 1'b0;
+  if (dut_lane_request_idle[2][3] > ((~LADDER[3] & 10'h3ff) + 30) * core_period_ns) begin
+    fail($sformatf("port 2: request for lane 3 after %0.1f idle cycles, its threshold is %0d",
+        dut_lane_request_idle[2][3] / core_period_ns, ~LADDER[3] & 10'h3ff));
+  end
 endtask
 
 task automatic config_watermark_ceiling();
@@ -759,14 +804,19 @@ task automatic config_watermark_ceiling();
   end
 endtask
 
+// the first request meets a silent peer and a time-out written as 0
+
 task automatic config_timeout_floor();
+  peer_rate[4] = 100;
   write_port_register(4, 4, int'(REG_TIMEOUT), 32'd0);
   for (int lane = 0; lane < LANES; lane++) begin
     write_port_register(4, 4, int'(REG_BREAK_EVEN0) + lane, 32'd24);
-    write_port_register(4, 4, int'(REG_THRESHOLD0) + lane, 32'd40);
+    write_port_register(4, 4, int'(REG_THRESHOLD0) + lane, 32'(LADDER[lane]));
   end
   peers[4].silent_requests = 1;
   write_port_register(4, 4, int'(REG_CONTROL), 32'd1);
+  cycles(150);
+  peer_rate[4] = 0;
   wait_request(4, 3, 400, "first request");
   cycles(80);
   if (dut_repeats[4] == 0) begin
@@ -774,6 +824,13 @@ task automatic config_timeout_floor();
   end else if (dut_last_repeat_gap[4] > (32 + 20) * core_period_ns) begin
     fail($sformatf("port 4: request repeated after %0.1f cycles, the time-out in use is 32",
         dut_last_repeat_gap[4] / core_period_ns));
+  end
+  wait_request(4, 0, 900, "request for lane 0");
+  for (int lane = 0; lane < LANES; lane++) begin
+    if (dut_lane_request_idle[4][lane] > (LADDER[lane] + 30) * core_period_ns) begin
+      fail($sformatf("port 4: request for lane %0d after %0.1f idle cycles, its threshold is %0d", lane,
+          dut_lane_request_idle[4][lane] / core_period_ns, LADDER[lane]));
+    end
   end
 endtask
 
@@ -897,6 +954,31 @@ task automatic run_config();
     config_remap_held();
     config_two_in_one_cycle();
   join
+  config_aliases();
+endtask
+
+// with POWER_ENABLE clear and short thresholds, a write to an unlisted address of any
+// port that reached CONTROL would start a sleep request
+task automatic config_aliases();
+  int addresses [$] = '{8'h0b, 8'h0c, 8'h0f, 8'h10, 8'h20, 8'h40, 8'h80, 8'hff, 8'h81, 8'hc0};
+  for (int port = 0; port < PORTS; port++) begin
+    write_port_register(port, port, int'(REG_CONTROL), 32'd0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_port_register(port, port, int'(REG_BREAK_EVEN0) + lane, 32'd8);
+      write_port_register(port, port, int'(REG_THRESHOLD0) + lane, 32'd20);
+    end
+  end
+  cycles(150);
+  for (int port = 0; port < PORTS; port++) begin
+    dut_may_request[port] = 1'b0;
+    foreach (addresses[index]) begin
+      write_port_register(port, port, addresses[index], 32'hffff_ffff);
+    end
+    write_port_register(port, port, int'(REG_CONTROL), 32'hffff_fffe);
+    write_port_register(port, 8 + port, int'(REG_CONTROL), 32'hffff_ffff);
+    write_port_register(port, 14 - port / 3, int'(REG_CONTROL), 32'hffff_ffff);
+  end
+  cycles(300);
 endtask
 
 // the core reset alone in mid-traffic
@@ -1001,7 +1083,7 @@ task automatic run_phy_reset();
   end
   wait_usable(2, 4'hf, 200, "four lanes after the phy reset");
   cycles(400);
-  if (peer_first_sent_id[2] < 0) begin
+  if (!peer_first_sent[2]) begin
     fail("port 2: the peer sent nothing after the phy reset");
   end
   drain(3000);
@@ -1084,14 +1166,14 @@ task automatic run_one_lane();
 endtask
 
 // a flit for the port during the last lane's handshake, before and after the marker
-task automatic last_lane_before_marker();
+task automatic last_lane_before_marker(int port);
   int markers_before;
   flit_t flit;
   longint id;
   int waited;
-  wait_request(1, 0, 1500, "request for lane 0");
-  markers_before = dut_markers[1];
-  flit = push_data(1, 1 + PORTS * 3);
+  wait_request(port, 0, 1500, "request for lane 0");
+  markers_before = dut_markers[port];
+  flit = push_data(port, port + PORTS * 3);
   id = scoreboard.id_in(flit);
   waited = 0;
   while (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived) && waited < 80) begin
@@ -1099,32 +1181,32 @@ task automatic last_lane_before_marker();
     waited++;
   end
   if (waited >= 80) begin
-    fail("port 1: a flit that cancels the lane 0 handshake was not sent at once");
+    fail($sformatf("port %0d: a flit that cancels the lane 0 handshake was not sent at once", port));
   end
-  if (dut_markers[1] != markers_before || pd_of(1)[0] !== 1'b0) begin
-    fail("port 1: the lane 0 handshake went on after a flit arrived before the marker");
+  if (dut_markers[port] != markers_before || pd_of(port)[0] !== 1'b0) begin
+    fail($sformatf("port %0d: the lane 0 handshake went on after a flit arrived before the marker", port));
   end
-  write_port_register(1, 1, int'(REG_CONTROL), 32'd0);
-  wait_usable(1, 4'hf, 300, "power off");
+  write_port_register(port, port, int'(REG_CONTROL), 32'd0);
+  wait_usable(port, 4'hf, 300, "power off");
 endtask
 
-task automatic last_lane_after_marker();
+task automatic last_lane_after_marker(int port);
   flit_t flit;
   longint id;
   int waited;
   bit went_down;
   realtime down_time;
-  wait_request(2, 0, 1500, "request for lane 0");
+  wait_request(port, 0, 1500, "request for lane 0");
   waited = 0;
-  while (!(dut_last_marker_lane[2] == 0 && dut_marker_sent[2][0] >= 0) && waited < 200) begin
+  while (!(dut_last_marker_lane[port] == 0 && dut_marker_sent[port][0] >= 0) && waited < 200) begin
     cycles(1);
     waited++;
   end
   if (waited >= 200) begin
-    fail("port 2: no marker for lane 0");
+    fail($sformatf("port %0d: no marker for lane 0", port));
     return;
   end
-  flit = push_data(2, 2 + PORTS * 3);
+  flit = push_data(port, port + PORTS * 3);
   id = scoreboard.id_in(flit);
 
   // the flit is held and wakes the port once the lane has slept, unless the lookup
@@ -1134,41 +1216,44 @@ task automatic last_lane_after_marker();
   while (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived) && waited < 400) begin
     cycles(1);
     waited++;
-    if (!went_down && relock_of(2)[0] === 1'b0) begin
+    if (!went_down && relock_of(port)[0] === 1'b0) begin
       went_down = 1'b1;
       down_time = $realtime;
     end
-    if (went_down && pd_of(2)[0] === 1'b1 && $realtime - down_time > 40 * core_period_ns
-        && scoreboard.records.exists(id) && scoreboard.records[id].port < 0 && scoreboard.outstanding_of_flow[2 + PORTS * 3] > 0
-        && scoreboard.current_port[2 + PORTS * 3] == 2) begin
-      fail("port 2: the lane slept with a flit held and did not wake");
+    if (went_down && pd_of(port)[0] === 1'b1 && $realtime - down_time > 40 * core_period_ns
+        && scoreboard.records.exists(id) && scoreboard.records[id].port < 0 && scoreboard.outstanding_of_flow[port + PORTS * 3] > 0
+        && scoreboard.current_port[port + PORTS * 3] == port) begin
+      fail($sformatf("port %0d: the lane slept with a flit held and did not wake", port));
       break;
     end
   end
   if (waited >= 400) begin
-    fail("port 2: the flit that arrived after the marker was not delivered within 400 cycles");
-  end else if (scoreboard.records[id].port == 2 && !went_down) begin
-    fail("port 2: a flit that arrived after the marker left before the lane slept");
-  end else if (scoreboard.records[id].port != 2) begin
-    note($sformatf("port 2: the flit after the marker was steered to port %0d", scoreboard.records[id].port));
+    fail($sformatf("port %0d: the flit that arrived after the marker was not delivered within 400 cycles", port));
+  end else if (scoreboard.records[id].port == port && !went_down) begin
+    fail($sformatf("port %0d: a flit that arrived after the marker left before the lane slept", port));
+  end else if (scoreboard.records[id].port != port) begin
+    note($sformatf("port %0d: the flit after the marker was steered to port %0d", port, scoreboard.records[id].port));
   end
-  write_port_register(2, 2, int'(REG_CONTROL), 32'd0);
+  write_port_register(port, port, int'(REG_CONTROL), 32'd0);
 endtask
 
 task automatic last_lane_responder();
   flit_t flit;
   longint id;
   wait_usable(3, 4'h1, 1500, "narrowing to one lane");
-  cycles(100);
+  wait_idle(3, 100);
   push_number(expect_verdict[3], 1);
   peers[3].request_lane(0);
   wait_state(3, STATE_ASLEEP, 300, "lane 0 asleep at the peer's request");
   cycles(50);
 
-  // a flit of a flow at the sleeping port goes to the next awake port, port 4
+  // a flit of a flow at the sleeping port goes to the next awake port
   flit = push_data(3, 3 + PORTS * 3);
-  scoreboard_must(flit, 4);
+  id = scoreboard.id_in(flit);
   cycles(100);
+  if (!(scoreboard.records.exists(id) && scoreboard.records[id].arrived)) begin
+    fail("port 3: a flit for the sleeping port was not steered within 100 cycles");
+  end
   if (state_of(3) !== STATE_ASLEEP) begin
     fail("port 3: woke for a flit that was steered away");
   end
@@ -1177,7 +1262,7 @@ task automatic last_lane_responder();
 endtask
 
 task automatic run_last_lane();
-  for (int port = 1; port <= 3; port++) begin
+  for (int port = 1; port < PORTS; port++) begin
     enable_power(port, 40, 24, 200);
     peers[port].break_even = '{8, 8, 8, 8};
     peers[port].timeout = 300;
@@ -1186,8 +1271,10 @@ task automatic run_last_lane();
   stream_rate[0] = 60;
   peer_rate[0] = 60;
   fork
-    last_lane_before_marker();
-    last_lane_after_marker();
+    last_lane_before_marker(1);
+    last_lane_after_marker(2);
     last_lane_responder();
+    last_lane_before_marker(4);
+    last_lane_after_marker(5);
   join
 endtask

@@ -6,6 +6,10 @@ BENCH_PERIOD_NS ?= 0.909
 BENCH_SEED ?=
 
 BENCH_RTL := rtl/lpm_pkg.sv $(filter-out rtl/lpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# the clock gate wrapper instantiates the kit's cell, whose model is read where it is installed
+FLOW_HOME ?= /opt/orfs/flow
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES := tb/fakeram_256x128.sv tb/ref/lpm_ref_pkg.sv tb/lpm_tb_pkg.sv tb/lpm_tb_stream.sv \
   tb/lpm_tb_phy.sv tb/lpm_tb_peer.sv tb/lpm_tb_port_monitor.sv tb/lpm_tb.sv
 BENCH_INCLUDES := $(wildcard tb/*.svh tb/ref/*.svh)
@@ -20,7 +24,7 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
-	  --top lpm_tb -Itb -Itb/ref $(BENCH_RTL) $(BENCH_FILES) -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
+	  --top lpm_tb -Itb -Itb/ref $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) -Mdir $(BENCH_DIR)/obj > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # each run passes when its last line is BENCH PASS

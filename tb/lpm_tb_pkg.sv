@@ -140,6 +140,8 @@ package lpm_tb_pkg;
   int dut_markers [PORTS] = '{default: 0};
   realtime dut_last_request_time [PORTS] = '{default: 0};
   realtime dut_last_data_time [PORTS] = '{default: 0};
+  realtime dut_data_times [PORTS][16] = '{default: '{default: 0}};
+  int dut_data_next [PORTS] = '{default: 0};
   realtime dut_last_repeat_gap [PORTS] = '{default: 0};
   realtime dut_request_idle [PORTS] = '{default: 0};
   realtime dut_lane_request_idle [PORTS][LANES] = '{default: '{default: -1}};
@@ -162,6 +164,25 @@ package lpm_tb_pkg;
   longint latency_probe_id = -1;
   realtime latency_probe_accepted = 0;
   realtime latency_probe_first_word = 0;
+
+  // a data flit written in the cycle that decides a request may still go out ahead of it,
+  // so idle time is counted from the last data event a few cycles before the request
+  function automatic void note_data(int port);
+    dut_last_data_time[port] = $realtime;
+    dut_data_times[port][dut_data_next[port]] = $realtime;
+    dut_data_next[port] = (dut_data_next[port] + 1) % 16;
+  endfunction
+
+  function automatic realtime idle_before(int port, realtime moment, int guard_cycles);
+    realtime latest;
+    latest = 0;
+    for (int index = 0; index < 16; index++) begin
+      if (dut_data_times[port][index] <= moment - guard_cycles * core_period_ns && dut_data_times[port][index] > latest) begin
+        latest = dut_data_times[port][index];
+      end
+    end
+    return moment - latest;
+  endfunction
 
   function automatic int core_cycles_since(realtime moment);
     return int'(($realtime - moment) / core_period_ns);

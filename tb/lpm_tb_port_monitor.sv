@@ -107,9 +107,9 @@ module lpm_tb_port_monitor
             dut_lane_request_idle[port][lane] = dut_request_idle[port];
           end
           if (lane >= 0 && core_cycles_since(registers_changed[port]) > 40 && dut_last_data_time[port] > 0
-              && dut_request_idle[port] < (registers.threshold_used(port, lane) - 12) * core_period_ns) begin
+              && idle_before(port, $realtime, 12) < (registers.threshold_used(port, lane) - 4) * core_period_ns) begin
             fail($sformatf("port %0d: request for lane %0d after %0.1f idle cycles, its threshold in use is %0d", port,
-                lane, dut_request_idle[port] / core_period_ns, registers.threshold_used(port, lane)));
+                lane, idle_before(port, $realtime, 12) / core_period_ns, registers.threshold_used(port, lane)));
           end
         end
         last_seq = seq;
@@ -133,9 +133,9 @@ module lpm_tb_port_monitor
         if (opcode_of(flit) == OP_SLEEP_ACK) begin
           dut_acks[port]++;
           if (lane >= 0 && core_cycles_since(registers_changed[port]) > 40 && dut_last_data_time[port] > 0
-              && $realtime - dut_last_data_time[port] < (registers.break_even[port][lane] - 12) * core_period_ns) begin
+              && idle_before(port, $realtime, 12) < (registers.break_even[port][lane] - 4) * core_period_ns) begin
             fail($sformatf("port %0d: acknowledged lane %0d after %0.1f idle cycles, its break-even is %0d", port,
-                lane, ($realtime - dut_last_data_time[port]) / core_period_ns, registers.break_even[port][lane]));
+                lane, idle_before(port, $realtime, 12) / core_period_ns, registers.break_even[port][lane]));
           end
           disabled[lane] = 1'b1;
           dut_marker_sent[port][lane] = $realtime;
@@ -179,7 +179,7 @@ module lpm_tb_port_monitor
         port_control(flit);
       end
     end else if (kind_of(flit) == KIND_DATA) begin
-      dut_last_data_time[port] = $realtime;
+      note_data(port);
       if (measuring) begin
         tx_measured[port]++;
       end
@@ -334,7 +334,7 @@ module lpm_tb_port_monitor
       end
       if (sw_rx_valid === 1'b1) begin
         if (kind_of(sw_rx_data) == KIND_DATA) begin
-          dut_last_data_time[port] = $realtime;
+          note_data(port);
         end
         if (measuring && kind_of(sw_rx_data) == KIND_DATA && !sw_rx_crc_err) begin
           rx_measured[port]++;

@@ -11,7 +11,7 @@ POPPY_RUNS ?= latency core_reset phy_reset
 sim-poppy:
 	@mkdir -p $(POPPY_DIR)
 	@status=0; for run in $(POPPY_RUNS); do \
-	  poppy sim +incdir+tb +incdir+tb/ref --timescale 1ns/1ps $(BENCH_RTL) $(BENCH_FILES) --top lpm_tb \
+	  poppy sim +incdir+tb +incdir+tb/ref --timescale 1ns/1ps $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) --top lpm_tb \
 	    +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(POPPY_DIR)/$$run.log 2>&1; \
 	  last=$$(grep -v '^$$' $(POPPY_DIR)/$$run.log | tail -1); \
 	  printf '%-12s %s\n' $$run "$$last"; \

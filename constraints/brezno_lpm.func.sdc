@@ -39,6 +39,12 @@ set_input_delay {*}$core_outside -min 0 $switch_inputs
 set_output_delay {*}$core_outside -max $switch_budget $switch_outputs
 set_output_delay {*}$core_outside -min 0 $switch_outputs
 
+# scan clock pin
+# the clock muxes pass the functional clocks here, so scan_clk reaches no register; it is held like
+# the other test pins
+set_input_delay {*}$core_outside -max 100 [get_ports scan_clk]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_clk]
+
 # PHYs, one phy_clk_N for each port's slice of the lane buses
 set lane_budget 350
 proc lane_bits {names port width} {
@@ -74,11 +80,12 @@ for {set port 0} {$port < 6} {incr port} {
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n_*}]
 
 # scan ports
-# scan_en is held at 0, so these ports carry no data here; a zero delay on the clock of each chain
+# scan_en is held at 0, so these ports carry no data here; a 100 ps budget on the clock of each chain
 # keeps their ends timed. The top's fifteen chains run on core_clk, and of each partition's twelve
 # the first seven on core_clk and the last five on its phy_clk_N.
 set top_chains 15
 set port_chains 12
+set scan_budget 100
 set core_outside [at_mean_arrival core_clk]
 set core_scan_in {}
 set core_scan_out {}
@@ -100,8 +107,12 @@ for {set port 0} {$port < 6} {incr port} {
     }
   }
   set phy_outside [at_mean_arrival phy_clk_$port]
-  set_input_delay {*}$phy_outside 0 [get_ports $phy_scan_in]
-  set_output_delay {*}$phy_outside 0 [get_ports $phy_scan_out]
+  set_input_delay {*}$phy_outside -max $scan_budget [get_ports $phy_scan_in]
+  set_input_delay {*}$phy_outside -min 0 [get_ports $phy_scan_in]
+  set_output_delay {*}$phy_outside -max $scan_budget [get_ports $phy_scan_out]
+  set_output_delay {*}$phy_outside -min 0 [get_ports $phy_scan_out]
 }
-set_input_delay {*}$core_outside 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]

@@ -35,3 +35,9 @@ set_input_delay {*}$tester -max 2000 $test_inputs
 set_input_delay {*}$tester -min 0 $test_inputs
 set_output_delay {*}$tester -max 2000 $test_outputs
 set_output_delay {*}$tester -min 0 $test_outputs
+
+# functional clock pins
+# the clock muxes pass scan_clk here, so the functional clocks reach no register; the tester holds
+# them like any other pin
+set_input_delay {*}$tester -max 2000 [get_ports {core_clk phy_clk_*}]
+set_input_delay {*}$tester -min 0 [get_ports {core_clk phy_clk_*}]

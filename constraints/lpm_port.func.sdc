@@ -71,7 +71,7 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports phy_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n}]
 
 # scan ports
-# scan_en is held at 0, so these ports carry no data here; a zero delay on the clock of each chain
+# scan_en is held at 0, so these ports carry no data here; a 100 ps budget on the clock of each chain
 # keeps their ends timed. The flow stitches chains 0 to 6 on core_clk and 7 to 11 on phy_clk.
 set core_scan_in {}
 set core_scan_out {}
@@ -82,7 +82,10 @@ for {set chain 0} {$chain < 12} {incr chain} {
   lappend ${domain}_scan_in "scan_in\[$chain\]"
   lappend ${domain}_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_outside 0 [get_ports $core_scan_out]
-set_input_delay {*}$phy_outside 0 [get_ports $phy_scan_in]
-set_output_delay {*}$phy_outside 0 [get_ports $phy_scan_out]
+set scan_budget 100
+foreach {outside ins outs} [list $core_outside $core_scan_in $core_scan_out $phy_outside $phy_scan_in $phy_scan_out] {
+  set_input_delay {*}$outside -max $scan_budget [get_ports $ins]
+  set_input_delay {*}$outside -min 0 [get_ports $ins]
+  set_output_delay {*}$outside -max $scan_budget [get_ports $outs]
+  set_output_delay {*}$outside -min 0 [get_ports $outs]
+}

@@ -25,6 +25,26 @@ sdc = ["constraints/brezno_lpm.func.sdc"]
 name = "shift"
 sdc = ["constraints/brezno_lpm.shift.sdc"]
 
+# every port is driven and loaded as the constraints state
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+# scan ports carry no data while scan_en is held at 0
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_clk"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# in shift the tester drives and strobes every pin a fifth of the 10 ns period from scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -49,7 +49,7 @@ Checks
    * - ``lane_tx_valid``, ``lane_tx_data``
      - Words appear only on lanes that are usable and have not carried the port's width marker. Each flit starts on a new cycle and its cycles follow one another. Every cycle but the last fills the flit's lanes, and the last carries the remaining words on the lowest of them. A lane usable for more than eight cycles is used from the next flit. Every gathered flit has a correct CRC and is either a data flit that the scoreboard expects or a well-formed link control flit.
    * - link control flits sent
-     - A request is made only while ``POWER_ENABLE`` is set, for the highest usable lane with every lane above asleep, with the last sequence number plus one. A repeat comes no sooner than the time-out in use. An answer matches the peer's request and the verdict that the run expects. A marker follows the peer's acknowledge of the port's own request.
+     - A request is made only while ``POWER_ENABLE`` is set, for the highest usable lane with every lane above asleep, with the last sequence number plus one, and no sooner than the lane's threshold in use after the last data flit. A repeat comes no sooner than the time-out in use. An answer matches the peer's request and the verdict that the run expects, and an acknowledge comes no sooner than break-even. A marker follows the peer's acknowledge of the port's own request. Idle time is counted from the last data flit seen at the pins at least 12 cycles before the request, because a data flit written in the cycle that decides a request leaves ahead of it.
    * - ``lane_pd_req``
      - Rises only after the port's marker has left and the peer's marker has arrived. Low from the third ``phy_clk`` edge of a core reset on.
    * - ``sw_tx_ready``
@@ -66,7 +66,7 @@ The scoreboard checks that every accepted data flit reaches exactly one peer wit
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port.
+Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, and every run ``+watchdog_ns=N``.
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +83,13 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``
    * - ``steering``
      - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 the carrier port fills before the home ports wake, and the return rule then keeps the flows away for many thousand cycles (see `Open misses`_).
    * - ``narrowing``
-     - Under bursts of traffic a port narrows by its own requests and wakes past its watermark. The peer requests lanes and gets acknowledges when the port is idle, and refusals under traffic or for a lane that is not the highest usable. Crossing requests for one lane agree without a marker flit, and crossing requests for different lanes are both refused. The peer starts a wake at full sleep and at two lanes under traffic. A port with ``POWER_ENABLE`` clear refuses.
+     - Under bursts of traffic ports 0 and 1 narrow by their own requests and wake past their watermark. The peer of port 2 requests lanes and gets acknowledges when the port is idle, and refusals under traffic or for a lane that is not the highest usable. Two of its requests come 70 and 150 cycles after the last data flit, against a break-even of 120, and must be refused and acknowledged. Crossing requests for one lane agree without a marker flit, and crossing requests for different lanes are both refused. The peer starts a wake at full sleep and at two lanes under traffic. A port with ``POWER_ENABLE`` clear refuses.
    * - ``hint``
-     - A hint wakes a sleeping port and holds off requests while it is high. A one-cycle hint inside a handshake is applied once the lane has slept. A hint at an awake port changes nothing.
+     - A hint wakes a sleeping port and holds off requests while it is high. A one-cycle hint inside a handshake is applied once the lane has slept. A hint at an awake port changes nothing. Each case runs on two ports.
    * - ``corrupt``
      - Corrupted data flits and flits of odd kinds from the peer reach ``sw_rx`` with the right flag, and so do a corrupted request and a corrupted acknowledge. A control flit of an unknown opcode is removed. After a lost acknowledge the request is repeated, after a lost marker the port lowers ``lane_pd_req`` at the time-out and uses the lane again, a lost request is repeated with its sequence number, and a repeated request whose acknowledge was lost is acknowledged again. Answers with a wrong sequence number or mask are ignored.
    * - ``config``
-     - A threshold below break-even gives a request at break-even plus one, and a threshold of 2\ :sup:`20` - 1 gives none. A watermark of 1000 at one lane wakes the sleeping lanes with about 480 flits held. A time-out of 0 repeats a request after 32 cycles. Writes to unlisted addresses and to targets 8 to 15 change nothing. Flow 12 is remapped while 40 of its flits wait at port 0, which relocks, and its later flits reach the new home only after those. Two configuration flits arrive in one cycle, flow table values 6 and 7 are ignored, bits beyond a field are dropped, and a flit right behind a flow table write on its stream uses the new entry.
+     - A threshold below break-even gives a request at break-even plus one, and a threshold of 2\ :sup:`20` - 1 gives none. Thresholds of 101, 300, 501 and 677 on lanes 3 to 0 of one port, and 922 on lane 3 of another, must each give their request within 30 cycles, so that every bit of the low ten is seen both ways. A watermark of 1000 at one lane wakes the sleeping lanes with about 480 flits held. A time-out of 0 repeats a request after 32 cycles. Writes to unlisted addresses and to targets 8 to 15 change nothing, on every port. Flow 12 is remapped while 40 of its flits wait at port 0, which relocks, and its later flits reach the new home only after those. Two configuration flits arrive in one cycle, flow table values 6 and 7 are ignored, bits beyond a field are dropped, and a flit right behind a flow table write on its stream uses the new entry.
    * - ``core_reset``
      - A core reset alone in mid-traffic, while port 1 sleeps two lanes. ``sw_tx_ready``, ``sw_port_state`` and ``lane_pd_req`` are checked during and after it. The flit offered across the reset is taken in the first cycle in which ``sw_tx_ready`` is high and is delivered. No flit accepted before the reset arrives more than 40 ns after it, and afterwards every lane is awake and no request is made.
    * - ``phy_reset``
@@ -97,7 +97,7 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``
    * - ``one_lane``
      - Port 3, whose lanes 1 to 3 never lock, runs at full load in both directions and must carry a quarter flit per cycle, while the credits hold at most 512 flits plus the stream's queue. Port 4 runs at four lanes alongside. Then port 3's lanes lock with its ``phy_clk`` at 0.8 ns, so that the core side is the limit, and the hold buffer must be written and read at one flit per ``core_clk`` cycle each.
    * - ``last_lane``
-     - A flit for the port after its request for lane 0 and before its marker cancels the handshake and leaves at once. A flit after the marker is held until the lane has slept and then wakes the port, or is steered if the lookup already saw the port asleep. A flit of a flow whose port has slept at the peer's request goes to the next awake port.
+     - A flit for the port after its request for lane 0 and before its marker cancels the handshake and leaves at once. A flit after the marker is held until the lane has slept and then wakes the port, or is steered if the lookup already saw the port asleep. Both cases run on two ports. A flit of a flow whose port has slept at the peer's request goes to an awake port, and the sleeping port stays asleep.
 
 Figures
 -------
@@ -122,6 +122,103 @@ Running
 ``make -f tb/bench.mk bench`` builds the bench with Verilator under ``build/tb`` and runs all twelve runs with ``+period_ns=0.909``, printing each run's result, time and figures. ``make -f tb/bench.mk bench-NAME`` runs one. Four-state runs in the simulator are in tools/.
 
 Verilator 5.046 mishandles push, pop and delete on a queue picked from an array of queues by a variable index, so every per-port queue in the bench is an object reached through a handle.
+
+Results
+-------
+
+Every run passes on the RTL of this commit, in Verilator and in the four-state simulator, and the runs also pass with seeds 2 to 5. Sign-off's bench check passes all its items, and its figures are those below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - value
+     - made by
+   * - ``lane_flits_per_cycle``
+     - 0.9998
+     - ``make -f tb/bench.mk bench-workload``
+   * - ``tx_latency_cycles``
+     - 6
+     - ``make -f tb/bench.mk bench-latency``
+   * - steering recovery
+     - 500 cycles
+     - ``steering``, against a limit of 1,500
+   * - hold buffer at four lanes
+     - 1.000 read, 1.000 written
+     - ``one_lane``, flits per ``core_clk`` cycle
+   * - flits lost to a phy reset
+     - 9
+     - ``phy_reset``, against a limit of 16
+
+.. list-table:: Run times, Verilator 5.046, one thread
+   :header-rows: 1
+   :widths: 16 14 14 16 14 14
+
+   * - run
+     - simulated
+     - wall
+     - run
+     - simulated
+     - wall
+   * - ``workload``
+     - 2.8 us
+     - 1.9 s
+     - ``corrupt``
+     - 0.7 us
+     - 0.4 s
+   * - ``latency``
+     - 1.0 us
+     - 0.6 s
+     - ``config``
+     - 1.8 us
+     - 1.1 s
+   * - ``contention``
+     - 1.9 us
+     - 1.4 s
+     - ``core_reset``
+     - 0.7 us
+     - 0.5 s
+   * - ``steering``
+     - 1.6 us
+     - 1.5 s
+     - ``phy_reset``
+     - 0.8 us
+     - 0.5 s
+   * - ``narrowing``
+     - 2.0 us
+     - 1.3 s
+     - ``one_lane``
+     - 4.0 us
+     - 3.2 s
+   * - ``hint``
+     - 0.7 us
+     - 0.7 s
+     - ``last_lane``
+     - 0.5 us
+     - 0.4 s
+
+The twelve runs take about 14 s here and 7.6 s in sign-off, whose build is faster, against the limit of 40 s. The build takes about 4 minutes with four jobs.
+
+A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
+
+Open misses
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - finding
+   * - steering at the reset watermark
+     - With ``STEER_WATERMARK`` at its reset value of 384, a carrier port at full load fills to 384 held flits before the home ports wake, and a flow then returns home only after 512 grants of that port pass without one of its own flits. Run with ``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``, the ``steering`` run finds ports 1 to 5 still carrying 76 to 106 flits in 250 cycles (30% to 42% of their rate) 20,000 cycles after full load began, with 219 flits leaving away from home in the last 300 cycles. With 16 the RTL recovers in 500 cycles, so the run programs 16. The plan's fix for this case holds only with a low watermark or with pauses in each flow's traffic.
+   * - port state with a lane both locked and requested down
+     - A lane with ``lane_relock_done`` and ``lane_pd_req`` both high (after the request rises and before the lane drops, or in a wake started by the peer) is neither usable, asleep nor relocking, and the state table gives no code when no other lane decides it. The bench accepts asleep or waking there.
+   * - latency figure
+     - *Interface* says the figure derived from the first word is never below the true one. When the word appears after the third ``phy_clk`` edge that follows the write, the derived figure can be one below it.
+   * - receive FIFO and a fast ``phy_clk``
+     - The receive FIFO is sized for ``phy_clk`` at its specified period. With ``phy_clk`` at 0.8 ns and the peer sending, it overflows and the RTL's FIFO assertion stops the run, so ``one_lane`` sends nothing to that port while its clock is fast.
 
 Not checked
 -----------

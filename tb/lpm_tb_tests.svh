@@ -227,9 +227,12 @@ endfunction
 // and the rules then return the flows home only after many thousand cycles, so the run
 // programs 16 before the full load
 localparam int STEERING_RECOVERY_LIMIT = 1500;
+localparam int STEERING_WATERMARK = 16;
 
 task automatic run_steering();
   int window;
+  int recovery_limit;
+  int steer_watermark;
   int recovered_at;
   int counts [PORTS];
   int elapsed;
@@ -271,7 +274,11 @@ task automatic run_steering();
   end
 
   // full load: port 0 passes the steering watermark, wakes the home ports, flows return
-  push_flit(stream_queue[0], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'hffff_fc10));
+  steer_watermark = STEERING_WATERMARK;
+  recovery_limit = STEERING_RECOVERY_LIMIT;
+  void'($value$plusargs("steer_watermark=%d", steer_watermark));
+  void'($value$plusargs("recovery_limit=%d", recovery_limit));
+  push_flit(stream_queue[0], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'hffff_fc00 | 32'(steer_watermark)));
   cycles(10);
   for (int port = 0; port < PORTS; port++) begin
     stream_rate[port] = 100;
@@ -280,7 +287,7 @@ task automatic run_steering();
   recovered_at = -1;
   window = 250;
   elapsed = 0;
-  while (recovered_at < 0 && elapsed < STEERING_RECOVERY_LIMIT) begin
+  while (recovered_at < 0 && elapsed < recovery_limit) begin
     for (int port = 0; port < PORTS; port++) begin
       counts[port] = arrival_log[port].items.size();
     end
@@ -295,7 +302,11 @@ task automatic run_steering();
   end
   if (recovered_at < 0) begin
     fail($sformatf("per-port throughput not back to one flit per cycle within %0d cycles of full load",
-        STEERING_RECOVERY_LIMIT));
+        recovery_limit));
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("port %0d: %0d flits in the last %0d cycles", port, arrival_log[port].items.size() - counts[port],
+          window));
+    end
   end else begin
     note($sformatf("every port carries one flit per cycle again %0d cycles after full load began", recovered_at));
   end

@@ -95,7 +95,7 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``
    * - ``phy_reset``
      - ``phy_rst_n_2`` alone in mid-traffic at two lanes. The other ports lose nothing, and port 2 loses at most the flits of its transmit FIFO, transmitter and lanes (16). The port restarts at four lanes. A flit offered in the first cycle after the port leaves reset, and the peer's first flit after the relock, are both delivered.
    * - ``one_lane``
-     - Port 3, whose lanes 1 to 3 never lock, runs at full load in both directions and must carry a quarter flit per cycle, while the credits hold at most 512 flits plus the stream's queue. Port 4 runs at four lanes alongside. Then port 3's lanes lock with its ``phy_clk`` at 0.8 ns, so that the core side is the limit, and the hold buffer must be written and read at one flit per ``core_clk`` cycle each.
+     - Port 3, whose lanes 1 to 3 never lock, runs at full load in both directions and must carry a quarter flit per cycle, while the credits hold at most 512 flits plus the stream's queue. Port 4 runs at four lanes alongside. Then port 3's lanes lock with its ``phy_clk`` at 0.8 ns, so that the core side is the limit, and the hold buffer must be written and read at one flit per ``core_clk`` cycle each. Port 5's lane 2 never locks, so once its lane 3 sleeps it must make no request and must refuse one for lane 1.
    * - ``last_lane``
      - A flit for the port after its request for lane 0 and before its marker cancels the handshake and leaves at once. A flit after the marker is held until the lane has slept and then wakes the port, or is steered if the lookup already saw the port asleep. Both cases run on two ports. A flit of a flow whose port has slept at the peer's request goes to an awake port, and the sleeping port stays asleep.
 
@@ -201,6 +201,8 @@ Every run passes on the RTL of this commit, in Verilator and in the four-state s
 The twelve runs take about 14 s here and 7.6 s in sign-off, whose build is faster, against the limit of 40 s. The build takes about 4 minutes with four jobs.
 
 A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
+
+Sign-off's mutant check of ``lpm_port`` passes: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep while its request is high and it is still locked, which lasts a few cycles and falls in the undefined port state below; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
 
 Open misses
 -----------

@@ -336,6 +336,7 @@ module lpm_tb;
     end
     if (test_name == "one_lane") begin
       lane_stuck[3] = 4'he;
+      lane_stuck[5] = 4'h4;
     end
 
     core_in_reset = 1'b1;

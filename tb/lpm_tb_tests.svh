@@ -1119,6 +1119,9 @@ task automatic run_one_lane();
   real own_period;
 
   own_period = phy_period_ns[3];
+  fork
+    relocking_lane_blocks_sleep();
+  join_none
   cycles(60);
   stream_rate[3] = 100;
   stream_own_percent[3] = 100;
@@ -1174,6 +1177,23 @@ task automatic run_one_lane();
   stream_rate[3] = 0;
   cycles(700);
   phy_period_ns[3] = own_period;
+endtask
+
+// port 5's lane 2 never locks: once lane 3 sleeps no lane may follow, because the lane
+// above each candidate is relocking and not asleep, and a peer request for lane 1 is refused
+task automatic relocking_lane_blocks_sleep();
+  enable_power(5, 40, 24, 200);
+  peers[5].break_even = '{8, 8, 8, 8};
+  wait_lane_down(5, 3, 800, "lane 3 with lane 2 relocking");
+  cycles(20);
+  dut_may_request[5] = 1'b0;
+  cycles(200);
+  push_number(expect_verdict[5], 2);
+  peers[5].request_lane(1);
+  cycles(150);
+  if (expect_verdict[5].items.size() != 0) begin
+    fail("port 5: no answer to a request for lane 1 while lane 2 relocks");
+  end
 endtask
 
 // a flit for the port during the last lane's handshake, before and after the marker

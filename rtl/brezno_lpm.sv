@@ -47,43 +47,26 @@ module brezno_lpm
   logic                                    rst_n;
 
   // stream columns
+  logic [PORTS-1:0]                        arrival_valid;
+  logic [PORTS-1:0][FLOW_BITS-1:0]         arrival_flow;
+  logic [PORTS-1:0]                        arrival_config;
+  logic [PORTS-1:0][BODY_BITS-1:0]         broadcast;
+
+  // lookup, arbiter and flow table
   logic [PORTS-1:0][FLOW_BITS-1:0]         read_flow;
   logic [PORTS-1:0][PORT_BITS-1:0]         read_home;
   logic [PORTS-1:0][PORT_BITS-1:0]         read_current;
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  read_count;
-  logic [PORTS-1:0]                        data_request;
-  logic [PORTS-1:0]                        config_request;
-  logic [PORTS-1:0][PORTS-1:0]             destination;
-  logic [PORTS-1:0][FLOW_BITS-1:0]         lookup_flow;
-  logic [PORTS-1:0][PORT_BITS-1:0]         lookup_home;
-  logic [PORTS-1:0][PORT_BITS-1:0]         lookup_current;
-  logic [PORTS-1:0][BODY_BITS-1:0]         broadcast;
-
-  // arbiter
-  logic [PORTS-1:0]                        port_awake;
-  logic [PORTS-1:0]                        port_steerable;
-  logic [PORTS-1:0][PORTS-1:0]             port_held;
-  logic [PORTS-1:0][PORTS-1:0]             next_awake;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  returned_count;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants;
   logic [PORTS-1:0][PORTS-1:0]             grant;
-  logic [PORTS-1:0]                        data_granted;
-  logic [PORTS-1:0]                        config_granted;
-  logic [PORTS-1:0][PORT_BITS-1:0]         grant_port;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  grant_count;
-  logic [PORTS-1:0]                        select_valid;
-  logic [PORTS-1:0][PORTS-1:0]             select_stream;
-  logic                                    config_valid;
-  logic [PORTS-1:0]                        config_stream;
+  logic [PORTS-1:0]                        config_grant;
+  logic [PORTS-1:0]                        stream_granted;
+  logic [PORTS-1:0][FLOW_BITS-1:0]         lookup_flow;
+  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants;
   logic [PORTS-1:0]                        steer_wake;
+  logic [PORTS-1:0]                        wake;
 
-  // configuration slot and decoder
-  logic                                    slot_valid;
-  logic [PORTS-1:0]                        slot_stream;
-  logic [FLOW_BITS-1:0]                    slot_flow;
-  logic [3:0]                              slot_target;
-  logic [7:0]                              slot_address;
-  logic [31:0]                             slot_data;
+  // crossbar and configuration decoder
+  logic [PORTS-1:0][BODY_BITS-1:0]         bus;
   logic                                    home_valid;
   logic [FLOW_BITS-1:0]                    home_flow;
   logic [PORT_BITS-1:0]                    home_port;
@@ -167,34 +150,39 @@ module brezno_lpm
       .tx_valid(sw_tx_valid[stream]),
       .tx_body(sw_tx_data[FLIT_BITS*stream+FLIT_BITS-1:FLIT_BITS*stream+FLIT_BITS-BODY_BITS]),
       .tx_ready(sw_tx_ready[stream]),
-      .read_flow(read_flow[stream]),
-      .read_home(read_home[stream]),
-      .read_current(read_current[stream]),
-      .read_count(read_count[stream]),
-      .steer_valid(data_granted),
-      .steer_flow(lookup_flow),
-      .steer_port(grant_port),
-      .steer_count(grant_count),
-      .home_valid(home_valid),
-      .home_flow(home_flow),
-      .home_port(home_port),
-      .config_applied(config_applied[stream]),
-      .port_awake(port_awake),
-      .port_steerable(port_steerable),
-      .port_held(port_held[stream]),
-      .next_awake(next_awake),
-      .returned_count(returned_count),
-      .data_request(data_request[stream]),
-      .config_request(config_request[stream]),
-      .destination(destination[stream]),
-      .lookup_flow(lookup_flow[stream]),
-      .lookup_home(lookup_home[stream]),
-      .lookup_current(lookup_current[stream]),
-      .data_granted(data_granted[stream]),
-      .config_granted(config_granted[stream]),
+      .arrival_valid(arrival_valid[stream]),
+      .arrival_flow(arrival_flow[stream]),
+      .arrival_config(arrival_config[stream]),
+      .granted(stream_granted[stream]),
       .broadcast(broadcast[stream])
     );
   end
+
+  // lookup stages and arbiter
+  lpm_arbiter u_arbiter (
+    .clk(core_clock),
+    .rst_n(rst_n),
+    .port_state(host_port_state),
+    .credit_return(host_tx_credit),
+    .steer_watermark(steer_watermark),
+    .steer_wake(steer_wake),
+    .arrival_valid(arrival_valid),
+    .arrival_flow(arrival_flow),
+    .arrival_config(arrival_config),
+    .read_flow(read_flow),
+    .read_home(read_home),
+    .read_current(read_current),
+    .read_count(read_count),
+    .home_valid(home_valid),
+    .home_flow(home_flow),
+    .home_port(home_port),
+    .config_applied(config_applied),
+    .grant(grant),
+    .config_grant(config_grant),
+    .stream_granted(stream_granted),
+    .lookup_flow(lookup_flow),
+    .port_grants(port_grants)
+  );
 
   // flow table
   lpm_flow_table u_flow_table (
@@ -213,54 +201,19 @@ module brezno_lpm
     .home_port(home_port)
   );
 
-  // arbiter
-  lpm_arbiter u_arbiter (
-    .clk(core_clock),
-    .rst_n(rst_n),
-    .port_state(host_port_state),
-    .credit_return(host_tx_credit),
-    .steer_watermark(steer_watermark),
-    .steer_wake(steer_wake),
-    .data_request(data_request),
-    .config_request(config_request),
-    .destination(destination),
-    .lookup_home(lookup_home),
-    .lookup_current(lookup_current),
-    .port_awake(port_awake),
-    .port_steerable(port_steerable),
-    .port_held(port_held),
-    .next_awake(next_awake),
-    .returned_count(returned_count),
-    .port_grants(port_grants),
-    .grant(grant),
-    .data_granted(data_granted),
-    .config_granted(config_granted),
-    .grant_port(grant_port),
-    .grant_count(grant_count),
-    .select_valid(select_valid),
-    .select_stream(select_stream),
-    .config_valid(config_valid),
-    .config_stream(config_stream)
-  );
-
   // crossbar
   lpm_crossbar u_crossbar (
     .clk(core_clock),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .broadcast(broadcast),
-    .select_valid(select_valid),
-    .select_stream(select_stream),
-    .config_valid(config_valid),
-    .config_stream(config_stream),
+    .grant(grant),
+    .config_grant(config_grant),
+    .steer_wake(steer_wake),
     .host_tx_valid(host_tx_valid),
     .host_tx_data(host_tx_data),
-    .slot_valid(slot_valid),
-    .slot_stream(slot_stream),
-    .slot_flow(slot_flow),
-    .slot_target(slot_target),
-    .slot_address(slot_address),
-    .slot_data(slot_data)
+    .wake(wake),
+    .bus(bus)
   );
 
   // configuration decoder
@@ -268,12 +221,8 @@ module brezno_lpm
     .clk(core_clock),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .slot_valid(slot_valid),
-    .slot_stream(slot_stream),
-    .slot_flow(slot_flow),
-    .slot_target(slot_target),
-    .slot_address(slot_address),
-    .slot_data(slot_data),
+    .config_grant(config_grant),
+    .bus(bus),
     .home_valid(home_valid),
     .home_flow(home_flow),
     .home_port(home_port),
@@ -285,7 +234,7 @@ module brezno_lpm
   );
 
   // hints and steering wakes
-  assign host_wake_hint = sw_wake_hint | steer_wake;
+  assign host_wake_hint = sw_wake_hint | wake;
 
   // port 0
   lpm_port u_port0 (

@@ -10,45 +10,71 @@ module lpm_arbiter
   input  logic [CREDIT_BITS-1:0]                  steer_watermark,
   output logic [PORTS-1:0]                        steer_wake,
 
-  // lookup stages
-  input  logic [PORTS-1:0]                        data_request,
-  input  logic [PORTS-1:0]                        config_request,
-  input  logic [PORTS-1:0][PORTS-1:0]             destination,
-  input  logic [PORTS-1:0][PORT_BITS-1:0]         lookup_home,
-  input  logic [PORTS-1:0][PORT_BITS-1:0]         lookup_current,
-  output logic [PORTS-1:0]                        port_awake,
-  output logic [PORTS-1:0]                        port_steerable,
-  output logic [PORTS-1:0][PORTS-1:0]             port_held,
-  output logic [PORTS-1:0][PORTS-1:0]             next_awake,
-  output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  returned_count,
-  output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants,
-  output logic [PORTS-1:0][PORTS-1:0]             grant,
-  output logic [PORTS-1:0]                        data_granted,
-  output logic [PORTS-1:0]                        config_granted,
-  output logic [PORTS-1:0][PORT_BITS-1:0]         grant_port,
-  output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  grant_count,
+  // flits queued in the stream columns
+  input  logic [PORTS-1:0]                        arrival_valid,
+  input  logic [PORTS-1:0][FLOW_BITS-1:0]         arrival_flow,
+  input  logic [PORTS-1:0]                        arrival_config,
 
-  // crossbar selects, registered with the grant
-  output logic [PORTS-1:0]                        select_valid,
-  output logic [PORTS-1:0][PORTS-1:0]             select_stream,
-  output logic                                    config_valid,
-  output logic [PORTS-1:0]                        config_stream
+  // flow table read for the head of each stream
+  output logic [PORTS-1:0][FLOW_BITS-1:0]         read_flow,
+  input  logic [PORTS-1:0][PORT_BITS-1:0]         read_home,
+  input  logic [PORTS-1:0][PORT_BITS-1:0]         read_current,
+  input  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  read_count,
+
+  // home port write and release from the configuration decoder
+  input  logic                                    home_valid,
+  input  logic [FLOW_BITS-1:0]                    home_flow,
+  input  logic [PORT_BITS-1:0]                    home_port,
+  input  logic [PORTS-1:0]                        config_applied,
+
+  // grants at the coming edge, for the flow table, the columns and the crossbar
+  output logic [PORTS-1:0][PORTS-1:0]             grant,
+  output logic [PORTS-1:0]                        config_grant,
+  output logic [PORTS-1:0]                        stream_granted,
+  output logic [PORTS-1:0][FLOW_BITS-1:0]         lookup_flow,
+  output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants
 );
 
-  logic [PORTS-1:0][1:0]                  state;
+  // the column holds at most five flits, one of them here once the lookup stage is loaded
+  localparam int DEPTH = 5;
+  localparam int SLOT_BITS = 3;
+
+  // lookup stages
+  logic [PORTS-1:0]                        data_request;
+  logic [PORTS-1:0]                        config_request;
+  logic [PORTS-1:0][PORTS-1:0]             destination;
+  logic [PORTS-1:0][PORT_BITS-1:0]         lookup_home;
+  logic [PORTS-1:0][PORT_BITS-1:0]         lookup_current;
+  logic [PORTS-1:0]                        data_granted;
+  logic [PORTS-1:0][PORT_BITS-1:0]         grant_port;
+  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  grant_count;
+
+  // port conditions
+  logic [PORTS-1:0][1:0]                   state;
   logic [PORTS-1:0][CREDIT_BITS-1:0]       credit;
+  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  returned_count;
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  granted_next;
+  logic [PORTS-1:0]                        port_awake;
+  logic [PORTS-1:0]                        port_steerable;
   logic [PORTS-1:0]                        port_open;
+  logic [PORTS-1:0][PORTS-1:0]             port_held;
+  logic [PORTS-1:0][PORTS-1:0]             next_awake;
+
+  // arbitration
   logic [PORTS-1:0][PORTS-1:0]             request;
   logic [PORTS-1:0][PORTS-1:0]             priority_above;
   logic [PORTS-1:0]                        port_granted;
-  logic [PORTS-1:0][PORT_BITS-1:0]         granted_home;
-  logic [PORTS-1:0]                        config_grant;
   logic [PORTS-1:0]                        config_above;
+
+  // steering wake
+  logic [PORTS-1:0][PORT_BITS-1:0]         granted_home;
   logic [PORTS-1:0]                        wake_candidate;
   logic [PORTS-1:0][PORT_BITS-1:0]         wake_home;
   logic [PORTS-1:0]                        over_watermark;
-  logic [PORTS-1:0]                        wake_next;
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] index);
+    return (index == SLOT_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   // a request wins unless one of higher priority is also made, the streams above the last
   // granted coming first and each group in ascending order
@@ -74,6 +100,222 @@ module lpm_arbiter
   function automatic logic [PORTS-1:0] streams_above(input logic [PORTS-1:0] granted);
     return ~(granted | (granted - 1'b1));
   endfunction
+
+  // lookup stage of each stream, behind a shadow of the column's queue
+  for (genvar stream = 0; stream < PORTS; stream++) begin : g_lookup
+    logic                                        load;
+    logic                                        granted;
+    logic [DEPTH-1:0][FLOW_BITS:0]               shadow;
+    logic [SLOT_BITS-1:0]                        write_pointer;
+    logic [SLOT_BITS-1:0]                        read_pointer;
+    logic [2:0]                                  queue_count;
+    logic [FLOW_BITS:0]                          second;
+    logic [FLOW_BITS-1:0]                        head_flow;
+    logic                                        head_config;
+
+    logic                                        lookup_valid;
+    logic                                        lookup_config;
+    logic [FLOW_BITS-1:0]                        flow;
+    logic [PORT_BITS-1:0]                        home;
+    logic [PORT_BITS-1:0]                        current;
+    logic [GRANT_COUNT_BITS-1:0]                 count;
+    logic [PORTS-1:0]                            select;
+    logic                                        config_pending;
+
+    logic [PORTS-1:0]                            held_match;
+    logic [PORTS-1:0]                            head_match;
+    logic                                        held_steered;
+    logic                                        head_steered;
+    logic [PORT_BITS-1:0]                        held_port;
+    logic [PORT_BITS-1:0]                        head_port;
+    logic [GRANT_COUNT_BITS-1:0]                 held_port_count;
+    logic [GRANT_COUNT_BITS-1:0]                 head_port_count;
+    logic [PORT_BITS-1:0]                        home_next;
+    logic [PORT_BITS-1:0]                        current_next;
+    logic [GRANT_COUNT_BITS-1:0]                 count_next;
+
+    logic [PORTS-1:0]                            returned;
+    logic [GRANT_COUNT_BITS-1:0]                 returned_gap;
+    logic                                        current_returned;
+    logic                                        current_steerable;
+    logic                                        current_held;
+    logic [PORTS-1:0]                            current_select;
+    logic [PORTS-1:0]                            home_select;
+    logic [PORTS-1:0]                            away_select;
+    logic                                        home_awake;
+    logic                                        move_home;
+    logic                                        move_away;
+
+    // shadow queue of flow and kind, the head waiting while a configuration write of this
+    // stream is in flight
+    assign granted = data_granted[stream] | config_grant[stream];
+    assign load = (queue_count != 0) & (data_granted[stream] | (!lookup_valid & (!config_pending | config_applied[stream])));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        queue_count <= '0;
+      end else begin
+        if (arrival_valid[stream]) begin
+          write_pointer <= next_slot(write_pointer);
+        end
+        if (load) begin
+          read_pointer <= next_slot(read_pointer);
+        end
+        queue_count <= queue_count + 3'(arrival_valid[stream]) - 3'(load);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (arrival_valid[stream] && write_pointer == SLOT_BITS'(index)) begin
+          shadow[index] <= {arrival_config[stream], arrival_flow[stream]};
+        end
+      end
+    end
+
+    // flow and kind of the head, kept in registers for the flow table read
+    always_comb begin
+      second = '0;
+      for (int index = 0; index < DEPTH; index++) begin
+        if (next_slot(read_pointer) == SLOT_BITS'(index)) begin
+          second = shadow[index];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrival_valid[stream] && (queue_count == 3'd0 || (load && queue_count == 3'd1))) begin
+        head_flow <= arrival_flow[stream];
+        head_config <= arrival_config[stream];
+      end else if (load) begin
+        head_flow <= second[FLOW_BITS-1:0];
+        head_config <= second[FLOW_BITS];
+      end
+    end
+
+    assign read_flow[stream] = head_flow;
+
+    // lookup stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lookup_valid <= 1'b0;
+        config_pending <= 1'b0;
+      end else begin
+        lookup_valid <= load | (lookup_valid & !granted);
+        config_pending <= config_grant[stream] | (config_pending & !config_applied[stream]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        flow <= head_flow;
+        lookup_config <= head_config;
+      end
+    end
+
+    assign lookup_flow[stream] = flow;
+    assign data_request[stream] = lookup_valid & !lookup_config;
+    assign config_request[stream] = lookup_valid & lookup_config;
+
+    // entry forwarding, at most one steering write per flow in a cycle
+    always_comb begin
+      held_steered = 1'b0;
+      head_steered = 1'b0;
+      held_port = '0;
+      head_port = '0;
+      held_port_count = '0;
+      head_port_count = '0;
+      for (int other = 0; other < PORTS; other++) begin
+        held_match[other] = data_granted[other] & (lookup_flow[other] == flow);
+        head_match[other] = data_granted[other] & (lookup_flow[other] == head_flow);
+        held_steered = held_steered | held_match[other];
+        head_steered = head_steered | head_match[other];
+        held_port = held_port | ({PORT_BITS{held_match[other]}} & grant_port[other]);
+        head_port = head_port | ({PORT_BITS{head_match[other]}} & grant_port[other]);
+        held_port_count = held_port_count | ({GRANT_COUNT_BITS{held_match[other]}} & grant_count[other]);
+        head_port_count = head_port_count | ({GRANT_COUNT_BITS{head_match[other]}} & grant_count[other]);
+      end
+    end
+
+    always_comb begin
+      if (load) begin
+        home_next = (home_valid && home_flow == head_flow) ? home_port : read_home[stream];
+        current_next = head_steered ? head_port : read_current[stream];
+        count_next = head_steered ? head_port_count : read_count[stream];
+      end else begin
+        home_next = (home_valid && home_flow == flow) ? home_port : home;
+        current_next = held_steered ? held_port : current;
+        count_next = held_steered ? held_port_count : count;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      home <= home_next;
+      current <= current_next;
+      count <= count_next;
+    end
+
+    assign lookup_home[stream] = home;
+    assign lookup_current[stream] = current;
+
+    // returned credits against every port at once, so that the current port only selects
+    always_comb begin
+      for (int port = 0; port < PORTS; port++) begin
+        returned_gap = returned_count[port] - count;
+        returned[port] = !returned_gap[GRANT_COUNT_BITS-1];
+      end
+    end
+
+    // conditions of the current and home ports
+    always_comb begin
+      current_returned = 1'b0;
+      current_steerable = 1'b0;
+      current_held = 1'b0;
+      current_select = '0;
+      home_select = '0;
+      away_select = '0;
+      home_awake = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (current == PORT_BITS'(port)) begin
+          current_returned = returned[port];
+          current_steerable = port_steerable[port];
+          current_held = port_held[stream][port];
+          current_select[port] = 1'b1;
+          away_select = next_awake[port];
+        end
+        if (home == PORT_BITS'(port)) begin
+          home_select[port] = 1'b1;
+          home_awake = port_awake[port];
+        end
+      end
+    end
+
+    // destination rule, as a one-hot select
+    assign move_home = (current != home) & home_awake & current_returned;
+    assign move_away = current_steerable & !current_held;
+
+    always_comb begin
+      if (move_home) begin
+        select = home_select;
+      end else if (move_away) begin
+        select = away_select;
+      end else begin
+        select = current_select;
+      end
+    end
+
+    assign destination[stream] = select;
+
+    // invariants
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (queue_count <= 3'(DEPTH));
+        assert (!(config_pending && lookup_valid));
+      end
+    end
+  end
 
   // port states are taken a cycle late so that the grant starts from registers
   // a port that enters reset holds what still arrives, and one that leaves it stays closed a
@@ -152,7 +394,7 @@ module lpm_arbiter
 
   // configuration slot
   assign config_grant = round_robin(config_request, config_above);
-  assign config_granted = config_grant;
+  assign stream_granted = data_granted | config_grant;
 
   // credits and counts
   always_ff @(posedge clk) begin
@@ -169,13 +411,11 @@ module lpm_arbiter
     end
   end
 
-  // round robin state and crossbar selects
+  // round robin state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       priority_above <= '0;
       config_above <= '0;
-      select_valid <= '0;
-      config_valid <= 1'b0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         if (port_granted[port]) begin
@@ -185,17 +425,11 @@ module lpm_arbiter
       if (config_grant != '0) begin
         config_above <= streams_above(config_grant);
       end
-      select_valid <= port_granted;
-      config_valid <= config_grant != '0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    select_stream <= grant;
-    config_stream <= config_grant;
-  end
-
-  // steering wake of the home port, from the credits after the grant
+  // steering wake of the home port, from the credits after the grant; the wake is registered
+  // in the home port's destination column
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       granted_home[port] = '0;
@@ -207,10 +441,10 @@ module lpm_arbiter
   end
 
   always_comb begin
-    wake_next = '0;
+    steer_wake = '0;
     for (int home = 0; home < PORTS; home++) begin
       for (int port = 0; port < PORTS; port++) begin
-        wake_next[home] = wake_next[home] | (wake_candidate[port] & over_watermark[port] & (wake_home[port] == PORT_BITS'(home)));
+        steer_wake[home] = steer_wake[home] | (wake_candidate[port] & over_watermark[port] & (wake_home[port] == PORT_BITS'(home)));
       end
     end
   end
@@ -218,12 +452,10 @@ module lpm_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wake_candidate <= '0;
-      steer_wake <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         wake_candidate[port] <= port_granted[port] & (granted_home[port] != PORT_BITS'(port));
       end
-      steer_wake <= wake_next;
     end
   end
 
@@ -240,6 +472,7 @@ module lpm_arbiter
         assert (!(port_granted[port] && credit[port] == '0));
       end
       assert ((config_grant & (config_grant - 1'b1)) == '0);
+      assert ((data_granted & config_grant) == '0);
     end
   end
 

@@ -5,120 +5,160 @@ module lpm_crossbar
   input  logic                               rst_n,
   input  logic                               scan_en,
 
-  // broadcast buses and the selects registered with the grant
+  // broadcast buses, and the grants and wakes of the centre at the coming edge
   input  logic [PORTS-1:0][BODY_BITS-1:0]    broadcast,
-  input  logic [PORTS-1:0]                   select_valid,
-  input  logic [PORTS-1:0][PORTS-1:0]        select_stream,
-  input  logic                               config_valid,
-  input  logic [PORTS-1:0]                   config_stream,
+  input  logic [PORTS-1:0][PORTS-1:0]        grant,
+  input  logic [PORTS-1:0]                   config_grant,
+  input  logic [PORTS-1:0]                   steer_wake,
 
   // destination columns
   output logic [PORTS-1:0]                   host_tx_valid,
   output logic [PORTS-1:0][BODY_BITS-1:0]    host_tx_data,
+  output logic [PORTS-1:0]                   wake,
 
-  // configuration slot
-  output logic                               slot_valid,
-  output logic [PORTS-1:0]                   slot_stream,
-  output logic [FLOW_BITS-1:0]               slot_flow,
-  output logic [3:0]                         slot_target,
-  output logic [7:0]                         slot_address,
-  output logic [31:0]                        slot_data
+  // buses as the destination columns see them, for the configuration slot
+  output logic [PORTS-1:0][BODY_BITS-1:0]    bus
 );
 
-  localparam int BODY_LO = FLIT_BITS - BODY_BITS;
+  // buses, with the spare mid-strip register stage if the package turns it on
+  if (CROSSBAR_BUS_STAGE) begin : g_bus_stage
+    for (genvar stream = 0; stream < PORTS; stream++) begin : g_stream
+      logic                 stream_granted;
+      logic                 stream_loaded;
+      logic                 stage_clk;
+      logic [BODY_BITS-1:0] stage;
 
-  logic [PORTS-1:0][BODY_BITS-1:0]  bus;
-  logic [PORTS-1:0]                 bus_valid;
-  logic [PORTS-1:0][PORTS-1:0]      bus_stream;
-  logic                             bus_config_valid;
-  logic [PORTS-1:0]                 bus_config_stream;
-  logic [PORTS-1:0][BODY_BITS-1:0]  selected;
-  logic [PORTS-1:0]                 column_clk;
-  logic [BODY_BITS-1:0]             selected_config;
-  logic                             slot_clk;
-
-  // buses at the destination columns
-  // a mid-strip register stage goes here, with the selects delayed alike, if placed timing
-  // needs one
-  assign bus = broadcast;
-  assign bus_valid = select_valid;
-  assign bus_stream = select_stream;
-  assign bus_config_valid = config_valid;
-  assign bus_config_stream = config_stream;
-
-  // destination columns
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) begin
-      selected[port] = '0;
-      for (int stream = 0; stream < PORTS; stream++) begin
-        selected[port] = selected[port] | ({BODY_BITS{bus_stream[port][stream]}} & bus[stream]);
+      always_comb begin
+        stream_granted = config_grant[stream];
+        for (int port = 0; port < PORTS; port++) begin
+          stream_granted = stream_granted | grant[port][stream];
+        end
       end
+
+      always_ff @(posedge clk) begin
+        stream_loaded <= stream_granted;
+      end
+
+      lpm_clock_gate u_gate (
+        .clk(clk),
+        .enable(stream_loaded),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        stage <= broadcast[stream];
+      end
+
+      assign bus[stream] = stage;
     end
+  end else begin : g_bus_direct
+    assign bus = broadcast;
   end
 
+  // destination columns
   for (genvar port = 0; port < PORTS; port++) begin : g_column
+    logic                  column_rst_n;
+    logic                  select_valid;
+    logic [PORTS-1:0]      select_stream;
+    logic                  bus_valid;
+    logic [PORTS-1:0]      bus_stream;
+    logic [BODY_BITS-1:0]  selected;
+    logic                  column_clk;
+    logic                  valid_n;
+    logic                  wake_q;
+
+    // local copy of the core reset, as in the stream columns
+    always_ff @(posedge clk) begin
+      column_rst_n <= rst_n;
+    end
+
+    // select registered from the centre's grant
+    always_ff @(posedge clk) begin
+      if (!column_rst_n) begin
+        select_valid <= 1'b0;
+      end else begin
+        select_valid <= grant[port] != '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      select_stream <= grant[port];
+    end
+
+    if (CROSSBAR_BUS_STAGE) begin : g_select_stage
+      logic             late_valid;
+      logic [PORTS-1:0] late_stream;
+
+      always_ff @(posedge clk) begin
+        if (!column_rst_n) begin
+          late_valid <= 1'b0;
+        end else begin
+          late_valid <= select_valid;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        late_stream <= select_stream;
+      end
+
+      assign bus_valid = late_valid;
+      assign bus_stream = late_stream;
+    end else begin : g_select_direct
+      assign bus_valid = select_valid;
+      assign bus_stream = select_stream;
+    end
+
+    // multiplexer and destination register
+    always_comb begin
+      selected = '0;
+      for (int stream = 0; stream < PORTS; stream++) begin
+        selected = selected | ({BODY_BITS{bus_stream[stream]}} & bus[stream]);
+      end
+    end
+
     lpm_clock_gate u_gate (
       .clk(clk),
-      .enable(bus_valid[port]),
+      .enable(bus_valid),
       .test_enable(scan_en),
-      .gated_clk(column_clk[port])
+      .gated_clk(column_clk)
     );
 
-    // the register holds the complement, because the library's flip-flops put out only the
+    // the registers hold the complement, because the library's flip-flops put out only the
     // inverted state and so drive the partition's pins without an inverter
     logic [BODY_BITS-1:0] column_data_n;
 
-    always_ff @(posedge column_clk[port]) begin
-      column_data_n <= ~selected[port];
+    always_ff @(posedge column_clk) begin
+      column_data_n <= ~selected;
     end
 
     assign host_tx_data[port] = ~column_data_n;
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      host_tx_valid <= '0;
-    end else begin
-      host_tx_valid <= bus_valid;
+    always_ff @(posedge clk) begin
+      if (!column_rst_n) begin
+        valid_n <= 1'b1;
+      end else begin
+        valid_n <= !bus_valid;
+      end
     end
-  end
 
-  // configuration slot
-  always_comb begin
-    selected_config = '0;
-    for (int stream = 0; stream < PORTS; stream++) begin
-      selected_config = selected_config | ({BODY_BITS{bus_config_stream[stream]}} & bus[stream]);
+    assign host_tx_valid[port] = !valid_n;
+
+    // steering wake, registered beside the partition
+    always_ff @(posedge clk) begin
+      if (!column_rst_n) begin
+        wake_q <= 1'b0;
+      end else begin
+        wake_q <= steer_wake[port];
+      end
     end
-  end
 
-  lpm_clock_gate u_slot_gate (
-    .clk(clk),
-    .enable(bus_config_valid),
-    .test_enable(scan_en),
-    .gated_clk(slot_clk)
-  );
+    assign wake[port] = wake_q;
 
-  always_ff @(posedge slot_clk) begin
-    slot_stream <= bus_config_stream;
-    slot_flow <= selected_config[FLOW_HI-BODY_LO:FLOW_LO-BODY_LO];
-    slot_target <= selected_config[TARGET_HI-BODY_LO:TARGET_LO-BODY_LO];
-    slot_address <= selected_config[ADDR_HI-BODY_LO:ADDR_LO-BODY_LO];
-    slot_data <= selected_config[DATA_HI-BODY_LO:DATA_LO-BODY_LO];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= 1'b0;
-    end else begin
-      slot_valid <= bus_config_valid;
-    end
-  end
-
-  // invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int port = 0; port < PORTS; port++) begin
-        assert ((bus_stream[port] & (bus_stream[port] - 1'b1)) == '0 || !bus_valid[port]);
+    // invariants
+    always_ff @(posedge clk) begin
+      if (column_rst_n) begin
+        assert ((bus_stream & (bus_stream - 1'b1)) == '0 || !bus_valid);
       end
     end
   end

@@ -21,6 +21,9 @@ package lpm_pkg;
   localparam int GRANT_COUNT_BITS = 10;
   localparam int WATERMARK_MAX = 480;
 
+  // spare register stage on the broadcast buses at mid-strip, for placed timing
+  localparam bit CROSSBAR_BUS_STAGE = 1'b0;
+
   // lane power
   localparam int TIMER_BITS = 20;
   localparam logic [TIMER_BITS-1:0] TIMER_MAX = '1;

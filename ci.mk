@@ -1,4 +1,4 @@
-# the continuous-integration set, in the order that fails fastest
+# the continuous-integration set, in the order that fails fastest; a step that runs nothing fails
 CI_JOBS ?= 12
 CI_OUT := build/ci
 CI_STEPS := function-lpm_port function-brezno_lpm lpm_port-ci early-lpm_port brezno_lpm-synth early-brezno_lpm
@@ -9,7 +9,8 @@ ci:
 	@mkdir -p $(CI_OUT); passed=0; failed=0; start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  step_start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1 \
+	    && ! grep -q 'Nothing to be done' $(CI_OUT)/$$step.log; then \
 	    passed=$$((passed + 1)); verdict=passed; \
 	  else \
 	    failed=$$((failed + 1)); verdict=FAILED; tail -25 $(CI_OUT)/$$step.log; \
@@ -20,9 +21,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# bench, mutants and the lock on each level's RTL
-ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_$*
+# bench, mutants and the lock on each level's RTL; phony targets take no pattern rule, so each is written out
+ci-function-lpm_port:
+	signoff run signoff/lpm_port.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_lpm_port
+
+ci-function-brezno_lpm:
+	signoff run signoff/brezno_lpm.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_brezno_lpm
 
 ci-lpm_port-ci:
 	$(MAKE) --no-print-directory lpm_port-ci

@@ -57,6 +57,9 @@ module brezno_lpm
   logic [PORTS-1:0][PORT_BITS-1:0]         read_home;
   logic [PORTS-1:0][PORT_BITS-1:0]         read_current;
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  read_count;
+  logic [PORTS-1:0]                        pending_hit;
+  logic [PORTS-1:0][PORT_BITS-1:0]         pending_port;
+  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  pending_count;
   logic [PORTS-1:0][PORTS-1:0]             grant;
   logic [PORTS-1:0]                        config_grant;
   logic [PORTS-1:0]                        stream_granted;
@@ -173,6 +176,9 @@ module brezno_lpm
     .read_home(read_home),
     .read_current(read_current),
     .read_count(read_count),
+    .pending_hit(pending_hit),
+    .pending_port(pending_port),
+    .pending_count(pending_count),
     .home_valid(home_valid),
     .home_flow(home_flow),
     .home_port(home_port),
@@ -193,6 +199,9 @@ module brezno_lpm
     .read_home(read_home),
     .read_current(read_current),
     .read_count(read_count),
+    .pending_hit(pending_hit),
+    .pending_port(pending_port),
+    .pending_count(pending_count),
     .grant(grant),
     .lookup_flow(lookup_flow),
     .port_grants(port_grants),

@@ -20,6 +20,9 @@ module lpm_arbiter
   input  logic [PORTS-1:0][PORT_BITS-1:0]         read_home,
   input  logic [PORTS-1:0][PORT_BITS-1:0]         read_current,
   input  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  read_count,
+  input  logic [PORTS-1:0]                        pending_hit,
+  input  logic [PORTS-1:0][PORT_BITS-1:0]         pending_port,
+  input  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  pending_count,
 
   // home port write and release from the configuration decoder
   input  logic                                    home_valid,
@@ -46,8 +49,6 @@ module lpm_arbiter
   logic [PORTS-1:0][PORT_BITS-1:0]         lookup_home;
   logic [PORTS-1:0][PORT_BITS-1:0]         lookup_current;
   logic [PORTS-1:0]                        data_granted;
-  logic [PORTS-1:0][PORT_BITS-1:0]         grant_port;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  grant_count;
 
   // port conditions
   logic [PORTS-1:0][1:0]                   state;
@@ -122,6 +123,8 @@ module lpm_arbiter
     logic [PORTS-1:0]                            select;
     logic                                        config_pending;
 
+    logic [PORTS-1:0]                            held_flow_match;
+    logic [PORTS-1:0]                            head_flow_match;
     logic [PORTS-1:0]                            held_match;
     logic [PORTS-1:0]                            head_match;
     logic                                        held_steered;
@@ -130,6 +133,13 @@ module lpm_arbiter
     logic [PORT_BITS-1:0]                        head_port;
     logic [GRANT_COUNT_BITS-1:0]                 held_port_count;
     logic [GRANT_COUNT_BITS-1:0]                 head_port_count;
+    logic                                        held_home_write;
+    logic                                        head_home_write;
+    logic                                        read_taken;
+    logic                                        home_read_taken;
+    logic [PORT_BITS-1:0]                        home_other;
+    logic [PORT_BITS-1:0]                        current_other;
+    logic [GRANT_COUNT_BITS-1:0]                 count_other;
     logic [PORT_BITS-1:0]                        home_next;
     logic [PORT_BITS-1:0]                        current_next;
     logic [GRANT_COUNT_BITS-1:0]                 count_next;
@@ -220,36 +230,52 @@ module lpm_arbiter
     assign config_request[stream] = lookup_valid & lookup_config;
 
     // entry forwarding, at most one steering write per flow in a cycle
+    // the flows are compared ahead of the grant, and each destination's grant then picks its
+    // port and count straight away
     always_comb begin
+      for (int other = 0; other < PORTS; other++) begin
+        held_flow_match[other] = lookup_flow[other] == flow;
+        head_flow_match[other] = lookup_flow[other] == head_flow;
+      end
       held_steered = 1'b0;
       head_steered = 1'b0;
       held_port = '0;
       head_port = '0;
       held_port_count = '0;
       head_port_count = '0;
-      for (int other = 0; other < PORTS; other++) begin
-        held_match[other] = data_granted[other] & (lookup_flow[other] == flow);
-        head_match[other] = data_granted[other] & (lookup_flow[other] == head_flow);
-        held_steered = held_steered | held_match[other];
-        head_steered = head_steered | head_match[other];
-        held_port = held_port | ({PORT_BITS{held_match[other]}} & grant_port[other]);
-        head_port = head_port | ({PORT_BITS{head_match[other]}} & grant_port[other]);
-        held_port_count = held_port_count | ({GRANT_COUNT_BITS{held_match[other]}} & grant_count[other]);
-        head_port_count = head_port_count | ({GRANT_COUNT_BITS{head_match[other]}} & grant_count[other]);
+      for (int port = 0; port < PORTS; port++) begin
+        held_match[port] = (grant[port] & held_flow_match) != '0;
+        head_match[port] = (grant[port] & head_flow_match) != '0;
+        held_steered = held_steered | held_match[port];
+        head_steered = head_steered | head_match[port];
+        held_port = held_port | ({PORT_BITS{held_match[port]}} & PORT_BITS'(port));
+        head_port = head_port | ({PORT_BITS{head_match[port]}} & PORT_BITS'(port));
+        held_port_count = held_port_count | ({GRANT_COUNT_BITS{held_match[port]}} & granted_next[port]);
+        head_port_count = head_port_count | ({GRANT_COUNT_BITS{head_match[port]}} & granted_next[port]);
       end
     end
 
+    // the entry read arrives last, so every other source is chosen first
+    assign held_home_write = home_valid & (home_flow == flow);
+    assign head_home_write = home_valid & (home_flow == head_flow);
+    assign read_taken = load & !head_steered & !pending_hit[stream];
+    assign home_read_taken = load & !head_home_write;
+
     always_comb begin
       if (load) begin
-        home_next = (home_valid && home_flow == head_flow) ? home_port : read_home[stream];
-        current_next = head_steered ? head_port : read_current[stream];
-        count_next = head_steered ? head_port_count : read_count[stream];
+        home_other = home_port;
+        current_other = head_steered ? head_port : pending_port[stream];
+        count_other = head_steered ? head_port_count : pending_count[stream];
       end else begin
-        home_next = (home_valid && home_flow == flow) ? home_port : home;
-        current_next = held_steered ? held_port : current;
-        count_next = held_steered ? held_port_count : count;
+        home_other = held_home_write ? home_port : home;
+        current_other = held_steered ? held_port : current;
+        count_other = held_steered ? held_port_count : count;
       end
     end
+
+    assign home_next = home_read_taken ? read_home[stream] : home_other;
+    assign current_next = read_taken ? read_current[stream] : current_other;
+    assign count_next = read_taken ? read_count[stream] : count_other;
 
     always_ff @(posedge clk) begin
       home <= home_next;
@@ -382,12 +408,6 @@ module lpm_arbiter
       data_granted[stream] = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
         data_granted[stream] = data_granted[stream] | grant[port][stream];
-      end
-      grant_port[stream] = '0;
-      grant_count[stream] = '0;
-      for (int port = 0; port < PORTS; port++) begin
-        grant_port[stream] = grant_port[stream] | ({PORT_BITS{destination[stream][port]}} & PORT_BITS'(port));
-        grant_count[stream] = grant_count[stream] | ({GRANT_COUNT_BITS{destination[stream][port]}} & granted_next[port]);
       end
     end
   end

@@ -7,9 +7,14 @@ module lpm_flow_table
 
   // one read port per stream
   input  logic [PORTS-1:0][FLOW_BITS-1:0]         read_flow,
+  // the steering writes not yet landed also come apart from the read, so that the lookup
+  // stage can settle them before the late entry read arrives
   output logic [PORTS-1:0][PORT_BITS-1:0]         read_home,
   output logic [PORTS-1:0][PORT_BITS-1:0]         read_current,
   output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  read_count,
+  output logic [PORTS-1:0]                        pending_hit,
+  output logic [PORTS-1:0][PORT_BITS-1:0]         pending_port,
+  output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  pending_count,
 
   // grants of each destination, the flows of the lookup stages and the grant counts
   input  logic [PORTS-1:0][PORTS-1:0]             grant,
@@ -31,9 +36,6 @@ module lpm_flow_table
   logic [PORTS-1:0]                        write_live;
   logic [PORTS-1:0][FLOW_BITS-1:0]         write_flow;
   logic [PORTS-1:0][PORTS-1:0]             pending_match;
-  logic [PORTS-1:0]                        pending_hit;
-  logic [PORTS-1:0][PORT_BITS-1:0]         pending_port;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  pending_count;
 
   // granted flow of each destination
   always_comb begin

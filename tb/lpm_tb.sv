@@ -331,9 +331,6 @@ module lpm_tb;
     note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns));
 
     // lanes that never lock are set before the first relock
-    if (test_name == "contention") begin
-      lane_stuck[5] = 4'hf;
-    end
     if (test_name == "one_lane") begin
       lane_stuck[3] = 4'he;
       lane_stuck[5] = 4'h4;

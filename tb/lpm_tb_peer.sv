@@ -121,6 +121,11 @@ module lpm_tb_peer
 
       link.step(relock_done, tx_empty, data_moved);
 
+      // a link control flit that finds no lane enabled is not sent
+      if (!busy && link.tx_enable() == 0) begin
+        link.control_queue.delete();
+      end
+
       // pick the next flit, link control first
       if (!busy && link.tx_enable() != 0) begin
         if (link.control_queue.size() > 0) begin

@@ -31,6 +31,8 @@ module lpm_tb_port_monitor
   int usable_age [LANES];
   logic [7:0] last_seq;
   bit seq_known;
+  realtime request_first_time;
+  realtime usable_since [LANES];
   int count;
   int remaining;
   bit phy_checks;
@@ -51,7 +53,9 @@ module lpm_tb_port_monitor
     for (int lane = 0; lane < LANES; lane++) begin
       lane_up_time[lane] = 0;
       usable_age[lane] = 0;
+      usable_since[lane] = 0;
     end
+    request_first_time = 0;
     for (int index = 0; index < 8; index++) begin
       computed[index] = int'(STATE_RESET);
     end
@@ -61,7 +65,7 @@ module lpm_tb_port_monitor
     logic [LANES-1:0] usable;
     logic [LANES-1:0] asleep;
     usable = lane_relock_done & ~lane_pd_req;
-    asleep = ~lane_relock_done & lane_pd_req;
+    asleep = lane_pd_req;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
       if (usable[lane]) begin
         return lane;
@@ -71,6 +75,20 @@ module lpm_tb_port_monitor
       end
     end
     return -1;
+  endfunction
+
+  // the lane's idle timer, from the last data flit, the lane becoming usable or a core reset,
+  // less a few cycles for the synchronizers between the lane signals and the timer
+  function automatic realtime timer_estimate(int lane);
+    realtime start;
+    start = $realtime - idle_before(port, $realtime, 12);
+    if (usable_since[lane] + 6 * core_period_ns > start) begin
+      start = usable_since[lane] + 6 * core_period_ns;
+    end
+    if (core_release_time > start) begin
+      start = core_release_time;
+    end
+    return $realtime - start;
   endfunction
 
   function automatic void port_control(flit_t flit);
@@ -102,14 +120,15 @@ module lpm_tb_port_monitor
             fail($sformatf("port %0d: request sequence number %0d follows %0d", port, seq, last_seq));
           end
           dut_requests[port]++;
+          request_first_time = $realtime;
           dut_request_idle[port] = $realtime - dut_last_data_time[port];
           if (lane >= 0) begin
             dut_lane_request_idle[port][lane] = dut_request_idle[port];
           end
-          if (lane >= 0 && core_cycles_since(registers_changed[port]) > 40 && dut_last_data_time[port] > 0
-              && idle_before(port, $realtime, 12) < (registers.threshold_used(port, lane) - 4) * core_period_ns) begin
+          if (lane >= 0 && core_cycles_since(registers_changed[port]) > 40
+              && timer_estimate(lane) < (registers.threshold_used(port, lane) - 4) * core_period_ns) begin
             fail($sformatf("port %0d: request for lane %0d after %0.1f idle cycles, its threshold in use is %0d", port,
-                lane, idle_before(port, $realtime, 12) / core_period_ns, registers.threshold_used(port, lane)));
+                lane, timer_estimate(lane) / core_period_ns, registers.threshold_used(port, lane)));
           end
         end
         last_seq = seq;
@@ -132,10 +151,10 @@ module lpm_tb_port_monitor
         end
         if (opcode_of(flit) == OP_SLEEP_ACK) begin
           dut_acks[port]++;
-          if (lane >= 0 && core_cycles_since(registers_changed[port]) > 40 && dut_last_data_time[port] > 0
-              && idle_before(port, $realtime, 12) < (registers.break_even[port][lane] - 4) * core_period_ns) begin
+          if (lane >= 0 && core_cycles_since(registers_changed[port]) > 40
+              && timer_estimate(lane) < (registers.break_even[port][lane] - 4) * core_period_ns) begin
             fail($sformatf("port %0d: acknowledged lane %0d after %0.1f idle cycles, its break-even is %0d", port,
-                lane, idle_before(port, $realtime, 12) / core_period_ns, registers.break_even[port][lane]));
+                lane, timer_estimate(lane) / core_period_ns, registers.break_even[port][lane]));
           end
           disabled[lane] = 1'b1;
           dut_marker_sent[port][lane] = $realtime;
@@ -156,6 +175,9 @@ module lpm_tb_port_monitor
         dut_markers[port]++;
         if (seq != last_seq || !seq_known) begin
           fail($sformatf("port %0d: marker with seq %0d for no request of its own", port, seq));
+        end else if (!(peer_marker_delivered[port][lane] >= request_first_time
+            && peer_marker_delivered[port][lane] <= $realtime)) begin
+          fail($sformatf("port %0d: marker for lane %0d before the peer's acknowledge arrived", port, lane));
         end
         disabled[lane] = 1'b1;
         dut_marker_sent[port][lane] = $realtime;
@@ -199,9 +221,9 @@ module lpm_tb_port_monitor
       seq_known = 1'b0;
     end
 
-    // a core reset ends every handshake, and the transmitter keeps going
+    // a core reset ends every handshake and keeps the sequence count, and the transmitter
+    // keeps going
     if (core_in_reset) begin
-      seq_known = 1'b0;
       disabled = '0;
       for (int lane = 0; lane < LANES; lane++) begin
         dut_marker_sent[port][lane] = -1;
@@ -228,6 +250,9 @@ module lpm_tb_port_monitor
         disabled[lane] = 1'b0;
       end
       usable_age[lane] = (lane_relock_done[lane] && lane_pd_req[lane] === 1'b0) ? usable_age[lane] + 1 : 0;
+      if (usable_age[lane] == 1) begin
+        usable_since[lane] = $realtime;
+      end
     end
 
     if (phy_checks) begin
@@ -352,9 +377,6 @@ module lpm_tb_port_monitor
         state_ok = 1'b0;
         for (int index = 1; index < 7; index++) begin
           if (!$isunknown(sw_port_state) && computed[index] == int'(sw_port_state)) begin
-            state_ok = 1'b1;
-          end
-          if (computed[index] == STATE_UNDEFINED && (sw_port_state === STATE_ASLEEP || sw_port_state === STATE_WAKING)) begin
             state_ok = 1'b1;
           end
         end

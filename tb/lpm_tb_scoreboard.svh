@@ -274,7 +274,7 @@ class lpm_tb_scoreboard;
     stream = records[id].stream;
     flow = records[id].flow;
     seq = records[id].seq;
-    if (stale_reset_time >= 0 && records[id].accepted_time < stale_reset_time && $realtime > stale_reset_time + 40.0) begin
+    if (stale_reset_time >= 0 && records[id].accepted_time < stale_reset_time && $realtime > stale_reset_time + 20.0) begin
       fail($sformatf("port %0d: flit %0d, accepted before the core reset, arrived %0.1f ns after it", port, id,
           $realtime - stale_reset_time));
     end

@@ -55,12 +55,14 @@ task automatic run_latency();
 
     // the monitor samples a word one phy_clk edge after it appears
     word_time = latency_probe_first_word - phy_period_ns[port];
-    written = latency_probe_accepted + 6 * core_period_ns;
+    written = latency_probe_accepted + (CROSSBAR_BUS_STAGE ? 8 : 7) * core_period_ns;
     if (word_time < written + 2 * phy_period_ns[port] - 0.002 || word_time > written + 4 * phy_period_ns[port] + 0.002) begin
-      fail($sformatf("latency sample %0d, port %0d: first word %0.3f ns after acceptance, outside the third or fourth phy_clk edge after the sixth core_clk edge",
+      fail($sformatf("latency sample %0d, port %0d: first word %0.3f ns after acceptance, outside the third or fourth phy_clk edge after the transmit FIFO write",
           sample, port, word_time - latency_probe_accepted));
     end
     derived = int'($ceil((word_time - 3 * phy_period_ns[port] - latency_probe_accepted) / core_period_ns - 0.001));
+    trace(port, $sformatf("latency sample %0d: first word %0.3f ns after the FIFO write, figure %0d", sample,
+        word_time - written, derived));
     if (derived > worst) begin
       worst = derived;
     end
@@ -93,8 +95,8 @@ task automatic run_contention();
 
   cycles(60);
 
-  for (int round = 0; round < 15; round++) begin
-    port = round % 5;
+  for (int round = 0; round < 30; round++) begin
+    port = round % PORTS;
     members.delete();
     ids.delete();
     flows.delete();
@@ -161,7 +163,14 @@ task automatic run_contention();
     cycles(5 + random_source.below(5));
   end
 
-  // five streams load port 5 until its credits and their queues are full
+  // port 5 is reset and its lanes never lock again; five streams then load it until its
+  // credits and their queues are full
+  lane_stuck[5] = 4'hf;
+  @(negedge phy_clk[5]);
+  assert_phy_reset(5);
+  repeat (10) @(posedge phy_clk[5]);
+  release_phy_reset(5);
+  cycles(40);
   for (int stream = 0; stream < 5; stream++) begin
     clear_numbers(stream_flows[stream]);
     for (int index = 0; index < 6; index++) begin
@@ -720,6 +729,19 @@ task automatic corrupt_unexpected();
     fail("port 5: acted on an acknowledge whose sequence number or mask does not match");
   end
   wait_lane_down(5, 3, 600, "request answered after the repeat");
+
+  // the port's acknowledge of the peer's request for lane 2 is lost, and the repeat is
+  // acknowledged again
+  peers[5].timeout = 120;
+  wait_idle(5, 60);
+  peer_lose_opcode[5] = OP_SLEEP_ACK;
+  push_number(expect_verdict[5], 1);
+  push_number(expect_verdict[5], 1);
+  peers[5].request_lane(2);
+  wait_lane_down(5, 2, 600, "acknowledge lost once");
+  if (expect_verdict[5].items.size() != 0) begin
+    fail("port 5: a repeated request was not acknowledged again");
+  end
 endtask
 
 task automatic run_corrupt();
@@ -727,7 +749,7 @@ task automatic run_corrupt();
     if (port == 5) begin
       for (int lane = 0; lane < LANES; lane++) begin
         write_port_register(port, port, int'(REG_BREAK_EVEN0) + lane, 32'd24);
-        write_port_register(port, port, int'(REG_THRESHOLD0) + lane, 32'd60);
+        write_port_register(port, port, int'(REG_THRESHOLD0) + lane, (lane == 3) ? 32'd60 : 32'd100000);
       end
       write_port_register(port, port, int'(REG_TIMEOUT), 32'd200);
     end else begin
@@ -1025,7 +1047,7 @@ task automatic run_core_reset();
   stale_reset_time = $realtime;
   registers.reset();
   scoreboard.reset_flow_table();
-  cycles(8);
+  cycles(20);
   @(negedge core_clk);
   #(random_source.below(300) / 1000.0);
   release_core_reset();
@@ -1050,6 +1072,7 @@ task automatic run_phy_reset();
   int lost_flits;
   int waited;
   flit_t flit;
+  flit_t waiting;
   enable_power(2, 40, 24, 200);
   write_port_register(2, 2, int'(REG_THRESHOLD0), 32'd200000);
   write_port_register(2, 2, int'(REG_THRESHOLD0) + 1, 32'd200000);
@@ -1065,6 +1088,11 @@ task automatic run_phy_reset();
   for (int port = 0; port < 5; port++) begin
     stream_own_percent[port] = 80;
   end
+
+  // flow 56 is granted at port 2 shortly before its reset, so that its count is recent
+  stream_rate[0] = 0;
+  cycles(50);
+  void'(push_data(0, 56));
   stream_rate[2] = 40;
   stream_own_percent[2] = 100;
   peer_rate[2] = 40;
@@ -1076,7 +1104,15 @@ task automatic run_phy_reset();
   scoreboard.mark_tx_may_be_lost(2);
   scoreboard.mark_rx_may_be_lost(2);
   scoreboard.rx_loss_window[2] = 1'b1;
-  repeat (10) @(posedge phy_clk[2]);
+
+  // the next flit of flow 56 waits at lookup while port 2 is in reset; its home moves to
+  // port 4, and the lookup stage must follow the write and send it there
+  cycles(3);
+  waiting = push_data(0, 56);
+  scoreboard_must(waiting, 4);
+  cycles(6);
+  push_flit(stream_queue[5], flow_table_flit(56, 32'd4));
+  repeat (20) @(posedge phy_clk[2]);
   #0.3;
   rx_loss_until_up[2] = 1'b1;
   peer_send_first[2] = 1'b1;
@@ -1179,15 +1215,18 @@ task automatic run_one_lane();
   phy_period_ns[3] = own_period;
 endtask
 
-// port 5's lane 2 never locks: once lane 3 sleeps no lane may follow, because the lane
-// above each candidate is relocking and not asleep, and a peer request for lane 1 is refused
+// port 5's lane 2 never locks: the port answers the peer's request for lane 3, and refuses
+// one for lane 1, because the lane above it is relocking and not asleep
 task automatic relocking_lane_blocks_sleep();
-  enable_power(5, 40, 24, 200);
+  enable_power(5, 100000, 24, 200);
   peers[5].break_even = '{8, 8, 8, 8};
-  wait_lane_down(5, 3, 800, "lane 3 with lane 2 relocking");
-  cycles(20);
   dut_may_request[5] = 1'b0;
-  cycles(200);
+  cycles(100);
+  wait_idle(5, 100);
+  push_number(expect_verdict[5], 1);
+  peers[5].request_lane(3);
+  wait_lane_down(5, 3, 400, "peer request for lane 3 with lane 2 relocking");
+  cycles(100);
   push_number(expect_verdict[5], 2);
   peers[5].request_lane(1);
   cycles(150);

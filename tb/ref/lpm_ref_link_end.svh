@@ -29,6 +29,8 @@ class lpm_ref_link_end;
   logic [7:0] peer_seq;
   logic [7:0] last_seq;
   int requested_lane;
+  int acked_lane;
+  logic [7:0] acked_seq;
   bit own_marker_queued;
   bit own_marker_sent;
   bit peer_marker_seen;
@@ -64,11 +66,16 @@ class lpm_ref_link_end;
     wake = 1'b0;
     last_seq = 8'hff;
     requested_lane = -1;
+    acked_lane = -1;
+    acked_seq = 8'h00;
     reset();
   endfunction
 
-  // link down at reset: no handshake, no request, four lanes when they relock
+  // link down at reset: no handshake, no request, four lanes when they relock, and a new
+  // sequence count
   function void reset();
+    last_seq = 8'hff;
+    acked_lane = -1;
     relock_done = '0;
     relock_before = '0;
     pd_req = '0;
@@ -88,7 +95,7 @@ class lpm_ref_link_end;
   endfunction
 
   function logic [3:0] asleep();
-    return ~relock_done & pd_req;
+    return pd_req;
   endfunction
 
   function logic [3:0] tx_enable();
@@ -175,14 +182,22 @@ class lpm_ref_link_end;
           end
           return;
         end
-        if (open && responder && flit_lane == lane && seq == peer_seq) begin
-          send(OP_SLEEP_ACK, flit_lane, seq);
-          acks_sent++;
+        if (flit_lane == acked_lane && seq == acked_seq) begin
+          // a repeat of the last acknowledged request: again until its marker has arrived
+          if (open && responder && flit_lane == lane && seq == peer_seq && !peer_marker_seen) begin
+            send(OP_SLEEP_ACK, flit_lane, seq);
+            acks_sent++;
+          end else begin
+            send(OP_SLEEP_NAK, flit_lane, seq);
+            refusals_sent++;
+          end
         end else if (open && requester_open && !own_marker_queued && flit_lane == lane) begin
           // crossing requests for one lane: the acknowledge is this end's marker
           if (agrees(flit_lane, tx_empty)) begin
             responder = 1'b1;
             peer_seq = seq;
+            acked_lane = flit_lane;
+            acked_seq = seq;
             own_marker_queued = 1'b1;
             send(OP_SLEEP_ACK, flit_lane, seq);
             acks_sent++;
@@ -195,6 +210,8 @@ class lpm_ref_link_end;
           lane = flit_lane;
           responder = 1'b1;
           peer_seq = seq;
+          acked_lane = flit_lane;
+          acked_seq = seq;
           own_marker_queued = 1'b1;
           wait_cycles = 0;
           send(OP_SLEEP_ACK, flit_lane, seq);

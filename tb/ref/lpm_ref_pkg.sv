@@ -178,27 +178,20 @@ package lpm_ref_pkg;
     return (written < TIMEOUT_FLOOR) ? TIMEOUT_FLOOR : written;
   endfunction
 
-  // port state from the lane signals at the port's pins; -1 where a lane is neither
-  // usable, asleep nor relocking (both high) and no other lane decides the state
-  localparam int STATE_UNDEFINED = -1;
-
+  // port state from the lane signals at the port's pins; a lane whose request is high
+  // counts as asleep whatever lane_relock_done shows
   function automatic int port_state_of(logic [3:0] relock_done, logic [3:0] pd_req);
     logic [3:0] usable;
-    logic [3:0] asleep;
     logic [3:0] relocking;
     usable = relock_done & ~pd_req;
-    asleep = ~relock_done & pd_req;
     relocking = ~relock_done & ~pd_req;
     if (usable != 0) begin
       return int'(STATE_AWAKE);
     end
-    if (asleep == 4'hf) begin
+    if (pd_req == 4'hf) begin
       return int'(STATE_ASLEEP);
     end
-    if (relocking != 0) begin
-      return int'(STATE_WAKING);
-    end
-    return STATE_UNDEFINED;
+    return int'(STATE_WAKING);
   endfunction
 
   // small generator, so that every simulator draws the same stimulus

@@ -293,7 +293,7 @@ Transmit path
 Stream columns
 ~~~~~~~~~~~~~~
 
-Each stream has a queue of four flits. ``sw_tx_ready`` is high in a cycle when the queue holds fewer than four flits at the start of that cycle and the top's core domain is out of reset. The head of the queue moves to the lookup stage, which reads the flow table entry of its flow (home port, current port, grant count). The lookup stage keeps its copy of the entry up to date with every write to that entry while the flit waits.
+Each stream has a queue of four flits and a lookup stage of one. ``sw_tx_ready`` is high in a cycle when the queue holds fewer than four flits at the start of that cycle and the top's core domain is out of reset. The head of the queue enters the lookup stage when that is free: its payload stays in the stream's column, and its flow number and kind go to the lookup stage at the band centre, which reads the flow table entry of the flow (home port, current port, grant count). The lookup stage keeps its copy of the entry up to date with every write to that entry while the flit waits.
 
 Destination
 ~~~~~~~~~~~

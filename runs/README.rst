@@ -96,3 +96,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 217,120
      - not run
      - 13,604
+   * - brezno_lpm_r05_centre_lookup
+     - top
+     - detailed placement
+     - -55
+     - -3,097
+     - not run
+     - not run
+     - not run
+     - 13,961

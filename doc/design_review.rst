@@ -7,22 +7,30 @@ The plan was reviewed before design work began, in independent passes that had o
    :header: id, failing case, severity, fix, covered by, status
    :widths: 4, 34, 8, 30, 18, 6
 
-   R1, "A stream sends at full rate to its awake port. The core side offers 1.1 flits per ns and four lanes take 1.0 (one lane takes 0.25), so the transmit FIFO fills after about 65 flits (about 8 at one lane) while bypassing flits are still written into it and lost. A control flit and a bypassing flit in one cycle would also need two writes.", serious, "A flit bypasses only while a lane is usable, the hold buffer and its staging register are empty, the FIFO has room and no control flit waits. Otherwise it goes to the hold buffer.", "``workload``, ``one_lane`` and ``latency``, with an assertion that the transmit FIFO is not written while full", open
-   R2, "Port A asks for lane 3 to sleep and B acknowledges. B narrows as it sends the acknowledge, A narrows only after decoding it ten or more cycles later, and each receiver gathers at the wrong width. A lost acknowledge or a reset of one end leaves the two widths apart with no way back.", serious, "Each transmitter sends a width marker in its direction and narrows after it. Receivers gather by ``lane_rx_valid`` in lane order. Requests and answers repeat with the same sequence number, ``lane_pd_req`` rises only after both markers, and a reset ends at four lanes on a flit boundary (I1, I3).", "``model/link_handshake.m`` with lost flits and crossing requests, ``narrowing``, ``corrupt``, ``core_reset``, ``phy_reset``", open
-   R3, "A port down to lane 0 agrees to sleep while a flit that bypassed into the transmit FIFO is still there. Credits returned at the FIFO write look complete, the next flit of the flow is steered elsewhere and leaves first, and the stranded flit has nothing to wake its port.", serious, "Credits return when a flit leaves the transmit FIFO. Lane 0 commits to sleep only with an empty transmit path, and a flit that arrives first cancels it. A data flit held or queued while every lane sleeps wakes the port.", "``model/tx_pipeline.m``, ``last_lane``", open
+   R1, "A stream sends at full rate to its awake port. The core side offers 1.1 flits per ns and four lanes take 1.0 (one lane takes 0.25), so the transmit FIFO fills after about 65 flits (about 8 at one lane) while bypassing flits are still written into it and lost. A control flit and a bypassing flit in one cycle would also need two writes.", serious, "A flit bypasses only while a lane is usable, the hold buffer and its staging register are empty, the FIFO has room and no control flit waits. Otherwise it goes to the hold buffer.", "``workload``, ``one_lane`` and ``latency``, with an assertion that the transmit FIFO is not written while full", closed
+   R2, "Port A asks for lane 3 to sleep and B acknowledges. B narrows as it sends the acknowledge, A narrows only after decoding it ten or more cycles later, and each receiver gathers at the wrong width. A lost acknowledge or a reset of one end leaves the two widths apart with no way back.", serious, "Each transmitter sends a width marker in its direction and narrows after it. Receivers gather by ``lane_rx_valid`` in lane order. Requests and answers repeat with the same sequence number, ``lane_pd_req`` rises only after both markers, and a reset ends at four lanes on a flit boundary (I1, I3).", "``model/link_handshake.m`` with lost flits and crossing requests, ``narrowing``, ``corrupt``, ``core_reset``, ``phy_reset``", closed
+   R3, "A port down to lane 0 agrees to sleep while a flit that bypassed into the transmit FIFO is still there. Credits returned at the FIFO write look complete, the next flit of the flow is steered elsewhere and leaves first, and the stranded flit has nothing to wake its port.", serious, "Credits return when a flit leaves the transmit FIFO. Lane 0 commits to sleep only with an empty transmit path, and a flit that arrives first cancels it. A data flit held or queued while every lane sleeps wakes the port.", "``model/tx_pipeline.m``, ``last_lane``", closed
    R4, "Ports 1 to 5 sleep in a lull, and all their flows are steered to port 0 and rewritten there. At full load the six streams then share port 0 at a sixth of the throughput, and no flow goes back.", serious, "Entries keep a home and a current port. A flow returns home once home is awake and none of its flits waits at the current port, judged by grant counts against returned credits. A carrier port past the steering watermark wakes the home ports.", "``steering``: a lull, then full load on six streams until each port is back to one flit per cycle", open
-   R5, "Port 1 holds 40 flits of flow 7 while it relocks. A configuration flit maps flow 7 to port 3, and the next flit leaves on port 3 ahead of the 40.", moderate, "Configuration writes the home port only, the current port follows the move rule, and later flits of the same stream wait at lookup until the write is applied.", "``config``", open
-   R6, "The platform's default dont-use list bars ``SDF*`` and ``ICG*``, so the scan swap and the clock gating find no cells.", moderate, "The technology set-up writes its own list, which keeps ``SDFH*`` and ``ICG*`` and bars ``DFFHQx4``.", "CI floorplan and scan check: every chain is non-empty after the swap", open
-   R7, "A wake hint that arrives between a sleep request and its acknowledge is lost, and the lane goes down just ahead of the traffic.", minor, "A hint or arrival during a handshake is latched and applied as a wake when the handshake ends.", "``hint``", open
-   R8, "A threshold of 2^20 - 1 is never reached by the saturating 20-bit timer, and a watermark above about 507 is never passed, so a port stays asleep or narrow.", minor, "Hardware clamps the threshold between break-even plus one and 2^20 - 2, and the watermark at 480, derived in the plan.", "``config``: register writes at their limits", open
+   R5, "Port 1 holds 40 flits of flow 7 while it relocks. A configuration flit maps flow 7 to port 3, and the next flit leaves on port 3 ahead of the 40.", moderate, "Configuration writes the home port only, the current port follows the move rule, and later flits of the same stream wait at lookup until the write is applied.", "``config``", closed
+   R6, "The platform's default dont-use list bars ``SDF*`` and ``ICG*``, so the scan swap and the clock gating find no cells.", moderate, "The technology set-up writes its own list, which keeps ``SDFH*`` and ``ICG*`` and bars ``DFFHQx4``.", "CI floorplan and scan check: every chain is non-empty after the swap", closed
+   R7, "A wake hint that arrives between a sleep request and its acknowledge is lost, and the lane goes down just ahead of the traffic.", minor, "A hint or arrival during a handshake is latched and applied as a wake when the handshake ends.", "``hint``", closed
+   R8, "A threshold of 2^20 - 1 is never reached by the saturating 20-bit timer, and a watermark above about 507 is never passed, so a port stays asleep or narrow.", minor, "Hardware clamps the threshold between break-even plus one and 2^20 - 2, and the watermark at 480, derived in the plan.", "``config``: register writes at their limits", closed
    R9, "The crossbar band was sized on raw tracks at 60 um. After its power grid and the router's 25% reduction, 1,656 wires at 85% use need about 76 um, and global route overflows.", serious, "The buses carry bits 255:32 only (224 bits), and the band is 70 um, sized from router capacity.", "first global route of the top, with its congestion map and overflow in the run record", open
    R10, "A placed slack of -5% of the period, used as the flow's target, becomes about -85 ps on paths across a partition edge once the clock derate applies after the tree.", serious, "-5% only gates the fixing of RTL long paths. Placement repair aims at +40 ps on those paths, then at the loss measured from each stage to sign-off.", "stage margin table from placement, clock tree and global route to sign-off, both levels", open
    R11, "The 800 ps of logic per cycle left out the scan flop's clock to output and the clock derate.", moderate, "About 690 ps of logic and wire, derived in the plan.", "placed timing reports of both levels", open
    R12, "An even split of 1.0% per level ignores that the bump-fed M8 and M9 grid reads about 1.3% at this power density, against about 0.2% inside a partition.", moderate, "1.5% at the top and 0.5% in the partition, with each bump's source spread across its pad.", "sign-off ir at both levels", open
    R13, "The top's 17,000 cells leave out about 6,300 port buffers, 5,000 repeaters and the four-entry queues, which bring it to about 30,000 placed.", moderate, "The plan carries about 30,000 placed for the top, and the cell limit binds the synthesized netlist.", "first synthesis and placement cell counts of the top", open
-   R14, "With entries alternating between banks, a write and a read meet on one bank in every cycle of even occupancy, not rarely.", minor, "The read goes first and a staging register holds the write one cycle. A read of the staged entry is served from the register.", "``contention``: the hold buffer written and read at one flit per cycle each", open
-   I1, "A ``core_rst_n`` reset alone in mid-traffic. The plan relocked every lane of every port on any reset, so the ``phy_clk`` domains, which are not in reset, would cut the flits they are sending and the peers would lose the flits they are gathering, on all six links, for a reset of the core side only.", moderate, "A core reset alone does not relock lanes that are up. Each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, so the sleeping lanes wake.", "``core_reset``", open
-   I2, "With a separate marker after the acknowledge, the responder has given permission but still sends at the old width until its marker leaves. That adds a flit that can be lost and a wait with its own time-out, and crossing requests would put an acknowledge and a marker in each direction.", minor, "The acknowledge is the responder's width marker, and only the requester sends a marker flit. With crossing requests each acknowledge is its sender's marker and no marker flit is sent.", "``narrowing``, ``model/link_handshake.m``", open
-   I3, "A port's ``phy_clk`` domain is reset while its PHY keeps the lanes up. The peer keeps sending, the receiver in reset drops part of a flit, and after the release it gathers across a flit boundary with nothing to realign it.", serious, "The PHY of a port is taken to be reset with that port's ``phy_rst_n``, so the link's lanes go down at both ends and both restart at four lanes on a flit boundary. The testbench's PHY model does the same.", "``phy_reset``, ``model/link_handshake.m``", open
+   R14, "With entries alternating between banks, a write and a read meet on one bank in every cycle of even occupancy, not rarely.", minor, "The read goes first and a staging register holds the write one cycle. A read never needs the staged entry, which an assertion in the RTL checks.", "``contention``: the hold buffer written and read at one flit per cycle each", closed
+   I1, "A ``core_rst_n`` reset alone in mid-traffic. The plan relocked every lane of every port on any reset, so the ``phy_clk`` domains, which are not in reset, would cut the flits they are sending and the peers would lose the flits they are gathering, on all six links, for a reset of the core side only.", moderate, "A core reset alone does not relock lanes that are up. Each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, so the sleeping lanes wake.", "``core_reset``", closed
+   I2, "With a separate marker after the acknowledge, the responder has given permission but still sends at the old width until its marker leaves. That adds a flit that can be lost and a wait with its own time-out, and crossing requests would put an acknowledge and a marker in each direction.", minor, "The acknowledge is the responder's width marker, and only the requester sends a marker flit. With crossing requests each acknowledge is its sender's marker and no marker flit is sent.", "``narrowing``, ``model/link_handshake.m``", closed
+   I3, "A port's ``phy_clk`` domain is reset while its PHY keeps the lanes up. The peer keeps sending, the receiver in reset drops part of a flit, and after the release it gathers across a flit boundary with nothing to realign it.", serious, "The PHY of a port is taken to be reset with that port's ``phy_rst_n``, so the link's lanes go down at both ends and both restart at four lanes on a flit boundary. The testbench's PHY model does the same.", "``phy_reset``, ``model/link_handshake.m``", closed
 
-Bench runs are named by their ``+test=`` argument. None of the covering runs has been made yet, so every row, R1 to R14 and I1 to I3, is open. A row closes when its bench run passes, its model finds no error, or its flow run is recorded in runs/ with the figure met.
+Bench runs are named by their ``+test=`` argument. A row is closed when its bench runs pass, its model finds no error, or its flow run is recorded in runs/ with the figure met. The bench runs and both models passed at the commit that the README names, and every chain was non-empty in the CI floorplan and scan check (run lpm_port_r05).
+
+Rows still open:
+
+* R4: ``steering`` passes with ``STEER_WATERMARK`` programmed to 16. At its reset value of 384, flows that never pause stay on their carrier ports, because each of their flits is granted before the previous one has returned its credit (*Verification*, "Open misses").
+* R9: the first global route of the top overflows by 217,120 at the 70 um band, mostly over the flow table at the centre (run brezno_lpm_r04). About 2,200 wires cross between columns and 3,350 at the centre, against the plan's 1,470. With the lookup at the centre, 3,714 nets cross the centre cut on 2,965 tracks (brezno_lpm_r05).
+* R10 and R12: the stage margin table and the sign-off drop analysis need the clock tree and routing, which have not been run.
+* R11: the partition has +33 ps after placement (lpm_port_r05). The top had -627 ps (brezno_lpm_r04), since its lookup loop crossed half the strip twice in a cycle. With the lookup at the centre it has -55 ps (brezno_lpm_r05), 10 ps short of the -5% gate, on the destination multiplexers.
+* R13: the top synthesizes to 59,446 cells and places as 90,878 (brezno_lpm_r05), against the 30,000 placed that the fix assumed. The flow table alone, 256 entries with six read and six write ports in flip-flops, takes about 31,600.

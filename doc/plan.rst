@@ -129,28 +129,31 @@ The latency limit is 8 ``core_clk`` cycles from the edge that accepts a flit on 
      - stage
      - place
    * - 1
-     - flow table read
-     - band centre
+     - flow number and kind to the centre
+     - column to band centre
    * - 2
-     - arbitration, grant returned to the columns
-     - band centre, columns
+     - flow table read into the lookup stage
+     - band centre
    * - 3
+     - arbitration, grant registered in the column's broadcast register and the destination's select
+     - band centre to columns
+   * - 4
      - crossbar, destination register
      - destination column
-   * - 4
+   * - 5
      - CRC generation
      - partition
-   * - 5
+   * - 6
      - hold buffer bypass and control flit merge
      - partition
-   * - 6
+   * - 7
      - transmit FIFO write
      - partition
-   * - 7, 8
+   * - 8
      - spare
-     - a mid-strip crossbar register or a partition input register, used only if placed timing asks for one
+     - a mid-strip crossbar register (``CROSSBAR_BUS_STAGE``), used only if placed timing asks for it
 
-The longest crossbar route, from a corner column to the far destination, is about 540 um and is planned for one cycle, which is why a spare register is reserved. A spare that is taken adds a cycle to the figures of three and six cycles in *Interface*, "Crossbar" and "Partition transmit pipeline", and the two documents change together. The measured figure is left to the bench's ``+test=latency`` run, which prints ``tx_latency_cycles`` and is recorded in runs/.
+The lookup, the arbiter and the flow table sit together at the centre, so that the loop from a request through its grant to the next lookup stays inside the centre. Every path that leaves the centre is registered at its far end: the grant in the stream's column and in the destination's column, the steering wake in the destination's column, and a copy of the core reset in every column. The first placement had the lookup in the columns, and that loop crossed half the strip twice in one cycle (run brezno_lpm_r04, -627 ps). Moving it to the centre took the transport edge 1 from the spares (run brezno_lpm_r05). The longest crossbar route, from a corner column to the far destination, is about 540 um in one cycle, which is why the last spare is kept for a mid-strip register. The bench's ``+test=latency`` run measures the figure.
 
 Throughput is one flit per port per cycle in each direction. On the lanes that is one data flit per ``phy_clk`` cycle per port at four lanes, with the core side held back by ready. The bench reports it as ``lane_flits_per_cycle`` from the sustained ``+test=workload`` run, whose activity also feeds power analysis.
 
@@ -343,7 +346,9 @@ Cell counts
      - 34,000
      - 51,000
 
-The limit is twice the logic estimate, and the synthesized netlist may reach 1.5 times the limit. The top's 17,000 cells of logic grow to about 30,000 placed with about 6,300 port buffers, one for each of its 6,282 ``sw_*`` and ``lane_*`` pins, about 5,000 repeaters on the crossbar and control wires, and the four-entry queues. The first synthesis and the first placement of each level record the real counts in runs/.
+The limit is twice the logic estimate, and the synthesized netlist may reach 1.5 times the limit.
+
+The first runs corrected both estimates. The partition synthesizes to 19,395 cells and places as 22,500 at ``FIFO_DEPTH`` 8 (run lpm_port_r05), so its planned size is about 22,500 placed cells, not 28,000, and it stays far inside its limit. The top synthesizes to 59,446 cells with the lookup at the centre (run brezno_lpm_r05), above the limit of 51,000 for a synthesized netlist. Its flow table takes 31,600 of them: 256 entries of 16 bits in flip-flops are 4,096 flops, and six read ports of 256 to 1 and six steering write ports add about 27,000 cells, which the estimate of 17,000 for the whole top left out. The function needs every port, since each stream looks up one flow and each destination writes one grant in every cycle, so the size stays open against the limit rather than being met by a smaller table.
 
 Models
 ------

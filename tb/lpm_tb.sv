@@ -190,7 +190,7 @@ module lpm_tb;
     reset_release_time[port] = $realtime;
   endtask
 
-  // helpers
+  // common tasks
   task automatic cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask

@@ -248,6 +248,8 @@ task automatic run_steering();
   bit all_back;
   int away;
   int first_logged [PORTS];
+  flit_t pair_first;
+  flit_t pair_second;
 
   for (int port = 1; port < PORTS; port++) begin
     enable_power(port, 48, 32, 256);
@@ -281,6 +283,15 @@ task automatic run_steering();
       fail($sformatf("port %0d woke for a few steered flits", port));
     end
   end
+
+  // two streams look up flows of sleeping port 3 in one cycle: each sees the other's lookup,
+  // so neither steers, and both flits go to port 3 and wake it
+  pair_first = push_data(1, 3 + PORTS * 20);
+  pair_second = push_data(2, 3 + PORTS * 21);
+  scoreboard_must(pair_first, 3);
+  scoreboard_must(pair_second, 3);
+  cycles(300);
+  wait_state(3, STATE_ASLEEP, 1500, "port 3 asleep again");
 
   // full load: port 0 passes the steering watermark, wakes the home ports, flows return
   steer_watermark = STEERING_WATERMARK;
@@ -742,6 +753,15 @@ task automatic corrupt_unexpected();
   if (expect_verdict[5].items.size() != 0) begin
     fail("port 5: a repeated request was not acknowledged again");
   end
+
+  // a late repeat of the same request, after the handshake has ended, is refused
+  cycles(30);
+  push_number(expect_verdict[5], 2);
+  push_flit(peer_extra[5], control_flit(OP_SLEEP_REQ, 4'h4, peers[5].last_seq));
+  cycles(60);
+  if (expect_verdict[5].items.size() != 0) begin
+    fail("port 5: a late repeat of an acknowledged request was not answered");
+  end
 endtask
 
 task automatic run_corrupt();
@@ -791,6 +811,8 @@ endtask
 
 // lane 3 takes the complement of the ladder's bits, and lanes 0 to 2 the ceiling that is never reached
 task automatic config_threshold_ceiling();
+  realtime first_idle;
+  realtime first_time;
   peer_rate[2] = 100;
   for (int lane = 0; lane < LANES; lane++) begin
     write_port_register(2, 2, int'(REG_BREAK_EVEN0) + lane, 32'd8);
@@ -799,11 +821,25 @@ task automatic config_threshold_ceiling();
   write_port_register(2, 2, int'(REG_CONTROL), 32'd1);
   cycles(150);
   peer_rate[2] = 0;
+
+  // the first request is refused: no marker may follow, and the port asks again after a time-out
+  peers[2].answer_mode = 1;
   wait_request(2, 3, 2000, "request for lane 3");
+  first_idle = dut_lane_request_idle[2][3];
+  first_time = dut_last_request_time[2];
+  while (peers[2].refusals_sent == 0) begin
+    cycles(1);
+  end
+  peers[2].answer_mode = 0;
+  wait_lane_down(2, 3, 600, "request after a refusal");
   dut_may_request[2] = 1'b0;
-  if (dut_lane_request_idle[2][3] > ((~LADDER[3] & 10'h3ff) + 30) * core_period_ns) begin
+  if (first_idle > ((~LADDER[3] & 10'h3ff) + 30) * core_period_ns) begin
     fail($sformatf("port 2: request for lane 3 after %0.1f idle cycles, its threshold is %0d",
-        dut_lane_request_idle[2][3] / core_period_ns, ~LADDER[3] & 10'h3ff));
+        first_idle / core_period_ns, ~LADDER[3] & 10'h3ff));
+  end
+  if (dut_last_request_time[2] - first_time < (registers.timeout_used(2) - 4) * core_period_ns) begin
+    fail($sformatf("port 2: asked again %0.1f cycles after a refusal, the time-out is %0d",
+        (dut_last_request_time[2] - first_time) / core_period_ns, registers.timeout_used(2)));
   end
 endtask
 
@@ -986,8 +1022,23 @@ task automatic run_config();
     config_unknown_addresses();
     config_remap_held();
     config_two_in_one_cycle();
+    config_reserved_kinds();
   join
   config_aliases();
+endtask
+
+// flits of kinds other than data and configuration are taken and dropped at the stream
+task automatic config_reserved_kinds();
+  int kinds [$] = '{0, 3, 4, 7, 8, 15};
+  flit_t flit;
+  cycles(30);
+  for (int stream = 0; stream < PORTS; stream++) begin
+    foreach (kinds[index]) begin
+      flit = {random_source.next64(), random_source.next64(), random_source.next64(), random_source.next64()};
+      flit[KIND_HI:KIND_LO] = 4'(kinds[index]);
+      push_flit(stream_queue[stream], flit);
+    end
+  end
 endtask
 
 // with POWER_ENABLE clear and short thresholds, a write to an unlisted address of any

@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The top level after placement, run brezno_lpm_r05: the crossbar band and centre above the six partitions](runs/brezno_lpm_r05_placed.png)
 
-**Status: not signed off.** The design has been placed at both levels. The partition meets timing at placement, and the top misses the RTL gate by 10 ps (see below). No clock tree, routing, GDS or whole sign-off run has been made yet. The figures below come from the runs named, on the RTL of commit 786522c, and the bench figures from the sign-off command's bench check on that RTL.
+**Status: not signed off.** The design has been placed at both levels. The partition meets timing at placement, and the top misses the RTL gate by 10 ps (see below). No clock tree, routing, GDS or whole sign-off run has been made yet. The figures below come from the runs named, on the RTL of commit 786522c, and the bench and mutant figures from the sign-off command's checks at commit c5f9e2b.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -19,8 +19,8 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 | SLVT share | at most 35% of cells | 0% at both levels | lpm_port_r05, brezno_lpm_r05 |
 | top crossbar band | routes without overflow | 3,714 nets across the centre on 2,965 tracks (missed) | brezno_lpm_r05 |
 | equivalence of the partition's netlists with the RTL | proved | both proved | lpm_port_r05 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | CI function check |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 25 of 30 (missed), 16 of 20 | CI function check |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | CI function check at c5f9e2b |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | CI function check at c5f9e2b |
 | hold, static IR drop, RC per layer, stage margins, route correlation, DRC, LVS | as the specification | not run | |
 
 ## What is closed and what is open
@@ -32,7 +32,6 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * The top misses the RTL gate of -45 ps by 10 ps at placement (-55 ps, run brezno_lpm_r05), on the destination multiplexers' select fan-out. The first placement, with the lookup stages in the stream columns, missed by 627 ps (brezno_lpm_r04); the lookup now sits at the band centre with the flow table and arbiter, as the plan intended.
 * The crossbar band overflows at the centre, where the flow table's 31,600 cells sit under every crossing wire.
 * The top's synthesized cell count (59,446) is above the limit of 51,000. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells; the plan's estimate of 17,000 for the whole top left those ports out.
-* The bench misses 5 of 30 mutants drawn over the top's modules (83%, at least 85%): the reserved-kind filter of stream 0, two flow table entries, the held-port condition of the steering rule and the steering watermark compare.
 * Clock trees, routing, GDS, hand-off views, the whole sign-off runs and the project's own sign-off scripts (flat timing, scan shift simulation, four-state simulation, utilization, channels, SLVT share, skew, RC fit, stage margins, route correlation) have not been run.
 * Coverage is not yet in CI; it joins at RTL freeze.
 

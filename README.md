@@ -32,6 +32,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * The top misses the RTL gate of -45 ps by 10 ps at placement (-55 ps, run brezno_lpm_r05), on the destination multiplexers' select fan-out. The first placement, with the lookup stages in the stream columns, missed by 627 ps (brezno_lpm_r04); the lookup now sits at the band centre with the flow table and arbiter, as the plan intended.
 * The crossbar band overflows at the centre, where the flow table's 31,600 cells sit under every crossing wire.
 * The top's synthesized cell count (59,446) is above the limit of 51,000. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells; the plan's estimate of 17,000 for the whole top left those ports out.
+* At the reset value of `STEER_WATERMARK` (384), flows that never pause stay on their carrier ports after a lull; the steering run programs 16, with which the ports recover within 500 cycles ([doc/verification.rst](doc/verification.rst)).
 * Clock trees, routing, GDS, hand-off views, the whole sign-off runs and the project's own sign-off scripts (flat timing, scan shift simulation, four-state simulation, utilization, channels, SLVT share, skew, RC fit, stage margins, route correlation) have not been run.
 * Coverage is not yet in CI; it joins at RTL freeze.
 

@@ -49,7 +49,7 @@ Checks
    * - ``lane_tx_valid``, ``lane_tx_data``
      - Words appear only on lanes that are usable and have not carried the port's width marker. Each flit starts on a new cycle and its cycles follow one another. Every cycle but the last fills the flit's lanes, and the last carries the remaining words on the lowest of them. A lane usable for more than eight cycles is used from the next flit. Every gathered flit has a correct CRC and is either a data flit that the scoreboard expects or a well-formed link control flit.
    * - link control flits sent
-     - A request is made only while ``POWER_ENABLE`` is set, for the highest usable lane with every lane above asleep, with the last sequence number plus one, and no sooner than the lane's threshold in use after the last data flit. A repeat comes no sooner than the time-out in use. An answer matches the peer's request and the verdict that the run expects, and an acknowledge comes no sooner than break-even. A marker follows the peer's acknowledge of the port's own request. Idle time is counted from the last data flit seen at the pins at least 12 cycles before the request, because a data flit written in the cycle that decides a request leaves ahead of it.
+     - A request is made only while ``POWER_ENABLE`` is set, for the highest usable lane with every lane above asleep, with the last sequence number plus one, and no sooner than the lane's threshold in use after the last data flit. A repeat comes no sooner than the time-out in use. An answer matches the peer's request and the verdict that the run expects, and an acknowledge comes no sooner than break-even. A marker carries the sequence number of the port's own request and follows the peer's acknowledge of it. The sequence count goes on across a core reset and starts afresh after a ``phy_rst_n`` reset. Idle time is counted from the last data flit seen at the pins at least 12 cycles before the request, because a data flit written in the cycle that decides a request leaves ahead of it.
    * - ``lane_pd_req``
      - Rises only after the port's marker has left and the peer's marker has arrived. Low from the third ``phy_clk`` edge of a core reset on.
    * - ``sw_tx_ready``
@@ -77,25 +77,25 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``
    * - ``workload``
      - Every stream sends at full rate to its own port and every peer sends one flit per cycle, for 2,000 cycles after a warm-up of 400. Then 400 cycles of cross traffic follow. The run measures ``lane_flits_per_cycle`` and fails below 0.99.
    * - ``latency``
-     - 30 single flits go to awake ports with empty hold buffers, from different streams and at drifting phases. The first word must appear after the third or fourth ``phy_clk`` edge that follows the sixth ``core_clk`` edge. The run reports ``tx_latency_cycles``.
+     - 30 single flits go to awake ports with empty hold buffers, from different streams and at drifting phases. The first word must appear after the third or fourth ``phy_clk`` edge that follows the transmit FIFO write, seven ``core_clk`` cycles after acceptance (eight with the crossbar's spare register stage). The run reports ``tx_latency_cycles``.
    * - ``contention``
-     - In 15 rounds two to six streams offer a flit to one port in the same cycle (in some rounds two streams on one flow), and the grant order must be round robin from the stream after the last granted. Then five streams load port 5, whose lanes never lock, until exactly 512 flits plus five per stream (queue and lookup stage) are accepted and the five ``sw_tx_ready`` are low. The lanes then lock, everything drains in order, and each stream has its share of the first 512 grants.
+     - In 30 rounds, five on each port, two to six streams offer a flit to one port in the same cycle (in some rounds two streams on one flow), and the grant order must be round robin from the stream after the last granted. Then port 5 is reset and its lanes never lock again, and five streams load it until exactly 512 flits plus five per stream (queue and lookup stage) are accepted and the five ``sw_tx_ready`` are low. The lanes then lock, everything drains in order, and each stream has its share of the first 512 grants.
    * - ``steering``
-     - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 the carrier port fills before the home ports wake, and the return rule then keeps the flows away for many thousand cycles (see `Open misses`_).
+     - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. Two streams then look up flows of sleeping port 3 in one cycle, so that each sees the other's lookup and neither may steer, and both flits must go to port 3 and wake it. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 the carrier port fills before the home ports wake, and the return rule then keeps the flows away for many thousand cycles (see `Open misses`_).
    * - ``narrowing``
      - Under bursts of traffic ports 0 and 1 narrow by their own requests and wake past their watermark. The peer of port 2 requests lanes and gets acknowledges when the port is idle, and refusals under traffic or for a lane that is not the highest usable. Two of its requests come 70 and 150 cycles after the last data flit, against a break-even of 120, and must be refused and acknowledged. Crossing requests for one lane agree without a marker flit, and crossing requests for different lanes are both refused. The peer starts a wake at full sleep and at two lanes under traffic. A port with ``POWER_ENABLE`` clear refuses.
    * - ``hint``
      - A hint wakes a sleeping port and holds off requests while it is high. A one-cycle hint inside a handshake is applied once the lane has slept. A hint at an awake port changes nothing. Each case runs on two ports.
    * - ``corrupt``
-     - Corrupted data flits and flits of odd kinds from the peer reach ``sw_rx`` with the right flag, and so do a corrupted request and a corrupted acknowledge. A control flit of an unknown opcode is removed. After a lost acknowledge the request is repeated, after a lost marker the port lowers ``lane_pd_req`` at the time-out and uses the lane again, a lost request is repeated with its sequence number, and a repeated request whose acknowledge was lost is acknowledged again. Answers with a wrong sequence number or mask are ignored.
+     - Corrupted data flits and flits of odd kinds from the peer reach ``sw_rx`` with the right flag, and so do a corrupted request and a corrupted acknowledge. A control flit of an unknown opcode is removed. After a lost acknowledge the request is repeated, after a lost marker the port lowers ``lane_pd_req`` at the time-out and uses the lane again, a lost request is repeated with its sequence number, and a repeated request whose acknowledge was lost is acknowledged again (on two ports), while a late repeat after the handshake has ended is refused. Answers with a wrong sequence number or mask are ignored.
    * - ``config``
-     - A threshold below break-even gives a request at break-even plus one, and a threshold of 2\ :sup:`20` - 1 gives none. Thresholds of 101, 300, 501 and 677 on lanes 3 to 0 of one port, and 922 on lane 3 of another, must each give their request within 30 cycles, so that every bit of the low ten is seen both ways. A watermark of 1000 at one lane wakes the sleeping lanes with about 480 flits held. A time-out of 0 repeats a request after 32 cycles. Writes to unlisted addresses and to targets 8 to 15 change nothing, on every port. Flow 12 is remapped while 40 of its flits wait at port 0, which relocks, and its later flits reach the new home only after those. Two configuration flits arrive in one cycle, flow table values 6 and 7 are ignored, bits beyond a field are dropped, and a flit right behind a flow table write on its stream uses the new entry.
+     - A threshold below break-even gives a request at break-even plus one, and a threshold of 2\ :sup:`20` - 1 gives none. Thresholds of 101, 300, 501 and 677 on lanes 3 to 0 of one port, and 922 on lane 3 of another, must each give their request within 30 cycles, so that every bit of the low ten is seen both ways. A watermark of 1000 at one lane wakes the sleeping lanes with about 480 flits held. A time-out of 0 repeats a request after 32 cycles. Writes to unlisted addresses and to targets 8 to 15 change nothing, on every port. Flow 12 is remapped while 40 of its flits wait at port 0, which relocks, and its later flits reach the new home only after those. Two configuration flits arrive in one cycle, flow table values 6 and 7 are ignored, bits beyond a field are dropped, and a flit right behind a flow table write on its stream uses the new entry. Every stream offers flits of six reserved kinds, which must be taken and reach no port. While port 0 sleeps, a flit of flow 78 must go to the first awake port after it. Port 2's first request is refused, after which no marker may follow and the next request must wait a time-out.
    * - ``core_reset``
-     - A core reset alone in mid-traffic, while port 1 sleeps two lanes. ``sw_tx_ready``, ``sw_port_state`` and ``lane_pd_req`` are checked during and after it. The flit offered across the reset is taken in the first cycle in which ``sw_tx_ready`` is high and is delivered. No flit accepted before the reset arrives more than 40 ns after it, and afterwards every lane is awake and no request is made.
+     - A core reset of 20 cycles alone in mid-traffic, while port 1 sleeps two lanes. ``sw_tx_ready``, ``sw_port_state`` and ``lane_pd_req`` are checked during and after it. The flit offered across the reset is taken in the first cycle in which ``sw_tx_ready`` is high and is delivered. No flit accepted before the reset arrives more than 20 ns after its assertion, afterwards every lane is awake and no request is made, and the ports' sequence numbers go on from where they were.
    * - ``phy_reset``
-     - ``phy_rst_n_2`` alone in mid-traffic at two lanes. The other ports lose nothing, and port 2 loses at most the flits of its transmit FIFO, transmitter and lanes (16). The port restarts at four lanes. A flit offered in the first cycle after the port leaves reset, and the peer's first flit after the relock, are both delivered.
+     - ``phy_rst_n_2`` alone in mid-traffic at two lanes. The other ports lose nothing, and port 2 loses at most the flits of its transmit FIFO, transmitter and lanes (16). While port 2 is in reset a flit of flow 56 waits at lookup for it, the flow's home is moved to port 4, and the flit must follow the write to port 4. The port restarts at four lanes. A flit offered in the first cycle after the port leaves reset, and the peer's first flit after the relock, are both delivered.
    * - ``one_lane``
-     - Port 3, whose lanes 1 to 3 never lock, runs at full load in both directions and must carry a quarter flit per cycle, while the credits hold at most 512 flits plus the stream's queue. Port 4 runs at four lanes alongside. Then port 3's lanes lock with its ``phy_clk`` at 0.8 ns, so that the core side is the limit, and the hold buffer must be written and read at one flit per ``core_clk`` cycle each. Port 5's lane 2 never locks, so once its lane 3 sleeps it must make no request and must refuse one for lane 1.
+     - Port 3, whose lanes 1 to 3 never lock, runs at full load in both directions and must carry a quarter flit per cycle, while the credits hold at most 512 flits plus the stream's queue. Port 4 runs at four lanes alongside. Then port 3's lanes lock with its ``phy_clk`` at 0.8 ns, so that the core side is the limit, and the hold buffer must be written and read at one flit per ``core_clk`` cycle each. Port 5's lane 2 never locks: the port acknowledges the peer's request for lane 3 and must refuse one for lane 1, because the lane above is relocking and not asleep.
    * - ``last_lane``
      - A flit for the port after its request for lane 0 and before its marker cancels the handshake and leaves at once. A flit after the marker is held until the lane has slept and then wakes the port, or is steered if the lookup already saw the port asleep. Both cases run on two ports. A flit of a flow whose port has slept at the peer's request goes to an awake port, and the sleeping port stays asleep.
 
@@ -139,7 +139,7 @@ Every run passes on the RTL of this commit, in Verilator and in the four-state s
      - 0.9998
      - ``make -f tb/bench.mk bench-workload``
    * - ``tx_latency_cycles``
-     - 6
+     - 7
      - ``make -f tb/bench.mk bench-latency``
    * - steering recovery
      - 500 cycles
@@ -157,52 +157,54 @@ Every run passes on the RTL of this commit, in Verilator and in the four-state s
 
    * - run
      - simulated
-     - wall
+     - CPU
      - run
      - simulated
-     - wall
+     - CPU
    * - ``workload``
      - 2.8 us
-     - 1.9 s
+     - 2.7 s
      - ``corrupt``
      - 0.7 us
      - 0.4 s
    * - ``latency``
      - 1.0 us
-     - 0.6 s
+     - 1.3 s
      - ``config``
-     - 1.8 us
-     - 1.1 s
-   * - ``contention``
-     - 1.9 us
-     - 1.4 s
-     - ``core_reset``
-     - 0.7 us
-     - 0.5 s
-   * - ``steering``
-     - 1.6 us
+     - 2.1 us
      - 1.5 s
-     - ``phy_reset``
+   * - ``contention``
+     - 2.4 us
+     - 2.6 s
+     - ``core_reset``
      - 0.8 us
      - 0.5 s
+   * - ``steering``
+     - 2.0 us
+     - 3.0 s
+     - ``phy_reset``
+     - 0.8 us
+     - 0.8 s
    * - ``narrowing``
      - 2.0 us
-     - 1.3 s
+     - 2.2 s
      - ``one_lane``
      - 4.0 us
-     - 3.2 s
+     - 4.3 s
    * - ``hint``
      - 0.7 us
-     - 0.7 s
+     - 0.6 s
      - ``last_lane``
      - 0.5 us
-     - 0.4 s
+     - 0.3 s
 
-The twelve runs take about 14 s here and 7.6 s in sign-off, whose build is faster, against the limit of 40 s. The build takes about 4 minutes with four jobs.
+The twelve runs take about 20 s of CPU time here, against the limit of 40 s, and sign-off's faster build ran an earlier and shorter set in 7.6 s. The build takes about 4 minutes with four jobs. The four-state simulator runs ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``config`` and ``narrowing`` in 9 s together, compilation included.
 
 A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
 
-Sign-off's mutant check of ``lpm_port`` passes: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep while its request is high and it is still locked, which lasts a few cycles and falls in the undefined port state below; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
+Sign-off's mutant check of the top passes both bars on the bench before the last two cases were added: 26 of 30 drawn over all modules and 17 of 20 in control logic are caught, one more was proved equivalent. The top is mutated with its partitions as six separate instances, so a fault in one port's power controller has to be met on that port, which is why most power cases run on more than one port and port 5 also answers as a responder. Its survivors are two flow table entries whose flows were not steered while their home slept (the ``config`` run has since sent flow 78 to a sleeping port 0), the held-port term of the steering rule, the steering watermark compare of a port that never carries steered flows, and three faults in port 5 that show only in cycles the bench does not reach: a timer enable during reset, the CRC stage's valid during a core reset, and a repeat answered after the requester's marker.
+
+Sign-off's mutant check of ``lpm_port`` passes: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep from its request alone, which differs only in the few cycles in which its request is high and it is still locked; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
 
 Open misses
 -----------
@@ -215,10 +217,8 @@ Open misses
      - finding
    * - steering at the reset watermark
      - With ``STEER_WATERMARK`` at its reset value of 384, a carrier port at full load fills to 384 held flits before the home ports wake, and a flow then returns home only after 512 grants of that port pass without one of its own flits. Run with ``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``, the ``steering`` run finds ports 1 to 5 still carrying 76 to 106 flits in 250 cycles (30% to 42% of their rate) 20,000 cycles after full load began, with 219 flits leaving away from home in the last 300 cycles. With 16 the RTL recovers in 500 cycles, so the run programs 16. The plan's fix for this case holds only with a low watermark or with pauses in each flow's traffic.
-   * - port state with a lane both locked and requested down
-     - A lane with ``lane_relock_done`` and ``lane_pd_req`` both high (after the request rises and before the lane drops, or in a wake started by the peer) is neither usable, asleep nor relocking, and the state table gives no code when no other lane decides it. The bench accepts asleep or waking there.
    * - latency figure
-     - *Interface* says the figure derived from the first word is never below the true one. When the word appears after the third ``phy_clk`` edge that follows the write, the derived figure can be one below it.
+     - *Interface* says the figure derived from the first word is never below the true one. When the word appears just after the third ``phy_clk`` edge that follows the write, the derived figure is one below it: one of the 30 samples gives 6 against the seven cycles of the pipeline.
    * - receive FIFO and a fast ``phy_clk``
      - The receive FIFO is sized for ``phy_clk`` at its specified period. With ``phy_clk`` at 0.8 ns and the peer sending, it overflows and the RTL's FIFO assertion stops the run, so ``one_lane`` sends nothing to that port while its clock is fast.
 

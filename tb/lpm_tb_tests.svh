@@ -928,12 +928,21 @@ endtask
 task automatic config_remap_held();
   longint last_id;
   flit_t flit;
+  flit_t steered;
   for (int lane = 0; lane < LANES; lane++) begin
     write_port_register(0, 0, int'(REG_BREAK_EVEN0) + lane, 32'd24);
     write_port_register(0, 0, int'(REG_THRESHOLD0) + lane, 32'd40);
   end
   write_port_register(0, 0, int'(REG_CONTROL), 32'd1);
   wait_state(0, STATE_ASLEEP, 1500, "idle port");
+
+  // a flit of another flow homed at the sleeping port goes to the first awake port after it
+  steered = push_data(0, 78);
+  cycles(60);
+  if (!(scoreboard.records.exists(scoreboard.id_in(steered)) && scoreboard.records[scoreboard.id_in(steered)].arrived)) begin
+    fail("flow 78: a flit for sleeping port 0 was not steered within 60 cycles");
+  end
+  wait_state(0, STATE_ASLEEP, 100, "port 0 still asleep after a steered flit");
   lane_stuck[0] = 4'hf;
   sw_wake_hint[0] = 1'b1;
   cycles(2);

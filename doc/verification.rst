@@ -126,7 +126,7 @@ Verilator 5.046 mishandles push, pop and delete on a queue picked from an array 
 Results
 -------
 
-Every run passes on the RTL of this commit, in Verilator and in the four-state simulator, and the runs also pass with seeds 2 to 5. Sign-off's bench check passes all its items, and its figures are those below.
+Every run passes on the RTL of this commit, in Verilator and in the four-state simulator, and the runs also pass with seeds 2 to 5. Sign-off's bench check passes all its items at both levels (the partition is tested where it stands, in all six copies), and its figures are those below.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ Every run passes on the RTL of this commit, in Verilator and in the four-state s
      - 0.5 us
      - 0.3 s
 
-The twelve runs take about 20 s of CPU time here, against the limit of 40 s, and sign-off's faster build ran an earlier and shorter set in 7.6 s. The build takes about 4 minutes with four jobs. The four-state simulator runs ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``config`` and ``narrowing`` in 9 s together, compilation included.
+The twelve runs take about 20 s of CPU time here and 8.7 s in sign-off, whose build is faster, against the limit of 40 s. The build takes about 4 minutes with four jobs. The four-state simulator runs ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``config`` and ``narrowing`` in 9 s together, compilation included.
 
 A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
 

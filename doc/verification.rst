@@ -23,7 +23,7 @@ Structure
    * - ``tb/lpm_tb_pkg.sv``, ``tb/lpm_tb_scoreboard.svh``
      - shared settings of the runs, error reporting and the scoreboard
    * - ``tb/lpm_tb_stream.sv``
-     - one core-side stream: valid held until ready, data flits carrying an identity, a per-flow sequence number and the stream number, and ``sw_tx_ready`` checks
+     - one core-side stream: valid held until ready, data flits whose bits 235:204 carry an identity multiplied by an odd constant (so that every bit varies) and whose other payload bits are random, and ``sw_tx_ready`` checks
    * - ``tb/lpm_tb_phy.sv``
      - PHY model of one link: lane up, down and relock, a fixed delay of four ``phy_clk`` cycles, words lost on a lane that goes down, every lane down while the port's ``phy_rst_n`` is low
    * - ``tb/lpm_tb_peer.sv``

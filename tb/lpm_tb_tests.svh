@@ -1247,8 +1247,8 @@ task automatic run_one_lane();
     fail("port 4: four lanes carry less than one flit per phy_clk cycle");
   end
 
-  // a faster phy_clk makes the core side the limit: one write and one read in every cycle.
-  // The peer stays quiet, because the receive FIFO is sized for the specified phy_clk only.
+  // a faster phy_clk makes the core side the limit, with one write and one read in every
+  // cycle; the peer stays quiet, because the receive FIFO is sized for the specified phy_clk
   peer_rate[3] = 0;
   cycles(40);
   phy_period_ns[3] = 0.8;

@@ -472,4 +472,4 @@ Where requests meet
 Figures that the testbench reports
 ----------------------------------
 
-``lane_flits_per_cycle`` is the lowest, over ports and directions, of the data flits per ``phy_clk`` cycle in the sustained workload, counted on ``lane_tx`` for transmit and on ``sw_rx`` for receive. ``tx_latency_cycles`` is the number of ``core_clk`` cycles from the edge that accepts a flit on ``sw_tx`` to the edge that writes it into the transmit FIFO, for an awake port with an empty hold buffer. The bench derives it from the first word's appearance on ``lane_tx``, less three ``phy_clk`` periods, rounded up to whole ``core_clk`` cycles, so it is never below the true figure.
+``lane_flits_per_cycle`` is the lowest, over ports and directions, of the data flits per ``phy_clk`` cycle in the sustained workload, counted on ``lane_tx`` for transmit and on ``sw_rx`` for receive. ``tx_latency_cycles`` is the number of ``core_clk`` cycles from the edge that accepts a flit on ``sw_tx`` to the edge that writes it into the transmit FIFO, for an awake port with an empty hold buffer. The bench derives it from the first word's appearance on ``lane_tx``, less three ``phy_clk`` periods, rounded up to whole ``core_clk`` cycles. When the word appears just after the third ``phy_clk`` edge the derived figure can fall one cycle below the true one, so the bench reports the largest figure over its samples.

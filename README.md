@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The top level after placement, run brezno_lpm_r05: the crossbar band and centre above the six partitions](runs/brezno_lpm_r05_placed.png)
 
-**Status: not signed off.** The design has been placed at both levels. The partition meets timing at placement, and the top misses the RTL gate by 10 ps (see below). No clock tree, routing, GDS or whole sign-off run has been made yet. The figures below come from the runs named, on the RTL of commit 786522c, and the bench and mutant figures from the sign-off command's checks at commit c5f9e2b.
+**Status: not signed off.** The design has been placed at both levels. The partition meets timing at placement, and the top misses the RTL gate by 10 ps (see below). No clock tree, routing, GDS or whole sign-off run has been made yet. The figures below come from the runs named, on the RTL of commit 786522c, and the bench and mutant figures from the sign-off command's checks at commit ca2490d.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -19,8 +19,8 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 | SLVT share | at most 35% of cells | 0% at both levels | lpm_port_r05, brezno_lpm_r05 |
 | top crossbar band | routes without overflow | 3,714 nets across the centre on 2,965 tracks (missed) | brezno_lpm_r05 |
 | equivalence of the partition's netlists with the RTL | proved | both proved | lpm_port_r05 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | CI function check at c5f9e2b |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | CI function check at c5f9e2b |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | CI function check at ca2490d |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | CI function check at ca2490d |
 | hold, static IR drop, RC per layer, stage margins, route correlation, DRC, LVS | as the specification | not run | |
 
 ## What is closed and what is open

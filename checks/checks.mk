@@ -47,3 +47,54 @@ lpm_port-ci:
 	$(MAKE) --no-print-directory lpm_port-synth $(LPM_PORT_CHECKS)/setup_func.passed $(LPM_PORT_CHECKS)/setup_shift.passed \
 	  $(LPM_PORT_CHECKS)/floorplan.passed $(LPM_PORT_EQUIV)/synth/passed $(LPM_PORT_EQUIV)/placed/passed lpm_port-check-cases && \
 	echo "lpm_port-ci: $$(( $$(date +%s) - start )) s"
+
+# figures that sign-off does not measure, on each level's routed layout; another layout or output
+# folder can be given on the command line, e.g. LPM_PORT_LAYOUT=.../3_place.def
+LPM_FIGURES ?= $(LPM_BUILD)/figures
+LPM_PORT_LAYOUT ?= $(LPM_BUILD)/lpm_port/final/lpm_port.def
+TOP_LAYOUT ?= $(LPM_BUILD)/brezno_lpm/final/brezno_lpm.def
+FIGURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LEF_$(vt))) $(LPM_SRAM_LEF)
+FIGURE_LEFS_lpm_port = $(FIGURE_LEFS)
+FIGURE_LEFS_brezno_lpm = $(FIGURE_LEFS) $(TOP_PARTITION_LEF)
+FIGURE_LAYOUT_lpm_port = $(LPM_PORT_LAYOUT)
+FIGURE_LAYOUT_brezno_lpm = $(TOP_LAYOUT)
+
+# utilization of the partition, channels between partitions, SLVT share of each level
+UTILIZATION_CHECK = LPM_UTILIZATION=56 LPM_CHANNEL_MAX_UM=12 LPM_SLVT_MAX_SHARE=$(LPM_SLVT_MAX_SHARE) \
+  openroad -no_splash -exit -threads 2 $(LPM_ROOT)/checks/utilization.tcl
+$(LPM_FIGURES)/%/utilization.passed: $(LPM_ROOT)/checks/utilization.tcl
+	@mkdir -p $(@D)
+	LPM_LEFS="$(FIGURE_LEFS_$*)" LPM_DEF=$(FIGURE_LAYOUT_$*) LPM_EDIT=/dev/null $(UTILIZATION_CHECK) > $(@D)/utilization.log 2>&1; \
+	  status=$$?; grep -E '^(utilization|channel|slvt_share|FAIL|Error)' $(@D)/utilization.log; test $$status -eq 0
+	touch $@
+
+$(LPM_FIGURES)/lpm_port/utilization.passed: $(LPM_PORT_LAYOUT)
+$(LPM_FIGURES)/brezno_lpm/utilization.passed: $(TOP_LAYOUT)
+
+# each figure's check must refuse its bad cases: check, level, case and the finding it must report
+FIGURE_CASES := \
+  utilization:lpm_port:slvt_swapped:SLVT.share \
+  utilization:lpm_port:cells_removed:utilization \
+  utilization:brezno_lpm:slvt_swapped:SLVT.share \
+  utilization:brezno_lpm:partition_moved_east:channel.between
+.PHONY: figure-cases
+figure-cases:
+	@mkdir -p $(LPM_FIGURES)/cases
+	@passed=0; failed=0; \
+	for entry in $(FIGURE_CASES); do \
+	  check=$${entry%%:*}; rest=$${entry#*:}; level=$${rest%%:*}; rest=$${rest#*:}; case=$${rest%%:*}; finding=$${rest#*:}; \
+	  log=$(LPM_FIGURES)/cases/$${check}_$${level}_$$case.log; \
+	  if $(MAKE) --no-print-directory -s figure-case CASE_CHECK=$$check CASE_LEVEL=$$level CASE_EDIT=$(LPM_ROOT)/tests/cases/$$case.tcl > $$log 2>&1; then \
+	    echo "$$check $$level $$case: passed the check, but should fail"; failed=$$((failed + 1)); \
+	  elif grep -q "^FAIL: .*$$finding" $$log; then \
+	    echo "$$check $$level $$case: refused, $$(grep -m1 "^FAIL: .*$$finding" $$log)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$check $$level $$case: the check did not report the finding '$$finding'"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: figure-case figure-case-utilization
+figure-case: figure-case-$(CASE_CHECK)
+figure-case-utilization:
+	LPM_LEFS="$(FIGURE_LEFS_$(CASE_LEVEL))" LPM_DEF=$(FIGURE_LAYOUT_$(CASE_LEVEL)) LPM_EDIT=$(CASE_EDIT) $(UTILIZATION_CHECK)

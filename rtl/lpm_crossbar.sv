@@ -20,6 +20,10 @@ module lpm_crossbar
   output logic [PORTS-1:0][BODY_BITS-1:0]    bus
 );
 
+  // select copies, each for a slice of the 224 multiplexers
+  localparam int SELECT_COPIES = 8;
+  localparam int SLICE_BITS = BODY_BITS / SELECT_COPIES;
+
   // buses, with the spare mid-strip register stage if the package turns it on
   if (CROSSBAR_BUS_STAGE) begin : g_bus_stage
     for (genvar stream = 0; stream < PORTS; stream++) begin : g_stream
@@ -58,15 +62,15 @@ module lpm_crossbar
 
   // destination columns
   for (genvar port = 0; port < PORTS; port++) begin : g_column
-    logic                  column_rst_n;
-    logic                  select_valid;
-    logic [PORTS-1:0]      select_stream;
-    logic                  bus_valid;
-    logic [PORTS-1:0]      bus_stream;
-    logic [BODY_BITS-1:0]  selected;
-    logic                  column_clk;
-    logic                  valid_n;
-    logic                  wake_q;
+    logic                                 column_rst_n;
+    logic                                 select_valid;
+    logic [SELECT_COPIES-1:0][PORTS-1:0]  select_stream;
+    logic                                 bus_valid;
+    logic [SELECT_COPIES-1:0][PORTS-1:0]  bus_stream;
+    logic [BODY_BITS-1:0]                 selected;
+    logic                                 column_clk;
+    logic                                 valid_n;
+    logic                                 wake_q;
 
     // local copy of the core reset, as in the stream columns
     always_ff @(posedge clk) begin
@@ -82,13 +86,14 @@ module lpm_crossbar
       end
     end
 
+    // one copy of the select for each slice of the bus, so that no copy drives the whole width
     always_ff @(posedge clk) begin
-      select_stream <= grant[port];
+      select_stream <= {SELECT_COPIES{grant[port]}};
     end
 
     if (CROSSBAR_BUS_STAGE) begin : g_select_stage
-      logic             late_valid;
-      logic [PORTS-1:0] late_stream;
+      logic                                 late_valid;
+      logic [SELECT_COPIES-1:0][PORTS-1:0]  late_stream;
 
       always_ff @(posedge clk) begin
         if (!column_rst_n) begin
@@ -112,8 +117,10 @@ module lpm_crossbar
     // multiplexer and destination register
     always_comb begin
       selected = '0;
-      for (int stream = 0; stream < PORTS; stream++) begin
-        selected = selected | ({BODY_BITS{bus_stream[stream]}} & bus[stream]);
+      for (int index = 0; index < BODY_BITS; index++) begin
+        for (int stream = 0; stream < PORTS; stream++) begin
+          selected[index] = selected[index] | (bus_stream[index / SLICE_BITS][stream] & bus[stream][index]);
+        end
       end
     end
 
@@ -158,7 +165,7 @@ module lpm_crossbar
     // invariants
     always_ff @(posedge clk) begin
       if (column_rst_n) begin
-        assert ((bus_stream & (bus_stream - 1'b1)) == '0 || !bus_valid);
+        assert ((bus_stream[0] & (bus_stream[0] - 1'b1)) == '0 || !bus_valid);
       end
     end
   end

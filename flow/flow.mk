@@ -11,15 +11,22 @@ include $(LPM_BUILD)/tech/settings.mk
 .PHONY: tech
 tech: $(LPM_BUILD)/tech/settings.mk
 
-# partition sources; LPM_PORT_RTL may name another body for a trial
-LPM_PORT_RTL ?= $(LPM_ROOT)/rtl/lpm_pkg.sv $(filter-out %/lpm_pkg.sv %/brezno_lpm.sv,$(wildcard $(LPM_ROOT)/rtl/*.sv))
+# partition sources as the design file lists them; LPM_PORT_RTL may name another body for a trial
+LPM_PORT_RTL ?= $(addprefix $(LPM_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LPM_ROOT)/designs/lpm_port.json))
 
-# the list of sources is a file, rewritten only when it changes, so a new list reruns synthesis
+# the sources' names and checksums stand in a file that is rewritten only when they change, so
+# synthesis reruns on new content and not on a checkout that only touches the dates
 LPM_PORT_SOURCES := $(LPM_BUILD)/lpm_port/sources.txt
-$(shell mkdir -p $(LPM_BUILD)/lpm_port && echo $(LPM_PORT_RTL) | cmp -s - $(LPM_PORT_SOURCES) || echo $(LPM_PORT_RTL) > $(LPM_PORT_SOURCES))
+$(shell mkdir -p $(LPM_BUILD)/lpm_port && sha256sum $(LPM_PORT_RTL) | cmp -s - $(LPM_PORT_SOURCES) || sha256sum $(LPM_PORT_RTL) > $(LPM_PORT_SOURCES))
 
 LPM_PORT_RESULTS := $(LPM_BUILD)/lpm_port/orfs/results/asap7/lpm_port/base
+LPM_PORT_FINAL := $(LPM_BUILD)/lpm_port/final
 include $(LPM_ROOT)/tools/tools.mk
+
+# Liberty of each corner for the partition's timing views, the SRAM's typical view in all
+LPM_PORT_VIEW_LIBS_slow = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(LPM_SRAM_LIB)
+LPM_PORT_VIEW_LIBS_typical = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_TT)) $(LPM_SRAM_LIB)
+LPM_PORT_VIEW_LIBS_fast = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_FF)) $(LPM_SRAM_LIB)
 
 # core size from the netlist
 $(LPM_BUILD)/lpm_port/floorplan.mk: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/flow/lpm_port/size_core.py
@@ -51,12 +58,44 @@ $(LPM_PORT_RESULTS)/3_3_place_gp.odb: $(LPM_PORT_RESULTS)/3_2_place_iop.odb
 $(LPM_PORT_RESULTS)/3_place.odb: $(LPM_PORT_RESULTS)/3_3_place_gp.odb $(LPM_ROOT)/flow/lpm_port/place_repair.tcl
 	$(LPM_PORT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$(LPM_PORT_RESULTS)/4_cts.odb: $(LPM_PORT_RESULTS)/3_place.odb $(addprefix $(LPM_ROOT)/flow/lpm_port/,cts.mk cts_before.tcl cts_after.tcl)
+	$(LPM_PORT_FLOW) do-cts
+
+$(LPM_PORT_RESULTS)/5_1_grt.odb: $(LPM_PORT_RESULTS)/4_cts.odb $(LPM_ROOT)/flow/lpm_port/route.mk
+	$(LPM_PORT_FLOW) do-5_1_grt
+
+$(LPM_PORT_RESULTS)/5_2_route.odb: $(LPM_PORT_RESULTS)/5_1_grt.odb
+	$(LPM_PORT_FLOW) do-5_2_route
+
+$(LPM_PORT_RESULTS)/5_route.odb: $(LPM_PORT_RESULTS)/5_2_route.odb
+	$(LPM_PORT_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LPM_PORT_RESULTS)/6_final.odb: $(LPM_PORT_RESULTS)/5_route.odb $(LPM_ROOT)/flow/lpm_port/final_timing.tcl
+	$(LPM_PORT_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LPM_PORT_RESULTS)/6_final.gds: $(LPM_PORT_RESULTS)/6_final.odb
+	$(LPM_PORT_FLOW) do-gds
+
+# hand-off: layout and views of the routed partition
+$(LPM_PORT_FINAL)/lpm_port.def: $(LPM_PORT_RESULTS)/6_final.def
+	@mkdir -p $(LPM_PORT_FINAL)
+	cp $< $@
+
+$(LPM_PORT_FINAL)/lpm_port.gds: $(LPM_PORT_RESULTS)/6_final.gds
+	@mkdir -p $(LPM_PORT_FINAL)
+	cp $< $@
+
 .PHONY: lpm_port-synth lpm_port-floorplan lpm_port-stitch lpm_port-global-place lpm_port-place
+.PHONY: lpm_port-cts lpm_port-global-route lpm_port-route lpm_port-final
 lpm_port-synth: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_PORT_SYNTH)/counts.txt
 lpm_port-floorplan: $(LPM_PORT_RESULTS)/2_floorplan.odb
 lpm_port-stitch: $(LPM_PORT_RESULTS)/3_2_place_iop.odb
 lpm_port-global-place: $(LPM_PORT_RESULTS)/3_3_place_gp.def
 lpm_port-place: $(LPM_PORT_RESULTS)/3_place.def
+lpm_port-cts: $(LPM_PORT_RESULTS)/4_cts.def
+lpm_port-global-route: $(LPM_PORT_RESULTS)/5_1_grt.def
+lpm_port-route: $(LPM_PORT_RESULTS)/5_route.def
+lpm_port-final: $(addprefix $(LPM_PORT_FINAL)/,lpm_port.def lpm_port.gds lpm_port.lef lpm_port_slow.lib lpm_port_fast.lib lpm_port_typical.lib)
 
 # a picture of the placed partition for the run record
 .PHONY: lpm_port-picture

@@ -1,2 +1,2 @@
 read_db $::env(LPM_ODB)
-write_verilog -remove_cells {TAPCELL*} $::env(LPM_VERILOG)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(LPM_VERILOG)

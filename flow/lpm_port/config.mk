@@ -11,6 +11,9 @@ export LPM_SDC_FILE = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(LPM_SRAM_LEF)
 export ADDITIONAL_LIBS = $(LPM_SRAM_LIB)
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LPM_SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LPM_SRAM_LIB)
 export ASAP7_USE_VT = $(LPM_FREE_VTS)
 export NUM_CORES = 4
 export OR_SEED = 1
@@ -46,5 +49,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(LPM_ROOT)/flow/lpm_port/place_repair.tcl
 export LPM_EDGE_MARGIN = 40
 
-# clock tree cells for the later stages
-export CTS_BUF_LIST = $(LPM_CLOCK_BUFFERS)
+# later stages, each in a file of its own so that a change reruns only from its stage
+include $(LPM_ROOT)/flow/lpm_port/cts.mk
+include $(LPM_ROOT)/flow/lpm_port/route.mk

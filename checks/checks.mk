@@ -98,3 +98,10 @@ figure-cases:
 figure-case: figure-case-$(CASE_CHECK)
 figure-case-utilization:
 	LPM_LEFS="$(FIGURE_LEFS_$(CASE_LEVEL))" LPM_DEF=$(FIGURE_LAYOUT_$(CASE_LEVEL)) LPM_EDIT=$(CASE_EDIT) $(UTILIZATION_CHECK)
+
+# line and branch coverage of the RTL over the bench's runs, and its bad case
+include $(LPM_ROOT)/tb/coverage.mk
+
+.PHONY: ci-coverage
+ci-coverage:
+	$(MAKE) --no-print-directory coverage coverage-cases

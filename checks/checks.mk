@@ -71,12 +71,46 @@ $(LPM_FIGURES)/%/utilization.passed: $(LPM_ROOT)/checks/utilization.tcl
 $(LPM_FIGURES)/lpm_port/utilization.passed: $(LPM_PORT_LAYOUT)
 $(LPM_FIGURES)/brezno_lpm/utilization.passed: $(TOP_LAYOUT)
 
+# flat timing of the top, the partitions' netlists linked under it with their parasitics by
+# instance, from each level's sign-off output or the flow's final netlist and parasitics
+LPM_PORT_SIGNOFF ?= $(LPM_BUILD)/signoff_lpm_port
+TOP_SIGNOFF ?= $(LPM_BUILD)/signoff_brezno_lpm
+FLAT_PORT_NETLIST ?= $(LPM_PORT_SIGNOFF)/layout/final.v
+FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_PORT_PARASITICS ?= $(LPM_PORT_SIGNOFF)/parasitics
+FLAT_TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+FLAT_INPUTS = $(FLAT_PORT_NETLIST) $(FLAT_TOP_NETLIST)
+FLAT_SDC_func = $(LPM_ROOT)/constraints/brezno_lpm.func_flat.sdc
+FLAT_SDC_shift = $(LPM_ROOT)/constraints/brezno_lpm.shift.sdc
+FLAT_LIBS_SS = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt)_SS)) $(LPM_SRAM_LIB)
+FLAT_LIBS_FF = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt)_FF)) $(LPM_SRAM_LIB)
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+$(foreach session,$(FLAT_SESSIONS),$(eval FLAT_TIMING_$(session) = LPM_MODE=$(word 1,$(subst _, ,$(session))) \
+  LPM_CORNER=$(word 2,$(subst _, ,$(session))) LPM_LIBS="$$(FLAT_LIBS_$(word 2,$(subst _, ,$(session))))" \
+  LPM_SDC=$$(FLAT_SDC_$(word 1,$(subst _, ,$(session)))) LPM_TOP_NETLIST=$$(FLAT_TOP_NETLIST) LPM_PORT_NETLIST=$$(FLAT_PORT_NETLIST) \
+  LPM_TOP_SPEF=$$(FLAT_TOP_PARASITICS)/$(word 2,$(subst _, ,$(session))).spef \
+  LPM_PORT_SPEF=$$(FLAT_PORT_PARASITICS)/$(word 2,$(subst _, ,$(session))).spef))
+
+# the flat sessions run one after another, each alone on the machine
+.PHONY: flat-timing
+flat-timing:
+	@passed=0; failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  if $(MAKE) --no-print-directory $(LPM_FIGURES)/flat/$$session.passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "flat timing: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# rules that name the tools
+CHECK_TOOL_RULES ?= $(LPM_ROOT)/tools/checks.mk
+include $(CHECK_TOOL_RULES)
+
 # each figure's check must refuse its bad cases: check, level, case and the finding it must report
 FIGURE_CASES := \
   utilization:lpm_port:slvt_swapped:SLVT.share \
   utilization:lpm_port:cells_removed:utilization \
   utilization:brezno_lpm:slvt_swapped:SLVT.share \
-  utilization:brezno_lpm:partition_moved_east:channel.between
+  utilization:brezno_lpm:partition_moved_east:channel.between \
+  flat:brezno_lpm:flat_partition_slow:setup.slack.*at.u_port2/
 .PHONY: figure-cases
 figure-cases:
 	@mkdir -p $(LPM_FIGURES)/cases

@@ -1,0 +1,113 @@
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+  puts "FAIL: $text"
+}
+proc finish {} {
+  if {[llength $::failures]} {
+    puts "flat timing: [llength $::failures] findings"
+    exit 1
+  }
+  puts "flat timing: clean"
+  exit 0
+}
+
+set mode $::env(LPM_MODE)
+set corner $::env(LPM_CORNER)
+foreach name {LPM_TOP_NETLIST LPM_TOP_SPEF LPM_PORT_NETLIST LPM_PORT_SPEF LPM_SDC} {
+  if {![file readable $::env($name)]} {
+    fail "$name: no file $::env($name)"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
+
+foreach lib $::env(LPM_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(LPM_PORT_NETLIST)
+read_verilog $::env(LPM_TOP_NETLIST)
+link_design brezno_lpm
+
+# each partition must be its netlist, not a black box or a timing view
+set partitions [get_cells -quiet u_port*]
+if {[llength $partitions] != 6} {
+  fail "[llength $partitions] partition instances, not six"
+}
+foreach partition $partitions {
+  if {![get_property $partition is_hierarchical]} {
+    fail "[get_full_name $partition] is a leaf cell ([get_property $partition ref_name]), not the partition's netlist"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
+
+# parasitics: the top's own nets, then each partition's at its place in the hierarchy
+proc spef_divider {file} {
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      close $handle
+      return $divider
+    }
+  }
+  close $handle
+  return ""
+}
+foreach {file path} [list $::env(LPM_TOP_SPEF) {} {*}[concat {*}[lmap partition $partitions {list $::env(LPM_PORT_SPEF) [get_full_name $partition]}]]] {
+  if {[spef_divider $file] ne "/"} {
+    fail "$file does not divide its names by /"
+    continue
+  }
+  if {$path eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+}
+source $::env(LPM_EDIT)
+
+# every driven net with parasitics
+utl::teeStringBegin
+report_parasitic_annotation
+set annotation [utl::teeStringEnd]
+set counts [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} $annotation]
+if {![llength $counts]} {
+  fail "the parasitic annotation report could not be read"
+}
+foreach {line count kind} $counts {
+  if {$count > 0} {
+    fail "$count $kind drivers in $mode at $corner"
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(LPM_SDC)
+set_propagated_clock [all_clocks]
+
+# worst slack and failing endpoints of each check
+foreach {check side} {setup max hold min} {
+  set worst ""
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set end [get_full_name [get_property $path endpoint]]
+    }
+  }
+  if {$worst eq ""} {
+    fail "no $check path in $mode at $corner"
+    continue
+  }
+  puts [format "flat %s %s %s slack %.1f ps, %d failing endpoints, worst at %s" $mode $corner $check $worst [dict size $ends] $end]
+  if {$worst < 0} {
+    fail [format "%s %s %s slack %.1f ps at %s, %d failing endpoints" $mode $corner $check $worst $end [dict size $ends]]
+  }
+}
+finish

@@ -21,11 +21,14 @@ if {[dict size $banks] != 2} {
 }
 
 # two columns flush with the core edges, pins (left edge, M4) towards the centre; y on a
-# multiple of 2.16 um keeps the pins on M4 tracks and the macro on the row grid
+# multiple of 2.16 um keeps the pins on M4 tracks and the macro on the row grid. Stacked
+# macros stand 0.24 um apart: abutted, the wire to the upper one's lowest pin (rd_out[0]) ran
+# against the lower one's M4 blockage and broke the spacing rule
 set sram_master [[lindex [dict values $banks] 0 0] getMaster]
 set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
 set macro_width [expr {[$sram_master getWidth] / double($dbu)}]
-set stack_bottom [expr {floor(($core_bottom + $core_top - 2 * $macro_height) / 2 / 2.16) * 2.16}]
+set stack_pitch [expr {ceil($macro_height / 2.16) * 2.16}]
+set stack_bottom [expr {floor(($core_bottom + $core_top - $stack_pitch - $macro_height) / 2 / 2.16) * 2.16}]
 set column 0
 foreach bank [lsort -dictionary [dict keys $banks]] {
   if {$column == 0} {
@@ -41,7 +44,7 @@ foreach bank [lsort -dictionary [dict keys $banks]] {
     set inst [$block findInst $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $stack_pitch}]
   }
   incr column
 }

@@ -97,10 +97,26 @@ lpm_port-global-route: $(LPM_PORT_RESULTS)/5_1_grt.def
 lpm_port-route: $(LPM_PORT_RESULTS)/5_route.def
 lpm_port-final: $(addprefix $(LPM_PORT_FINAL)/,lpm_port.def lpm_port.gds lpm_port.lef lpm_port_slow.lib lpm_port_fast.lib lpm_port_typical.lib)
 
-# a picture of the placed partition for the run record
-.PHONY: lpm_port-picture
-lpm_port-picture: $(LPM_PORT_RESULTS)/3_place.def
-	QT_QPA_PLATFORM=offscreen LPM_PICTURE=$(LPM_BUILD)/lpm_port/placed.png LPM_DEF=$< \
-	  LPM_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LPM_FREE_VTS),$(LPM_LEF_$(vt))) $(LPM_SRAM_LEF)" \
-	  openroad -no_splash -exit $(LPM_ROOT)/flow/picture.tcl > $(LPM_BUILD)/lpm_port/picture.log 2>&1
-	@echo $(LPM_BUILD)/lpm_port/placed.png
+# pictures of the placed and the routed partition for the run records
+LPM_PORT_PICTURE = QT_QPA_PLATFORM=offscreen LPM_PICTURE=$@ LPM_DEF=$< \
+  LPM_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LPM_FREE_VTS),$(LPM_LEF_$(vt))) $(LPM_SRAM_LEF)" \
+  openroad -no_splash -exit $(LPM_ROOT)/flow/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(LPM_BUILD)/lpm_port/placed.png: $(LPM_PORT_RESULTS)/3_place.def $(LPM_ROOT)/flow/picture.tcl
+	$(LPM_PORT_PICTURE)
+
+$(LPM_BUILD)/lpm_port/routed.png: $(LPM_PORT_FINAL)/lpm_port.def $(LPM_ROOT)/flow/picture.tcl
+	$(LPM_PORT_PICTURE)
+
+.PHONY: lpm_port-picture lpm_port-routed-picture
+lpm_port-picture: $(LPM_BUILD)/lpm_port/placed.png
+lpm_port-routed-picture: $(LPM_BUILD)/lpm_port/routed.png
+
+# clock, scan and pin targets of the routed partition
+$(LPM_BUILD)/lpm_port/checks/routed.passed: $(LPM_PORT_FINAL)/lpm_port.def $(LPM_ROOT)/checks/lpm_port_routed.tcl
+	@mkdir -p $(dir $@)
+	LPM_LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,$(LPM_FREE_VTS),$(LPM_LEF_$(vt))) $(LPM_SRAM_LEF)" \
+	  LPM_DEF=$< openroad -no_splash -exit $(LPM_ROOT)/checks/lpm_port_routed.tcl > $(basename $@).log 2>&1 \
+	  || { grep -E '^FAIL|Error' $(basename $@).log | head -20; exit 1; }
+	grep -E '/clk:|^scan_en|^routed check' $(basename $@).log
+	touch $@

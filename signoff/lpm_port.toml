@@ -2,10 +2,15 @@ include = "signoff/lpm_port.limits.toml"
 design = "designs/lpm_port.json"
 patience = 4
 
+# a kept run's files can be judged while the flow goes on: -D final=FOLDER -D synth=FOLDER
+[vars]
+final = "build/lpm_port/final"
+synth = "build/lpm_port/synth"
+
 [files]
-synth = "build/lpm_port/synth/lpm_port.v"
-def = "build/lpm_port/final/lpm_port.def"
-gds = "build/lpm_port/final/lpm_port.gds"
+synth = "$synth/lpm_port.v"
+def = "$final/lpm_port.def"
+gds = "$final/lpm_port.gds"
 
 [[macro]]
 name = "fakeram_256x128"

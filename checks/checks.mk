@@ -139,3 +139,43 @@ include $(LPM_ROOT)/tb/coverage.mk
 .PHONY: ci-coverage
 ci-coverage:
 	$(MAKE) --no-print-directory coverage coverage-cases
+
+# scan shift through every chain of the stitched and the routed partition and of the top, and its bad case;
+# each runs on the layout as it stands, which the flow's targets bring up to date
+SCAN_SHIFT := $(LPM_ROOT)/tools/scan_shift.sh
+SCAN_DIR := $(LPM_BUILD)/verify/scan
+SCAN_STITCHED_STAGES := 3_2_place_iop 3_3_place_gp 3_place 4_cts 5_route 6_final
+newest_layout = $(shell ls -t $(foreach stage,$(SCAN_STITCHED_STAGES),$(wildcard $(1)/$(stage).odb)) 2>/dev/null | head -1)
+
+.PHONY: scan-shift scan-shift-lpm_port scan-shift-brezno_lpm scan-shift-cases
+scan-shift: scan-shift-lpm_port scan-shift-brezno_lpm
+
+scan-shift-lpm_port:
+	@test -f $(LPM_PORT_RESULTS)/3_3_place_gp.odb || { echo "no stitched partition: make lpm_port-global-place first"; exit 1; }
+	@for stage in 3_3_place_gp 6_final; do \
+	  layout=$(LPM_PORT_RESULTS)/$$stage.odb; \
+	  if [ ! -f $$layout ]; then echo "lpm_port $$stage: not run, no layout yet"; continue; fi; \
+	  echo "lpm_port $$stage, written $$(date -r $$layout '+%F %T')"; \
+	  $(SCAN_SHIFT) $(SCAN_DIR)/lpm_port_$$stage $$layout || exit 1; \
+	done
+
+scan-shift-brezno_lpm:
+	@top=$(call newest_layout,$(TOP_RESULTS)); partition=$(call newest_layout,$(LPM_PORT_RESULTS)); \
+	test -n "$$top" -a -n "$$partition" || { echo "no stitched top or partition layout"; exit 1; }; \
+	echo "brezno_lpm $$(basename $$top .odb), written $$(date -r $$top '+%F %T'), with lpm_port $$(basename $$partition .odb)"; \
+	$(SCAN_SHIFT) $(SCAN_DIR)/brezno_lpm $$partition $$top
+
+# each case edits the stitched partition, and the shift must then fail on a chain
+scan-shift-cases:
+	@passed=0; failed=0; \
+	for case in $(LPM_ROOT)/tests/cases/scan_shift_*.tcl; do \
+	  name=$$(basename $$case .tcl); out=$(SCAN_DIR)/case_$$name; mkdir -p $$out; \
+	  if LPM_EDIT=$$case $(SCAN_SHIFT) $$out $(LPM_PORT_RESULTS)/3_3_place_gp.odb > $$out/case.log 2>&1; then \
+	    echo "$$name: passed, but should fail"; failed=$$((failed + 1)); \
+	  elif grep -q 'SCAN FAIL' $$out/sim.log 2>/dev/null; then \
+	    echo "$$name: refused, $$(grep -m1 'FAIL:' $$out/sim.log)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: the check did not run"; tail -5 $$out/case.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$passed -gt 0 -a $$failed -eq 0

@@ -179,3 +179,53 @@ scan-shift-cases:
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$passed -gt 0 -a $$failed -eq 0
+
+# four-state run of each level's RTL from reset with idle inputs: control outputs must be known, and the
+# registers still unknown afterwards are listed
+include $(LPM_ROOT)/tools/verify.mk
+RESET_DIR := $(LPM_BUILD)/verify/reset
+RESET_RTL_lpm_port = $(LPM_PORT_RTL)
+RESET_RTL_brezno_lpm = $(TOP_RTL)
+RESET_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RESET_BENCH := $(LPM_ROOT)/checks/reset_x_tb.sv $(LPM_ROOT)/tb/fakeram_256x128.sv
+
+# run LEVEL OUT SOURCES: the simulation, then the registers from the RTL and their values at the end
+define reset_run
+mkdir -p $(2); \
+$(SIM_FOUR_STATE) $(RESET_CELLS) $(RESET_BENCH) $(3) --top reset_x_tb $(if $(filter brezno_lpm,$(1)),+define+RESET_TOP) \
+  +snapshot=$(2)/snapshot.vcd > $(2)/sim.log 2>&1; status=$$?; \
+grep -E '^(unknown|RESET)' $(2)/sim.log; \
+grep -q '^RESET PASS' $(2)/sim.log && test $$status -eq 0 || { grep -iE 'error' $(2)/sim.log | head -5; exit 1; }; \
+yosys -q -p "read_verilog -lib $(LPM_ROOT)/checks/reset_stubs.v; read_slang --top $(1) $(3); proc; flatten; \
+  select -set registers t:\$$*dff* t:\$$*dlatch*; delete t:* @registers %d; write_json $(2)/registers.json" \
+  > $(2)/registers.log 2>&1 || { tail $(2)/registers.log; exit 1; }; \
+python3 $(LPM_ROOT)/checks/reset_registers.py --registers $(2)/registers.json --top $(1) --dump $(2)/snapshot.vcd \
+  --scope reset_x_tb.dut --list $(2)/unknown_registers.txt > $(2)/registers.txt || { cat $(2)/registers.txt; exit 1; }; \
+head -1 $(2)/registers.txt; grep -E '^(unknown|not in)' $(2)/registers.txt | sed 's/^/  /'; tail -1 $(2)/registers.txt
+endef
+
+.PHONY: reset-x reset-x-lpm_port reset-x-brezno_lpm reset-x-cases
+reset-x: reset-x-lpm_port reset-x-brezno_lpm
+reset-x-lpm_port reset-x-brezno_lpm: reset-x-%:
+	@echo "$*:"; $(call reset_run,$*,$(RESET_DIR)/$*,$(RESET_RTL_$*))
+
+# each case edits one RTL file of the partition, and its outputs must then be unknown after reset
+reset-x-cases:
+	@passed=0; failed=0; \
+	for case in $(LPM_ROOT)/tests/cases/reset_x_*.sed; do \
+	  name=$$(basename $$case .sed); out=$(RESET_DIR)/case_$$name; mkdir -p $$out; \
+	  file=$(LPM_ROOT)/$$(sed -n '1s/^# //p' $$case); \
+	  sed -f $$case $$file > $$out/$$(basename $$file); \
+	  if cmp -s $$file $$out/$$(basename $$file); then \
+	    echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  sources=$$(echo $(RESET_RTL_lpm_port) | sed "s|$$file|$$out/$$(basename $$file)|"); \
+	  if ( $(call reset_run,lpm_port,$$out,$$sources) ) > $$out/case.log 2>&1; then \
+	    echo "$$name: passed, but should fail"; failed=$$((failed + 1)); \
+	  elif grep -q 'RESET FAIL' $$out/sim.log 2>/dev/null; then \
+	    echo "$$name: refused, $$(grep -m1 '^unknown' $$out/sim.log)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: the check did not run"; tail -5 $$out/case.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$passed -gt 0 -a $$failed -eq 0

@@ -1,6 +1,6 @@
 #!/bin/bash
 # scan shift through every chain of a stitched layout in poppy: scan_shift.sh OUT PARTITION_ODB [TOP_ODB]
-# with a top layout the partitions' netlist sits under the top's; LPM_EDIT names a layout edit for a bad case
+# a top layout takes the partition's netlist under it, and LPM_EDIT names a layout edit for a bad case
 set -euo pipefail
 root=$(realpath "$(dirname "$0")/..")
 out=$1
@@ -9,7 +9,7 @@ top=${3:-}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
-# netlists from the layouts; the kit models the RVT cells only, and the other flavours have the same function
+# netlists from the layouts, with the LVT and SLVT cells renamed to the RVT twins that the kit models
 netlist() {
   LPM_ODB=$1 LPM_VERILOG=$out/$2.v LPM_EDIT=${3:-} /usr/local/bin/laypnr -no_splash -exit -threads 1 \
     "$root/checks/scan_netlist.tcl" > "$out/$2.write.log" 2>&1 || { tail "$out/$2.write.log"; exit 1; }

@@ -140,7 +140,7 @@ include $(LPM_ROOT)/tb/coverage.mk
 ci-coverage:
 	$(MAKE) --no-print-directory coverage coverage-cases
 
-# scan shift through every chain of the stitched and the routed partition and of the top, and its bad case;
+# scan shift through every chain of the stitched and the routed partition and of the top, and its bad case
 # each runs on the layout as it stands, which the flow's targets bring up to date
 SCAN_SHIFT := $(LPM_ROOT)/tools/scan_shift.sh
 SCAN_DIR := $(LPM_BUILD)/verify/scan
@@ -229,3 +229,11 @@ reset-x-cases:
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$passed -gt 0 -a $$failed -eq 0
+
+# the checks that CI can run after the partition's placement
+.PHONY: ci-reset-x ci-scan-shift-lpm_port
+ci-reset-x:
+	$(MAKE) --no-print-directory reset-x reset-x-cases
+
+ci-scan-shift-lpm_port:
+	$(MAKE) --no-print-directory scan-shift-lpm_port scan-shift-cases

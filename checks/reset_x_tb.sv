@@ -146,7 +146,7 @@ module reset_x_tb;
     end
   end
 
-  // resets from time 0, released mid-cycle, core first; the lanes lock once the PHYs are out of reset
+  // resets from time 0, released mid-cycle, core first
   initial begin
     string snapshot;
     int failed;
@@ -156,6 +156,8 @@ module reset_x_tb;
     #(1.5);
     phy_rst_n = '1;
     checking = 1'b1;
+
+    // the lanes lock once the PHYs are out of reset
     #(LOCK_PHY_CYCLES * 1.002);
     lane_relock_done = '1;
     repeat (CHECK_CORE_CYCLES) @(posedge core_clk);

@@ -104,7 +104,7 @@ module scan_shift_tb;
       end
     end
 
-    // bit n enters at edge n+1; after `edges` edges a chain of length L shows bit edges-L
+    // after n edges a chain of length L shows pattern bit n - L
     for (int edges = 0; edges < PATTERN_BITS + longest; edges++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin

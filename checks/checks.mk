@@ -71,25 +71,28 @@ $(LPM_FIGURES)/%/utilization.passed: $(LPM_ROOT)/checks/utilization.tcl
 $(LPM_FIGURES)/lpm_port/utilization.passed: $(LPM_PORT_LAYOUT)
 $(LPM_FIGURES)/brezno_lpm/utilization.passed: $(TOP_LAYOUT)
 
-# flat timing of the top, the partitions' netlists linked under it with their parasitics by
-# instance, from each level's sign-off output or the flow's final netlist and parasitics
+# each level's routed netlist and parasitics by corner, from its sign-off output; the flow's final
+# netlist and parasitics can stand in on the command line
 LPM_PORT_SIGNOFF ?= $(LPM_BUILD)/signoff_lpm_port
 TOP_SIGNOFF ?= $(LPM_BUILD)/signoff_brezno_lpm
-FLAT_PORT_NETLIST ?= $(LPM_PORT_SIGNOFF)/layout/final.v
-FLAT_TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
-FLAT_PORT_PARASITICS ?= $(LPM_PORT_SIGNOFF)/parasitics
-FLAT_TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
-FLAT_INPUTS = $(FLAT_PORT_NETLIST) $(FLAT_TOP_NETLIST)
+LEVEL_NETLIST_lpm_port ?= $(LPM_PORT_SIGNOFF)/layout/final.v
+LEVEL_NETLIST_brezno_lpm ?= $(TOP_SIGNOFF)/layout/final.v
+LEVEL_PARASITICS_lpm_port ?= $(LPM_PORT_SIGNOFF)/parasitics
+LEVEL_PARASITICS_brezno_lpm ?= $(TOP_SIGNOFF)/parasitics
+CORNER_LIBS_SS = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt)_SS)) $(LPM_SRAM_LIB)
+CORNER_LIBS_FF = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt)_FF)) $(LPM_SRAM_LIB)
+
+# flat timing of the top with the partitions' netlists linked under it and their parasitics read
+# by instance
+FLAT_INPUTS = $(LEVEL_NETLIST_lpm_port) $(LEVEL_NETLIST_brezno_lpm)
 FLAT_SDC_func = $(LPM_ROOT)/constraints/brezno_lpm.func_flat.sdc
 FLAT_SDC_shift = $(LPM_ROOT)/constraints/brezno_lpm.shift.sdc
-FLAT_LIBS_SS = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt)_SS)) $(LPM_SRAM_LIB)
-FLAT_LIBS_FF = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt)_FF)) $(LPM_SRAM_LIB)
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 $(foreach session,$(FLAT_SESSIONS),$(eval FLAT_TIMING_$(session) = LPM_MODE=$(word 1,$(subst _, ,$(session))) \
-  LPM_CORNER=$(word 2,$(subst _, ,$(session))) LPM_LIBS="$$(FLAT_LIBS_$(word 2,$(subst _, ,$(session))))" \
-  LPM_SDC=$$(FLAT_SDC_$(word 1,$(subst _, ,$(session)))) LPM_TOP_NETLIST=$$(FLAT_TOP_NETLIST) LPM_PORT_NETLIST=$$(FLAT_PORT_NETLIST) \
-  LPM_TOP_SPEF=$$(FLAT_TOP_PARASITICS)/$(word 2,$(subst _, ,$(session))).spef \
-  LPM_PORT_SPEF=$$(FLAT_PORT_PARASITICS)/$(word 2,$(subst _, ,$(session))).spef))
+  LPM_CORNER=$(word 2,$(subst _, ,$(session))) LPM_LIBS="$$(CORNER_LIBS_$(word 2,$(subst _, ,$(session))))" \
+  LPM_SDC=$$(FLAT_SDC_$(word 1,$(subst _, ,$(session)))) LPM_TOP_NETLIST=$$(LEVEL_NETLIST_brezno_lpm) \
+  LPM_PORT_NETLIST=$$(LEVEL_NETLIST_lpm_port) LPM_TOP_SPEF=$$(LEVEL_PARASITICS_brezno_lpm)/$(word 2,$(subst _, ,$(session))).spef \
+  LPM_PORT_SPEF=$$(LEVEL_PARASITICS_lpm_port)/$(word 2,$(subst _, ,$(session))).spef))
 
 # the flat sessions run one after another, each alone on the machine
 .PHONY: flat-timing
@@ -99,6 +102,19 @@ flat-timing:
 	  if $(MAKE) --no-print-directory $(LPM_FIGURES)/flat/$$session.passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "flat timing: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# clock skew and insertion delay of each level's own registers, in func at the slow corner; shift is
+# left out, since the timer passes no edge through the clock gates that scan_en holds open. The
+# insertion budget is the clock path on which the cycle budget's 40 ps of clock derate falls (5%
+# early and 5% late of 400 ps), and skew may take 5% of the period, as sign-off allows the port
+# registers around the mean arrival
+CLOCK_BUDGETS = LPM_SKEW_PCT=5 LPM_INSERTION_MAX=400 LPM_BLOCKS=lpm_port
+CLOCK_CHECK_lpm_port = $(CLOCK_BUDGETS) LPM_DESIGN=lpm_port LPM_LIBS="$(CORNER_LIBS_SS)" LPM_NETLIST=$(LEVEL_NETLIST_lpm_port) \
+  LPM_SPEF=$(LEVEL_PARASITICS_lpm_port)/SS.spef LPM_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc
+CLOCK_CHECK_brezno_lpm = $(CLOCK_BUDGETS) LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TOP_PARTITION_LIB)" \
+  LPM_NETLIST=$(LEVEL_NETLIST_brezno_lpm) LPM_SPEF=$(LEVEL_PARASITICS_brezno_lpm)/SS.spef LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc
+$(LPM_FIGURES)/lpm_port/clock.passed: $(LEVEL_NETLIST_lpm_port)
+$(LPM_FIGURES)/brezno_lpm/clock.passed: $(LEVEL_NETLIST_brezno_lpm)
 
 # rules that name the tools
 CHECK_TOOL_RULES ?= $(LPM_ROOT)/tools/checks.mk
@@ -110,7 +126,8 @@ FIGURE_CASES := \
   utilization:lpm_port:cells_removed:utilization \
   utilization:brezno_lpm:slvt_swapped:SLVT.share \
   utilization:brezno_lpm:partition_moved_east:channel.between \
-  flat:brezno_lpm:flat_partition_slow:setup.slack.*at.u_port2/
+  flat:brezno_lpm:flat_partition_slow:setup.in.u_port2: \
+  clock:lpm_port:clock_leaf_slow:skew
 .PHONY: figure-cases
 figure-cases:
 	@mkdir -p $(LPM_FIGURES)/cases

@@ -87,13 +87,9 @@ set ::clock_tree_built 1
 read_sdc $::env(LPM_SDC)
 set_propagated_clock [all_clocks]
 
-# worst slack and failing endpoints of each check
+# worst slack and failing endpoints of each check, over the die and by partition
 foreach {check side} {setup max hold min} {
   set worst ""
-  set ends {}
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
-    dict set ends [get_full_name [get_property $path endpoint]] 1
-  }
   foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
@@ -105,9 +101,31 @@ foreach {check side} {setup max hold min} {
     fail "no $check path in $mode at $corner"
     continue
   }
+  set ends {}
+  set regions {}
+  set region_worst {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[dict exists $ends $name]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    dict set ends $name $slack
+    set region [expr {[regexp {^(u_port\d)/} $name -> partition] ? $partition : "top"}]
+    dict incr regions $region
+    if {![dict exists $region_worst $region] || $slack < [dict get $region_worst $region]} {
+      dict set region_worst $region $slack
+    }
+  }
   puts [format "flat %s %s %s slack %.1f ps, %d failing endpoints, worst at %s" $mode $corner $check $worst [dict size $ends] $end]
-  if {$worst < 0} {
-    fail [format "%s %s %s slack %.1f ps at %s, %d failing endpoints" $mode $corner $check $worst $end [dict size $ends]]
+  foreach region [lsort [dict keys $regions]] {
+    set count [dict get $regions $region]
+    set slack [dict get $region_worst $region]
+    puts [format "flat %s %s %s in %s %.1f ps, %d failing endpoints" $mode $corner $check $region $slack $count]
+    fail [format "%s %s %s in %s: %d failing endpoints, worst %.1f ps" $mode $corner $check $region $count $slack]
+  }
+  if {$worst < 0 && ![dict size $regions]} {
+    fail [format "%s %s %s slack %.1f ps at %s" $mode $corner $check $worst $end]
   }
 }
 finish

@@ -116,6 +116,32 @@ CLOCK_CHECK_brezno_lpm = $(CLOCK_BUDGETS) LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORN
 $(LPM_FIGURES)/lpm_port/clock.passed: $(LEVEL_NETLIST_lpm_port)
 $(LPM_FIGURES)/brezno_lpm/clock.passed: $(LEVEL_NETLIST_brezno_lpm)
 
+# per-layer resistance and capacitance of the flow against a fit to the kit's extraction of each
+# routed level; 5% as for the path delays that they feed, and a layer needs 100 um of signal wire
+RC_LAYERS_lpm_port = M1 M2 M3 M4 M5 M6
+RC_LAYERS_brezno_lpm = M1 M2 M3 M4 M5 M6 M7
+FLOW_RC_lpm_port = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+FLOW_RC_brezno_lpm = $(FLOW_HOME)/platforms/asap7/setRC.tcl $(LPM_ROOT)/flow/brezno_lpm/layer_rc.tcl
+LAYER_RC_CHECK = python3 $(LPM_ROOT)/checks/layer_rc.py --tolerance 0.05 --least-length 100 \
+  --liberty $(firstword $(LPM_LIBS_RVT_SS))
+$(LPM_FIGURES)/%/rcx.spef: $(LPM_ROOT)/checks/extract_parasitics.tcl
+	@mkdir -p $(@D)
+	LPM_LEFS="$(FIGURE_LEFS_$*)" LPM_DEF=$(FIGURE_LAYOUT_$*) LPM_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules LPM_SPEF=$@ \
+	  openroad -no_splash -exit -threads 2 $(LPM_ROOT)/checks/extract_parasitics.tcl > $(@D)/rcx.log 2>&1 || { tail -20 $(@D)/rcx.log; exit 1; }
+
+$(LPM_FIGURES)/%/layer_rc.passed: $(LPM_FIGURES)/%/rcx.spef $(LPM_ROOT)/checks/layer_rc.py
+	$(LAYER_RC_CHECK) --def $(FIGURE_LAYOUT_$*) --spef $< --flow-rc $(FLOW_RC_$*) --layers $(RC_LAYERS_$*) --design $* \
+	  --write $(@D)/layer_rc.tcl > $(@D)/layer_rc.log; status=$$?; cat $(@D)/layer_rc.log; test $$status -eq 0
+	touch $@
+
+$(LPM_FIGURES)/lpm_port/rcx.spef: $(LPM_PORT_LAYOUT)
+$(LPM_FIGURES)/brezno_lpm/rcx.spef: $(TOP_LAYOUT)
+
+.PHONY: figure-case-layer_rc
+figure-case-layer_rc: $(LPM_FIGURES)/$(CASE_LEVEL)/rcx.spef
+	$(LAYER_RC_CHECK) --def $(FIGURE_LAYOUT_$(CASE_LEVEL)) --spef $< --flow-rc $(FLOW_RC_$(CASE_LEVEL)) $(CASE_EDIT) \
+	  --layers $(RC_LAYERS_$(CASE_LEVEL)) --design $(CASE_LEVEL)
+
 # rules that name the tools
 CHECK_TOOL_RULES ?= $(LPM_ROOT)/tools/checks.mk
 include $(CHECK_TOOL_RULES)
@@ -127,7 +153,8 @@ FIGURE_CASES := \
   utilization:brezno_lpm:slvt_swapped:SLVT.share \
   utilization:brezno_lpm:partition_moved_east:channel.between \
   flat:brezno_lpm:flat_partition_slow:setup.in.u_port2: \
-  clock:lpm_port:clock_leaf_slow:skew
+  clock:lpm_port:clock_leaf_slow:skew \
+  layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance
 .PHONY: figure-cases
 figure-cases:
 	@mkdir -p $(LPM_FIGURES)/cases

@@ -13,9 +13,22 @@ $(LPM_FIGURES)/%/clock.passed: $(LPM_ROOT)/checks/clock_skew.tcl
 	  status=$$?; grep -E '^(insertion|skew|FAIL|Error)' $(@D)/clock.log; test $$status -eq 0
 	touch $@
 
-.PHONY: figure-case-flat figure-case-clock
+# the worst routed setup paths of each level, timed again on the global-route estimate
+CORRELATION_RUN = $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/route_correlation.tcl
+$(LPM_FIGURES)/%/correlation.passed: $(LPM_ROOT)/checks/route_correlation.tcl
+	@mkdir -p $(@D)
+	$(call CORRELATION_CHECK,$*) LPM_PHASE=routed $(CORRELATION_RUN) > $(@D)/correlation.log 2>&1; \
+	  status=$$?; $(call CORRELATION_CHECK,$*) LPM_PHASE=global_route LPM_EDIT=/dev/null $(CORRELATION_RUN) >> $(@D)/correlation.log 2>&1; \
+	  status=$$((status + $$?)); grep -E '^(routed|correlation|FAIL|Error)' $(@D)/correlation.log; test $$status -eq 0
+	touch $@
+
+.PHONY: figure-case-flat figure-case-clock figure-case-correlation
 figure-case-flat:
 	$(FLAT_TIMING_func_SS) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/flat_timing.tcl
 
 figure-case-clock:
 	$(CLOCK_CHECK_$(CASE_LEVEL)) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/clock_skew.tcl
+
+figure-case-correlation:
+	$(call CORRELATION_CHECK,$(CASE_LEVEL)) LPM_PHASE=routed $(CORRELATION_RUN)
+	$(call CORRELATION_CHECK,$(CASE_LEVEL)) LPM_PHASE=global_route LPM_EDIT=$(CASE_EDIT) $(CORRELATION_RUN)

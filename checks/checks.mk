@@ -142,6 +142,19 @@ figure-case-layer_rc: $(LPM_FIGURES)/$(CASE_LEVEL)/rcx.spef
 	$(LAYER_RC_CHECK) --def $(FIGURE_LAYOUT_$(CASE_LEVEL)) --spef $< --flow-rc $(FLOW_RC_$(CASE_LEVEL)) $(CASE_EDIT) \
 	  --layers $(RC_LAYERS_$(CASE_LEVEL)) --design $(CASE_LEVEL)
 
+# the 200 worst setup paths of each routed level, in func at the slow corner, timed again on the
+# flow's global-route estimate in its database after global route, within 5% of the extracted delay
+GLOBAL_ROUTE_DATABASE_lpm_port ?= $(LPM_PORT_RESULTS)/5_1_grt.odb
+GLOBAL_ROUTE_DATABASE_brezno_lpm ?= $(TOP_RESULTS)/5_1_grt.odb
+CORRELATION_lpm_port = LPM_DESIGN=lpm_port LPM_LIBS="$(CORNER_LIBS_SS)" LPM_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc
+CORRELATION_brezno_lpm = LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TOP_PARTITION_LIB)" \
+  LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc
+CORRELATION_CHECK = $(CORRELATION_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
+  LPM_ODB=$(GLOBAL_ROUTE_DATABASE_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_PATH_COUNT=200 LPM_TOLERANCE=0.05 \
+  LPM_PATHS=$(LPM_FIGURES)/$(1)/paths.tsv
+$(LPM_FIGURES)/lpm_port/correlation.passed: $(LEVEL_NETLIST_lpm_port) $(GLOBAL_ROUTE_DATABASE_lpm_port)
+$(LPM_FIGURES)/brezno_lpm/correlation.passed: $(LEVEL_NETLIST_brezno_lpm) $(GLOBAL_ROUTE_DATABASE_brezno_lpm)
+
 # rules that name the tools
 CHECK_TOOL_RULES ?= $(LPM_ROOT)/tools/checks.mk
 include $(CHECK_TOOL_RULES)
@@ -154,7 +167,8 @@ FIGURE_CASES := \
   utilization:brezno_lpm:partition_moved_east:channel.between \
   flat:brezno_lpm:flat_partition_slow:setup.in.u_port2: \
   clock:lpm_port:clock_leaf_slow:skew \
-  layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance
+  layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance \
+  correlation:lpm_port:correlation_heavy_wires:paths.differ
 .PHONY: figure-cases
 figure-cases:
 	@mkdir -p $(LPM_FIGURES)/cases

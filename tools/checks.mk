@@ -22,7 +22,18 @@ $(LPM_FIGURES)/%/correlation.passed: $(LPM_ROOT)/checks/route_correlation.tcl
 	  status=$$((status + $$?)); grep -E '^(routed|correlation|FAIL|Error)' $(@D)/correlation.log; test $$status -eq 0
 	touch $@
 
-.PHONY: figure-case-flat figure-case-clock figure-case-correlation
+# setup slack of each level's saved stages, and what each loses by the routed design
+STAGE_RUN = $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/stage_slack.tcl
+STAGE_SEQUENCE = mkdir -p $(LPM_FIGURES)/$(1); status=0; for stage in place cts global_route routed; do \
+  $(call STAGE_CHECK,$(1)) LPM_STAGE=$$stage LPM_EDIT=$(2) $(STAGE_RUN) || status=1; done; \
+  $(call STAGE_CHECK,$(1)) LPM_STAGE=summary tclsh $(LPM_ROOT)/checks/stage_slack.tcl || status=1; test $$status -eq 0
+
+$(LPM_FIGURES)/%/stages.passed: $(LPM_ROOT)/checks/stage_slack.tcl
+	@mkdir -p $(@D)
+	{ $(call STAGE_SEQUENCE,$*,/dev/null); } > $(@D)/stages.log 2>&1; status=$$?; grep -E '^(stage |FAIL|Error)' $(@D)/stages.log; test $$status -eq 0
+	touch $@
+
+.PHONY: figure-case-flat figure-case-clock figure-case-correlation figure-case-stages
 figure-case-flat:
 	$(FLAT_TIMING_func_SS) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/flat_timing.tcl
 
@@ -32,3 +43,6 @@ figure-case-clock:
 figure-case-correlation:
 	$(call CORRELATION_CHECK,$(CASE_LEVEL)) LPM_PHASE=routed $(CORRELATION_RUN)
 	$(call CORRELATION_CHECK,$(CASE_LEVEL)) LPM_PHASE=global_route LPM_EDIT=$(CASE_EDIT) $(CORRELATION_RUN)
+
+figure-case-stages:
+	$(call STAGE_SEQUENCE,$(CASE_LEVEL),$(CASE_EDIT))

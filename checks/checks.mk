@@ -155,6 +155,24 @@ CORRELATION_CHECK = $(CORRELATION_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SP
 $(LPM_FIGURES)/lpm_port/correlation.passed: $(LEVEL_NETLIST_lpm_port) $(GLOBAL_ROUTE_DATABASE_lpm_port)
 $(LPM_FIGURES)/brezno_lpm/correlation.passed: $(LEVEL_NETLIST_brezno_lpm) $(GLOBAL_ROUTE_DATABASE_brezno_lpm)
 
+# setup slack of each level after placement, the tree and global route, against what it loses by the
+# routed design; each stage's margin is the one that the flow's repair aims at there, read from its
+# settings (0 where a stage sets none)
+flow_setting = $(firstword $(shell cat $(2) | sed -n 's/^export $(1) *= *//p') 0)
+STAGE_MARGINS_lpm_port = place $(call flow_setting,LPM_EDGE_MARGIN,$(LPM_ROOT)/flow/lpm_port/*.mk) \
+  cts $(call flow_setting,SETUP_SLACK_MARGIN,$(LPM_ROOT)/flow/lpm_port/*.mk) \
+  global_route $(call flow_setting,SETUP_SLACK_MARGIN,$(LPM_ROOT)/flow/lpm_port/*.mk)
+STAGE_MARGINS_brezno_lpm = place $(call flow_setting,TOP_PLACE_MARGIN,$(LPM_ROOT)/flow/brezno_lpm/*.mk) \
+  cts $(call flow_setting,SETUP_SLACK_MARGIN,$(LPM_ROOT)/flow/brezno_lpm/*.mk) \
+  global_route $(call flow_setting,SETUP_SLACK_MARGIN,$(LPM_ROOT)/flow/brezno_lpm/*.mk)
+STAGE_RESULTS_lpm_port ?= $(LPM_PORT_RESULTS)
+STAGE_RESULTS_brezno_lpm ?= $(TOP_RESULTS)
+STAGE_CHECK = $(CORRELATION_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
+  LPM_FLOW_RESULTS=$(STAGE_RESULTS_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_MARGINS="$(STAGE_MARGINS_$(1))" \
+  LPM_RESULTS=$(LPM_FIGURES)/$(1)
+$(LPM_FIGURES)/lpm_port/stages.passed: $(LEVEL_NETLIST_lpm_port) $(STAGE_RESULTS_lpm_port)/5_1_grt.odb
+$(LPM_FIGURES)/brezno_lpm/stages.passed: $(LEVEL_NETLIST_brezno_lpm) $(STAGE_RESULTS_brezno_lpm)/5_1_grt.odb
+
 # rules that name the tools
 CHECK_TOOL_RULES ?= $(LPM_ROOT)/tools/checks.mk
 include $(CHECK_TOOL_RULES)
@@ -168,7 +186,8 @@ FIGURE_CASES := \
   flat:brezno_lpm:flat_partition_slow:setup.in.u_port2: \
   clock:lpm_port:clock_leaf_slow:skew \
   layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance \
-  correlation:lpm_port:correlation_heavy_wires:paths.differ
+  correlation:lpm_port:correlation_heavy_wires:paths.differ \
+  stages:lpm_port:stage_light_wires:global_route:.*lost
 .PHONY: figure-cases
 figure-cases:
 	@mkdir -p $(LPM_FIGURES)/cases

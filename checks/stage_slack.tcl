@@ -1,0 +1,110 @@
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+  puts "FAIL: $text"
+}
+proc finish {} {
+  if {[llength $::failures]} {
+    puts "stage check: [llength $::failures] findings"
+    exit 1
+  }
+  puts "stage check: clean"
+  exit 0
+}
+
+set design $::env(LPM_DESIGN)
+set stage $::env(LPM_STAGE)
+set stages {place cts global_route routed}
+
+# summary: the slack lost after each stage, to the next one and to the routed design, against the
+# margin that the flow repairs to at that stage
+if {$stage eq "summary"} {
+  set slacks {}
+  foreach name $stages {
+    set file [file join $::env(LPM_RESULTS) $name.slack]
+    if {![file readable $file]} {
+      fail "no slack of the $name stage ($file)"
+      continue
+    }
+    set handle [open $file]
+    set value [string trim [read $handle]]
+    close $handle
+    if {![string is double -strict $value]} {
+      fail "unreadable slack '$value' in $file"
+      continue
+    }
+    dict set slacks $name $value
+  }
+  if {[llength $failures]} {
+    finish
+  }
+  set routed [dict get $slacks routed]
+  foreach name [lrange $stages 0 end-1] next [lrange $stages 1 end] {
+    set margin [dict get $::env(LPM_MARGINS) $name]
+    set lost [expr {[dict get $slacks $name] - $routed}]
+    set step [expr {[dict get $slacks $name] - [dict get $slacks $next]}]
+    puts [format "stage %s %s slack %.1f ps, %.1f ps lost by %s and %.1f ps by the routed design, margin %s" \
+      $design $name [dict get $slacks $name] $step $next $lost $margin]
+    if {$lost > $margin} {
+      fail [format "%s %s: %.1f ps lost by the routed design, above the margin of %s ps" $design $name $lost $margin]
+    }
+  }
+  puts [format "stage %s routed slack %.1f ps" $design $routed]
+  finish
+}
+
+foreach name {LPM_SDC} {
+  if {![file readable $::env($name)]} {
+    fail "$name: no file $::env($name)"
+  }
+}
+set databases {place 3_place.odb cts 4_cts.odb global_route 5_1_grt.odb}
+set layout [expr {$stage eq "routed" ? $::env(LPM_NETLIST) : [file join $::env(LPM_FLOW_RESULTS) [dict get $databases $stage]]}]
+if {![file readable $layout]} {
+  fail "no $stage layout $layout"
+}
+if {[llength $failures]} {
+  finish
+}
+
+foreach lib $::env(LPM_LIBS) {
+  read_liberty $lib
+}
+
+# each stage as the flow times it: placement with ideal clocks, then the built tree, the global
+# route's estimate and at last the extracted parasitics
+if {$stage eq "routed"} {
+  read_verilog $layout
+  link_design $design
+  read_spef $::env(LPM_SPEF)
+} else {
+  read_db $layout
+  foreach file $::env(LPM_FLOW_RC) {
+    source $file
+  }
+  source $::env(LPM_EDIT)
+  estimate_parasitics [expr {$stage eq "global_route" ? "-global_routing" : "-placement"}]
+}
+set ::clock_tree_built [expr {$stage ne "place"}]
+read_sdc $::env(LPM_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+set worst ""
+foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+    set end [get_full_name [get_property $path endpoint]]
+  }
+}
+if {$worst eq ""} {
+  fail "no setup path in the $stage stage of $design"
+  finish
+}
+puts [format "stage %s %s setup slack %.1f ps at %s" $design $stage $worst $end]
+set handle [open [file join $::env(LPM_RESULTS) $stage.slack] w]
+puts $handle [format %.3f $worst]
+close $handle
+finish

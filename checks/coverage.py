@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--min-lines", type=float, default=90.0)
     parser.add_argument("--min-branches", type=float, default=90.0)
     parser.add_argument("--uncovered", help="write every uncovered line and branch here")
+    parser.add_argument("--thin", type=int, default=10, help="also list points hit fewer times than this")
     args = parser.parse_args()
 
     if not os.path.isfile(args.info):
@@ -57,6 +58,7 @@ def main():
     print(f"{'file':28s} {'lines':>13s} {'%':>6s} {'branches':>13s} {'%':>6s}")
     line_hits = line_total = branch_hits = branch_total = 0
     missed = []
+    thin = []
     for source in sources:
         record = files.get(os.path.normpath(source))
         if record is None:
@@ -75,11 +77,17 @@ def main():
         with open(source) as handle:
             text = handle.read().splitlines()
         for number in sorted(lines):
+            entry = f"{source}:{number}: line: {text[number - 1].strip()}"
             if not lines[number]:
-                missed.append(f"{source}:{number}: line: {text[number - 1].strip()}")
+                missed.append(entry)
+            elif lines[number] < args.thin:
+                thin.append(f"{entry} ({lines[number]} hits)")
         for (number, block, branch), count in sorted(branches.items()):
+            entry = f"{source}:{number}: branch {block}.{branch}: {text[number - 1].strip()}"
             if not count:
-                missed.append(f"{source}:{number}: branch {block}.{branch}: {text[number - 1].strip()}")
+                missed.append(entry)
+            elif count < args.thin:
+                thin.append(f"{entry} ({count} hits)")
 
     if not line_total or not branch_total:
         sys.exit(f"the coverage file holds no points of {args.sources}")
@@ -91,7 +99,8 @@ def main():
     if args.uncovered:
         with open(args.uncovered, "w") as handle:
             handle.write("\n".join(missed) + "\n")
-        print(f"{len(missed)} uncovered lines and branches in {args.uncovered}")
+            handle.write(f"\nhit fewer than {args.thin} times:\n" + "\n".join(thin) + "\n")
+        print(f"{len(missed)} uncovered and {len(thin)} thinly covered lines and branches in {args.uncovered}")
 
     failed = []
     if line_figure < args.min_lines:

@@ -12,6 +12,7 @@ COVERAGE_MIN_BRANCHES ?= 90
 
 # the bench's runs and those that sign-off makes at both levels
 COVERAGE_SIGNOFF_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(arg[6:] for path in sys.argv[1:] for arg in json.load(open(path))["bench"]["plusargs"] if arg.startswith("+test=")))' designs/lpm_port.json design.json)
+COVERAGE_SIGNOFF_STATUS := $(.SHELLSTATUS)
 COVERAGE_RUNS ?= $(sort $(BENCH_RUNS) $(COVERAGE_SIGNOFF_RUNS))
 COVERAGE_BINARY := $(COVERAGE_DIR)/obj/Vlpm_tb
 
@@ -29,6 +30,7 @@ $(COVERAGE_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
 
 # every run must pass, since coverage from a failing run counts nothing
 coverage: $(COVERAGE_BINARY)
+	@test "$(COVERAGE_SIGNOFF_STATUS)" = 0 || { echo "the sign-off runs could not be read from designs/lpm_port.json and design.json"; exit 1; }
 	@test -n "$(strip $(COVERAGE_RUNS))" || { echo "no runs to measure"; exit 1; }
 	@start=$$(date +%s); rm -rf $(COVERAGE_OUT)/runs $(COVERAGE_OUT)/annotated; mkdir -p $(COVERAGE_OUT)/runs; \
 	printf '%s\n' $(COVERAGE_RUNS) | xargs -P $(COVERAGE_JOBS) -I RUN sh -c \

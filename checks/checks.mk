@@ -177,6 +177,20 @@ $(LPM_FIGURES)/brezno_lpm/stages.passed: $(LEVEL_NETLIST_brezno_lpm) $(STAGE_RES
 CHECK_TOOL_RULES ?= $(LPM_ROOT)/tools/checks.mk
 include $(CHECK_TOOL_RULES)
 
+# every figure of a level, each check run even where an earlier one fails; the top's flat timing
+# comes last, alone
+LEVEL_FIGURES := utilization clock layer_rc correlation stages
+.PHONY: lpm_port-figures brezno_lpm-figures
+lpm_port-figures brezno_lpm-figures:
+	@level=$(@:-figures=); passed=0; failed=0; \
+	for figure in $(LEVEL_FIGURES); do \
+	  if $(MAKE) --no-print-directory $(LPM_FIGURES)/$$level/$$figure.passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	if [ $$level = brezno_lpm ]; then \
+	  if $(MAKE) --no-print-directory flat-timing; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	fi; \
+	echo "$$level figures: $$passed passed, $$failed failed"; test $$failed -eq 0
+
 # each figure's check must refuse its bad cases: check, level, case and the finding it must report
 FIGURE_CASES := \
   utilization:lpm_port:slvt_swapped:SLVT.share \

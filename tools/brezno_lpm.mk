@@ -7,3 +7,8 @@ $(TOP_SYNTH)/brezno_lpm.v: $(TOP_RTL) $(TOP_SOURCES) $(LPM_ROOT)/constraints/bre
 	  tools/synth_brezno_lpm.tcl $(LPM_BUILD)/tech/settings.tcl constraints/brezno_lpm.func.sdc $(TOP_SYNTH) $(TOP_RTL) \
 	  > $(TOP_SYNTH)/synth.log 2>&1 || { tail -30 $(TOP_SYNTH)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack)|FLOW-04[02]' $(TOP_SYNTH)/synth.log
+
+# clock tree of the top: skew bounded so that the registers on port paths stay near the mean arrival
+# that the port budgets count from, the partitions' insertion delay taken from their views; the
+# PHY clocks' trees reach only their partition and are not delayed to match the core clock's
+TOP_CTS_ARGS := -buf_list {$(LPM_CLOCK_BUFFERS)} -max_skew 30 -sink_clustering_enable -repair_clock_nets -no_tree_balance

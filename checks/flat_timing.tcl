@@ -69,18 +69,33 @@ foreach {file path} [list $::env(LPM_TOP_SPEF) {} {*}[concat {*}[lmap partition 
 }
 source $::env(LPM_EDIT)
 
-# every driven net with parasitics
+# every loaded net with parasitics; unused inputs (the flit bits that the partition rewrites) drive
+# nothing and need none
 utl::teeStringBegin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
-set counts [regexp -all -inline {Found (\d+) (unannotated|partially unannotated) drivers} $annotation]
-if {![llength $counts]} {
+set kind ""
+set found {}
+set missing {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+    dict set found $kind $count
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
+    if {$driver eq "" || $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      dict lappend missing $kind $name
+    }
+  }
+}
+if {[dict size $found] != 2} {
   fail "the parasitic annotation report could not be read"
 }
-foreach {line count kind} $counts {
-  if {$count > 0} {
-    fail "$count $kind drivers in $mode at $corner"
-  }
+dict for {kind names} $missing {
+  fail "[llength $names] $kind drivers with loads in $mode at $corner, such as [lindex $names 0]"
 }
 
 set ::clock_tree_built 1

@@ -260,7 +260,7 @@ scan-shift-brezno_lpm:
 scan-shift-cases:
 	@passed=0; failed=0; \
 	for case in $(LPM_ROOT)/tests/cases/scan_shift_*.tcl; do \
-	  name=$$(basename $$case .tcl); out=$(SCAN_DIR)/case_$$name; mkdir -p $$out; \
+	  name=$$(basename $$case .tcl); out=$(SCAN_DIR)/case_$$name; rm -rf $$out; mkdir -p $$out; \
 	  if LPM_EDIT=$$case $(SCAN_SHIFT) $$out $(LPM_PORT_RESULTS)/3_3_place_gp.odb > $$out/case.log 2>&1; then \
 	    echo "$$name: passed, but should fail"; failed=$$((failed + 1)); \
 	  elif grep -q 'SCAN FAIL' $$out/sim.log 2>/dev/null; then \
@@ -304,7 +304,7 @@ reset-x-lpm_port reset-x-brezno_lpm: reset-x-%:
 reset-x-cases:
 	@passed=0; failed=0; \
 	for case in $(LPM_ROOT)/tests/cases/reset_x_*.sed; do \
-	  name=$$(basename $$case .sed); out=$(RESET_DIR)/case_$$name; mkdir -p $$out; \
+	  name=$$(basename $$case .sed); out=$(RESET_DIR)/case_$$name; rm -rf $$out; mkdir -p $$out; \
 	  file=$(LPM_ROOT)/$$(sed -n '1s/^# //p' $$case); \
 	  sed -f $$case $$file > $$out/$$(basename $$file); \
 	  if cmp -s $$file $$out/$$(basename $$file); then \

@@ -23,6 +23,7 @@ module reset_x_tb;
   logic [LINKS*LANES-1:0] lane_relock_done = '0;
 
   // control outputs by clock domain
+  // the payload buses matter only with their valid, and scan_out only in test, so neither is checked
   logic [LINKS-1:0] rx_valid;
   logic [LINKS-1:0] rx_crc_err;
   logic [LINKS*2-1:0] port_state;

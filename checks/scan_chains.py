@@ -200,7 +200,7 @@ class Design:
         bits = bits_of(self.modules[module], pin)
         return bits[position]
 
-    def successors(self, path, net, inverted, seen):
+    def successors(self, path, net, inverted, seen, gates=(0, 0)):
         """Chain elements reached from a net: scan flops, and top-level outputs."""
         module_name = path[-1][0]
         module = self.modules[module_name]
@@ -210,30 +210,32 @@ class Design:
         seen.add(key)
         found = []
         for other in self.aliases[module_name].get(net, []):
-            found += self.successors(path, other, inverted, seen)
+            found += self.successors(path, other, inverted, seen, gates)
         for index, pin, position in self.loads[module_name].get(net, []):
             cell, name, connections = module.instances[index]
             if cell in self.modules:
                 inner = self.port_bit(cell, pin, position)
-                found += self.successors(path + [(cell, name)], inner, inverted, seen)
+                found += self.successors(path + [(cell, name)], inner, inverted, seen, gates)
             elif SCAN_FLOP.match(cell):
-                found.append(("flop", path, index, inverted))
+                found.append(("flop", path, index, inverted, gates))
             else:
                 output = connections.get("Y", [])
                 if len(output) == 1:
-                    found += self.successors(path, output[0], inverted ^ bool(INVERTER.match(cell)), seen)
+                    invert = bool(INVERTER.match(cell))
+                    passed = (gates[0] + (not invert), gates[1] + invert)
+                    found += self.successors(path, output[0], inverted ^ invert, seen, passed)
         port = net.split("[")[0]
         if module.ports.get(port) == "output":
             if len(path) == 1:
                 if port == "scan_out":
-                    found.append(("out", net, inverted))
+                    found.append(("out", net, inverted, gates))
             else:
                 position = bits_of(module, port).index(net)
                 parent_cell, parent_name = path[-2][0], path[-1][1]
                 _cell, _name, connections = self.instance(parent_cell, parent_name)
                 outer = connections.get(port, [])
                 if len(outer) == len(bits_of(module, port)):
-                    found += self.successors(path[:-1], outer[position], inverted, seen)
+                    found += self.successors(path[:-1], outer[position], inverted, seen, gates)
         return found
 
     def trace(self, start):
@@ -241,6 +243,7 @@ class Design:
         net = start
         inverted = False
         flops = []
+        buffers = inverters = 0
         while True:
             found = self.successors(path, net, inverted, set())
             if len(found) != 1:
@@ -248,8 +251,10 @@ class Design:
                 raise ChainError(f"after {len(flops)} flops the chain from {start} reaches {places}")
             item = found[0]
             if item[0] == "out":
-                return flops, item[1], item[2]
-            _, path, index, inverted = item
+                return flops, item[1], item[2], (buffers + item[3][0], inverters + item[3][1])
+            _, path, index, inverted, passed = item
+            buffers += passed[0]
+            inverters += passed[1]
             cell, name, connections = self.modules[path[-1][0]].instances[index]
             instance = ".".join([step for _, step in path[1:]] + [name])
             if instance in self.on_chain:
@@ -310,7 +315,7 @@ def main():
     failed = 0
     for index, start in enumerate(starts):
         try:
-            flops, end, inverted = design.trace(start)
+            flops, end, inverted, (buffers, inverters) = design.trace(start)
         except ChainError as error:
             print(f"chain {index}: FAIL, {error}")
             failed += 1
@@ -321,7 +326,7 @@ def main():
             continue
         lengths.append(len(flops))
         inversions.append(int(inverted))
-        print(f"chain {index}: {len(flops)} flops, {'inverting' if inverted else 'not inverting'}, "
+        print(f"chain {index}: {len(flops)} flops, {buffers} buffers, {inverters} inverters, {'inverting' if inverted else 'not inverting'}, "
               f"{flops[0] if flops else '-'} to {flops[-1] if flops else '-'}")
 
     total = design.scan_flop_count(args.top)

@@ -1,7 +1,8 @@
 # the continuous-integration set, in the order that fails fastest; a step that runs nothing fails
 CI_JOBS ?= 12
 CI_OUT := build/ci
-CI_STEPS := function-lpm_port function-brezno_lpm lpm_port-ci early-lpm_port brezno_lpm-synth early-brezno_lpm
+CI_STEPS := function-lpm_port function-brezno_lpm reset-x coverage lpm_port-ci scan-shift-lpm_port early-lpm_port \
+  brezno_lpm-synth early-brezno_lpm
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 

@@ -31,9 +31,10 @@ proc clock_root {iterm} {
   return ""
 }
 
-# the first stage of a synchronizer must not end a chain
+# the first stage of a synchronizer must not end a chain; the database keeps a bus index's
+# brackets escaped (stage1\[0\]), which the pattern must allow
 proc is_sync_first_stage {inst} {
-  return [regexp {(^|\.)stage1(\[\d+\])?(\$|$)} [$inst getName]]
+  return [regexp {(^|\.)stage1(\\?\[\d+\\?\])?(\$|$)} [$inst getName]]
 }
 
 proc scan_flops {} {

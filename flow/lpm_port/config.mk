@@ -8,6 +8,7 @@ export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(LPM_BUILD)/lpm_port/synth/lpm_port.v
 export SDC_FILE = $(LPM_ROOT)/constraints/lpm_port.func.sdc
 export LPM_SDC_FILE = $(SDC_FILE)
+export LPM_SHIFT_SDC_FILE = $(LPM_ROOT)/constraints/lpm_port.shift.sdc
 export ADDITIONAL_LEFS = $(LPM_SRAM_LEF)
 export ADDITIONAL_LIBS = $(LPM_SRAM_LIB)
 export CORNER = WC

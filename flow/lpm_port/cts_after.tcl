@@ -71,11 +71,8 @@ foreach entry $::sram_clock_pins {
   puts [format "%s/clk on leaf %s of %s, %.1f um from its driver" $name [$best getName] $root [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# port budgets now count from the mean arrival at the registers
-uplevel #0 {
-  set ::clock_tree_built 1
-  source $::env(LPM_SDC_FILE)
-}
+# port budgets now count from the mean arrival at the registers, in both modes
+source $::env(LPM_ROOT)/flow/lpm_port/shift_mode.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max

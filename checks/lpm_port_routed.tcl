@@ -85,6 +85,32 @@ if {$widest > 128} {
   fail "a scan_en net drives $widest loads, so it has no buffer tree"
 }
 
+# no chain ends on a synchronizer's first stage: the flop behind each scan output, through buffers
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set last ""
+  for {set depth 0} {$depth < 16 && $last eq ""} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set last $inst
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {$last eq ""} {
+    fail "no scan flop drives [$bterm getName]"
+  } elseif {[regexp {(^|\.)stage1(\\?\[\d+\\?\])?(\$|$)} [$last getName]]} {
+    fail "[$bterm getName] ends on the synchronizer stage [$last getName]"
+  }
+}
+
 # signal pins on M5 and M6, which the top reaches, supply pins on M6 alone
 foreach bterm [$block getBTerms] {
   set layers {}

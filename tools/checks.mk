@@ -1,6 +1,6 @@
 # flat timing of the top with the partitions' netlists and parasitics, a session for each mode and
 # corner, since with several corners loaded a fast corner takes slow delays
-$(LPM_FIGURES)/flat/%.passed: $(LPM_ROOT)/checks/flat_timing.tcl $(FLAT_INPUTS)
+$(LPM_FIGURES)/flat/%.passed: $(LPM_ROOT)/checks/flat_timing.tcl
 	@mkdir -p $(@D)
 	$(FLAT_TIMING_$*) LPM_EDIT=/dev/null $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/flat_timing.tcl > $(@D)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(flat |FAIL|Error)' $(@D)/$*.log; test $$status -eq 0

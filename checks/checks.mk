@@ -49,7 +49,9 @@ lpm_port-ci:
 	echo "lpm_port-ci: $$(( $$(date +%s) - start )) s"
 
 # figures that sign-off does not measure, on each level's routed layout; another layout or output
-# folder can be given on the command line, e.g. LPM_PORT_LAYOUT=.../3_place.def
+# folder can be given on the command line, e.g. LPM_PORT_LAYOUT=.../3_place.def. The checks take
+# the layouts, netlists and databases as they stand and never name them as prerequisites, so that
+# a check cannot start the flow that makes them
 LPM_FIGURES ?= $(LPM_BUILD)/figures
 LPM_PORT_LAYOUT ?= $(LPM_BUILD)/lpm_port/final/lpm_port.def
 TOP_LAYOUT ?= $(LPM_BUILD)/brezno_lpm/final/brezno_lpm.def
@@ -68,9 +70,6 @@ $(LPM_FIGURES)/%/utilization.passed: $(LPM_ROOT)/checks/utilization.tcl
 	  status=$$?; grep -E '^(utilization|channel|slvt_share|FAIL|Error)' $(@D)/utilization.log; test $$status -eq 0
 	touch $@
 
-$(LPM_FIGURES)/lpm_port/utilization.passed: $(LPM_PORT_LAYOUT)
-$(LPM_FIGURES)/brezno_lpm/utilization.passed: $(TOP_LAYOUT)
-
 # each level's routed netlist and parasitics by corner, from its sign-off output; the flow's final
 # netlist and parasitics can stand in on the command line
 LPM_PORT_SIGNOFF ?= $(LPM_BUILD)/signoff_lpm_port
@@ -84,7 +83,6 @@ CORNER_LIBS_FF = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt
 
 # flat timing of the top with the partitions' netlists linked under it and their parasitics read
 # by instance
-FLAT_INPUTS = $(LEVEL_NETLIST_lpm_port) $(LEVEL_NETLIST_brezno_lpm)
 FLAT_SDC_func = $(LPM_ROOT)/constraints/brezno_lpm.func_flat.sdc
 FLAT_SDC_shift = $(LPM_ROOT)/constraints/brezno_lpm.shift.sdc
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -97,7 +95,7 @@ $(foreach session,$(FLAT_SESSIONS),$(eval FLAT_TIMING_$(session) = LPM_MODE=$(wo
 # the flat sessions run one after another, each alone on the machine
 .PHONY: flat-timing
 flat-timing:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; rm -f $(LPM_FIGURES)/flat/*.passed; \
 	for session in $(FLAT_SESSIONS); do \
 	  if $(MAKE) --no-print-directory $(LPM_FIGURES)/flat/$$session.passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
@@ -113,8 +111,6 @@ CLOCK_CHECK_lpm_port = $(CLOCK_BUDGETS) LPM_DESIGN=lpm_port LPM_LIBS="$(CORNER_L
   LPM_SPEF=$(LEVEL_PARASITICS_lpm_port)/SS.spef LPM_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc
 CLOCK_CHECK_brezno_lpm = $(CLOCK_BUDGETS) LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TOP_PARTITION_LIB)" \
   LPM_NETLIST=$(LEVEL_NETLIST_brezno_lpm) LPM_SPEF=$(LEVEL_PARASITICS_brezno_lpm)/SS.spef LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc
-$(LPM_FIGURES)/lpm_port/clock.passed: $(LEVEL_NETLIST_lpm_port)
-$(LPM_FIGURES)/brezno_lpm/clock.passed: $(LEVEL_NETLIST_brezno_lpm)
 
 # per-layer resistance and capacitance of the flow against a fit to the kit's extraction of each
 # routed level; 5% as for the path delays that they feed, and a layer needs 100 um of signal wire
@@ -134,9 +130,6 @@ $(LPM_FIGURES)/%/layer_rc.passed: $(LPM_FIGURES)/%/rcx.spef $(LPM_ROOT)/checks/l
 	  --write $(@D)/layer_rc.tcl > $(@D)/layer_rc.log; status=$$?; cat $(@D)/layer_rc.log; test $$status -eq 0
 	touch $@
 
-$(LPM_FIGURES)/lpm_port/rcx.spef: $(LPM_PORT_LAYOUT)
-$(LPM_FIGURES)/brezno_lpm/rcx.spef: $(TOP_LAYOUT)
-
 .PHONY: figure-case-layer_rc
 figure-case-layer_rc: $(LPM_FIGURES)/$(CASE_LEVEL)/rcx.spef
 	$(LAYER_RC_CHECK) --def $(FIGURE_LAYOUT_$(CASE_LEVEL)) --spef $< --flow-rc $(FLOW_RC_$(CASE_LEVEL)) $(CASE_EDIT) \
@@ -152,8 +145,6 @@ CORRELATION_brezno_lpm = LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TOP
 CORRELATION_CHECK = $(CORRELATION_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
   LPM_ODB=$(GLOBAL_ROUTE_DATABASE_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_PATH_COUNT=200 LPM_TOLERANCE=0.05 \
   LPM_PATHS=$(LPM_FIGURES)/$(1)/paths.tsv
-$(LPM_FIGURES)/lpm_port/correlation.passed: $(LEVEL_NETLIST_lpm_port) $(GLOBAL_ROUTE_DATABASE_lpm_port)
-$(LPM_FIGURES)/brezno_lpm/correlation.passed: $(LEVEL_NETLIST_brezno_lpm) $(GLOBAL_ROUTE_DATABASE_brezno_lpm)
 
 # setup slack of each level after placement, the tree and global route, against what it loses by the
 # routed design; each stage's margin is the one that the flow's repair aims at there, read from its
@@ -170,8 +161,6 @@ STAGE_RESULTS_brezno_lpm ?= $(TOP_RESULTS)
 STAGE_CHECK = $(CORRELATION_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
   LPM_FLOW_RESULTS=$(STAGE_RESULTS_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_MARGINS="$(STAGE_MARGINS_$(1))" \
   LPM_RESULTS=$(LPM_FIGURES)/$(1)
-$(LPM_FIGURES)/lpm_port/stages.passed: $(LEVEL_NETLIST_lpm_port) $(STAGE_RESULTS_lpm_port)/5_1_grt.odb
-$(LPM_FIGURES)/brezno_lpm/stages.passed: $(LEVEL_NETLIST_brezno_lpm) $(STAGE_RESULTS_brezno_lpm)/5_1_grt.odb
 
 # rules that name the tools
 CHECK_TOOL_RULES ?= $(LPM_ROOT)/tools/checks.mk
@@ -183,6 +172,7 @@ LEVEL_FIGURES := utilization clock layer_rc correlation stages
 .PHONY: lpm_port-figures brezno_lpm-figures
 lpm_port-figures brezno_lpm-figures:
 	@level=$(@:-figures=); passed=0; failed=0; \
+	rm -f $(LPM_FIGURES)/$$level/*.passed $(LPM_FIGURES)/$$level/rcx.spef; \
 	for figure in $(LEVEL_FIGURES); do \
 	  if $(MAKE) --no-print-directory $(LPM_FIGURES)/$$level/$$figure.passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \

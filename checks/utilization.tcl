@@ -13,9 +13,9 @@ set block [ord::get_db_block]
 set design [$block getName]
 set core [$block getCoreArea]
 
-# the core is sized for 56% on the row and site grid, whose steps move the figure by under 0.2
-# points; a point either way is about 175 um2 of core, some 1,100 cells, the most that repair and
-# hold buffering may add or take before the outline needs a new size
+# a point either way: the core lands on the row and site grid, whose steps move the figure by under
+# 0.2 points, and a point (about 175 um2, some 1,100 cells of 0.15 um2) leaves room for the spread of
+# repair between runs; beyond it the outline no longer fits the netlist
 set utilization_target [expr {$::env(LPM_UTILIZATION) / 100.0}]
 set utilization_tolerance 0.01
 

@@ -91,8 +91,7 @@ foreach row $rows {
   }
   set from [pin_or_port $start]
   set to [pin_or_port $end]
-  set path [lindex [find_timing_paths -path_delay max -from $from -to $to] 0]
-  if {$from eq "" || $to eq "" || $path eq ""} {
+  if {$from eq "" || $to eq "" || [catch {lindex [find_timing_paths -path_delay max -from $from -to $to] 0} path] || $path eq ""} {
     fail "no path from $start to $end in the global-route database"
     continue
   }

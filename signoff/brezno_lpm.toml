@@ -13,9 +13,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "lpm_port"
-lef = "build/lpm_port/views/lpm_port.lef"
+lef = "build/lpm_port/final/lpm_port.lef"
 gds = "build/lpm_port/final/lpm_port.gds"
-lib = { slow = "build/lpm_port/views/lpm_port_slow.lib", fast = "build/lpm_port/views/lpm_port_fast.lib", typical = "build/lpm_port/views/lpm_port_typical.lib" }
+lib = { slow = "build/lpm_port/final/lpm_port_slow.lib", fast = "build/lpm_port/final/lpm_port_fast.lib", typical = "build/lpm_port/final/lpm_port_typical.lib" }
 
 [[mode]]
 name = "func"

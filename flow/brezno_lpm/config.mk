@@ -12,13 +12,14 @@ export ADDITIONAL_LEFS = $(TOP_PARTITION_LEF)
 export ADDITIONAL_LIBS = $(TOP_PARTITION_LIB)
 export CORNER = WC
 export ASAP7_USE_VT = $(LPM_FREE_VTS)
-export NUM_CORES = 4
+export NUM_CORES = 6
 export OR_SEED = 1
 
 # floorplan: strip outline from the partition's size, partitions in a row on the south edge
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export STRIP_EDGE_UM = 5.94
 export PARTITION_CHANNEL_UM = 12
+export CENTRE_GAP_UM = 86.4
 export STRAP_PITCH_UM = 5.4
 export PARTITION_TOP_LAYER = $(LPM_PORT_MAX_LAYER)
 export SOUTH_BAND_UM = 8.64
@@ -29,15 +30,14 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
-export CENTRE_REGION_UM = 160
 export PORT_STRIP_UM = 4.32
 export MACRO_PLACE_HALO = 1.08 1.08
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/channels.tcl
 
 # power grid up to M9, fed from bumps
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export BUMP_PITCH_UM = 50
 export BUMP_PAD_UM = 16
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # pins, placed after the grid so that they keep off its M5 straps
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
@@ -53,18 +53,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export TOP_SCAN_MAX_FLOPS = 1000
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_regions.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export TOP_PLACE_MARGIN = 40
 
-# clock tree, built for the first global route only, so without the repair behind it
-export CTS_BUF_LIST = $(LPM_CLOCK_BUFFERS)
-export SKIP_CTS_REPAIR_TIMING = 1
-
-# global route, judged before any repair there, and finished with its overflow so that the
-# congestion can be measured
-export SKIP_INCREMENTAL_REPAIR = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# clock tree, routing and finishing
+include $(TOP_FLOW_DIR)/route.mk

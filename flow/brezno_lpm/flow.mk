@@ -3,6 +3,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../flow.mk)
 endif
 
 TOP_BUILD := $(LPM_BUILD)/brezno_lpm
+TOP_THREADS := 6
 TOP_FLOW_DIR := $(LPM_ROOT)/flow/brezno_lpm
 
 # top sources: every module but the partition's body, which stands as a black box
@@ -10,32 +11,42 @@ TOP_RTL ?= $(LPM_ROOT)/rtl/lpm_pkg.sv $(filter-out %/lpm_pkg.sv,$(wildcard $(LPM
 TOP_SOURCES := $(TOP_BUILD)/sources.txt
 $(shell mkdir -p $(TOP_BUILD) && echo $(TOP_RTL) | cmp -s - $(TOP_SOURCES) || echo $(TOP_RTL) > $(TOP_SOURCES))
 
-# partition views: the partition's own once written, else stand-ins from its newest database;
-# these follow the partition only on make brezno_lpm-views, so that the top never reruns its flow
-ifneq ($(wildcard $(LPM_BUILD)/lpm_port/views/lpm_port.lef),)
-TOP_PARTITION_LEF := $(LPM_BUILD)/lpm_port/views/lpm_port.lef
-TOP_PARTITION_LIB := $(LPM_BUILD)/lpm_port/views/lpm_port_slow.lib
-else
-TOP_PARTITION_LEF := $(TOP_BUILD)/partition/lpm_port.lef
-TOP_PARTITION_LIB := $(TOP_BUILD)/partition/lpm_port_slow.lib
-$(TOP_PARTITION_LIB): $(TOP_PARTITION_LEF)
-$(TOP_PARTITION_LEF): $(TOP_FLOW_DIR)/partition_views.tcl
+# partition views: copies of the partition's final views once they are written, else stand-ins from
+# its newest database; they follow the partition only on make brezno_lpm-views, so that the top
+# never reruns the partition's flow nor its own on every new partition
+TOP_PARTITION_VIEWS := $(TOP_BUILD)/partition
+TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/lpm_port.lef
+TOP_PARTITION_LIB := $(TOP_PARTITION_VIEWS)/lpm_port_slow.lib
+TOP_PARTITION_FAST_LIB := $(TOP_PARTITION_VIEWS)/lpm_port_fast.lib
+TOP_PARTITION_GDS := $(wildcard $(TOP_PARTITION_VIEWS)/lpm_port.gds)
+$(TOP_PARTITION_LEF):
 	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/flow.mk brezno_lpm-views
-endif
+$(TOP_PARTITION_LIB) $(TOP_PARTITION_FAST_LIB): $(TOP_PARTITION_LEF)
 
 .PHONY: brezno_lpm-views
 brezno_lpm-views:
-	@mkdir -p $(TOP_BUILD)/partition
-	@database=; for stage in 3_place 3_3_place_gp 2_floorplan; do \
+	@mkdir -p $(TOP_PARTITION_VIEWS)
+	@if test -f $(LPM_BUILD)/lpm_port/final/lpm_port.gds; then \
+	  echo "partition views from $(LPM_BUILD)/lpm_port/final"; \
+	  for view in lpm_port.lef lpm_port_slow.lib lpm_port_fast.lib lpm_port_typical.lib lpm_port.gds; do \
+	    cmp -s $(LPM_BUILD)/lpm_port/final/$$view $(TOP_PARTITION_VIEWS)/$$view || cp $(LPM_BUILD)/lpm_port/final/$$view $(TOP_PARTITION_VIEWS)/ || exit 1; \
+	  done; \
+	  exit 0; \
+	fi; \
+	database=; for stage in 3_place 3_3_place_gp 2_floorplan; do \
 	  test -z "$$database" -a -f $(LPM_PORT_RESULTS)/$$stage.odb && database=$(LPM_PORT_RESULTS)/$$stage.odb; \
 	done; \
 	test -n "$$database" || { echo "no partition database yet: make lpm_port-place first"; exit 1; }; \
-	echo "partition views from $$database"; \
-	PARTITION_ODB=$$database PARTITION_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc PARTITION_VIEWS=$(TOP_BUILD)/partition LPM_TIMING_VIEW=1 \
-	  PARTITION_LIBS="$(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(LPM_SRAM_LIB)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(PNR_EXE) -no_splash -exit -threads $(THREADS) $(TOP_FLOW_DIR)/partition_views.tcl > $(TOP_BUILD)/partition/views.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/partition/views.log; exit 1; }
-export TOP_PARTITION_LEF TOP_PARTITION_LIB
+	echo "partition stand-in views from $$database"; \
+	for corner in slow fast; do \
+	  libs="$(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS))"; \
+	  test $$corner = fast && libs="$(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_FF))"; \
+	  PARTITION_ODB=$$database PARTITION_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) \
+	    LPM_TIMING_VIEW=1 PARTITION_CORNER=$$corner PARTITION_LIBS="$$libs $(LPM_SRAM_LIB)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(PNR_EXE) -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/partition_views.tcl > $(TOP_PARTITION_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_PARTITION_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+export TOP_PARTITION_LEF TOP_PARTITION_LIB TOP_PARTITION_FAST_LIB TOP_PARTITION_GDS
 
 include $(LPM_ROOT)/tools/brezno_lpm.mk
 
@@ -49,7 +60,7 @@ TOP_REPORTS := $(TOP_BUILD)/reports/$(TOP_VARIANT)
 TOP_FLOW = $(MAKE) --no-print-directory -C $(LPM_ROOT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=$(TOP_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(LPM_FREE_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
-  LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(THREADS)
+  LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(TOP_THREADS)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/brezno_lpm.v $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(TOP_CONFIG) $(TOP_PARTITION_LEF)
 	@mkdir -p $(TOP_RESULTS)
@@ -57,7 +68,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/brezno_lpm.v $(LPM_ROOT)/constraints/br
 	cp $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(addprefix $(TOP_FLOW_DIR)/,die.tcl partitions.tcl regions.tcl pdn.tcl post_pdn.tcl pins.tcl bumps.tcl) $(addprefix $(LPM_ROOT)/flow/,scan_swap.tcl scan_common.tcl)
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(addprefix $(TOP_FLOW_DIR)/,die.tcl strip.tcl partitions.tcl regions.tcl channels.tcl pdn.tcl post_pdn.tcl pins.tcl bumps.tcl clock_muxes.tcl) $(addprefix $(LPM_ROOT)/flow/,scan_swap.tcl scan_common.tcl)
 	$(TOP_FLOW) do-floorplan
 
 $(TOP_RESULTS)/3_2_place_iop.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_DIR)/scan_stitch.tcl
@@ -69,11 +80,38 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(TOP_FLOW_DIR
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW_DIR)/place_repair.tcl
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb
-	$(TOP_FLOW) do-cts
+# from the tree on, both corners and one target a stage, each restarting from the stage before it
+TOP_LATE_FLOW = $(TOP_FLOW) TOP_LATE_STAGES=1 CTS_ARGS='$(TOP_CTS_ARGS)'
+TOP_ROUTE_SETTINGS := $(TOP_FLOW_DIR)/route.mk
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_FLOW) do-5_1_grt
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(TOP_FLOW_DIR)/post_cts.tcl \
+  $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc $(TOP_PARTITION_FAST_LIB)
+	$(TOP_LATE_FLOW) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/route_layers.tcl
+	$(TOP_LATE_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_LATE_FLOW) do-5_2_route
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_LATE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/layer_rc.tcl $(TOP_FLOW_DIR)/final_timing.tcl
+	$(TOP_LATE_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_PARTITION_GDS)
+	$(TOP_LATE_FLOW) do-gds
+
+# the layout for sign-off, as DEF, and its GDS merged with the partitions'
+TOP_FINAL := $(TOP_BUILD)/final
+$(TOP_FINAL)/brezno_lpm.def: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_FINAL)/brezno_lpm.gds: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_FINAL)
+	cp $< $@
 
 # feed points for the sign-off drop analysis, as its power.sources
 $(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb
@@ -84,14 +122,14 @@ $(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/repo
 	@mkdir -p $(TOP_REPORTS)
 	LAYOUT_ODB=$< TOP_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  TOP_LIBS="$(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)" \
-	  $(PNR_EXE) -no_splash -exit -threads $(THREADS) $(TOP_FLOW_DIR)/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	  $(PNR_EXE) -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^read\|generated-by' $@.log > $@
 	sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'
 
 $(TOP_REPORTS)/band.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/band_blockages.tcl $(TOP_FLOW_DIR)/band_usage.py
 	@mkdir -p $(TOP_REPORTS)
 	LAYOUT_ODB=$< BLOCKAGES=$(TOP_REPORTS)/blockages.txt \
-	  $(PNR_EXE) -no_splash -exit -threads $(THREADS) $(TOP_FLOW_DIR)/band_blockages.tcl > $(TOP_REPORTS)/blockages.log 2>&1 \
+	  $(PNR_EXE) -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/band_blockages.tcl > $(TOP_REPORTS)/blockages.log 2>&1 \
 	  || { tail -20 $(TOP_REPORTS)/blockages.log; exit 1; }
 	python3 $(TOP_FLOW_DIR)/band_usage.py --guides $(TOP_RESULTS)/route.guide --blockages $(TOP_REPORTS)/blockages.txt \
 	  --picture $(TOP_REPORTS)/congestion.png > $@
@@ -104,9 +142,16 @@ $(TOP_REPORTS)/placed.png: $(TOP_RESULTS)/3_place.def $(TOP_FLOW_DIR)/picture.tc
 	@mkdir -p $(TOP_REPORTS)
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ PICTURE_UM_PER_PIXEL=0.5 $(TOP_PICTURE) > $@.log 2>&1 || { tail $@.log; exit 1; }
 
-.PHONY: brezno_lpm-synth brezno_lpm-floorplan brezno_lpm-place brezno_lpm-grt brezno_lpm-reports
+$(TOP_REPORTS)/routed.png: $(TOP_FINAL)/brezno_lpm.def $(TOP_FLOW_DIR)/picture.tcl
+	@mkdir -p $(TOP_REPORTS)
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ PICTURE_UM_PER_PIXEL=0.5 $(TOP_PICTURE) > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+.PHONY: brezno_lpm-synth brezno_lpm-floorplan brezno_lpm-place brezno_lpm-cts brezno_lpm-grt brezno_lpm-route brezno_lpm-final brezno_lpm-reports
 brezno_lpm-synth: $(TOP_SYNTH)/brezno_lpm.v
 brezno_lpm-floorplan: $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/power_sources.toml
 brezno_lpm-place: $(TOP_RESULTS)/3_place.def
+brezno_lpm-cts: $(TOP_RESULTS)/4_cts.odb
 brezno_lpm-grt: $(TOP_RESULTS)/5_1_grt.odb
+brezno_lpm-route: $(TOP_RESULTS)/5_route.odb
+brezno_lpm-final: $(TOP_FINAL)/brezno_lpm.def $(TOP_FINAL)/brezno_lpm.gds $(TOP_BUILD)/power_sources.toml $(TOP_REPORTS)/routed.png
 brezno_lpm-reports: $(TOP_REPORTS)/place_timing.txt $(TOP_REPORTS)/placed.png $(TOP_REPORTS)/band.txt

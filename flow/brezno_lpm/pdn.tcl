@@ -19,6 +19,19 @@ set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 set m9_offset [format %.3f [expr {fmod($centre_x, $mesh_pitch)}]]
 set m8_offset [format %.3f [expr {fmod($centre_y, $mesh_pitch)}]]
 
+# the mesh starts with a ground strap where the first power strap would leave the edge bumps
+# of ground without one
+set m9_first POWER
+set m8_first POWER
+if {$m9_offset >= $mesh_pitch / 2} {
+  set m9_first GROUND
+  set m9_offset [format %.3f [expr {$m9_offset - $mesh_pitch / 2}]]
+}
+if {$m8_offset >= $mesh_pitch / 2} {
+  set m8_first GROUND
+  set m8_offset [format %.3f [expr {$m8_offset - $mesh_pitch / 2}]]
+}
+
 # M6 straps continue the partitions' own M6 straps across the channels, so that the partitions'
 # M6 signal pins, which sit between those, stay clear of the top's
 set partition [lindex [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] \
@@ -63,8 +76,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $strap_pitch -offset $m6_offset -starts_with $m6_first
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset -starts_with $m8_first
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m9_offset -starts_with $m9_first
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

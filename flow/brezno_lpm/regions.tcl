@@ -40,12 +40,17 @@ proc add_members {group prefixes} {
   }
 }
 
-# flow table, arbiter and configuration decoder straddle the centre of the strip
+# flow table, arbiter and configuration decoder fill the gap between the two middle partitions
+# and the band above it, as one box: the placer keeps a region of several boxes only to their
+# bounding box, which would reach over the partitions
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set half_width [expr {round($::env(CENTRE_REGION_UM) * $dbu / 2)}]
-set centre_west [expr {$centre - $half_width}]
-set centre_east [expr {$centre + $half_width}]
-set group [make_group centre $centre_west $centre_east $band_bottom $band_top]
+set centre_west [expr {[[[$block findInst [lindex $partitions 2]] getBBox] xMax] + $halo}]
+set centre_east [expr {[[[$block findInst [lindex $partitions 3]] getBBox] xMin] - $halo}]
+set gap_bottom [[[$block findInst [lindex $partitions 2]] getBBox] yMin]
+if {$centre_east - $centre_west < 40 * $dbu} {
+  error "the gap between the middle partitions is [expr {($centre_east - $centre_west) / $dbu}] um, too narrow for the centre units"
+}
+set group [make_group centre $centre_west $centre_east $gap_bottom $band_top]
 add_members $group {u_flow_table. u_arbiter. u_config_decoder.}
 
 # columns run from channel centre to channel centre, the two middle ones up to the centre region
@@ -66,6 +71,23 @@ for {set port 0} {$port < [llength $partitions]} {incr port} {
   set group [make_group column_$port $column_west $column_east $band_bottom $band_top]
   add_members $group [list "g_stream\\\[$port\\\].u_column." "u_crossbar.g_column\\\[$port\\\]."]
   set west $east
+}
+
+# gates that drive a partition's pins join the column above it, where their far input arrives
+foreach name $partitions {
+  set group [$block findGroup column_[lsearch $partitions $name]]
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] && [$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE"} {
+        $group addInst $inst
+      }
+    }
+  }
 }
 
 # the placer keeps cells of no group out of every group's area, so the logic between units joins

@@ -1,0 +1,37 @@
+# corners from the tree on: setup repaired at the slow one and hold at both, the partitions'
+# views at each; placement is judged at the slow corner alone
+ifeq ($(TOP_LATE_STAGES),1)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)
+export FAST_LIB_FILES = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_FF)) $(TOP_PARTITION_FAST_LIB)
+endif
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# clock tree, repaired once the constraints have been read again against it; the tree builder's
+# own settings are in tools/brezno_lpm.mk
+export CTS_BUF_LIST = $(LPM_CLOCK_BUFFERS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_SDC = $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc
+
+# global route; a trial that only measures the congestion finishes with its overflow
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+TOP_ALLOW_CONGESTION ?= 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  $(if $(filter 1,$(TOP_ALLOW_CONGESTION)),-allow_congestion)
+
+# antennas mended after global and after detailed route
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# final report and GDS, with the partitions' own GDS once it is written
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_timing.tcl
+ifneq ($(TOP_PARTITION_GDS),)
+export ADDITIONAL_GDS = $(TOP_PARTITION_GDS)
+else
+export GDS_ALLOW_EMPTY = lpm_port
+endif

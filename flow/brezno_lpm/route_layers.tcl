@@ -1,0 +1,2 @@
+# track reduction of each layer for global routing
+set_global_routing_layer_adjustment M2-M7 0.25

@@ -62,3 +62,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# the specification ignores writes to bits beyond a field, and the widest field has 20 bits
+[[allow]]
+what = "unread_input"
+names = ["host_cfg_data[20]", "host_cfg_data[21]", "host_cfg_data[22]", "host_cfg_data[23]", "host_cfg_data[24]", "host_cfg_data[25]", "host_cfg_data[26]", "host_cfg_data[27]", "host_cfg_data[28]", "host_cfg_data[29]", "host_cfg_data[30]", "host_cfg_data[31]"]
+reason = "configuration registers are at most 20 bits wide, and a write to bits beyond a field has no effect"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "phy_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_core_link_reset_sync.stage1", "u_core_link_reset_sync.stage2", "u_core_phy_reset_sync.stage1", "u_core_phy_reset_sync.stage2", "u_phy_reset_sync.stage1", "u_phy_reset_sync.stage2", "u_phy_link_reset_sync.stage1", "u_phy_link_reset_sync.stage2"]
+reason = "each reset asserts asynchronously into the reset synchronizers of both domains and releases through their two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+reason = "in func the synchronizers' scan bypass muxes, with scan_mode held at 0, pass only the synchronized reset on; synthesis built each mux with a consensus term (OA222), so the raw pin still meets the synchronous resets in the netlist, though they do not depend on it, as the equivalence with the RTL proves"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_power_ctrl.pd_request", "u_power_ctrl.u_pd_sync.stage2", "u_power_ctrl.closing", "u_lane_tx.marker_sent", "u_lane_rx.lanes_up"]
+reason = "Gray-coded FIFO pointers and single-bit flags, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_entry[*].word", "u_rx_fifo.g_entry[*].word"]
+reason = "a FIFO entry is read in the other domain only once the synchronized write pointer has passed it"

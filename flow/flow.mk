@@ -105,8 +105,9 @@ LPM_PORT_PICTURE = QT_QPA_PLATFORM=offscreen LPM_PICTURE=$@ LPM_DEF=$< \
 $(LPM_BUILD)/lpm_port/placed.png: $(LPM_PORT_RESULTS)/3_place.def $(LPM_ROOT)/flow/picture.tcl
 	$(LPM_PORT_PICTURE)
 
+# the routed picture at half the detail, since its wires would make a large file
 $(LPM_BUILD)/lpm_port/routed.png: $(LPM_PORT_FINAL)/lpm_port.def $(LPM_ROOT)/flow/picture.tcl
-	$(LPM_PORT_PICTURE)
+	LPM_PICTURE_RESOLUTION=0.5 $(LPM_PORT_PICTURE)
 
 .PHONY: lpm_port-picture lpm_port-routed-picture
 lpm_port-picture: $(LPM_BUILD)/lpm_port/placed.png

@@ -4,4 +4,5 @@ foreach lef $::env(LPM_LEFS) {
 read_def $::env(LPM_DEF)
 
 # the display controls work only in the GUI, so the supply nets are hidden through save_image itself
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LPM_PICTURE)
+set resolution [expr {[info exists ::env(LPM_PICTURE_RESOLUTION)] ? $::env(LPM_PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LPM_PICTURE)

@@ -44,7 +44,8 @@ if {[llength $failures]} {
   finish
 }
 
-# parasitics: the top's own nets, then each partition's at its place in the hierarchy
+# parasitics: the top's own nets, then each partition's at its place in the hierarchy; the names
+# are read with / between levels, so a file that divides them otherwise is refused
 proc spef_divider {file} {
   set handle [open $file]
   while {[gets $handle line] >= 0} {
@@ -56,16 +57,17 @@ proc spef_divider {file} {
   close $handle
   return ""
 }
-foreach {file path} [list $::env(LPM_TOP_SPEF) {} {*}[concat {*}[lmap partition $partitions {list $::env(LPM_PORT_SPEF) [get_full_name $partition]}]]] {
+foreach file [list $::env(LPM_TOP_SPEF) $::env(LPM_PORT_SPEF)] {
   if {[spef_divider $file] ne "/"} {
     fail "$file does not divide its names by /"
-    continue
   }
-  if {$path eq ""} {
-    read_spef $file
-  } else {
-    read_spef -path $path $file
-  }
+}
+if {[llength $failures]} {
+  finish
+}
+read_spef $::env(LPM_TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $::env(LPM_PORT_SPEF)
 }
 source $::env(LPM_EDIT)
 

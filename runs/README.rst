@@ -105,3 +105,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - not run
      - not run
      - 13,961
+   * - brezno_lpm_r06_centre_gap
+     - top
+     - global route
+     - -34
+     - -559
+     - -579
+     - 226
+     - not run
+     - 13,057

@@ -11,8 +11,15 @@ include $(LPM_BUILD)/tech/settings.mk
 .PHONY: tech
 tech: $(LPM_BUILD)/tech/settings.mk
 
-# partition sources as the design file lists them; LPM_PORT_RTL may name another body for a trial
-LPM_PORT_RTL ?= $(addprefix $(LPM_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LPM_ROOT)/designs/lpm_port.json))
+# partition sources as the design file lists them, taken from a commit (LPM_PORT_REV) so that edits
+# in progress in the working tree stay out of the layout; each file is copied out only when its
+# content changes. LPM_PORT_RTL may name another body for a trial.
+LPM_PORT_REV ?= HEAD
+LPM_PORT_RTL_DIR := $(LPM_BUILD)/lpm_port/rtl
+LPM_PORT_FILES := $(shell cd $(LPM_ROOT) && git show $(LPM_PORT_REV):designs/lpm_port.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+$(foreach file,$(LPM_PORT_FILES),$(shell mkdir -p $(LPM_PORT_RTL_DIR) && cd $(LPM_ROOT) && { git show $(LPM_PORT_REV):$(file) | cmp -s - $(LPM_PORT_RTL_DIR)/$(notdir $(file)) || git show $(LPM_PORT_REV):$(file) > $(LPM_PORT_RTL_DIR)/$(notdir $(file)); }))
+$(shell cd $(LPM_ROOT) && git log -1 --format='%h %s' $(LPM_PORT_REV) -- $(LPM_PORT_FILES) designs/lpm_port.json | cmp -s - $(LPM_PORT_RTL_DIR)/commit || git log -1 --format='%h %s' $(LPM_PORT_REV) -- $(LPM_PORT_FILES) designs/lpm_port.json > $(LPM_PORT_RTL_DIR)/commit)
+LPM_PORT_RTL ?= $(addprefix $(LPM_PORT_RTL_DIR)/,$(notdir $(LPM_PORT_FILES)))
 
 # the sources' names and checksums stand in a file that is rewritten only when they change, so
 # synthesis reruns on new content and not on a checkout that only touches the dates

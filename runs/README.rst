@@ -60,6 +60,24 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 0.0991
      - not run
      - 3,915
+   * - lpm_port_r06_first_route
+     - partition
+     - whole sign-off
+     - +33
+     - 0
+     - -2.5 (shift, fast)
+     - 1
+     - 43
+     - 4,772
+   * - lpm_port_r07_shift_hold_m2_rails
+     - partition
+     - sign-off of timing, crossings, drop and DRC
+     - +27
+     - 0
+     - +5.1 (shift, fast)
+     - 5
+     - 0
+     - 4,790
    * - brezno_lpm_r01_guides
      - top
      - detailed placement

@@ -8,3 +8,4 @@ include flow/brezno_lpm/flow.mk
 include checks/checks.mk
 include model/model.mk
 include ci.mk
+include signoff.mk

@@ -132,3 +132,39 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 226
      - not run
      - 13,057
+   * - brezno_lpm_r07_clock_muxes
+     - top
+     - global route
+     - -190
+     - -6,860
+     - -210
+     - 66
+     - not run
+     - 12,945
+   * - brezno_lpm_r08_limited_vt
+     - top
+     - clock tree
+     - -166
+     - -5,069
+     - not reached
+     - not run
+     - not run
+     - 12,827
+   * - brezno_lpm_r09_arbiter_region
+     - top
+     - global route
+     - -134
+     - -5,762
+     - +8.5
+     - 16,051
+     - not run
+     - not kept
+   * - brezno_lpm_r10_lane_hold
+     - top
+     - global route
+     - -116
+     - -4,605
+     - -247.6
+     - 34
+     - not run
+     - not kept

@@ -11,7 +11,7 @@ export SDC_FILE = $(LPM_ROOT)/constraints/brezno_lpm.func.sdc
 export ADDITIONAL_LEFS = $(TOP_PARTITION_LEF)
 export ADDITIONAL_LIBS = $(TOP_PARTITION_LIB)
 export CORNER = WC
-export ASAP7_USE_VT = $(LPM_FREE_VTS)
+export ASAP7_USE_VT = $(TOP_VTS)
 export NUM_CORES = 6
 export OR_SEED = 1
 
@@ -30,6 +30,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export TOP_BRANCH_BUFFER = BUFx4f_ASAP7_75t_R
 export PORT_STRIP_UM = 4.32
 export MACRO_PLACE_HALO = 1.08 1.08
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/channels.tcl

@@ -4,6 +4,11 @@ endif
 
 TOP_BUILD := $(LPM_BUILD)/brezno_lpm
 TOP_THREADS := 6
+
+# threshold flavours: synthesis maps to the free ones, and the layout's repair may also take the
+# limited one, for the logic-deep paths of the arbiter and the flow table's reads
+export TOP_VTS := $(LPM_FREE_VTS) $(LPM_LIMITED_VTS)
+TOP_VT_TAGS := $(patsubst %VT,%,$(TOP_VTS))
 TOP_FLOW_DIR := $(LPM_ROOT)/flow/brezno_lpm
 
 # top sources: every module but the partition's body, which stands as a black box
@@ -59,7 +64,7 @@ TOP_LOGS := $(TOP_BUILD)/orfs/logs/asap7/brezno_lpm/$(TOP_VARIANT)
 TOP_REPORTS := $(TOP_BUILD)/reports/$(TOP_VARIANT)
 TOP_FLOW = $(MAKE) --no-print-directory -C $(LPM_ROOT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs FLOW_VARIANT=$(TOP_VARIANT) \
-  OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(LPM_FREE_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
+  OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(TOP_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
   LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(TOP_THREADS)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/brezno_lpm.v $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(TOP_CONFIG) $(TOP_PARTITION_LEF)
@@ -121,7 +126,7 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/report_timing.tcl
 	@mkdir -p $(TOP_REPORTS)
 	LAYOUT_ODB=$< TOP_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  TOP_LIBS="$(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)" \
+	  TOP_LIBS="$(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)" \
 	  $(PNR_EXE) -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^read\|generated-by' $@.log > $@
 	sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'

@@ -18,42 +18,57 @@ set west_box [[$block findInst [lindex $partitions 2]] getBBox]
 set east_box [[$block findInst [lindex $partitions 3]] getBBox]
 set boxes [list [odb::Rect [$core xMin] [$west_box yMin] [$west_box xMax] [$west_box yMax]] \
   [odb::Rect [$east_box xMin] [$east_box yMin] [$core xMax] [$east_box yMax]]]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
-    continue
+
+proc over_partitions {x y} {
+  foreach box $::partition_spans {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return $box
+    }
   }
-  lassign [$inst getLocation] x y
-  foreach box $boxes {
-    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+  return ""
+}
+
+# a cell goes south only if it joins a pin on the south side, a top pin or a partition's lane pin;
+# repair may have put several cells of one chain over the partitions, so their own places say nothing
+proc connection_side {inst middle} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set sum 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} {
-          set sum [expr {$sum + [lindex [$other getAvgXY] 2]}]
-          incr count
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        set sum [expr {$sum + [[$bterm getBBox] yMin]}]
-        incr count
+    foreach bterm [$net getBTerms] {
+      if {[[$bterm getBBox] yMin] < $middle} {
+        return south
       }
     }
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$count == 0 || $sum / $count >= $middle} {
-      $inst setLocation $x [lindex $row_bottoms [lsearch -sorted -integer -bisect $row_bottoms [$box yMax]]+1]
-    } else {
-      $inst setLocation $x [expr {[lindex $row_tops [lsearch -sorted -integer -bisect $row_tops [$box yMin]]] - [[$inst getMaster] getHeight]}]
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] - x y
+      if {[[[$other getInst] getMaster] getType] ne "CORE" && $y < $middle} {
+        return south
+      }
     }
-    incr moved
-    break
+  }
+  return north
+}
+
+set ::partition_spans $boxes
+set moved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && ![$inst isFixed]} {
+    lassign [$inst getLocation] x y
+    set box [over_partitions $x $y]
+    if {$box ne ""} {
+      lappend moved [list $inst $box [connection_side $inst [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
   }
 }
-puts "$moved cells moved off the partitions"
+foreach entry $moved {
+  lassign $entry inst box side
+  lassign [$inst getLocation] x y
+  if {$side eq "north"} {
+    $inst setLocation $x [lindex $row_bottoms [lsearch -sorted -integer -bisect $row_bottoms [$box yMax]]+1]
+  } else {
+    $inst setLocation $x [expr {[lindex $row_tops [lsearch -sorted -integer -bisect $row_tops [$box yMin]]] - [[$inst getMaster] getHeight]}]
+  }
+}
+puts "[llength $moved] cells moved off the partitions"

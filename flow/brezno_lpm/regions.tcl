@@ -73,6 +73,32 @@ for {set port 0} {$port < [llength $partitions]} {incr port} {
   set west $east
 }
 
+# a partition output that feeds a top pin and the centre as well gets a buffer of its own for the
+# centre, in the partition's column, so that repair buffers the long branch without hanging the
+# pin on its far end
+foreach name $partitions {
+  set group [$block findGroup column_[lsearch $partitions $name]]
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne [$iterm getInst]} {
+        lappend loads [get_pins -of_objects [get_cells [[$load getInst] getName]] -filter "name == [[$load getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    set buffer [insert_buffer -buffer_cell $::env(TOP_BRANCH_BUFFER) -load_pins $loads -buffer_name centre_branch \
+      -location [list [expr {double($x) / $dbu}] [expr {double($band_bottom) / $dbu}]]]
+    $group addInst [$block findInst [get_full_name $buffer]]
+  }
+}
+
 # gates that drive a partition's pins join the column above it, where their far input arrives
 foreach name $partitions {
   set group [$block findGroup column_[lsearch $partitions $name]]

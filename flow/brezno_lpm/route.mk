@@ -2,8 +2,8 @@
 # views at each; placement is judged at the slow corner alone
 ifeq ($(TOP_LATE_STAGES),1)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)
-export FAST_LIB_FILES = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_FF)) $(TOP_PARTITION_FAST_LIB)
+export SLOW_LIB_FILES = $(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)
+export FAST_LIB_FILES = $(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_FF)) $(TOP_PARTITION_FAST_LIB)
 endif
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
@@ -15,6 +15,7 @@ export CTS_BUF_LIST = $(LPM_CLOCK_BUFFERS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc
+export TOP_LANE_HOLD_CELLS = 4
 
 # global route; a trial that only measures the congestion finishes with its overflow
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl

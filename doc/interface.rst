@@ -383,11 +383,12 @@ Each wait in the handshake is bounded by the time-out in use.
 
 * A requester that has no answer repeats its request with the same sequence number.
 * The responder keeps the lane and sequence number of the last request that it acknowledged. It answers a repeat of that request with the acknowledge again until it has received the requester's marker, and refuses it after that and after its handshake has ended. A late repeat therefore never opens a second handshake that the requester's marker, sent for the first, would complete while the second acknowledge is still on lane L. Any other request is evaluated afresh.
+* A repeat that would be answered again is ignored while the responder has no usable lane other than lane L, as on the last lane. No lane can carry the answer, and one held in the transmit FIFO behind a waiting data flit would leave only after the handshake had given up, as a width marker that the responder no longer keeps. The responder gives up at its time-out and refuses the next repeat, and the requester's handshake ends with that refusal.
 * An answer to a request that has already been answered is ignored, and so is a marker for a handshake that has already received one.
 * An end that has sent its marker but has not received the peer's within the time-out gives up: it uses the lane again from the next flit, and its handshake ends.
 * An end that has raised ``lane_pd_req`` and does not see ``lane_relock_done`` fall within the time-out lowers the request and uses the lane again.
 * An answer or marker whose sequence number or mask does not match the open handshake is ignored, and so is any link control flit while no handshake is open, except a request.
-* A link control flit that finds no lane enabled (a repeated acknowledge for lane 0 after the marker) is not sent. The peer's time-out covers it.
+* A link control flit that finds no lane enabled (a refusal made while the end's last lane is closed) is not sent. The peer's time-out covers it.
 
 The sequence counter and the memory of the last acknowledged request are cleared by the port's ``phy_rst_n`` and by no other reset. A ``core_rst_n`` reset leaves the link up with flits on it, and a flit still on the link must never meet a reused sequence number, whereas a ``phy_rst_n`` reset takes every lane of the link down and so clears it.
 
@@ -458,6 +459,8 @@ Where requests meet
      - latched and applied when the handshake ends
    * - a data flit during the sleep handshake of lane 0
      - cancels it if it arrives before the merge stage takes the end's marker, including in that cycle; afterwards it waits behind the marker in the transmit FIFO or in the hold buffer and leaves when the handshake ends, after a wake if the lane slept
+   * - a repeat of an acknowledged request while the responder's last lane is closed
+     - ignored, and the responder gives up at its time-out and refuses the next repeat
    * - a repeat of an acknowledged request after the requester's marker or after the handshake ended
      - refused (see `Repeats and time-outs`_)
    * - a second answer to one request, or a second marker for one handshake

@@ -31,7 +31,7 @@ The model runs three times with different constants, because all features at onc
    * - ``link_handshake``
      - core and PHY resets of either end, two flits each way, no data
      - 1,263,623
-     - 82 s
+     - 85 s
      - checked
    * - ``link_handshake_hints``
      - hints and data arrivals (lane 0 cancel, wake on data), one flit each way, no resets
@@ -41,7 +41,7 @@ The model runs three times with different constants, because all features at onc
    * - ``link_handshake_data``
      - data words on the lanes, two flits each way, no resets
      - 5,681,382
-     - 83 s
+     - 99 s
      - not checked
 
 Transmit pipeline
@@ -59,17 +59,17 @@ The checks are these.
 * A port that sleeps with a flit in its transmit path has a wake condition, or the flit is on its way into the hold buffer.
 * Progress: from every state, a state with no flit in the system can be reached.
 
-The run explores 456,064 states in 53 s.
+The run explores 456,064 states in 47 s.
 
 Running
 -------
 
-``make model`` at the top (or ``make -C model``) generates each verifier with Rumur into ``build/model/``, compiles it with ``cc -O2 -mcx16``, and runs it on four threads with a limit of five minutes. A missing ``rumur`` (Debian package ``rumur``), a violated property, a state with no move, a run past the limit or a log without Rumur's final verdict fails the target. The log of each run, with its trace, stays in ``build/model/``. The four runs take 4 min 33 s in all on the shared machine, of which 230 s is checking. The models are not run in CI.
+``make model`` at the top (or ``make -C model``) generates each verifier with Rumur into ``build/model/``, compiles it with ``cc -O2 -mcx16``, and runs it on four threads with a limit of five minutes. A missing ``rumur`` (Debian package ``rumur``), a violated property, a state with no move, a run past the limit or a log without Rumur's final verdict fails the target. The log of each run, with its trace, stays in ``build/model/``. The four runs take 4 min 30 s in all on the shared machine with ``THREADS=3``, of which 243 s is checking. The models are not run in CI.
 
 What was decided
 ----------------
 
-*Interface* did not settle these points. The models take them as follows, and the first eight are now written into *Interface*.
+*Interface* did not settle these points. The models take them as follows, and the first eight and the last are now written into *Interface*.
 
 #. A second answer to one request, and a second marker for one handshake, are ignored.
 #. A responder refuses a repeat of the request it acknowledged once it has the requester's marker or its handshake has ended.
@@ -82,11 +82,12 @@ What was decided
 #. When a PHY reset takes every lane down, both ends end their handshakes in the same step, since the core domain sees ``lane_relock_done`` fall long before the relock completes.
 #. A core reset ends the end's handshake, releases every ``lane_pd_req`` and enables every usable lane again.
 #. Credits return, and the top sees a port's state, in the cycle in which a flit leaves or a lane changes, with no synchronizer delay. That is the earliest possible moment, which makes steering as eager as it can be.
+#. A repeat of the acknowledged request is ignored while the responder has no usable lane other than the handshake's. In the model this changes nothing, because a control flit that finds no lane enabled is lost anyway, but the RTL would hold the answer in its transmit FIFO behind a waiting data flit (design review R15).
 
 What the models leave out
 -------------------------
 
-The handshake model has two lanes of four and three sequence numbers. A new request takes any number that is not on the link, which covers counting up by one and lets the numbers be symmetric. It therefore assumes that a flit stays on the link for fewer cycles than 256 requests take. The memory of the last acknowledged request is dropped once the peer can no longer repeat that request, and a fresh evaluation may refuse as well, so this only adds behaviour. There is no timing: a time-out may fire at any point, even before an answer could arrive. The wait of one time-out after a refusal, ``POWER_ENABLE`` (a clear bit acts like a held hint), the watermark (a hint stands for it) and the receiver's gathering of words are left out. Ownership is checked on the words instead. A PHY reset is taken as one step, and a hint arrives only while a handshake is open or a lane sleeps, which is where a hint does more than block a request. The link carries at most one data flit. No run combines resets with data, and the run with data on the lanes checks no progress.
+The handshake model has two lanes of four and three sequence numbers. A new request takes any number that is not on the link, which covers counting up by one and lets the numbers be symmetric. It therefore assumes that a flit stays on the link for fewer cycles than 256 requests take. The memory of the last acknowledged request is dropped once the peer can no longer repeat that request, and a fresh evaluation may refuse as well, so this only adds behaviour. A control flit is sent at once or lost, so there is no transmit FIFO in which an answer could wait behind a data flit, and the bench run ``last_lane_loss`` covers that case. There is no timing: a time-out may fire at any point, even before an answer could arrive. The wait of one time-out after a refusal, ``POWER_ENABLE`` (a clear bit acts like a held hint), the watermark (a hint stands for it) and the receiver's gathering of words are left out. Ownership is checked on the words instead. A PHY reset is taken as one step, and a hint arrives only while a handshake is open or a lane sleeps, which is where a hint does more than block a request. The link carries at most one data flit. No run combines resets with data, and the run with data on the lanes checks no progress.
 
 The pipeline model has one stream, so round robin and the condition on other streams' lookup stages are not exercised, and the stream's queue of four is merged into the lookup stage. The SRAM read takes no cycle. Each port has one lane, so width changes are not modelled. The peer's answers and the PHY are free events. Port reset, ``host_wake_hint``, the hold buffer watermark and configuration flits on the stream are left out, and a home port write may happen in any cycle.
 

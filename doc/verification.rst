@@ -66,7 +66,7 @@ The scoreboard checks that every accepted data flit reaches exactly one peer wit
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, and every run ``+watchdog_ns=N``.
+Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19 run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, and every run ``+watchdog_ns=N``.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,8 @@ Each run is selected by ``+test=NAME``. ``+seed=N`` changes the stimulus, and ``
      - Port 3, whose lanes 1 to 3 never lock, runs at full load in both directions and must carry a quarter flit per cycle, while the credits hold at most 512 flits plus the stream's queue. Port 4 runs at four lanes alongside. Then port 3's lanes lock with its ``phy_clk`` at 0.8 ns, so that the core side is the limit, and the hold buffer must be written and read at one flit per ``core_clk`` cycle each. Port 5's lane 2 never locks: the port acknowledges the peer's request for lane 3 and must refuse one for lane 1, because the lane above is relocking and not asleep.
    * - ``last_lane``
      - A flit for the port after its request for lane 0 and before its marker cancels the handshake and leaves at once. A flit after the marker is held until the lane has slept and then wakes the port, or is steered if the lookup already saw the port asleep. Both cases run on two ports. A flit of a flow whose port has slept at the peer's request goes to an awake port, and the sleeping port stays asleep.
+   * - ``last_lane_loss``, at the end of ``last_lane``
+     - Lane 0 is the last lane up, and one link control flit of its handshake is lost. When the peer's acknowledge is corrupted (port 1), the port repeats, and the peer, which has closed lane 0, gives up, sends a waiting data flit and refuses the next repeat. When the port's acknowledge is lost (port 2), the port ignores the repeat, gives up at its time-out, sends the data flit that waited behind the acknowledge, and refuses the next repeat. When the port's marker is lost (port 3), the port lowers ``lane_pd_req`` at its time-out and uses the lane again. When the peer's marker is corrupted (port 4), the port gives up and sends its waiting flit. Lane 0 must stay up throughout.
 
 Figures
 -------
@@ -119,7 +121,7 @@ Figures
 Running
 -------
 
-``make -f tb/bench.mk bench`` builds the bench with Verilator under ``build/tb`` and runs all twelve runs with ``+period_ns=0.909``, printing each run's result, time and figures. ``make -f tb/bench.mk bench-NAME`` runs one. Four-state runs in the simulator are in tools/.
+``make -f tb/bench.mk bench`` builds the bench with Verilator under ``build/tb`` and runs all twelve runs with ``+period_ns=0.909``, printing each run's result, time and figures. ``make -f tb/bench.mk bench-NAME`` runs one, or one of the phases alone. Four-state runs in the simulator are in tools/.
 
 Verilator 5.046 mishandles push, pop and delete on a queue picked from an array of queues by a variable index, so every per-port queue in the bench is an object reached through a handle.
 

@@ -260,7 +260,11 @@ procedure take_request(e: end_t; l: lane_t; s: seq_t; timer_ok: boolean);
 begin
   if hs[e].open & hs[e].acked & hs[e].lane = l & acked_seq[e] = s
      & !hs[e].peer_marker then
-    send(e, Acknowledge, l, s);
+    -- answered again only on another usable lane; with none the repeat is
+    -- ignored, since an answer held behind data would leave after a give-up
+    if any_enabled(e) then
+      send(e, Acknowledge, l, s);
+    endif;
   elsif acked_last[e] & acked_lane[e] = l & acked_seq[e] = s then
     send(e, Refuse, l, s);
   elsif timer_ok & may_acknowledge(e, l) then

@@ -99,6 +99,7 @@ module lpm_power_ctrl
   logic                             marker_received;
   logic                             repeat_request;
   logic                             answer_again;
+  logic                             spare_lane;
   logic                             accept;
   logic                             refuse;
   logic                             start;
@@ -231,6 +232,10 @@ module lpm_power_ctrl
   // a repeat of the last acknowledged request is answered again only until the requester's marker arrives
   assign repeat_request = acked_valid && control_rx_mask == acked_mask && control_rx_sequence == acked_sequence;
   assign answer_again = request_received && repeat_request && handshake_open && responding && !peer_marker && !finish;
+
+  // with the handshake's lane the last one there is nothing to answer on, and an answer held
+  // behind a waiting flit would leave after the handshake has given up, so the repeat is ignored
+  assign spare_lane = (usable & ~handshake_mask) != '0;
   assign accept = request_received && !repeat_request && !finish
     && power_enable
     && control_rx_mask == candidate
@@ -338,7 +343,7 @@ module lpm_power_ctrl
         if (!handshake_open) begin
           handshake_lane <= candidate_lane;
         end
-      end else if (answer_again) begin
+      end else if (answer_again && spare_lane) begin
         need_ack <= 1'b1;
       end else if (take_ack) begin
         need_ack <= 1'b0;

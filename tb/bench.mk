@@ -15,9 +15,12 @@ BENCH_FILES := tb/fakeram_256x128.sv tb/ref/lpm_ref_pkg.sv tb/lpm_tb_pkg.sv tb/l
 BENCH_INCLUDES := $(wildcard tb/*.svh tb/ref/*.svh)
 BENCH_RUNS := workload latency contention steering narrowing hint corrupt config core_reset phy_reset \
   one_lane last_lane
+
+# cases that run at the end of other runs, since sign-off takes twelve runs, and alone by name
+BENCH_PHASES := last_lane_loss phy_reset_credits steering_return pd_release hint_relock
 BENCH_BINARY := $(BENCH_DIR)/obj/Vlpm_tb
 
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS) $(BENCH_PHASES))
 
 bench-build: $(BENCH_BINARY)
 
@@ -28,7 +31,7 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # each run passes when its last line is BENCH PASS
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BINARY)
+$(addprefix bench-,$(BENCH_RUNS) $(BENCH_PHASES)): bench-%: $(BENCH_BINARY)
 	@start=$$(date +%s.%N); \
 	$(BENCH_BINARY) +test=$* $(if $(BENCH_SEED),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD_NS) \
 	  > $(BENCH_DIR)/$*.log 2>&1; \

@@ -377,6 +377,7 @@ module lpm_tb;
       "phy_reset": run_phy_reset();
       "one_lane": run_one_lane();
       "last_lane": run_last_lane();
+      "last_lane_loss": run_last_lane_loss();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

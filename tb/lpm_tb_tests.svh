@@ -1407,4 +1407,197 @@ task automatic run_last_lane();
     last_lane_before_marker(4);
     last_lane_after_marker(5);
   join
+  run_last_lane_loss();
+endtask
+
+// common waits of the later runs
+function automatic bit delivered(flit_t flit);
+  longint id;
+  id = scoreboard.id_in(flit);
+  return scoreboard.records.exists(id) && scoreboard.records[id].arrived;
+endfunction
+
+task automatic wait_delivered(int port, flit_t flit, int limit, string what);
+  int waited;
+  waited = 0;
+  while (!delivered(flit) && waited < limit) begin
+    cycles(1);
+    waited++;
+  end
+  if (!delivered(flit)) begin
+    fail($sformatf("port %0d: %s: a data flit not delivered within %0d cycles", port, what, limit));
+  end
+endtask
+
+// a data flit from the peer, which must reach sw_rx once the peer may send again
+task automatic wait_peer_delivered(int port, int limit, string what);
+  int waited;
+  waited = 0;
+  while ((peer_extra[port].items.size() != 0 || scoreboard.rx_queue[port].items.size() != 0) && waited < limit) begin
+    cycles(1);
+    waited++;
+  end
+  if (peer_extra[port].items.size() != 0 || scoreboard.rx_queue[port].items.size() != 0) begin
+    fail($sformatf("port %0d: %s: the peer's data flit not on sw_rx within %0d cycles", port, what, limit));
+  end
+endtask
+
+task automatic wait_marker(int port, int lane, int limit, string what);
+  int waited;
+  waited = 0;
+  while (!(dut_last_marker_lane[port] == lane && dut_marker_sent[port][lane] >= 0) && waited < limit) begin
+    cycles(1);
+    waited++;
+  end
+  if (waited >= limit) begin
+    fail($sformatf("port %0d: %s: no marker for lane %0d within %0d cycles", port, what, lane, limit));
+  end
+endtask
+
+task automatic wait_port_ack(int port, int acks_before, int limit, string what);
+  int waited;
+  waited = 0;
+  while (dut_acks[port] == acks_before && waited < limit) begin
+    cycles(1);
+    waited++;
+  end
+  if (dut_acks[port] == acks_before) begin
+    fail($sformatf("port %0d: %s: no acknowledge within %0d cycles", port, what, limit));
+  end
+endtask
+
+// lane 0 carries the whole link, and lanes 1 to 3 sleep first
+task automatic narrow_to_lane_zero(int port, bit port_asks);
+  power_off(port);
+  enable_power(port, 40, 24, 200);
+  if (!port_asks) begin
+    write_port_register(port, port, int'(REG_THRESHOLD0), 32'd200000);
+  end
+  peers[port].break_even = '{8, 8, 8, 8};
+  peers[port].timeout = 150;
+  wait_usable(port, 4'h1, 1500, "narrowing to lane 0");
+
+  // the peer asks for lane 0 only once lane 1 has gone down at both ends
+  if (!port_asks) begin
+    wait_lane_down(port, 1, 100, "narrowing to lane 0");
+    cycles(20);
+  end
+endtask
+
+task automatic power_off(int port);
+  write_port_register(port, port, int'(REG_CONTROL), 32'd0);
+  wait_usable(port, 4'hf, 300, "power off");
+endtask
+
+// the port asks for lane 0 and its peer's acknowledge is corrupted on the line: the port
+// repeats, the peer, which has narrowed, cannot answer and gives up, and refuses the next repeat
+task automatic loss_acknowledge_to_port(int port);
+  int refusals_before;
+  int waited;
+  narrow_to_lane_zero(port, 1'b1);
+  wait_request(port, 0, 1500, "request for lane 0");
+  peer_corrupt_opcode[port] = OP_SLEEP_ACK;
+  refusals_before = peers[port].refusals_sent;
+  push_flit(peer_extra[port], scoreboard.new_peer_flit(port, port));
+  wait_peer_delivered(port, 150 + 100, "acknowledge corrupted");
+  waited = 0;
+  while (peers[port].refusals_sent == refusals_before && waited < 600) begin
+    cycles(1);
+    waited++;
+  end
+  if (peers[port].refusals_sent == refusals_before) begin
+    fail($sformatf("port %0d: the repeat after the lost acknowledge was not refused", port));
+  end
+  if (pd_of(port)[0] !== 1'b0) begin
+    fail($sformatf("port %0d: lane_pd_req[0] raised without an acknowledge", port));
+  end
+  power_off(port);
+endtask
+
+// the port acknowledges the peer's request for lane 0 and the acknowledge is lost: the
+// port cannot repeat it, gives up at its time-out and sends its held flit on lane 0
+task automatic loss_acknowledge_from_port(int port);
+  int acks_before;
+  flit_t flit;
+  narrow_to_lane_zero(port, 1'b0);
+  wait_idle(port, 60);
+  peer_lose_opcode[port] = OP_SLEEP_ACK;
+  push_number(expect_verdict[port], 1);
+  push_number(expect_verdict[port], 2);
+  acks_before = dut_acks[port];
+  peers[port].request_lane(0);
+  wait_port_ack(port, acks_before, 100, "peer request for lane 0");
+  flit = push_data(port, port + PORTS * 5);
+  wait_delivered(port, flit, 200 + 60, "flit behind a lost acknowledge");
+  cycles(200);
+  if (expect_verdict[port].items.size() != 0) begin
+    fail($sformatf("port %0d: the peer's late repeat was not refused", port));
+  end
+  if (relock_of(port)[0] !== 1'b1) begin
+    fail($sformatf("port %0d: lane 0 went down after its acknowledge was lost", port));
+  end
+  power_off(port);
+endtask
+
+// the port's marker for lane 0 is lost: the peer gives up, and the port lowers lane_pd_req
+// at its time-out and uses the lane again
+task automatic loss_marker_from_port(int port);
+  int waited;
+  realtime raised;
+  flit_t flit;
+  narrow_to_lane_zero(port, 1'b1);
+  wait_request(port, 0, 1500, "request for lane 0");
+  peer_lose_opcode[port] = OP_MARKER;
+  wait_marker(port, 0, 200, "request for lane 0");
+  push_flit(peer_extra[port], scoreboard.new_peer_flit(port, port));
+  waited = 0;
+  while (pd_of(port)[0] !== 1'b1 && waited < 60) begin
+    cycles(1);
+    waited++;
+  end
+  raised = $realtime;
+  waited = 0;
+  while (pd_of(port)[0] !== 1'b0 && waited < 300) begin
+    cycles(1);
+    waited++;
+  end
+  if (pd_of(port)[0] !== 1'b0 || $realtime - raised > (200 + 30) * core_period_ns) begin
+    fail($sformatf("port %0d: lane_pd_req[0] held %0.1f ns after the marker was lost, the time-out is 200 cycles", port,
+        $realtime - raised));
+  end
+  wait_peer_delivered(port, 200, "marker lost");
+  wait_usable(port, 4'h1, 20, "lane 0 after the lost marker");
+  flit = push_data(port, port + PORTS * 5);
+  wait_delivered(port, flit, 40, "flit after the lost marker");
+  power_off(port);
+endtask
+
+// the peer's marker for lane 0 is corrupted: the port, which acknowledged and holds a flit,
+// gives up at its time-out and sends it
+task automatic loss_marker_to_port(int port);
+  int acks_before;
+  flit_t flit;
+  narrow_to_lane_zero(port, 1'b0);
+  wait_idle(port, 60);
+  peer_corrupt_opcode[port] = OP_MARKER;
+  push_number(expect_verdict[port], 1);
+  acks_before = dut_acks[port];
+  peers[port].request_lane(0);
+  wait_port_ack(port, acks_before, 100, "peer request for lane 0");
+  flit = push_data(port, port + PORTS * 5);
+  wait_delivered(port, flit, 200 + 60, "flit behind a lost marker");
+  cycles(200);
+  if (relock_of(port)[0] !== 1'b1 || pd_of(port)[0] !== 1'b0) begin
+    fail($sformatf("port %0d: lane 0 not up and usable after the peer's marker was lost", port));
+  end
+  power_off(port);
+endtask
+
+task automatic run_last_lane_loss();
+  fork
+    loss_acknowledge_to_port(1);
+    loss_acknowledge_from_port(2);
+    loss_marker_from_port(3);
+    loss_marker_to_port(4);
+  join
 endtask

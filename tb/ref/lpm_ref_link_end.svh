@@ -185,8 +185,11 @@ class lpm_ref_link_end;
         if (flit_lane == acked_lane && seq == acked_seq) begin
           // a repeat of the last acknowledged request: again until its marker has arrived
           if (open && responder && flit_lane == lane && seq == peer_seq && !peer_marker_seen) begin
-            send(OP_SLEEP_ACK, flit_lane, seq);
-            acks_sent++;
+            // ignored when no other lane could carry the answer
+            if ((usable() & ~(4'(1) << lane)) != 0) begin
+              send(OP_SLEEP_ACK, flit_lane, seq);
+              acks_sent++;
+            end
           end else begin
             send(OP_SLEEP_NAK, flit_lane, seq);
             refusals_sent++;

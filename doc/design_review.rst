@@ -22,6 +22,7 @@ The plan was reviewed before design work began, in independent passes that had o
    R13, "The top's 17,000 cells leave out about 6,300 port buffers, 5,000 repeaters and the four-entry queues, which bring it to about 30,000 placed.", moderate, "The plan carries about 30,000 placed for the top, and the cell limit binds the synthesized netlist.", "first synthesis and placement cell counts of the top", open
    R14, "With entries alternating between banks, a write and a read meet on one bank in every cycle of even occupancy, not rarely.", minor, "The read goes first and a staging register holds the write one cycle. A read never needs the staged entry, which an assertion in the RTL checks.", "``one_lane``: the hold buffer written and read at one flit per cycle each", closed
    R15, "Only lane 0 is up and the peer asks for it. The port acknowledges, closes lane 0, and the acknowledge is corrupted on the line. The peer repeats and the port answers again, but with no lane open the answer waits in the transmit FIFO behind a data flit that arrived after the acknowledge. At its time-out the port gives up and sends the flit and then the stale acknowledge, a width marker that it no longer keeps, and the peer commits to a sleep that the port never joins. The hang that the second reading expected does not occur, because each end gives up waiting for a marker at its time-out.", moderate, "A repeat that would be answered again is ignored while the responder has no other usable lane. The responder gives up at its time-out and refuses the next repeat.", "``last_lane_loss``: lost and corrupted acknowledges and markers on lane 0, with the port as requester and as responder", closed
+   R16, "``phy_rst_n`` alone at a port whose transmit FIFO holds six data flits. If a credit returns only when a flit leaves the FIFO, the six never return, the credits are never full again, so no flow can be steered off the port, and the port takes six flits fewer after every such reset. Reading the pointer's jump to zero as departures instead returns credits the port does not have.", serious, "The core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the read pointer until both sides have left reset. The RTL already did this.", "``phy_reset_credits``: a reset with the FIFO full, after which the port takes 512 flits plus five per stream with its lanes down", closed
    I1, "A ``core_rst_n`` reset alone in mid-traffic. The plan relocked every lane of every port on any reset, so the ``phy_clk`` domains, which are not in reset, would cut the flits they are sending and the peers would lose the flits they are gathering, on all six links, for a reset of the core side only.", moderate, "A core reset alone does not relock lanes that are up. Each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, so the sleeping lanes wake.", "``core_reset``", closed
    I2, "With a separate marker after the acknowledge, the responder has given permission but still sends at the old width until its marker leaves. That adds a flit that can be lost and a wait with its own time-out, and crossing requests would put an acknowledge and a marker in each direction.", minor, "The acknowledge is the responder's width marker, and only the requester sends a marker flit. With crossing requests each acknowledge is its sender's marker and no marker flit is sent.", "``narrowing``, ``model/link_handshake.m``", closed
    I3, "A port's ``phy_clk`` domain is reset while its PHY keeps the lanes up. The peer keeps sending, the receiver in reset drops part of a flit, and after the release it gathers across a flit boundary with nothing to realign it.", serious, "The PHY of a port is taken to be reset with that port's ``phy_rst_n``, so the link's lanes go down at both ends and both restart at four lanes on a flit boundary. The testbench's PHY model does the same.", "``phy_reset``, ``model/link_handshake.m``", closed

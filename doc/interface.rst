@@ -430,7 +430,7 @@ Resets
    * - ``core_rst_n``
      - Resets the top and the core domain of every partition: queues, flow table, credits (512 each), registers, the hold buffers, the timers and every handshake, but not the link sequence counter or the memory of the last acknowledged request (see `Repeats and time-outs`_). ``sw_tx_ready`` is low until the top's synchronizer releases. Both sides of every port's two asynchronous FIFOs are flushed. The ``phy_clk`` domains keep running: each transmitter finishes the flit it holds and each receiver keeps its alignment, and words that arrive while the FIFOs are flushed are dropped. Every ``lane_pd_req`` falls within three ``phy_clk`` cycles of the reset's assertion and stays low after it, so every sleeping lane wakes.
    * - ``phy_rst_n_N``
-     - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The flits in the transmit FIFO are dropped, and their credits are returned. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
+     - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The flits in the transmit FIFO are dropped, and their credits are returned: the core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the FIFO's read pointer until both sides have left reset, so a flush neither loses nor adds a credit. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
 
 A port reports reset from the cycle in which either of its resets reaches its core domain until two cycles after both have been released there. The top grants a port nothing while it reports reset, so a flit or credit can never be lost to the release of the two levels' synchronizers one cycle apart. The first flit offered on ``sw_tx`` in the first cycle in which ``sw_tx_ready`` is high is taken.
 

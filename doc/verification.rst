@@ -100,6 +100,8 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
      - A flit for the port after its request for lane 0 and before its marker cancels the handshake and leaves at once. A flit after the marker is held until the lane has slept and then wakes the port, or is steered if the lookup already saw the port asleep. Both cases run on two ports. A flit of a flow whose port has slept at the peer's request goes to an awake port, and the sleeping port stays asleep.
    * - ``last_lane_loss``, at the end of ``last_lane``
      - Lane 0 is the last lane up, and one link control flit of its handshake is lost. When the peer's acknowledge is corrupted (port 1), the port repeats, and the peer, which has closed lane 0, gives up, sends a waiting data flit and refuses the next repeat. When the port's acknowledge is lost (port 2), the port ignores the repeat, gives up at its time-out, sends the data flit that waited behind the acknowledge, and refuses the next repeat. When the port's marker is lost (port 3), the port lowers ``lane_pd_req`` at its time-out and uses the lane again. When the peer's marker is corrupted (port 4), the port gives up and sends its waiting flit. Lane 0 must stay up throughout.
+   * - ``phy_reset_credits``, at the end of ``phy_reset``
+     - ``phy_rst_n_2`` is pulsed with port 2's transmit FIFO full at full load, and the flits it drops are counted. After a drain, a second reset leaves port 2's lanes down, and five streams load it. Port 2 must take exactly 512 flits plus five per stream, so every credit of the dropped flits came back and none more.
 
 Figures
 -------

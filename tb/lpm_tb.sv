@@ -378,6 +378,7 @@ module lpm_tb;
       "one_lane": run_one_lane();
       "last_lane": run_last_lane();
       "last_lane_loss": run_last_lane_loss();
+      "phy_reset_credits": run_phy_reset_credits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1200,6 +1200,8 @@ task automatic run_phy_reset();
     fail($sformatf("port 2: %0d flits lost to the phy reset, the transmit FIFO, transmitter and lanes hold at most %0d",
         lost_flits, 8 + 1 + PHY_DELAY_CYCLES + 3));
   end
+  power_off(2);
+  run_phy_reset_credits();
 endtask
 
 // one lane, then four with the hold buffer written and read in every cycle
@@ -1600,4 +1602,70 @@ task automatic run_last_lane_loss();
     loss_marker_from_port(3);
     loss_marker_to_port(4);
   join
+endtask
+
+// a phy reset with the transmit FIFO full must return the credits of the flits it drops:
+// afterwards the port still takes 512 flits while its lanes are down
+task automatic run_phy_reset_credits();
+  int lost_flits;
+  int held;
+  realtime loaded_from;
+  stream_rate[2] = 100;
+  stream_own_percent[2] = 100;
+  peer_rate[2] = 100;
+  cycles(300);
+
+  // a reset with the transmit FIFO full
+  @(negedge phy_clk[2]);
+  #(random_source.below(900) / 1000.0);
+  assert_phy_reset(2);
+  scoreboard.mark_tx_may_be_lost(2);
+  scoreboard.mark_rx_may_be_lost(2);
+  scoreboard.rx_loss_window[2] = 1'b1;
+  repeat (10) @(posedge phy_clk[2]);
+  #0.3;
+  rx_loss_until_up[2] = 1'b1;
+  release_phy_reset(2);
+  cycles(100);
+  drain(3000);
+  lost_flits = scoreboard.unarrived_marked();
+  note($sformatf("port 2: %0d flits dropped by the phy reset", lost_flits));
+  if (lost_flits < 6) begin
+    fail($sformatf("port 2: the phy reset dropped %0d flits, the run needs six or more in the transmit FIFO", lost_flits));
+  end
+
+  // the lanes then stay down, and five streams fill the credits and their queues
+  lane_stuck[2] = 4'hf;
+  @(negedge phy_clk[2]);
+  assert_phy_reset(2);
+  repeat (10) @(posedge phy_clk[2]);
+  release_phy_reset(2);
+  cycles(40);
+  loaded_from = $realtime;
+  for (int stream = 0; stream < 5; stream++) begin
+    clear_numbers(stream_flows[stream]);
+    for (int index = 0; index < 6; index++) begin
+      push_number(stream_flows[stream], 2 + PORTS * (stream * 6 + index));
+    end
+    stream_rate[stream] = 100;
+  end
+  cycles(800);
+  held = 0;
+  foreach (scoreboard.records[id]) begin
+    if (scoreboard.records[id].accepted_time > loaded_from && !scoreboard.records[id].arrived) begin
+      held++;
+    end
+  end
+  if (held != HOLD_FLITS + 5 * 5) begin
+    fail($sformatf("port 2 takes %0d flits with its lanes down after a phy reset, credits and five full queues give %0d",
+        held, HOLD_FLITS + 5 * 5));
+  end
+  for (int stream = 0; stream < 5; stream++) begin
+    stream_rate[stream] = 0;
+  end
+  lane_stuck[2] = 4'h0;
+  drain(3000);
+  for (int stream = 0; stream < PORTS; stream++) begin
+    clear_numbers(stream_flows[stream]);
+  end
 endtask

@@ -70,10 +70,10 @@ $(LPM_FIGURES)/%/utilization.passed: $(LPM_ROOT)/checks/utilization.tcl
 	  status=$$?; grep -E '^(utilization|channel|slvt_share|FAIL|Error)' $(@D)/utilization.log; test $$status -eq 0
 	touch $@
 
-# each level's routed netlist and parasitics by corner, from its sign-off output; the flow's final
-# netlist and parasitics can stand in on the command line
-LPM_PORT_SIGNOFF ?= $(LPM_BUILD)/signoff_lpm_port
-TOP_SIGNOFF ?= $(LPM_BUILD)/signoff_brezno_lpm
+# each level's routed netlist and parasitics by corner, from its sign-off output (where a whole run
+# leaves it); the flow's final netlist and parasitics can stand in on the command line
+LPM_PORT_SIGNOFF ?= $(LPM_BUILD)/signoff/lpm_port
+TOP_SIGNOFF ?= $(LPM_BUILD)/signoff/brezno_lpm
 LEVEL_NETLIST_lpm_port ?= $(LPM_PORT_SIGNOFF)/layout/final.v
 LEVEL_NETLIST_brezno_lpm ?= $(TOP_SIGNOFF)/layout/final.v
 LEVEL_PARASITICS_lpm_port ?= $(LPM_PORT_SIGNOFF)/parasitics

@@ -10,7 +10,7 @@ The plan was reviewed before design work began, in independent passes that had o
    R1, "A stream sends at full rate to its awake port. The core side offers 1.1 flits per ns and four lanes take 1.0 (one lane takes 0.25), so the transmit FIFO fills after about 65 flits (about 8 at one lane) while bypassing flits are still written into it and lost. A control flit and a bypassing flit in one cycle would also need two writes.", serious, "A flit bypasses only while a lane is usable, the hold buffer and its staging register are empty, the FIFO has room and no control flit waits. Otherwise it goes to the hold buffer.", "``workload``, ``one_lane`` and ``latency``, with an assertion that the transmit FIFO is not written while full", closed
    R2, "Port A asks for lane 3 to sleep and B acknowledges. B narrows as it sends the acknowledge, A narrows only after decoding it ten or more cycles later, and each receiver gathers at the wrong width. A lost acknowledge or a reset of one end leaves the two widths apart with no way back.", serious, "Each transmitter sends a width marker in its direction and narrows after it. Receivers gather by ``lane_rx_valid`` in lane order. Requests and answers repeat with the same sequence number, ``lane_pd_req`` rises only after both markers, and a reset ends at four lanes on a flit boundary (I1, I3).", "``model/link_handshake.m`` with lost flits and crossing requests, ``narrowing``, ``corrupt``, ``core_reset``, ``phy_reset``", closed
    R3, "A port down to lane 0 agrees to sleep while a flit that bypassed into the transmit FIFO is still there. Credits returned at the FIFO write look complete, the next flit of the flow is steered elsewhere and leaves first, and the stranded flit has nothing to wake its port.", serious, "Credits return when a flit leaves the transmit FIFO. Lane 0 commits to sleep only with an empty transmit path, and a flit that arrives first cancels it. A data flit held or queued while every lane sleeps wakes the port.", "``model/tx_pipeline.m``, ``last_lane``", closed
-   R4, "Ports 1 to 5 sleep in a lull, and all their flows are steered to port 0 and rewritten there. At full load the six streams then share port 0 at a sixth of the throughput, and no flow goes back.", serious, "Entries keep a home and a current port. A flow returns home once home is awake and none of its flits waits at the current port, judged by grant counts against returned credits. A carrier port past the steering watermark wakes the home ports.", "``steering``: a lull, then full load on six streams until each port is back to one flit per cycle", open
+   R4, "Ports 1 to 5 sleep in a lull, and all their flows are steered to port 0 and rewritten there. At full load the six streams then share port 0 at a sixth of the throughput, and no flow goes back.", serious, "Entries keep a home and a current port. A flow returns home once home is awake and none of its flits waits at the current port, judged by grant counts against returned credits. A carrier port past the steering watermark wakes the home ports.", "``steering``: a lull, then full load on six streams until each port is back to one flit per cycle, and ``steering_return`` (R17)", closed
    R5, "Port 1 holds 40 flits of flow 7 while it relocks. A configuration flit maps flow 7 to port 3, and the next flit leaves on port 3 ahead of the 40.", moderate, "Configuration writes the home port only, the current port follows the move rule, and later flits of the same stream wait at lookup until the write is applied.", "``config``", closed
    R6, "The platform's default dont-use list bars ``SDF*`` and ``ICG*``, so the scan swap and the clock gating find no cells.", moderate, "The technology set-up writes its own list, which keeps ``SDFH*`` and ``ICG*`` and bars ``DFFHQx4``.", "CI floorplan and scan check: every chain is non-empty after the swap", closed
    R7, "A wake hint that arrives between a sleep request and its acknowledge is lost, and the lane goes down just ahead of the traffic.", minor, "A hint or arrival during a handshake is latched and applied as a wake when the handshake ends.", "``hint``", closed
@@ -23,6 +23,7 @@ The plan was reviewed before design work began, in independent passes that had o
    R14, "With entries alternating between banks, a write and a read meet on one bank in every cycle of even occupancy, not rarely.", minor, "The read goes first and a staging register holds the write one cycle. A read never needs the staged entry, which an assertion in the RTL checks.", "``one_lane``: the hold buffer written and read at one flit per cycle each", closed
    R15, "Only lane 0 is up and the peer asks for it. The port acknowledges, closes lane 0, and the acknowledge is corrupted on the line. The peer repeats and the port answers again, but with no lane open the answer waits in the transmit FIFO behind a data flit that arrived after the acknowledge. At its time-out the port gives up and sends the flit and then the stale acknowledge, a width marker that it no longer keeps, and the peer commits to a sleep that the port never joins. The hang that the second reading expected does not occur, because each end gives up waiting for a marker at its time-out.", moderate, "A repeat that would be answered again is ignored while the responder has no other usable lane. The responder gives up at its time-out and refuses the next repeat.", "``last_lane_loss``: lost and corrupted acknowledges and markers on lane 0, with the port as requester and as responder", closed
    R16, "``phy_rst_n`` alone at a port whose transmit FIFO holds six data flits. If a credit returns only when a flit leaves the FIFO, the six never return, the credits are never full again, so no flow can be steered off the port, and the port takes six flits fewer after every such reset. Reading the pointer's jump to zero as departures instead returns credits the port does not have.", serious, "The core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the read pointer until both sides have left reset. The RTL already did this.", "``phy_reset_credits``: a reset with the FIFO full, after which the port takes 512 flits plus five per stream with its lanes down", closed
+   R17, "Port 0 sleeps and flow 0 of stream 0 is steered to port 1, which also carries flow 1 of stream 1, both at one flit per cycle. Port 1 passes its steering watermark and port 0 wakes, but flow 0 moves home only at a lookup that finds none of its flits at port 1. Granted in every second cycle behind dozens of flits, it never does, so port 0 sleeps again and both streams run at half rate.", serious, "With its home port awake, a steered flow's next flit waits at lookup until the flow's flits have left the current port, and then goes home. The home port is kept awake meanwhile. A port with all its credits back counts as returned for every flow, so a stale grant count cannot hold a flit.", "``steering_return``, and ``steering`` at the reset ``STEER_WATERMARK``", closed
    I1, "A ``core_rst_n`` reset alone in mid-traffic. The plan relocked every lane of every port on any reset, so the ``phy_clk`` domains, which are not in reset, would cut the flits they are sending and the peers would lose the flits they are gathering, on all six links, for a reset of the core side only.", moderate, "A core reset alone does not relock lanes that are up. Each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, so the sleeping lanes wake.", "``core_reset``", closed
    I2, "With a separate marker after the acknowledge, the responder has given permission but still sends at the old width until its marker leaves. That adds a flit that can be lost and a wait with its own time-out, and crossing requests would put an acknowledge and a marker in each direction.", minor, "The acknowledge is the responder's width marker, and only the requester sends a marker flit. With crossing requests each acknowledge is its sender's marker and no marker flit is sent.", "``narrowing``, ``model/link_handshake.m``", closed
    I3, "A port's ``phy_clk`` domain is reset while its PHY keeps the lanes up. The peer keeps sending, the receiver in reset drops part of a flit, and after the release it gathers across a flit boundary with nothing to realign it.", serious, "The PHY of a port is taken to be reset with that port's ``phy_rst_n``, so the link's lanes go down at both ends and both restart at four lanes on a flit boundary. The testbench's PHY model does the same.", "``phy_reset``, ``model/link_handshake.m``", closed
@@ -31,7 +32,6 @@ Bench runs are named by their ``+test=`` argument. A row is closed when its benc
 
 Rows still open:
 
-* R4: ``steering`` passes with ``STEER_WATERMARK`` programmed to 16. At its reset value of 384, flows that never pause stay on their carrier ports, because each of their flits is granted before the previous one has returned its credit (*Verification*, "Open misses").
 * R9: the first global route of the top overflows by 217,120 at the 70 um band, mostly over the flow table at the centre (run brezno_lpm_r04). About 2,200 wires cross between columns and 3,350 at the centre, against the plan's 1,470. With the lookup at the centre, 3,714 nets cross the centre cut on 2,965 tracks (brezno_lpm_r05).
 * R10 and R12: the stage margin table and the sign-off drop analysis need the clock tree and routing, which have not been run.
 * R11: the partition has +33 ps after placement (lpm_port_r05). The top had -627 ps (brezno_lpm_r04), since its lookup loop crossed half the strip twice in a cycle. With the lookup at the centre it has -55 ps (brezno_lpm_r05), 10 ps short of the -5% gate, on the destination multiplexers.

@@ -300,22 +300,22 @@ Destination
 
 Each flow table entry holds a home port, a current port and a grant count. At reset every entry has home and current port equal to the flow number modulo 6 and a grant count of 0. The lookup stage picks the destination D of a data flit from the entry and the state of the ports:
 
-#. If the current port C differs from the home port H, H is awake, and C has returned the credit of every flit of this flow that was granted to it, then D = H (the flow moves home).
+#. If the current port C differs from the home port H and H is awake, then D = H once C has returned the credit of every flit of this flow that was granted to it (the flow moves home). Until then the flit waits in the lookup stage and requests no port.
 #. Otherwise, if C is asleep, all 512 of C's credits are back, and no other stream's lookup stage holds a data flit whose entry has C as its current port, then D is the first awake port after C in ascending order, counting round from 5 to 0. If no port is awake, D = C.
 #. Otherwise D = C.
 
-"C has returned the credit of every flit of this flow" is decided by the grant count. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits returned by it. The entry records the port's grant count at the flow's last grant, and the flits have all returned when the returned count minus the recorded count, modulo 1024 and read as a signed number, is zero or more. The count can read "not returned" for a flow whose last grant is over 511 grants old on that port, which keeps the flow where it is one flit longer and never breaks order.
+"C has returned the credit of every flit of this flow" is decided by the grant count. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits returned by it. The entry records the port's grant count at the flow's last grant, and the flits have all returned when the returned count minus the recorded count, modulo 1024 and read as a signed number, is zero or more, or when all 512 of C's credits are back. The count can read "not returned" for a flow whose last grant is over 511 grants old on that port while C still holds flits. The flit then waits until C's returned count has passed the recorded count or C has emptied, which costs time and never breaks order.
 
 A flit is not requested while its destination's state is reset.
 
-A steered flow therefore returns home with its first flit that is looked up after its home port is awake and its last flit on the current port has left that port's transmit FIFO and returned its credit.
+A steered flow therefore returns home as soon as its home port is awake. Its next flit waits at lookup until the flow's last flit on the current port has left that port's transmit FIFO and returned its credit, and then goes home. The wait holds up the stream's later flits for as long as the current port takes to send what it holds ahead of that flit, at most 512 flits, whereas a flow that kept its current port until a lookup found its flits gone would never move while it is granted faster than the port drains. While a flit waits, its home port receives a wake (``host_wake_hint``) in every cycle, so that it stays awake for the flow.
 
 Arbitration and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each destination port has a credit counter, 512 at reset. A lookup stage requests its destination when the destination has a credit. Each destination grants one stream per cycle, round robin: the stream after the one last granted has the highest priority. A grant takes a credit, adds one to the port's grant count, and writes the flow's entry with the destination as its current port and the new grant count. A port returns a credit (``host_tx_credit``) for each flit that leaves its transmit FIFO or is dropped by a flush.
 
-When the granted flit belongs to a flow whose home port differs from its destination, and the destination holds more than ``STEER_WATERMARK`` flits (512 less its credits) after the grant, the home port receives a wake (``host_wake_hint``) for one cycle.
+When the granted flit belongs to a flow whose home port differs from its destination, and the destination holds more than ``STEER_WATERMARK`` flits (512 less its credits) after the grant, the home port receives a wake (``host_wake_hint``) for one cycle. A home port also receives a wake in every cycle in which a lookup stage waits for it under rule 1 of `Destination`_.
 
 Configuration flits are arbitrated as a seventh destination, one per cycle, round robin over the streams, without credits.
 
@@ -465,6 +465,8 @@ Where requests meet
      - refused (see `Repeats and time-outs`_)
    * - a second answer to one request, or a second marker for one handshake
      - ignored
+   * - a flit of a steered flow whose home port is awake while the flow's earlier flits are still at the current port
+     - waits at lookup with the stream's later flits behind it, keeps the home port awake, and goes home once they have left
    * - a write and a read on one hold buffer bank in one cycle
      - the read goes first; the write waits one cycle in the staging register
    * - a link control flit and a data flit for the transmit FIFO in one cycle

@@ -81,7 +81,7 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
    * - ``contention``
      - In 30 rounds, five on each port, two to six streams offer a flit to one port in the same cycle (in some rounds two streams on one flow), and the grant order must be round robin from the stream after the last granted. Then port 5 is reset and its lanes never lock again, and five streams load it until exactly 512 flits plus five per stream (queue and lookup stage) are accepted and the five ``sw_tx_ready`` are low. The lanes then lock, everything drains in order, and each stream has its share of the first 512 grants.
    * - ``steering``
-     - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. Two streams then look up flows of sleeping port 3 in one cycle, so that each sees the other's lookup and neither may steer, and both flits must go to port 3 and wake it. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 the carrier port fills before the home ports wake, and the return rule then keeps the flows away for many thousand cycles (see `Open misses`_).
+     - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. Two streams then look up flows of sleeping port 3 in one cycle, so that each sees the other's lookup and neither may steer, and both flits must go to port 3 and wake it. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 (``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``) port 0 gains only a tenth of a flit per cycle at full load, so it takes about 4,000 cycles to pass the watermark, and every port carries one flit per cycle again 8,750 cycles after full load began.
    * - ``narrowing``
      - Under bursts of traffic ports 0 and 1 narrow by their own requests and wake past their watermark. The peer of port 2 requests lanes and gets acknowledges when the port is idle, and refusals under traffic or for a lane that is not the highest usable. Two of its requests come 70 and 150 cycles after the last data flit, against a break-even of 120, and must be refused and acknowledged. Crossing requests for one lane agree without a marker flit, and crossing requests for different lanes are both refused. The peer starts a wake at full sleep and at two lanes under traffic. A port with ``POWER_ENABLE`` clear refuses.
    * - ``hint``
@@ -89,7 +89,7 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
    * - ``corrupt``
      - Corrupted data flits and flits of odd kinds from the peer reach ``sw_rx`` with the right flag, and so do a corrupted request and a corrupted acknowledge. A control flit of an unknown opcode is removed. After a lost acknowledge the request is repeated, after a lost marker the port lowers ``lane_pd_req`` at the time-out and uses the lane again, a lost request is repeated with its sequence number, and a repeated request whose acknowledge was lost is acknowledged again (on two ports), while a late repeat after the handshake has ended is refused. Answers with a wrong sequence number or mask are ignored.
    * - ``config``
-     - A threshold below break-even gives a request at break-even plus one, and a threshold of 2\ :sup:`20` - 1 gives none. Thresholds of 101, 300, 501 and 677 on lanes 3 to 0 of one port, and 922 on lane 3 of another, must each give their request within 30 cycles, so that every bit of the low ten is seen both ways. A watermark of 1000 at one lane wakes the sleeping lanes with about 480 flits held. A time-out of 0 repeats a request after 32 cycles. Writes to unlisted addresses and to targets 8 to 15 change nothing, on every port. Flow 12 is remapped while 40 of its flits wait at port 0, which relocks, and its later flits reach the new home only after those. Two configuration flits arrive in one cycle, flow table values 6 and 7 are ignored, bits beyond a field are dropped, and a flit right behind a flow table write on its stream uses the new entry. Every stream offers flits of six reserved kinds, which must be taken and reach no port. While port 0 sleeps, a flit of flow 78 must go to the first awake port after it. Port 2's first request is refused, after which no marker may follow and the next request must wait a time-out.
+     - A threshold below break-even gives a request at break-even plus one, and a threshold of 2\ :sup:`20` - 1 gives none. Thresholds of 101, 300, 501 and 677 on lanes 3 to 0 of one port, and 922 on lane 3 of another, must each give their request within 30 cycles, so that every bit of the low ten is seen both ways. A watermark of 1000 at one lane wakes the sleeping lanes with about 480 flits held. A time-out of 0 repeats a request after 32 cycles. Writes to unlisted addresses and to targets 8 to 15 change nothing, on every port. Flow 12 is remapped to port 5 while 40 of its flits wait at port 0, which relocks. Its later flits must wait at lookup until those have left, and then go to port 5. Two configuration flits arrive in one cycle, flow table values 6 and 7 are ignored, bits beyond a field are dropped, and a flit right behind a flow table write on its stream uses the new entry. Every stream offers flits of six reserved kinds, which must be taken and reach no port. While port 0 sleeps, a flit of flow 78 must go to the first awake port after it. Port 2's first request is refused, after which no marker may follow and the next request must wait a time-out.
    * - ``core_reset``
      - A core reset of 20 cycles alone in mid-traffic, while port 1 sleeps two lanes. ``sw_tx_ready``, ``sw_port_state`` and ``lane_pd_req`` are checked during and after it. The flit offered across the reset is taken in the first cycle in which ``sw_tx_ready`` is high and is delivered. No flit accepted before the reset arrives more than 20 ns after its assertion, afterwards every lane is awake and no request is made, and the ports' sequence numbers go on from where they were.
    * - ``phy_reset``
@@ -102,6 +102,8 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
      - Lane 0 is the last lane up, and one link control flit of its handshake is lost. When the peer's acknowledge is corrupted (port 1), the port repeats, and the peer, which has closed lane 0, gives up, sends a waiting data flit and refuses the next repeat. When the port's acknowledge is lost (port 2), the port ignores the repeat, gives up at its time-out, sends the data flit that waited behind the acknowledge, and refuses the next repeat. When the port's marker is lost (port 3), the port lowers ``lane_pd_req`` at its time-out and uses the lane again. When the peer's marker is corrupted (port 4), the port gives up and sends its waiting flit. Lane 0 must stay up throughout.
    * - ``phy_reset_credits``, at the end of ``phy_reset``
      - ``phy_rst_n_2`` is pulsed with port 2's transmit FIFO full at full load, and the flits it drops are counted. After a drain, a second reset leaves port 2's lanes down, and five streams load it. Port 2 must take exactly 512 flits plus five per stream, so every credit of the dropped flits came back and none more.
+   * - ``steering_return``, at the end of ``steering``
+     - Port 0 sleeps, and flow 0 (stream 0) and flow 1 (stream 1) run at full rate with ``STEER_WATERMARK`` at 32, so that flow 0 is steered to port 1. When port 1 passes the watermark and port 0 wakes, flow 0 must return home, ports 0 and 1 must each carry one flit per ``phy_clk`` cycle within 2,000 cycles of full load, and no flit of flow 0 may leave on port 1 after that. At the end of ``steering`` the same runs with port 1 as the home and port 2 as the carrier.
 
 Figures
 -------
@@ -219,8 +221,6 @@ Open misses
 
    * - item
      - finding
-   * - steering at the reset watermark
-     - With ``STEER_WATERMARK`` at its reset value of 384, a carrier port at full load fills to 384 held flits before the home ports wake, and a flow then returns home only after 512 grants of that port pass without one of its own flits. Run with ``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``, the ``steering`` run finds ports 1 to 5 still carrying 76 to 106 flits in 250 cycles (30% to 42% of their rate) 20,000 cycles after full load began, with 219 flits leaving away from home in the last 300 cycles. With 16 the RTL recovers in 500 cycles, so the run programs 16. The plan's fix for this case holds only with a low watermark or with pauses in each flow's traffic.
    * - latency figure
      - *Interface* says the figure derived from the first word is never below the true one. When the word appears just after the third ``phy_clk`` edge that follows the write, the derived figure is one below it: one of the 30 samples gives 6 against the seven cycles of the pipeline.
    * - receive FIFO and a fast ``phy_clk``

@@ -56,6 +56,7 @@ module lpm_arbiter
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  returned_count;
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  granted_next;
   logic [PORTS-1:0]                        port_awake;
+  logic [PORTS-1:0]                        port_all_back;
   logic [PORTS-1:0]                        port_steerable;
   logic [PORTS-1:0]                        port_open;
   logic [PORTS-1:0][PORTS-1:0]             port_held;
@@ -68,6 +69,9 @@ module lpm_arbiter
   logic [PORTS-1:0]                        config_above;
 
   // steering wake
+  logic [PORTS-1:0][PORTS-1:0]             home_waiting;
+  logic [PORTS-1:0]                        home_wanted;
+  logic [PORTS-1:0]                        home_hold;
   logic [PORTS-1:0][PORT_BITS-1:0]         granted_home;
   logic [PORTS-1:0]                        wake_candidate;
   logic [PORTS-1:0][PORT_BITS-1:0]         wake_home;
@@ -153,6 +157,7 @@ module lpm_arbiter
     logic [PORTS-1:0]                            home_select;
     logic [PORTS-1:0]                            away_select;
     logic                                        home_awake;
+    logic                                        toward_home;
     logic                                        move_home;
     logic                                        move_away;
 
@@ -286,11 +291,12 @@ module lpm_arbiter
     assign lookup_home[stream] = home;
     assign lookup_current[stream] = current;
 
-    // returned credits against every port at once, so that the current port only selects
+    // returned credits against every port at once, so that the current port only selects;
+    // a port with all its credits back has returned them all, however stale the count
     always_comb begin
       for (int port = 0; port < PORTS; port++) begin
         returned_gap = returned_count[port] - count;
-        returned[port] = !returned_gap[GRANT_COUNT_BITS-1];
+        returned[port] = !returned_gap[GRANT_COUNT_BITS-1] | port_all_back[port];
       end
     end
 
@@ -318,13 +324,18 @@ module lpm_arbiter
       end
     end
 
-    // destination rule, as a one-hot select
-    assign move_home = (current != home) & home_awake & current_returned;
+    // destination rule, as a one-hot select; with its home awake a steered flow goes home
+    // once its flits have left the current port, and waits here until then, since a flow
+    // granted in every few cycles would otherwise never find them gone
+    assign toward_home = (current != home) & home_awake;
+    assign move_home = toward_home & current_returned;
     assign move_away = current_steerable & !current_held;
 
     always_comb begin
       if (move_home) begin
         select = home_select;
+      end else if (toward_home) begin
+        select = '0;
       end else if (move_away) begin
         select = away_select;
       end else begin
@@ -333,6 +344,7 @@ module lpm_arbiter
     end
 
     assign destination[stream] = select;
+    assign home_waiting[stream] = {PORTS{data_request[stream] & toward_home & !current_returned}} & home_select;
 
     // invariants
     always_ff @(posedge clk) begin
@@ -358,7 +370,8 @@ module lpm_arbiter
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       port_awake[port] = state[port] == STATE_AWAKE;
-      port_steerable[port] = (state[port] == STATE_ASLEEP) & (credit[port] == CREDIT_BITS'(HOLD_FLITS));
+      port_all_back[port] = credit[port] == CREDIT_BITS'(HOLD_FLITS);
+      port_steerable[port] = (state[port] == STATE_ASLEEP) & port_all_back[port];
       port_open[port] = (state[port] != STATE_RESET) & (credit[port] != '0);
       granted_next[port] = port_grants[port] + 1'b1;
     end
@@ -461,11 +474,29 @@ module lpm_arbiter
   end
 
   always_comb begin
-    steer_wake = '0;
+    steer_wake = home_hold;
     for (int home = 0; home < PORTS; home++) begin
       for (int port = 0; port < PORTS; port++) begin
         steer_wake[home] = steer_wake[home] | (wake_candidate[port] & over_watermark[port] & (wake_home[port] == PORT_BITS'(home)));
       end
+    end
+  end
+
+  // a home port that a flit waits for is kept awake
+  always_comb begin
+    for (int home = 0; home < PORTS; home++) begin
+      home_wanted[home] = 1'b0;
+      for (int stream = 0; stream < PORTS; stream++) begin
+        home_wanted[home] = home_wanted[home] | home_waiting[stream][home];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      home_hold <= '0;
+    end else begin
+      home_hold <= home_wanted;
     end
   end
 

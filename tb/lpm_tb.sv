@@ -379,6 +379,7 @@ module lpm_tb;
       "last_lane": run_last_lane();
       "last_lane_loss": run_last_lane_loss();
       "phy_reset_credits": run_phy_reset_credits();
+      "steering_return": run_steering_return();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -348,6 +348,13 @@ task automatic run_steering();
   if (away != 0) begin
     fail($sformatf("%0d flits still left away from their home ports after recovery", away));
   end
+
+  // a single busy flow steered beside another, as in steering_return, from port 1 to port 2
+  quiet_all();
+  for (int port = 2; port < PORTS; port++) begin
+    write_port_register(port, port, int'(REG_CONTROL), 32'd0);
+  end
+  steering_return(1, 2);
 endtask
 
 // narrowing and waking under traffic, from both ends
@@ -924,7 +931,8 @@ task automatic config_unknown_addresses();
 endtask
 
 // flow 12 is homed at port 0; its flits wait there while the lanes relock, and the
-// remap to port 2 takes effect only once they have all left
+// remap to port 5 takes effect only once they have all left, the later flits waiting at
+// lookup until then
 task automatic config_remap_held();
   longint last_id;
   flit_t flit;
@@ -951,22 +959,24 @@ task automatic config_remap_held();
   for (int index = 0; index < 40; index++) begin
     void'(push_data(0, 12));
   end
-  write_home(0, 12, 2);
+  write_home(0, 12, 5);
   for (int index = 0; index < 20; index++) begin
-    void'(push_data(0, 12));
+    flit = push_data(0, 12);
+    scoreboard_must(flit, 5);
   end
   cycles(150);
-  if (scoreboard.outstanding_of_flow[12] != 60) begin
-    fail($sformatf("flow 12: %0d of 60 flits outstanding while port 0 relocks", scoreboard.outstanding_of_flow[12]));
+  if (scoreboard.outstanding_of_flow[12] < 41 || stream_queue[0].items.size() == 0) begin
+    fail($sformatf("flow 12: %0d flits outstanding and %0d waiting at the stream while port 0 relocks, the later flits must wait at lookup",
+        scoreboard.outstanding_of_flow[12], stream_queue[0].items.size()));
   end
   lane_stuck[0] = 4'h0;
-  while (scoreboard.outstanding_of_flow[12] != 0) begin
+  while (scoreboard.outstanding_of_flow[12] != 0 || stream_queue[0].items.size() != 0) begin
     cycles(1);
   end
   cycles(20);
   for (int index = 0; index < 10; index++) begin
     flit = push_data(0, 12);
-    scoreboard_must(flit, 2);
+    scoreboard_must(flit, 5);
   end
 endtask
 
@@ -1668,4 +1678,79 @@ task automatic run_phy_reset_credits();
   for (int stream = 0; stream < PORTS; stream++) begin
     clear_numbers(stream_flows[stream]);
   end
+endtask
+
+// the home port's flow (from the stream of the same number) is steered from the sleeping
+// home to the next port, which also carries its own flow, both at full rate; once the carrier
+// passes the steering watermark and the home wakes, the flow must go home, and each port must
+// carry one flit per cycle
+localparam int RETURN_WATERMARK = 32;
+localparam int RETURN_LIMIT = 2000;
+
+task automatic steering_return(int home, int carrier);
+  int counts [2];
+  int elapsed;
+  int recovered_at;
+  int away;
+  int window;
+
+  enable_power(home, 40, 24, 200);
+  peers[home].break_even = '{8, 8, 8, 8};
+  push_flit(stream_queue[carrier], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'(RETURN_WATERMARK)));
+  wait_state(home, STATE_ASLEEP, 1500, "idle home port");
+  wait_state(carrier, STATE_AWAKE, 300, "awake carrier port");
+  clear_numbers(stream_flows[home]);
+  push_number(stream_flows[home], home);
+  clear_numbers(stream_flows[carrier]);
+  push_number(stream_flows[carrier], carrier);
+  stream_rate[home] = 100;
+  stream_rate[carrier] = 100;
+  cycles(100);
+  if (scoreboard.current_port[home] != carrier) begin
+    fail($sformatf("flow %0d went to port %0d while port %0d slept, the first awake port after it is %0d", home,
+        scoreboard.current_port[home], home, carrier));
+  end
+
+  // the carrier fills past the watermark, the home wakes and the flow returns
+  window = 250;
+  elapsed = 0;
+  recovered_at = -1;
+  while (recovered_at < 0 && elapsed < RETURN_LIMIT) begin
+    counts[0] = arrival_log[home].items.size();
+    counts[1] = arrival_log[carrier].items.size();
+    cycles(window);
+    elapsed += window;
+    if ((arrival_log[home].items.size() - counts[0]) * phy_period_ns[home] >= 0.97 * window * core_period_ns
+        && (arrival_log[carrier].items.size() - counts[1]) * phy_period_ns[carrier] >= 0.97 * window * core_period_ns) begin
+      recovered_at = elapsed;
+    end
+  end
+  if (recovered_at < 0) begin
+    fail($sformatf("ports %0d and %0d not back to one flit per cycle within %0d cycles: %0d and %0d flits in %0d cycles",
+        home, carrier, RETURN_LIMIT, arrival_log[home].items.size() - counts[0],
+        arrival_log[carrier].items.size() - counts[1], window));
+  end else begin
+    note($sformatf("ports %0d and %0d carry one flit per cycle each %0d cycles after full load began", home, carrier,
+        recovered_at));
+  end
+  counts[1] = arrival_log[carrier].items.size();
+  cycles(200);
+  away = 0;
+  for (int index = counts[1]; index < arrival_log[carrier].items.size(); index++) begin
+    if (scoreboard.records[arrival_log[carrier].items[index]].flow == home) begin
+      away++;
+    end
+  end
+  if (away != 0) begin
+    fail($sformatf("%0d flits of flow %0d still left on port %0d with port %0d awake", away, home, carrier, home));
+  end
+  stream_rate[home] = 0;
+  stream_rate[carrier] = 0;
+  clear_numbers(stream_flows[home]);
+  clear_numbers(stream_flows[carrier]);
+  power_off(home);
+endtask
+
+task automatic run_steering_return();
+  steering_return(0, 1);
 endtask

@@ -386,7 +386,7 @@ Each wait in the handshake is bounded by the time-out in use.
 * A repeat that would be answered again is ignored while the responder has no usable lane other than lane L, as on the last lane. No lane can carry the answer, and one held in the transmit FIFO behind a waiting data flit would leave only after the handshake had given up, as a width marker that the responder no longer keeps. The responder gives up at its time-out and refuses the next repeat, and the requester's handshake ends with that refusal.
 * An answer to a request that has already been answered is ignored, and so is a marker for a handshake that has already received one.
 * An end that has sent its marker but has not received the peer's within the time-out gives up: it uses the lane again from the next flit, and its handshake ends.
-* An end that has raised ``lane_pd_req`` and does not see ``lane_relock_done`` fall within the time-out lowers the request and uses the lane again.
+* An end that has raised ``lane_pd_req`` and does not see ``lane_relock_done`` fall within the time-out lowers the request and uses the lane again. This also covers a peer that raises its request late, or lowers it before this end raises its own (as a core reset of the peer does): the lane goes down only while both requests are high, so it stays up, and each end lowers its request at its own time-out. The time-out in use must exceed the time from an end's request to the peer's, the marker's flight plus the peer's receive path, which the floor of 32 cycles does with a four-cycle link.
 * An answer or marker whose sequence number or mask does not match the open handshake is ignored, and so is any link control flit while no handshake is open, except a request.
 * A link control flit that finds no lane enabled (a refusal made while the end's last lane is closed) is not sent. The peer's time-out covers it.
 

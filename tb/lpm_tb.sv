@@ -380,6 +380,7 @@ module lpm_tb;
       "last_lane_loss": run_last_lane_loss();
       "phy_reset_credits": run_phy_reset_credits();
       "steering_return": run_steering_return();
+      "pd_release": run_pd_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -793,6 +793,7 @@ task automatic run_corrupt();
     corrupt_responder();
     corrupt_unexpected();
   join
+  run_pd_release();
 endtask
 
 // register writes at their limits
@@ -1753,4 +1754,101 @@ endtask
 
 task automatic run_steering_return();
   steering_return(0, 1);
+endtask
+
+// one end raises lane_pd_req late or drops it at once: the lane sleeps only while both
+// requests are high, and an end whose lane does not fall lowers its request at the time-out
+task automatic release_peer_late(int port, int raise_after, bit lane_falls);
+  int waited;
+  realtime raised;
+  bit went_down;
+  flit_t flit;
+  narrow_to_lane_zero(port, 1'b1);
+  wait_request(port, 0, 1500, "request for lane 0");
+  peers[port].raise_after = raise_after;
+  peers[port].timeout = 600;
+  wait_marker(port, 0, 200, "request for lane 0");
+
+  // a wake latched during the handshake
+  sw_wake_hint[port] = 1'b1;
+  cycles(1);
+  sw_wake_hint[port] = 1'b0;
+  waited = 0;
+  while (pd_of(port)[0] !== 1'b1 && waited < 60) begin
+    cycles(1);
+    waited++;
+  end
+  raised = $realtime;
+  went_down = 1'b0;
+  waited = 0;
+  while (usable_of(port) !== 4'h1 && waited < 500) begin
+    cycles(1);
+    waited++;
+    went_down = went_down || relock_of(port)[0] !== 1'b1;
+  end
+  if (usable_of(port) !== 4'h1) begin
+    fail($sformatf("port %0d: lane 0 not usable %0d cycles after the peer raised its request %0d cycles late", port,
+        waited, raise_after));
+  end else if (went_down != lane_falls) begin
+    fail($sformatf("port %0d: lane 0 %s although the peer raised its request %0d cycles late", port,
+        went_down ? "went down" : "stayed up", raise_after));
+  end else if (!lane_falls && $realtime - raised > (200 + 30) * core_period_ns) begin
+    fail($sformatf("port %0d: lane_pd_req[0] held %0.1f ns without the lane falling, the time-out is 200 cycles", port,
+        $realtime - raised));
+  end
+  flit = push_data(port, port + PORTS * 5);
+  wait_delivered(port, flit, 40, "flit after the handshake");
+  cycles(600);
+  peers[port].raise_after = -1;
+  power_off(port);
+endtask
+
+task automatic release_peer_early(int port);
+  int acks_before;
+  int waited;
+  realtime raised;
+  bit went_down;
+  flit_t flit;
+  narrow_to_lane_zero(port, 1'b0);
+  peers[port].release_after = 1;
+  wait_idle(port, 60);
+  push_number(expect_verdict[port], 1);
+  acks_before = dut_acks[port];
+  peers[port].request_lane(0);
+  wait_port_ack(port, acks_before, 100, "peer request for lane 0");
+  flit = push_data(port, port + PORTS * 5);
+  waited = 0;
+  while (pd_of(port)[0] !== 1'b1 && waited < 60) begin
+    cycles(1);
+    waited++;
+  end
+  if (pd_of(port)[0] !== 1'b1) begin
+    fail($sformatf("port %0d: lane_pd_req[0] not raised after the peer's marker", port));
+  end
+  raised = $realtime;
+  went_down = 1'b0;
+  waited = 0;
+  while (pd_of(port)[0] !== 1'b0 && waited < 400) begin
+    cycles(1);
+    waited++;
+    went_down = went_down || relock_of(port)[0] !== 1'b1;
+  end
+  if (pd_of(port)[0] !== 1'b0 || $realtime - raised > (200 + 30) * core_period_ns) begin
+    fail($sformatf("port %0d: lane_pd_req[0] held %0.1f ns after the peer dropped its own, the time-out is 200 cycles",
+        port, $realtime - raised));
+  end
+  if (went_down) begin
+    fail($sformatf("port %0d: lane 0 went down although the two requests were never high together", port));
+  end
+  wait_delivered(port, flit, 40, "flit held while the request was high");
+  peers[port].release_after = -1;
+  power_off(port);
+endtask
+
+task automatic run_pd_release();
+  fork
+    release_peer_late(1, 80, 1'b1);
+    release_peer_late(2, 400, 1'b0);
+    release_peer_early(3);
+  join
 endtask

@@ -13,6 +13,11 @@ class lpm_ref_link_end;
   int silent_requests;
   bit wake;
 
+  // a slow end raises its power-down request late, and a hasty one drops it again at once,
+  // as after a core reset; -1 turns either off
+  int raise_after;
+  int release_after;
+
   // lanes
   logic [3:0] relock_done;
   logic [3:0] relock_before;
@@ -36,6 +41,7 @@ class lpm_ref_link_end;
   bit peer_marker_seen;
   bit pd_raised;
   int wait_cycles;
+  int raise_wait;
   bit wake_latched;
   int since_refusal;
   int forced_lane;
@@ -64,6 +70,8 @@ class lpm_ref_link_end;
     answer_mode = 0;
     silent_requests = 0;
     wake = 1'b0;
+    raise_after = -1;
+    release_after = -1;
     last_seq = 8'hff;
     requested_lane = -1;
     acked_lane = -1;
@@ -129,6 +137,7 @@ class lpm_ref_link_end;
     peer_marker_seen = 1'b0;
     pd_raised = 1'b0;
     wait_cycles = 0;
+    raise_wait = 0;
     disabled = '0;
   endfunction
 
@@ -324,11 +333,13 @@ class lpm_ref_link_end;
         if (!relock_done[lane]) begin
           slept++;
           end_handshake();
-        end else if (wait_cycles >= timeout) begin
+        end else if (wait_cycles >= timeout || (release_after >= 0 && wait_cycles >= release_after)) begin
           pd_req[lane] = 1'b0;
           gave_up++;
           end_handshake();
         end
+      end else if (own_marker_sent && peer_marker_seen && raise_wait < raise_after) begin
+        raise_wait++;
       end else if (own_marker_sent && peer_marker_seen) begin
         pd_req[lane] = 1'b1;
         pd_raised = 1'b1;

@@ -355,7 +355,7 @@ Lane power
 Idle timers
 ~~~~~~~~~~~
 
-Each lane has a 20-bit idle timer that counts ``core_clk`` cycles and saturates at 2\ :sup:`20` - 1. The timer of every usable lane restarts at 0 in a cycle in which a data flit is written into the transmit FIFO or leaves on ``sw_rx``. The timer of a lane that is not usable stays at 0.
+Each lane has a 20-bit idle timer that counts ``core_clk`` cycles and saturates at 2\ :sup:`20` - 1. The timer of every usable lane restarts at 0 in a cycle in which a data flit is written into the transmit FIFO or leaves on ``sw_rx``. The timer of a lane that is not usable stays at 0, so a lane that becomes usable after a relock, whether a hint, a wake condition or the peer woke it, waits a full threshold before it is asked to sleep again. A timer has reached its threshold when it is equal to it or above it, so a timer that passed the threshold while a hint or a wake condition held requests off makes the request as soon as they end.
 
 Sleep
 ~~~~~

@@ -381,6 +381,7 @@ module lpm_tb;
       "phy_reset_credits": run_phy_reset_credits();
       "steering_return": run_steering_return();
       "pd_release": run_pd_release();
+      "hint_relock": run_hint_relock();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -625,6 +625,7 @@ task automatic run_hint();
     hint_wakes_port(4);
     hint_during_handshake(5);
   join
+  run_hint_relock();
 endtask
 
 // corrupted and lost flits in both directions
@@ -1850,5 +1851,65 @@ task automatic run_pd_release();
     release_peer_late(1, 80, 1'b1);
     release_peer_late(2, 400, 1'b0);
     release_peer_early(3);
+  join
+endtask
+
+// lanes woken by a hint long after their timers would have passed the threshold must each
+// wait a full threshold before sleeping again, at both ends
+localparam int RELOCK_THRESHOLD = 300;
+
+task automatic hint_relock_port(int port);
+  int requests_before;
+  int peer_requests_before;
+  int waited;
+  flit_t flit;
+  enable_power(port, RELOCK_THRESHOLD, 24, 200);
+  peers[port].break_even = '{8, 8, 8, 8};
+  peers[port].threshold = '{RELOCK_THRESHOLD, RELOCK_THRESHOLD, RELOCK_THRESHOLD, RELOCK_THRESHOLD};
+  peers[port].auto_request = 1'b1;
+  wait_state(port, STATE_ASLEEP, 3000, "idle port");
+  cycles(2 * RELOCK_THRESHOLD);
+
+  // a short hint wakes the port ahead of its traffic
+  requests_before = dut_requests[port];
+  peer_requests_before = peers[port].requests_sent;
+  sw_wake_hint[port] = 1'b1;
+  cycles(3);
+  sw_wake_hint[port] = 1'b0;
+  wait_usable(port, 4'hf, 200, "hint");
+  cycles(RELOCK_THRESHOLD / 2);
+  if (dut_requests[port] != requests_before || peers[port].requests_sent != peer_requests_before
+      || usable_of(port) != 4'hf) begin
+    fail($sformatf("port %0d: a lane was asked to sleep within half a threshold of its relock", port));
+  end
+  flit = push_data(port, port + PORTS * 5);
+  wait_delivered(port, flit, 40, "flit after a hint");
+  if (usable_of(port) != 4'hf) begin
+    fail($sformatf("port %0d: lanes %b usable when the flit after the hint arrived", port, usable_of(port)));
+  end
+
+  // a hint held past the threshold: the timers have passed it, so the lanes sleep at once after
+  peers[port].auto_request = 1'b0;
+  wait_state(port, STATE_ASLEEP, 3000, "idle port after the flit");
+  sw_wake_hint[port] = 1'b1;
+  wait_usable(port, 4'hf, 200, "held hint");
+  cycles(RELOCK_THRESHOLD + 100);
+  requests_before = dut_requests[port];
+  sw_wake_hint[port] = 1'b0;
+  waited = 0;
+  while (dut_requests[port] == requests_before && waited < 40) begin
+    cycles(1);
+    waited++;
+  end
+  if (dut_requests[port] == requests_before) begin
+    fail($sformatf("port %0d: no request within 40 cycles of a hint that outlasted the threshold", port));
+  end
+  power_off(port);
+endtask
+
+task automatic run_hint_relock();
+  fork
+    hint_relock_port(1);
+    hint_relock_port(4);
   join
 endtask

@@ -78,6 +78,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 5
      - 0
      - 4,790
+   * - lpm_port_r08_committed_rtl_route
+     - partition
+     - whole sign-off
+     - +19
+     - 0
+     - +6.3 (func, fast)
+     - 11
+     - 0
+     - 4,811
    * - brezno_lpm_r01_guides
      - top
      - detailed placement

@@ -187,7 +187,7 @@ FIGURE_CASES := \
   utilization:lpm_port:cells_removed:utilization \
   utilization:brezno_lpm:slvt_swapped:SLVT.share \
   utilization:brezno_lpm:partition_moved_east:channel.between \
-  flat:brezno_lpm:flat_partition_slow:setup.in.u_port2: \
+  flat:brezno_lpm:flat_partition_fast:hold.in.u_port2: \
   clock:lpm_port:clock_leaf_slow:skew \
   layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance \
   correlation:lpm_port:correlation_heavy_wires:paths.differ \

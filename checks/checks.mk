@@ -184,18 +184,18 @@ lpm_port-figures brezno_lpm-figures:
 # each figure's check must refuse its bad cases: check, level, case and the finding it must report
 FIGURE_CASES := \
   utilization:lpm_port:slvt_swapped:SLVT.share \
-  utilization:lpm_port:cells_removed:utilization \
+  utilization:lpm_port:cells_removed:utilization.*below \
   utilization:brezno_lpm:slvt_swapped:SLVT.share \
-  utilization:brezno_lpm:partition_moved_east:channel.between \
+  utilization:brezno_lpm:partition_moved_east:between.u_port4.and.u_port5 \
   flat:brezno_lpm:flat_partition_fast:hold.in.u_port2: \
   clock:lpm_port:clock_leaf_slow:skew \
   layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance \
-  correlation:lpm_port:correlation_heavy_wires:paths.differ \
+  correlation:lpm_port:correlation_heavy_wires:paths.differ.*[+][1-9][0-9][.][0-9]*%.on.average \
   stages:lpm_port:stage_light_wires:global_route:.*lost
 .PHONY: figure-cases
 figure-cases:
 	@mkdir -p $(LPM_FIGURES)/cases
-	@passed=0; failed=0; \
+	@set -f; passed=0; failed=0; \
 	for entry in $(FIGURE_CASES); do \
 	  check=$${entry%%:*}; rest=$${entry#*:}; level=$${rest%%:*}; rest=$${rest#*:}; case=$${rest%%:*}; finding=$${rest#*:}; \
 	  log=$(LPM_FIGURES)/cases/$${check}_$${level}_$$case.log; \

@@ -115,7 +115,8 @@ if {$compared} {
     $design $compared [expr {100 * $mean}] [expr {100 * $deviation}] $estimate $routed $start $end $beyond [expr {100 * $tolerance}]]
 }
 if {$beyond} {
-  fail [format "%s: %d of %d paths differ by more than %.0f%% between global route and extraction" $design $beyond $compared [expr {100 * $tolerance}]]
+  fail [format "%s: %d of %d paths differ by more than %.0f%% between global route and extraction, %+.2f%% on average" \
+    $design $beyond $compared [expr {100 * $tolerance}] [expr {100 * $mean}]]
 }
 if {$compared < [llength $rows]} {
   fail "$design: [expr {[llength $rows] - $compared}] of [llength $rows] paths not compared"

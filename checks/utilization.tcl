@@ -49,7 +49,8 @@ if {![llength $partitions]} {
   set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
   puts [format "utilization %s %.4f, target %.2f +- %.2f" $design $utilization $utilization_target $utilization_tolerance]
   if {abs($utilization - $utilization_target) > $utilization_tolerance + 1e-9} {
-    fail [format "%s utilization %.4f is off the target %.2f by more than %.2f" $design $utilization $utilization_target $utilization_tolerance]
+    fail [format "%s utilization %.4f %s the target %.2f by more than %.2f" $design $utilization \
+      [expr {$utilization > $utilization_target ? "above" : "below"}] $utilization_target $utilization_tolerance]
   }
 }
 

@@ -177,3 +177,30 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 34
      - not run
      - not kept
+   * - brezno_lpm_r13_routed (r11)
+     - top
+     - GDS
+     - -208
+     - -50,274
+     - -20.5
+     - 35
+     - 0
+     - 14,748
+   * - brezno_lpm_r13_routed (r12)
+     - top
+     - global route
+     - -312
+     - -3,439
+     - +12.0
+     - 20,874
+     - not run
+     - not kept
+   * - brezno_lpm_r13_routed
+     - top
+     - GDS
+     - -61
+     - -1,782
+     - -13.0
+     - 30
+     - 0
+     - 16,480

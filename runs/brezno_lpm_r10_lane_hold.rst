@@ -8,7 +8,7 @@ Changes against r08:
   the centre's branch, in the partition's column, so that the pin's path stays
   short whatever repair does with the long branch.
 * The flow's global-route track reduction is 0.25 on M2 and M3 and 0.15 on M4
-  to M7 (``route_layers.tcl``), where the gap's upright wires crowd.
+  to M7 (``global_route.tcl``), where the gap's upright wires crowd.
 
 .. list-table::
    :header-rows: 1

@@ -62,9 +62,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# repair takes a partition pin for a point in the partition's middle, so a chain that it built
+# over the partition also stands beside the pins it joins; each moved cell takes the mean x of
+# its connections that stand on rows or pins
+proc anchored_x {inst x} {
+  set sum 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      lassign [$other getAvgXY] - other_x other_y
+      if {$other_inst ne $inst && ([[$other_inst getMaster] getType] ne "CORE" || [over_partitions $other_x $other_y] eq "")} {
+        set sum [expr {$sum + $other_x}]
+        incr count
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set sum [expr {$sum + [[$bterm getBBox] xMin]}]
+      incr count
+    }
+  }
+  expr {$count == 0 ? $x : $sum / $count}
+}
+
 foreach entry $moved {
   lassign $entry inst box side
   lassign [$inst getLocation] x y
+  set x [anchored_x $inst $x]
   if {$side eq "north"} {
     $inst setLocation $x [lindex $row_bottoms [lsearch -sorted -integer -bisect $row_bottoms [$box yMax]]+1]
   } else {

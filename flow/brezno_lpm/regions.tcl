@@ -53,6 +53,14 @@ if {$centre_east - $centre_west < 40 * $dbu} {
 set group [make_group centre $centre_west $centre_east $gap_bottom $band_top]
 add_members $group {u_flow_table. u_arbiter. u_config_decoder.}
 
+# the crossbar's register stage on the broadcast buses, when the RTL has it, stands in the band at
+# the centre, halfway from every stream to its farthest destination
+set stage_cells [lmap inst [$block getInsts] {expr {[string first u_crossbar.g_bus_stage. [$inst getName]] == 0 ? $inst : [continue]}}]
+if {[llength $stage_cells] > 0} {
+  set group [make_group bus_stage $centre_west $centre_east $band_bottom $band_top]
+  add_members $group {u_crossbar.g_bus_stage.}
+}
+
 # columns run from channel centre to channel centre, the two middle ones up to the centre region
 set west [$core xMin]
 for {set port 0} {$port < [llength $partitions]} {incr port} {
@@ -123,7 +131,7 @@ proc load_group {inst} {
   set votes {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 17} {
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 64} {
       continue
     }
     foreach load [$net getITerms] {

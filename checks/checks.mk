@@ -137,12 +137,12 @@ figure-case-layer_rc: $(LPM_FIGURES)/$(CASE_LEVEL)/rcx.spef
 
 # the 200 worst setup paths of each routed level, in func at the slow corner, timed again on the
 # flow's global-route estimate in its database after global route, within 5% of the extracted delay
+LEVEL_TIMING_lpm_port = LPM_DESIGN=lpm_port LPM_LIBS="$(CORNER_LIBS_SS)" LPM_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc
+LEVEL_TIMING_brezno_lpm = LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TOP_PARTITION_LIB)" \
+  LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc
 GLOBAL_ROUTE_DATABASE_lpm_port ?= $(LPM_PORT_RESULTS)/5_1_grt.odb
 GLOBAL_ROUTE_DATABASE_brezno_lpm ?= $(TOP_RESULTS)/5_1_grt.odb
-CORRELATION_lpm_port = LPM_DESIGN=lpm_port LPM_LIBS="$(CORNER_LIBS_SS)" LPM_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc
-CORRELATION_brezno_lpm = LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TOP_PARTITION_LIB)" \
-  LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc
-CORRELATION_CHECK = $(CORRELATION_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
+CORRELATION_CHECK = $(LEVEL_TIMING_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
   LPM_ODB=$(GLOBAL_ROUTE_DATABASE_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_PATH_COUNT=200 LPM_TOLERANCE=0.05 \
   LPM_PATHS=$(LPM_FIGURES)/$(1)/paths.tsv
 
@@ -158,7 +158,7 @@ STAGE_MARGINS_brezno_lpm = place $(call flow_setting,TOP_PLACE_MARGIN,$(LPM_ROOT
   global_route $(call flow_setting,SETUP_SLACK_MARGIN,$(LPM_ROOT)/flow/brezno_lpm/*.mk)
 STAGE_RESULTS_lpm_port ?= $(LPM_PORT_RESULTS)
 STAGE_RESULTS_brezno_lpm ?= $(TOP_RESULTS)
-STAGE_CHECK = $(CORRELATION_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
+STAGE_CHECK = $(LEVEL_TIMING_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
   LPM_FLOW_RESULTS=$(STAGE_RESULTS_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_MARGINS="$(STAGE_MARGINS_$(1))" \
   LPM_RESULTS=$(LPM_FIGURES)/$(1)
 

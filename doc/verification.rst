@@ -103,7 +103,7 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
    * - ``phy_reset_credits``, at the end of ``phy_reset``
      - ``phy_rst_n_2`` is pulsed with port 2's transmit FIFO full at full load, and the flits it drops are counted. After a drain, a second reset leaves port 2's lanes down, and five streams load it. Port 2 must take exactly 512 flits plus five per stream, so every credit of the dropped flits came back and none more.
    * - ``steering_return``, at the end of ``steering``
-     - Port 0 sleeps, and flow 0 (stream 0) and flow 1 (stream 1) run at full rate with ``STEER_WATERMARK`` at 32, so that flow 0 is steered to port 1. When port 1 passes the watermark and port 0 wakes, flow 0 must return home, ports 0 and 1 must each carry one flit per ``phy_clk`` cycle within 2,000 cycles of full load, and no flit of flow 0 may leave on port 1 after that. At the end of ``steering`` the same runs with port 1 as the home and port 2 as the carrier.
+     - Port 0 sleeps, and flow 0 (stream 0) and flow 1 (stream 1) run at full rate with ``STEER_WATERMARK`` at 32, so that flow 0 is steered to port 1. When port 1 passes the watermark and port 0 wakes, flow 0 must return home, its first flit reaching port 0's peer within 60 cycles of its last flit reaching port 1's, ports 0 and 1 must each carry one flit per ``phy_clk`` cycle within 2,000 cycles of full load, and no flit of flow 0 may leave on port 1 after that. At the end of ``steering`` the same runs with port 1 as the home and port 2 as the carrier.
    * - ``pd_release``, at the end of ``corrupt``
      - On lane 0, after the port's marker and with a wake latched by a hint, the peer raises its request 80 cycles late on port 1, so the lane must go down and relock at once, and 400 cycles late on port 2, so the port must lower its request at its time-out with the lane still up. On port 3 the peer lowers its request right after raising it, before the port raises its own: the lane must stay up, and the port must lower its request at its time-out and send the flit held meanwhile.
    * - ``hint_relock``, at the end of ``hint``

@@ -1688,13 +1688,17 @@ endtask
 // carry one flit per cycle
 localparam int RETURN_WATERMARK = 32;
 localparam int RETURN_LIMIT = 2000;
+localparam int RETURN_DELAY = 60;
 
 task automatic steering_return(int home, int carrier);
   int counts [2];
+  int seen [2];
   int elapsed;
   int recovered_at;
   int away;
   int window;
+  realtime carrier_last;
+  realtime home_first;
 
   enable_power(home, 40, 24, 200);
   peers[home].break_even = '{8, 8, 8, 8};
@@ -1713,14 +1717,31 @@ task automatic steering_return(int home, int carrier);
         scoreboard.current_port[home], home, carrier));
   end
 
-  // the carrier fills past the watermark, the home wakes and the flow returns
+  // the carrier fills past the watermark, the home wakes and the flow returns, as soon as its
+  // last flit on the carrier has left
   window = 250;
   elapsed = 0;
   recovered_at = -1;
+  seen[0] = arrival_log[home].items.size();
+  seen[1] = arrival_log[carrier].items.size();
+  carrier_last = -1.0;
+  home_first = -1.0;
   while (recovered_at < 0 && elapsed < RETURN_LIMIT) begin
     counts[0] = arrival_log[home].items.size();
     counts[1] = arrival_log[carrier].items.size();
-    cycles(window);
+    for (int step = 0; step < window; step++) begin
+      cycles(1);
+      for (; seen[1] < arrival_log[carrier].items.size(); seen[1]++) begin
+        if (home_first < 0 && scoreboard.records[arrival_log[carrier].items[seen[1]]].flow == home) begin
+          carrier_last = $realtime;
+        end
+      end
+      for (; seen[0] < arrival_log[home].items.size(); seen[0]++) begin
+        if (home_first < 0 && scoreboard.records[arrival_log[home].items[seen[0]]].flow == home) begin
+          home_first = $realtime;
+        end
+      end
+    end
     elapsed += window;
     if ((arrival_log[home].items.size() - counts[0]) * phy_period_ns[home] >= 0.97 * window * core_period_ns
         && (arrival_log[carrier].items.size() - counts[1]) * phy_period_ns[carrier] >= 0.97 * window * core_period_ns) begin
@@ -1734,6 +1755,15 @@ task automatic steering_return(int home, int carrier);
   end else begin
     note($sformatf("ports %0d and %0d carry one flit per cycle each %0d cycles after full load began", home, carrier,
         recovered_at));
+  end
+  if (home_first < 0) begin
+    fail($sformatf("flow %0d never reached its home port %0d", home, home));
+  end else if (home_first - carrier_last > RETURN_DELAY * core_period_ns) begin
+    fail($sformatf("flow %0d reached port %0d %0.1f ns after its last flit reached port %0d, more than %0d cycles", home,
+        home, home_first - carrier_last, carrier, RETURN_DELAY));
+  end else begin
+    note($sformatf("flow %0d reached port %0d %0.1f ns after its last flit on port %0d", home, home,
+        home_first - carrier_last, carrier));
   end
   counts[1] = arrival_log[carrier].items.size();
   cycles(200);

@@ -87,6 +87,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 11
      - 0
      - 4,811
+   * - lpm_port_r09_power_ctrl_last_lane
+     - partition
+     - whole sign-off, open on the gate-level bench only
+     - +27
+     - 0
+     - +5.1 (shift, fast)
+     - 5
+     - 0
+     - 4,790
    * - brezno_lpm_r01_guides
      - top
      - detailed placement

@@ -26,8 +26,11 @@ LPM_PORT_RTL ?= $(addprefix $(LPM_PORT_RTL_DIR)/,$(notdir $(LPM_PORT_FILES)))
 LPM_PORT_SOURCES := $(LPM_BUILD)/lpm_port/sources.txt
 $(shell mkdir -p $(LPM_BUILD)/lpm_port && sha256sum $(LPM_PORT_RTL) | cmp -s - $(LPM_PORT_SOURCES) || sha256sum $(LPM_PORT_RTL) > $(LPM_PORT_SOURCES))
 
-LPM_PORT_RESULTS := $(LPM_BUILD)/lpm_port/orfs/results/asap7/lpm_port/base
-LPM_PORT_FINAL := $(LPM_BUILD)/lpm_port/final
+# a trial with other settings on the command line takes a variant of its own, so that the hand-off in
+# final stays as it is, e.g. LPM_PORT_VARIANT=rcfit LAYER_PARASITICS_FILE=...
+LPM_PORT_VARIANT ?= base
+LPM_PORT_RESULTS := $(LPM_BUILD)/lpm_port/orfs/results/asap7/lpm_port/$(LPM_PORT_VARIANT)
+LPM_PORT_FINAL := $(LPM_BUILD)/lpm_port/final$(if $(filter-out base,$(LPM_PORT_VARIANT)),_$(LPM_PORT_VARIANT))
 include $(LPM_ROOT)/tools/tools.mk
 
 # Liberty of each corner for the partition's timing views, the SRAM's typical view in all
@@ -43,7 +46,7 @@ $(LPM_BUILD)/lpm_port/floorplan.mk: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/flo
 # the stock flow, one make call a stage, so a change reruns only the stages after it
 LPM_PORT_CONFIG := $(LPM_ROOT)/flow/lpm_port/config.mk
 LPM_PORT_FLOW = $(MAKE) --no-print-directory -C $(LPM_ROOT) -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LPM_PORT_CONFIG) WORK_HOME=$(LPM_BUILD)/lpm_port/orfs \
+  DESIGN_CONFIG=$(LPM_PORT_CONFIG) WORK_HOME=$(LPM_BUILD)/lpm_port/orfs FLOW_VARIANT=$(LPM_PORT_VARIANT) \
   OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(LPM_FREE_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
   LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(THREADS)
 

@@ -96,6 +96,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 5
      - 0
      - 4,790
+   * - lpm_port_r10_fitted_layer_rc
+     - partition
+     - sign-off of slack and limits, a trial
+     - +28
+     - 0
+     - +3.0 (shift, fast)
+     - 7
+     - not run
+     - 4,745
    * - brezno_lpm_r01_guides
      - top
      - detailed placement
@@ -213,3 +222,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 30
      - 0
      - 16,480
+   * - brezno_lpm_r14_bus_stage
+     - top
+     - GDS
+     - -11
+     - -46
+     - -5.8
+     - 68
+     - 0
+     - 17,279

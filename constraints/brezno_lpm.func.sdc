@@ -84,10 +84,11 @@ set_false_path -hold -from [get_ports {core_rst_n phy_rst_n_*}]
 
 # scan ports
 # scan_en is held at 0, so these ports carry no data here; a 100 ps budget on the clock of each chain
-# keeps their ends timed. The top's fifteen chains run on core_clk, and of each partition's twelve
-# the first seven on core_clk and the last five on its phy_clk_N.
-set top_chains 15
+# keeps their ends timed. The top's own chains, the ports ahead of the partitions' twelve each, run
+# on core_clk, and of each partition's twelve the first seven on core_clk and the last five on its
+# phy_clk_N.
 set port_chains 12
+set top_chains [expr {[llength [get_ports scan_in*]] - 6 * $port_chains}]
 set scan_budget 100
 set core_outside [at_mean_arrival core_clk]
 set core_scan_in {}

@@ -69,7 +69,8 @@ def main():
     parser.add_argument("--guides", required=True)
     parser.add_argument("--blockages", required=True)
     parser.add_argument("--picture", required=True)
-    parser.add_argument("--adjustment", type=float, default=0.25)
+    parser.add_argument("--adjustment", default="0.25",
+                        help="the router's track reduction, one figure or LAYER=FIGURE for each layer")
     parser.add_argument("--macro-layers", default="M1 M2 M3 M4 M5 M6")
     parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7")
     args = parser.parse_args()
@@ -77,6 +78,13 @@ def main():
     die, tracks, wires, macros = read_blockages(args.blockages)
     guides, guide_nets = read_guides(args.guides)
     layers = args.layers.split()
+    if "=" in args.adjustment:
+        adjustments = {layer: float(figure) for layer, figure in (entry.split("=") for entry in args.adjustment.split())}
+    else:
+        adjustments = {layer: float(args.adjustment) for layer in layers}
+    missing = [layer for layer in layers if layer not in adjustments]
+    if missing:
+        sys.exit(f"no track reduction given for {' '.join(missing)}")
     macro_layers = set(args.macro_layers.split())
 
     # the router's tiles, from the smallest guide
@@ -118,13 +126,14 @@ def main():
                                 (rows if direction == "horizontal" else columns) - 1).astype(int)
         sums = np.zeros((rows if direction == "horizontal" else columns, free.shape[1]))
         np.add.at(sums, tile_of_track, free)
-        capacity[layer] = (sums if direction == "horizontal" else sums.T) * (1.0 - args.adjustment)
+        capacity[layer] = (sums if direction == "horizontal" else sums.T) * (1.0 - adjustments[layer])
 
     band_bottom = max(box[3] for box in macros)
     band_rows = slice((band_bottom - die[1]) // tile + 1, rows)
     centre = ((die[0] + die[2]) // 2 - die[0]) // tile
 
-    print(f"tile {tile / 1000:.3f} um, {columns} x {rows} tiles, router reduction {args.adjustment:.2f}")
+    reductions = ", ".join(f"{layer} {adjustments[layer]:.2f}" for layer in layers)
+    print(f"tile {tile / 1000:.3f} um, {columns} x {rows} tiles, router reduction {reductions}")
     print(f"crossbar band from y = {band_bottom / 1000:.1f} um to the north edge")
     print(f"{'layer':6} {'dir':10} {'band use':>9} {'overflow tiles':>15} {'centre cut':>16}")
     cut_demand = 0

@@ -93,7 +93,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(TOP
   $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc $(TOP_PARTITION_FAST_LIB)
 	$(TOP_LATE_FLOW) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/layers.mk
 	$(TOP_LATE_FLOW) do-5_1_grt
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
@@ -107,6 +107,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/layer_rc.
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_PARTITION_GDS)
 	$(TOP_LATE_FLOW) do-gds
+
+include $(TOP_FLOW_DIR)/layers.mk
 
 # the layout for sign-off, as DEF, and its GDS merged with the partitions'
 TOP_FINAL := $(TOP_BUILD)/final
@@ -131,13 +133,13 @@ $(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/repo
 	grep -v '^read\|generated-by' $@.log > $@
 	sed -n '/^worst slack/,/^Startpoint/p' $@ | grep -v '^Startpoint'
 
-$(TOP_REPORTS)/band.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/band_blockages.tcl $(TOP_FLOW_DIR)/band_usage.py
+$(TOP_REPORTS)/band.txt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/band_blockages.tcl $(TOP_FLOW_DIR)/band_usage.py $(TOP_FLOW_DIR)/layers.mk
 	@mkdir -p $(TOP_REPORTS)
 	LAYOUT_ODB=$< BLOCKAGES=$(TOP_REPORTS)/blockages.txt \
 	  $(PNR_EXE) -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/band_blockages.tcl > $(TOP_REPORTS)/blockages.log 2>&1 \
 	  || { tail -20 $(TOP_REPORTS)/blockages.log; exit 1; }
 	python3 $(TOP_FLOW_DIR)/band_usage.py --guides $(TOP_RESULTS)/route.guide --blockages $(TOP_REPORTS)/blockages.txt \
-	  --picture $(TOP_REPORTS)/congestion.png > $@
+	  --adjustment "$(TOP_LAYER_ADJUSTMENTS)" --picture $(TOP_REPORTS)/congestion.png > $@
 	cat $@
 
 # a picture of the placed top

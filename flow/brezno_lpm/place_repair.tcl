@@ -1,7 +1,13 @@
+# scan_mode is held by case analysis, and repair leaves a constant net alone, but its inverter
+# drives the seven clock muxes across the strip; the net is repaired with the analysis lifted
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+
 # placement repair aims past the clock by the edge margin on every path: paths into and out of the
 # partitions lose that much once the clock derate falls on them after the tree, and the top's own
 # long paths have no measured loss yet
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_PLACE_MARGIN) -repair_tns 100 -verbose
 report_worst_slack -max
 report_tns

@@ -16,12 +16,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc
 export TOP_LANE_HOLD_CELLS = 4
-export TOP_SCAN_HOLD_CELLS = 1
+export TOP_SCAN_HOLD_CELLS = 2
 
 # global route, with repair on its parasitics: the placement's estimate took the broadcast buses'
 # long wires for far less than routed; a trial that only measures the congestion finishes with
 # its overflow
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+include $(TOP_FLOW_DIR)/layers.mk
+export TOP_LAYER_ADJUSTMENTS
 export SKIP_INCREMENTAL_REPAIR = 0
 TOP_ALLOW_CONGESTION ?= 0
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \

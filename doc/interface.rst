@@ -322,7 +322,7 @@ Configuration flits are arbitrated as a seventh destination, one per cycle, roun
 Crossbar
 ~~~~~~~~
 
-A granted flit's bits 255:32 cross the strip on the stream's broadcast bus and are registered in the destination's column, which drives ``host_tx_valid`` and ``host_tx_data``. A data flit accepted on ``sw_tx`` reaches ``host_tx_valid`` four ``core_clk`` cycles later if it is granted at once, or five when the crossbar's spare register stage (``CROSSBAR_BUS_STAGE``) is in use.
+A granted flit's bits 255:32 cross the strip on the stream's broadcast bus, through the crossbar's register stage at mid-strip (``CROSSBAR_BUS_STAGE``), and are registered in the destination's column, which drives ``host_tx_valid`` and ``host_tx_data``. A data flit accepted on ``sw_tx`` reaches ``host_tx_valid`` five ``core_clk`` cycles later if it is granted at once.
 
 Partition transmit pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +331,7 @@ The partition computes the CRC in the cycle after ``host_tx_valid``. The flit th
 
 The hold buffer stores 512 flits in two banks of 256, entries alternating between banks, and gives them back in order. It takes one write and gives one read in every cycle. When a write and a read fall on one bank in the same cycle, the read goes first and a staging register holds the write for one cycle. A read never needs an entry that is still in the staging register, because the entry is written to its bank in the next cycle and the read pointer is at least one entry behind it.
 
-The merge stage writes one flit per cycle into the transmit FIFO, and takes a flit only when the FIFO has room for it and for the flit already in the merge stage. A waiting link control flit goes first, then the oldest held flit, then a bypassing flit. A data flit from an awake port with an empty hold buffer is written into the transmit FIFO seven ``core_clk`` cycles after the cycle in which ``sw_tx`` accepted it, if it is granted at once, or eight with the crossbar's spare register stage.
+The merge stage writes one flit per cycle into the transmit FIFO, and takes a flit only when the FIFO has room for it and for the flit already in the merge stage. A waiting link control flit goes first, then the oldest held flit, then a bypassing flit. A data flit from an awake port with an empty hold buffer is written into the transmit FIFO eight ``core_clk`` cycles after the cycle in which ``sw_tx`` accepted it, if it is granted at once.
 
 Lane transmitter
 ~~~~~~~~~~~~~~~~

@@ -22,7 +22,7 @@ package lpm_pkg;
   localparam int WATERMARK_MAX = 480;
 
   // spare register stage on the broadcast buses at mid-strip, for placed timing
-  localparam bit CROSSBAR_BUS_STAGE = 1'b0;
+  localparam bit CROSSBAR_BUS_STAGE = 1'b1;
 
   // lane power
   localparam int TIMER_BITS = 20;
@@ -31,7 +31,7 @@ package lpm_pkg;
 
   // scan chains per level
   localparam int PORT_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 15;
+  localparam int TOP_SCAN_CHAINS = 17;
   localparam int ALL_SCAN_CHAINS = TOP_SCAN_CHAINS + PORTS * PORT_SCAN_CHAINS;
 
   // flit fields

@@ -164,7 +164,7 @@ module lpm_crossbar
 
     // invariants
     always_ff @(posedge clk) begin
-      if (column_rst_n) begin
+      if (rst_n && column_rst_n) begin
         assert ((bus_stream[0] & (bus_stream[0] - 1'b1)) == '0 || !bus_valid);
       end
     end

@@ -159,7 +159,7 @@ module lpm_stream_column
 
   // invariants
   always_ff @(posedge clk) begin
-    if (column_rst_n) begin
+    if (rst_n && column_rst_n) begin
       assert (held_count <= 3'(SLOTS));
       assert (!(granted && held_count == '0));
     end

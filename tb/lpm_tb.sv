@@ -310,10 +310,14 @@ module lpm_tb;
   int seed;
   int watchdog_ns;
 
+  // the resets fall just after time 0, so that they act at once from any start state
   initial begin
+    core_rst_n = 1'b1;
+    phy_rst_n = '1;
+    sw_wake_hint = '0;
+    #0.01;
     core_rst_n = 1'b0;
     phy_rst_n = '0;
-    sw_wake_hint = '0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

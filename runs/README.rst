@@ -231,3 +231,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 68
      - 0
      - 17,279
+   * - brezno_lpm_r15_final_views
+     - top
+     - GDS
+     - -115
+     - -20,755
+     - +5.7
+     - 63
+     - 0
+     - 17,249

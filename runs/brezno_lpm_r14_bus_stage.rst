@@ -11,7 +11,9 @@ transmit latency rises from seven cycles to eight, the limit. The stage's
 flops make 16,585 scan flops, over 1,000 a chain in fifteen chains, so the top
 has seventeen (``TOP_SCAN_CHAINS``), and the functional constraints count the
 top's chains from the scan ports. The RTL passes the twelve bench runs with a
-latency of 8 and 0.9998 flits per cycle. The flow also lifts the case analysis
+latency of 8 and 0.9998 flits per cycle. Its mutant runs catch 25 of 30 over
+all modules, under the bar of 85%, against 26 with the stage off: the bench no
+longer sees bit 5 of the arbiter's round-robin mask stuck at 0. The flow also lifts the case analysis
 on ``scan_mode`` for one repair of its net, whose inverter drives the seven
 clock muxes across the strip (sign-off read a slew of 3.1 ns there in r11).
 ``make -f flow/brezno_lpm/flow.mk brezno_lpm-final TOP_VARIANT=r14`` took 17

@@ -249,7 +249,49 @@ Each partition has its ``host_*`` pins on its north edge and its ``lane_*`` pins
 
 In the partition the four SRAMs stand in two columns, flush with the west and east core edges, one bank to a column with its two macros stacked. The macros' pins, all on one side on M4, are turned to face the centre. The logic runs between the columns, with the transmit path from north to south and the receive path from south to north. The CRC units sit near the north edge and the FIFOs and lane logic near the south edge.
 
-Partition utilization is taken as standard cells with taps, without fill and decap, plus macros, over the core area, measured on the routed design. A macro is 16.72 by 84.0 um (1,404.5 um2), so four take 5,618 um2. At 28,000 cells of about 0.15 um2 (4,200 um2) and 56% utilization, the core is (4,200 + 5,618) / 0.56, about 17,500 um2, which is about 94 by 187 um at 1:2. Six partitions and five channels make the strip about 630 um wide. With the 70 um band and the south buffer band it is about 265 um high, near 2.4:1 rather than 3:1 because of the crossbar band. The outline is fixed at RTL freeze from the areas of the first routed pass of each level, recorded in runs/, and then joins the limits as a goal on ``die_area_um2``.
+Partition utilization is taken as standard cells with taps, without fill and decap, plus macros, over the core area, measured on the routed design. A macro is 16.72 by 84.0 um (1,404.5 um2), so four take 5,618 um2. At 28,000 cells of about 0.15 um2 (4,200 um2) and 56% utilization, the core is (4,200 + 5,618) / 0.56, about 17,500 um2, which is about 94 by 187 um at 1:2. Six partitions and five channels make the strip about 630 um wide. With the 70 um band and the south buffer band it is about 265 um high, near 2.4:1 rather than 3:1 because of the crossbar band.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze from the routed areas of the first full pass, and each level's ``die_area_um2`` then has a goal at its value. The partition's core was sized from the synthesized netlist at 56%, and routing brought it to 60.9%, since hold repair at two corners in two modes, the clock trees and timing repair add about a quarter to the cell area. The frozen outline keeps the partition's width, so that the top's partition pitch of 97.2 um and its channels stay on the 10.8 um strap grid, and takes the height that brings the routed area to 56%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - step
+     - result
+   * - routed standard cells with taps, run lpm_port_r09
+     - 4,852 um2
+   * - four SRAMs
+     - 5,618 um2
+   * - at 56% utilization
+     - 18,696 um2 of core
+   * - core width kept at 1,710 sites
+     - 92.340 um
+   * - core height, 750 rows of 0.27 um
+     - 202.500 um (55.99%)
+   * - die, with 1.08 um of margin on each side
+     - 94.500 x 204.660 um
+
+The top's outline follows from the partition's. Its width is the six partitions at a pitch of 97.2 um, 5.94 um at each end and the 86.4 um gap at the centre that the flow table, the arbiter and the configuration decoder needed in this pass (run brezno_lpm_r06). Its height is the 8.64 um south band, the partition and the 70.2 um crossbar band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - die
+     - core
+   * - ``lpm_port``
+     - 94.500 x 204.660 um (19,340 um2)
+     - 92.340 x 202.500 um
+   * - ``brezno_lpm``
+     - 678.996 x 283.500 um (192,495 um2)
+     - 677.916 x 282.420 um
+
+The centre gap breaks the 12 um limit on channels between partitions, and stays open against it until the flow table's wiring fits the band. The routed layouts of this pass still have the partition at 94.500 x 188.460 um and the top at 678.996 x 267.300 um. The next pass is laid out on the frozen outline.
 
 Partition signals and supplies use M1 to M6, with supply pins on M6. Top signals use up to M7, and M8 and M9 carry power only.
 

@@ -79,7 +79,7 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
    * - ``latency``
      - 30 single flits go to awake ports with empty hold buffers, from different streams and at drifting phases. The first word must appear after the third or fourth ``phy_clk`` edge that follows the transmit FIFO write, seven ``core_clk`` cycles after acceptance (eight with the crossbar's spare register stage). The run reports ``tx_latency_cycles``.
    * - ``contention``
-     - In 30 rounds, five on each port, two to six streams offer a flit to one port in the same cycle (in some rounds two streams on one flow), and the grant order must be round robin from the stream after the last granted. Then port 5 is reset and its lanes never lock again, and five streams load it until exactly 512 flits plus five per stream (queue and lookup stage) are accepted and the five ``sw_tx_ready`` are low. The lanes then lock, everything drains in order, and each stream has its share of the first 512 grants.
+     - In 30 rounds, five on each port, two to six streams offer a flit to one port in the same cycle (in some rounds two streams on one flow), and the grant order must be round robin from the stream after the last granted. Three rounds on each port follow, stream 5 alone and then stream 5 against stream 0 and against stream 3, because after a grant to stream 5 the order wraps to stream 0. Then port 5 is reset and its lanes never lock again, and five streams load it until exactly 512 flits plus five per stream (queue and lookup stage) are accepted and the five ``sw_tx_ready`` are low. The lanes then lock, everything drains in order, and each stream has its share of the first 512 grants.
    * - ``steering``
      - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. Two streams then look up flows of sleeping port 3 in one cycle, so that each sees the other's lookup and neither may steer, and both flits must go to port 3 and wake it. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 (``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``) port 0 gains only a tenth of a flit per cycle at full load, so it takes about 4,000 cycles to pass the watermark, and every port carries one flit per cycle again 8,750 cycles after full load began.
    * - ``narrowing``

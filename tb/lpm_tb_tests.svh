@@ -95,25 +95,34 @@ task automatic run_contention();
 
   cycles(60);
 
-  for (int round = 0; round < 30; round++) begin
-    port = round % PORTS;
+  // 30 rounds of random members, then on each port stream 5 alone and stream 5 against
+  // streams 0 and 3, since the order after a grant to the last stream wraps to stream 0
+  for (int round = 0; round < 30 + 3 * PORTS; round++) begin
+    port = (round < 30) ? round % PORTS : (round - 30) / 3;
     members.delete();
     ids.delete();
     flows.delete();
-    for (int stream = 0; stream < PORTS; stream++) begin
-      if (random_source.chance(65)) begin
-        members.push_back(stream);
+    if (round >= 30) begin
+      if ((round - 30) % 3 != 0) begin
+        members.push_back(((round - 30) % 3 == 1) ? 0 : 3);
       end
-    end
-    while (members.size() < 2) begin
-      members.delete();
-      members.push_back(random_source.below(3));
-      members.push_back(3 + random_source.below(3));
+      members.push_back(5);
+    end else begin
+      for (int stream = 0; stream < PORTS; stream++) begin
+        if (random_source.chance(65)) begin
+          members.push_back(stream);
+        end
+      end
+      while (members.size() < 2) begin
+        members.delete();
+        members.push_back(random_source.below(3));
+        members.push_back(3 + random_source.below(3));
+      end
     end
     first_logged = arrival_log[port].items.size();
     foreach (members[index]) begin
       flow = port + PORTS * ((members[index] * 7 + round) % (FLOWS / PORTS));
-      if (round % 4 == 3 && index == 1) begin
+      if (round < 30 && round % 4 == 3 && index == 1) begin
         flow = flows[0];
       end
       flows.push_back(flow);

@@ -105,6 +105,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 7
      - not run
      - 4,745
+   * - lpm_port_r11_handoff
+     - partition
+     - whole sign-off, passed
+     - +27
+     - 0
+     - +5.1 (shift, fast)
+     - 5
+     - 0
+     - 4,790
    * - brezno_lpm_r01_guides
      - top
      - detailed placement

@@ -4,8 +4,8 @@ lpm_port r09: the power controller's last-lane change
 Commit e0930f7 changed ``rtl/lpm_power_ctrl.sv``: a repeated request on the
 last lane, which no lane can answer, is ignored. The flow of commit 1dfb9e6
 saw the new content and ran from synthesis to the views in 4.5 minutes on four
-threads, and the routed netlist was proved equal to the RTL in 25 s. This is
-the partition's hand-off.
+threads, and the routed netlist was proved equal to the RTL in 25 s. Run r11
+repeated this layout byte for byte on the next commit and is the hand-off.
 
 The netlist and the DEF are byte for byte those of run r07, whose synthesis
 had read the same edit from the working tree before it was committed, so the

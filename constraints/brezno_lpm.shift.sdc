@@ -41,3 +41,7 @@ set_output_delay {*}$tester -min 0 $test_outputs
 # them like any other pin
 set_input_delay {*}$tester -max 2000 [get_ports {core_clk phy_clk_*}]
 set_input_delay {*}$tester -min 0 [get_ports {core_clk phy_clk_*}]
+
+# resets
+# an asynchronous assertion has no hold requirement, and the tester holds the resets while shifting
+set_false_path -hold -from [get_ports {core_rst_n phy_rst_n_*}]

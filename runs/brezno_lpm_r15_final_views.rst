@@ -61,6 +61,49 @@ at the slow corner:
 Five endpoints inside the top miss by under 8 ps (the arbiter's, one of them
 into the crossbar).
 
+Sign-off
+--------
+
+``signoff run signoff/brezno_lpm.toml --only slack,electrical -j 2 --out
+build/h_top/so_slack`` on this layout, extracted afresh, the partition by its
+final views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup
+     - worst hold
+     - slew misses
+   * - func, slow
+     - -109.8 ps (``u_port3`` to ``u_port5`` to their lane pins)
+     - +34.7 ps
+     - 35
+   * - func, typical
+     - +81.8 ps
+     - +24.0 ps
+     - 3
+   * - func, fast
+     - +170.4 ps
+     - +8.3 ps
+     - 0
+   * - shift, slow
+     - +6,732 ps
+     - -84.4 ps, ``core_rst_n`` into its synchronizer
+     - 35
+   * - shift, typical
+     - +7,097 ps
+     - -63.0 ps, the same
+     - 3
+
+No capacitance miss at any corner. The slew misses are the partitions'
+``scan_out`` pins, which the new outline puts on the partitions' east and west
+edges halfway up, in the 2.7 um channels that hold no rows, so the top can place
+no buffer by them and the partition's own driver takes the wire down to the
+south pins. The shift hold miss is a removal check that the shift constraints
+left on the asynchronous resets; b6d6716 takes it off as the functional
+constraints do.
+
 Findings
 --------
 

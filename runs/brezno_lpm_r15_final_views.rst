@@ -97,8 +97,8 @@ final views:
      - 3
 
 No capacitance miss at any corner. The slew misses are the partitions'
-``scan_out`` pins, which the new outline puts on the partitions' east and west
-edges halfway up, in the 2.7 um channels that hold no rows, so the top can place
+``scan_out`` pins, which the new outline puts on the partitions' east edges
+halfway up, in the 2.7 um channels that hold no rows, so the top can place
 no buffer by them and the partition's own driver takes the wire down to the
 south pins. The shift hold miss is a removal check that the shift constraints
 left on the asynchronous resets; b6d6716 takes it off as the functional

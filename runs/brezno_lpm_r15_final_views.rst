@@ -96,7 +96,10 @@ final views:
      - -63.0 ps, the same
      - 3
 
-No capacitance miss at any corner. The slew misses are the partitions'
+Sign-off's figures are a setup slack of -109.8 ps and a hold slack of -84.4
+ps, 51 minutes on two threads. No capacitance miss at any corner. Eleven ports
+reach logic with no buffer: the clock ports at their fixed muxes, and a few
+``sw_tx_data`` bits whose port buffers repair removed. The slew misses are the partitions'
 ``scan_out`` pins, which the new outline puts on the partitions' east edges
 halfway up, in the 2.7 um channels that hold no rows, so the top can place
 no buffer by them and the partition's own driver takes the wire down to the

@@ -78,11 +78,11 @@ final views:
    * - func, slow
      - -109.8 ps (``u_port3`` to ``u_port5`` to their lane pins)
      - +34.7 ps
-     - 35
+     - 34
    * - func, typical
      - +81.8 ps
      - +24.0 ps
-     - 3
+     - 2
    * - func, fast
      - +170.4 ps
      - +8.3 ps
@@ -90,11 +90,11 @@ final views:
    * - shift, slow
      - +6,732 ps
      - -84.4 ps, ``core_rst_n`` into its synchronizer
-     - 35
+     - 34
    * - shift, typical
      - +7,097 ps
      - -63.0 ps, the same
-     - 3
+     - 2
 
 Sign-off's figures are a setup slack of -109.8 ps and a hold slack of -84.4
 ps, 51 minutes on two threads. No capacitance miss at any corner. Eleven ports

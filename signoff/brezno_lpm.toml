@@ -50,3 +50,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# the flit's bits 31:0 carry nothing on the switch side, as the interface states
+[[allow]]
+what = "unread_input"
+names = [
+  "sw_tx_data[0]", "sw_tx_data[1]", "sw_tx_data[2]", "sw_tx_data[3]", "sw_tx_data[4]", "sw_tx_data[5]", "sw_tx_data[6]", "sw_tx_data[7]",
+  "sw_tx_data[8]", "sw_tx_data[9]", "sw_tx_data[10]", "sw_tx_data[11]", "sw_tx_data[12]", "sw_tx_data[13]", "sw_tx_data[14]", "sw_tx_data[15]",
+  "sw_tx_data[16]", "sw_tx_data[17]", "sw_tx_data[18]", "sw_tx_data[19]", "sw_tx_data[20]", "sw_tx_data[21]", "sw_tx_data[22]", "sw_tx_data[23]",
+  "sw_tx_data[24]", "sw_tx_data[25]", "sw_tx_data[26]", "sw_tx_data[27]", "sw_tx_data[28]", "sw_tx_data[29]", "sw_tx_data[30]", "sw_tx_data[31]",
+  "sw_tx_data[256]", "sw_tx_data[257]", "sw_tx_data[258]", "sw_tx_data[259]", "sw_tx_data[260]", "sw_tx_data[261]", "sw_tx_data[262]", "sw_tx_data[263]",
+  "sw_tx_data[264]", "sw_tx_data[265]", "sw_tx_data[266]", "sw_tx_data[267]", "sw_tx_data[268]", "sw_tx_data[269]", "sw_tx_data[270]", "sw_tx_data[271]",
+  "sw_tx_data[272]", "sw_tx_data[273]", "sw_tx_data[274]", "sw_tx_data[275]", "sw_tx_data[276]", "sw_tx_data[277]", "sw_tx_data[278]", "sw_tx_data[279]",
+  "sw_tx_data[280]", "sw_tx_data[281]", "sw_tx_data[282]", "sw_tx_data[283]", "sw_tx_data[284]", "sw_tx_data[285]", "sw_tx_data[286]", "sw_tx_data[287]",
+  "sw_tx_data[512]", "sw_tx_data[513]", "sw_tx_data[514]", "sw_tx_data[515]", "sw_tx_data[516]", "sw_tx_data[517]", "sw_tx_data[518]", "sw_tx_data[519]",
+  "sw_tx_data[520]", "sw_tx_data[521]", "sw_tx_data[522]", "sw_tx_data[523]", "sw_tx_data[524]", "sw_tx_data[525]", "sw_tx_data[526]", "sw_tx_data[527]",
+  "sw_tx_data[528]", "sw_tx_data[529]", "sw_tx_data[530]", "sw_tx_data[531]", "sw_tx_data[532]", "sw_tx_data[533]", "sw_tx_data[534]", "sw_tx_data[535]",
+  "sw_tx_data[536]", "sw_tx_data[537]", "sw_tx_data[538]", "sw_tx_data[539]", "sw_tx_data[540]", "sw_tx_data[541]", "sw_tx_data[542]", "sw_tx_data[543]",
+  "sw_tx_data[768]", "sw_tx_data[769]", "sw_tx_data[770]", "sw_tx_data[771]", "sw_tx_data[772]", "sw_tx_data[773]", "sw_tx_data[774]", "sw_tx_data[775]",
+  "sw_tx_data[776]", "sw_tx_data[777]", "sw_tx_data[778]", "sw_tx_data[779]", "sw_tx_data[780]", "sw_tx_data[781]", "sw_tx_data[782]", "sw_tx_data[783]",
+  "sw_tx_data[784]", "sw_tx_data[785]", "sw_tx_data[786]", "sw_tx_data[787]", "sw_tx_data[788]", "sw_tx_data[789]", "sw_tx_data[790]", "sw_tx_data[791]",
+  "sw_tx_data[792]", "sw_tx_data[793]", "sw_tx_data[794]", "sw_tx_data[795]", "sw_tx_data[796]", "sw_tx_data[797]", "sw_tx_data[798]", "sw_tx_data[799]",
+  "sw_tx_data[1024]", "sw_tx_data[1025]", "sw_tx_data[1026]", "sw_tx_data[1027]", "sw_tx_data[1028]", "sw_tx_data[1029]", "sw_tx_data[1030]", "sw_tx_data[1031]",
+  "sw_tx_data[1032]", "sw_tx_data[1033]", "sw_tx_data[1034]", "sw_tx_data[1035]", "sw_tx_data[1036]", "sw_tx_data[1037]", "sw_tx_data[1038]", "sw_tx_data[1039]",
+  "sw_tx_data[1040]", "sw_tx_data[1041]", "sw_tx_data[1042]", "sw_tx_data[1043]", "sw_tx_data[1044]", "sw_tx_data[1045]", "sw_tx_data[1046]", "sw_tx_data[1047]",
+  "sw_tx_data[1048]", "sw_tx_data[1049]", "sw_tx_data[1050]", "sw_tx_data[1051]", "sw_tx_data[1052]", "sw_tx_data[1053]", "sw_tx_data[1054]", "sw_tx_data[1055]",
+  "sw_tx_data[1280]", "sw_tx_data[1281]", "sw_tx_data[1282]", "sw_tx_data[1283]", "sw_tx_data[1284]", "sw_tx_data[1285]", "sw_tx_data[1286]", "sw_tx_data[1287]",
+  "sw_tx_data[1288]", "sw_tx_data[1289]", "sw_tx_data[1290]", "sw_tx_data[1291]", "sw_tx_data[1292]", "sw_tx_data[1293]", "sw_tx_data[1294]", "sw_tx_data[1295]",
+  "sw_tx_data[1296]", "sw_tx_data[1297]", "sw_tx_data[1298]", "sw_tx_data[1299]", "sw_tx_data[1300]", "sw_tx_data[1301]", "sw_tx_data[1302]", "sw_tx_data[1303]",
+  "sw_tx_data[1304]", "sw_tx_data[1305]", "sw_tx_data[1306]", "sw_tx_data[1307]", "sw_tx_data[1308]", "sw_tx_data[1309]", "sw_tx_data[1310]", "sw_tx_data[1311]"
+]
+reason = "bits 31:0 of each stream's flit are ignored by the specification"

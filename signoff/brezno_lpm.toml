@@ -81,3 +81,22 @@ names = [
   "sw_tx_data[1304]", "sw_tx_data[1305]", "sw_tx_data[1306]", "sw_tx_data[1307]", "sw_tx_data[1308]", "sw_tx_data[1309]", "sw_tx_data[1310]", "sw_tx_data[1311]"
 ]
 reason = "bits 31:0 of each stream's flit are ignored by the specification"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "the core reset asserts asynchronously into the top's reset synchronizer and releases through its two stages"
+
+# each partition synchronizes its raw resets in both of its domains, and its own sign-off checks those chains
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "phy_rst_n_*"]
+to = ["u_port*.core_rst_n", "u_port*.phy_rst_n"]
+reason = "the raw core and PHY resets enter each partition at its reset pins, where reset synchronizers of both its clock domains take them"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_clk"]
+modes = ["func"]
+reason = "in func scan_mode holds every clock mux on its functional clock, so scan_clk clocks no register"

@@ -149,17 +149,26 @@ Every run passes on the RTL of this commit, in Verilator and in the four-state s
      - 0.9998
      - ``make -f tb/bench.mk bench-workload``
    * - ``tx_latency_cycles``
-     - 7
+     - 8
      - ``make -f tb/bench.mk bench-latency``
    * - steering recovery
      - 500 cycles
      - ``steering``, against a limit of 1,500
+   * - steering recovery at the reset ``STEER_WATERMARK``
+     - 8,750 cycles
+     - ``steering`` with ``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``
+   * - return of one busy steered flow
+     - 1,250 cycles, first flit home 12 ns after its last on the carrier
+     - ``steering_return`` phase of ``steering``, against 2,000 cycles and 60 cycles
    * - hold buffer at four lanes
      - 1.000 read, 1.000 written
      - ``one_lane``, flits per ``core_clk`` cycle
    * - flits lost to a phy reset
-     - 9
+     - 3
      - ``phy_reset``, against a limit of 16
+   * - flits taken after a phy reset with the transmit FIFO full
+     - 537, with 13 dropped by the reset
+     - ``phy_reset_credits`` phase of ``phy_reset``, against 512 plus five queues of five
 
 .. list-table:: Run times, Verilator 5.046, one thread
    :header-rows: 1
@@ -173,46 +182,46 @@ Every run passes on the RTL of this commit, in Verilator and in the four-state s
      - CPU
    * - ``workload``
      - 2.8 us
-     - 2.7 s
+     - 3.1 s
      - ``corrupt``
-     - 0.7 us
-     - 0.4 s
+     - 1.9 us
+     - 1.9 s
    * - ``latency``
-     - 1.0 us
-     - 1.3 s
+     - 1.1 us
+     - 1.1 s
      - ``config``
-     - 2.1 us
-     - 1.5 s
+     - 1.8 us
+     - 1.6 s
    * - ``contention``
-     - 2.4 us
-     - 2.6 s
+     - 2.8 us
+     - 3.1 s
      - ``core_reset``
      - 0.8 us
-     - 0.5 s
+     - 0.7 s
    * - ``steering``
-     - 2.0 us
-     - 3.0 s
+     - 3.9 us
+     - 4.1 s
      - ``phy_reset``
-     - 0.8 us
-     - 0.8 s
+     - 2.6 us
+     - 2.9 s
    * - ``narrowing``
      - 2.0 us
-     - 2.2 s
+     - 2.0 s
      - ``one_lane``
      - 4.0 us
      - 4.3 s
    * - ``hint``
-     - 0.7 us
-     - 0.6 s
+     - 2.3 us
+     - 2.3 s
      - ``last_lane``
-     - 0.5 us
-     - 0.3 s
+     - 1.1 us
+     - 1.3 s
 
-The twelve runs take about 20 s of CPU time here and 8.7 s in sign-off, whose build is faster, against the limit of 40 s. The build takes about 4 minutes with four jobs. The four-state simulator runs ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``config`` and ``narrowing`` in 9 s together, compilation included.
+The twelve runs take about 28 s of CPU time here, on a loaded machine, and 13 to 16 s in sign-off, whose build is faster, against the limit of 40 s. The build takes about 4 minutes with four jobs. The four-state simulator runs ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``config`` and ``narrowing`` in 9 s together, compilation included.
 
 A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
 
-Sign-off's mutant check of the top passes both bars on the bench before the last two cases were added: 26 of 30 drawn over all modules and 17 of 20 in control logic are caught, one more was proved equivalent. The top is mutated with its partitions as six separate instances, so a fault in one port's power controller has to be met on that port, which is why most power cases run on more than one port and port 5 also answers as a responder. Its survivors are two flow table entries whose flows were not steered while their home slept (the ``config`` run has since sent flow 78 to a sleeping port 0), the held-port term of the steering rule, the steering watermark compare of a port that never carries steered flows, and three faults in port 5 that show only in cycles the bench does not reach: a timer enable during reset, the CRC stage's valid during a core reset, and a repeat answered after the requester's marker.
+Sign-off's mutant check of the top passes both bars with the crossbar's register stage on: 26 of 30 drawn over all modules and 18 of 20 in control logic are caught, one more was proved equivalent. The top is mutated with its partitions as six separate instances, so a fault in one port's power controller has to be met on that port, which is why most power cases run on more than one port and port 5 also answers as a responder. The draw changes with the RTL, and two draws were answered with better tests: port 2's grant count with a bit stuck, which the return phase of ``steering`` now times, and stream 5 kept first after its own grant on one port, which the contention run now sets up on every port. Its survivors are two flow table entries whose flows were not steered while their home slept, the held-port term of the steering rule, the steering watermark compare of port 2, whose wake then comes a few flits late without changing any outcome, and two faults in port 5 that show only in cycles the bench does not reach: a timer enable during reset and the CRC stage's valid during a core reset.
 
 Sign-off's mutant check of ``lpm_port`` passes: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep from its request alone, which differs only in the few cycles in which its request is high and it is still locked; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
 

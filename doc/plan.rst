@@ -177,7 +177,7 @@ Steering
 
 Each flow table entry holds the flow's home port, written by configuration, and its current port, written by steering. A configuration write changes only the home port, and the current port follows by the rules below. A flow moves off its current port only when all lanes of that port are asleep, all 512 of its credits are back and no other stream's lookup stage holds a flit bound for that port. The flit then goes to the next awake port in ascending order, and the entry's current port is rewritten in the same cycle, with the lookup stage forwarding the pending write to later lookups. If no port is awake, the flit goes to the current port and wakes it.
 
-A steered flow moves back to its home port once the home port is awake and none of the flow's flits waits at its current port. This is decided by grant counts. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits it has returned. The entry records the port's grant count at the flow's last grant, and the flow's flits have all left when the returned count less the recorded count, modulo 1024 and read as a signed number, is zero or more.
+A steered flow moves back to its home port as soon as the home port is awake. Its next flit waits at lookup until the flow's flits have all left the current port, and the home port is kept awake meanwhile, so that a flow granted faster than its carrier drains still goes home. Whether the flits have left is decided by grant counts, and a port with all 512 credits back counts as drained. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits it has returned. The entry records the port's grant count at the flow's last grant, and the flow's flits have all left when the returned count less the recorded count, modulo 1024 and read as a signed number, is zero or more.
 
 Ten bits are enough because the credits allow at most 512 of a port's flits to be outstanding. While any flit of the flow is still at the port, the difference lies between -512 and -1, which the signed 10-bit reading shows correctly as negative. Once the returned count has run more than 511 past the recorded count, the difference wraps and reads negative again. The error is then on the safe side, since the flow stays at its current port for one more flit, whose grant refreshes the record. The count can therefore delay a move home but cannot move a flow while one of its flits waits.
 
@@ -186,13 +186,13 @@ A port that carries steered flows and holds more than ``STEER_WATERMARK`` flits 
 Lane power
 ----------
 
-Each lane has a 20-bit idle timer that counts ``core_clk`` cycles, restarts whenever the port carries a data flit in either direction, and saturates. Lanes sleep one at a time from lane 3 down. A lane is put to sleep when its timer reaches its threshold, the lanes above it are already asleep, and the peer agrees.
+Each lane has a 20-bit idle timer that counts ``core_clk`` cycles, restarts whenever the port carries a data flit in either direction, stays at zero while the lane is not usable, and saturates. A lane woken by a hint or a relock therefore waits a full threshold before it is asked to sleep again. Lanes sleep one at a time from lane 3 down. A lane is put to sleep when its timer is at or above its threshold, the lanes above it are already asleep, and the peer agrees.
 
 The threshold is a prediction that an idle period will last, and sleep is only worth its cost beyond the break-even time. The leakage saved while a unit is off has to repay the energy spent switching it off and on again. "Microarchitectural Techniques for Power Gating of Execution Units" derives this break-even point in section 2.1, "Fundamentals", and section 4, "Time-Based Power Gating", uses an idle-count threshold as the trigger. "Fine-Grained Run-Time Power Gating through Co-optimization of Circuit, Architecture, and System Software Design" states the same balance in section 2.3, "Break-Even Time of Power Gating". The compiler-directed papers build on it, in "Compiler-Directed Fine Grain Power Gating for Leakage Power Reduction in Microprocessor Functional Units", section 2.1, "Leakage Reduction by Power Gating", and in "Compiler-Directed Functional Unit Shutdown for Microarchitecture Power Optimization", section 3.2.1, "Overhead Energy and BreakEven Cycles".
 
 Hardware therefore clamps each lane's threshold in use to at least one above that lane's break-even register, so a lane sleeps only after an idle period that has already outlasted its break-even time. The threshold is also held at or below 2\ :sup:`20` - 2, which the saturating timer can reach. The registers keep what was written, and the clamps are given in *Interface*, "Registers".
 
-Sleep is negotiated with the peer by link control flits that carry a lane mask and a sequence number, and only grant permission. The acknowledge is the responder's width marker, and the requester answers it with a marker of its own. Each end narrows right after its own marker, at a flit boundary, and raises ``lane_pd_req`` only after it has sent its marker and received the peer's. A request or answer lost to a CRC error is repeated with the same sequence number, so the loss costs time and nothing else. Lane 0 commits to sleep only while the port's transmit path is empty. Every sleeping lane is woken when the hold buffer passes its watermark, when a data flit waits while no lane is usable, on ``sw_wake_hint`` for the port, and while ``POWER_ENABLE`` is clear. A wake condition that arises during a handshake is latched and applied when the handshake ends. The handshake, its time-outs and the PHY behaviour assumed are specified in *Interface*, "Lane power".
+Sleep is negotiated with the peer by link control flits that carry a lane mask and a sequence number, and only grant permission. The acknowledge is the responder's width marker, and the requester answers it with a marker of its own. Each end narrows right after its own marker, at a flit boundary, and raises ``lane_pd_req`` only after it has sent its marker and received the peer's. The PHY takes a lane down only while both ends' requests are high, and an end that does not see ``lane_relock_done`` fall within its time-out lowers its request and uses the lane again. A request or answer lost to a CRC error is repeated with the same sequence number, so the loss costs time and nothing else, except on the last lane, where no lane can carry a repeated answer: the repeat is then ignored, and both ends give up at their time-outs. Lane 0 commits to sleep only while the port's transmit path is empty. Every sleeping lane is woken when the hold buffer passes its watermark, when a data flit waits while no lane is usable, on ``sw_wake_hint`` for the port, and while ``POWER_ENABLE`` is clear. A wake condition that arises during a handshake is latched and applied when the handshake ends. The handshake, its time-outs and the PHY behaviour assumed are specified in *Interface*, "Lane power".
 
 Memories
 --------
@@ -262,7 +262,7 @@ The outline is fixed at RTL freeze from the routed areas of the first full pass,
 
    * - step
      - result
-   * - routed standard cells with taps, run lpm_port_r09
+   * - routed standard cells with taps, run lpm_port_r11
      - 4,852 um2
    * - four SRAMs
      - 5,618 um2

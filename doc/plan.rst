@@ -192,7 +192,7 @@ The threshold is a prediction that an idle period will last, and sleep is only w
 
 Hardware therefore clamps each lane's threshold in use to at least one above that lane's break-even register, so a lane sleeps only after an idle period that has already outlasted its break-even time. The threshold is also held at or below 2\ :sup:`20` - 2, which the saturating timer can reach. The registers keep what was written, and the clamps are given in *Interface*, "Registers".
 
-Sleep is negotiated with the peer by link control flits that carry a lane mask and a sequence number, and only grant permission. The acknowledge is the responder's width marker, and the requester answers it with a marker of its own. Each end narrows right after its own marker, at a flit boundary, and raises ``lane_pd_req`` only after it has sent its marker and received the peer's. The PHY takes a lane down only while both ends' requests are high, and an end that does not see ``lane_relock_done`` fall within its time-out lowers its request and uses the lane again. A request or answer lost to a CRC error is repeated with the same sequence number, so the loss costs time and nothing else, except on the last lane, where no lane can carry a repeated answer: the repeat is then ignored, and both ends give up at their time-outs. Lane 0 commits to sleep only while the port's transmit path is empty. Every sleeping lane is woken when the hold buffer passes its watermark, when a data flit waits while no lane is usable, on ``sw_wake_hint`` for the port, and while ``POWER_ENABLE`` is clear. A wake condition that arises during a handshake is latched and applied when the handshake ends. The handshake, its time-outs and the PHY behaviour assumed are specified in *Interface*, "Lane power".
+Sleep is negotiated with the peer by link control flits that carry a lane mask and a sequence number, and only grant permission. The acknowledge is the responder's width marker, and the requester answers it with a marker of its own. Each end narrows right after its own marker, at a flit boundary, and raises ``lane_pd_req`` only after it has sent its marker and received the peer's. The PHY takes a lane down only while both ends' requests are high, and an end that does not see ``lane_relock_done`` fall within its time-out lowers its request and uses the lane again. A request or answer lost to a CRC error is repeated with the same sequence number, so the loss costs time and nothing else. On the last lane no lane can carry a repeated answer, so the repeat is ignored there and both ends give up at their time-outs. Lane 0 commits to sleep only while the port's transmit path is empty. Every sleeping lane is woken when the hold buffer passes its watermark, when a data flit waits while no lane is usable, on ``sw_wake_hint`` for the port, and while ``POWER_ENABLE`` is clear. A wake condition that arises during a handshake is latched and applied when the handshake ends. The handshake, its time-outs and the PHY behaviour assumed are specified in *Interface*, "Lane power".
 
 Memories
 --------

@@ -254,7 +254,7 @@ Partition utilization is taken as standard cells with taps, without fill and dec
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze from the routed areas of the first full pass, and each level's ``die_area_um2`` then has a goal at its value. The partition's core was sized from the synthesized netlist at 56%, and routing brought it to 60.9%, since hold repair at two corners in two modes, the clock trees and timing repair add about a quarter to the cell area. The frozen outline keeps the partition's width, so that the top's partition pitch of 97.2 um and its channels stay on the 10.8 um strap grid, and takes the height that brings the routed area to 56%.
+RTL freeze is declared on the RTL of commit b8c9754. After it an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The outline is fixed at RTL freeze from the routed areas of the first full pass, and each level's ``die_area_um2`` then has a goal at its value. The partition's core was sized from the synthesized netlist at 56%, and routing brought it to 60.9%, since hold repair at two corners in two modes, the clock trees and timing repair add about a quarter to the cell area. The frozen outline keeps the partition's width, so that the top's partition pitch of 97.2 um and its channels stay on the 10.8 um strap grid, and takes the height that brings the routed area to 56%.
 
 .. list-table::
    :header-rows: 1

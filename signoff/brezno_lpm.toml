@@ -100,3 +100,8 @@ scheme = "other"
 from = ["scan_clk"]
 modes = ["func"]
 reason = "in func scan_mode holds every clock mux on its functional clock, so scan_clk clocks no register"
+
+# the outline frozen at RTL freeze, derived in the plan
+[[goal]]
+figure = "die_area_um2"
+max = 192495.4

@@ -89,3 +89,8 @@ reason = "Gray-coded FIFO pointers and single-bit flags, each through a two-flop
 scheme = "qualified"
 from = ["u_tx_fifo.g_entry[*].word", "u_rx_fifo.g_entry[*].word"]
 reason = "a FIFO entry is read in the other domain only once the synchronized write pointer has passed it"
+
+# the outline frozen at RTL freeze, derived in the plan
+[[goal]]
+figure = "die_area_um2"
+max = 19340.4

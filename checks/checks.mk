@@ -300,7 +300,10 @@ reset-x-cases:
 	  if cmp -s $$file $$out/$$(basename $$file); then \
 	    echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; \
 	  fi; \
-	  sources=$$(echo $(RESET_RTL_lpm_port) | sed "s|$$file|$$out/$$(basename $$file)|"); \
+	  sources=$$(echo $(RESET_RTL_lpm_port) | sed "s|[^ ]*/$$(basename $$file)|$$out/$$(basename $$file)|"); \
+	  if [ "$$sources" = "$$(echo $(RESET_RTL_lpm_port))" ]; then \
+	    echo "$$name: $$(basename $$file) is not among the sources"; failed=$$((failed + 1)); continue; \
+	  fi; \
 	  if ( $(call reset_run,lpm_port,$$out,$$sources) ) > $$out/case.log 2>&1; then \
 	    echo "$$name: passed, but should fail"; failed=$$((failed + 1)); \
 	  elif grep -q 'RESET FAIL' $$out/sim.log 2>/dev/null; then \

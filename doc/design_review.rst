@@ -17,7 +17,7 @@ The plan was reviewed before design work began, in independent passes that had o
    R8, "A threshold of 2^20 - 1 is never reached by the saturating 20-bit timer, and a watermark above about 507 is never passed, so a port stays asleep or narrow.", minor, "Hardware clamps the threshold between break-even plus one and 2^20 - 2, and the watermark at 480, derived in the plan.", "``config``: register writes at their limits", closed
    R9, "The crossbar band was sized on raw tracks at 60 um. After its power grid and the router's 25% reduction, 1,656 wires at 85% use need about 76 um, and global route overflows.", serious, "The buses carry bits 255:32 only (224 bits), and the band is 70 um, sized from router capacity.", "first global route of the top, with its congestion map and overflow in the run record", open
    R10, "A placed slack of -5% of the period, used as the flow's target, becomes about -85 ps on paths across a partition edge once the clock derate applies after the tree.", serious, "-5% only gates the fixing of RTL long paths. Placement repair aims at +40 ps on those paths, then at the loss measured from each stage to sign-off.", "stage margin table from placement, clock tree and global route to sign-off, both levels", open
-   R11, "The 800 ps of logic per cycle left out the scan flop's clock to output and the clock derate.", moderate, "About 690 ps of logic and wire, derived in the plan.", "placed timing reports of both levels", open
+   R11, "The 800 ps of logic per cycle left out the scan flop's clock to output and the clock derate.", moderate, "About 690 ps of logic and wire, derived in the plan.", "placed timing reports of both levels", closed
    R12, "An even split of 1.0% per level ignores that the bump-fed M8 and M9 grid reads about 1.3% at this power density, against about 0.2% inside a partition.", moderate, "1.5% at the top and 0.5% in the partition, with each bump's source spread across its pad.", "sign-off ir at both levels", open
    R13, "The top's 17,000 cells leave out about 6,300 port buffers, 5,000 repeaters and the four-entry queues, which bring it to about 30,000 placed.", moderate, "The plan carries about 30,000 placed for the top, and the cell limit binds the synthesized netlist.", "first synthesis and placement cell counts of the top", open
    R14, "With entries alternating between banks, a write and a read meet on one bank in every cycle of even occupancy, not rarely.", minor, "The read goes first and a staging register holds the write one cycle. A read never needs the staged entry, which an assertion in the RTL checks.", "``one_lane``: the hold buffer written and read at one flit per cycle each", closed
@@ -34,7 +34,9 @@ Bench runs are named by their ``+test=`` argument. A row is closed when its benc
 
 Rows still open:
 
-* R9: the first global route of the top overflows by 217,120 at the 70 um band, mostly over the flow table at the centre (run brezno_lpm_r04). About 2,200 wires cross between columns and 3,350 at the centre, against the plan's 1,470. With the lookup at the centre, 3,714 nets cross the centre cut on 2,965 tracks (brezno_lpm_r05).
-* R10 and R12: the stage margin table and the sign-off drop analysis need the clock tree and routing, which have not been run.
-* R11: the partition has +33 ps after placement (lpm_port_r05). The top had -627 ps (brezno_lpm_r04), since its lookup loop crossed half the strip twice in a cycle. With the lookup at the centre it has -55 ps (brezno_lpm_r05), 10 ps short of the -5% gate, on the destination multiplexers.
-* R13: the top synthesizes to 59,446 cells and places as 90,878 (brezno_lpm_r05), against the 30,000 placed that the fix assumed. The flow table alone, 256 entries with six read and six write ports in flip-flops, takes about 31,600.
+* R9: in the 70.2 um band alone the top's centre overflowed by 215,105 tracks over the flow table (run brezno_lpm_r05). With an 86.4 um gap between ``u_port2`` and ``u_port3`` for the flow table, the arbiter and the decoder, the centre cut holds 2,809 wires on 3,220 tracks and detailed route ends clean (brezno_lpm_r15), but the gap breaks the 12 um limit on channels between partitions.
+* R10: the partition keeps its margins at every stage. The top loses 96.7 ps from placement to the routed design against the 40 ps placement margin (brezno_lpm_r15), mostly on paths across the partitions' edges, where the two levels' port budgets overlap.
+* R12: the partition drops 0.36% against its 0.5% in its whole sign-off run (lpm_port_r11). The top's share is measured by its own whole sign-off run, which is recorded in runs/.
+* R13: the top synthesizes to 62,464 cells and places as 129,401 with the crossbar's register stage (brezno_lpm_r15), against the 30,000 placed that the fix assumed. The flow table alone, 256 entries with six read and six write ports in flip-flops, takes about 31,600.
+
+R11 is closed by the placed slack of both levels against the -45 ps gate: +46.7 ps in the partition (lpm_port_r08) and -17.7 ps at the top (brezno_lpm_r15).

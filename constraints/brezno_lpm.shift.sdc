@@ -45,3 +45,5 @@ set_input_delay {*}$tester -min 0 [get_ports {core_clk phy_clk_*}]
 # resets
 # an asynchronous assertion has no hold requirement, and the tester holds the resets while shifting
 set_false_path -hold -from [get_ports {core_rst_n phy_rst_n_*}]
+# so their assertion paths get the shift period as a bound
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n phy_rst_n_*}]

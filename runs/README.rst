@@ -249,3 +249,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 63
      - 0
      - 17,249
+   * - brezno_lpm_r15_signoff
+     - top
+     - whole sign-off
+     - -110
+     - see record
+     - +8.3
+     - 63
+     - see record
+     - 17,249

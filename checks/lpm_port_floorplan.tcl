@@ -37,9 +37,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# utilization: cells with taps, without fill and decap, plus macros, over the core. The core is
-# sized for 56% from the netlist with its scan flops, and port buffers, repair and the scan_en tree
-# add about two points by placement: below 55% the sizing lost cells, above 59% it is stale.
+# utilization: cells with taps, without fill and decap, plus macros, over the core. The core is the
+# outline frozen at RTL freeze, sized so that the routed partition fills 56% of it; placement comes
+# about three points below that, before the tree and hold repair: below 51% the netlist lost cells,
+# above 56% the routed partition would outgrow the outline.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -50,8 +51,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / ([$core dx] * double([$core dy]))}]
 puts [format "utilization %.4f" $utilization]
-if {$utilization < 0.55 || $utilization > 0.59} {
-  fail [format "utilization %.3f outside 0.55 to 0.59" $utilization]
+if {$utilization < 0.51 || $utilization > 0.56} {
+  fail [format "utilization %.3f outside 0.51 to 0.56" $utilization]
 }
 
 # macros: flush with the west and east core edges, pins towards the centre, a keep-out beside the pins

@@ -38,10 +38,15 @@ LPM_PORT_VIEW_LIBS_slow = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_SS)) $(L
 LPM_PORT_VIEW_LIBS_typical = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_TT)) $(LPM_SRAM_LIB)
 LPM_PORT_VIEW_LIBS_fast = $(foreach vt,$(LPM_FREE_VTS),$(LPM_LIBS_$(vt)_FF)) $(LPM_SRAM_LIB)
 
-# core size from the netlist
-$(LPM_BUILD)/lpm_port/floorplan.mk: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/flow/lpm_port/size_core.py
-	python3 $(LPM_ROOT)/flow/lpm_port/size_core.py --netlist $< --out $@ \
+# the core at the outline frozen at RTL freeze (the plan, "Outline at RTL freeze"); the script reports
+# the utilization that the synthesized netlist gives in it, and sizes a core from the netlist when
+# LPM_PORT_CORE_UM is empty
+LPM_PORT_CORE_UM ?= 92.340 202.500
+$(LPM_BUILD)/lpm_port/floorplan.mk: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/flow/lpm_port/size_core.py $(LPM_BUILD)/lpm_port/core_um.txt
+	python3 $(LPM_ROOT)/flow/lpm_port/size_core.py --netlist $< --out $@ $(if $(strip $(LPM_PORT_CORE_UM)),--core $(LPM_PORT_CORE_UM)) \
 	  $(foreach vt,RVT LVT SLVT,--lef $(LPM_LEF_$(vt))) --lef $(LPM_SRAM_LEF)
+
+$(shell mkdir -p $(LPM_BUILD)/lpm_port && echo "$(strip $(LPM_PORT_CORE_UM))" | cmp -s - $(LPM_BUILD)/lpm_port/core_um.txt || echo "$(strip $(LPM_PORT_CORE_UM))" > $(LPM_BUILD)/lpm_port/core_um.txt)
 
 # the stock flow, one make call a stage, so a change reruns only the stages after it
 LPM_PORT_CONFIG := $(LPM_ROOT)/flow/lpm_port/config.mk
@@ -50,10 +55,10 @@ LPM_PORT_FLOW = $(MAKE) --no-print-directory -C $(LPM_ROOT) -f $(FLOW_HOME)/Make
   OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(LPM_FREE_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
   LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(THREADS)
 
-$(LPM_PORT_RESULTS)/1_synth.odb: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/constraints/lpm_port.func.sdc $(LPM_PORT_CONFIG) $(LPM_BUILD)/lpm_port/floorplan.mk
+$(LPM_PORT_RESULTS)/1_synth.odb: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_ROOT)/constraints/lpm_port.func.sdc $(LPM_ROOT)/constraints/lpm_port.flow.sdc $(LPM_PORT_CONFIG) $(LPM_BUILD)/lpm_port/floorplan.mk $(LPM_ROOT)/flow/lpm_port/layer_rc.tcl
 	@mkdir -p $(LPM_PORT_RESULTS)
 	cp $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_PORT_RESULTS)/1_2_yosys.v
-	cp $(LPM_ROOT)/constraints/lpm_port.func.sdc $(LPM_PORT_RESULTS)/1_2_yosys.sdc
+	cp $(LPM_ROOT)/constraints/lpm_port.flow.sdc $(LPM_PORT_RESULTS)/1_2_yosys.sdc
 	$(LPM_PORT_FLOW) do-1_synth
 
 $(LPM_PORT_RESULTS)/2_floorplan.odb: $(LPM_PORT_RESULTS)/1_synth.odb $(addprefix $(LPM_ROOT)/flow/,lpm_port/pins.tcl lpm_port/macros.tcl lpm_port/pdn.tcl scan_swap.tcl scan_common.tcl)

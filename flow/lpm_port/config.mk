@@ -6,7 +6,7 @@ export PLATFORM = asap7
 
 # inputs
 export SYNTH_NETLIST_FILES = $(LPM_BUILD)/lpm_port/synth/lpm_port.v
-export SDC_FILE = $(LPM_ROOT)/constraints/lpm_port.func.sdc
+export SDC_FILE = $(LPM_ROOT)/constraints/lpm_port.flow.sdc
 export LPM_SDC_FILE = $(SDC_FILE)
 export LPM_SHIFT_SDC_FILE = $(LPM_ROOT)/constraints/lpm_port.shift.sdc
 export ADDITIONAL_LEFS = $(LPM_SRAM_LEF)
@@ -31,7 +31,9 @@ export PDN_TCL = $(LPM_ROOT)/flow/lpm_port/pdn.tcl
 export LPM_M5_STRAP = 0.12 0.072 5.4 0.3
 export LPM_M6_STRAP = 0.288 0.096 5.4 0.513
 
-# layers
+# layers; wire resistance and capacitance per layer as fitted to the kit's extraction of the routed
+# partition, in place of the platform's values, which read M2 to M4 13 to 55% too resistive
+export LAYER_PARASITICS_FILE = $(LPM_ROOT)/flow/lpm_port/layer_rc.tcl
 export MIN_ROUTING_LAYER = $(LPM_PORT_MIN_LAYER)
 export MAX_ROUTING_LAYER = $(LPM_PORT_MAX_LAYER)
 export MIN_CLK_ROUTING_LAYER = M4
@@ -42,6 +44,10 @@ export LPM_SCAN_MAX_FLOPS = 1000
 # chains 0 to 6 on core_clk, 7 to 11 on phy_clk, as the constraints time the scan ports
 export LPM_SCAN_SPLIT = core_clk 7 phy_clk 5
 export LPM_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+
+# repair keeps a fifth of the slew limit in hand: on the frozen outline the flow's own estimate left
+# 20 scan enable and data pins at the slow corner up to 25 ps over the 320 ps limit at sign-off
+export SLEW_MARGIN = 20
 
 # placement
 export PLACE_DENSITY = 0.60

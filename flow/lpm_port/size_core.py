@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.56)
     parser.add_argument("--aspect", type=float, default=2.0)
     parser.add_argument("--tap", default="TAPCELL_ASAP7_75t_R")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a fixed core in um (the outline at RTL freeze); the utilization is then only reported")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -82,6 +84,11 @@ def main():
 
     width = round(width / SITE_WIDTH) * SITE_WIDTH
     height = math.ceil(height / ROW_HEIGHT) * ROW_HEIGHT
+    if args.core:
+        width, height = args.core
+        if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6 or abs(height / ROW_HEIGHT - round(height / ROW_HEIGHT)) > 1e-6:
+            sys.exit(f"core {width} x {height} um is off the {SITE_WIDTH} um site and {ROW_HEIGHT} um row grid")
+        taps = height / ROW_HEIGHT * (2 + width / TAP_DISTANCE)
     tap_area = taps * tap_width * tap_height
     used = cell_area + macro_area + tap_area
     die_width = width + 2 * MARGIN

@@ -28,26 +28,40 @@ if {![info exists ::env(LPM_TIMING_VIEW)]} {
 set_load 10 [all_outputs]
 
 # switch-core side, core_clk
-# these budgets are ours, not locked: the top keeps 410 ps of sw_* and 350 ps of lane_* outside, and
-# its port buffers and wires to our edge add about 40 ps on the north side and 100 ps through the
-# south buffer band, so 450 ps lie outside on both sides
-set host_inputs [get_ports {host_tx_valid host_tx_data[*] host_wake_hint host_cfg_valid host_cfg_addr[*] host_cfg_data[*]}]
+# these budgets are ours, not locked. The top balances its registers to ours, so both levels count
+# from about the same clock arrival here. The top keeps 410 ps of sw_* outside; its registers feed our
+# host inputs and take our host outputs, and its port buffers and wires add about 40 ps where a pin
+# goes straight to its port, so 450 ps lie outside. sw_wake_hint is the exception: it runs from the
+# top's north edge through the band to our pin with no register, and the top's first routed run lost
+# about 120 ps on that way (brezno_lpm_r15: -79.4 ps against 450 ps here), so 560 ps lie outside it
+set host_inputs [get_ports {host_tx_valid host_tx_data[*] host_cfg_valid host_cfg_addr[*] host_cfg_data[*]}]
 set host_outputs [get_ports {host_tx_credit host_rx_valid host_rx_data[*] host_rx_crc_err host_port_state[*]}]
 set host_budget 450
+set hint_budget 560
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max $host_budget $host_inputs
 set_input_delay {*}$core_outside -min 0 $host_inputs
+set_input_delay {*}$core_outside -max $hint_budget [get_ports host_wake_hint]
+set_input_delay {*}$core_outside -min 0 [get_ports host_wake_hint]
 set_output_delay {*}$core_outside -max $host_budget $host_outputs
 set_output_delay {*}$core_outside -min 0 $host_outputs
 
 # PHY side, phy_clk
+# the top has no register on a PHY clock, so its 350 ps of lane_* count from its phy_clk_N port, and
+# our whole clock latency, the top's tree to our pin (about 100 ps) and ours inside (about 230 ps),
+# falls inside its budget, beside about 60 ps through its south buffer band. Our lane outputs
+# therefore leave 780 ps outside our registers' mean arrival: with that, an output reaches our pin
+# at most about 420 ps after our phy_clk pin, where the top's first routed run had 451 ps to spare
+# and ours gave 565 ps (brezno_lpm_r15, lane_pd_req). Lane inputs reach our pin about 300 ps before
+# our registers' clock there, so 450 ps outside them is more than the top needs.
 set lane_inputs [get_ports {lane_rx_data[*] lane_rx_valid[*] lane_relock_done[*]}]
 set lane_outputs [get_ports {lane_tx_data[*] lane_tx_valid[*] lane_pd_req[*]}]
 set lane_budget 450
+set lane_output_budget 780
 set phy_outside [at_mean_arrival phy_clk]
 set_input_delay {*}$phy_outside -max $lane_budget $lane_inputs
 set_input_delay {*}$phy_outside -min 0 $lane_inputs
-set_output_delay {*}$phy_outside -max $lane_budget $lane_outputs
+set_output_delay {*}$phy_outside -max $lane_output_budget $lane_outputs
 set_output_delay {*}$phy_outside -min 0 $lane_outputs
 
 # crossings between core_clk and phy_clk

@@ -24,7 +24,19 @@ sdc = ["constraints/lpm_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/lpm_port.shift.sdc"]
 
-# partition budgets, derived from the top's in the plan
+# partition budgets, derived from the top's in the plan and from the top's routed run: the top has no
+# register on a PHY clock, so our clock latency falls inside its lane budget, and sw_wake_hint crosses
+# the top's band with no register
+[[timing.port]]
+name = ["host_wake_hint"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["lane_tx_data*", "lane_tx_valid*", "lane_pd_req*"]
+modes = ["func"]
+output_ns = [0.0, 0.780]
+
 [[timing.port]]
 name = ["host_*"]
 modes = ["func"]

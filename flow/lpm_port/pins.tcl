@@ -85,8 +85,9 @@ set logic_right [expr {[microns [$core xMax]] - $keep_clear}]
 set die_top [microns [$die yMax]]
 set die_right [microns [$die xMax]]
 
-# north edge, switch-core side, M5
-set north [edge_order {host_tx_data host_rx_data} {host_tx_valid host_tx_credit host_rx_valid host_rx_crc_err host_wake_hint host_port_state host_cfg_valid host_cfg_addr core_clk core_rst_n host_cfg_data}]
+# north edge, switch-core side, M5; the scan pins stand here too, since the top has rows for their
+# buffers only in its band to the north, and none in the narrow channels beside the partition
+set north [edge_order {host_tx_data host_rx_data} {host_tx_valid host_tx_credit host_rx_valid host_rx_crc_err host_wake_hint host_port_state host_cfg_valid host_cfg_addr core_clk core_rst_n host_cfg_data scan_mode scan_en scan_in scan_out}]
 set tracks [free_tracks $logic_left $logic_right 0.012 0.048 [microns [$core xMin]] $::env(LPM_M5_STRAP)]
 foreach pin $north x [spread $north $tracks] {
   place_pin -pin_name $pin -layer M5 -location [list $x [expr {$die_top - 0.048}]] -pin_size {0.024 0.096}
@@ -96,18 +97,6 @@ foreach pin $north x [spread $north $tracks] {
 set south [edge_order {lane_tx_data lane_rx_data} {lane_tx_valid lane_rx_valid phy_clk phy_rst_n lane_pd_req lane_relock_done}]
 foreach pin $south x [spread $south $tracks] {
   place_pin -pin_name $pin -layer M5 -location [list $x 0.048] -pin_size {0.024 0.096}
-}
-
-# scan pins in the middle of the west and east edges, M6 over the SRAM columns
-set middle [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
-set tracks [free_tracks [expr {$middle - 10}] [expr {$middle + 10}] 0.016 0.064 [microns [$core yMin]] $::env(LPM_M6_STRAP)]
-set west [concat scan_mode scan_en [bus_bits scan_in]]
-foreach pin $west y [spread $west $tracks] {
-  place_pin -pin_name $pin -layer M6 -location [list 0.048 $y] -pin_size {0.096 0.032}
-}
-set east [bus_bits scan_out]
-foreach pin $east y [spread $east $tracks] {
-  place_pin -pin_name $pin -layer M6 -location [list [expr {$die_right - 0.048}] $y] -pin_size {0.096 0.032}
 }
 
 set unplaced [lmap bterm [$block getBTerms] {expr {[$bterm getFirstPinPlacementStatus] eq "NONE" ? [$bterm getName] : [continue]}}]

@@ -352,15 +352,25 @@ About 690 ps of logic and wire are therefore left in each ``core_clk`` cycle.
      - 350 ps
      - the specification, in ``func``
    * - partition
-     - ``host_*``
+     - ``host_*`` but ``host_wake_hint``
      - 450 ps
      - 410 ps at the top pins plus about 40 ps of top port buffer and wire to the partition edge
    * - partition
-     - ``lane_*``
+     - ``host_wake_hint``
+     - 560 ps
+     - 410 ps at the top pin plus the 120 ps that the top's first routed run spent through the band, where no register stands, and 30 ps of margin
+   * - partition
+     - ``lane_*`` inputs
      - 450 ps
      - 350 ps at the top pins plus about 100 ps through the south buffer band
+   * - partition
+     - ``lane_*`` outputs
+     - 780 ps
+     - 350 ps at the top pins, about 60 ps through the south buffer band, and the clock latency of both levels, which the top's budget includes
 
-The partition budget is what the top's budget leaves after its port buffers and wires. Inside the partition that is 459 ps of a ``core_clk`` cycle on ``host_*`` and 550 ps of a ``phy_clk`` cycle on ``lane_*``. The ``host_tx_*`` and ``host_cfg_*`` inputs come from registers in the column above, so 450 ps is conservative for them, and ``host_rx_*`` sets the figure.
+Both levels count a port budget from the mean clock arrival at their own registers. The top balances its ``core_clk`` registers to the partition's, so on ``host_*`` both count from about the same arrival, and the partition budget is what the top's budget leaves after its port buffers and wires. Inside the partition that is 459 ps of a ``core_clk`` cycle on ``host_*``. The ``host_tx_*`` and ``host_cfg_*`` inputs come from registers in the column above, so 450 ps is conservative for them, and ``host_rx_*`` sets the figure. ``sw_wake_hint`` is the exception: it runs from the top's north edge through the crossbar band to the partition's pin with no register, and the top's first routed run (brezno_lpm_r15) missed it by 79.4 ps at 450 ps, so its partition budget is 560 ps.
+
+The top has no register on a PHY clock, so its ``lane_*`` budget counts from the ``phy_clk_N`` port, and the whole clock latency to the partition's registers, about 100 ps of the top's tree to the partition pin and about 230 ps inside, falls within it. In run brezno_lpm_r15 the top left a lane output 451 ps after the partition's ``phy_clk`` pin, and the partition gave ``lane_pd_req`` 565 ps after it, since its 450 ps counted from its own registers. The partition's lane outputs therefore leave 780 ps outside its registers' mean arrival: an output then leaves the partition about 420 ps after its clock pin. Lane inputs reach the partition pin about 300 ps before its registers' clock there, so 450 ps outside them is more than the top needs.
 
 RTL long paths are fixed in the RTL until placed worst setup slack is no worse than -5% of the period (-45 ps), with scan, clock gates, derates and uncertainty in place. That gate applies to the RTL only. Placement repair aims first at +40 ps on paths that cross a partition edge, which covers the clock derate of about 40 ps that those paths only see once the clock tree is built, and then at the loss measured from each stage to sign-off on this block. The stage margin table at both levels records those losses in runs/.
 

@@ -116,7 +116,7 @@ CLOCK_CHECK_brezno_lpm = $(CLOCK_BUDGETS) LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORN
 # routed level; 5% as for the path delays that they feed, and a layer needs 100 um of signal wire
 RC_LAYERS_lpm_port = M1 M2 M3 M4 M5 M6
 RC_LAYERS_brezno_lpm = M1 M2 M3 M4 M5 M6 M7
-FLOW_RC_lpm_port = $(FLOW_HOME)/platforms/asap7/setRC.tcl
+FLOW_RC_lpm_port = $(FLOW_HOME)/platforms/asap7/setRC.tcl $(LPM_ROOT)/flow/lpm_port/layer_rc.tcl
 FLOW_RC_brezno_lpm = $(FLOW_HOME)/platforms/asap7/setRC.tcl $(LPM_ROOT)/flow/brezno_lpm/layer_rc.tcl
 LAYER_RC_CHECK = python3 $(LPM_ROOT)/checks/layer_rc.py --tolerance 0.05 --least-length 100 \
   --liberty $(firstword $(LPM_LIBS_RVT_SS))

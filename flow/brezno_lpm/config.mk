@@ -44,7 +44,10 @@ export BUMP_PAD_UM = 16
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 export TOP_PIN_LAYER = M5
 
-# layers
+# layers; wire resistance and capacitance per layer as fitted to the kit's extraction of the routed
+# top, in place of the platform's values, which read M2 to M4 13 to 56% too resistive and M6 and M7
+# 13 to 25% short of their capacitance
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = $(BREZNO_LPM_MIN_LAYER)
 export MAX_ROUTING_LAYER = $(BREZNO_LPM_MAX_LAYER)
 export MIN_CLK_ROUTING_LAYER = M4

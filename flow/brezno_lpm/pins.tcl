@@ -130,15 +130,16 @@ for {set port 0} {$port < 6} {incr port} {
   put_pin phy_rst_n_$port south [partner_x $partition phy_rst_n]
 }
 
-# scan chains of the partitions below their partition
+# scan chains of the partitions above their partition, whose scan pins stand on its north edge so
+# that their wires cross the band, where buffers have rows
 set port_chains [llength [get_pins [lindex $partitions 0]/scan_in*]]
 set top_chains [expr {[llength [get_ports scan_in*]] - 6 * $port_chains}]
 for {set port 0} {$port < 6} {incr port} {
   set partition [lindex $partitions $port]
   for {set chain 0} {$chain < $port_chains} {incr chain} {
     set bit [expr {$top_chains + $port * $port_chains + $chain}]
-    put_pin "scan_in\[$bit\]" south [partner_x $partition "scan_in\[$chain\]"]
-    put_pin "scan_out\[$bit\]" south [partner_x $partition "scan_out\[$chain\]"]
+    put_pin "scan_in\[$bit\]" north [partner_x $partition "scan_in\[$chain\]"]
+    put_pin "scan_out\[$bit\]" north [partner_x $partition "scan_out\[$chain\]"]
   }
 }
 

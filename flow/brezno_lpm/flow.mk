@@ -93,7 +93,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(TOP
   $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc $(TOP_PARTITION_FAST_LIB)
 	$(TOP_LATE_FLOW) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/layers.mk
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/layers.mk $(TOP_FLOW_DIR)/port_buffers.tcl
 	$(TOP_LATE_FLOW) do-5_1_grt
 
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb

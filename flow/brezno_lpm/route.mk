@@ -25,6 +25,10 @@ include $(TOP_FLOW_DIR)/layers.mk
 export TOP_LAYER_ADJUSTMENTS
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# after the stage's last repair, a buffer on each input port that repair left without one
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
+export TOP_PORT_BUFFER = BUFx4f_ASAP7_75t_R
+
 # the router ends with a few tens of tracks over in the gap and none short on any edge, which
 # detailed route clears; TOP_ALLOW_CONGESTION=0 makes any overflow stop the run
 TOP_ALLOW_CONGESTION ?= 1

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began, in independent passes that had only the requirements and the plan. Each pass worked concrete cases through it and reported only faults that it could show with a failing case, and the plan was then fixed. Rows R1 to R14 are those faults. Rows I1 to I3 are decisions taken when the interface was specified that changed the plan, each with the case it answers. Rows R15 to R19 came from a second reading of the plan and the requirements. Each has a bench run written for it, which was seen to fail on the RTL before its fix or, where the RTL already handled the case, on a deliberately broken copy.
+The plan was reviewed before design work began, in independent passes that had only the requirements and the plan. Each pass worked concrete cases through it and reported only faults that it could show with a failing case, and the plan was then fixed. Rows R1 to R14 are those faults. Rows I1 to I3 are decisions taken when the interface was specified that changed the plan, each with the case it answers. Rows R15 to R19 came from a second reading of the plan and the requirements. Each has a bench run written for it, which was seen to fail on the RTL before its fix or, where the RTL already handled the case, on a deliberately broken copy. Row R20 came from the top's first routed run, which failed on it, and is covered by the routed runs that follow the fix.
 
 .. csv-table::
    :header: id, failing case, severity, fix, covered by, status
@@ -26,6 +26,7 @@ The plan was reviewed before design work began, in independent passes that had o
    R17, "Port 0 sleeps and flow 0 of stream 0 is steered to port 1, which also carries flow 1 of stream 1, both at one flit per cycle. Port 1 passes its steering watermark and port 0 wakes, but flow 0 moves home only at a lookup that finds none of its flits at port 1. Granted in every second cycle behind dozens of flits, it never does, so port 0 sleeps again and both streams run at half rate.", serious, "With its home port awake, a steered flow's next flit waits at lookup until the flow's flits have left the current port, and then goes home. The home port is kept awake meanwhile. A port with all its credits back counts as returned for every flow, so a stale grant count cannot hold a flit.", "``steering_return``, and ``steering`` at the reset ``STEER_WATERMARK``", closed
    R18, "On the last lane the requester raises ``lane_pd_req`` and, with a wake latched, lowers it at once, and the responder raises its own a link delay later. If a raised request put the lane to sleep, the lane would sleep after the requester's only release and its flits would wait for the peer's traffic. If the PHY waits for both requests, ``lane_relock_done`` never falls, and a responder that waits for it to rise again takes a working lane for asleep.", moderate, "A lane goes down only while both requests are high. An end acts on a latched wake only when its handshake ends, and an end that has raised its request lowers it if ``lane_relock_done`` has not fallen within the time-out, which exceeds the peer's delay. Interface and the RTL already said so.", "``pd_release``: the peer raises its request 80 and 400 cycles late, and lowers it at once", closed
    R19, "All lanes of a port slept at a threshold of 1,000, and their timers kept counting because only a data word restarts them. A hint wakes the port ahead of its traffic, every timer at both ends is past the threshold, and the lanes negotiate sleep again before the flit arrives. With an equality compare the lanes would instead stay awake until data came.", minor, "The timer of a lane that is not usable stays at 0, so a relocked lane waits a full threshold, and the compare is greater than or equal. The RTL and the reference model already did this.", "``hint_relock``: a short hint after a long sleep, and a hint held past the threshold", closed
+   R20, "The top has no register on a PHY clock, so its 350 ps of ``lane_*`` count from the ``phy_clk_N`` port, and both levels' clock latency to the partition's registers falls inside them. The partition counted its own 450 ps from its registers, so the top's first routed run found ``lane_pd_req`` 565 ps after the partition's clock pin where the top left 451 ps (-114.6 ps), and ``sw_wake_hint``, which crosses the band with no register, 79.4 ps short at 450 ps.", serious, "The partition's lane outputs leave 780 ps outside its registers and ``host_wake_hint`` 560 ps, derived in the plan from the top's run; the other budgets stay.", "the top's routed run on the partition laid out with the new budgets, signed off for slack", open
    I1, "A ``core_rst_n`` reset alone in mid-traffic. The plan relocked every lane of every port on any reset, so the ``phy_clk`` domains, which are not in reset, would cut the flits they are sending and the peers would lose the flits they are gathering, on all six links, for a reset of the core side only.", moderate, "A core reset alone does not relock lanes that are up. Each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, so the sleeping lanes wake.", "``core_reset``", closed
    I2, "With a separate marker after the acknowledge, the responder has given permission but still sends at the old width until its marker leaves. That adds a flit that can be lost and a wait with its own time-out, and crossing requests would put an acknowledge and a marker in each direction.", minor, "The acknowledge is the responder's width marker, and only the requester sends a marker flit. With crossing requests each acknowledge is its sender's marker and no marker flit is sent.", "``narrowing``, ``model/link_handshake.m``", closed
    I3, "A port's ``phy_clk`` domain is reset while its PHY keeps the lanes up. The peer keeps sending, the receiver in reset drops part of a flit, and after the release it gathers across a flit boundary with nothing to realign it.", serious, "The PHY of a port is taken to be reset with that port's ``phy_rst_n``, so the link's lanes go down at both ends and both restart at four lanes on a flit boundary. The testbench's PHY model does the same.", "``phy_reset``, ``model/link_handshake.m``", closed

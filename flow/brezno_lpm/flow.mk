@@ -125,9 +125,9 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_RESULTS)/power_sources.toml $@
 
 # timing of the placed top at the slow corner, and the router's use of the crossbar band
-$(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/report_timing.tcl
+$(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/report_timing.tcl $(TOP_FLOW_DIR)/layer_rc.tcl
 	@mkdir -p $(TOP_REPORTS)
-	LAYOUT_ODB=$< TOP_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	LAYOUT_ODB=$< TOP_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_LAYER_RC=$(TOP_FLOW_DIR)/layer_rc.tcl \
 	  TOP_LIBS="$(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)" \
 	  $(PNR_EXE) -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^read\|generated-by' $@.log > $@

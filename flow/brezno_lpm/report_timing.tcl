@@ -4,7 +4,8 @@ foreach lib $::env(TOP_LIBS) {
 }
 read_db $::env(LAYOUT_ODB)
 read_sdc $::env(TOP_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# the flow's own wire RC per layer, which sources the platform's first
+source $::env(TOP_LAYER_RC)
 estimate_parasitics -placement
 
 set period [get_property [get_clocks core_clk] period]

@@ -291,7 +291,7 @@ The top's outline follows from the partition's. Its width is the six partitions 
      - 678.996 x 283.500 um (192,495 um2)
      - 677.916 x 282.420 um
 
-The centre gap breaks the 12 um limit on channels between partitions, and stays open against it until the flow table's wiring fits the band. The routed layouts of this pass still have the partition at 94.500 x 188.460 um and the top at 678.996 x 267.300 um. The next pass is laid out on the frozen outline.
+The centre gap breaks the 12 um limit on channels between partitions, and stays open against it until the flow table's wiring fits the band. The first full pass had the partition at 94.500 x 188.460 um and the top at 678.996 x 267.300 um. The second pass is laid out on the frozen outline: the partition's flow takes its core from it (``LPM_PORT_CORE_UM``) and the top's die follows from the partition's height. Routed, the partition fills 55.9% of it (run lpm_port_r12).
 
 Partition signals and supplies use M1 to M6, with supply pins on M6. Top signals use up to M7, and M8 and M9 carry power only.
 

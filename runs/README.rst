@@ -114,6 +114,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 5
      - 0
      - 4,790
+   * - lpm_port_r12_frozen_outline
+     - partition
+     - whole sign-off, passed
+     - +27
+     - 0
+     - +5.6 (shift, fast)
+     - 3
+     - 0
+     - 4,775
    * - brezno_lpm_r01_guides
      - top
      - detailed placement

@@ -54,7 +54,7 @@ SDC, as the top's has been, the tree is sized like any other net.
 Whole sign-off
 --------------
 
-Run in a clean export of commit d532bf6 as ``signoff run
+Run in a clean export of commit 0d8dd63 (the partition as of d532bf6) as ``signoff run
 signoff/lpm_port.toml -j 4 --record --out build/signoff_lpm_port`` (39
 minutes):
 

@@ -190,7 +190,7 @@ FIGURE_CASES := \
   flat:brezno_lpm:flat_partition_fast:hold.in.u_port2: \
   clock:lpm_port:clock_leaf_slow:skew \
   layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance \
-  correlation:lpm_port:correlation_heavy_wires:paths.differ.*[+][1-9][0-9][.][0-9]*%.on.average \
+  correlation:lpm_port:correlation_heavy_wires:[1-9][0-9][0-9]*.of.200.paths.differ.by.more.than.5% \
   stages:lpm_port:stage_light_wires:global_route:.*lost
 .PHONY: figure-cases
 figure-cases:

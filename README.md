@@ -2,61 +2,63 @@
 
 Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up switch die. It sits between the switch core (north) and the PHYs of six ports of four 64 Gb/s lanes (south), puts idle lanes to sleep one at a time under a handshake with the link peer, holds the flits of a sleeping or relocking port in SRAM and drains them in order, and steers flows away from sleeping ports. It is written in SystemVerilog for ASAP7 at 1.1 GHz, as a top `brezno_lpm` with six instances `u_port0` to `u_port5` of one hardened partition `lpm_port`, each with four `fakeram_256x128` SRAMs.
 
-![The routed top, run brezno_lpm_r15: the crossbar band and the centre gap above and between the six partitions](runs/brezno_lpm_r15_routed.png)
+![The routed top, run brezno_lpm_r16: the crossbar band and the centre gap above and between the six partitions](runs/brezno_lpm_r16_routed.png)
 
-**Status: the partition is signed off, the top is not.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS (run lpm_port_r11, commit b8c9754). The top's whole sign-off run is open (run brezno_lpm_r15, layout from the RTL of commit 1d510df, sign-off at commit b795459), with the misses below. **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"): the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The routed layouts of this pass still use the partition's earlier 94.500 x 188.460 um.
+**Status: the partition is signed off; the top's whole sign-off run is not yet complete.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition had passed lock, design, structure, placement, crossings, equiv, grid, LVS, rtl, power, macros, ir, parasitics, electrical, slack, corners, coverage and bench, with size open on its pending row, when this was written; drc, mutants, gatesim and the constraint checks were still running (run brezno_lpm_r16, commit 4aade8a). **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs; this README's status is that of commit f6c18cc.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane throughput, lowest port and direction | at least 0.995 data flits per `phy_clk` cycle | 0.9998 | bench `+test=workload` |
 | latency, core input to transmit FIFO | at most 8 `core_clk` cycles | 8, with the crossbar's mid-strip register stage | bench `+test=latency` |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | lpm_port_r11 |
-| partition setup and hold (sign-off, every corner and mode) | met | setup +27.0 ps (func, SS), hold +5.1 ps (shift, FF) | lpm_port_r11 |
-| partition static drop | 0.5% of the 2% shared with the top | 0.36% | lpm_port_r11 |
-| top, whole sign-off | SIGNOFF PASS | not signed off: lock, design, equiv, placement, grid, macros and LVS pass, size open, structure and crossings failed on entries that its configuration lacked (added since) | brezno_lpm_r15 |
-| top setup (sign-off, func, SS) | met | -109.8 ps on the partitions' lane outputs, -72.2 ps on `sw_wake_hint` (missed) | brezno_lpm_r15 |
-| top hold (sign-off, func, every corner) | met | +8.3 ps | brezno_lpm_r15 |
-| top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -17.7 ps | brezno_lpm_r15 |
-| partition utilization, routed | 56% | 60.9% (missed; the frozen outline gives 56%) | lpm_port_r11 |
-| partition cells, synthesized | at most 84,000 | 19,085 | lpm_port_r11 |
-| top cells, synthesized | at most 51,000 | 62,464 (missed) | brezno_lpm_r15 |
-| channels between partitions | at most 12 um | 2.6 um, and 89.1 um at the centre gap (missed) | brezno_lpm_r15 |
-| SLVT share | at most 35% of cells | 0% partition, 12.2% top | lpm_port_r11, brezno_lpm_r15 |
-| clock skew and insertion, `core_clk` | 5% of the period, 400 ps | partition 27.1 ps and 312 ps; top 26 ps and 671 ps (insertion missed) | lpm_port_r08, brezno_lpm_r15 |
-| flat timing across both levels | met | func SS setup -208.1 ps, FF hold -20.5 ps, shift hold misses (missed) | brezno_lpm_r11 with lpm_port_r08 |
-| global route against extraction, 200 worst paths | within 5% | partition 10 paths beyond (missed), top passes | lpm_port_r08, brezno_lpm_r15 |
-| RC per layer M1 to M7, fitted to extraction | the flow's values within 5% | M2 to M4 resistance 13 to 56% high at both levels, M1 carries no signal (missed) | lpm_port_r08, brezno_lpm_r15 |
-| setup margins of placement, tree and global route | the slack lost after each within the margin | partition within; top 96.7 ps lost after placement (missed) | lpm_port_r08, brezno_lpm_r15 |
-| equivalence with the RTL | proved | partition's synthesized, placed and routed netlists proved; top proved by sign-off's equiv | lpm_port_r11, brezno_lpm_r15 |
-| scan shift through every chain | every chain shifts | 12 partition chains (lpm_port_r11) and 89 top chains (brezno_lpm_r15) pass | `make scan-shift` |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lpm_port_r12 |
+| partition setup and hold (sign-off, every corner and mode) | met | setup +26.6 ps (func, SS), hold +5.6 ps (shift, FF) | lpm_port_r12 |
+| partition static drop | 0.5% of the 2% shared with the top | 0.39% | lpm_port_r12 |
+| top, whole sign-off | SIGNOFF PASS | in progress: 18 checks passed, size open on its pending row, drc, mutants, gatesim and the constraint checks running | brezno_lpm_r16 |
+| top setup and hold (sign-off, every corner and mode) | met | setup +16.8 ps (func, SS), hold +3.8 ps (shift, TT) | brezno_lpm_r16 |
+| top static drop | 1.5% of the 2% shared with the partition | passes (figure with the run's report) | brezno_lpm_r16 |
+| top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -89.6 ps with the flow's fitted RC (missed; -17.7 ps in r15 with the platform's) | brezno_lpm_r16 |
+| partition utilization, routed | 56% | 55.9% | lpm_port_r12 |
+| partition cells, synthesized | at most 84,000 | 19,046 | lpm_port_r12 |
+| top cells, synthesized | at most 51,000 | 62,239 without buffers and ties, as sign-off counts them (missed) | brezno_lpm_r16 |
+| channels between partitions | at most 12 um | 2.7 um, and 89.1 um at the centre gap (missed) | brezno_lpm_r16 |
+| SLVT share | at most 35% of cells | 0% partition, 11.8% top | lpm_port_r12, brezno_lpm_r16 |
+| clock skew and insertion, `core_clk` | 5% of the period, 400 ps | partition 24.5 ps and 279 ps; top 35.2 ps and 689 ps (insertion missed) | lpm_port_r12, brezno_lpm_r16 |
+| flat timing across both levels | met | func SS setup -168.4 ps at the partitions' lane receive registers, func FF clean, shift hold misses (missed) | brezno_lpm_r16 with lpm_port_r12 |
+| global route against extraction, 200 worst paths | within 5% | partition 3 paths beyond, worst +8.8% (missed); top none beyond, worst +3.9% | lpm_port_r12, brezno_lpm_r16 |
+| RC per layer M1 to M7, fitted to extraction | the flow's values within 5% | top M2 to M7 within; partition M2 and M4 capacitance 5.9% and 5.2% off; M1 carries no signal wire at either level (missed) | lpm_port_r12, brezno_lpm_r16 |
+| setup margins of placement, tree and global route | the slack lost after each within the margin | both levels within | lpm_port_r12, brezno_lpm_r16 |
+| equivalence with the RTL | proved | partition's synthesized, placed and routed netlists; both levels by sign-off's equiv | lpm_port_r12, brezno_lpm_r16 |
+| scan shift through every chain | every chain shifts | 12 partition chains and 89 top chains pass | `make scan-shift` on lpm_port_r12 and brezno_lpm_r16 |
 | four-state run from reset | no control output unknown | none unknown at either level | `make reset-x` |
-| line and branch coverage over all bench runs | 90% each | 100% of lines, 99.5% of branches | `make coverage` |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | sign-off mutants at ec2d876 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off mutants at ec2d876 |
+| line and branch coverage over all bench runs | 90% each | 100% of lines, 99.4% of branches | `make coverage`, sign-off coverage of lpm_port_r12 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | 90%, 95% in control | sign-off mutants of lpm_port_r12 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | with the whole run (26 of 30 and 18 of 20 at ec2d876) | sign-off mutants of brezno_lpm_r16 |
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review record ([doc/design_review.rst](doc/design_review.rst), 19 review rows and three interface decisions), and the Murphi models of the link handshake and the transmit pipeline ([doc/models.rst](doc/models.rst), `make model`).
+* The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review record ([doc/design_review.rst](doc/design_review.rst), 20 review rows and three interface decisions), and the Murphi models of the link handshake and the transmit pipeline ([doc/models.rst](doc/models.rst), `make model`).
 * The RTL of both levels, frozen, with the reference model and the self-checking bench ([doc/verification.rst](doc/verification.rst)). Five cases from a second reading of the plan each have a directed phase in the bench (review rows R15 to R19). Two were real faults and are fixed (a repeated answer on the last lane, and a busy steered flow that never went home), and three were already handled.
-* The partition from RTL to GDS and views (LEF, and a Liberty view for each corner, each written in a session of its own), signed off by the whole sign-off run.
+* The partition from RTL to GDS and views (LEF, and a Liberty view for each corner, each written in a session of its own) on the frozen outline, signed off by the whole sign-off run.
+* The port budgets split anew between the levels (review row R20, the plan's "Timing budgets"): the partition's lane outputs leave 780 ps outside its registers and its wake hint input 560 ps, since the top has no register on a PHY clock and the hint crosses the band with no register. With that split, the top's scan chain ports above each partition, the wire RC fitted to extraction in both levels' flows and a buffer on every input port, the top meets sign-off's setup, hold and electrical checks.
 * The top from RTL to GDS on the partition's views, with its scan chains, clock tree, M1 to M7 routing and M8 and M9 power.
 * The project's own checks, each seen to fail on a bad input kept in tests/cases: flat timing across the hierarchy, utilization, channels and SLVT share, clock skew and insertion, global route against extraction, RC per layer, stage margins, scan shift, the four-state reset run and coverage.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top's setup misses on paths across the partitions' edges. The partition's constraints leave 450 ps outside its lane and host pins, against the top's 350 ps and 410 ps, and the top's clock reaches a partition's pins about 140 ps late, so both levels' budgets cannot be met as they stand. The budgets need a new split.
+* The top's synthesized cell count (62,239) is above the limit of 51,000, the one check of its whole sign-off run that is not met. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells. Locked limit `brezno_lpm cells = 34,000` comes from the plan's estimate and looks misstated against the requirement's table, so it needs the lead's decision rather than a smaller table.
 * The top's crossbar centre needs an 86.4 um gap between `u_port2` and `u_port3` for the flow table, the arbiter and the configuration decoder, which breaks the 12 um channel limit. In the 70.2 um band alone the centre overflowed by 215,105 tracks (run brezno_lpm_r05).
-* The top's synthesized cell count (62,464) is above the limit of 51,000. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells. Locked limit `brezno_lpm cells = 34,000` comes from the plan's estimate and looks misstated against the requirement's table, so it needs the lead's decision rather than a smaller table.
-* The top's core clock insertion (671 ps) is over 400 ps, since its tree is balanced to the partitions' own 335 ps.
-* Partition utilization is 60.9% in this pass. The frozen outline gives 56% on this pass's routed area.
-* Flat timing across the hierarchy, the route correlation of the partition, the flow's RC per layer and the top's stage margins miss, as listed.
-* The top's whole sign-off run failed structure on the flit's 192 ignored header bits and crossings on 21 reset and scan clock crossings, because its configuration did not list them. Both are listed now and wait for the next whole run. The rest of that run is in [runs/brezno_lpm_r15_signoff.rst](runs/brezno_lpm_r15_signoff.rst).
+* The top's core clock insertion (689 ps) is over 400 ps, since its tree is balanced to the partitions' own 279 ps.
+* The top's placed setup reads -89.6 ps with the fitted RC, beyond the -45 ps gate for RTL long paths (93 arbiter endpoints), although the routed top meets sign-off; the flow's own final report reads -7.7 ps setup and -5.5 ps hold where sign-off reads +16.8 and +3.8 ps.
+* Flat timing across the hierarchy misses: flat, the PHY clocks reach registers, so the lane budgets count from the partitions' registers, where the top's sign-off counts them from its ports; the delay cells that the top adds before the partitions' lane inputs for hold in its own view then cost those paths setup (-168.4 ps), and shift mode misses hold at the top's clock muxes and inside the partitions. One definition of the lane budgets' reference for both views is still to be chosen.
+* The partition's route correlation (3 of 200 paths beyond 5%) and its fitted capacitance on M2 and M4, and M1 at both levels, which carries no signal wire to fit.
+* Global route at the top ends with 579 tracks of overflow on 498 edges, which detailed route clears.
+* The stage-margin check's bad case (`tests/cases/stage_light_wires.tcl`, every wire estimated at a tenth before routing) no longer fails on the partition of run lpm_port_r12: the worst path at each stage is now a lane output with little wire, and the check compares only each stage's worst slack, so a wrong wire estimate on other paths can pass it. `make figure-cases` reports it as a miss (8 of 9 cases refused).
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, and early sign-off of both levels. It prints a line `N passed, N failed`, and took 36 minutes (9 passed, 0 failed) from a fresh clone with an empty HOME at commit 536b475.
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, and early sign-off of both levels. It prints a line `N passed, N failed`, and took 33 minutes (9 passed, 0 failed) from a fresh clone with an empty HOME at commit dee793b. The commits after it change documents, run records, pending rows and checks that run outside CI (the flow's placed timing report, the figure checks' platform folder and one bad case's expected finding).
 
 | command | result |
 |---|---|
@@ -65,6 +67,7 @@ The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock
 | `make lpm_port-final` | the partition to GDS, DEF, LEF and Liberty views under build/lpm_port/final |
 | `make brezno_lpm-final` | the top to GDS and DEF under build/brezno_lpm/final |
 | `make lpm_port-figures brezno_lpm-figures` | the project's own layout and timing checks of each routed level |
+| `make figure-cases` | each own layout and timing check on its bad cases in tests/cases |
 | `make scan-shift reset-x coverage` | scan shift, the four-state reset run and coverage |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 

@@ -37,7 +37,7 @@ Rows still open:
 
 * R9: in the 70.2 um band alone the top's centre overflowed by 215,105 tracks over the flow table (run brezno_lpm_r05). With an 86.4 um gap between ``u_port2`` and ``u_port3`` for the flow table, the arbiter and the decoder, the centre cut holds 2,834 wires on 3,202 tracks and detailed route ends clean (brezno_lpm_r16), but the gap breaks the 12 um limit on channels between partitions.
 * R11: the partition's placed slack is +42.9 ps (lpm_port_r12). The top's was -17.7 ps in brezno_lpm_r15, within the -45 ps gate, but with the wire RC fitted to extraction in its flow it reads -89.6 ps (brezno_lpm_r16), 93 of its 96 failing endpoints in the arbiter, though the routed top meets sign-off's setup at +16.8 ps.
-* R12: the partition drops 0.39% against its 0.5% (lpm_port_r12), and the top passes (figure with the run's report) against its 1.5% (brezno_lpm_r16).
+* R12: the partition drops 0.39% against its 0.5% (lpm_port_r12), and the top passes (sign-off's ir check; the figure comes with the run's report, which an unfinished run does not write) against its 1.5% (brezno_lpm_r16).
 * R13: the top synthesizes to 62,239 cells and places as about 125,700 with the crossbar's register stage (brezno_lpm_r16), against the 30,000 placed that the fix assumed. The flow table alone, 256 entries with six read and six write ports in flip-flops, takes about 31,600.
 
 R10 is closed by the stage margin tables of both levels: from placement, the tree and global route to the routed design each level lost no more than its margin (lpm_port_r12, brezno_lpm_r16; the top's tree stage gained 96.8 ps over its placed slack). R20 is closed by the top's run on the partition with the new budgets, which meets sign-off's setup and hold (brezno_lpm_r16).

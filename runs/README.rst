@@ -267,3 +267,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 63
      - see record
      - 17,249
+   * - brezno_lpm_r16_new_budgets
+     - top
+     - whole sign-off, not complete (19 checks passed, size open)
+     - +17
+     - 0
+     - +3.8 (shift, typical)
+     - 579
+     - 0 (router)
+     - see record

@@ -68,4 +68,48 @@ slow corner (-109.8 ps before), and the worst setup path runs from
      - 89.1 um
      - 89.1 um
 
+Whole sign-off, not complete
+----------------------------
+
+Run in a clean export of commit 4aade8a as ``signoff run
+signoff/brezno_lpm.toml -j 2 --record --out build/signoff_brezno_lpm``, with
+the partition's whole run of lpm_port_r12 where the top's check of its levels
+reads it. It had printed this after 3 hours and 20 minutes, when the work had
+to land; the DRC deck (38 of its 42 windows done), the gate-level simulations,
+the clock, constraint and exception checks, and levels and goals were still
+running. Memory peaked at about 20 GB.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 71 s
+           fail cells: 62239 cells (at most 51000), buffers and ties aside; 34000 planned [open: 62,464 synthesized cells against 51,000 (run brezno_lpm_
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 107 s
+   PASS  structure    7 of 7 items passed, 132 s
+   PASS  placement    4 of 4 items passed, 248 s
+   PASS  crossings    5 of 5 items passed, 1085 s
+   PASS  equiv        6 of 6 items passed, 1702 s
+   PASS  grid         7 of 7 items passed, 1883 s
+   PASS  lvs          7 of 7 items passed, 2213 s
+   PASS  rtl          6 of 6 items passed, 2666 s
+   PASS  power        9 of 9 items passed, 4310 s
+   PASS  macros       7 of 7 items passed, 5050 s
+   PASS  ir           2 of 2 items passed, 5130 s
+   PASS  parasitics   3 of 3 items passed, 7102 s
+   PASS  electrical   13 of 13 items passed, 7103 s
+   PASS  slack        42 of 42 items passed, 7107 s
+   PASS  corners      11 of 11 items passed, 7109 s
+   PASS  coverage     3 of 3 items passed, 7426 s
+   PASS  bench        21 of 21 items passed, 7833 s
+   PASS  routing      6 of 6 items passed, 11866 s
+
+The mutant check ran on its own on the same export, as ``signoff run
+signoff/brezno_lpm.toml --only mutants -j 4`` (15 minutes): PASS, 26 of 30
+caught (86.7%, one more proved equivalent) and 18 of 20 in control logic
+(90%). The synthesized cells, 62,239 without buffers and ties, stay open against
+51,000 on the pending row ``brezno_lpm:size``.
+
 .. image:: brezno_lpm_r16_routed.png

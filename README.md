@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r16: the crossbar band and the centre gap above and between the six partitions](runs/brezno_lpm_r16_routed.png)
 
-**Status: the partition is signed off; the top's whole sign-off run is not yet complete.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition had passed lock, design, structure, placement, crossings, equiv, grid, LVS, rtl, power, macros, ir, parasitics, electrical, slack, corners, coverage and bench, with size open on its pending row, when this was written; drc, mutants, gatesim and the constraint checks were still running (run brezno_lpm_r16, commit 4aade8a). **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs; this README's status is that of commit f6c18cc.
+**Status: the partition is signed off; the top's whole sign-off run is not complete.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition had passed lock, design, structure, placement, crossings, equiv, grid, LVS, rtl, power, macros, ir, parasitics, electrical, slack, corners, coverage, bench and routing when this was written, after 3 h 20 min on two jobs, with size open on its pending row; drc, gate-level simulation and the constraint and clock checks were still running, and the mutant check passed in a run of its own on the same commit (run brezno_lpm_r16, commit 4aade8a). **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs; this README's status is that of commit the commit that brings this sentence.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -13,9 +13,9 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 | partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lpm_port_r12 |
 | partition setup and hold (sign-off, every corner and mode) | met | setup +26.6 ps (func, SS), hold +5.6 ps (shift, FF) | lpm_port_r12 |
 | partition static drop | 0.5% of the 2% shared with the top | 0.39% | lpm_port_r12 |
-| top, whole sign-off | SIGNOFF PASS | in progress: 18 checks passed, size open on its pending row, drc, mutants, gatesim and the constraint checks running | brezno_lpm_r16 |
+| top, whole sign-off | SIGNOFF PASS | not complete: 20 checks passed (mutants in a run of its own), size open on its pending row; drc, gatesim, clocks, sdc, constrained, exceptions, levels and goals were still running | brezno_lpm_r16 |
 | top setup and hold (sign-off, every corner and mode) | met | setup +16.8 ps (func, SS), hold +3.8 ps (shift, TT) | brezno_lpm_r16 |
-| top static drop | 1.5% of the 2% shared with the partition | passes (figure with the run's report) | brezno_lpm_r16 |
+| top static drop | 1.5% of the 2% shared with the partition | passes (sign-off's ir check; the figure comes with the run's report, which an unfinished run does not write) | brezno_lpm_r16 |
 | top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -89.6 ps with the flow's fitted RC (missed; -17.7 ps in r15 with the platform's) | brezno_lpm_r16 |
 | partition utilization, routed | 56% | 55.9% | lpm_port_r12 |
 | partition cells, synthesized | at most 84,000 | 19,046 | lpm_port_r12 |
@@ -32,7 +32,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 | four-state run from reset | no control output unknown | none unknown at either level | `make reset-x` |
 | line and branch coverage over all bench runs | 90% each | 100% of lines, 99.4% of branches | `make coverage`, sign-off coverage of lpm_port_r12 |
 | mutants caught, partition | 85% of 30, 70% of 20 in control | 90%, 95% in control | sign-off mutants of lpm_port_r12 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | with the whole run (26 of 30 and 18 of 20 at ec2d876) | sign-off mutants of brezno_lpm_r16 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%) | sign-off mutants on commit 4aade8a, run on its own |
 
 ## What is closed and what is open
 
@@ -47,7 +47,8 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top's synthesized cell count (62,239) is above the limit of 51,000, the one check of its whole sign-off run that is not met. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells. Locked limit `brezno_lpm cells = 34,000` comes from the plan's estimate and looks misstated against the requirement's table, so it needs the lead's decision rather than a smaller table.
+* The top's whole sign-off run (brezno_lpm_r16, commit 4aade8a) is not complete. In 3 h 20 min on two jobs it passed 19 checks, with size open on its pending row, and the mutant check passed in a run of its own; its DRC deck, the gate-level simulations of the synthesized and routed netlists, and the clock, constraint and exception checks were still running, and so were the levels and goals checks that come last. It needs to run again to its verdict; its memory peaked at about 20 GB, so four jobs fit.
+* The top's synthesized cell count (62,239) is above the limit of 51,000, the one check of its whole sign-off run that failed as far as the run went. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells. Locked limit `brezno_lpm cells = 34,000` comes from the plan's estimate and looks misstated against the requirement's table, so it needs the lead's decision rather than a smaller table.
 * The top's crossbar centre needs an 86.4 um gap between `u_port2` and `u_port3` for the flow table, the arbiter and the configuration decoder, which breaks the 12 um channel limit. In the 70.2 um band alone the centre overflowed by 215,105 tracks (run brezno_lpm_r05).
 * The top's core clock insertion (689 ps) is over 400 ps, since its tree is balanced to the partitions' own 279 ps.
 * The top's placed setup reads -89.6 ps with the fitted RC, beyond the -45 ps gate for RTL long paths (93 arbiter endpoints), although the routed top meets sign-off; the flow's own final report reads -7.7 ps setup and -5.5 ps hold where sign-off reads +16.8 and +3.8 ps.

@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r16: the crossbar band and the centre gap above and between the six partitions](runs/brezno_lpm_r16_routed.png)
 
-**Status: the partition is signed off; the top's whole sign-off run is not complete.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition had passed lock, design, structure, placement, crossings, equiv, grid, LVS, rtl, power, macros, ir, parasitics, electrical, slack, corners, coverage, bench and routing when this was written, after 3 h 20 min on two jobs, with size open on its pending row; drc, gate-level simulation and the constraint and clock checks were still running, and the mutant check passed in a run of its own on the same commit (run brezno_lpm_r16, commit 4aade8a). **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs; this README's status is that of commit the commit that brings this sentence.
+**Status: the partition is signed off; the top's whole sign-off run is not complete.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition had passed lock, design, structure, placement, crossings, equiv, grid, LVS, rtl, power, macros, ir, parasitics, electrical, slack, corners, coverage, bench and routing when this was written, after 3 h 20 min on two jobs, with size open on its pending row; drc, gate-level simulation and the constraint and clock checks were still running, and the mutant check passed in a run of its own on the same commit (run brezno_lpm_r16, commit 4aade8a). **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs, and this status from the last commit that changed this file.
 
 | target | specification | measured | run |
 |---|---|---|---|

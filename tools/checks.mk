@@ -24,7 +24,7 @@ $(LPM_FIGURES)/%/correlation.passed: $(LPM_ROOT)/checks/route_correlation.tcl
 
 # setup slack of each level's saved stages, and what each loses by the routed design
 STAGE_RUN = $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/stage_slack.tcl
-STAGE_SEQUENCE = mkdir -p $(LPM_FIGURES)/$(1); status=0; for stage in place cts global_route routed; do \
+STAGE_SEQUENCE = mkdir -p $(LPM_FIGURES)/$(1); status=0; for stage in routed place cts global_route; do \
   $(call STAGE_CHECK,$(1)) LPM_STAGE=$$stage LPM_EDIT=$(2) $(STAGE_RUN) || status=1; done; \
   $(call STAGE_CHECK,$(1)) LPM_STAGE=summary tclsh $(LPM_ROOT)/checks/stage_slack.tcl || status=1; test $$status -eq 0
 
@@ -33,9 +33,12 @@ $(LPM_FIGURES)/%/stages.passed: $(LPM_ROOT)/checks/stage_slack.tcl
 	{ $(call STAGE_SEQUENCE,$*,/dev/null); } > $(@D)/stages.log 2>&1; status=$$?; grep -E '^(stage |FAIL|Error)' $(@D)/stages.log; test $$status -eq 0
 	touch $@
 
-.PHONY: figure-case-flat figure-case-clock figure-case-correlation figure-case-stages
+.PHONY: figure-case-flat figure-case-flat_shift figure-case-clock figure-case-correlation figure-case-stages
 figure-case-flat:
 	$(FLAT_TIMING_func_SS) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/flat_timing.tcl
+
+figure-case-flat_shift:
+	$(FLAT_TIMING_shift_SS) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/flat_timing.tcl
 
 figure-case-clock:
 	$(CLOCK_CHECK_$(CASE_LEVEL)) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/clock_skew.tcl

@@ -12,6 +12,28 @@ proc finish {} {
   exit 0
 }
 
+# the endpoint slacks that a stage wrote, one "slack endpoint" a line
+proc read_endpoints {file} {
+  set ends {}
+  if {![file readable $file]} {
+    fail "no endpoint slacks in $file"
+    return $ends
+  }
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(-?[0-9.]+) (\S+)$} $line -> slack end]} {
+      fail "unreadable line '$line' in $file"
+      continue
+    }
+    dict set ends $end $slack
+  }
+  close $handle
+  if {![dict size $ends]} {
+    fail "no endpoint in $file"
+  }
+  return $ends
+}
+
 set design $::env(LPM_DESIGN)
 set stage $::env(LPM_STAGE)
 set stages {place cts global_route routed}
@@ -50,6 +72,46 @@ if {$stage eq "summary"} {
     }
   }
   puts [format "stage %s routed slack %.1f ps" $design $routed]
+
+  # the worst slack alone follows one path, which may carry little wire; the routed design's worst
+  # endpoints, each timed at every stage, show what the estimates before routing promised each of
+  # them. Placement times with ideal clocks, against which every port path moves by its clock
+  # latency once the tree is built, so its figures are shown but only the tree and global route
+  # stages are held to their margin at each endpoint
+  set routed_ends [read_endpoints [file join $::env(LPM_RESULTS) routed.endpoints]]
+  foreach name [lrange $stages 0 end-1] {
+    set ends [read_endpoints [file join $::env(LPM_RESULTS) $name.endpoints]]
+    if {![dict size $routed_ends] || ![dict size $ends]} {
+      continue
+    }
+    set margin [dict get $::env(LPM_MARGINS) $name]
+    set total 0.0
+    set count 0
+    set most ""
+    dict for {end slack} $routed_ends {
+      if {![dict exists $ends $end]} {
+        fail "$design $name: no slack at the routed design's endpoint $end"
+        continue
+      }
+      set lost [expr {[dict get $ends $end] - $slack}]
+      set total [expr {$total + $lost}]
+      incr count
+      if {$most eq "" || $lost > $most} {
+        set most $lost
+        set most_end $end
+      }
+    }
+    if {!$count} {
+      continue
+    }
+    set mean [expr {$total / $count}]
+    puts [format "stage %s %s: the routed design's %d worst endpoints lost %.1f ps on average, at most %.1f ps at %s, margin %s" \
+      $design $name $count $mean $most $most_end $margin]
+    if {$name ne "place" && $most > $margin} {
+      fail [format "%s %s: %.1f ps lost by the routed design at %s, one of its %d worst endpoints, above the margin of %s ps" \
+        $design $name $most $most_end $count $margin]
+    }
+  }
   finish
 }
 
@@ -106,5 +168,39 @@ if {$worst eq ""} {
 puts [format "stage %s %s setup slack %.1f ps at %s" $design $stage $worst $end]
 set handle [open [file join $::env(LPM_RESULTS) $stage.slack] w]
 puts $handle [format %.3f $worst]
+close $handle
+
+# the routed design, timed first, writes its worst endpoints; each earlier stage writes its slack at
+# the same endpoints
+set endpoint_count 200
+set handle [open [file join $::env(LPM_RESULTS) $stage.endpoints] w]
+if {$stage eq "routed"} {
+  set seen {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {[dict exists $seen $end] || [dict size $seen] >= $endpoint_count} {
+      continue
+    }
+    dict set seen $end 1
+    puts $handle [format "%.3f %s" [get_property $path slack] $end]
+  }
+} else {
+  dict for {end slack} [read_endpoints [file join $::env(LPM_RESULTS) routed.endpoints]] {
+    set target [get_pins -quiet $end]
+    if {$target eq ""} {
+      set target [get_ports -quiet $end]
+    }
+    if {$target eq ""} {
+      fail "the routed endpoint $end is not in the $stage stage"
+      continue
+    }
+    set paths [find_timing_paths -path_delay max -to $target -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      fail "no setup path to $end in the $stage stage"
+      continue
+    }
+    puts $handle [format "%.3f %s" [get_property [lindex $paths 0] slack] $end]
+  }
+}
 close $handle
 finish

@@ -84,7 +84,7 @@ CORNER_LIBS_FF = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt
 # flat timing of the top with the partitions' netlists linked under it and their parasitics read
 # by instance
 FLAT_SDC_func = $(LPM_ROOT)/constraints/brezno_lpm.func_flat.sdc
-FLAT_SDC_shift = $(LPM_ROOT)/constraints/brezno_lpm.shift.sdc
+FLAT_SDC_shift = $(LPM_ROOT)/constraints/brezno_lpm.shift_flat.sdc
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 $(foreach session,$(FLAT_SESSIONS),$(eval FLAT_TIMING_$(session) = LPM_MODE=$(word 1,$(subst _, ,$(session))) \
   LPM_CORNER=$(word 2,$(subst _, ,$(session))) LPM_LIBS="$$(CORNER_LIBS_$(word 2,$(subst _, ,$(session))))" \
@@ -188,6 +188,7 @@ FIGURE_CASES := \
   utilization:brezno_lpm:slvt_swapped:SLVT.share \
   utilization:brezno_lpm:partition_moved_east:between.u_port4.and.u_port5 \
   flat:brezno_lpm:flat_partition_fast:hold.in.u_port2: \
+  flat_shift:brezno_lpm:flat_scan_enable_free:shift.SS.hold.in.u_port5: \
   clock:lpm_port:clock_leaf_slow:skew \
   layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance \
   correlation:lpm_port:correlation_heavy_wires:[1-9][0-9][0-9]*.of.200.paths.differ.by.more.than.5% \

@@ -73,9 +73,7 @@ source $::env(LPM_EDIT)
 
 # every loaded net with parasitics; unused inputs (the flit bits that the partition rewrites) drive
 # nothing and need none
-utl::teeStringBegin
-report_parasitic_annotation -report_unannotated
-set annotation [utl::teeStringEnd]
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set kind ""
 set found {}
 set missing {}
@@ -83,11 +81,14 @@ foreach line [split $annotation "\n"] {
   if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
     dict set found $kind $count
   } elseif {$kind ne "" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    # a driving pin's net, or a top port's, which bears the port's name
     set driver [get_pins -quiet $name]
-    if {$driver eq ""} {
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
       set driver [get_ports -quiet $name]
+      set net [expr {$driver eq "" ? "" : [get_nets -quiet $name]}]
     }
-    set net [expr {$driver eq "" ? "" : [get_nets -quiet -of_objects $driver]}]
     if {$driver eq "" || $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       dict lappend missing $kind $name
     }
@@ -103,6 +104,9 @@ dict for {kind names} $missing {
 set ::clock_tree_built 1
 read_sdc $::env(LPM_SDC)
 set_propagated_clock [all_clocks]
+# the checks that sign-off's timer makes besides setup and hold
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # worst slack and failing endpoints of each check, over the die and by partition
 foreach {check side} {setup max hold min} {

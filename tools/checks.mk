@@ -1,8 +1,9 @@
 # flat timing of the top with the partitions' netlists and parasitics, a session for each mode and
-# corner, since with several corners loaded a fast corner takes slow delays
+# corner, since with several corners loaded a fast corner takes slow delays; in OpenSTA, as sign-off
+# times (README.rst, "Flat timing"), about 12 minutes a session
 $(LPM_FIGURES)/flat/%.passed: $(LPM_ROOT)/checks/flat_timing.tcl
 	@mkdir -p $(@D)
-	$(FLAT_TIMING_$*) LPM_EDIT=/dev/null $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/flat_timing.tcl > $(@D)/$*.log 2>&1; \
+	$(FLAT_TIMING_$*) LPM_EDIT=/dev/null $(STA_EXE) -no_splash -exit $(LPM_ROOT)/checks/flat_timing.tcl > $(@D)/$*.log 2>&1; \
 	  status=$$?; grep -E '^(flat |FAIL|Error)' $(@D)/$*.log; test $$status -eq 0
 	touch $@
 
@@ -35,10 +36,10 @@ $(LPM_FIGURES)/%/stages.passed: $(LPM_ROOT)/checks/stage_slack.tcl
 
 .PHONY: figure-case-flat figure-case-flat_shift figure-case-clock figure-case-correlation figure-case-stages
 figure-case-flat:
-	$(FLAT_TIMING_func_SS) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/flat_timing.tcl
+	$(FLAT_TIMING_func_SS) LPM_EDIT=$(CASE_EDIT) $(STA_EXE) -no_splash -exit $(LPM_ROOT)/checks/flat_timing.tcl
 
 figure-case-flat_shift:
-	$(FLAT_TIMING_shift_SS) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/flat_timing.tcl
+	$(FLAT_TIMING_shift_SS) LPM_EDIT=$(CASE_EDIT) $(STA_EXE) -no_splash -exit $(LPM_ROOT)/checks/flat_timing.tcl
 
 figure-case-clock:
 	$(CLOCK_CHECK_$(CASE_LEVEL)) LPM_EDIT=$(CASE_EDIT) $(PNR_EXE) -no_splash -exit -threads 2 $(LPM_ROOT)/checks/clock_skew.tcl

@@ -1,5 +1,7 @@
 SYNTH_EXE := gatesyn
 PNR_EXE := /usr/local/bin/laypnr
+# OpenSTA, in place of laypnr for flat timing (README.rst, "Flat timing")
+STA_EXE := /usr/local/bin/sta
 EQUIV_EXE := eqcheck
 THREADS := 4
 

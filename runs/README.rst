@@ -276,3 +276,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 579
      - 0 (router)
      - see record
+   * - brezno_lpm_r16_flat_timing
+     - top with the partitions' netlists, flat
+     - flat timing, both modes, slow and fast
+     - +17
+     - 0
+     - +4.9 (func, fast)
+     - no new layout
+     - no new layout
+     - no new layout

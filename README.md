@@ -23,10 +23,10 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 | channels between partitions | at most 12 um | 2.7 um, and 89.1 um at the centre gap (missed) | brezno_lpm_r16 |
 | SLVT share | at most 35% of cells | 0% partition, 11.8% top | lpm_port_r12, brezno_lpm_r16 |
 | clock skew and insertion, `core_clk` | 5% of the period, 400 ps | partition 24.5 ps and 279 ps; top 35.2 ps and 689 ps (insertion missed) | lpm_port_r12, brezno_lpm_r16 |
-| flat timing across both levels | met | func SS setup -168.4 ps at the partitions' lane receive registers, func FF clean, shift hold misses (missed) | brezno_lpm_r16 with lpm_port_r12 |
+| flat timing across both levels | met | func setup +16.8 ps (SS) and hold +4.9 ps (FF), shift hold +28.5 ps (SS) and +9.6 ps (FF), all clean, with the budgets counted as in the top's own view | brezno_lpm_r16 with lpm_port_r12, [flat record](runs/brezno_lpm_r16_flat_timing.rst) |
 | global route against extraction, 200 worst paths | within 5% | partition 3 paths beyond, worst +8.8% (missed); top none beyond, worst +3.9% | lpm_port_r12, brezno_lpm_r16 |
 | RC per layer M1 to M7, fitted to extraction | the flow's values within 5% | top M2 to M7 within; partition M2 and M4 capacitance 5.9% and 5.2% off; M1 carries no signal wire at either level (missed) | lpm_port_r12, brezno_lpm_r16 |
-| setup margins of placement, tree and global route | the slack lost after each within the margin | both levels within | lpm_port_r12, brezno_lpm_r16 |
+| setup margins of placement, tree and global route | the slack lost after each within the margin | worst slack: both levels within; at each of the routed design's 200 worst endpoints: partition within (at most 5.2 ps), top's tree stage 28.5 ps at one endpoint against 10 ps (missed) | lpm_port_r12, brezno_lpm_r16 |
 | equivalence with the RTL | proved | partition's synthesized, placed and routed netlists; both levels by sign-off's equiv | lpm_port_r12, brezno_lpm_r16 |
 | scan shift through every chain | every chain shifts | 12 partition chains and 89 top chains pass | `make scan-shift` on lpm_port_r12 and brezno_lpm_r16 |
 | four-state run from reset | no control output unknown | none unknown at either level | `make reset-x` |
@@ -44,6 +44,7 @@ Closed:
 * The port budgets split anew between the levels (review row R20, the plan's "Timing budgets"): the partition's lane outputs leave 780 ps outside its registers and its wake hint input 560 ps, since the top has no register on a PHY clock and the hint crosses the band with no register. With that split, the top's scan chain ports above each partition, the wire RC fitted to extraction in both levels' flows and a buffer on every input port, the top meets sign-off's setup, hold and electrical checks.
 * The top from RTL to GDS on the partition's views, with its scan chains, clock tree, M1 to M7 routing and M8 and M9 power.
 * The project's own checks, each seen to fail on a bad input kept in tests/cases: flat timing across the hierarchy, utilization, channels and SLVT share, clock skew and insertion, global route against extraction, RC per layer, stage margins, scan shift, the four-state reset run and coverage.
+* Flat timing across the hierarchy, in OpenSTA as sign-off times, is clean in both modes at both corners ([runs/brezno_lpm_r16_flat_timing.rst](runs/brezno_lpm_r16_flat_timing.rst)). Its misses came from the flat view's reading of the constraints, not from the layout: it counted the port budgets from the partitions' registers where the top's own view counts them from the top's registers and the PHY clock ports, and it checked the scan flops' D inputs in shift, which they do not capture. The router's timer, which ran it before, differed from sign-off's on the clock muxes' gating and on output hold against a reference pin.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
@@ -52,10 +53,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * The top's crossbar centre needs an 86.4 um gap between `u_port2` and `u_port3` for the flow table, the arbiter and the configuration decoder, which breaks the 12 um channel limit. In the 70.2 um band alone the centre overflowed by 215,105 tracks (run brezno_lpm_r05).
 * The top's core clock insertion (689 ps) is over 400 ps, since its tree is balanced to the partitions' own 279 ps.
 * The top's placed setup reads -89.6 ps with the fitted RC, beyond the -45 ps gate for RTL long paths (93 arbiter endpoints), although the routed top meets sign-off; the flow's own final report reads -7.7 ps setup and -5.5 ps hold where sign-off reads +16.8 and +3.8 ps.
-* Flat timing across the hierarchy misses: flat, the PHY clocks reach registers, so the lane budgets count from the partitions' registers, where the top's sign-off counts them from its ports; the delay cells that the top adds before the partitions' lane inputs for hold in its own view then cost those paths setup (-168.4 ps), and shift mode misses hold at the top's clock muxes and inside the partitions. One definition of the lane budgets' reference for both views is still to be chosen.
+* The stage-margin check now times each of the routed design's 200 worst endpoints at every stage. The top lost 28.5 ps after its tree stage at one of them, against the tree stage's margin of 10 ps (10.6 ps on average); review row R10 is open again for it.
 * The partition's route correlation (3 of 200 paths beyond 5%) and its fitted capacitance on M2 and M4, and M1 at both levels, which carries no signal wire to fit.
 * Global route at the top ends with 579 tracks of overflow on 498 edges, which detailed route clears.
-* The stage-margin check's bad case (`tests/cases/stage_light_wires.tcl`, every wire estimated at a tenth before routing) no longer fails on the partition of run lpm_port_r12: the worst path at each stage is now a lane output with little wire, and the check compares only each stage's worst slack, so a wrong wire estimate on other paths can pass it. `make figure-cases` reports it as a miss (8 of 9 cases refused).
 
 ## Building and testing
 

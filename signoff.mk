@@ -1,7 +1,7 @@
 # the whole sign-off, outside CI: each level from the committed sources to GDS, the sign-off command on it,
 # then the project's own checks; every step runs even after an earlier one fails, and the summary decides
 SIGNOFF_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 2
+SIGNOFF_TOP_JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STEPS := lpm_port-layout lpm_port-signoff brezno_lpm-layout brezno_lpm-signoff \
   lpm_port-own brezno_lpm-own scan-shift reset-x coverage
@@ -34,7 +34,8 @@ signoff-lpm_port-signoff:
 signoff-brezno_lpm-layout:
 	$(MAKE) --no-print-directory brezno_lpm-final
 
-# the top alone needs about 36 GB, so it runs with fewer jobs and nothing beside it
+# the top with nothing beside it: on four jobs its run was read at about 20 GB, and its DRC windows and the
+# two constraint audits of the slow corner, one thread each, take most of its six hours and more
 signoff-brezno_lpm-signoff:
 	signoff run signoff/brezno_lpm.toml -j $(SIGNOFF_TOP_JOBS) | tee $(SIGNOFF_OUT)/brezno_lpm.txt
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/brezno_lpm.txt

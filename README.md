@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r16: the crossbar band and the centre gap above and between the six partitions](runs/brezno_lpm_r16_routed.png)
 
-**Status: the partition is signed off; the top's whole sign-off run is not complete.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition had passed lock, design, structure, placement, crossings, equiv, grid, LVS, rtl, power, macros, ir, parasitics, electrical, slack, corners, coverage, bench and routing when this was written, after 3 h 20 min on two jobs, with size open on its pending row; drc, gate-level simulation and the constraint and clock checks were still running, and the mutant check passed in a run of its own on the same commit (run brezno_lpm_r16, commit 4aade8a). **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs, and this status from the last commit that changed this file.
+**Status: the partition is signed off; the top's whole sign-off run is not complete.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition (run brezno_lpm_r16, layout of commit 4aade8a, run from a clean export of commit 8b9b38e on four jobs) had passed lock, design, structure, placement, equiv, crossings, grid, macros, rtl, bench, LVS, parasitics, electrical, slack, corners, power, coverage, ir, routing and gate-level simulation after 3 h 40 min, with size open on its pending row; its DRC deck (167 of about 396 windows), the mutant check and the constraint audits that the sdc, constrained and exceptions checks read were still running. The mutant check had passed in a run of its own on the same layout in the session before. **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs, and this status from the last commit that changed this file.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -13,7 +13,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 | partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lpm_port_r12 |
 | partition setup and hold (sign-off, every corner and mode) | met | setup +26.6 ps (func, SS), hold +5.6 ps (shift, FF) | lpm_port_r12 |
 | partition static drop | 0.5% of the 2% shared with the top | 0.39% | lpm_port_r12 |
-| top, whole sign-off | SIGNOFF PASS | not complete: 20 checks passed (mutants in a run of its own), size open on its pending row; drc, gatesim, clocks, sdc, constrained, exceptions, levels and goals were still running | brezno_lpm_r16 |
+| top, whole sign-off | SIGNOFF PASS | not complete: 20 checks passed, size open on its pending row; DRC, mutants (passed on its own), clocks, sdc, constrained, exceptions, levels and goals still running | brezno_lpm_r16 |
 | top setup and hold (sign-off, every corner and mode) | met | setup +16.8 ps (func, SS), hold +3.8 ps (shift, TT) | brezno_lpm_r16 |
 | top static drop | 1.5% of the 2% shared with the partition | passes (sign-off's ir check; the figure comes with the run's report, which an unfinished run does not write) | brezno_lpm_r16 |
 | top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -89.6 ps with the flow's fitted RC (missed; -17.7 ps in r15 with the platform's) | brezno_lpm_r16 |
@@ -48,7 +48,7 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top's whole sign-off run (brezno_lpm_r16, commit 4aade8a) is not complete. In 3 h 20 min on two jobs it passed 19 checks, with size open on its pending row, and the mutant check passed in a run of its own; its DRC deck, the gate-level simulations of the synthesized and routed netlists, and the clock, constraint and exception checks were still running, and so were the levels and goals checks that come last. It needs to run again to its verdict; its memory peaked at about 20 GB, so four jobs fit.
+* The top's whole sign-off run (brezno_lpm_r16) is not complete. On four jobs it passed 20 checks in 3 h 40 min, with size open on its pending row. Its DRC deck runs in about 396 windows at a little under a minute each on the jobs that are free, and each of the two constraint audits of the slow corner, which the sdc, constrained and exceptions checks read, times the design port by port on one thread for about four hours.
 * The top's synthesized cell count (62,239) is above the limit of 51,000, the one check of its whole sign-off run that failed as far as the run went. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells. Locked limit `brezno_lpm cells = 34,000` comes from the plan's estimate and looks misstated against the requirement's table, so it needs the lead's decision rather than a smaller table.
 * The top's crossbar centre needs an 86.4 um gap between `u_port2` and `u_port3` for the flow table, the arbiter and the configuration decoder, which breaks the 12 um channel limit. In the 70.2 um band alone the centre overflowed by 215,105 tracks (run brezno_lpm_r05).
 * The top's core clock insertion (689 ps) is over 400 ps, since its tree is balanced to the partitions' own 279 ps.
@@ -59,16 +59,16 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, and early sign-off of both levels. It prints a line `N passed, N failed`, and took 33 minutes (9 passed, 0 failed) from a fresh clone with an empty HOME at commit dee793b. The commits after it change documents, run records, pending rows and checks that run outside CI (the flow's placed timing report, the figure checks' platform folder and one bad case's expected finding).
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, and early sign-off of both levels. It prints a line `N passed, N failed`, and took 40 minutes (9 passed, 0 failed) from a fresh clone with an empty HOME at commit 0ef8265.
 
 | command | result |
 |---|---|
 | `make ci` | the CI set |
-| `make signoff` | both levels from the committed sources to GDS, the sign-off command on each, and the project's own checks (outside CI, about two hours) |
+| `make signoff` | both levels from the committed sources to GDS, the sign-off command on each, and the project's own checks (outside CI; the top's sign-off run alone takes over six hours on four jobs, and flat timing about 50 minutes) |
 | `make lpm_port-final` | the partition to GDS, DEF, LEF and Liberty views under build/lpm_port/final |
 | `make brezno_lpm-final` | the top to GDS and DEF under build/brezno_lpm/final |
 | `make lpm_port-figures brezno_lpm-figures` | the project's own layout and timing checks of each routed level |
-| `make figure-cases` | each own layout and timing check on its bad cases in tests/cases |
+| `make figure-cases` | each own layout and timing check on its bad cases in tests/cases (10 of 10 refused at commit 0ef8265, on brezno_lpm_r16 and lpm_port_r12) |
 | `make scan-shift reset-x coverage` | scan shift, the four-state reset run and coverage |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 

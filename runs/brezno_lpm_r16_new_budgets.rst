@@ -68,8 +68,8 @@ slow corner (-109.8 ps before), and the worst setup path runs from
      - 89.1 um
      - 89.1 um
 
-Whole sign-off, not complete
-----------------------------
+First whole sign-off run, not complete (two jobs)
+-------------------------------------------------
 
 Run in a clean export of commit 4aade8a as ``signoff run
 signoff/brezno_lpm.toml -j 2 --record --out build/signoff_brezno_lpm``, with
@@ -111,5 +111,42 @@ signoff/brezno_lpm.toml --only mutants -j 4`` (15 minutes): PASS, 26 of 30
 caught (86.7%, one more proved equivalent) and 18 of 20 in control logic
 (90%). The synthesized cells, 62,239 without buffers and ties, stay open against
 51,000 on the pending row ``brezno_lpm:size``.
+
+Second whole sign-off run (four jobs)
+-------------------------------------
+
+Run again in a clean export of commit 8b9b38e, whose layout, constraints and
+sign-off configuration are those of 4aade8a (later commits changed documents,
+pending rows and checks outside the run), as ``signoff run
+signoff/brezno_lpm.toml -j 4 --record --out build/signoff_brezno_lpm``, on
+the same build and the same partition run. It had printed this after 3 hours and 45 minutes, when the record was written: the DRC deck (167 of about 396 windows done), the mutant check and the two constraint audits of the slow corner, which time the design port by port on one thread each, were still running.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   OPEN  size         1 of 2 items passed, 104 s
+           fail cells: 62239 cells (at most 51000), buffers and ties aside; 34000 planned [open: 62,239 synthesized cells without buffers and ties, as si
+   PASS  design       14 of 14 items passed, 119 s
+   PASS  structure    7 of 7 items passed, 166 s
+   PASS  placement    4 of 4 items passed, 240 s
+   PASS  equiv        6 of 6 items passed, 434 s
+   PASS  crossings    5 of 5 items passed, 479 s
+   PASS  grid         7 of 7 items passed, 494 s
+   PASS  macros       7 of 7 items passed, 1683 s
+   PASS  rtl          6 of 6 items passed, 2029 s
+   PASS  bench        21 of 21 items passed, 2054 s
+   PASS  lvs          7 of 7 items passed, 2376 s
+   PASS  parasitics   3 of 3 items passed, 2924 s
+   PASS  electrical   13 of 13 items passed, 2925 s
+   PASS  slack        42 of 42 items passed, 2929 s
+   PASS  corners      11 of 11 items passed, 2932 s
+   PASS  power        9 of 9 items passed, 3093 s
+   PASS  coverage     3 of 3 items passed, 3636 s
+   PASS  ir           2 of 2 items passed, 3736 s
+   PASS  routing      6 of 6 items passed, 5857 s
+   PASS  gatesim      24 of 24 items passed, 5986 s
 
 .. image:: brezno_lpm_r16_routed.png

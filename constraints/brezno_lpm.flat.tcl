@@ -7,7 +7,7 @@
 # of the top, as each phy_clk_N, counts from its port's edge, as sign-off does in the top's view: both
 # levels' clock latency then falls inside the lane budget, as the plan's "Timing budgets" sets it.
 proc top_mean_arrival {name} {
-  # each register's clock pin with its latency at each corner, from the sign-off helper that the
+  # each register's clock pin with its latency at each corner, from the sign-off command's SDC procedures that the
   # constraints source, in its form for the router's timer or in its form for OpenSTA
   set pins {}
   if {[info commands ::clock_arrival::sinks] ne ""} {

@@ -18,7 +18,7 @@ The plan was reviewed before design work began, in independent passes that had o
    R9, "The crossbar band was sized on raw tracks at 60 um. After its power grid and the router's 25% reduction, 1,656 wires at 85% use need about 76 um, and global route overflows.", serious, "The buses carry bits 255:32 only (224 bits), and the band is 70 um, sized from router capacity.", "first global route of the top, with its congestion map and overflow in the run record", open
    R10, "A placed slack of -5% of the period, used as the flow's target, becomes about -85 ps on paths across a partition edge once the clock derate applies after the tree.", serious, "-5% only gates the fixing of RTL long paths. Placement repair aims at +40 ps on those paths, then at the loss measured from each stage to sign-off.", "stage margin table from placement, clock tree and global route to sign-off, both levels", open
    R11, "The 800 ps of logic per cycle left out the scan flop's clock to output and the clock derate.", moderate, "About 690 ps of logic and wire, derived in the plan.", "placed timing reports of both levels", open
-   R12, "An even split of 1.0% per level ignores that the bump-fed M8 and M9 grid reads about 1.3% at this power density, against about 0.2% inside a partition.", moderate, "1.5% at the top and 0.5% in the partition, with each bump's source spread across its pad.", "sign-off ir at both levels", open
+   R12, "An even split of 1.0% per level ignores that the bump-fed M8 and M9 grid reads about 1.3% at this power density, against about 0.2% inside a partition.", moderate, "1.5% at the top and 0.5% in the partition, with each bump's source spread across its pad.", "sign-off ir at both levels", closed
    R13, "The top's 17,000 cells leave out about 6,300 port buffers, 5,000 repeaters and the four-entry queues, which bring it to about 30,000 placed.", moderate, "The plan carries about 30,000 placed for the top, and the cell limit binds the synthesized netlist.", "first synthesis and placement cell counts of the top", open
    R14, "With entries alternating between banks, a write and a read meet on one bank in every cycle of even occupancy, not rarely.", minor, "The read goes first and a staging register holds the write one cycle. A read never needs the staged entry, which an assertion in the RTL checks.", "``one_lane``: the hold buffer written and read at one flit per cycle each", closed
    R15, "Only lane 0 is up and the peer asks for it. The port acknowledges, closes lane 0, and the acknowledge is corrupted on the line. The peer repeats and the port answers again, but with no lane open the answer waits in the transmit FIFO behind a data flit that arrived after the acknowledge. At its time-out the port gives up and sends the flit and then the stale acknowledge, a width marker that it no longer keeps, and the peer commits to a sleep that the port never joins. The hang that the second reading expected does not occur, because each end gives up waiting for a marker at its time-out.", moderate, "A repeat that would be answered again is ignored while the responder has no other usable lane. The responder gives up at its time-out and refuses the next repeat.", "``last_lane_loss``: lost and corrupted acknowledges and markers on lane 0, with the port as requester and as responder", closed
@@ -38,7 +38,6 @@ Rows still open:
 * R9: in the 70.2 um band alone the top's centre overflowed by 215,105 tracks over the flow table (run brezno_lpm_r05). With an 86.4 um gap between ``u_port2`` and ``u_port3`` for the flow table, the arbiter and the decoder, the centre cut holds 2,834 wires on 3,202 tracks and detailed route ends clean (brezno_lpm_r16), but the gap breaks the 12 um limit on channels between partitions.
 * R10: each level's worst slack lost no more than its margin from placement, the tree and global route to the routed design (lpm_port_r12, brezno_lpm_r16; the top's tree stage gained 96.8 ps over its placed slack). The stage check now also times each of the routed design's 200 worst endpoints at every stage: the partition lost at most 5.2 ps at one endpoint after the tree and 0.9 ps after global route, against 10 ps, but the top lost 28.5 ps after the tree at ``g_stream[2].u_column.g_slot[3].body[80]`` (10.6 ps on average over the 200), against its 10 ps; after global route it lost at most 6.1 ps. Placement, timed with ideal clocks, is shown but not held to its margin at each endpoint.
 * R11: the partition's placed slack is +42.9 ps (lpm_port_r12). The top's was -17.7 ps in brezno_lpm_r15, within the -45 ps gate, but with the wire RC fitted to extraction in its flow it reads -89.6 ps (brezno_lpm_r16), 93 of its 96 failing endpoints in the arbiter, though the routed top meets sign-off's setup at +16.8 ps.
-* R12: the partition drops 0.39% against its 0.5% (lpm_port_r12), and the top passes (sign-off's ir check; the figure comes with the run's report, which an unfinished run does not write) against its 1.5% (brezno_lpm_r16).
 * R13: the top synthesizes to 62,239 cells and places as about 125,700 with the crossbar's register stage (brezno_lpm_r16), against the 30,000 placed that the fix assumed. The flow table alone, 256 entries with six read and six write ports in flip-flops, takes about 31,600.
 
-R20 is closed by the top's run on the partition with the new budgets, which meets sign-off's setup and hold (brezno_lpm_r16).
+R12 is closed by sign-off's ir check at both levels: the partition drops 0.39% against its 0.5% (lpm_port_r12), and the top 0.94% on VDD and 0.87% on VSS against its 1.5% (brezno_lpm_r16, from the analysis log of the ir check in the top's whole run, which was stopped before it wrote its report). R20 is closed by the top's run on the partition with the new budgets, which meets sign-off's setup and hold (brezno_lpm_r16).

@@ -269,7 +269,7 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 17,249
    * - brezno_lpm_r16_new_budgets
      - top
-     - whole sign-off, not complete (20 checks passed on four jobs, size open)
+     - whole sign-off, stopped: 20 checks passed on four jobs, size open; its constraint audit cannot end within a session
      - +17
      - 0
      - +3.8 (shift, typical)

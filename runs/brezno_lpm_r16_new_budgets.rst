@@ -119,7 +119,7 @@ Run again in a clean export of commit 8b9b38e, whose layout, constraints and
 sign-off configuration are those of 4aade8a (later commits changed documents,
 pending rows and checks outside the run), as ``signoff run
 signoff/brezno_lpm.toml -j 4 --record --out build/signoff_brezno_lpm``, on
-the same build and the same partition run. It had printed this after 3 hours and 45 minutes, when the record was written: the DRC deck (167 of about 396 windows done), the mutant check and the two constraint audits of the slow corner, which time the design port by port on one thread each, were still running.
+the same build and the same partition run. It was stopped after 4 hours and 45 minutes with the output below. The DRC deck (220 of about 396 windows done), the mutant check and the constraint audit, which the sdc, constrained and exceptions checks read, were still running. The audit ran in one thread for each mode at the slow corner and wrote a line for each port that it traced: in func it traced 6,268 ports from 18:32 to about 22:15, before the exceptions, and had traced 135 more after them by 22:24; shift went alike (6,276 ports, then 268). At that pace the second pass would have ended after the eight hours at which a session stops every run, so the run was stopped, and the remaining checks were run on their own.
 
 .. code-block:: text
 
@@ -148,5 +148,43 @@ the same build and the same partition run. It had printed this after 3 hours and
    PASS  ir           2 of 2 items passed, 3736 s
    PASS  routing      6 of 6 items passed, 5857 s
    PASS  gatesim      24 of 24 items passed, 5986 s
+
+Checks run on their own
+-----------------------
+
+Sign-off's early run on the routed layout (``--early
+build/brezno_lpm/final/brezno_lpm.def``), which traces a bus's bits together
+and took 17 minutes, stands in for the three checks that read the audit:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 99 s
+   FAIL  exceptions   2 of 3 items passed, 986 s
+           fail paths: 1 of 11 exceptions match no path in any mode: set_false_path at constraints/brezno_lpm.func.sdc:49
+   PASS  constrained  19 of 19 items passed, 991 s
+   PASS  sdc          26 of 26 items passed, 1001 s
+
+The false path from ``scan_clk`` in func was written for the clock muxes'
+gating checks. The routed top's muxes are OA222 cells that pass one clock
+glitch-free (the flat timing record shows the function), and sign-off's timer
+infers no gating check at them, so the exception matches nothing; the router's
+timer does infer one, so the flow needs it, and CI's early run on the
+synthesized netlist passes it. It is to move from the func constraints to the
+flow's at the next layout of the top.
+
+A run of ``--only clocks,levels,goals -j 3`` timed both modes at every corner
+(about 20 minutes) and then started the same per-port constraint audit for
+func at the slow corner, so the clocks check reads it too; that run was
+stopped. Run again as ``--only levels,goals -j 2``, levels passed and goals
+could not be judged without the figures of the bench and the placement:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 46 s
+   ERROR goals        0 of 3 items passed, 0 s
+           error bench_lane_flits_per_cycle: this run measured no figure bench_lane_flits_per_cycle; it has none
+
+``--only bench,placement,goals -j 4`` and ``--only drc -j 8`` (about 396
+windows) were still running when this record was written.
 
 .. image:: brezno_lpm_r16_routed.png

@@ -8,7 +8,7 @@
 # levels' clock latency then falls inside the lane budget, as the plan's "Timing budgets" sets it.
 proc top_mean_arrival {name} {
   # each register's clock pin with its latency at each corner, from the sign-off command's SDC procedures that the
-  # constraints source, in its form for the router's timer or in its form for OpenSTA
+  # constraints source, in the form that they take in the router's timer or in OpenSTA
   set pins {}
   if {[info commands ::clock_arrival::sinks] ne ""} {
     dict for {corner found} [::clock_arrival::sinks $name] {

@@ -184,7 +184,16 @@ could not be judged without the figures of the bench and the placement:
    ERROR goals        0 of 3 items passed, 0 s
            error bench_lane_flits_per_cycle: this run measured no figure bench_lane_flits_per_cycle; it has none
 
-``--only bench,placement,goals -j 4`` and ``--only drc -j 8`` (about 396
-windows) were still running when this record was written.
+Run as ``--only bench,placement,goals -j 4``, with the figures that goals needs:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 101 s
+   PASS  bench        21 of 21 items passed, 208 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_lane_flits_per_cycle=0.9998 bench_tx_latency_cycles=8 die_area_um2=1.925e+05 core_area_um2=1.9146e+05 cell_area_um2=17108
+
+``--only drc -j 8`` (about 396 windows) was still running when this record
+was written.
 
 .. image:: brezno_lpm_r16_routed.png

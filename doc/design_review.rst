@@ -36,7 +36,7 @@ Bench runs are named by their ``+test=`` argument. A row is closed when its benc
 Rows still open:
 
 * R9: in the 70.2 um band alone the top's centre overflowed by 215,105 tracks over the flow table (run brezno_lpm_r05). With an 86.4 um gap between ``u_port2`` and ``u_port3`` for the flow table, the arbiter and the decoder, the centre cut holds 2,834 wires on 3,202 tracks and detailed route ends clean (brezno_lpm_r16), but the gap breaks the 12 um limit on channels between partitions.
-* R10: each level's worst slack lost no more than its margin from placement, the tree and global route to the routed design (lpm_port_r12, brezno_lpm_r16; the top's tree stage gained 96.8 ps over its placed slack). The stage check now also times each of the routed design's 200 worst endpoints at every stage: the partition lost at most 5.2 ps at one endpoint after the tree and 0.9 ps after global route, against 10 ps, but the top lost 28.5 ps after the tree at ``g_stream[2].u_column.g_slot[3].body[80]`` (10.6 ps on average over the 200), against its 10 ps; after global route it lost at most 6.1 ps. Placement, timed with ideal clocks, is shown but not held to its margin at each endpoint.
+* R10: each level's worst slack lost no more than its margin from placement, the tree and global route to the routed design (lpm_port_r12, brezno_lpm_r16; the top's tree stage gained 96.8 ps over its placed slack). The stage check now also times each of the routed design's 200 worst endpoints at every stage: the partition lost at most 5.2 ps at one endpoint after the tree and 0.9 ps after global route, against 10 ps, but the top lost 28.5 ps after the tree at ``g_stream[2].u_column.g_slot[3].body[80]`` (10.6 ps on average over the 200), against its 10 ps: repair put a hold buffer (28.7 ps) on ``sw_tx_data[624]`` after the tree, ahead of the three hold cells that the input already had. After global route it lost at most 6.1 ps. Placement, timed with ideal clocks, is shown but not held to its margin at each endpoint.
 * R11: the partition's placed slack is +42.9 ps (lpm_port_r12). The top's was -17.7 ps in brezno_lpm_r15, within the -45 ps gate, but with the wire RC fitted to extraction in its flow it reads -89.6 ps (brezno_lpm_r16), 93 of its 96 failing endpoints in the arbiter, though the routed top meets sign-off's setup at +16.8 ps.
 * R13: the top synthesizes to 62,239 cells and places as about 125,700 with the crossbar's register stage (brezno_lpm_r16), against the 30,000 placed that the fix assumed. The flow table alone, 256 entries with six read and six write ports in flip-flops, takes about 31,600.
 

@@ -54,7 +54,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * The top's crossbar centre needs an 86.4 um gap between `u_port2` and `u_port3` for the flow table, the arbiter and the configuration decoder, which breaks the 12 um channel limit. In the 70.2 um band alone the centre overflowed by 215,105 tracks (run brezno_lpm_r05).
 * The top's core clock insertion (689 ps) is over 400 ps, since its tree is balanced to the partitions' own 279 ps.
 * The top's placed setup reads -89.6 ps with the fitted RC, beyond the -45 ps gate for RTL long paths (93 arbiter endpoints), although the routed top meets sign-off; the flow's own final report reads -7.7 ps setup and -5.5 ps hold where sign-off reads +16.8 and +3.8 ps.
-* The stage-margin check now times each of the routed design's 200 worst endpoints at every stage. The top lost 28.5 ps after its tree stage at one of them, against the tree stage's margin of 10 ps (10.6 ps on average); review row R10 is open again for it.
+* The stage-margin check now times each of the routed design's 200 worst endpoints at every stage. The top lost 28.5 ps after its tree stage at one of them, against the tree stage's margin of 10 ps (10.6 ps on average): a hold buffer that repair put on `sw_tx_data[624]` after the tree, ahead of the three hold cells that the input already had. Review row R10 is open again for it.
 * The partition's route correlation (3 of 200 paths beyond 5%) and its fitted capacitance on M2 and M4, and M1 at both levels, which carries no signal wire to fit.
 * Global route at the top ends with 579 tracks of overflow on 498 edges, which detailed route clears.
 

@@ -193,7 +193,12 @@ Run as ``--only bench,placement,goals -j 4``, with the figures that goals needs:
    PASS  goals        3 of 3 items passed, 0 s
    figures: bench_lane_flits_per_cycle=0.9998 bench_tx_latency_cycles=8 die_area_um2=1.925e+05 core_area_um2=1.9146e+05 cell_area_um2=17108
 
-``--only drc -j 8`` (about 396 windows) was still running when this record
-was written.
+Run as ``--only drc -j 8``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6791 s
+           note: the deck ran on 395 of the die's 1972 windows; --seed draws others
+           note: 331041 markers lie in 14 rules that stock blocks break too, and are not judged
 
 .. image:: brezno_lpm_r16_routed.png

@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r16: the crossbar band and the centre gap above and between the six partitions](runs/brezno_lpm_r16_routed.png)
 
-**Status: the partition is signed off; the top is not.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition (layout of run brezno_lpm_r16, commit 4aade8a, run from a clean export of commit 8b9b38e on four jobs) passed lock, design, structure, placement, equiv, crossings, grid, macros, rtl, bench, LVS, parasitics, electrical, slack, corners, power, coverage, ir, routing and gate-level simulation, with size open on its pending row, but it cannot end within a session: its constraint audit, which the sdc, constrained and exceptions checks read, traces each of the top's ports alone on one thread, before and after the exceptions, in each mode, and one pass took about 3 h 40 min at the slow corner, while a session stops every run at eight hours. It was stopped after 4 h 45 min, and those three checks stand open on pending rows (`tool:` for sdc and constrained). Sign-off's early run on the routed layout stands in for them: sdc and constrained pass, and exceptions fails, since the `scan_clk` false path matches no path at the routed top's clock muxes. DRC, clocks, levels and goals were run on their own: levels and goals pass, clocks reads the same audit and stands open with a `tool:` row, and DRC had not ended when this was written; the mutant check passed in a run of its own in the session before. **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs, and this status from the last commit that changed this file.
+**Status: the partition is signed off; the top is not.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition (layout of run brezno_lpm_r16, commit 4aade8a, run from a clean export of commit 8b9b38e on four jobs) passed lock, design, structure, placement, equiv, crossings, grid, macros, rtl, bench, LVS, parasitics, electrical, slack, corners, power, coverage, ir, routing and gate-level simulation, with size open on its pending row, but it cannot end within a session: its constraint audit, which the sdc, constrained and exceptions checks read, traces each of the top's ports alone on one thread, before and after the exceptions, in each mode, and one pass took about 3 h 40 min at the slow corner, while a session stops every run at eight hours. It was stopped after 4 h 45 min, and those three checks stand open on pending rows (`tool:` for sdc and constrained). Sign-off's early run on the routed layout stands in for them: sdc and constrained pass, and exceptions fails, since the `scan_clk` false path matches no path at the routed top's clock muxes. DRC, clocks, levels and goals were run on their own: DRC, levels and goals pass, and clocks reads the same audit and stands open with a `tool:` row; the mutant check passed in a run of its own in the session before. **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs, and this status from the last commit that changed this file.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -13,7 +13,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 | partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lpm_port_r12 |
 | partition setup and hold (sign-off, every corner and mode) | met | setup +26.6 ps (func, SS), hold +5.6 ps (shift, FF) | lpm_port_r12 |
 | partition static drop | 0.5% of the 2% shared with the top | 0.39% | lpm_port_r12 |
-| top, whole sign-off | SIGNOFF PASS | not reached: 20 checks passed and size open in the whole run, which cannot end within a session (constraint audits); early run on the routed layout: sdc and constrained pass, exceptions fails; in runs of their own, levels and goals pass (lane 0.9998 flits a cycle, latency 8 cycles, die 192,500 um2), clocks reads the same audit, and DRC (158 of about 396 windows) was still running when this was written | brezno_lpm_r16 |
+| top, whole sign-off | SIGNOFF PASS | not reached: 20 checks passed and size open in the whole run, which cannot end within a session (constraint audits); early run on the routed layout: sdc and constrained pass, exceptions fails; in runs of their own, DRC (395 windows drawn from 1,972), levels and goals pass (lane 0.9998 flits a cycle, latency 8 cycles, die 192,500 um2), and clocks reads the same audit | brezno_lpm_r16 |
 | top setup and hold (sign-off, every corner and mode) | met | setup +16.8 ps (func, SS), hold +3.8 ps (shift, TT) | brezno_lpm_r16 |
 | top static drop | 1.5% of the 2% shared with the partition | 0.94% on VDD, 0.87% on VSS (sign-off's ir check, from its analysis log) | brezno_lpm_r16 |
 | top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -89.6 ps with the flow's fitted RC (missed; -17.7 ps in r15 with the platform's) | brezno_lpm_r16 |
@@ -48,7 +48,7 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top's whole sign-off run cannot end within a session. In run brezno_lpm_r16 on four jobs its constraint audit traced the top's ports one at a time on one thread, about 6,270 of them a pass, twice in each mode; the first pass took about 3 h 40 min at the slow corner and the second was no faster, so the run was stopped after 4 h 45 min with 20 checks passed and size open. sdc and constrained stand open on `tool:` rows, with sign-off's early run on the routed layout passing them in their place, and so does clocks, which a run of its own showed to read the same audit; the project's clock check stands in for it. levels passes in a run of its own. goals passes in a run with the bench and placement checks whose figures it needs. The DRC deck, about 396 windows of a little under two minutes each, runs on its own with eight jobs and had not ended when this was written.
+* The top's whole sign-off run cannot end within a session. In run brezno_lpm_r16 on four jobs its constraint audit traced the top's ports one at a time on one thread, about 6,270 of them a pass, twice in each mode; the first pass took about 3 h 40 min at the slow corner and the second was no faster, so the run was stopped after 4 h 45 min with 20 checks passed and size open. sdc and constrained stand open on `tool:` rows, with sign-off's early run on the routed layout passing them in their place, and so does clocks, which a run of its own showed to read the same audit; the project's clock check stands in for it. levels passes in a run of its own. goals passes in a run with the bench and placement checks whose figures it needs. DRC passes in a run of its own on eight jobs (395 windows drawn from the die's 1,972, in 1 h 53 min).
 * The early run on the routed top fails exceptions: `set_false_path -from [get_ports scan_clk]` in the func constraints matches no path, since the routed top's clock muxes are glitch-free OA222 cells, at which sign-off's timer infers no gating check. The router's timer infers one there, so the flow needs the exception, and CI's early run on the synthesized netlist passes. Moving it from the func constraints to the flow's alone changes the flow's inputs, so it waits for the next layout of the top.
 * The top's synthesized cell count (62,239) is above the limit of 51,000, the one check of its whole sign-off run that failed as far as the run went. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells. Locked limit `brezno_lpm cells = 34,000` comes from the plan's estimate and looks misstated against the requirement's table, so it needs the lead's decision rather than a smaller table.
 * The top's crossbar centre needs an 86.4 um gap between `u_port2` and `u_port3` for the flow table, the arbiter and the configuration decoder, which breaks the 12 um channel limit. In the 70.2 um band alone the centre overflowed by 215,105 tracks (run brezno_lpm_r05).

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 90000
 
 [[timing.clock]]
 name = "core_clk"

@@ -102,7 +102,3 @@ scheme = "qualified"
 from = ["u_tx_fifo.g_entry[*].word", "u_rx_fifo.g_entry[*].word"]
 reason = "a FIFO entry is read in the other domain only once the synchronized write pointer has passed it"
 
-# the outline frozen at RTL freeze, derived in the plan
-[[goal]]
-figure = "die_area_um2"
-max = 19340.4

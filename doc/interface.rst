@@ -293,27 +293,38 @@ Transmit path
 Stream columns
 ~~~~~~~~~~~~~~
 
-Each stream has a queue of four flits and a lookup stage of one. ``sw_tx_ready`` is high in a cycle when the queue holds fewer than four flits at the start of that cycle and the top's core domain is out of reset. The head of the queue enters the lookup stage when that is free: its payload stays in the stream's column, and its flow number and kind go to the lookup stage at the band centre, which reads the flow table entry of the flow (home port, current port, grant count). The lookup stage keeps its copy of the entry up to date with every write to that entry while the flit waits.
+Each stream has a queue of four flits and a lookup stage of one. ``sw_tx_ready`` is high in a cycle when the queue holds fewer than four flits at the start of that cycle and the top's core domain is out of reset. The head of the queue enters the lookup stage when that is free: its payload stays in the stream's column, and its flow number and kind go to the lookup stage at the band centre, which reads the flow table entry of the flow (home port and current port). The lookup stage keeps its copy of the entry up to date with every write to that entry while the flit waits.
 
 Destination
 ~~~~~~~~~~~
 
-Each flow table entry holds a home port, a current port and a grant count. At reset every entry has home and current port equal to the flow number modulo 6 and a grant count of 0. The lookup stage picks the destination D of a data flit from the entry and the state of the ports:
+Each flow table entry holds a home port and a current port. At reset every entry has both equal to the flow number modulo 6. Configuration writes the home port (``FLOW_HOME``), and the lookup writes the current port when a flow's destination differs from it (a move off a sleeping port or a return home); a grant to the current port writes nothing. The lookup stage picks the destination D of a data flit from the entry and the state of the ports, as the lookup stages see it (each port's ``host_port_state`` one cycle late):
 
-#. If the current port C differs from the home port H and H is awake, then D = H once C has returned the credit of every flit of this flow that was granted to it (the flow moves home). Until then the flit waits in the lookup stage and requests no port.
+#. If the current port C differs from the home port H and H is awake, then D = H once the drain flag of the pair (H, C) is set (the flow moves home). Until then the flit waits in the lookup stage and requests no port.
 #. Otherwise, if C is asleep, all 512 of C's credits are back, and no other stream's lookup stage holds a data flit whose entry has C as its current port, then D is the first awake port after C in ascending order, counting round from 5 to 0. If no port is awake, D = C.
 #. Otherwise D = C.
 
-"C has returned the credit of every flit of this flow" is decided by the grant count. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits returned by it. The entry records the port's grant count at the flow's last grant, and the flits have all returned when the returned count minus the recorded count, modulo 1024 and read as a signed number, is zero or more, or when all 512 of C's credits are back. The count can read "not returned" for a flow whose last grant is over 511 grants old on that port while C still holds flits. The flit then waits until C's returned count has passed the recorded count or C has emptied, which costs time and never breaks order.
-
 A flit is not requested while its destination's state is reset.
 
-A steered flow therefore returns home as soon as its home port is awake. Its next flit waits at lookup until the flow's last flit on the current port has left that port's transmit FIFO and returned its credit, and then goes home. The wait holds up the stream's later flits for as long as the current port takes to send what it holds ahead of that flit, at most 512 flits, whereas a flow that kept its current port until a lookup found its flits gone would never move while it is granted faster than the port drains. While a flit waits, its home port receives a wake (``host_wake_hint``) in every cycle, so that it stays awake for the flow.
+Drain marks
+~~~~~~~~~~~
+
+Whether a steered flow's flits have all left its current port is kept per ordered pair of home port H and carrier port C (H and C differ, 30 pairs), not per flow. Each port has a 10-bit count of flits granted to it (its grant count) and a 10-bit count of credits it has returned. "C's grant count after the cycle's grants" is the grant count including a grant to C in that cycle. Each pair has a 10-bit mark and a drain flag:
+
+* In every cycle in which the lookup stages see H not awake, and in the first cycle in which they see H awake (the first after a cycle in which they did not, or after reset), the mark takes C's grant count after that cycle's grants. In later cycles it holds: it is frozen by cycles, not by grants still to come, since a flit looked up before H woke may never be granted to C.
+* The flag is cleared at the edge that ends a cycle in which the mark takes a new value (by the rule above or by a re-take below). At any other edge it is set when C's returned count less the mark, modulo 1024 and read as a signed number, is zero or more, or when all 512 of C's credits are back, and otherwise it keeps its value. It is evaluated in every cycle, and the returned count moves by one at most a cycle, so a wrap of the counts cannot pass it. A lookup reads the flag as it stands in its cycle.
+* A configuration write that changes a flow's home port to H while the flow's current port C (after that cycle's lookup write, if any) differs from H re-takes the mark of (H, C) from C's grant count after that cycle's grants and clears the flag of (H, C), since that flow's flits were granted to C while H was not its home. A write that leaves the home as it was, a write whose flow is at its new home, and every other pair are untouched.
+
+The mark covers every flit granted to C, for any flow, up to the end of the cycle in which H was first seen awake or in which the last home write into the pair landed, so when the flag is set every flit of a flow with home H that was granted to C has left C's transmit FIFO or been flushed. Flows of home H are not granted to another port than H while H is seen awake, except after a home write, which the re-take covers.
+
+A steered flow therefore returns home as soon as its home port is awake. Its next flit waits at lookup until C has returned every flit granted to it up to the mark, and then goes home. The wait holds up the stream's later flits for as long as C takes to send what it held at the mark, at most 512 flits, whereas a flow that kept its current port until a lookup found its flits gone would never move while it is granted faster than the port drains. While a flit waits, its home port receives a wake (``host_wake_hint``) in every cycle, so that it stays awake for the flow.
+
+Bound on a return home. A flow that waits on the pair (H, C) with H awake goes home within the time C takes to send the flits granted to it up to the later of H's wake and the last configuration write that moved the home of a flow on C to H, at most 512 flits, plus three ``core_clk`` cycles. Home writes into other pairs, and writes that leave a home as it was, do not delay it. Home writes into the same pair that come faster than C drains delay the return until they stop; a management agent that moves flows onto a busy carrier's home should space such writes by at least the carrier's drain time (512 flits at C's lane width).
 
 Arbitration and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each destination port has a credit counter, 512 at reset. A lookup stage requests its destination when the destination has a credit. Each destination grants one stream per cycle, round robin: the stream after the one last granted has the highest priority. A grant takes a credit, adds one to the port's grant count, and writes the flow's entry with the destination as its current port and the new grant count. A port returns a credit (``host_tx_credit``) for each flit that leaves its transmit FIFO or is dropped by a flush.
+Each destination port has a credit counter, 512 at reset. A lookup stage requests its destination when the destination has a credit. Each destination grants one stream per cycle, round robin: the stream after the one last granted has the highest priority. A grant takes a credit and adds one to the port's grant count; if the destination differs from the flow's current port, the flow's entry takes the destination as its current port in the same cycle. A port returns a credit (``host_tx_credit``) for each flit that leaves its transmit FIFO or is dropped by a flush.
 
 When the granted flit belongs to a flow whose home port differs from its destination, and the destination holds more than ``STEER_WATERMARK`` flits (512 less its credits) after the grant, the home port receives a wake (``host_wake_hint``) for one cycle. A home port also receives a wake in every cycle in which a lookup stage waits for it under rule 1 of `Destination`_.
 
@@ -448,7 +459,7 @@ Where requests meet
    * - two streams with flits of one flow in one cycle
      - both look up the same entry and pick the same destination, which grants one of them; order between streams is not kept
    * - a configuration write and a steering rewrite on one flow entry in one cycle
-     - both take effect: configuration writes the home port only, steering writes the current port and grant count only
+     - both take effect: configuration writes the home port only, steering writes the current port only; the home write's re-take uses the current port after the steering write
    * - two configuration flits in one cycle
      - one is granted, round robin over streams; the other waits in its lookup stage for a later cycle
    * - a flit behind a configuration flit on the same stream
@@ -466,7 +477,13 @@ Where requests meet
    * - a second answer to one request, or a second marker for one handshake
      - ignored
    * - a flit of a steered flow whose home port is awake while the flow's earlier flits are still at the current port
-     - waits at lookup with the stream's later flits behind it, keeps the home port awake, and goes home once they have left
+     - waits at lookup with the stream's later flits behind it, keeps the home port awake, and goes home once the pair's drain flag is set
+   * - a home write to a flow in the cycle in which that flow is granted to its current port
+     - the re-take counts that grant, so the flow's next flit waits until the granted flit has left the current port
+   * - a flit looked up before its home port woke, waiting for a credit at its current port
+     - the pair's mark froze in the wake cycle and does not follow later grants, so the flag sets once the current port has drained and the flit goes home
+   * - repeated home writes while steered flows wait
+     - only the written flow's pair is re-taken, and only when its home changes; see the bound in `Drain marks`_
    * - a write and a read on one hold buffer bank in one cycle
      - the read goes first; the write waits one cycle in the staging register
    * - a link control flit and a data flit for the transmit FIFO in one cycle

@@ -44,7 +44,7 @@ SRAMs are instantiated only inside ``lpm_sram_bank``. Clock gates, clock muxes a
      - input queue of four flits, registered ready, request to the centre
    * - top
      - flow table
-     - 256 entries of home port, current port and grant count in flip-flops, six read ports, configuration and steering writes
+     - 256 entries of home port and current port in flip-flops, in two halves split by the flow number's top bit, six lookup reads and one read for home writes, configuration writes and a write only when a flow's current port changes; a drain mark and flag for each of the 30 pairs of home and carrier port
    * - top
      - arbiter
      - credits, round robin for each destination, steering decision, configuration slot
@@ -177,9 +177,11 @@ Steering
 
 Each flow table entry holds the flow's home port, written by configuration, and its current port, written by steering. A configuration write changes only the home port, and the current port follows by the rules below. A flow moves off its current port only when all lanes of that port are asleep, all 512 of its credits are back and no other stream's lookup stage holds a flit bound for that port. The flit then goes to the next awake port in ascending order, and the entry's current port is rewritten in the same cycle, with the lookup stage forwarding the pending write to later lookups. If no port is awake, the flit goes to the current port and wakes it.
 
-A steered flow moves back to its home port as soon as the home port is awake. Its next flit waits at lookup until the flow's flits have all left the current port, and the home port is kept awake meanwhile, so that a flow granted faster than its carrier drains still goes home. Whether the flits have left is decided by grant counts, and a port with all 512 credits back counts as drained. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits it has returned. The entry records the port's grant count at the flow's last grant, and the flow's flits have all left when the returned count less the recorded count, modulo 1024 and read as a signed number, is zero or more.
+A steered flow moves back to its home port as soon as the home port is awake. Its next flit waits at lookup until the flits granted to its current port have left it, and the home port is kept awake meanwhile, so that a flow granted faster than its carrier drains still goes home. Whether they have left is kept per ordered pair of home port H and carrier port C, not per flow, so that the table's entries are written only when a flow's current port changes. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits it has returned. Each pair has a 10-bit mark, which follows C's grant count (after the cycle's grants) while the lookups see H not awake and freezes at the end of the first cycle in which they see it awake, and a drain flag, which sets when C's returned count less the mark, modulo 1024 and read as a signed number, is zero or more, or when C has all 512 credits back, and clears when H is seen not awake. A configuration write that changes a flow's home to H while the flow sits on C re-takes the mark of (H, C) and clears its flag, since that flow's flits reached C while H was not its home. The exact rule, its bound under repeated home writes and its cases are in the interface specification ("Drain marks").
 
-Ten bits are enough because the credits allow at most 512 of a port's flits to be outstanding. While any flit of the flow is still at the port, the difference lies between -512 and -1, which the signed 10-bit reading shows correctly as negative. Once the returned count has run more than 511 past the recorded count, the difference wraps and reads negative again. The error is then on the safe side, since the flow stays at its current port for one more flit, whose grant refreshes the record. The count can therefore delay a move home but cannot move a flow while one of its flits waits.
+The mark freezes by cycles, not by grants: a flit that was looked up before H woke and waits for a credit at C may never be granted, and a mark that kept following C's grants until such grants ended would never let the flag set. Ten bits are enough because the credits allow at most 512 of a port's flits to be outstanding: at the freeze the returned count less the mark lies between -512 and 0, and since the flag is evaluated in every cycle and the returned count moves by one at most a cycle, the flag sets at the first cycle the difference reaches zero and cannot be passed by a wrap.
+
+This replaces the first pass's table, which held each flow's grant count at its last grant (16 bits an entry) and was written on every grant: it took about 31,600 of the top's 62,239 synthesized cells, and its six 256-to-1 read ports of 16 bits needed the tracks of the crossbar band's centre (runs brezno_lpm_r05 and brezno_lpm_r16).
 
 A port that carries steered flows and holds more than ``STEER_WATERMARK`` flits wakes their home ports, so that steered traffic does not pile up on one port. Order is kept for the flits of one flow from one stream, in the order in which they leave the transmit FIFOs.
 

@@ -404,6 +404,53 @@ The limit is twice the logic estimate, and the synthesized netlist may reach 1.5
 
 The first runs corrected both estimates. The partition synthesizes to 19,395 cells and places as 22,500 at ``FIFO_DEPTH`` 8 (run lpm_port_r05), so its planned size is about 22,500 placed cells, not 28,000, and it stays far inside its limit. The top synthesizes to 59,446 cells with the lookup at the centre (run brezno_lpm_r05), above the limit of 51,000 for a synthesized netlist. Its flow table takes 31,600 of them: 256 entries of 16 bits in flip-flops are 4,096 flops, and six read ports of 256 to 1 and six steering write ports add about 27,000 cells, which the estimate of 17,000 for the whole top left out. The function needs every port, since each stream looks up one flow and each destination writes one grant in every cycle, so the size stays open against the limit rather than being met by a smaller table.
 
+Technology set-up
+-----------------
+
+The technology set-up is written at build time by ``flow/tech/make_tech.py`` from the ASAP7 platform as installed under ``$FLOW_HOME/platforms/asap7``. It reads the kit's cell LEFs and Liberty files where they lie and writes ``build/tech/settings.mk``, ``settings.tcl`` and ``dont_use.txt``, which synthesis, both layout flows and the project's checks read. Against the kit it only bars cells and narrows layer ranges. No file of the kit is changed or copied into the project, and ``make kit-copies`` checks that no committed file has the content of a kit file.
+
+The script stops when the kit does not match what the set-up assumes: five Liberty files for each threshold flavour and corner, a layout for every Liberty cell, and every clock and hold cell that it names present in the kit. The kit carries the RVT FF ``SIMPLE`` library twice, as ``211120`` and ``250407`` with the same content, and the ``250407`` file is left out so that no cell is read twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - item
+     - set-up
+     - reason
+   * - dont-use list
+     - the project's own list of 195 cells in place of the platform's default
+     - the platform's default also bars ``SDF*`` and ``ICG*``, which scan and clock gating need
+   * - small cells
+     - the platform's bars on ``*x1p*`` and ``*xp*`` kept (177 cells over three flavours)
+     - the weakest cells are kept out to ease congestion, as the platform intends
+   * - ``DFFHQx4`` and ``DFFLQx4``
+     - barred in every flavour
+     - neither has a scan twin, so the swap to ``SDFH*`` after the floorplan could not replace them
+   * - free flavours
+     - RVT and LVT, for synthesis and every repair
+     -
+   * - limited flavour
+     - SLVT, at most 35% of a level's cells, used only by the top's layout repair
+     - SLVT leaks most, and only the arbiter's and the flow table's reads needed it after placement (run brezno_lpm_r08). The partition uses none.
+   * - clock cells
+     - ``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` in RVT as the tree's buffers, and ``CKINVDCx8`` to ``x16`` in RVT listed
+     - with one flavour in the tree its delay tracks one set of devices across corners. Neither flow uses the listed inverters.
+   * - hold cells
+     - ``HB1xp67`` to ``HB4xp67`` in RVT, barred by the ``*xp*`` pattern and freed only for the hold repair after the clock tree
+     - synthesis and setup repair would otherwise pick delay cells. The top also puts chains of ``HB4xp67`` ahead of the partitions' lane and scan inputs.
+   * - partition layers
+     - signals on M2 to M6, supply pins on M6
+     - M7 is left to the top, which routes over the partitions
+   * - top layers
+     - signals on M2 to M7, M8 and M9 for power only
+     - the bump-fed grid takes the two top layers
+   * - SRAM
+     - ``fakeram_256x128`` LEF and its one typical Liberty view at every corner
+     - the kit has no slow or fast view of it (see "Memories")
+
+The flows give the router only the dont-use entries of the flavours that a level loads, so the partition's list holds no SLVT names.
+
 Models
 ------
 

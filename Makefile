@@ -6,6 +6,7 @@ all: lpm_port-place
 include flow/flow.mk
 include flow/brezno_lpm/flow.mk
 include checks/checks.mk
+include checks/kit.mk
 include model/model.mk
 include ci.mk
 include signoff.mk

@@ -293,7 +293,7 @@ Transmit path
 Stream columns
 ~~~~~~~~~~~~~~
 
-Each stream has a queue of four flits and a lookup stage of one. ``sw_tx_ready`` is high in a cycle when the queue holds fewer than four flits at the start of that cycle and the top's core domain is out of reset. The head of the queue enters the lookup stage when that is free: its payload stays in the stream's column, and its flow number and kind go to the lookup stage at the band centre, which reads the flow table entry of the flow (home port and current port). The lookup stage keeps its copy of the entry up to date with every write to that entry while the flit waits.
+Each stream has a queue of four flits and a lookup stage of one. ``sw_tx_ready`` is high in a cycle when the queue holds fewer than four flits at the start of that cycle and the top's core domain is out of reset. The head of the queue enters the lookup stage when that is free: its payload stays in the stream's column, and its flow number and kind go to the lookup stage at the band centre, which reads the flow table entry of the flow (home port and current port). The lookup stage takes its copy of the entry with every write to that entry decided in the cycle of the table read, move writes and home writes alike, whether or not the write has reached the table, and keeps the copy up to date with every later write while the flit waits.
 
 Destination
 ~~~~~~~~~~~
@@ -319,7 +319,9 @@ The mark covers every flit granted to C, for any flow, up to the end of the cycl
 
 A steered flow therefore returns home as soon as its home port is awake. Its next flit waits at lookup until C has returned every flit granted to it up to the mark, and then goes home. The wait holds up the stream's later flits for as long as C takes to send what it held at the mark, at most 512 flits, whereas a flow that kept its current port until a lookup found its flits gone would never move while it is granted faster than the port drains. While a flit waits, its home port receives a wake (``host_wake_hint``) in every cycle, so that it stays awake for the flow.
 
-Bound on a return home. A flow that waits on the pair (H, C) with H awake goes home within the time C takes to send the flits granted to it up to the later of H's wake and the last configuration write that moved the home of a flow on C to H, at most 512 flits, plus three ``core_clk`` cycles. Home writes into other pairs, and writes that leave a home as it was, do not delay it. Home writes into the same pair that come faster than C drains delay the return until they stop; a management agent that moves flows onto a busy carrier's home should space such writes by at least the carrier's drain time (512 flits at C's lane width).
+The wait counts every flit granted to C up to the mark, whatever its flow, so a flow that has nothing left at C still waits while C holds older flits. While C is in reset or relocking those flits stay in its hold buffer, and every flow waiting on a pair (H, C) holds its stream until C has relocked and sent them.
+
+Bound on a return home. A flow that waits on the pair (H, C) with H awake requests H within three ``core_clk`` cycles after C returns the credit (``host_tx_credit``) of the last flit granted to it up to the mark, the mark being taken at the later of H's wake and the last configuration write that moved the home of a flow on C to H. It is then granted as any request for H, by credit and round robin. Home writes into other pairs, and writes that leave a home as it was, do not delay it. Home writes into the same pair that come faster than C drains delay the return until they stop. The flow table cannot be read, so a management agent must space home writes that name one home port by at least 2,253 ``core_clk`` cycles (512 flits at one lane, 2,048 ``phy_clk`` cycles), plus the relock time of a carrier that sleeps. Closer writes can hold the flows waiting on that home, and their streams, for as long as they go on.
 
 Arbitration and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,7 +443,7 @@ Resets
    * - ``core_rst_n``
      - Resets the top and the core domain of every partition: queues, flow table, credits (512 each), registers, the hold buffers, the timers and every handshake, but not the link sequence counter or the memory of the last acknowledged request (see `Repeats and time-outs`_). ``sw_tx_ready`` is low until the top's synchronizer releases. Both sides of every port's two asynchronous FIFOs are flushed. The ``phy_clk`` domains keep running: each transmitter finishes the flit it holds and each receiver keeps its alignment, and words that arrive while the FIFOs are flushed are dropped. Every ``lane_pd_req`` falls within three ``phy_clk`` cycles of the reset's assertion and stays low after it, so every sleeping lane wakes.
    * - ``phy_rst_n_N``
-     - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The flits in the transmit FIFO are dropped, and their credits are returned: the core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the FIFO's read pointer until both sides have left reset, so a flush neither loses nor adds a credit. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
+     - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The flits in the transmit FIFO are dropped, and their credits are returned: the core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the FIFO's read pointer until both sides have left reset, so a flush neither loses nor adds a credit. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. Flows of other home ports that wait at lookup to return from port N hold their streams until port N has sent the flits granted to it up to their pairs' marks. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
 
 A port reports reset from the cycle in which either of its resets reaches its core domain until two cycles after both have been released there. The top grants a port nothing while it reports reset, so a flit or credit can never be lost to the release of the two levels' synchronizers one cycle apart. The first flit offered on ``sw_tx`` in the first cycle in which ``sw_tx_ready`` is high is taken.
 
@@ -478,6 +480,8 @@ Where requests meet
      - ignored
    * - a flit of a steered flow whose home port is awake while the flow's earlier flits are still at the current port
      - waits at lookup with the stream's later flits behind it, keeps the home port awake, and goes home once the pair's drain flag is set
+   * - a move or home write to a flow entry in the cycle in which a flit of that flow reads it
+     - the flit's lookup uses the written value
    * - a home write to a flow in the cycle in which that flow is granted to its current port
      - the re-take counts that grant, so the flow's next flit waits until the granted flit has left the current port
    * - a flit looked up before its home port woke, waiting for a credit at its current port

@@ -175,7 +175,7 @@ In the worst case the buffer therefore stops at about 494 flits (512 less 18), a
 Steering
 --------
 
-Each flow table entry holds the flow's home port, written by configuration, and its current port, written by steering. A configuration write changes only the home port, and the current port follows by the rules below. A flow moves off its current port only when all lanes of that port are asleep, all 512 of its credits are back and no other stream's lookup stage holds a flit bound for that port. The flit then goes to the next awake port in ascending order, and the entry's current port is rewritten in the same cycle, with the lookup stage forwarding the pending write to later lookups. If no port is awake, the flit goes to the current port and wakes it.
+Each flow table entry holds the flow's home port, written by configuration, and its current port, written by steering. A configuration write changes only the home port, and the current port follows by the rules below. A flow moves off its current port only when all lanes of that port are asleep, all 512 of its credits are back and no other stream's lookup stage holds a flit bound for that port. The flit then goes to the next awake port in ascending order, and the entry's current port is rewritten in the same cycle, with the lookups taking the cycle's move and home writes into the reads of that cycle. If no port is awake, the flit goes to the current port and wakes it.
 
 A steered flow moves back to its home port as soon as the home port is awake. Its next flit waits at lookup until the flits granted to its current port have left it, and the home port is kept awake meanwhile, so that a flow granted faster than its carrier drains still goes home. Whether they have left is kept per ordered pair of home port H and carrier port C, not per flow, so that the table's entries are written only when a flow's current port changes. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits it has returned. Each pair has a 10-bit mark, which follows C's grant count (after the cycle's grants) while the lookups see H not awake and freezes at the end of the first cycle in which they see it awake, and a drain flag, which sets when C's returned count less the mark, modulo 1024 and read as a signed number, is zero or more, or when C has all 512 credits back, and clears when H is seen not awake. A configuration write that changes a flow's home to H while the flow sits on C re-takes the mark of (H, C) and clears its flag, since that flow's flits reached C while H was not its home. The exact rule, its bound under repeated home writes and its cases are in the interface specification ("Drain marks").
 
@@ -246,6 +246,8 @@ The band's height is set by the crossbar, not by its cells. About 1,470 wires cr
      - about 67 um
 
 The band is sized at 70 um, and the first global route of the top checks it.
+
+The flow table stands as two halves of 128 entries beside the band's centre, split by the flow number's top bit, with the lookup stages, the arbiter, the drain marks and the configuration decoder between them. Each half's read multiplexers stay on its own side of the centre cut, which then carries only the flow numbers, the read results and the writes, about 130 wires. In one piece at the centre the table's six reads would add about 650 wires to a cut that held 2,834 wires on 3,202 usable tracks in the 70.2 um band (run brezno_lpm_r16), about 109%, and the band would need about 86 um. The channel between ``u_port2`` and ``u_port3`` is held to the 12 um limit like the others, and the band's height is set from the first global route of the revised top by the centre cut's wires against its tracks.
 
 Each partition has its ``host_*`` pins on its north edge and its ``lane_*`` pins on its south edge, in bit order, matching the top's ``sw_*`` pins above it and its ``lane_*`` pins below it. Each edge carries 528 pins, an average pitch of about 178 nm along 94 um.
 

@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/brezno_lpm/flow.mk
 include checks/checks.mk
 include checks/kit.mk
+include checks/results.mk
 include model/model.mk
 include ci.mk
 include signoff.mk

@@ -17,7 +17,8 @@ BENCH_RUNS := workload latency contention steering narrowing hint corrupt config
   one_lane last_lane
 
 # cases that run at the end of other runs, since sign-off takes twelve runs, and alone by name
-BENCH_PHASES := last_lane_loss phy_reset_credits steering_return pd_release hint_relock
+BENCH_PHASES := last_lane_loss phy_reset_credits steering_return pd_release hint_relock grant_cycle_write \
+  credit_wait_wake repeated_home_writes
 BENCH_BINARY := $(BENCH_DIR)/obj/Vlpm_tb
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS) $(BENCH_PHASES))

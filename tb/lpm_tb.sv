@@ -386,6 +386,9 @@ module lpm_tb;
       "steering_return": run_steering_return();
       "pd_release": run_pd_release();
       "hint_relock": run_hint_relock();
+      "grant_cycle_write": run_grant_cycle_write();
+      "credit_wait_wake": run_credit_wait_wake();
+      "repeated_home_writes": run_repeated_home_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

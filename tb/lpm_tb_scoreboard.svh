@@ -10,6 +10,7 @@ class lpm_tb_scoreboard;
     bit may_be_lost;
     bit lost;
     bit arrived;
+    realtime arrived_time;
     int port;
     int must_port;
   } tx_record_t;
@@ -27,7 +28,6 @@ class lpm_tb_scoreboard;
   int next_seq [PORTS][FLOWS];
   int last_arrived_seq [PORTS][FLOWS];
   int current_port [FLOWS];
-  int grants_at_last [FLOWS];
   int home_now [FLOWS];
   int home_before [FLOWS];
   longint home_changed_cycle [FLOWS];
@@ -77,7 +77,6 @@ class lpm_tb_scoreboard;
   function void reset_flow_table();
     for (int flow = 0; flow < FLOWS; flow++) begin
       current_port[flow] = flow % PORTS;
-      grants_at_last[flow] = arrived_at[flow % PORTS];
       home_now[flow] = flow % PORTS;
       home_before[flow] = flow % PORTS;
       home_changed_cycle[flow] = -100000;
@@ -145,6 +144,7 @@ class lpm_tb_scoreboard;
     record.may_be_lost = in_reset;
     record.lost = 1'b0;
     record.arrived = 1'b0;
+    record.arrived_time = 0;
     record.port = -1;
     record.must_port = -1;
     records[id] = record;
@@ -247,6 +247,18 @@ class lpm_tb_scoreboard;
     return 1'b0;
   endfunction
 
+  function bit home_awake_throughout(int home, longint first_cycle, longint last_cycle);
+    if (first_cycle < core_cycle - HISTORY_CYCLES + 1) begin
+      return 1'b0;
+    end
+    for (longint cycle = first_cycle; cycle <= last_cycle; cycle++) begin
+      if (!state_seen(home, cycle, STATE_AWAKE)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // a data flit gathered by a port's peer
   function void arrive(int port, flit_t flit);
     longint id;
@@ -300,13 +312,6 @@ class lpm_tb_scoreboard;
 
     // destination
     from = current_port[flow];
-    if (records[id].must_port >= 0 && port != records[id].must_port && port == from
-        && arrived_at[from] - grants_at_last[flow] > HOLD_FLITS - 40) begin
-      // the grant count of a flow last granted over 511 grants ago reads "not returned",
-      // which keeps it one flit longer
-      note($sformatf("flit %0d of flow %0d stays on port %0d one flit longer", id, flow, port));
-      records[id].must_port = -1;
-    end
     if (records[id].must_port >= 0 && port != records[id].must_port) begin
       fail($sformatf("flit %0d of flow %0d reached port %0d, the rules give port %0d", id, flow, port,
           records[id].must_port));
@@ -321,10 +326,18 @@ class lpm_tb_scoreboard;
             from, port));
       end
     end
+
+    // the lookups never send a flit away from its home while they see the home awake, so a
+    // flit away from an unchanged home was granted in a cycle in which the home was not awake
+    if (port != home_now[flow] && !records[id].may_be_lost && home_changed_cycle[flow] < records[id].accepted_cycle - 8
+        && home_awake_throughout(home_now[flow], records[id].accepted_cycle - 2, core_cycle)) begin
+      fail($sformatf("flit %0d of flow %0d left port %0d, and its home port %0d was awake from its acceptance on", id,
+          flow, port, home_now[flow]));
+    end
     current_port[flow] = port;
-    grants_at_last[flow] = arrived_at[port];
 
     records[id].arrived = 1'b1;
+    records[id].arrived_time = $realtime;
     records[id].port = port;
     push_number(arrival_log[port], id);
     arrived++;

@@ -364,6 +364,7 @@ task automatic run_steering();
     write_port_register(port, port, int'(REG_CONTROL), 32'd0);
   end
   steering_return(1, 2);
+  run_credit_wait_wake();
 endtask
 
 // narrowing and waking under traffic, from both ends
@@ -1055,6 +1056,8 @@ task automatic run_config();
     config_reserved_kinds();
   join
   config_aliases();
+  run_grant_cycle_write();
+  run_repeated_home_writes();
 endtask
 
 // flits of kinds other than data and configuration are taken and dropped at the stream
@@ -1951,4 +1954,374 @@ task automatic run_hint_relock();
     hint_relock_port(1);
     hint_relock_port(4);
   join
+endtask
+
+// common steps of the flow table phases
+task automatic phy_reset_idle(int port, logic [3:0] stuck);
+  lane_stuck[port] = stuck;
+  @(negedge phy_clk[port]);
+  assert_phy_reset(port);
+  repeat (8) @(posedge phy_clk[port]);
+  release_phy_reset(port);
+endtask
+
+// the write is offered the given number of cycles after the data flits, or before them
+task automatic offer_beside_write(int stream, flit_t flits [$], int writer, int flow, int home, int offset);
+  if (offset < 0) begin
+    write_home(writer, flow, home);
+    cycles(-offset);
+  end
+  foreach (flits[index]) begin
+    push_flit(stream_queue[stream], flits[index]);
+  end
+  if (offset >= 0) begin
+    cycles(offset);
+    write_home(writer, flow, home);
+  end
+endtask
+
+function automatic int port_of(flit_t flit);
+  return delivered(flit) ? scoreboard.records[scoreboard.id_in(flit)].port : -1;
+endfunction
+
+function automatic realtime arrival_of(flit_t flit);
+  return delivered(flit) ? scoreboard.records[scoreboard.id_in(flit)].arrived_time : -1.0;
+endfunction
+
+// a home write that lands in the grant cycle of its flow's flit must count that grant. The
+// offset that lands there is found first on awake ports, where an earlier write already sends
+// the flit to its new home
+localparam int GRANT_WRITE_SPAN = 4;
+
+task automatic run_grant_cycle_write();
+  int grant_offset;
+  int offset;
+  int flow;
+  int went [2*GRANT_WRITE_SPAN+1];
+  flit_t flits [$];
+  flit_t probe;
+
+  cycles(20);
+  grant_offset = GRANT_WRITE_SPAN + 1;
+  for (int index = 0; index <= 2 * GRANT_WRITE_SPAN; index++) begin
+    offset = index - GRANT_WRITE_SPAN;
+    flow = 1 + PORTS * (24 + index);
+    probe = scoreboard.new_data_flit(2, flow);
+    offer_beside_write(2, '{probe}, 3, flow, 4, offset);
+    wait_delivered(4, probe, 80, "write offset probe");
+    went[index] = port_of(probe);
+    trace(1, $sformatf("write offered %0d cycles after the flit: the flit went to port %0d", offset, went[index]));
+    if (went[index] == 1 && grant_offset > GRANT_WRITE_SPAN) begin
+      grant_offset = offset;
+    end
+    cycles(10);
+  end
+  for (int index = 0; index <= 2 * GRANT_WRITE_SPAN; index++) begin
+    offset = index - GRANT_WRITE_SPAN;
+    if (went[index] != ((offset < grant_offset) ? 4 : 1)) begin
+      fail($sformatf("home write offered %0d cycles after a flit of its flow sent the flit to port %0d, expected a single offset from which on the flit keeps its old home",
+          offset, went[index]));
+    end
+  end
+  if (grant_offset > GRANT_WRITE_SPAN || grant_offset == -GRANT_WRITE_SPAN) begin
+    fail($sformatf("no write offset from %0d to %0d cycles lands in the grant cycle of a flit", -GRANT_WRITE_SPAN,
+        GRANT_WRITE_SPAN));
+    return;
+  end
+  note($sformatf("a home write offered %0d cycles after a data flit lands in the flit's grant cycle", grant_offset));
+
+  // port 1 relocks without end and holds what it is granted. Three flits back to back put the
+  // write before the first grant, in it or in the second
+  for (int trial = 0; trial < 3; trial++) begin
+    offset = grant_offset - 1 + trial;
+    flow = 1 + PORTS * (34 + trial);
+    phy_reset_idle(1, 4'hf);
+    wait_state(1, STATE_WAKING, 80, "relock that does not finish");
+    flits.delete();
+    for (int index = 0; index < 3; index++) begin
+      flits.push_back(scoreboard.new_data_flit(2, flow));
+    end
+    scoreboard_must(flits[2], 4);
+    offer_beside_write(2, flits, 3, flow, 4, offset);
+    cycles(80);
+    if (trial == 1 && delivered(flits[0])) begin
+      fail($sformatf("flow %0d: the flit granted in the cycle of its home write left waking port 1", flow));
+    end
+    for (int index = 1; index < 3; index++) begin
+      if (delivered(flits[index]) && !delivered(flits[index-1])) begin
+        fail($sformatf("flow %0d: with its home moved to port 4 in a grant cycle (offset %0d), flit %0d reached port 4 while flit %0d waited at port 1",
+            flow, offset, index, index - 1));
+      end
+    end
+    lane_stuck[1] = 4'h0;
+    foreach (flits[index]) begin
+      wait_delivered(1, flits[index], 200, "flits after the relock");
+    end
+    if (port_of(flits[0]) != ((trial == 0) ? 4 : 1)) begin
+      fail($sformatf("flow %0d: the first flit went to port %0d with the write at offset %0d", flow, port_of(flits[0]),
+          offset));
+    end
+    note($sformatf("write offset %0d: flits on ports %0d, %0d and %0d, the last %0.1f ns after the first", offset,
+        port_of(flits[0]), port_of(flits[1]), port_of(flits[2]), arrival_of(flits[2]) - arrival_of(flits[0])));
+    wait_usable(1, 4'hf, 200, "relock");
+  end
+endtask
+
+// flow 3 is steered to port 4, whose lanes then stay down with every credit taken, and its
+// home wakes while its next flit waits there for a credit. The flow must go home once port 4
+// has sent the 512 flits granted before the wake, although port 4 is granted again meanwhile
+localparam int CREDIT_WAKE_EARLY = 16;
+
+task automatic run_credit_wait_wake();
+  int base;
+  int seen [2];
+  int held;
+  int waited;
+  int carried;
+  int away;
+  realtime drained_at;
+  realtime early_at;
+  realtime woke_at;
+  realtime home_first;
+  realtime carrier_last;
+
+  push_flit(stream_queue[0], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'd1023));
+  enable_power(3, 40, 24, 200);
+  peers[3].break_even = '{8, 8, 8, 8};
+  wait_state(3, STATE_ASLEEP, 1500, "idle home port");
+  wait_state(4, STATE_AWAKE, 100, "awake carrier");
+  for (int index = 0; index < 4; index++) begin
+    void'(push_data(3, 3));
+  end
+  cycles(60);
+  if (scoreboard.current_port[3] != 4) begin
+    fail($sformatf("flow 3 went to port %0d while port 3 slept, the first awake port after it is 4",
+        scoreboard.current_port[3]));
+  end
+
+  // port 4 loses its lanes, and flow 3 and port 4's own flows take every credit
+  phy_reset_idle(4, 4'hf);
+  wait_state(4, STATE_WAKING, 80, "relock that does not finish");
+  for (int stream = 3; stream < PORTS; stream++) begin
+    clear_numbers(stream_flows[stream]);
+    for (int index = 0; index < 3; index++) begin
+      push_number(stream_flows[stream], (stream == 3) ? 3 : 4 + PORTS * (10 + 3 * stream + index));
+    end
+    stream_rate[stream] = 100;
+  end
+  cycles(HOLD_FLITS + 100);
+  held = scoreboard.held_for(4);
+  if (held != HOLD_FLITS + 3 * 5) begin
+    fail($sformatf("port 4 takes %0d flits with its lanes down, credits and three full queues give %0d", held,
+        HOLD_FLITS + 3 * 5));
+  end
+
+  // the home wakes while the flow's flit waits for a credit at port 4
+  base = arrival_log[4].items.size();
+  seen[0] = arrival_log[3].items.size();
+  seen[1] = base;
+  sw_wake_hint[3] = 1'b1;
+  cycles(2);
+  sw_wake_hint[3] = 1'b0;
+  wait_state(3, STATE_AWAKE, 100, "home port woken by a hint");
+  woke_at = $realtime;
+  cycles(150);
+  if (arrival_log[3].items.size() != seen[0]) begin
+    fail("flow 3 went home while port 4 still held every flit granted before its home woke");
+  end
+  if (state_of(3) !== STATE_AWAKE) begin
+    fail("port 3 did not stay awake while a flit of flow 3 waited to go home");
+  end
+
+  // port 4 relocks, and its own flows are granted for a while after the wake
+  lane_stuck[4] = 4'h0;
+  home_first = -1.0;
+  carrier_last = -1.0;
+  waited = 0;
+  while (home_first < 0 && waited < 3 * HOLD_FLITS) begin
+    cycles(1);
+    waited++;
+    if (waited == 150) begin
+      stream_rate[4] = 0;
+      stream_rate[5] = 0;
+    end
+    for (; seen[1] < arrival_log[4].items.size(); seen[1]++) begin
+      if (scoreboard.records[arrival_log[4].items[seen[1]]].flow == 3) begin
+        carrier_last = $realtime;
+      end
+    end
+    for (; seen[0] < arrival_log[3].items.size(); seen[0]++) begin
+      if (home_first < 0 && scoreboard.records[arrival_log[3].items[seen[0]]].flow == 3) begin
+        home_first = $realtime;
+      end
+    end
+  end
+  if (home_first < 0) begin
+    fail($sformatf("flow 3 not home %0d cycles after port 4 relocked; port 4 sent %0d flits meanwhile", waited,
+        arrival_log[4].items.size() - base));
+  end else if (arrival_log[4].items.size() < base + HOLD_FLITS - CREDIT_WAKE_EARLY) begin
+    fail($sformatf("flow 3 went home after port 4 had sent %0d of the %0d flits granted before its home woke",
+        arrival_log[4].items.size() - base, HOLD_FLITS));
+  end else begin
+    while (arrival_log[4].items.size() < base + HOLD_FLITS) begin
+      cycles(1);
+    end
+    drained_at = scoreboard.records[arrival_log[4].items[base+HOLD_FLITS-1]].arrived_time;
+    early_at = scoreboard.records[arrival_log[4].items[base+HOLD_FLITS-1-CREDIT_WAKE_EARLY]].arrived_time;
+    if (home_first > drained_at + RETURN_DELAY * core_period_ns) begin
+      fail($sformatf("flow 3 reached port 3 %0.1f ns after port 4 sent the last flit granted before the wake, more than %0d cycles",
+          home_first - drained_at, RETURN_DELAY));
+    end else if (home_first < early_at) begin
+      fail($sformatf("flow 3 reached port 3 before port 4 had sent %0d of the flits granted before the wake",
+          HOLD_FLITS - CREDIT_WAKE_EARLY));
+    end
+    note($sformatf("flow 3 home %0.1f ns after its home woke, %0.1f ns after port 4 sent the flits granted before it and %0.1f ns after its own last flit there",
+        home_first - woke_at, home_first - drained_at, home_first - carrier_last));
+  end
+
+  // stream goes on at home
+  // port 3 may narrow at once, because the wake held its requests off past its threshold, and
+  // one lane carries a quarter flit a cycle
+  base = arrival_log[3].items.size();
+  seen[1] = arrival_log[4].items.size();
+  cycles(200);
+  carried = arrival_log[3].items.size() - base;
+  away = 0;
+  for (int index = seen[1]; index < arrival_log[4].items.size(); index++) begin
+    if (scoreboard.records[arrival_log[4].items[index]].flow == 3) begin
+      away++;
+    end
+  end
+  if (carried < 40 || away != 0) begin
+    fail($sformatf("stream 3 carried %0d flits home in 200 cycles after the return, and %0d on port 4", carried, away));
+  end
+  quiet_all();
+  for (int stream = 3; stream < PORTS; stream++) begin
+    clear_numbers(stream_flows[stream]);
+  end
+  power_off(3);
+endtask
+
+// flows moved from port 4 to home 1 wait while port 4 sends on one lane what it held at the
+// move. A home is written every 32 cycles meanwhile, faster than port 4 drains, but never into
+// the pair (1, 4), so none of these writes may hold the flows
+localparam int REPEAT_WRITE_GAP = 32;
+localparam int REPEAT_RETURN_LIMIT = 1500;
+
+bit home_writer_on = 1'b0;
+
+task automatic run_repeated_home_writes();
+  int waiting [3] = '{4 + PORTS * 33, 4 + PORTS * 34, 4 + PORTS * 35};
+  int writes [6][2] = '{'{-1, 1}, '{1 + PORTS * 40, 1}, '{2 + PORTS * 40, 1}, '{2 + PORTS * 40, 2},
+      '{4 + PORTS * 40, 5}, '{4 + PORTS * 40, 4}};
+  longint moved_cycle;
+  realtime moved_at;
+  realtime home_at [3];
+  realtime drained_at;
+  int returned;
+  int waited;
+  int seen;
+  int worst;
+  int flow;
+  int late;
+
+  phy_reset_idle(4, 4'he);
+  wait_usable(4, 4'h1, 200, "lane 0 alone");
+  for (int stream = 0; stream < 3; stream++) begin
+    clear_numbers(stream_flows[stream]);
+    push_number(stream_flows[stream], waiting[stream]);
+    stream_rate[stream] = 100;
+  end
+  clear_numbers(stream_flows[3]);
+  push_number(stream_flows[3], 4 + PORTS * 36);
+  push_number(stream_flows[3], 4 + PORTS * 37);
+  stream_rate[3] = 30;
+  cycles(90);
+
+  // the moves into the pair (1, 4)
+  foreach (waiting[index]) begin
+    write_home(5, waiting[index], 1);
+  end
+  while (scoreboard.home_now[waiting[2]] != 1) begin
+    cycles(1);
+  end
+  moved_cycle = core_cycle;
+  moved_at = $realtime;
+
+  // writes that must not hold the waiting flows, until they are home
+  home_writer_on = 1'b1;
+  fork
+    begin
+      for (int round = 0; home_writer_on; round++) begin
+        write_home(5, (writes[round % 6][0] < 0) ? waiting[(round / 6) % 3] : writes[round % 6][0],
+            writes[round % 6][1]);
+        cycles(REPEAT_WRITE_GAP);
+      end
+    end
+  join_none
+
+  foreach (home_at[index]) begin
+    home_at[index] = -1.0;
+  end
+  seen = arrival_log[1].items.size();
+  returned = 0;
+  waited = 0;
+  while (returned < 3 && waited < REPEAT_RETURN_LIMIT) begin
+    cycles(1);
+    waited++;
+    for (; seen < arrival_log[1].items.size(); seen++) begin
+      flow = scoreboard.records[arrival_log[1].items[seen]].flow;
+      foreach (waiting[index]) begin
+        if (flow == waiting[index] && home_at[index] < 0) begin
+          home_at[index] = $realtime;
+          returned++;
+        end
+      end
+    end
+  end
+  home_writer_on = 1'b0;
+  stream_rate[3] = 0;
+
+  // the bound: what port 4 held at the last move, from the flits accepted up to it
+  waited = 0;
+  do begin
+    late = 0;
+    foreach (scoreboard.records[id]) begin
+      if (scoreboard.records[id].accepted_cycle <= moved_cycle + 8 && !scoreboard.records[id].arrived) begin
+        late++;
+      end
+    end
+    cycles(10);
+    waited += 10;
+  end while (late != 0 && waited < REPEAT_RETURN_LIMIT);
+  drained_at = moved_at;
+  foreach (scoreboard.records[id]) begin
+    if (scoreboard.records[id].accepted_cycle <= moved_cycle + 8 && scoreboard.records[id].arrived
+        && scoreboard.records[id].port == 4 && scoreboard.records[id].arrived_time > drained_at) begin
+      drained_at = scoreboard.records[id].arrived_time;
+    end
+  end
+  worst = 0;
+  foreach (waiting[index]) begin
+    if (home_at[index] < 0) begin
+      fail($sformatf("flow %0d not home within %0d cycles of its move, with a home written every %0d cycles elsewhere",
+          waiting[index], REPEAT_RETURN_LIMIT, REPEAT_WRITE_GAP));
+    end else if (home_at[index] > drained_at + RETURN_DELAY * core_period_ns) begin
+      fail($sformatf("flow %0d reached port 1 %0.1f ns after port 4 sent the flits it held at the move, more than %0d cycles",
+          waiting[index], home_at[index] - drained_at, RETURN_DELAY));
+    end
+    if (home_at[index] >= 0 && int'((home_at[index] - moved_at) / core_period_ns) > worst) begin
+      worst = int'((home_at[index] - moved_at) / core_period_ns);
+    end
+  end
+  note($sformatf("waiting flows home %0d cycles after the move, port 4 drained what it held in %0d",
+      worst, int'((drained_at - moved_at) / core_period_ns)));
+  $display("FIGURE home_return_cycles %0d", worst);
+
+  quiet_all();
+  lane_stuck[4] = 4'h0;
+  wait_usable(4, 4'hf, 200, "lanes 1 to 3 after the relock");
+  for (int stream = 0; stream < 4; stream++) begin
+    clear_numbers(stream_flows[stream]);
+  end
 endtask

@@ -19,7 +19,9 @@
   "rtl/lpm_port.sv",
   "rtl/lpm_clock_mux.sv",
   "rtl/lpm_stream_column.sv",
+  "rtl/lpm_flow_table_half.sv",
   "rtl/lpm_flow_table.sv",
+  "rtl/lpm_drain_marks.sv",
   "rtl/lpm_arbiter.sv",
   "rtl/lpm_crossbar.sv",
   "rtl/lpm_config_decoder.sv",

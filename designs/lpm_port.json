@@ -48,7 +48,9 @@
   "files": [
    "rtl/lpm_clock_mux.sv",
    "rtl/lpm_stream_column.sv",
+   "rtl/lpm_flow_table_half.sv",
    "rtl/lpm_flow_table.sv",
+   "rtl/lpm_drain_marks.sv",
    "rtl/lpm_arbiter.sv",
    "rtl/lpm_crossbar.sv",
    "rtl/lpm_config_decoder.sv",

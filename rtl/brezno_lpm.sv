@@ -56,15 +56,15 @@ module brezno_lpm
   logic [PORTS-1:0][FLOW_BITS-1:0]         read_flow;
   logic [PORTS-1:0][PORT_BITS-1:0]         read_home;
   logic [PORTS-1:0][PORT_BITS-1:0]         read_current;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  read_count;
   logic [PORTS-1:0]                        pending_hit;
   logic [PORTS-1:0][PORT_BITS-1:0]         pending_port;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  pending_count;
+  logic [PORT_BITS-1:0]                    written_home;
+  logic [PORTS-1:0]                        written_current;
   logic [PORTS-1:0][PORTS-1:0]             grant;
   logic [PORTS-1:0]                        config_grant;
   logic [PORTS-1:0]                        stream_granted;
   logic [PORTS-1:0][FLOW_BITS-1:0]         lookup_flow;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants;
+  logic [PORTS-1:0][PORT_BITS-1:0]         lookup_current;
   logic [PORTS-1:0]                        steer_wake;
   logic [PORTS-1:0]                        wake;
 
@@ -73,6 +73,7 @@ module brezno_lpm
   logic                                    home_valid;
   logic [FLOW_BITS-1:0]                    home_flow;
   logic [PORT_BITS-1:0]                    home_port;
+  logic [FLOW_BITS-1:0]                    home_flow_early;
   logic [PORTS-1:0]                        config_applied;
   logic [CREDIT_BITS-1:0]                  steer_watermark;
 
@@ -165,6 +166,7 @@ module brezno_lpm
   lpm_arbiter u_arbiter (
     .clk(core_clock),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .port_state(host_port_state),
     .credit_return(host_tx_credit),
     .steer_watermark(steer_watermark),
@@ -175,19 +177,19 @@ module brezno_lpm
     .read_flow(read_flow),
     .read_home(read_home),
     .read_current(read_current),
-    .read_count(read_count),
     .pending_hit(pending_hit),
     .pending_port(pending_port),
-    .pending_count(pending_count),
     .home_valid(home_valid),
     .home_flow(home_flow),
     .home_port(home_port),
     .config_applied(config_applied),
+    .written_home(written_home),
+    .written_current(written_current),
     .grant(grant),
     .config_grant(config_grant),
     .stream_granted(stream_granted),
     .lookup_flow(lookup_flow),
-    .port_grants(port_grants)
+    .lookup_current(lookup_current)
   );
 
   // flow table
@@ -198,16 +200,17 @@ module brezno_lpm
     .read_flow(read_flow),
     .read_home(read_home),
     .read_current(read_current),
-    .read_count(read_count),
     .pending_hit(pending_hit),
     .pending_port(pending_port),
-    .pending_count(pending_count),
     .grant(grant),
     .lookup_flow(lookup_flow),
-    .port_grants(port_grants),
+    .lookup_current(lookup_current),
     .home_valid(home_valid),
     .home_flow(home_flow),
-    .home_port(home_port)
+    .home_port(home_port),
+    .home_flow_early(home_flow_early),
+    .written_home(written_home),
+    .written_current(written_current)
   );
 
   // crossbar
@@ -235,6 +238,7 @@ module brezno_lpm
     .home_valid(home_valid),
     .home_flow(home_flow),
     .home_port(home_port),
+    .home_flow_early(home_flow_early),
     .config_applied(config_applied),
     .steer_watermark(steer_watermark),
     .host_cfg_valid(host_cfg_valid),

@@ -3,6 +3,7 @@ module lpm_arbiter
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   // partitions
   input  logic [PORTS-1:0][1:0]                   port_state,
@@ -19,23 +20,23 @@ module lpm_arbiter
   output logic [PORTS-1:0][FLOW_BITS-1:0]         read_flow,
   input  logic [PORTS-1:0][PORT_BITS-1:0]         read_home,
   input  logic [PORTS-1:0][PORT_BITS-1:0]         read_current,
-  input  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  read_count,
   input  logic [PORTS-1:0]                        pending_hit,
   input  logic [PORTS-1:0][PORT_BITS-1:0]         pending_port,
-  input  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  pending_count,
 
-  // home port write and release from the configuration decoder
+  // home port write and release from the configuration decoder, and the written flow's entry
   input  logic                                    home_valid,
   input  logic [FLOW_BITS-1:0]                    home_flow,
   input  logic [PORT_BITS-1:0]                    home_port,
   input  logic [PORTS-1:0]                        config_applied,
+  input  logic [PORT_BITS-1:0]                    written_home,
+  input  logic [PORTS-1:0]                        written_current,
 
   // grants at the coming edge, for the flow table, the columns and the crossbar
   output logic [PORTS-1:0][PORTS-1:0]             grant,
   output logic [PORTS-1:0]                        config_grant,
   output logic [PORTS-1:0]                        stream_granted,
   output logic [PORTS-1:0][FLOW_BITS-1:0]         lookup_flow,
-  output logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants
+  output logic [PORTS-1:0][PORT_BITS-1:0]         lookup_current
 );
 
   // the column holds at most five flits, one of them here once the lookup stage is loaded
@@ -47,14 +48,14 @@ module lpm_arbiter
   logic [PORTS-1:0]                        config_request;
   logic [PORTS-1:0][PORTS-1:0]             destination;
   logic [PORTS-1:0][PORT_BITS-1:0]         lookup_home;
-  logic [PORTS-1:0][PORT_BITS-1:0]         lookup_current;
   logic [PORTS-1:0]                        data_granted;
 
   // port conditions
   logic [PORTS-1:0][1:0]                   state;
   logic [PORTS-1:0][CREDIT_BITS-1:0]       credit;
+  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  port_grants;
   logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  returned_count;
-  logic [PORTS-1:0][GRANT_COUNT_BITS-1:0]  granted_next;
+  logic [PORTS-1:0][PORTS-1:0]             drained;
   logic [PORTS-1:0]                        port_awake;
   logic [PORTS-1:0]                        port_all_back;
   logic [PORTS-1:0]                        port_steerable;
@@ -123,7 +124,6 @@ module lpm_arbiter
     logic [FLOW_BITS-1:0]                        flow;
     logic [PORT_BITS-1:0]                        home;
     logic [PORT_BITS-1:0]                        current;
-    logic [GRANT_COUNT_BITS-1:0]                 count;
     logic [PORTS-1:0]                            select;
     logic                                        config_pending;
 
@@ -131,32 +131,26 @@ module lpm_arbiter
     logic [PORTS-1:0]                            head_flow_match;
     logic [PORTS-1:0]                            held_match;
     logic [PORTS-1:0]                            head_match;
-    logic                                        held_steered;
-    logic                                        head_steered;
+    logic                                        held_granted;
+    logic                                        head_granted;
     logic [PORT_BITS-1:0]                        held_port;
     logic [PORT_BITS-1:0]                        head_port;
-    logic [GRANT_COUNT_BITS-1:0]                 held_port_count;
-    logic [GRANT_COUNT_BITS-1:0]                 head_port_count;
     logic                                        held_home_write;
     logic                                        head_home_write;
     logic                                        read_taken;
     logic                                        home_read_taken;
     logic [PORT_BITS-1:0]                        home_other;
     logic [PORT_BITS-1:0]                        current_other;
-    logic [GRANT_COUNT_BITS-1:0]                 count_other;
     logic [PORT_BITS-1:0]                        home_next;
     logic [PORT_BITS-1:0]                        current_next;
-    logic [GRANT_COUNT_BITS-1:0]                 count_next;
 
-    logic [PORTS-1:0]                            returned;
-    logic [GRANT_COUNT_BITS-1:0]                 returned_gap;
-    logic                                        current_returned;
     logic                                        current_steerable;
     logic                                        current_held;
     logic [PORTS-1:0]                            current_select;
     logic [PORTS-1:0]                            home_select;
     logic [PORTS-1:0]                            away_select;
     logic                                        home_awake;
+    logic                                        pair_drained;
     logic                                        toward_home;
     logic                                        move_home;
     logic                                        move_away;
@@ -234,75 +228,58 @@ module lpm_arbiter
     assign data_request[stream] = lookup_valid & !lookup_config;
     assign config_request[stream] = lookup_valid & lookup_config;
 
-    // entry forwarding, at most one steering write per flow in a cycle
+    // entry forwarding, at most one grant per flow in a cycle; a grant that is no move leaves
+    // the entry as it is, so every grant gives the current port
     // the flows are compared ahead of the grant, and each destination's grant then picks its
-    // port and count straight away
+    // port straight away
     always_comb begin
       for (int other = 0; other < PORTS; other++) begin
         held_flow_match[other] = lookup_flow[other] == flow;
         head_flow_match[other] = lookup_flow[other] == head_flow;
       end
-      held_steered = 1'b0;
-      head_steered = 1'b0;
+      held_granted = 1'b0;
+      head_granted = 1'b0;
       held_port = '0;
       head_port = '0;
-      held_port_count = '0;
-      head_port_count = '0;
       for (int port = 0; port < PORTS; port++) begin
         held_match[port] = (grant[port] & held_flow_match) != '0;
         head_match[port] = (grant[port] & head_flow_match) != '0;
-        held_steered = held_steered | held_match[port];
-        head_steered = head_steered | head_match[port];
+        held_granted = held_granted | held_match[port];
+        head_granted = head_granted | head_match[port];
         held_port = held_port | ({PORT_BITS{held_match[port]}} & PORT_BITS'(port));
         head_port = head_port | ({PORT_BITS{head_match[port]}} & PORT_BITS'(port));
-        held_port_count = held_port_count | ({GRANT_COUNT_BITS{held_match[port]}} & granted_next[port]);
-        head_port_count = head_port_count | ({GRANT_COUNT_BITS{head_match[port]}} & granted_next[port]);
       end
     end
 
     // the entry read arrives last, so every other source is chosen first
     assign held_home_write = home_valid & (home_flow == flow);
     assign head_home_write = home_valid & (home_flow == head_flow);
-    assign read_taken = load & !head_steered & !pending_hit[stream];
+    assign read_taken = load & !head_granted & !pending_hit[stream];
     assign home_read_taken = load & !head_home_write;
 
     always_comb begin
       if (load) begin
         home_other = home_port;
-        current_other = head_steered ? head_port : pending_port[stream];
-        count_other = head_steered ? head_port_count : pending_count[stream];
+        current_other = head_granted ? head_port : pending_port[stream];
       end else begin
         home_other = held_home_write ? home_port : home;
-        current_other = held_steered ? held_port : current;
-        count_other = held_steered ? held_port_count : count;
+        current_other = held_granted ? held_port : current;
       end
     end
 
     assign home_next = home_read_taken ? read_home[stream] : home_other;
     assign current_next = read_taken ? read_current[stream] : current_other;
-    assign count_next = read_taken ? read_count[stream] : count_other;
 
     always_ff @(posedge clk) begin
       home <= home_next;
       current <= current_next;
-      count <= count_next;
     end
 
     assign lookup_home[stream] = home;
     assign lookup_current[stream] = current;
 
-    // returned credits against every port at once, so that the current port only selects;
-    // a port with all its credits back has returned them all, however stale the count
-    always_comb begin
-      for (int port = 0; port < PORTS; port++) begin
-        returned_gap = returned_count[port] - count;
-        returned[port] = !returned_gap[GRANT_COUNT_BITS-1] | port_all_back[port];
-      end
-    end
-
     // conditions of the current and home ports
     always_comb begin
-      current_returned = 1'b0;
       current_steerable = 1'b0;
       current_held = 1'b0;
       current_select = '0;
@@ -311,7 +288,6 @@ module lpm_arbiter
       home_awake = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
         if (current == PORT_BITS'(port)) begin
-          current_returned = returned[port];
           current_steerable = port_steerable[port];
           current_held = port_held[stream][port];
           current_select[port] = 1'b1;
@@ -324,11 +300,18 @@ module lpm_arbiter
       end
     end
 
+    // drain flag of the pair of home and current port
+    always_comb begin
+      pair_drained = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        pair_drained = pair_drained | (home_select[port] & ((current_select & drained[port]) != '0));
+      end
+    end
+
     // destination rule, as a one-hot select; with its home awake a steered flow goes home
-    // once its flits have left the current port, and waits here until then, since a flow
-    // granted in every few cycles would otherwise never find them gone
+    // once the pair's flag shows the current port drained, and waits here until then
     assign toward_home = (current != home) & home_awake;
-    assign move_home = toward_home & current_returned;
+    assign move_home = toward_home & pair_drained;
     assign move_away = current_steerable & !current_held;
 
     always_comb begin
@@ -344,7 +327,7 @@ module lpm_arbiter
     end
 
     assign destination[stream] = select;
-    assign home_waiting[stream] = {PORTS{data_request[stream] & toward_home & !current_returned}} & home_select;
+    assign home_waiting[stream] = {PORTS{data_request[stream] & toward_home & !pair_drained}} & home_select;
 
     // invariants
     always_ff @(posedge clk) begin
@@ -373,7 +356,6 @@ module lpm_arbiter
       port_all_back[port] = credit[port] == CREDIT_BITS'(HOLD_FLITS);
       port_steerable[port] = (state[port] == STATE_ASLEEP) & port_all_back[port];
       port_open[port] = (state[port] != STATE_RESET) & (credit[port] != '0);
-      granted_next[port] = port_grants[port] + 1'b1;
     end
   end
 
@@ -443,6 +425,22 @@ module lpm_arbiter
       end
     end
   end
+
+  // drain marks of the pairs of home and carrier port
+  lpm_drain_marks u_drain_marks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .port_awake(port_awake),
+    .port_all_back(port_all_back),
+    .port_grants(port_grants),
+    .returned_count(returned_count),
+    .home_valid(home_valid),
+    .home_port(home_port),
+    .written_home(written_home),
+    .written_current(written_current),
+    .drained(drained)
+  );
 
   // round robin state
   always_ff @(posedge clk) begin
@@ -521,6 +519,7 @@ module lpm_arbiter
         assert (credit[port] <= CREDIT_BITS'(HOLD_FLITS));
         assert ((grant[port] & (grant[port] - 1'b1)) == '0);
         assert (!(port_granted[port] && credit[port] == '0));
+        assert (port_grants[port] - returned_count[port] == GRANT_COUNT_BITS'(CREDIT_BITS'(HOLD_FLITS) - credit[port]));
       end
       assert ((config_grant & (config_grant - 1'b1)) == '0);
       assert ((data_granted & config_grant) == '0);

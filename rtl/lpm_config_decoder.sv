@@ -9,10 +9,11 @@ module lpm_config_decoder
   input  logic [PORTS-1:0]                    config_grant,
   input  logic [PORTS-1:0][BODY_BITS-1:0]     bus,
 
-  // flow table home port write and release of the stream
+  // flow table home port write and release of the stream, and the flow of the next cycle's write
   output logic                                home_valid,
   output logic [FLOW_BITS-1:0]                home_flow,
   output logic [PORT_BITS-1:0]                home_port,
+  output logic [FLOW_BITS-1:0]                home_flow_early,
   output logic [PORTS-1:0]                    config_applied,
 
   // top register
@@ -113,6 +114,7 @@ module lpm_config_decoder
   assign home_valid = slot_valid & (slot_target == TARGET_FLOW_TABLE) & (slot_data[PORT_BITS-1:0] < PORT_BITS'(PORTS));
   assign home_flow = slot_flow;
   assign home_port = slot_data[PORT_BITS-1:0];
+  assign home_flow_early = selected_config[FLOW_HI-BODY_LO:FLOW_LO-BODY_LO];
 
   // every target, the empty ones too, releases its stream at this edge
   assign config_applied = slot_valid ? slot_stream : '0;

@@ -110,7 +110,7 @@ CLOCK_BUDGETS = LPM_SKEW_PCT=5 LPM_INSERTION_MAX=400 LPM_BLOCKS=lpm_port
 CLOCK_CHECK_lpm_port = $(CLOCK_BUDGETS) LPM_DESIGN=lpm_port LPM_LIBS="$(CORNER_LIBS_SS)" LPM_NETLIST=$(LEVEL_NETLIST_lpm_port) \
   LPM_SPEF=$(LEVEL_PARASITICS_lpm_port)/SS.spef LPM_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc
 CLOCK_CHECK_brezno_lpm = $(CLOCK_BUDGETS) LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TOP_PARTITION_LIB)" \
-  LPM_NETLIST=$(LEVEL_NETLIST_brezno_lpm) LPM_SPEF=$(LEVEL_PARASITICS_brezno_lpm)/SS.spef LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc
+  LPM_NETLIST=$(LEVEL_NETLIST_brezno_lpm) LPM_SPEF=$(LEVEL_PARASITICS_brezno_lpm)/SS.spef LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.layout.sdc
 
 # per-layer resistance and capacitance of the flow against a fit to the kit's extraction of each
 # routed level; 5% as for the path delays that they feed, and a layer needs 100 um of signal wire
@@ -139,7 +139,7 @@ figure-case-layer_rc: $(LPM_FIGURES)/$(CASE_LEVEL)/rcx.spef
 # flow's global-route estimate in its database after global route, within 5% of the extracted delay
 LEVEL_TIMING_lpm_port = LPM_DESIGN=lpm_port LPM_LIBS="$(CORNER_LIBS_SS)" LPM_SDC=$(LPM_ROOT)/constraints/lpm_port.func.sdc
 LEVEL_TIMING_brezno_lpm = LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TOP_PARTITION_LIB)" \
-  LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc
+  LPM_SDC=$(LPM_ROOT)/constraints/brezno_lpm.layout.sdc
 GLOBAL_ROUTE_DATABASE_lpm_port ?= $(LPM_PORT_RESULTS)/5_1_grt.odb
 GLOBAL_ROUTE_DATABASE_brezno_lpm ?= $(TOP_RESULTS)/5_1_grt.odb
 CORRELATION_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LEVEL_TIMING_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \

@@ -1,4 +1,4 @@
-source $::env(LPM_ROOT)/constraints/brezno_lpm.func.sdc
+source $::env(LPM_ROOT)/constraints/brezno_lpm.layout.sdc
 
 # scan enable
 # the layout flow leaves scan_en free after the tree, so that repair also times each scan output

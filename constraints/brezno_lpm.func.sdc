@@ -44,9 +44,6 @@ set_output_delay {*}$core_outside -min 0 $switch_outputs
 # the other test pins
 set_input_delay {*}$core_outside -max 100 [get_ports scan_clk]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_clk]
-# its only timing ends are the clock muxes' gating checks, whose select is held by case analysis,
-# so the pin cannot glitch a functional clock
-set_false_path -from [get_ports scan_clk]
 
 # PHYs, one phy_clk_N for each port's slice of the lane buses
 set lane_budget 350

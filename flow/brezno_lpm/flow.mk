@@ -67,10 +67,10 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(LPM_ROOT) -f $(FLOW_HOME)/Makefile 
   OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(TOP_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
   LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(TOP_THREADS)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/brezno_lpm.v $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(TOP_CONFIG) $(TOP_PARTITION_LEF) $(TOP_FLOW_DIR)/layer_rc.tcl
+$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/brezno_lpm.v $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(LPM_ROOT)/constraints/brezno_lpm.layout.sdc $(TOP_CONFIG) $(TOP_PARTITION_LEF) $(TOP_FLOW_DIR)/layer_rc.tcl
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH)/brezno_lpm.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(LPM_ROOT)/constraints/brezno_lpm.layout.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(addprefix $(TOP_FLOW_DIR)/,die.tcl strip.tcl partitions.tcl regions.tcl channels.tcl pdn.tcl post_pdn.tcl pins.tcl bumps.tcl clock_muxes.tcl) $(addprefix $(LPM_ROOT)/flow/,scan_swap.tcl scan_common.tcl)
@@ -127,7 +127,7 @@ $(TOP_BUILD)/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb
 # timing of the placed top at the slow corner, and the router's use of the crossbar band
 $(TOP_REPORTS)/place_timing.txt: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW_DIR)/report_timing.tcl $(TOP_FLOW_DIR)/layer_rc.tcl
 	@mkdir -p $(TOP_REPORTS)
-	LAYOUT_ODB=$< TOP_SDC=$(LPM_ROOT)/constraints/brezno_lpm.func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_LAYER_RC=$(TOP_FLOW_DIR)/layer_rc.tcl \
+	LAYOUT_ODB=$< TOP_SDC=$(LPM_ROOT)/constraints/brezno_lpm.layout.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_LAYER_RC=$(TOP_FLOW_DIR)/layer_rc.tcl \
 	  TOP_LIBS="$(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)" \
 	  $(PNR_EXE) -no_splash -exit -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/report_timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -v '^read\|generated-by' $@.log > $@

@@ -293,7 +293,7 @@ Transmit path
 Stream columns
 ~~~~~~~~~~~~~~
 
-Each stream has a queue of four flits and a lookup stage of one. ``sw_tx_ready`` is high in a cycle when the queue holds fewer than four flits at the start of that cycle and the top's core domain is out of reset. The head of the queue enters the lookup stage when that is free: its payload stays in the stream's column, and its flow number and kind go to the lookup stage at the band centre, which reads the flow table entry of the flow (home port and current port). The lookup stage takes its copy of the entry with every write to that entry decided in the cycle of the table read, move writes and home writes alike, whether or not the write has reached the table, and keeps the copy up to date with every later write while the flit waits.
+Each stream has a queue of four flits and a lookup stage of one. ``sw_tx_ready`` is high in a cycle when the queue holds fewer than four flits at the start of that cycle and the top's core domain is out of reset. The head of the queue enters the lookup stage when that is free: its payload stays in the stream's column, and its flow number and kind go to the lookup stage at the band centre, which reads the flow table entry of the flow (home port and current port). The lookup stage takes its copy of the entry with every write to that entry decided in the cycle of the table read, move writes and home writes alike, whether or not the write has reached the table, and keeps the copy up to date with every later write while the flit waits. A write decided in the cycle in which the held flit is granted applies after that grant, so the flit is granted by the entry as it stood before the write.
 
 Destination
 ~~~~~~~~~~~

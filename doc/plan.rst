@@ -177,7 +177,7 @@ Steering
 
 Each flow table entry holds the flow's home port, written by configuration, and its current port, written by steering. A configuration write changes only the home port, and the current port follows by the rules below. A flow moves off its current port only when all lanes of that port are asleep, all 512 of its credits are back and no other stream's lookup stage holds a flit bound for that port. The flit then goes to the next awake port in ascending order, and the entry's current port is rewritten in the same cycle, with the lookups taking the cycle's move and home writes into the reads of that cycle. If no port is awake, the flit goes to the current port and wakes it.
 
-A steered flow moves back to its home port as soon as the home port is awake. Its next flit waits at lookup until the flits granted to its current port have left it, and the home port is kept awake meanwhile, so that a flow granted faster than its carrier drains still goes home. Whether they have left is kept per ordered pair of home port H and carrier port C, not per flow, so that the table's entries are written only when a flow's current port changes. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits it has returned. Each pair has a 10-bit mark, which follows C's grant count (after the cycle's grants) while the lookups see H not awake and freezes at the end of the first cycle in which they see it awake, and a drain flag, which sets when C's returned count less the mark, modulo 1024 and read as a signed number, is zero or more, or when C has all 512 credits back, and clears when H is seen not awake. A configuration write that changes a flow's home to H while the flow sits on C re-takes the mark of (H, C) and clears its flag, since that flow's flits reached C while H was not its home. The exact rule, its bound under repeated home writes and its cases are in the interface specification ("Drain marks").
+A steered flow moves back to its home port as soon as the home port is awake. Its next flit waits at lookup until the flits granted to its current port have left it, and the home port is kept awake meanwhile, so that a flow granted faster than its carrier drains still goes home. Whether they have left is kept per ordered pair of home port H and carrier port C, not per flow, so that the table's entries are written only when a flow's current port changes. Each port has a 10-bit count of flits granted to it and a 10-bit count of credits it has returned. Each pair has a 10-bit mark, which follows C's grant count (after the cycle's grants) while the lookups see H not awake and freezes at the end of the first cycle in which they see it awake, and a drain flag, which sets when C's returned count less the mark, modulo 1024 and read as a signed number, is zero or more, or when C has all 512 credits back, and clears whenever the mark takes a new value, so also while H is seen not awake. A configuration write that changes a flow's home to H while the flow sits on C re-takes the mark of (H, C) and clears its flag, since that flow's flits reached C while H was not its home. The exact rule, its bound under repeated home writes and its cases are in the interface specification ("Drain marks").
 
 The mark freezes by cycles, not by grants: a flit that was looked up before H woke and waits for a credit at C may never be granted, and a mark that kept following C's grants until such grants ended would never let the flag set. Ten bits are enough because the credits allow at most 512 of a port's flits to be outstanding: at the freeze the returned count less the mark lies between -512 and 0, and since the flag is evaluated in every cycle and the returned count moves by one at most a cycle, the flag sets at the first cycle the difference reaches zero and cannot be passed by a wrap.
 

@@ -11,3 +11,4 @@ include checks/results.mk
 include model/model.mk
 include ci.mk
 include signoff.mk
+include handoff.mk

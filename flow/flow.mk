@@ -100,6 +100,13 @@ $(LPM_PORT_FINAL)/lpm_port.gds: $(LPM_PORT_RESULTS)/6_final.gds
 	@mkdir -p $(LPM_PORT_FINAL)
 	cp $< $@
 
+# characterization route with M1 open to signals, which serves the fit of M1's resistance and
+# capacitance alone; the partition itself routes signals from M2
+LPM_PORT_M1_RESULTS := $(LPM_BUILD)/lpm_port/orfs/results/asap7/lpm_port/m1
+.PHONY: lpm_port-m1-characterization
+lpm_port-m1-characterization:
+	$(MAKE) --no-print-directory LPM_PORT_VARIANT=m1 MIN_ROUTING_LAYER=M1 $(LPM_PORT_M1_RESULTS)/5_route.def
+
 .PHONY: lpm_port-synth lpm_port-floorplan lpm_port-stitch lpm_port-global-place lpm_port-place
 .PHONY: lpm_port-cts lpm_port-global-route lpm_port-route lpm_port-final
 lpm_port-synth: $(LPM_PORT_SYNTH)/lpm_port.v $(LPM_PORT_SYNTH)/counts.txt

@@ -123,6 +123,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 3
      - 0
      - 4,775
+   * - lpm_port_r13_layer_rc_refit
+     - partition
+     - sign-off of slack, limits and parasitics
+     - +23
+     - 0
+     - +1.9
+     - 5
+     - not run
+     - 4,800
    * - brezno_lpm_r01_guides
      - top
      - detailed placement

@@ -169,7 +169,7 @@ on the final layout:
      - +23.2 ps
    * - hold, worst
      - +5.6 ps (shift, FF)
-     - +1.9 ps
+     - +1.9 ps (shift, SS, ``u_crc_gen.flit[104]``), +2.3 ps at ``lane_pd_req[1]`` (shift, FF)
    * - core clock insertion (func, SS)
      - 279 ps
      - 325 ps, skew 34.6 ps

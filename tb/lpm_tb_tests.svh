@@ -233,6 +233,18 @@ task automatic run_contention();
   end
 endtask
 
+// configuration flits are granted one a cycle over all streams
+task automatic quiet_streams(int limit);
+  int waited;
+  waited = 0;
+  while (waited < limit && (stream_queue[0].items.size() + stream_queue[1].items.size() + stream_queue[2].items.size()
+      + stream_queue[3].items.size() + stream_queue[4].items.size() + stream_queue[5].items.size() != 0)) begin
+    cycles(1);
+    waited++;
+  end
+  cycles(40);
+endtask
+
 function automatic flit_t push_data(int stream, int flow);
   flit_t flit;
   flit = scoreboard.new_data_flit(stream, flow);
@@ -257,8 +269,13 @@ task automatic run_steering();
   bit all_back;
   int away;
   int first_logged [PORTS];
-  flit_t pair_first;
-  flit_t pair_second;
+  int pair_port [3];
+  int pair_streams;
+  longint woke_cycle [PORTS];
+  int drain_index [PORTS];
+  realtime home_first [PORTS];
+  int seen [PORTS];
+  realtime deadline;
 
   for (int port = 1; port < PORTS; port++) begin
     enable_power(port, 48, 32, 256);
@@ -293,14 +310,38 @@ task automatic run_steering();
     end
   end
 
-  // two streams look up flows of sleeping port 3 in one cycle: each sees the other's lookup,
-  // so neither steers, and both flits go to port 3 and wake it
-  pair_first = push_data(1, 3 + PORTS * 20);
-  pair_second = push_data(2, 3 + PORTS * 21);
-  scoreboard_must(pair_first, 3);
-  scoreboard_must(pair_second, 3);
-  cycles(300);
-  wait_state(3, STATE_ASLEEP, 1500, "port 3 asleep again");
+  // two streams look up flows of one sleeping port in one cycle: each sees the other's
+  // lookup, so neither steers, and both flits go to that port and wake it. Each wave puts a
+  // pair of streams on each of two or three ports, until every stream has met every port
+  for (int port = 1; port < PORTS; port++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_port_register(port, port, int'(REG_BREAK_EVEN0) + lane, 32'd8);
+      write_port_register(port, port, int'(REG_THRESHOLD0) + lane, 32'd12);
+    end
+  end
+  quiet_streams(200);
+  for (int wave = 0; wave < 6; wave++) begin
+    for (int member = 0; member < 3 - wave % 2; member++) begin
+      pair_port[member] = (wave % 2 == 0) ? 1 + member : 4 + member;
+      wait_state(pair_port[member], STATE_ASLEEP, 1500, "port asleep before a pair of lookups");
+    end
+    for (int member = 0; member < 3 - wave % 2; member++) begin
+      pair_streams = 2 * ((member + wave / 2) % 3);
+      for (int stream = pair_streams; stream < pair_streams + 2; stream++) begin
+        scoreboard_must(push_data(stream, pair_port[member] + PORTS * (20 + stream)), pair_port[member]);
+      end
+    end
+    cycles(60);
+  end
+  for (int port = 1; port < PORTS; port++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_port_register(port, port, int'(REG_BREAK_EVEN0) + lane, 32'd32);
+      write_port_register(port, port, int'(REG_THRESHOLD0) + lane, 32'd48);
+    end
+  end
+  for (int port = 1; port < PORTS; port++) begin
+    wait_state(port, STATE_ASLEEP, 1500, "asleep before full load");
+  end
 
   // full load: port 0 passes the steering watermark, wakes the home ports, flows return
   steer_watermark = STEERING_WATERMARK;
@@ -316,11 +357,31 @@ task automatic run_steering();
   recovered_at = -1;
   window = 250;
   elapsed = 0;
+  for (int port = 0; port < PORTS; port++) begin
+    woke_cycle[port] = -1;
+    home_first[port] = -1.0;
+    seen[port] = arrival_log[port].items.size();
+  end
   while (recovered_at < 0 && elapsed < recovery_limit) begin
     for (int port = 0; port < PORTS; port++) begin
       counts[port] = arrival_log[port].items.size();
     end
-    cycles(window);
+
+    // each home's flows wait on port 0 from its wake for what port 0 then held
+    for (int step = 0; step < window; step++) begin
+      cycles(1);
+      for (int port = 1; port < PORTS; port++) begin
+        if (woke_cycle[port] < 0 && state_of(port) === STATE_AWAKE) begin
+          woke_cycle[port] = core_cycle;
+          drain_index[port] = arrival_log[0].items.size() + scoreboard.held_for(0);
+        end
+        for (; seen[port] < arrival_log[port].items.size(); seen[port]++) begin
+          if (home_first[port] < 0 && scoreboard.records[arrival_log[port].items[seen[port]]].stream == port) begin
+            home_first[port] = $realtime;
+          end
+        end
+      end
+    end
     elapsed += window;
     recovered_at = elapsed;
     for (int port = 0; port < PORTS; port++) begin
@@ -338,6 +399,20 @@ task automatic run_steering();
     end
   end else begin
     note($sformatf("every port carries one flit per cycle again %0d cycles after full load began", recovered_at));
+  end
+
+  // the return bound for the pairs of each home and port 0
+  for (int port = 1; port < PORTS; port++) begin
+    if (home_first[port] < 0 || woke_cycle[port] < 0) begin
+      fail($sformatf("stream %0d: no flit home within %0d cycles of full load", port, elapsed));
+    end else if (arrival_log[0].items.size() >= drain_index[port]) begin
+      deadline = scoreboard.records[arrival_log[0].items[drain_index[port]-1]].arrived_time
+          + RETURN_DELAY * core_period_ns;
+      if (home_first[port] > deadline) begin
+        fail($sformatf("stream %0d reached its home port %0.1f ns after port 0 sent what it held at the home's wake, more than %0d cycles",
+            port, home_first[port] - deadline + RETURN_DELAY * core_period_ns, RETURN_DELAY));
+      end
+    end
   end
 
   // flows home: after a settling window, every flit leaves on its home port
@@ -1711,22 +1786,27 @@ task automatic steering_return(int home, int carrier);
   int window;
   realtime carrier_last;
   realtime home_first;
+  int flow;
+  int carrier_flow;
 
+  // flows with most bits of their number set, so that a move written to the wrong entry shows
+  flow = home + PORTS * 42;
+  carrier_flow = carrier + PORTS * 41;
   enable_power(home, 40, 24, 200);
   peers[home].break_even = '{8, 8, 8, 8};
   push_flit(stream_queue[carrier], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'(RETURN_WATERMARK)));
   wait_state(home, STATE_ASLEEP, 1500, "idle home port");
   wait_state(carrier, STATE_AWAKE, 300, "awake carrier port");
   clear_numbers(stream_flows[home]);
-  push_number(stream_flows[home], home);
+  push_number(stream_flows[home], flow);
   clear_numbers(stream_flows[carrier]);
-  push_number(stream_flows[carrier], carrier);
+  push_number(stream_flows[carrier], carrier_flow);
   stream_rate[home] = 100;
   stream_rate[carrier] = 100;
   cycles(100);
-  if (scoreboard.current_port[home] != carrier) begin
-    fail($sformatf("flow %0d went to port %0d while port %0d slept, the first awake port after it is %0d", home,
-        scoreboard.current_port[home], home, carrier));
+  if (scoreboard.current_port[flow] != carrier) begin
+    fail($sformatf("flow %0d went to port %0d while port %0d slept, the first awake port after it is %0d", flow,
+        scoreboard.current_port[flow], home, carrier));
   end
 
   // the carrier fills past the watermark, the home wakes and the flow returns, as soon as its
@@ -1744,12 +1824,12 @@ task automatic steering_return(int home, int carrier);
     for (int step = 0; step < window; step++) begin
       cycles(1);
       for (; seen[1] < arrival_log[carrier].items.size(); seen[1]++) begin
-        if (home_first < 0 && scoreboard.records[arrival_log[carrier].items[seen[1]]].flow == home) begin
+        if (home_first < 0 && scoreboard.records[arrival_log[carrier].items[seen[1]]].flow == flow) begin
           carrier_last = $realtime;
         end
       end
       for (; seen[0] < arrival_log[home].items.size(); seen[0]++) begin
-        if (home_first < 0 && scoreboard.records[arrival_log[home].items[seen[0]]].flow == home) begin
+        if (home_first < 0 && scoreboard.records[arrival_log[home].items[seen[0]]].flow == flow) begin
           home_first = $realtime;
         end
       end
@@ -1769,24 +1849,24 @@ task automatic steering_return(int home, int carrier);
         recovered_at));
   end
   if (home_first < 0) begin
-    fail($sformatf("flow %0d never reached its home port %0d", home, home));
+    fail($sformatf("flow %0d never reached its home port %0d", flow, home));
   end else if (home_first - carrier_last > RETURN_DELAY * core_period_ns) begin
-    fail($sformatf("flow %0d reached port %0d %0.1f ns after its last flit reached port %0d, more than %0d cycles", home,
+    fail($sformatf("flow %0d reached port %0d %0.1f ns after its last flit reached port %0d, more than %0d cycles", flow,
         home, home_first - carrier_last, carrier, RETURN_DELAY));
   end else begin
-    note($sformatf("flow %0d reached port %0d %0.1f ns after its last flit on port %0d", home, home,
+    note($sformatf("flow %0d reached port %0d %0.1f ns after its last flit on port %0d", flow, home,
         home_first - carrier_last, carrier));
   end
   counts[1] = arrival_log[carrier].items.size();
   cycles(200);
   away = 0;
   for (int index = counts[1]; index < arrival_log[carrier].items.size(); index++) begin
-    if (scoreboard.records[arrival_log[carrier].items[index]].flow == home) begin
+    if (scoreboard.records[arrival_log[carrier].items[index]].flow == flow) begin
       away++;
     end
   end
   if (away != 0) begin
-    fail($sformatf("%0d flits of flow %0d still left on port %0d with port %0d awake", away, home, carrier, home));
+    fail($sformatf("%0d flits of flow %0d still left on port %0d with port %0d awake", away, flow, carrier, home));
   end
   stream_rate[home] = 0;
   stream_rate[carrier] = 0;
@@ -2067,10 +2147,13 @@ task automatic run_grant_cycle_write();
   end
 endtask
 
-// flow 3 is steered to port 4, whose lanes then stay down with every credit taken, and its
-// home wakes while its next flit waits there for a credit. The flow must go home once port 4
-// has sent the 512 flits granted before the wake, although port 4 is granted again meanwhile
+// flows of home 3 are steered to port 4, whose lanes then stay down with every credit taken,
+// and their home wakes while their next flits wait there for a credit. The flows must go home
+// once port 4 has sent the 512 flits granted before the wake, although port 4 is granted
+// again meanwhile. Their numbers have most bits set, so that a move written to a wrong entry
+// shows as a flit that leaves for port 5
 localparam int CREDIT_WAKE_EARLY = 16;
+localparam int CREDIT_WAKE_FLOWS [4] = '{63, 255, 111, 219};
 
 task automatic run_credit_wait_wake();
   int base;
@@ -2079,44 +2162,52 @@ task automatic run_credit_wait_wake();
   int waited;
   int carried;
   int away;
+  int returned;
+  int flow;
   realtime drained_at;
   realtime early_at;
   realtime woke_at;
-  realtime home_first;
+  realtime home_first [4];
   realtime carrier_last;
 
-  push_flit(stream_queue[0], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'd1023));
+  push_flit(stream_queue[4], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'd1023));
   enable_power(3, 40, 24, 200);
   peers[3].break_even = '{8, 8, 8, 8};
   wait_state(3, STATE_ASLEEP, 1500, "idle home port");
   wait_state(4, STATE_AWAKE, 100, "awake carrier");
-  for (int index = 0; index < 4; index++) begin
-    void'(push_data(3, 3));
+  // one stream at a time, since lookups of one sleeping port in one cycle keep each other there
+  for (int stream = 0; stream < 4; stream++) begin
+    for (int index = 0; index < 4; index++) begin
+      void'(push_data(stream, CREDIT_WAKE_FLOWS[stream]));
+    end
+    cycles(20);
   end
-  cycles(60);
-  if (scoreboard.current_port[3] != 4) begin
-    fail($sformatf("flow 3 went to port %0d while port 3 slept, the first awake port after it is 4",
-        scoreboard.current_port[3]));
+  cycles(40);
+  foreach (CREDIT_WAKE_FLOWS[stream]) begin
+    if (scoreboard.current_port[CREDIT_WAKE_FLOWS[stream]] != 4) begin
+      fail($sformatf("flow %0d went to port %0d while port 3 slept, the first awake port after it is 4",
+          CREDIT_WAKE_FLOWS[stream], scoreboard.current_port[CREDIT_WAKE_FLOWS[stream]]));
+    end
   end
 
-  // port 4 loses its lanes, and flow 3 and port 4's own flows take every credit
+  // port 4 loses its lanes, and the steered flows and port 4's own take every credit
   phy_reset_idle(4, 4'hf);
   wait_state(4, STATE_WAKING, 80, "relock that does not finish");
-  for (int stream = 3; stream < PORTS; stream++) begin
+  for (int stream = 0; stream < PORTS; stream++) begin
     clear_numbers(stream_flows[stream]);
     for (int index = 0; index < 3; index++) begin
-      push_number(stream_flows[stream], (stream == 3) ? 3 : 4 + PORTS * (10 + 3 * stream + index));
+      push_number(stream_flows[stream], (stream < 4) ? CREDIT_WAKE_FLOWS[stream] : 4 + PORTS * (10 + 3 * stream + index));
     end
     stream_rate[stream] = 100;
   end
   cycles(HOLD_FLITS + 100);
   held = scoreboard.held_for(4);
-  if (held != HOLD_FLITS + 3 * 5) begin
-    fail($sformatf("port 4 takes %0d flits with its lanes down, credits and three full queues give %0d", held,
-        HOLD_FLITS + 3 * 5));
+  if (held != HOLD_FLITS + PORTS * 5) begin
+    fail($sformatf("port 4 takes %0d flits with its lanes down, credits and six full queues give %0d", held,
+        HOLD_FLITS + PORTS * 5));
   end
 
-  // the home wakes while the flow's flit waits for a credit at port 4
+  // the home wakes while the flows' flits wait for a credit at port 4
   base = arrival_log[4].items.size();
   seen[0] = arrival_log[3].items.size();
   seen[1] = base;
@@ -2127,18 +2218,21 @@ task automatic run_credit_wait_wake();
   woke_at = $realtime;
   cycles(150);
   if (arrival_log[3].items.size() != seen[0]) begin
-    fail("flow 3 went home while port 4 still held every flit granted before its home woke");
+    fail("a flow of home 3 went home while port 4 still held every flit granted before its home woke");
   end
   if (state_of(3) !== STATE_AWAKE) begin
-    fail("port 3 did not stay awake while a flit of flow 3 waited to go home");
+    fail("port 3 did not stay awake while flits of flows of home 3 waited to go home");
   end
 
   // port 4 relocks, and its own flows are granted for a while after the wake
   lane_stuck[4] = 4'h0;
-  home_first = -1.0;
+  foreach (home_first[index]) begin
+    home_first[index] = -1.0;
+  end
   carrier_last = -1.0;
+  returned = 0;
   waited = 0;
-  while (home_first < 0 && waited < 3 * HOLD_FLITS) begin
+  while (returned < 4 && waited < 3 * HOLD_FLITS) begin
     cycles(1);
     waited++;
     if (waited == 150) begin
@@ -2146,40 +2240,45 @@ task automatic run_credit_wait_wake();
       stream_rate[5] = 0;
     end
     for (; seen[1] < arrival_log[4].items.size(); seen[1]++) begin
-      if (scoreboard.records[arrival_log[4].items[seen[1]]].flow == 3) begin
+      if (scoreboard.records[arrival_log[4].items[seen[1]]].stream < 4) begin
         carrier_last = $realtime;
       end
     end
     for (; seen[0] < arrival_log[3].items.size(); seen[0]++) begin
-      if (home_first < 0 && scoreboard.records[arrival_log[3].items[seen[0]]].flow == 3) begin
-        home_first = $realtime;
+      flow = scoreboard.records[arrival_log[3].items[seen[0]]].flow;
+      foreach (CREDIT_WAKE_FLOWS[index]) begin
+        if (flow == CREDIT_WAKE_FLOWS[index] && home_first[index] < 0) begin
+          home_first[index] = $realtime;
+          returned++;
+        end
       end
     end
   end
-  if (home_first < 0) begin
-    fail($sformatf("flow 3 not home %0d cycles after port 4 relocked; port 4 sent %0d flits meanwhile", waited,
-        arrival_log[4].items.size() - base));
-  end else if (arrival_log[4].items.size() < base + HOLD_FLITS - CREDIT_WAKE_EARLY) begin
-    fail($sformatf("flow 3 went home after port 4 had sent %0d of the %0d flits granted before its home woke",
-        arrival_log[4].items.size() - base, HOLD_FLITS));
-  end else begin
-    while (arrival_log[4].items.size() < base + HOLD_FLITS) begin
-      cycles(1);
-    end
+  if (returned < 4 || arrival_log[4].items.size() < base + HOLD_FLITS - CREDIT_WAKE_EARLY) begin
+    fail($sformatf("%0d of 4 flows of home 3 home %0d cycles after port 4 relocked, with %0d of the %0d flits granted before the wake sent",
+        returned, waited, arrival_log[4].items.size() - base, HOLD_FLITS));
+  end
+  while (arrival_log[4].items.size() < base + HOLD_FLITS && waited < 3 * HOLD_FLITS) begin
+    cycles(1);
+    waited++;
+  end
+  if (returned == 4 && arrival_log[4].items.size() >= base + HOLD_FLITS) begin
     drained_at = scoreboard.records[arrival_log[4].items[base+HOLD_FLITS-1]].arrived_time;
     early_at = scoreboard.records[arrival_log[4].items[base+HOLD_FLITS-1-CREDIT_WAKE_EARLY]].arrived_time;
-    if (home_first > drained_at + RETURN_DELAY * core_period_ns) begin
-      fail($sformatf("flow 3 reached port 3 %0.1f ns after port 4 sent the last flit granted before the wake, more than %0d cycles",
-          home_first - drained_at, RETURN_DELAY));
-    end else if (home_first < early_at) begin
-      fail($sformatf("flow 3 reached port 3 before port 4 had sent %0d of the flits granted before the wake",
-          HOLD_FLITS - CREDIT_WAKE_EARLY));
+    foreach (home_first[index]) begin
+      if (home_first[index] > drained_at + RETURN_DELAY * core_period_ns) begin
+        fail($sformatf("flow %0d reached port 3 %0.1f ns after port 4 sent the last flit granted before the wake, more than %0d cycles",
+            CREDIT_WAKE_FLOWS[index], home_first[index] - drained_at, RETURN_DELAY));
+      end else if (home_first[index] < early_at) begin
+        fail($sformatf("flow %0d reached port 3 before port 4 had sent %0d of the flits granted before the wake",
+            CREDIT_WAKE_FLOWS[index], HOLD_FLITS - CREDIT_WAKE_EARLY));
+      end
     end
-    note($sformatf("flow 3 home %0.1f ns after its home woke, %0.1f ns after port 4 sent the flits granted before it and %0.1f ns after its own last flit there",
-        home_first - woke_at, home_first - drained_at, home_first - carrier_last));
+    note($sformatf("flows of home 3 home %0.1f ns after their home woke, %0.1f ns after port 4 sent the flits granted before it and %0.1f ns after their own last flit there",
+        home_first[0] - woke_at, home_first[0] - drained_at, home_first[0] - carrier_last));
   end
 
-  // stream goes on at home
+  // streams go on at home
   // port 3 may narrow at once, because the wake held its requests off past its threshold, and
   // one lane carries a quarter flit a cycle
   base = arrival_log[3].items.size();
@@ -2188,15 +2287,16 @@ task automatic run_credit_wait_wake();
   carried = arrival_log[3].items.size() - base;
   away = 0;
   for (int index = seen[1]; index < arrival_log[4].items.size(); index++) begin
-    if (scoreboard.records[arrival_log[4].items[index]].flow == 3) begin
+    if (scoreboard.records[arrival_log[4].items[index]].stream < 4) begin
       away++;
     end
   end
   if (carried < 40 || away != 0) begin
-    fail($sformatf("stream 3 carried %0d flits home in 200 cycles after the return, and %0d on port 4", carried, away));
+    fail($sformatf("streams 0 to 3 carried %0d flits home in 200 cycles after the return, and %0d on port 4", carried,
+        away));
   end
   quiet_all();
-  for (int stream = 3; stream < PORTS; stream++) begin
+  for (int stream = 0; stream < PORTS; stream++) begin
     clear_numbers(stream_flows[stream]);
   end
   power_off(3);

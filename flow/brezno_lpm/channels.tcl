@@ -1,5 +1,5 @@
-# the narrow channels beside the partitions keep no rows, but for the gap at the centre: the
-# legalizer would otherwise push cells from a full band edge a hundred microns down into them
+# the narrow channels beside the partitions keep no rows: the legalizer would otherwise push cells
+# from a full band edge a hundred microns down into them
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set partitions [lsort -dictionary [lmap inst [$block getInsts] \
@@ -10,9 +10,7 @@ set west [$core xMin]
 for {set port 0} {$port <= [llength $partitions]} {incr port} {
   set box [[$block findInst [lindex $partitions [expr {min($port, [llength $partitions] - 1)}]]] getBBox]
   set east [expr {$port < [llength $partitions] ? [$box xMin] : [$core xMax]}]
-  if {$port != 3} {
-    lappend channels [list $west [$box yMin] $east [$box yMax]]
-  }
+  lappend channels [list $west [$box yMin] $east [$box yMax]]
   set west [$box xMax]
 }
 

@@ -1,5 +1,4 @@
-# partitions in a row along the south edge, u_port0 at the west end, with the centre gap
-# between u_port2 and u_port3
+# partitions in a row along the south edge, u_port0 at the west end
 source $::env(TOP_FLOW_DIR)/strip.tcl
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
@@ -16,13 +15,10 @@ if {[llength $partitions] != 6} {
 }
 
 set die [$block getDieArea]
-lassign [partition_grid [[$block findInst [lindex $partitions 0]] getMaster]] x y pitch gap
+lassign [partition_grid [[$block findInst [lindex $partitions 0]] getMaster]] x y pitch
 set x [expr {[$die xMin] + $x}]
 set y [expr {[$die yMin] + $y}]
 foreach name $partitions {
-  if {$name eq [lindex $partitions 3]} {
-    set x [expr {$x + $gap}]
-  }
   place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
   set x [expr {$x + $pitch}]

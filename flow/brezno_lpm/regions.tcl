@@ -40,25 +40,31 @@ proc add_members {group prefixes} {
   }
 }
 
-# flow table, arbiter and configuration decoder fill the gap between the two middle partitions
-# and the band above it, as one box: the placer keeps a region of several boxes only to their
-# bounding box, which would reach over the partitions
+# arbiter, drain marks and configuration decoder stand at the band's centre, with the flow table's
+# halves on either side of them, so that only the lookups' addresses and the halves' results cross
+# the middle of the strip, not the table's read multiplexers
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_west [expr {[[[$block findInst [lindex $partitions 2]] getBBox] xMax] + $halo}]
-set centre_east [expr {[[[$block findInst [lindex $partitions 3]] getBBox] xMin] - $halo}]
-set gap_bottom [[[$block findInst [lindex $partitions 2]] getBBox] yMin]
-if {$centre_east - $centre_west < 40 * $dbu} {
-  error "the gap between the middle partitions is [expr {($centre_east - $centre_west) / $dbu}] um, too narrow for the centre units"
-}
-set group [make_group centre $centre_west $centre_east $gap_bottom $band_top]
-add_members $group {u_flow_table. u_arbiter. u_config_decoder.}
+set centre_half_width [expr {round($::env(TOP_CENTRE_UM) * $dbu / 2)}]
+set table_width [expr {round($::env(TOP_TABLE_HALF_UM) * $dbu)}]
+set centre_west [expr {$centre - $centre_half_width - $table_width}]
+set centre_east [expr {$centre + $centre_half_width + $table_width}]
+set group [make_group centre [expr {$centre - $centre_half_width}] [expr {$centre + $centre_half_width}] $band_bottom $band_top]
+add_members $group {u_arbiter. u_config_decoder.}
+lassign [split [string map {"[" "\\[" "]" "\\]"} $::env(TOP_TABLE_HALVES)]] west_half east_half
+set group [make_group table_west $centre_west [expr {$centre - $centre_half_width}] $band_bottom $band_top]
+add_members $group [list $west_half]
+set group [make_group table_east [expr {$centre + $centre_half_width}] $centre_east $band_bottom $band_top]
+add_members $group [list $east_half]
 
-# the crossbar's register stage on the broadcast buses, when the RTL has it, stands in the band at
-# the centre, halfway from every stream to its farthest destination
+# the crossbar's register stage on the broadcast buses, when the RTL has it, stands at the centre,
+# halfway from every stream to its farthest destination, each stream's on its own side of the
+# middle, so that its bus crosses the middle once
 set stage_cells [lmap inst [$block getInsts] {expr {[string first u_crossbar.g_bus_stage. [$inst getName]] == 0 ? $inst : [continue]}}]
 if {[llength $stage_cells] > 0} {
-  set group [make_group bus_stage $centre_west $centre_east $band_bottom $band_top]
-  add_members $group {u_crossbar.g_bus_stage.}
+  set group [make_group bus_stage_west $centre_west $centre $band_bottom $band_top]
+  add_members $group [lmap stream {0 1 2} {expr {"u_crossbar.g_bus_stage.g_stream\\\[$stream\\\]."}}]
+  set group [make_group bus_stage_east $centre $centre_east $band_bottom $band_top]
+  add_members $group [lmap stream {3 4 5} {expr {"u_crossbar.g_bus_stage.g_stream\\\[$stream\\\]."}}]
 }
 
 # columns run from channel centre to channel centre, the two middle ones up to the centre region

@@ -47,6 +47,5 @@ proc partition_grid {master} {
   }
   set x0 [expr {int(ceil($::env(STRIP_EDGE_UM) * $dbu / $x_step)) * $x_step}]
   set y0 [expr {int(ceil($::env(SOUTH_BAND_UM) * $dbu / $y_step)) * $y_step}]
-  set gap [expr {round($::env(CENTRE_GAP_UM) * $dbu / $pitch_step) * $pitch_step}]
-  return [list $x0 $y0 $pitch $gap]
+  return [list $x0 $y0 $pitch]
 }

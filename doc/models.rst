@@ -47,24 +47,51 @@ The model runs three times with different constants, because all features at onc
 Transmit pipeline
 -----------------
 
-One stream sends one flow, whose home port is port 0 until a configuration write moves it. The lookup stage holds the stream's head flit and reads the flow table entry (home port, current port, grant count) as written in the previous cycle. It applies the destination rule of *Interface*, requests the destination when it has a credit, and on a grant takes the credit, counts the grant, rewrites the entry and sends the steering wake when the destination is past ``STEER_WATERMARK``. Each partition then has the crossbar register (``host_tx_valid``), the CRC stage, the bypass condition, the hold buffer of two banks with alternating entries and its staging register, the merge stage with its priority (control, held, bypass), the transmit FIFO with its room check, and a transmitter that may take the head of the FIFO in any cycle while a lane is enabled. A flit leaving the FIFO returns its credit. The lane of each port goes through request, acknowledge, marker, sleep, wake and relock, and a flit at ``host_tx_valid`` before the marker is taken cancels the request.
+Each stream sends one flow, and each flow's entry holds its home port and its current port. The lookup stage holds the stream's head flit and reads the entry as written in the previous cycle and the ports' states as they stood at the end of the previous cycle, which is the lag of ``host_port_state`` in *Interface*. It applies the destination rule of *Interface*, requests the destination when that has a credit, and each port grants one stream per cycle, round robin. A grant takes the credit, adds one to the port's grant count, writes the current port when it changes and sends the steering wake when the destination is past ``STEER_WATERMARK``. A lookup that waits for a drain flag wakes the home port in that cycle, which holds off the home's idle timer.
 
-Two ports are the fewest for steering to move a flow away and back. Four credits per port, a hold buffer of four entries and a transmit FIFO of two are the smallest sizes at which a read and a write meet on one bank while the merge stage can take a held flit, so the staging register is used.
+Each port has a grant count and a returned count, and each ordered pair of home port H and carrier C has a mark and a drain flag, updated at the end of every cycle as in *Interface*, "Drain marks". The mark takes C's grant count after the cycle's grants while the lookups see H not awake and in the first cycle in which they see it awake, and then holds. The flag is cleared with every new mark and is otherwise set from the counts and credits as they stood in the cycle. A configuration write of a flow's home may come in any cycle, including one in which that flow is granted. It lands after the cycle's lookup, and when it changes the home to H while the flow's current port C differs, it re-takes the mark of (H, C) alone.
+
+Each partition then has the crossbar register (``host_tx_valid``), the CRC stage, the bypass condition, the hold buffer of two banks with alternating entries and its staging register, the merge stage with its priority (control, held, bypass), the transmit FIFO with its room check, and a transmitter that may take the head of the FIFO in any cycle while a lane is enabled. A flit leaving the FIFO returns its credit. The lane of each port goes through request, acknowledge, marker, sleep, wake and relock, and a flit at ``host_tx_valid`` before the marker is taken cancels the request.
+
+Two ports are the fewest for steering to move a flow away and back. The model runs twice with different constants. An early version with two flows at the first run's sizes had not finished after 28 minutes and 3.5 million states, so the run with two flows has smaller partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 14 20
+
+   * - run
+     - flows and sizes
+     - states
+     - time (two threads)
+   * - ``tx_pipeline``
+     - one flow; four credits per port, a hold buffer of four, a transmit FIFO of two, counts of 3 bits
+     - 769,152
+     - 141 s
+   * - ``tx_pipeline_flows``
+     - two flows on two streams; two credits, a hold buffer of two, a transmit FIFO of two, counts of 2 bits
+     - 3,988,353
+     - 1,533 s
+
+Four credits, a hold buffer of four and a transmit FIFO of two are the smallest sizes at which a read and a write meet on one bank while the merge stage can take a held flit, so the first run uses the staging register. The second run has both ports carrying flits at once, so that a pair's mark counts another flow's grants, a home write lands on a pair that another flow waits on, and a carrier goes on being granted to its own flow while a steered flow waits on it.
+
+The counts and marks span twice the credits, as 10 bits do for 512 credits. At a new mark the returned count less the mark lies between minus the credits and zero, and the smallest of these values still reads as negative only because the count has one bit more than the credits need. Only differences of counts are used, so after every cycle each port's counts and marks are shifted by its returned count, and a wrap is a modular difference like any other. Every sequence of absolute counts is therefore covered.
+
+Two reductions are exact. A pair that no flow uses is re-taken in the cycle in which a flow enters it, and a mark is not read while its flag is set, so both are cleared after each cycle. Ports and flows are symmetric (Rumur scalarsets). With two ports the first awake port after C is the other one, and round robin between two streams grants the stream that was not granted last.
 
 The checks are these.
 
-* Flits leave the transmit FIFOs in the order in which the stream sent them, with none lost or repeated, and never two in one cycle.
-* The flits in the system always equal those sent less those delivered, and each port's credits plus its flits equal four.
+* Within each flow, flits leave the transmit FIFOs in the order in which the stream sent them, with none lost or repeated, and never from two ports in one cycle. Every flit of a flow is at the flow's current port.
+* The flits in the system always equal those sent less those delivered, and each port's credits plus its flits equal its credits at reset.
 * The transmit FIFO is never written when full, the hold buffer never overflows, no write lands on a held entry and the staging register is never overrun.
 * A port that sleeps with a flit in its transmit path has a wake condition, or the flit is on its way into the hold buffer.
-* Progress: from every state, a state with no flit in the system can be reached.
-
-The run explores 456,064 states in 47 s.
+* Drain flag: the flag of (H, C) is never set while a flit of a flow whose home is H is at C. It is also never set before C has sent every flit that it held at the later of H's wake and the last home write into the pair, which the model counts without the mark.
+* Return home: a flow that waits on (H, C) while the lookups see H awake is granted at H within three cycles of C sending the last of those flits. Cycles in which H has no credit are not counted (see T1 below).
+* Progress: from every state, a state with no flit in the system can be reached, and no state is without a move. Because home writes are free events, this alone does not show that a steered flow goes home, which the previous check does.
 
 Running
 -------
 
-``make model`` at the top (or ``make -C model``) generates each verifier with Rumur into ``build/model/``, compiles it with ``cc -O2 -mcx16``, and runs it on four threads with a limit of five minutes. A missing ``rumur`` (Debian package ``rumur``), a violated property, a state with no move, a run past the limit or a log without Rumur's final verdict fails the target. The log of each run, with its trace, stays in ``build/model/``. The four runs take 4 min 30 s in all on the shared machine with ``THREADS=3``, of which 243 s is checking. The models are not run in CI.
+``make model`` at the top (or ``make -C model``) generates each verifier with Rumur into ``build/model/`` (``OUT``), compiles it with ``cc -O2 -mcx16``, and runs it on four threads (``THREADS``) with a limit of five minutes (``LIMIT``), or one hour for ``tx_pipeline_flows``. A missing ``rumur`` (Debian package ``rumur``), a violated property, a state with no move, a run past the limit or a log without Rumur's final verdict fails the target. The log of each run, with its trace, stays in the output folder. With ``THREADS=2`` the five runs took 34 min 32 s in all on the shared machine, of which 1,982 s was checking (``link_handshake`` 114 s, ``link_handshake_hints`` 15 s, ``link_handshake_data`` 179 s, ``tx_pipeline`` 141 s and ``tx_pipeline_flows`` 1,533 s, about half of each pipeline run being the progress check). The models are not run in CI.
 
 What was decided
 ----------------
@@ -81,7 +108,7 @@ What was decided
 #. A lane 0 request that a flit cancels ends the handshake at once, so the answer finds no handshake open.
 #. When a PHY reset takes every lane down, both ends end their handshakes in the same step, since the core domain sees ``lane_relock_done`` fall long before the relock completes.
 #. A core reset ends the end's handshake, releases every ``lane_pd_req`` and enables every usable lane again.
-#. Credits return, and the top sees a port's state, in the cycle in which a flit leaves or a lane changes, with no synchronizer delay. That is the earliest possible moment, which makes steering as eager as it can be.
+#. Credits and returned counts move in the cycle in which a flit leaves, with no synchronizer delay. That is the earliest possible moment, which makes steering and the drain flags as eager as they can be. The lookup stages see a port's state as it stood at the end of the previous cycle, and the marks follow the same view.
 #. A repeat of the acknowledged request is ignored while the responder has no usable lane other than the handshake's. In the model this changes nothing, because a control flit that finds no lane enabled is lost anyway, but the RTL would hold the answer in its transmit FIFO behind a waiting data flit (design review R15).
 
 What the models leave out
@@ -89,7 +116,7 @@ What the models leave out
 
 The handshake model has two lanes of four and three sequence numbers. A new request takes any number that is not on the link, which covers counting up by one and lets the numbers be symmetric. It therefore assumes that a flit stays on the link for fewer cycles than 256 requests take. The memory of the last acknowledged request is dropped once the peer can no longer repeat that request, and a fresh evaluation may refuse as well, so this only adds behaviour. A control flit is sent at once or lost, so there is no transmit FIFO in which an answer could wait behind a data flit, and the bench run ``last_lane_loss`` covers that case. There is no timing: a time-out may fire at any point, even before an answer could arrive. The wait of one time-out after a refusal, ``POWER_ENABLE`` (a clear bit acts like a held hint), the watermark (a hint stands for it) and the receiver's gathering of words are left out. Ownership is checked on the words instead. A PHY reset is taken as one step, and a hint arrives only while a handshake is open or a lane sleeps, which is where a hint does more than block a request. The link carries at most one data flit. No run combines resets with data, and the run with data on the lanes checks no progress.
 
-The pipeline model has one stream, so round robin and the condition on other streams' lookup stages are not exercised, and the stream's queue of four is merged into the lookup stage. The SRAM read takes no cycle. Each port has one lane, so width changes are not modelled. The peer's answers and the PHY are free events. Port reset, ``host_wake_hint``, the hold buffer watermark and configuration flits on the stream are left out, and a home port write may happen in any cycle.
+The pipeline model has two ports and gives each stream one flow, so two streams never hold flits of one flow. Round robin among more than two streams and the ascending search over six ports are not exercised. The stream's queue of four is merged into the lookup stage, which a stream may fill in any cycle in which it is free. The SRAM read takes no cycle. Each port has one lane, so width changes are not modelled. The peer's answers and the PHY are free events. Port reset with its flush, ``host_wake_hint`` from the core, the hold buffer watermark and configuration flits on the streams are left out. Home writes come from outside the streams, at most one a cycle, and a write that leaves a home as it was is not generated, because it changes nothing.
 
 Counterexamples
 ---------------
@@ -133,7 +160,81 @@ Each counterexample below was found by ``make model`` and fixed in *Interface* (
      - A repeat is acknowledged again only until the requester's marker has arrived, because a true repeat always arrives before it. After that it is refused.
      - ``corrupt``: after the port has committed to a sleep as responder, the peer sends a request with the acknowledged number. The port must refuse it.
 
-The pipeline model found no counterexample against *Interface*. To show that it can, two altered copies were run by hand. Returning the credit at the transmit FIFO write, and steering off a sleeping port whose credits are not all back, each put a flit out of order within about 10,000 states, which is design review row R3. Two further bench cases follow from the decisions above.
+The pipeline model found no counterexample against the earlier rule of *Interface*, in which each entry kept the flow's grant count. Brought to the drain marks, it found one, T1, which is a fault in *Interface*, "Drain marks", and is not yet fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 30 20
+
+   * - id
+     - trace
+     - fix
+     - bench case
+   * - T1
+     - Flows A and B start at home on port 0 with no flit anywhere. A home write moves B to port 1, and B goes home. In the cycle of B's first grant at port 1, a home write moves A to port 1 while A sits on port 0, which holds no flit. B's second flit takes port 1's last credit, and port 1's transmitter sends nothing. A's flag is set one cycle after the write, but port 1 has no credit, so A is still not granted in the third cycle after the write, against the bound on a return home (16,133 states, ``tx_pipeline_flows``).
+     - The bound holds only while H has a credit for the flit and grants it. Proposed wording for the bound in *Interface*: "... at most 512 flits, plus three ``core_clk`` cycles, not counting cycles in which H has no credit or grants another stream". The model's return check leaves out the cycles without a credit.
+     - ``steering_return``: a flow at home on H holds all of H's credits (flits sent to H while it relocks), and a home write moves a second flow, which sits on a carrier with no flit, home to H. The second flow's next flit must not go home before its flag is set, must be granted when H next grants its stream after returning a credit, and both flows keep their order.
+
+Each new check was seen to fail on an altered copy of the model, run by hand. States are those explored up to the error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 26 12
+
+   * - altered copy
+     - run
+     - first failure
+     - states
+   * - a home write re-takes no mark
+     - ``tx_pipeline``
+     - drain flag over a flit of the home's flows
+     - 39
+   * - the same, without that check
+     - ``tx_pipeline``
+     - drain flag set before the covered flits left
+     - 39
+   * - a home write re-takes the mark from the count before the cycle's grants
+     - ``tx_pipeline``
+     - drain flag over a flit of the home's flows
+     - 39
+   * - counts of 2 bits at four credits, as wide as the credits
+     - ``tx_pipeline``
+     - drain flag over a flit of the home's flows
+     - 578
+   * - rule 1 of *Interface* goes home without the flag
+     - ``tx_pipeline``
+     - a flow's flit away from its current port
+     - 77
+   * - the same, without that check
+     - ``tx_pipeline``
+     - flit out of order within its flow
+     - 807
+   * - the mark never freezes
+     - ``tx_pipeline``
+     - return home
+     - 105
+   * - the mark also follows grants to the carrier while H is seen awake
+     - ``tx_pipeline_flows``
+     - return home
+     - 1,311
+   * - the merge stage leaves a single held flit in the hold buffer
+     - ``tx_pipeline``
+     - progress
+     - 84,164
+   * - the credit returns at the transmit FIFO write
+     - ``tx_pipeline``
+     - drain flag over a flit of the home's flows
+     - 277
+   * - steering moves a flow off a sleeping port whose credits are not all back
+     - ``tx_pipeline``
+     - a flow's flit away from its current port
+     - 4,380
+   * - the same, without that check
+     - ``tx_pipeline``
+     - flit out of order within its flow
+     - 27,693
+
+The mark that follows grants passes ``tx_pipeline`` (all 769,152 states), because a stream whose flit waits has no other grant to make, which is why the second run has two streams. The last two copies are those of design review row R3. Two further bench cases follow from the decisions above.
 
 * ``last_lane``: a flit that reaches ``host_tx_valid`` in the cycle in which the merge stage takes the marker of lane 0 cancels the request, and the marker is not sent.
 * ``last_lane``: a flit that arrives after the marker of lane 0 waits behind it in the transmit FIFO, and leaves after the lane has slept and woken, or at once when the handshake gives up.
@@ -141,4 +242,4 @@ The pipeline model found no counterexample against *Interface*. To show that it 
 Other findings
 --------------
 
-In the pipeline model a read of the hold buffer is never served from the staging register. A staged entry is always at least two entries younger than the read pointer, and it is written in the next cycle because successive reads alternate between banks. The forwarding path that *Interface* describes is therefore unreachable with one read and one write per cycle and a one-cycle staging register.
+In the pipeline model a read of the hold buffer is never served from the staging register, which a copy of ``tx_pipeline`` that fails on such a read confirmed again over all 769,152 states. A staged entry is always at least two entries younger than the read pointer, and it is written in the next cycle because successive reads alternate between banks. The forwarding path that *Interface* describes is therefore unreachable with one read and one write per cycle and a one-cycle staging register.

@@ -2,7 +2,7 @@
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OUT := $(ROOT)/build/model
-MODELS := link_handshake link_handshake_hints link_handshake_data tx_pipeline
+MODELS := link_handshake link_handshake_hints link_handshake_data tx_pipeline tx_pipeline_flows
 
 RUMUR ?= rumur
 CC ?= cc
@@ -34,6 +34,12 @@ $(OUT)/link_handshake_data.m: link_handshake.m
 	    -e 's/^  DATA_ARRIVES: false;/  DATA_ARRIVES: true;/' \
 	    -e 's/^  PROGRESS: true;/  PROGRESS: false;/' $< > $@
 
+$(OUT)/tx_pipeline_flows.m: tx_pipeline.m
+	@mkdir -p $(OUT)
+	sed -e 's/^  FLOWS: 1;/  FLOWS: 2;/' -e 's/^  CREDITS: 4;/  CREDITS: 2;/' \
+	    -e 's/^  HOLD: 4;/  HOLD: 2;/' -e 's/^  COUNT: 8;/  COUNT: 4;/' \
+	    -e 's/^  IDS: 16;/  IDS: 8;/' $< > $@
+
 $(OUT)/%.c: $(OUT)/%.m | check-tools
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
@@ -43,6 +49,8 @@ $(OUT)/%.c: %.m | check-tools
 
 $(OUT)/%: $(OUT)/%.c
 	$(CC) $(CFLAGS_MODEL) -o $@ $< -lpthread
+
+tx_pipeline_flows: LIMIT = 3600
 
 # a time-out, a violated property or a deadlock fails the run, and the log keeps the trace
 $(MODELS): %: $(OUT)/%

@@ -36,7 +36,7 @@ The timing views are written from the func constraints as the layout was timed w
 Outline and orientation
 -----------------------
 
-The outline of the top follows from the partition's height and the partition pitch, as the plan derives it ("Outline at RTL freeze"). The rows of this table change with every layout of the top.
+The outline of the top follows from the partition's height and the partition pitch, as *Plan*, "Outline at RTL freeze", derives it. The rows of this table change with every layout of the top.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ Setup margins of placement, clock tree and global route
 
 Each stage's repair aims at a setup margin, so that the slack that the later stages lose is already in hand. ``checks/stage_slack.tcl`` times the routed design's 200 worst setup endpoints in func at the slow corner with the extracted parasitics, then times the same endpoints in the databases of placement (``3_place.odb``, ideal clocks), the tree (``4_cts.odb``) and global route (``5_1_grt.odb``), each with the flow's wire resistance and capacitance and the estimate of that stage. The loss of a stage is its slack less the routed slack, endpoint by endpoint. The table gives the margin that the flow sets for the stage, the loss at the worst slack of each, and the mean and worst loss over the 200 endpoints with the number beyond the margin. The last column is the margin that would have covered every one of the 200. The loss at each endpoint is listed in ``doc/results/stage_endpoints.tsv``.
 
-Placement is timed before the clock tree and before hold repair. In runs lpm_port_r12 and brezno_lpm_r16 nearly all of the 200 endpoints lost more than the placement margin of 40 ps, which the plan sets for the clock derate that paths across a partition edge see once the tree is built, although the loss at the worst slack stayed within it. A negative loss is slack gained after the stage.
+Placement is timed before the clock tree and before hold repair. In runs lpm_port_r12 and brezno_lpm_r16 nearly all of the 200 endpoints lost more than the placement margin of 40 ps, which *Plan*, "Timing budgets", sets for the clock derate that paths across a partition edge see once the tree is built, although the loss at the worst slack stayed within it. A negative loss is slack gained after the stage.
 
 .. include:: results/stage_margins.rst
 

@@ -60,7 +60,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, and early sign-off of both levels. It prints a line `N passed, N failed`, and took 40 minutes (9 passed, 0 failed) from a fresh clone with an empty HOME at commit 0ef8265.
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Run one step after another, it took 40 minutes (9 passed, 0 failed) from a fresh clone with an empty HOME at commit 0ef8265. The steps now run in five lanes side by side within 14 threads (ci.mk). Alone on four threads in a fresh clone, the top's bench and mutants took 1,004 s, the top's early run 646 s, the partition's layout chain with its early run and scan shift 623 s, the partition's bench and mutants 504 s, and coverage 716 s on two threads. The lanes' run from a fresh clone has not been timed yet.
 
 | command | result |
 |---|---|
@@ -71,6 +71,10 @@ The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock
 | `make lpm_port-figures brezno_lpm-figures` | the project's own layout and timing checks of each routed level |
 | `make figure-cases` | each own layout and timing check on its bad cases in tests/cases (10 of 10 refused at commit 0ef8265, on brezno_lpm_r16 and lpm_port_r12) |
 | `make scan-shift reset-x coverage` | scan shift, the four-state reset run and coverage |
+| `make handoff` | each level's views for chip integration under build/handoff, with a manifest each ([doc/integration.rst](doc/integration.rst)); about 33 minutes, most of it three clock sessions of the top |
+| `make handoff-checks handoff-cases` | both abstracts read back into the router, the top's timing views against the port budgets at three corners, and their bad cases |
+| `make kit-copies kit-copies-cases` | no committed file holds the content of a kit file, and its bad cases |
+| `make result-tables` | the generated tables of [doc/results.rst](doc/results.rst) from the figures of both levels and the hand-off's budget check |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 
 The project needs the machine's sign-off command `signoff` (read `signoff help`), which is the project's sign-off: only its SIGNOFF PASS signs a level off. It also needs OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts. Synthesis, place and route, simulation and equivalence run on the team's tools, which [tools/README.rst](tools/README.rst) lists with their versions and the step that each runs. Coverage runs on Verilator, since the simulator writes no coverage points. build/ holds every result and is not committed.

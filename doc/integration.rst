@@ -196,6 +196,8 @@ The specification gives the die 410 ps outside the block on ``sw_*`` and 350 ps 
 
 .. include:: results/port_budgets.rst
 
+The hold side of the ``sw_*`` inputs is the tightest figure, about 2 ps at each corner in run brezno_lpm_r16, so a die register that launches into them earlier than the block's mean ``core_clk`` arrival takes that time straight off it.
+
 SRAM views
 ----------
 

@@ -39,26 +39,38 @@ def fresh(data, log):
         raise Stale(f"{data} is newer than {log}: a later run, such as a bad case, wrote it")
 
 
-def layer_rc(figures, level):
+def layer_rc(figures, level, extra=None):
     log = figures / level / "layer_rc.log"
     if not log.exists():
         raise Stale(f"missing {log}")
     values = {}
     lengths = {}
     missing = {}
-    for line in log.read_text().splitlines():
+    sources = {}
+    lines = [(line, "") for line in log.read_text().splitlines()]
+    # a characterization run fills the layers that the level's own layout leaves without a fit
+    if extra:
+        if not Path(extra).exists():
+            raise Stale(f"missing {extra}")
+        lines += [(line, "characterization") for line in Path(extra).read_text().splitlines()]
+    fitted = set(re.findall(rf"^layer_rc {level} (M\d) ", log.read_text(), re.M))
+    for line, source in lines:
+        layer_match = re.match(rf"layer_rc {level} (M\d) ", line)
+        if source and layer_match and layer_match.group(1) in fitted:
+            continue
         match = re.match(rf"layer_rc {level} (M\d) (resistance|capacitance) flow (\S+) fit (\S+) \S+, ratio \S+ over (\d+) um", line)
         if match:
             layer, key, flow, fit, length = match.groups()
             values[(layer, key)] = (float(flow), float(fit))
-            lengths[layer] = int(length)
+            lengths.setdefault(layer, int(length))
+            sources[layer] = source
         match = re.match(rf"FAIL: (M\d): (\S+) um of signal wire in {level}", line)
         if match:
             missing[match.group(1)] = float(match.group(2))
     rows = []
     for layer in LAYERS[level]:
         if (layer, "resistance") in values:
-            cells = [LEVELS[level], layer]
+            cells = [f"{LEVELS[level]}, {sources[layer]} route" if sources[layer] else LEVELS[level], layer]
             for key in ("resistance", "capacitance"):
                 flow, fit = values[(layer, key)]
                 cells += [f"{flow:g}", f"{fit:g}", f"{100 * (flow / fit - 1):+.1f}%"]
@@ -164,12 +176,14 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance", type=float, default=0.05)
+    parser.add_argument("--characterization", action="append", default=[], help="LEVEL=LOG, the layer_rc log of a characterization route")
     parser.add_argument("--budgets", help="the hand-off checks' folder, with a budgets_CORNER.log a corner")
     parser.add_argument("--budget-run", default="not named")
     args = parser.parse_args()
 
     figures = dict(entry.split("=", 1) for entry in args.figures)
     runs = dict(entry.split("=", 1) for entry in args.run)
+    characterizations = dict(entry.split("=", 1) for entry in args.characterization)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     sources = ", ".join(f"{LEVELS[level]} run {runs.get(level, 'not named')}" for level in LEVELS)
@@ -183,7 +197,7 @@ def main():
         worst_rows = []
         for level in LEVELS:
             folder = Path(figures[level])
-            rc_rows += layer_rc(folder, level)
+            rc_rows += layer_rc(folder, level, characterizations.get(level))
             rows, listed = stage_margins(folder, level)
             stage_rows += rows
             endpoints += listed

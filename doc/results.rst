@@ -8,7 +8,7 @@ Resistance and capacitance per layer
 
 The flow's wire resistance and capacitance per um are the platform's ``setRC.tcl`` as overridden by each level's ``layer_rc.tcl``. The fit comes from OpenRCX's extraction of the routed layout with the kit's ``rcx_patterns.rules`` (``checks/extract_parasitics.tcl``). ``checks/layer_rc.py`` reads the length of every routed signal net on each layer and its via count from the DEF, and the total resistance and capacitance of the same net from the extracted SPEF. A least-squares fit over all nets gives each layer's capacitance per um and, with one term per via cut, its resistance per um. Nets with a wider routing rule, such as the clock trunks, are left out. A layer needs 100 um of signal wire to be fitted. The difference is the flow's value over the fit, less one, and the check allows 5%.
 
-The partition is fitted on M1 to M6 and the top on M2 to M7. No signal wire of either level runs on M1, so the partition's M1 row stays empty until a fit for it is in the partition's ``layer_rc.log``, from which the generator takes it like any other layer.
+The partition is fitted on M1 to M6 and the top on M2 to M7. No signal wire of either level runs on M1, so the partition's M1 row stays empty until it is fitted on the partition's characterization route with M1 open to signals (``make lpm_port-m1-characterization``). The generator takes the layers that the level's own log leaves without a fit from that route's ``layer_rc.log``, named by ``RESULTS_M1_LAYER_RC``, and marks their rows.
 
 .. include:: results/layer_rc.rst
 

@@ -456,6 +456,22 @@ class lpm_tb_scoreboard;
     return count;
   endfunction
 
+  // the last flit of a stream accepted by a given cycle and not yet delivered
+  function longint latest_waiting(int stream, longint by_cycle);
+    longint latest;
+    longint latest_cycle;
+    latest = -1;
+    latest_cycle = -1;
+    foreach (records[id]) begin
+      if (!records[id].arrived && !records[id].lost && records[id].stream == stream
+          && records[id].accepted_cycle <= by_cycle && records[id].accepted_cycle > latest_cycle) begin
+        latest = id;
+        latest_cycle = records[id].accepted_cycle;
+      end
+    end
+    return latest;
+  endfunction
+
   function void final_check();
     rx_record_queue queue;
     int missing;

@@ -273,6 +273,8 @@ task automatic run_steering();
   int pair_streams;
   longint woke_cycle [PORTS];
   int drain_index [PORTS];
+  longint surely_granted [PORTS];
+  bit steered [FLOWS];
   realtime home_first [PORTS];
   int seen [PORTS];
   realtime deadline;
@@ -333,14 +335,29 @@ task automatic run_steering();
     end
     cycles(60);
   end
+
+  // port 0 the same, with port 1 awake after it
+  write_port_register(1, 1, int'(REG_CONTROL), 32'd0);
+  enable_power(0, 12, 8, 256);
+  peers[0].break_even = '{8, 8, 8, 8};
+  for (int pair = 0; pair < 3; pair++) begin
+    wait_state(0, STATE_ASLEEP, 1500, "port 0 asleep before a pair of lookups");
+    wait_state(1, STATE_AWAKE, 100, "port 1 awake beside it");
+    for (int stream = 2 * pair; stream < 2 * pair + 2; stream++) begin
+      scoreboard_must(push_data(stream, PORTS * (20 + stream)), 0);
+    end
+    cycles(60);
+  end
+  write_port_register(0, 0, int'(REG_CONTROL), 32'd0);
+  write_port_register(1, 1, int'(REG_CONTROL), 32'd1);
   for (int port = 1; port < PORTS; port++) begin
     for (int lane = 0; lane < LANES; lane++) begin
       write_port_register(port, port, int'(REG_BREAK_EVEN0) + lane, 32'd32);
       write_port_register(port, port, int'(REG_THRESHOLD0) + lane, 32'd48);
     end
   end
-  for (int port = 1; port < PORTS; port++) begin
-    wait_state(port, STATE_ASLEEP, 1500, "asleep before full load");
+  for (int port = 0; port < PORTS; port++) begin
+    wait_state(port, (port == 0) ? STATE_AWAKE : STATE_ASLEEP, 1500, "states before full load");
   end
 
   // full load: port 0 passes the steering watermark, wakes the home ports, flows return
@@ -362,6 +379,9 @@ task automatic run_steering();
     home_first[port] = -1.0;
     seen[port] = arrival_log[port].items.size();
   end
+  for (int flow = 0; flow < FLOWS; flow++) begin
+    steered[flow] = 1'b0;
+  end
   while (recovered_at < 0 && elapsed < recovery_limit) begin
     for (int port = 0; port < PORTS; port++) begin
       counts[port] = arrival_log[port].items.size();
@@ -374,9 +394,13 @@ task automatic run_steering();
         if (woke_cycle[port] < 0 && state_of(port) === STATE_AWAKE) begin
           woke_cycle[port] = core_cycle;
           drain_index[port] = arrival_log[0].items.size() + scoreboard.held_for(0);
+          surely_granted[port] = scoreboard.latest_waiting(0, core_cycle - 40);
+          for (int flow = port; flow < FLOWS; flow += PORTS) begin
+            steered[flow] = scoreboard.current_port[flow] == 0;
+          end
         end
         for (; seen[port] < arrival_log[port].items.size(); seen[port]++) begin
-          if (home_first[port] < 0 && scoreboard.records[arrival_log[port].items[seen[port]]].stream == port) begin
+          if (home_first[port] < 0 && steered[scoreboard.records[arrival_log[port].items[seen[port]]].flow]) begin
             home_first[port] = $realtime;
           end
         end
@@ -404,14 +428,28 @@ task automatic run_steering();
   // the return bound for the pairs of each home and port 0
   for (int port = 1; port < PORTS; port++) begin
     if (home_first[port] < 0 || woke_cycle[port] < 0) begin
-      fail($sformatf("stream %0d: no flit home within %0d cycles of full load", port, elapsed));
+      fail($sformatf("no steered flow of home %0d back within %0d cycles of full load", port, elapsed));
     end else if (arrival_log[0].items.size() >= drain_index[port]) begin
       deadline = scoreboard.records[arrival_log[0].items[drain_index[port]-1]].arrived_time
           + RETURN_DELAY * core_period_ns;
       if (home_first[port] > deadline) begin
-        fail($sformatf("stream %0d reached its home port %0.1f ns after port 0 sent what it held at the home's wake, more than %0d cycles",
+        fail($sformatf("a steered flow of home %0d reached it %0.1f ns after port 0 sent what it held at the home's wake, more than %0d cycles",
             port, home_first[port] - deadline + RETURN_DELAY * core_period_ns, RETURN_DELAY));
       end
+    end
+
+    // a flit of port 0's own stream accepted 40 cycles before the wake was granted before it,
+    // since round robin over six queues of five serves it within 30 cycles of its lookup
+    if (home_first[port] >= 0 && surely_granted[port] >= 0) begin
+      if (scoreboard.records[surely_granted[port]].port == 0
+          && home_first[port] < scoreboard.records[surely_granted[port]].arrived_time) begin
+        fail($sformatf("a steered flow of home %0d reached it before port 0 sent flit %0d, granted before the home woke",
+            port, surely_granted[port]));
+      end
+    end
+    if (home_first[port] >= 0) begin
+      note($sformatf("steered flows of home %0d there %0.1f ns after its wake", port,
+          home_first[port] + (core_cycle - woke_cycle[port]) * core_period_ns - $realtime));
     end
   end
 

@@ -389,6 +389,7 @@ module lpm_tb;
       "grant_cycle_write": run_grant_cycle_write();
       "credit_wait_wake": run_credit_wait_wake();
       "repeated_home_writes": run_repeated_home_writes();
+      "staggered_wakes": run_staggered_wakes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

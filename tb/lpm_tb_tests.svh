@@ -478,6 +478,7 @@ task automatic run_steering();
   end
   steering_return(1, 2);
   run_credit_wait_wake();
+  run_staggered_wakes();
 endtask
 
 // narrowing and waking under traffic, from both ends
@@ -2461,5 +2462,141 @@ task automatic run_repeated_home_writes();
   wait_usable(4, 4'hf, 200, "lanes 1 to 3 after the relock");
   for (int stream = 0; stream < 4; stream++) begin
     clear_numbers(stream_flows[stream]);
+  end
+endtask
+
+// flows of homes 1 to 5 are steered to port 0, whose lanes then stay down while it holds
+// their flits and port 0's own stream is granted a flit a cycle. The homes wake 40 cycles
+// apart, so each pair's mark freezes at its own count, and each home's flows must return
+// right after port 0 has sent the flits granted before that home woke
+localparam int STAGGER_FLITS = 16;
+localparam int STAGGER_GAP = 40;
+localparam int STAGGER_EARLY = 8;
+
+task automatic run_staggered_wakes();
+  int base;
+  int seen [PORTS];
+  int marks [PORTS];
+  int returned;
+  int waited;
+  longint woke_cycle [PORTS];
+  longint loaded_cycle;
+  realtime home_first [PORTS];
+  realtime drained_at;
+  realtime early_at;
+
+  push_flit(stream_queue[0], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'd1023));
+  for (int port = 1; port < PORTS; port++) begin
+    enable_power(port, 12, 8, 256);
+    peers[port].break_even = '{8, 8, 8, 8};
+  end
+  for (int port = 1; port < PORTS; port++) begin
+    wait_state(port, STATE_ASLEEP, 1500, "idle home port");
+  end
+  wait_state(0, STATE_AWAKE, 100, "awake carrier");
+
+  // one stream at a time, since lookups of one sleeping port in one cycle keep each other there
+  for (int stream = 1; stream < PORTS; stream++) begin
+    void'(push_data(stream, stream + PORTS * 40));
+    void'(push_data(stream, stream + PORTS * 40));
+    cycles(20);
+  end
+  cycles(20);
+  for (int stream = 1; stream < PORTS; stream++) begin
+    if (scoreboard.current_port[stream + PORTS * 40] != 0) begin
+      fail($sformatf("flow %0d went to port %0d while its home slept, the first awake port after it is 0",
+          stream + PORTS * 40, scoreboard.current_port[stream + PORTS * 40]));
+    end
+  end
+
+  // port 0 holds the steered flows' flits, then its own stream's
+  phy_reset_idle(0, 4'hf);
+  wait_state(0, STATE_WAKING, 80, "relock that does not finish");
+  base = arrival_log[0].items.size();
+  for (int stream = 1; stream < PORTS; stream++) begin
+    for (int index = 0; index < STAGGER_FLITS; index++) begin
+      void'(push_data(stream, stream + PORTS * 40));
+    end
+  end
+  quiet_streams(400);
+  clear_numbers(stream_flows[0]);
+  push_number(stream_flows[0], PORTS * 40);
+  loaded_cycle = core_cycle;
+  stream_rate[0] = 100;
+  cycles(20);
+
+  // wakes, each followed by flits that must wait at lookup
+  for (int port = 0; port < PORTS; port++) begin
+    woke_cycle[port] = -1;
+    home_first[port] = -1.0;
+    seen[port] = arrival_log[port].items.size();
+  end
+  for (int port = 1; port < PORTS; port++) begin
+    sw_wake_hint[port] = 1'b1;
+    cycles(2);
+    sw_wake_hint[port] = 1'b0;
+    waited = 2;
+    while (state_of(port) !== STATE_AWAKE && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    woke_cycle[port] = core_cycle;
+    cycles(5);
+    for (int index = 0; index < 4; index++) begin
+      void'(push_data(port, port + PORTS * 40));
+    end
+    cycles(STAGGER_GAP - waited - 5);
+  end
+
+  // port 0 relocks and drains in grant order
+  lane_stuck[0] = 4'h0;
+  returned = 0;
+  waited = 0;
+  while (returned < PORTS - 1 && waited < 1500) begin
+    cycles(1);
+    waited++;
+    for (int port = 1; port < PORTS; port++) begin
+      for (; seen[port] < arrival_log[port].items.size(); seen[port]++) begin
+        if (home_first[port] < 0 && scoreboard.records[arrival_log[port].items[seen[port]]].flow == port + PORTS * 40) begin
+          home_first[port] = $realtime;
+          returned++;
+        end
+      end
+    end
+  end
+  stream_rate[0] = 0;
+
+  // each mark: the steered flits, and port 0's own flits granted up to the cycle after the wake
+  for (int port = 1; port < PORTS; port++) begin
+    marks[port] = (PORTS - 1) * STAGGER_FLITS;
+    foreach (scoreboard.records[id]) begin
+      if (scoreboard.records[id].stream == 0 && scoreboard.records[id].accepted_cycle > loaded_cycle
+          && scoreboard.records[id].accepted_cycle <= woke_cycle[port] - 2) begin
+        marks[port]++;
+      end
+    end
+  end
+  for (int port = 1; port < PORTS; port++) begin
+    if (home_first[port] < 0) begin
+      fail($sformatf("flow %0d not home within 1,500 cycles of port 0's relock", port + PORTS * 40));
+    end else if (arrival_log[0].items.size() < base + marks[port]) begin
+      fail($sformatf("flow %0d went home after port 0 sent %0d of the %0d flits granted before port %0d woke",
+          port + PORTS * 40, arrival_log[0].items.size() - base, marks[port], port));
+    end else begin
+      drained_at = scoreboard.records[arrival_log[0].items[base+marks[port]-1]].arrived_time;
+      early_at = scoreboard.records[arrival_log[0].items[base+marks[port]-1-STAGGER_EARLY]].arrived_time;
+      if (home_first[port] > drained_at + RETURN_DELAY * core_period_ns || home_first[port] < early_at) begin
+        fail($sformatf("flow %0d reached port %0d %0.1f ns after port 0 sent the %0d flits granted before its home woke, expected from %0.1f ns to %0d cycles",
+            port + PORTS * 40, port, home_first[port] - drained_at, marks[port], early_at - drained_at, RETURN_DELAY));
+      end else begin
+        note($sformatf("flow %0d home %0.1f ns after port 0 sent the %0d flits granted before its home woke",
+            port + PORTS * 40, home_first[port] - drained_at, marks[port]));
+      end
+    end
+  end
+  quiet_all();
+  clear_numbers(stream_flows[0]);
+  for (int port = 1; port < PORTS; port++) begin
+    write_port_register(port, port, int'(REG_CONTROL), 32'd0);
   end
 endtask

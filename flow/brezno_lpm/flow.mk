@@ -79,7 +79,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(addprefix $(TOP_FLO
 $(TOP_RESULTS)/3_2_place_iop.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_DIR)/scan_stitch.tcl
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(TOP_FLOW_DIR)/release_regions.tcl $(TOP_FLOW_DIR)/table_padding.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(TOP_FLOW_DIR)/release_regions.tcl
 	$(TOP_FLOW) do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW_DIR)/place_repair.tcl
@@ -96,7 +96,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(TOP
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/layers.mk $(TOP_FLOW_DIR)/port_buffers.tcl
 	$(TOP_LATE_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/routed_repair.tcl
 	$(TOP_LATE_FLOW) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb

@@ -6,7 +6,9 @@ export SLOW_LIB_FILES = $(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PART
 export FAST_LIB_FILES = $(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_FF)) $(TOP_PARTITION_FAST_LIB)
 endif
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# hold is repaired after the tree to a margin that covers sign-off's reading of the port inputs, which
+# lies up to about 12 ps below the router's, where both count from a reference register's arrival
+export HOLD_SLACK_MARGIN = 16
 export SKIP_REPORT_METRICS = 1
 
 # clock tree, repaired once the constraints have been read again against it; the tree builder's
@@ -17,6 +19,8 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC = $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc
 export TOP_LANE_HOLD_CELLS = 4
 export TOP_SCAN_HOLD_CELLS = 2
+export TOP_REQUEST_HOLD_CELLS = 1
+export TOP_HOLD_BUFFER_PERCENT = 40
 
 # global route, with repair on its parasitics: the placement's estimate took the broadcast buses'
 # long wires for far less than routed
@@ -34,6 +38,11 @@ export TOP_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 TOP_ALLOW_CONGESTION ?= 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   $(if $(filter 1,$(TOP_ALLOW_CONGESTION)),-allow_congestion)
+
+# the routed design's own repair on extracted wires, after detailed route
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/routed_repair.tcl
+export TOP_ROUTED_HOLD_MARGIN = 8
+export TOP_ROUTED_SETUP_MARGIN = 5
 
 # antennas mended after global and after detailed route
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3

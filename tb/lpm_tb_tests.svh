@@ -2184,6 +2184,51 @@ task automatic run_grant_cycle_write();
         port_of(flits[0]), port_of(flits[1]), port_of(flits[2]), arrival_of(flits[2]) - arrival_of(flits[0])));
     wait_usable(1, 4'hf, 200, "relock");
   end
+
+  // the same with a move: port 1 sleeps, so the first flit is steered to port 2, and the write
+  // lands in the grant that moves the flow. Port 2 runs on one lane behind a backlog, and the
+  // re-take must use the flow's port after the move
+  dut_may_request[1] = 1'b1;
+  enable_power(1, 12, 8, 256);
+  peers[1].break_even = '{8, 8, 8, 8};
+  phy_reset_idle(2, 4'he);
+  wait_usable(2, 4'h1, 200, "lane 0 alone");
+  clear_numbers(stream_flows[4]);
+  push_number(stream_flows[4], 2 + PORTS * 37);
+  stream_rate[4] = 100;
+  cycles(30);
+  stream_rate[4] = 25;
+  wait_state(1, STATE_ASLEEP, 1500, "idle home port");
+  for (int trial = 0; trial < 3; trial++) begin
+    offset = grant_offset - 1 + trial;
+    flow = 1 + PORTS * (38 + trial);
+    flits.delete();
+    for (int index = 0; index < 3; index++) begin
+      flits.push_back(scoreboard.new_data_flit(2, flow));
+    end
+    scoreboard_must(flits[2], 4);
+    offer_beside_write(2, flits, 3, flow, 4, offset);
+    foreach (flits[index]) begin
+      wait_delivered(4, flits[index], 300, "flits behind a backlog");
+    end
+    if (port_of(flits[0]) != ((trial == 0) ? 4 : 2)) begin
+      fail($sformatf("flow %0d: the first flit went to port %0d with the write at offset %0d, expected port %0d", flow,
+          port_of(flits[0]), offset, (trial == 0) ? 4 : 2));
+    end
+    for (int index = 1; index < 3; index++) begin
+      if (arrival_of(flits[index]) < arrival_of(flits[index-1])) begin
+        fail($sformatf("flow %0d: with its home moved to port 4 in a grant cycle that moved it to port 2 (offset %0d), flit %0d reached port 4 before flit %0d left port 2",
+            flow, offset, index, index - 1));
+      end
+    end
+    note($sformatf("write offset %0d with a move: flits on ports %0d, %0d and %0d, the last %0.1f ns after the first",
+        offset, port_of(flits[0]), port_of(flits[1]), port_of(flits[2]), arrival_of(flits[2]) - arrival_of(flits[0])));
+  end
+  stream_rate[4] = 0;
+  clear_numbers(stream_flows[4]);
+  lane_stuck[2] = 4'h0;
+  write_port_register(1, 1, int'(REG_CONTROL), 32'd0);
+  wait_usable(2, 4'hf, 200, "lanes 1 to 3 after the relock");
 endtask
 
 // flows of home 3 are steered to port 4, whose lanes then stay down with every credit taken,
@@ -2343,7 +2388,8 @@ endtask
 
 // flows moved from port 4 to home 1 wait while port 4 sends on one lane what it held at the
 // move. A home is written every 32 cycles meanwhile, faster than port 4 drains, but never into
-// the pair (1, 4), so none of these writes may hold the flows
+// the pair (1, 4), so none of these writes may hold the flows. The written flows are used by
+// no other phase of the config run, whose moves would make a write land in the pair
 localparam int REPEAT_WRITE_GAP = 32;
 localparam int REPEAT_RETURN_LIMIT = 1500;
 
@@ -2351,8 +2397,8 @@ bit home_writer_on = 1'b0;
 
 task automatic run_repeated_home_writes();
   int waiting [3] = '{4 + PORTS * 33, 4 + PORTS * 34, 4 + PORTS * 35};
-  int writes [6][2] = '{'{-1, 1}, '{1 + PORTS * 40, 1}, '{2 + PORTS * 40, 1}, '{2 + PORTS * 40, 2},
-      '{4 + PORTS * 40, 5}, '{4 + PORTS * 40, 4}};
+  int writes [6][2] = '{'{-1, 1}, '{1 + PORTS * 3, 1}, '{2 + PORTS * 3, 1}, '{2 + PORTS * 3, 2}, '{4 + PORTS * 3, 5},
+      '{4 + PORTS * 3, 4}};
   longint moved_cycle;
   realtime moved_at;
   realtime home_at [3];

@@ -294,3 +294,21 @@ One row per run that decided something, failed runs included. Each run has a rec
      - no new layout
      - no new layout
      - no new layout
+   * - brezno_lpm_r17_revised_table
+     - top
+     - global route, eight floorplan trials of the revised flow table and clock tree trials
+     - -33.3 placed (trial 4)
+     - see record
+     - not run
+     - 13,382 to about 600
+     - two trials routed, 0
+     - see record
+   * - brezno_lpm_r18_routed
+     - top
+     - GDS; sign-off's slack and electrical checks pass; the other checks in runs of their own
+     - +22.0
+     - 0
+     - +1.3 (shift, fast)
+     - 527
+     - 0 (router)
+     - see record

@@ -29,7 +29,7 @@ The plan was reviewed before design work began, in independent passes that had o
    R20, "The top has no register on a PHY clock, so its 350 ps of ``lane_*`` count from the ``phy_clk_N`` port, and both levels' clock latency to the partition's registers falls inside them. The partition counted its own 450 ps from its registers, so the top's first routed run found ``lane_pd_req`` 565 ps after the partition's clock pin where the top left 451 ps (-114.6 ps), and ``sw_wake_hint``, which crosses the band with no register, 79.4 ps short at 450 ps.", serious, "The partition's lane outputs leave 780 ps outside its registers and ``host_wake_hint`` 560 ps, derived in the plan from the top's run; the other budgets stay.", "the top's routed run on the partition laid out with the new budgets, signed off for slack", closed
    R21, "Flow g is at home on port 1, which is waking, and its flit F1 is granted there in cycle T. A home write in the same cycle moves g's home to port 4, which is awake. If the mark of (4, 1) were re-taken from port 1's grant count before the grants of T, it would leave F1 out, the flag would set at once, and F2 could leave port 4 before F1 leaves port 1.", serious, "The re-take takes the carrier's grant count after that cycle's grants, at the flow's current port after that cycle's lookup write.", "``config``: a home write in the cycle of a grant to the flow's current port, a window of offsets around it, with the order checked by the reference model (bench, commit 078e49d, all twelve runs pass); the transmit pipeline model with home writes, including one in the cycle of a grant (``make model``, passes)", closed
    R22, "A flow table of six bits an entry, in one piece at the band's centre, adds about 650 wires to a centre cut that already carries 2,834 wires on 3,202 tracks. That is about 109% of the tracks of the 70.2 um band.", serious, "The table stands as two halves beside the band's centre, split by the flow number's top bit, or the band grows to about 86 um. The band's height is set from the first global route of the revised top.", "first global routes of the revised top (run brezno_lpm_r17): at 70.2 um the centre cut held about 3,100 nets on 3,202 tracks, the table's share 250 and then 66 once the halves kept their own hierarchy; at 86.4 um about 2,500 nets on 3,948 tracks and about 600 tracks over capacity, which detailed routing clears", closed
-   R23, "The plan's placed figure for the top left out that the top places about 2.1 cells for each synthesized cell (19,148 hold cells in an earlier run), so the block places about 260,000 cells, not 228,000.", moderate, "Plan the top at about 94,000 placed cells, and state the block's excess over the 185,000 of the requirements, with the top's clock insertion delay, which sets its hold cells, as the lever.", "placed and routed cell counts of the revised top (run brezno_lpm_r18): 57,891 after placement and 96,918 routed without fill, taps and decap, 20,595 of them hold delay cells, against the plan's 94,000; the block about 268,700 against 185,000", closed
+   R23, "The plan's placed figure for the top left out that the top places about 2.1 cells for each synthesized cell (19,148 hold cells in an earlier run), so the block places about 260,000 cells, not 228,000.", moderate, "Plan the top at about 94,000 placed cells, and state the block's excess over the 185,000 of the requirements, with the top's clock insertion delay, which sets its hold cells, as the lever.", "placed and routed cell counts of the revised top (run brezno_lpm_r18): 57,891 after placement and 110,430 routed without fill, taps and decap, 35,194 of them hold delay cells, against the plan's 94,000; the block about 282,100 against 185,000", closed
    R24, "A flit of a steered flow that was looked up before its home port woke, and waits for a credit of its carrier, is never granted there once the home is awake. A mark that froze only after the grants of such flits would keep following the carrier's grant count, the flag would never set, and the stream would stop.", serious, "The mark freezes at the end of the first cycle in which the lookups see the home awake, at the carrier's grant count after that cycle's grants.", "``steering``: the home wakes while a steered flit waits at lookup on a carrier without credits (bench, commit 078e49d); the transmit pipeline model, whose check of the return bound fails on a copy in which the mark never freezes (``make model``, passes)", closed
    R25, "A management stream moves some flow's home to port 1 every 2,000 cycles while port 4, draining on one lane, needs 2,250 cycles to send what it holds. If each such write cleared every flag of home 1, the flows waiting on (1, 4) would never return.", serious, "Only a write that changes a flow's home re-takes, and only the pair of the new home and the flow's current port. The specification states the bound on a return under repeated home writes.", "``config``: a home write every 32 cycles while three flows wait on a carrier draining on one lane, each return held to 60 cycles after the last flit accepted up to eight cycles after the move (bench, commit 078e49d, ``home_return_cycles`` 382)", closed
    R26, "Flow 0's home port 0 sleeps and the flow is on port 1, which then sleeps with all its credits back. Port 2 is awake on one lane with 400 flits held. Stream 2 sends flits A and B of flow 0 back to back. In cycle T, A moves the flow to port 2 while B reads the table for the lookup stage. If that read misses the write of T, B sees port 1, which its peer has woken and the lookups see awake from T+1, and B is granted there and leaves about 1,750 cycles before A. A home write that lands in T is missed in the same way. A flit that reads the table in T still sees the old home, is granted to the flow's current port in T+1, after the re-take of T, and the flag can set before it has left.", serious, "A lookup takes every write to its entry that was decided in the cycle of its table read or earlier, move writes and home writes alike, whether or not the write has reached the table half. State it in *Interface* under Stream columns and in the table of requests that meet.", "``steering``: a move off a sleeping port while the next flit of the flow reads the table and the port then wakes. ``config``: a home write in the cycle in which a flit of the flow reads the table, one cycle behind a flit granted to its carrier. The transmit pipeline model with the table read ahead of the lookup (``make model``). All to be run", open
@@ -50,6 +50,6 @@ Rows still open:
 * R26 to R29: their bench phases are still to be written. The transmit pipeline model found that the first text of the bound on a return home was false while the home port has no credit or grants another stream (its counterexample T1 in *Models*); the bound as restated for R29 counts to the flit's request of its home port, which the model checks.
 * R30: the home may narrow at the moment its flows come back (seen in a draft of the ``steering`` phases). The outcome follows the rules and loses no flit, and neither fix is specified or built.
 
-R9 is closed: the revised flow table stands in halves beside the band's centre and the partitions are in one row with 2.7 um channels. The band is 86.4 um, set from the first global routes of the revised top (run brezno_lpm_r17); about 600 tracks stay over capacity after global route's repairs, which detailed routing clears with no violation (run brezno_lpm_r18). R13 is closed: the revised top synthesizes to 40,919 cells (commit c6131a3), within its corrected limit of 90,000 and 135,000 synthesized, and places as 96,918 routed cells (run brezno_lpm_r18), as R23 states. R12 is closed by sign-off's ir check at both levels: the partition drops 0.39% against its 0.5% (lpm_port_r12), and the top 0.94% on VDD and 0.87% on VSS against its 1.5% (brezno_lpm_r16, from the analysis log of the ir check in the top's whole run, which was stopped before it wrote its report). R20 is closed by the top's run on the partition with the new budgets, which meets sign-off's setup and hold (brezno_lpm_r16).
+R9 is closed: the revised flow table stands in halves beside the band's centre and the partitions are in one row with 2.7 um channels. The band is 86.4 um, set from the first global routes of the revised top (run brezno_lpm_r17); about 600 tracks stay over capacity after global route's repairs, which detailed routing clears with no violation (run brezno_lpm_r18). R13 is closed: the revised top synthesizes to 40,919 cells (commit c6131a3), within its corrected limit of 90,000 and 135,000 synthesized, and places as 110,430 routed cells (run brezno_lpm_r18), as R23 states. R12 is closed by sign-off's ir check at both levels: the partition drops 0.39% against its 0.5% (lpm_port_r12), and the top 0.94% on VDD and 0.87% on VSS against its 1.5% (brezno_lpm_r16, from the analysis log of the ir check in the top's whole run, which was stopped before it wrote its report). R20 is closed by the top's run on the partition with the new budgets, which meets sign-off's setup and hold (brezno_lpm_r16).
 
 The review of the revised flow table also worked these cases, which held. A home port that wakes while its flows wait freezes their marks in its first awake cycle. One that sleeps again through a handshake opened before they waited, or is reset, sends their flits back to the carrier, and the mark follows the carrier again. Flits of one flow on several streams read one flag and keep each stream's order. The flows of two homes on one carrier wait on separate marks, so grants for the home that is still asleep do not delay the other. A carrier that sleeps while flows wait on it is woken by the flits that it holds. After a core reset every mark loads before a flit can reach a lookup. At every load of a mark the returned count lies between 512 below the mark and the mark itself, and it moves by one at most a cycle, so a wrap of the counts cannot pass the flag. Moves of one flow in consecutive cycles, home writes that point a waiting flow at a sleeping home or at its own carrier, home writes of 6 or 7 and the steering watermark wake behave as specified, and so do the credits returned by a flush. The change adds no stage to the eight cycles from ``sw_tx`` to the transmit FIFO, and a grant no longer writes the table unless the flow moves, though the re-take's pair now follows the cycle's grants in the arbiter. Order within a flow and stream holds once R26 is fixed.

@@ -279,7 +279,24 @@ RTL freeze is declared on the RTL of commit b8c9754. After it an RTL change need
    * - die, with 1.08 um of margin on each side
      - 94.500 x 204.660 um
 
-The top's outline follows from the partition's. Its width is the six partitions at a pitch of 97.2 um, 5.94 um at each end and the 86.4 um gap at the centre that the flow table, the arbiter and the configuration decoder needed in this pass (run brezno_lpm_r06). Its height is the 8.64 um south band, the partition and the 70.2 um crossbar band.
+The top's outline follows from the partition's. Its width is the six partitions at a pitch of 97.2 um, which leaves channels of 2.7 um, and 5.94 um at each end, rounded to the track grid. Its height is the 8.64 um south band, the partition and the crossbar band. The first full pass needed an 86.4 um gap between ``u_port2`` and ``u_port3`` for its flow table (run brezno_lpm_r06). With the revised table the gap is gone, and the band's height was set from the first global routes of the revised top (run brezno_lpm_r17): at 70.2 um the centre cut carried about 3,100 nets on 3,202 usable tracks and global route ended 13,382 tracks over capacity, at 86.4 um it carries about 2,500 on 3,948 tracks and about 600 tracks remain over capacity at the table's halves and the middle columns' foot, which a 97.2 um band did not clear either (531), and detailed routing clears them. The band is therefore 86.4 um, 16 pitches of the 5.4 um strap grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 42
+
+   * - step
+     - result
+   * - six partitions at a 97.2 um pitch, 94.500 um wide
+     - 580.500 um
+   * - 6.048 um at each end, on the track grid
+     - 592.596 um of die width
+   * - south band, partition, crossbar band
+     - 8.640 + 204.660 + 86.400 um
+   * - die height
+     - 299.700 um
+   * - strip ratio
+     - 1.98 : 1
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +309,10 @@ The top's outline follows from the partition's. Its width is the six partitions 
      - 94.500 x 204.660 um (19,340 um2)
      - 92.340 x 202.500 um
    * - ``brezno_lpm``
-     - 678.996 x 283.500 um (192,495 um2)
-     - 677.916 x 282.420 um
+     - 592.596 x 299.700 um (177,601 um2)
+     - 591.516 x 298.620 um
 
-The centre gap breaks the 12 um limit on channels between partitions, and stays open against it until the flow table's wiring fits the band. The first full pass had the partition at 94.500 x 188.460 um and the top at 678.996 x 267.300 um. The second pass is laid out on the frozen outline: the partition's flow takes its core from it (``LPM_PORT_CORE_UM``) and the top's die follows from the partition's height. Routed, the partition fills 55.9% of it (run lpm_port_r12).
+The first full pass had the partition at 94.500 x 188.460 um and the top at 678.996 x 267.300 um, and then at 678.996 x 283.500 um (192,495 um2) with the centre gap. The second pass is laid out on the frozen outline: the partition's flow takes its core from it (``LPM_PORT_CORE_UM``) and the top's die follows from the partition's height. Routed, the partition fills 55.9% of it (run lpm_port_r12).
 
 Partition signals and supplies use M1 to M6, with supply pins on M6. Top signals use up to M7, and M8 and M9 carry power only.
 
@@ -378,6 +395,8 @@ The top has no register on a PHY clock, so its ``lane_*`` budget counts from the
 
 RTL long paths are fixed in the RTL until placed worst setup slack is no worse than -5% of the period (-45 ps), with scan, clock gates, derates and uncertainty in place. That gate applies to the RTL only. Placement repair aims first at +40 ps on paths that cross a partition edge, which covers the clock derate of about 40 ps that those paths only see once the clock tree is built, and then at the loss measured from each stage to sign-off on this block. The stage margin table at both levels records those losses in runs/.
 
+The clock derate of about 40 ps in the cycle budget is 5% early and 5% late of a 400 ps insertion delay. The top does not reach it. Its ``core_clk`` registers are balanced to the partitions' registers, which sit about 325 ps behind the partition's clock pin (run lpm_port_r13), and the pins lie up to 300 um from the clock mux at the north edge, which the tree crosses in four or five buffers of 35 to 65 ps on M4 to M6. The top's registers therefore see about 700 ps (run brezno_lpm_r18), and the tree's trials in run brezno_lpm_r17, including a hand-built trunk, found none much below 550 ps with the partitions balanced. The larger derate falls on paths inside the top and across the partition edge, which still meet sign-off's setup, and it sets most of the top's hold cells on the port inputs, which count from the mean arrival with no minimum delay.
+
 SLVT cells are at most 35% of the cells at each level, and LVT and RVT are free.
 
 The resistance and capacitance per layer, M1 to M7, are fitted to extraction on this block. The correlation run after the first routed pass of each level records them in runs/, with the global-route estimate of the 200 worst routed paths against extracted delay (within 5%).
@@ -398,13 +417,15 @@ Cell counts
      - 56,000
      - 84,000
    * - top
-     - 30,000
-     - 34,000
-     - 51,000
+     - 94,000
+     - 90,000
+     - 135,000
 
-The limit is twice the logic estimate, and the synthesized netlist may reach 1.5 times the limit.
+The limit is twice the logic estimate, and the synthesized netlist may reach 1.5 times the limit. The top's estimate of logic is about 45,000 synthesized cells, after the correction below.
 
-The first runs corrected both estimates. The partition synthesizes to 19,395 cells and places as 22,500 at ``FIFO_DEPTH`` 8 (run lpm_port_r05), so its planned size is about 22,500 placed cells, not 28,000, and it stays far inside its limit. The top synthesizes to 59,446 cells with the lookup at the centre (run brezno_lpm_r05), above the limit of 51,000 for a synthesized netlist. Its flow table takes 31,600 of them: 256 entries of 16 bits in flip-flops are 4,096 flops, and six read ports of 256 to 1 and six steering write ports add about 27,000 cells, which the estimate of 17,000 for the whole top left out. The function needs every port, since each stream looks up one flow and each destination writes one grant in every cycle, so the size stays open against the limit rather than being met by a smaller table.
+The first runs corrected both estimates. The partition synthesizes to about 19,000 cells (19,050 in run lpm_port_r13) and places as about 28,600 with its clock tree and hold cells, and it stays far inside its limit. The top's first table, 256 entries of 16 bits with six read ports of 256 to 1 and a write on every grant, took about 31,600 of its 62,239 synthesized cells (run brezno_lpm_r16). The revised table, six bits an entry written only on a move, with drain marks per pair of ports, brings the top to 40,919 synthesized cells and 14,369 registers (commit c6131a3), against the corrected estimate of about 45,000.
+
+Placed, the top is larger than its logic. In run brezno_lpm_r18 it has 57,891 cells after placement and 110,430 routed, without fill, taps and decap, of which 35,194 are hold delay cells: about 15,300 put in after the clock tree and 13,800 more in global route's repair, with the rest from the routed design's repair and cells that repair resized. They come from the top's clock insertion of about 700 ps under the 5% derate against port inputs with no minimum delay, and from the scan chains' shift paths, and the insertion cannot fall much while the top's registers are balanced to the partitions', which add about 325 ps of their own (run brezno_lpm_r17). The top thus places about 110,000 cells against the plan's 94,000, and the block about 110,400 + 6 x 28,616 = 282,100 against the 185,000 that the requirements estimate. The top's insertion delay is the lever on that excess.
 
 Technology set-up
 -----------------

@@ -1,29 +1,45 @@
-# the whole sign-off, outside CI: each level from the committed sources to GDS, the sign-off command on it,
-# then the project's own checks; every step runs even after an earlier one fails, and the summary decides
+# the whole sign-off, outside CI: each level from the committed sources to GDS, the sign-off command on
+# it, then the project's own checks. Steps in one group run side by side; every step runs even after an
+# earlier one fails, each prints its verdict and time as it ends, and the summary decides. The top's
+# whole run comes last, under a time limit, because its constraint audit traces the top's ports one at a
+# time and does not end within a session: a stopped run leaves the verdicts of every step before it
+# From the steps' own runs on lpm_port_r13 and brezno_lpm_r18 the groups take about 15, 40, 130, 20,
+# 30 and 15 minutes, so with the whole run's two hours the target ends in about six and a half hours
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 4
+SIGNOFF_DRC_JOBS ?= 6
+SIGNOFF_TOP_WHOLE_SECONDS ?= 7200
 SIGNOFF_OUT := build/signoff
-SIGNOFF_STEPS := lpm_port-layout lpm_port-signoff brezno_lpm-layout brezno_lpm-signoff \
-  lpm_port-own brezno_lpm-own scan-shift reset-x coverage
+SIGNOFF_GROUPS := lpm_port-layout "brezno_lpm-layout lpm_port-signoff" "brezno_lpm-checks brezno_lpm-drc" \
+  brezno_lpm-early "lpm_port-own brezno_lpm-own" "scan-shift reset-x coverage" brezno_lpm-signoff
 
-.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_STEPS))
+# checks of the top that its whole run makes, apart from drc and the four that read the constraint audit
+SIGNOFF_TOP_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,electrical,rebuilt,levels,goals,faults,record
+
+.PHONY: signoff $(addprefix signoff-,lpm_port-layout brezno_lpm-layout lpm_port-signoff brezno_lpm-checks brezno_lpm-drc \
+  brezno_lpm-early lpm_port-own brezno_lpm-own scan-shift reset-x coverage brezno_lpm-signoff)
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  step_start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=passed; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAILED; \
-	  fi; \
-	  printf '%-20s %-7s %6d s  %s\n' $$step $$verdict $$(( $$(date +%s) - step_start )) \
-	    "$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$$step.log | tail -1)"; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.verdict; start=$$(date +%s); \
+	for group in $(SIGNOFF_GROUPS); do \
+	  for step in $$group; do \
+	    ( step_start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_OUT)/$$step.log 2>&1; then verdict=passed; else verdict=FAILED; fi; \
+	      line=$$(printf '%-18s %-7s %6d s  %s' $$step $$verdict $$(( $$(date +%s) - step_start )) \
+	        "$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT)/$$step.log | tail -1 | cut -c1-80)"); \
+	      echo "$$line" > $(SIGNOFF_OUT)/$$step.verdict; echo "$$line" ) & \
+	  done; \
+	  wait; \
 	done; \
+	passed=$$(cat $(SIGNOFF_OUT)/*.verdict | awk '$$2 == "passed"' | wc -l); failed=$$(cat $(SIGNOFF_OUT)/*.verdict | awk '$$2 != "passed"' | wc -l); \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 signoff-lpm_port-layout:
 	$(MAKE) --no-print-directory lpm_port-final
+
+signoff-brezno_lpm-layout:
+	$(MAKE) --no-print-directory brezno_lpm-final
 
 # only SIGNOFF PASS passes a step, though an open run exits 0
 # the top's check of its levels reads the partition's run in build/signoff/lpm_port
@@ -31,20 +47,32 @@ signoff-lpm_port-signoff:
 	signoff run signoff/lpm_port.toml -j $(SIGNOFF_JOBS) | tee $(SIGNOFF_OUT)/lpm_port.txt
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/lpm_port.txt
 
-signoff-brezno_lpm-layout:
-	$(MAKE) --no-print-directory brezno_lpm-final
+# every check of the top's whole run but drc and the constraint audit's, in runs of their own; a partial
+# run ends SIGNOFF PARTIAL, so each check's own line decides
+signoff-brezno_lpm-checks:
+	signoff run signoff/brezno_lpm.toml --only $(SIGNOFF_TOP_CHECKS) -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_OUT)/brezno_lpm_checks \
+	  | tee $(SIGNOFF_OUT)/brezno_lpm_checks.txt
+	! grep -qE '^(FAIL|OPEN) ' $(SIGNOFF_OUT)/brezno_lpm_checks.txt
+	grep -qE '^SIGNOFF (PARTIAL|PASS)' $(SIGNOFF_OUT)/brezno_lpm_checks.txt
 
-# the top with nothing beside it: on four jobs its run was read at about 20 GB, and its DRC windows and the
-# two constraint audits of the slow corner, one thread each, take most of its six hours and more
-signoff-brezno_lpm-signoff:
-	signoff run signoff/brezno_lpm.toml -j $(SIGNOFF_TOP_JOBS) | tee $(SIGNOFF_OUT)/brezno_lpm.txt
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/brezno_lpm.txt
+signoff-brezno_lpm-drc:
+	signoff run signoff/brezno_lpm.toml --only drc -j $(SIGNOFF_DRC_JOBS) --out $(SIGNOFF_OUT)/brezno_lpm_drc | tee $(SIGNOFF_OUT)/brezno_lpm_drc.txt
+	grep -q '^PASS  drc' $(SIGNOFF_OUT)/brezno_lpm_drc.txt
+
+# sdc, constrained and exceptions on the routed layout, from sign-off's early run, which traces a bus's
+# bits together and ends in about 20 minutes; clocks stands on the project's clock check
+signoff-brezno_lpm-early:
+	signoff run signoff/brezno_lpm.toml --early build/brezno_lpm/final/brezno_lpm.def -j $(SIGNOFF_TOP_JOBS) \
+	  --out $(SIGNOFF_OUT)/brezno_lpm_early | tee $(SIGNOFF_OUT)/brezno_lpm_early.txt
+	grep -q '^PASS  sdc' $(SIGNOFF_OUT)/brezno_lpm_early.txt
+	grep -q '^PASS  constrained' $(SIGNOFF_OUT)/brezno_lpm_early.txt
+	grep -q '^PASS  exceptions' $(SIGNOFF_OUT)/brezno_lpm_early.txt
 
 signoff-lpm_port-own:
-	$(MAKE) --no-print-directory lpm_port-figures
+	$(MAKE) --no-print-directory lpm_port-figures LPM_PORT_SIGNOFF=$(LPM_BUILD)/signoff/lpm_port
 
 signoff-brezno_lpm-own:
-	$(MAKE) --no-print-directory brezno_lpm-figures
+	$(MAKE) --no-print-directory brezno_lpm-figures TOP_SIGNOFF=$(LPM_BUILD)/signoff/brezno_lpm_checks
 
 signoff-scan-shift:
 	$(MAKE) --no-print-directory scan-shift scan-shift-cases
@@ -54,3 +82,9 @@ signoff-reset-x:
 
 signoff-coverage:
 	$(MAKE) --no-print-directory coverage coverage-cases
+
+# the whole run of the top, alone on the machine, stopped at the time limit
+signoff-brezno_lpm-signoff:
+	timeout --signal=INT $(SIGNOFF_TOP_WHOLE_SECONDS) signoff run signoff/brezno_lpm.toml -j $(SIGNOFF_TOP_JOBS) \
+	  | tee $(SIGNOFF_OUT)/brezno_lpm.txt
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/brezno_lpm.txt

@@ -97,7 +97,8 @@ handoff: $(HANDOFF)/lpm_port/MANIFEST.txt $(HANDOFF)/brezno_lpm/MANIFEST.txt
 
 # the signal layers that each level's pins may take, and the layers that its abstract must block
 HANDOFF_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8 M9
-layer_range = $(wordlist $(patsubst M%,%,$(1)),$(patsubst M%,%,$(2)),$(HANDOFF_LAYERS))
+# empty until the technology set-up is written in build/, which a fresh checkout has not yet done
+layer_range = $(if $(1),$(if $(2),$(wordlist $(patsubst M%,%,$(1)),$(patsubst M%,%,$(2)),$(HANDOFF_LAYERS))))
 HANDOFF_PIN_LAYERS_lpm_port = $(call layer_range,$(LPM_PORT_MIN_LAYER),$(LPM_PORT_MAX_LAYER))
 HANDOFF_PIN_LAYERS_brezno_lpm = $(call layer_range,$(BREZNO_LPM_MIN_LAYER),$(BREZNO_LPM_MAX_LAYER))
 HANDOFF_BLOCKED_LAYERS_lpm_port = $(call layer_range,M1,$(LPM_PORT_SUPPLY_LAYER))

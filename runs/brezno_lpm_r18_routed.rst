@@ -108,5 +108,40 @@ The flow's wire capacitance, fitted to run r16's extraction, is 8.2% above this 
 The insertion delay grew by 15 ps over r16 although the tree's clusters took 70 ps off it on r16's
 placement (run r17), since the partition of r13 adds 325 ps of its own where r12 added 279 ps.
 
-Not run on this layout before this record: sign-off's DRC, and the whole sign-off run, whose
-constraint audit cannot end within a session.
+Sign-off
+--------
+
+Every check of the whole run but DRC, levels and the four that read the constraint audit ran in one
+run of its own on six jobs from a clean export of commit a21efee (73 minutes), with sign-off's early
+run on the routed DEF beside it:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 1340 s
+   PASS  lvs          7 of 7 items passed, 2107 s
+   PASS  slack        42 of 42 items passed, 2369 s
+   PASS  gatesim      24 of 24 items passed, 3220 s
+   PASS  routing      6 of 6 items passed, 3931 s
+   PASS  mutants      2 of 2 items passed, 4219 s
+   PASS  ir           2 of 2 items passed, 4368 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for brezno_lpm: run once with --record, and commit it
+   SIGNOFF FAIL brezno_lpm (not signed off): 23 passed; failed: record; not run: drc, clocks, sdc, constrained, exceptions, levels
+   (early run)
+   PASS  exceptions   3 of 3 items passed, 2467 s
+   PASS  constrained  19 of 19 items passed, 2469 s
+   PASS  sdc          26 of 26 items passed, 2481 s
+
+The static drop is 0.63% on VDD and 0.55% on VSS against the top's 1.5%. Mutants: 26 of 30 caught
+over all modules and 19 of 20 in control. Flat timing across both levels (``make flat-timing`` with the
+partition's netlist and parasitics of run lpm_port_r13) is clean: func setup +22.0 ps and hold
++27.5 ps at the slow corner, func hold +8.6 ps at the fast corner, shift hold +28.7 ps and +1.1 ps.
+Scan shift passes through all 89 chains.
+
+A further trial put the hold margin after the tree back at 10 ps, asked global route's repair for
+6 ps of hold, and left out the routed repair: it routed with 97,005 cells (20,595 hold delay cells)
+and 677 tracks of overflow, but the flow's final report read setup -13.3 ps and hold -7.1 ps, and it
+was not taken to sign-off.
+
+Not run on this layout: sign-off's DRC and levels checks, the record check's first ``--record``
+run, and the whole sign-off run, whose constraint audit cannot end within a session.

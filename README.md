@@ -2,61 +2,58 @@
 
 Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up switch die. It sits between the switch core (north) and the PHYs of six ports of four 64 Gb/s lanes (south), puts idle lanes to sleep one at a time under a handshake with the link peer, holds the flits of a sleeping or relocking port in SRAM and drains them in order, and steers flows away from sleeping ports. It is written in SystemVerilog for ASAP7 at 1.1 GHz, as a top `brezno_lpm` with six instances `u_port0` to `u_port5` of one hardened partition `lpm_port`, each with four `fakeram_256x128` SRAMs.
 
-![The routed top, run brezno_lpm_r16: the crossbar band and the centre gap above and between the six partitions](runs/brezno_lpm_r16_routed.png)
+![The routed top, run brezno_lpm_r18: the crossbar band along the north edge above the six partitions](runs/brezno_lpm_r18_routed_small.png)
 
-**Status: the partition is signed off; the top is not.** Both levels have been taken from RTL through scan, clock trees, routing and fill to GDS. The partition's whole sign-off run ends SIGNOFF PASS with 28 checks on the frozen outline (run lpm_port_r12, commit 0d8dd63). The top's whole sign-off run on that partition (layout of run brezno_lpm_r16, commit 4aade8a, run from a clean export of commit 8b9b38e on four jobs) passed lock, design, structure, placement, equiv, crossings, grid, macros, rtl, bench, LVS, parasitics, electrical, slack, corners, power, coverage, ir, routing and gate-level simulation, with size open on its pending row, but it cannot end within a session: its constraint audit, which the sdc, constrained and exceptions checks read, traces each of the top's ports alone on one thread, before and after the exceptions, in each mode, and one pass took about 3 h 40 min at the slow corner, while a session stops every run at eight hours. It was stopped after 4 h 45 min, and those three checks stand open on pending rows (`tool:` for sdc and constrained). Sign-off's early run on the routed layout stands in for them: sdc and constrained pass, and exceptions fails, since the `scan_clk` false path matches no path at the routed top's clock muxes. DRC, clocks, levels and goals were run on their own: DRC, levels and goals pass, and clocks reads the same audit and stands open with a `tool:` row; the mutant check passed in a run of its own in the session before. **RTL freeze** is declared on the RTL of commit b8c9754, the last RTL change: from then on an RTL change needs a reason from a report, a review or a failing test, named in its commit message. The frozen outline is derived in [doc/plan.rst](doc/plan.rst) ("Outline at RTL freeze"), and both levels are laid out on it: the partition's die is 94.500 x 204.660 um (core 92.340 x 202.500 um), and the top's die is 678.996 x 283.500 um (core 677.916 x 282.420 um). The figures below come from those runs, and this status from the last commit that changed this file.
+**Status.** The figures below come from commit a21efee (layouts lpm_port_r13 and brezno_lpm_r18) and were recorded at the last commit that changed this file. Neither level is signed off at that commit. The partition's whole sign-off run on r13 passed 28 checks and failed only record, because the revised bench reports a new figure (`bench_home_return_cycles`) that runs/signoff.csv did not hold; the bench's figures were then recorded, and the whole run that would end SIGNOFF PASS is still to be run. The top is laid out without the centre gap on a 592.596 x 299.700 um die with 2.7 um channels, and it is not signed off. Sign-off's slack and electrical checks pass on it (setup +22.0 ps, hold +1.3 ps), and its other checks ran in runs of their own: 23 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, slack, electrical and goals), record fails because runs/signoff.csv has no row for the top yet, which a run with `--record` writes, and DRC and levels were not run on this layout. Its whole sign-off run cannot end within a session, since its constraint audit traces the top's 6,270 ports one at a time at about 1,650 an hour, so sdc, constrained and clocks stand on `tool:` rows, with sign-off's early run on the routed layout passing sdc, constrained and exceptions in their place. The top's insertion delay, route correlation, stage margins, layer RC on M4 and M7, placed setup and global-route overflow stay open (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane throughput, lowest port and direction | at least 0.995 data flits per `phy_clk` cycle | 0.9998 | bench `+test=workload` |
-| latency, core input to transmit FIFO | at most 8 `core_clk` cycles | 8, with the crossbar's mid-strip register stage | bench `+test=latency` |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lpm_port_r12 |
-| partition setup and hold (sign-off, every corner and mode) | met | setup +26.6 ps (func, SS), hold +5.6 ps (shift, FF) | lpm_port_r12 |
-| partition static drop | 0.5% of the 2% shared with the top | 0.39% | lpm_port_r12 |
-| top, whole sign-off | SIGNOFF PASS | not reached: 20 checks passed and size open in the whole run, which cannot end within a session (constraint audits); early run on the routed layout: sdc and constrained pass, exceptions fails; in runs of their own, DRC (395 windows drawn from 1,972), levels and goals pass (lane 0.9998 flits a cycle, latency 8 cycles, die 192,500 um2), and clocks reads the same audit | brezno_lpm_r16 |
-| top setup and hold (sign-off, every corner and mode) | met | setup +16.8 ps (func, SS), hold +3.8 ps (shift, TT) | brezno_lpm_r16 |
-| top static drop | 1.5% of the 2% shared with the partition | 0.94% on VDD, 0.87% on VSS (sign-off's ir check, from its analysis log) | brezno_lpm_r16 |
-| top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -89.6 ps with the flow's fitted RC (missed; -17.7 ps in r15 with the platform's) | brezno_lpm_r16 |
-| partition utilization, routed | 56% | 55.9% | lpm_port_r12 |
-| partition cells, synthesized | at most 84,000 | 19,046 | lpm_port_r12 |
-| top cells, synthesized | at most 51,000 | 62,239 without buffers and ties, as sign-off counts them (missed) | brezno_lpm_r16 |
-| channels between partitions | at most 12 um | 2.7 um, and 89.1 um at the centre gap (missed) | brezno_lpm_r16 |
-| SLVT share | at most 35% of cells | 0% partition, 11.8% top | lpm_port_r12, brezno_lpm_r16 |
-| clock skew and insertion, `core_clk` | 5% of the period, 400 ps | partition 24.5 ps and 279 ps; top 35.2 ps and 689 ps (insertion missed) | lpm_port_r12, brezno_lpm_r16 |
-| flat timing across both levels | met | func setup +16.8 ps (SS) and hold +4.9 ps (FF), shift hold +28.5 ps (SS) and +9.6 ps (FF), all clean, with the budgets counted as in the top's own view | brezno_lpm_r16 with lpm_port_r12, [flat record](runs/brezno_lpm_r16_flat_timing.rst) |
-| global route against extraction, 200 worst paths | within 5% | partition 3 paths beyond, worst +8.8% (missed); top none beyond, worst +3.9% | lpm_port_r12, brezno_lpm_r16 |
-| RC per layer M1 to M7, fitted to extraction | the flow's values within 5% | top M2 to M7 within; partition M2 and M4 capacitance 5.9% and 5.2% off; M1 carries no signal wire at either level (missed) | lpm_port_r12, brezno_lpm_r16 |
-| setup margins of placement, tree and global route | the slack lost after each within the margin | worst slack: both levels within; at each of the routed design's 200 worst endpoints: partition within (at most 5.2 ps), top's tree stage 28.5 ps at one endpoint against 10 ps (missed) | lpm_port_r12, brezno_lpm_r16 |
-| equivalence with the RTL | proved | partition's synthesized, placed and routed netlists; both levels by sign-off's equiv | lpm_port_r12, brezno_lpm_r16 |
-| scan shift through every chain | every chain shifts | 12 partition chains and 89 top chains pass | `make scan-shift` on lpm_port_r12 and brezno_lpm_r16 |
-| four-state run from reset | no control output unknown | none unknown at either level | `make reset-x` |
-| line and branch coverage over all bench runs | 90% each | 100% of lines, 99.4% of branches | `make coverage`, sign-off coverage of lpm_port_r12 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | 90%, 95% in control | sign-off mutants of lpm_port_r12 |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 18 of 20 in control (90%) | sign-off mutants on commit 4aade8a, run on its own |
+| latency, core input to transmit FIFO | at most 8 `core_clk` cycles | 8 | bench `+test=latency` |
+| partition, whole sign-off | SIGNOFF PASS | not reached: 28 checks pass and record fails on the bench's new figure, since recorded | lpm_port_r13 |
+| partition setup and hold (sign-off, every corner and mode) | met | setup +23.2 ps (func, slow), hold +1.9 ps (shift, slow) | lpm_port_r13 |
+| partition static drop | 0.5% of the 2% shared with the top | 0.40% on VDD, 0.36% on VSS (sign-off's ir check) | lpm_port_r13 |
+| top, whole sign-off | SIGNOFF PASS | not reached: the constraint audit cannot end within a session; 23 checks pass in a run of their own, record fails (no row yet), DRC and levels not run; early run on the routed layout: sdc, constrained and exceptions pass | brezno_lpm_r18 |
+| top setup and hold (sign-off, every corner and mode) | met | setup +22.0 ps (func, slow), hold +1.3 ps (shift, fast) | brezno_lpm_r18 |
+| top static drop | 1.5% of the 2% shared with the partition | 0.63% on VDD, 0.55% on VSS (sign-off's ir check) | brezno_lpm_r18 |
+| top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -137.6 ps at a partition output into `sw_rx_data`; the RTL's worst path -70.9 ps, the flow table's early read for a home write (missed) | brezno_lpm_r18 |
+| partition utilization, routed | 56% | 56.1% | lpm_port_r13 |
+| cells, synthesized | at most 84,000 partition, 135,000 top | 19,050 partition, 40,919 top | lpm_port_r13, brezno_lpm_r18 |
+| cells, routed without fill, taps and decap | about 28,000 partition and 94,000 top (the plan) | 28,616 partition; 110,430 top, 35,194 of them hold delay cells; about 282,100 for the block against 185,000 | lpm_port_r13, brezno_lpm_r18 |
+| channels between partitions | at most 12 um | 2.7 um | brezno_lpm_r18 |
+| die | 19,340.4 um2 partition (locked) | 94.500 x 204.660 um; top 592.596 x 299.700 um (177,601 um2) | lpm_port_r13, brezno_lpm_r18 |
+| SLVT share | at most 35% of cells | 0% partition, 10.1% top | lpm_port_r13, brezno_lpm_r18 |
+| clock skew and insertion, `core_clk` | 5% of the period, 400 ps | partition 325 ps insertion; top 30.6 ps and 703.8 ps (insertion missed) | lpm_port_r13, brezno_lpm_r18 |
+| flat timing across both levels | met | func setup +22.0 ps (slow) and hold +8.6 ps (fast), shift hold +28.7 ps (slow) and +1.1 ps (fast), all clean | brezno_lpm_r18 with lpm_port_r13 |
+| global route against extraction, 200 worst paths | within 5% | partition none beyond, worst +2.32%; top 200 beyond, -16.6% on average (missed: hold cells added after global route) | lpm_port_r13, brezno_lpm_r18 |
+| RC per layer M1 to M7, fitted to extraction | the flow's values within 5% | partition M2 to M6 within; top M2, M3, M5, M6 within, M4 and M7 capacitance 8.2% and 5.3% off; M1 cannot be fitted (missed) | lpm_port_r13, brezno_lpm_r18 |
+| setup margins of placement, tree and global route | the slack lost after each within the margin | partition within; top: the tree stage lost 31.9 ps and global route 119.2 ps at one endpoint each against 10 ps (missed) | lpm_port_r13, brezno_lpm_r18 |
+| global route overflow | none before detailed route | 527 tracks on 523 edges, none short of tracks; detailed route clean (missed) | brezno_lpm_r18 |
+| equivalence with the RTL | proved | synthesized and routed netlists of both levels, by sign-off's equiv and rtl checks | lpm_port_r13, brezno_lpm_r18 |
+| scan shift through every chain | every chain shifts | 89 top chains pass | `make scan-shift-brezno_lpm` on brezno_lpm_r18 |
+| line and branch coverage over all bench runs | 90% each | met at the top's run (sign-off's coverage check passes) | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20 in control; partition passes both bars | sign-off mutants |
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)), the design review record ([doc/design_review.rst](doc/design_review.rst), 20 review rows and three interface decisions), and the Murphi models of the link handshake and the transmit pipeline ([doc/models.rst](doc/models.rst), `make model`).
-* The RTL of both levels, frozen, with the reference model and the self-checking bench ([doc/verification.rst](doc/verification.rst)). Five cases from a second reading of the plan each have a directed phase in the bench (review rows R15 to R19). Two were real faults and are fixed (a repeated answer on the last lane, and a busy steered flow that never went home), and three were already handled.
-* The partition from RTL to GDS and views (LEF, and a Liberty view for each corner, each written in a session of its own) on the frozen outline, signed off by the whole sign-off run.
-* The port budgets split anew between the levels (review row R20, the plan's "Timing budgets"): the partition's lane outputs leave 780 ps outside its registers and its wake hint input 560 ps, since the top has no register on a PHY clock and the hint crosses the band with no register. With that split, the top's scan chain ports above each partition, the wire RC fitted to extraction in both levels' flows and a buffer on every input port, the top meets sign-off's setup, hold and electrical checks.
-* The top from RTL to GDS on the partition's views, with its scan chains, clock tree, M1 to M7 routing and M8 and M9 power.
-* The project's own checks, each seen to fail on a bad input kept in tests/cases: flat timing across the hierarchy, utilization, channels and SLVT share, clock skew and insertion, global route against extraction, RC per layer, stage margins, scan shift, the four-state reset run and coverage.
-* Flat timing across the hierarchy, in OpenSTA as sign-off times, is clean in both modes at both corners ([runs/brezno_lpm_r16_flat_timing.rst](runs/brezno_lpm_r16_flat_timing.rst)). Its misses came from the flat view's reading of the constraints, not from the layout: it counted the port budgets from the partitions' registers where the top's own view counts them from the top's registers and the PHY clock ports, and it checked the scan flops' D inputs in shift, which they do not capture. The router's timer, which ran it before, differed from sign-off's on the clock muxes' gating and on output hold against a reference pin.
+* The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)) with the revised flow table: entries of home and current port written on a move, and drain marks per pair of home and carrier port that freeze by cycles at the home's wake and are re-taken by a home write for the written flow's pair alone. The design review of the change ([doc/design_review.rst](doc/design_review.rst), rows R21 to R30) and the Murphi model of the transmit pipeline on the new rule ([doc/models.rst](doc/models.rst), `make model`), whose counterexample to the first text of the return bound led to the restated bound.
+* The RTL of both levels with the revised table (40,919 synthesized cells at the top against 62,239), and the self-checking bench with phases for review rows R21, R24 and R25 ([doc/verification.rst](doc/verification.rst)).
+* The top without the centre gap: six partitions in one row with 2.7 um channels, an 86.4 um crossbar band set from the first global routes of the revised top, the table in two halves beside the band's centre (runs brezno_lpm_r17 and brezno_lpm_r18).
+* The `scan_clk` false path moved to the layout's constraints, so sign-off's exceptions check passes on the routed top.
+* The partition's route correlation (none of 200 beyond 5%) and its wire RC per layer on M2 to M6 (run lpm_port_r13).
+* Hand-off views of both levels (`make handoff`, [doc/integration.rst](doc/integration.rst)), the result tables ([doc/results.rst](doc/results.rst)) and the technology set-up notes (*Plan*), all made on runs lpm_port_r12 and brezno_lpm_r16 and not yet made again on r13 and r18.
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open, each with its figure in [signoff/pending](signoff/pending) or the design review:
 
-* The top's whole sign-off run cannot end within a session. In run brezno_lpm_r16 on four jobs its constraint audit traced the top's ports one at a time on one thread, about 6,270 of them a pass, twice in each mode; the first pass took about 3 h 40 min at the slow corner and the second was no faster, so the run was stopped after 4 h 45 min with 20 checks passed and size open. sdc and constrained stand open on `tool:` rows, with sign-off's early run on the routed layout passing them in their place, and so does clocks, which a run of its own showed to read the same audit; the project's clock check stands in for it. levels passes in a run of its own. goals passes in a run with the bench and placement checks whose figures it needs. DRC passes in a run of its own on eight jobs (395 windows drawn from the die's 1,972, in 1 h 53 min).
-* The early run on the routed top fails exceptions: `set_false_path -from [get_ports scan_clk]` in the func constraints matches no path, since the routed top's clock muxes are glitch-free OA222 cells, at which sign-off's timer infers no gating check. The router's timer infers one there, so the flow needs the exception, and CI's early run on the synthesized netlist passes. Moving it from the func constraints to the flow's alone changes the flow's inputs, so it waits for the next layout of the top.
-* The top's synthesized cell count (62,239) is above the limit of 51,000, the one check of its whole sign-off run that failed as far as the run went. The flow table alone, 256 entries in flip-flops with six read and six write ports, takes about 31,600 cells. Locked limit `brezno_lpm cells = 34,000` comes from the plan's estimate and looks misstated against the requirement's table, so it needs the lead's decision rather than a smaller table.
-* The top's crossbar centre needs an 86.4 um gap between `u_port2` and `u_port3` for the flow table, the arbiter and the configuration decoder, which breaks the 12 um channel limit. In the 70.2 um band alone the centre overflowed by 215,105 tracks (run brezno_lpm_r05).
-* The top's core clock insertion (689 ps) is over 400 ps, since its tree is balanced to the partitions' own 279 ps.
-* The top's placed setup reads -89.6 ps with the fitted RC, beyond the -45 ps gate for RTL long paths (93 arbiter endpoints), although the routed top meets sign-off; the flow's own final report reads -7.7 ps setup and -5.5 ps hold where sign-off reads +16.8 and +3.8 ps.
-* The stage-margin check now times each of the routed design's 200 worst endpoints at every stage. The top lost 28.5 ps after its tree stage at one of them, against the tree stage's margin of 10 ps (10.6 ps on average): a hold buffer that repair put on `sw_tx_data[624]` after the tree, ahead of the three hold cells that the input already had. Review row R10 is open again for it.
-* The partition's route correlation (3 of 200 paths beyond 5%) and its fitted capacitance on M2 and M4, and M1 at both levels, which carries no signal wire to fit.
-* Global route at the top ends with 579 tracks of overflow on 498 edges, which detailed route clears.
+* The top's whole sign-off run cannot end within a session (constraint audit, `tool:` rows sdc, constrained and clocks). The top's record check needs its first `--record` run, and its DRC and levels checks have not run on r18.
+* The top's insertion delay (703.8 ps against 400 ps): its registers are balanced to the partitions' registers, which add 325 ps of their own, and the tree's trials found nothing much below 550 ps. It sets most of the top's 35,194 hold delay cells.
+* The top's global-route estimate against extraction (200 of 200 paths beyond 5%) and its stage margins: the routed design's repair, which closed the last hold misses, adds hold cells after global route. Repairing that hold in global route is the next change.
+* The top's placed setup: the flow table's early read for a home write misses the -45 ps gate at -70.9 ps (review row R11); starting it from a register is the RTL fix that remains.
+* The top's wire capacitance on M4 and M7 (8.2% and 5.3% over this layout's fit), M1 at both levels, and about 530 tracks of global-route overflow that detailed routing clears.
+* Bench phases for review rows R26 to R29 and the model's counterexample T1 are not written; R30 (a home that may narrow as its flows return) is neither specified nor built.
+* The hand-off views, the integration notes' figures and the result tables are to be made again on r13 and r18, and `make signoff` has not been run in one piece from a clean checkout.
 
 ## Building and testing
 

@@ -1,4 +1,5 @@
 name,figure,value
+lpm_port,bench_home_return_cycles,383
 lpm_port,bench_lane_flits_per_cycle,0.9998
 lpm_port,bench_tx_latency_cycles,8
 lpm_port,cell_area_um2,4775.12

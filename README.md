@@ -57,7 +57,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the design r
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Run one step after another, it took 40 minutes (9 passed, 0 failed) from a fresh clone with an empty HOME at commit 0ef8265. The steps now run in five lanes side by side within 14 threads (ci.mk). Alone on four threads in a fresh clone, the top's bench and mutants took 1,004 s, the top's early run 646 s, the partition's layout chain with its early run and scan shift 623 s, the partition's bench and mutants 504 s, and coverage 716 s on two threads. The lanes' run from a fresh clone has not been timed yet.
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit 30e2a91 it took 2,243 s (10 passed, 0 failed), on a machine that ran two sign-off runs of ten jobs beside it; the coverage lane, 2,242 s on two threads, sets the time, and alone on four threads coverage took 716 s.
 
 | command | result |
 |---|---|

@@ -17,7 +17,7 @@ Structure
    * - ``tb/ref/lpm_ref_registers.svh``
      - register decoding by target and address, with unlisted addresses and bits beyond a field ignored
    * - ``tb/ref/lpm_ref_flow_table.svh``
-     - destination rule, grant and returned counts, credits, round robin and the steering wake
+     - flow table entries of home and current port, the destination rule, grant and returned counts, credits, the drain mark and flag of each pair of home and carrier port (frozen at the end of the first cycle in which the home is seen awake, re-taken for its own pair by a home write that moves a flow off its current port), round robin and the steering wake. Grants cannot be seen at the top's pins, so the model states the rule and is not stepped beside the design. The scoreboard and the runs check what the rule makes visible at the pins.
    * - ``tb/ref/lpm_ref_link_end.svh``
      - one end of a link: idle timers, sleep handshake as requester and responder, crossing requests, repeats and time-outs, markers, ``lane_pd_req`` and wakes
    * - ``tb/lpm_tb_pkg.sv``, ``tb/lpm_tb_scoreboard.svh``
@@ -61,12 +61,12 @@ Checks
    * - every output above
      - Never unknown once the first reset has acted.
 
-The scoreboard checks that every accepted data flit reaches exactly one peer with its CRC written, that the flits of one flow from one stream arrive in order, that a flit leaves its flow's current port only for the flow's home port while that port is awake or for the first awake port after a sleeping one, and that a flit whose destination a run predicts reaches that port. Flits that a reset may destroy are named by the run, and only those may be missing at the end.
+The scoreboard checks that every accepted data flit reaches exactly one peer with its CRC written, that the flits of one flow from one stream arrive in order, that a flit leaves its flow's current port only for the flow's home port while that port is awake or for the first awake port after a sleeping one, that a flit leaves a port other than its flow's home only if the home was seen not awake in some cycle from two cycles before its acceptance to its arrival (unless the home was written within eight cycles of its acceptance or later), and that a flit whose destination a run predicts reaches that port. Flits that a reset may destroy are named by the run, and only those may be missing at the end.
 
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19 run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, and every run ``+watchdog_ns=N``.
+Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19, the three cases of the drain marks in *Interface*, "Where requests meet", and a timing of the marks run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, and every run ``+watchdog_ns=N``.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +81,7 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
    * - ``contention``
      - In 30 rounds, five on each port, two to six streams offer a flit to one port in the same cycle (in some rounds two streams on one flow), and the grant order must be round robin from the stream after the last granted. Three rounds on each port follow, stream 5 alone and then stream 5 against stream 0 and against stream 3, because after a grant to stream 5 the order wraps to stream 0. Then port 5 is reset and its lanes never lock again, and five streams load it until exactly 512 flits plus five per stream (queue and lookup stage) are accepted and the five ``sw_tx_ready`` are low. The lanes then lock, everything drains in order, and each stream has its share of the first 512 grants.
    * - ``steering``
-     - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. Two streams then look up flows of sleeping port 3 in one cycle, so that each sees the other's lookup and neither may steer, and both flits must go to port 3 and wake it. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 (``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``) port 0 gains only a tenth of a flit per cycle at full load, so it takes about 4,000 cycles to pass the watermark, and every port carries one flit per cycle again 8,750 cycles after full load began.
+     - Ports 1 to 5 sleep in a lull while port 0 stays awake, and a few flits of their flows go to port 0 without waking them. Pairs of streams then look up flows of one sleeping port in one cycle, so that each sees the other's lookup and neither may steer, and both flits must go to that port and wake it. With thresholds of 12 for these, six waves let streams 0 and 1, 2 and 3, and 4 and 5 each meet every port from 1 to 5, and three more meet port 0 while port 1 is awake. ``STEER_WATERMARK`` is then set to 16 and all six streams run at full load. When a home wakes, its flows that were steered to port 0 must wait for what port 0 then held. The first of their flits at home must reach the peer no earlier than port 0's delivery of the last flit of stream 0 accepted 40 cycles before the wake (round robin over six queues of five grants it within 30 cycles of its lookup), and no later than 60 cycles after the arrival at port 0's peer of as many flits as port 0 held at the wake (counted as accepted and not delivered). Each port must carry one flit per ``phy_clk`` cycle again within 1,500 cycles, and after that every flit leaves on its home port. With the reset value of 384 (``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``) port 0 gains only a tenth of a flit per cycle at full load, so it takes about 4,000 cycles to pass the watermark, and every port carries one flit per cycle again 5,500 cycles after full load began.
    * - ``narrowing``
      - Under bursts of traffic ports 0 and 1 narrow by their own requests and wake past their watermark. The peer of port 2 requests lanes and gets acknowledges when the port is idle, and refusals under traffic or for a lane that is not the highest usable. Two of its requests come 70 and 150 cycles after the last data flit, against a break-even of 120, and must be refused and acknowledged. Crossing requests for one lane agree without a marker flit, and crossing requests for different lanes are both refused. The peer starts a wake at full sleep and at two lanes under traffic. A port with ``POWER_ENABLE`` clear refuses.
    * - ``hint``
@@ -103,11 +103,19 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
    * - ``phy_reset_credits``, at the end of ``phy_reset``
      - ``phy_rst_n_2`` is pulsed with port 2's transmit FIFO full at full load, and the flits it drops are counted. After a drain, a second reset leaves port 2's lanes down, and five streams load it. Port 2 must take exactly 512 flits plus five per stream, so every credit of the dropped flits came back and none more.
    * - ``steering_return``, at the end of ``steering``
-     - Port 0 sleeps, and flow 0 (stream 0) and flow 1 (stream 1) run at full rate with ``STEER_WATERMARK`` at 32, so that flow 0 is steered to port 1. When port 1 passes the watermark and port 0 wakes, flow 0 must return home, its first flit reaching port 0's peer within 60 cycles of its last flit reaching port 1's, ports 0 and 1 must each carry one flit per ``phy_clk`` cycle within 2,000 cycles of full load, and no flit of flow 0 may leave on port 1 after that. At the end of ``steering`` the same runs with port 1 as the home and port 2 as the carrier.
+     - Port 0 sleeps, and stream 0 sends flow 252 (home 0) and stream 1 flow 247 (home 1) at full rate with ``STEER_WATERMARK`` at 32, so that flow 252 is steered to port 1. Both flow numbers have most bits set, so that a move written to a wrong entry changes the outcome. When port 1 passes the watermark and port 0 wakes, flow 252 must return home, its first flit reaching port 0's peer within 60 cycles of its last flit reaching port 1's, ports 0 and 1 must each carry one flit per ``phy_clk`` cycle within 2,000 cycles of full load, and no flit of flow 252 may leave on port 1 after that. At the end of ``steering`` the same runs with port 1 as the home and port 2 as the carrier (flows 253 and 248).
    * - ``pd_release``, at the end of ``corrupt``
      - On lane 0, after the port's marker and with a wake latched by a hint, the peer raises its request 80 cycles late on port 1, so the lane must go down and relock at once, and 400 cycles late on port 2, so the port must lower its request at its time-out with the lane still up. On port 3 the peer lowers its request right after raising it, before the port raises its own: the lane must stay up, and the port must lower its request at its time-out and send the flit held meanwhile.
    * - ``hint_relock``, at the end of ``hint``
      - With a threshold of 300 at both ends, all lanes of ports 1 and 4 sleep for 600 cycles. A hint of three cycles wakes them, and no request may follow from either end within half a threshold of the relock, so that a flit arriving then finds four lanes. A hint held past the threshold must be followed by a request as soon as it falls.
+   * - ``grant_cycle_write``, at the end of ``config``
+     - Flows of home 1 are moved to home 4 by a write offered from four cycles before to four cycles after a single flit of the flow, on awake ports. The flit goes to port 4 up to some offset and stays on port 1 from the next one on, and that next offset is the one whose write lands in the flit's grant cycle. Port 1 is then put through a ``phy_rst_n`` reset with its lanes never locking, so that it is waking and holds what it is granted, and a stream offers three flits of a new flow of home 1 back to back with the write one cycle before, at and one cycle after that offset. No flit may reach port 4 while an earlier one waits at port 1, the first flit must go to port 4 only with the earliest write, and the third must go to port 4 once port 1 relocks. The three offsets are then repeated with port 1 asleep, so that the first flit is steered to port 2, which runs on one lane behind a backlog of about 20 flits, and the write lands in the grant that moves the flow. The re-take must then use the flow's port after the move, so that no later flit reaches port 4 before the first has left port 2.
+   * - ``credit_wait_wake``, at the end of ``steering``
+     - With ``STEER_WATERMARK`` at 1023 and port 3 asleep, streams 0 to 3 steer flows 63, 255, 111 and 219 (home 3), one stream at a time, to port 4. Port 4 is reset with its lanes never locking, and these flows and port 4's own (streams 4 and 5) take its 512 credits and fill their queues, so that their flits wait at lookup for a credit at port 4. A hint then wakes port 3, whose power is on with a threshold of 40. For 150 cycles no flit may reach port 3, and port 3 must stay awake. Port 4 then relocks and streams 4 and 5 go on for 150 cycles. Each flow's first flit at home must reach port 3's peer no earlier than the 496th and no later than 60 cycles after the 512th flit that port 4's peer receives after the wake, and the streams must then go on at home. A move written to a wrong entry would leave the flow on port 3 and send it to port 5, past its flits held at port 4.
+   * - ``staggered_wakes``, at the end of ``steering``
+     - Ports 1 to 5 sleep with thresholds of 12, and stream N (1 to 5) steers flow N + 240 to port 0, one stream at a time. Port 0 is then reset with its lanes never locking and is granted 16 flits of each of these flows, and afterwards stream 0 sends its own flow at full rate, granted a flit a cycle with no other requester, so that the bench knows how many flits port 0 holds in every cycle. Hints wake ports 1 to 5 in turn, about 40 cycles apart, and each home's stream then offers four more flits, which must wait at lookup. Port 0 then relocks. Each flow's first flit at home must reach the peer no earlier than port 0's delivery of its pair's mark less eight flits, and no later than 60 cycles after its mark, where the mark is the 80 steered flits and stream 0's flits accepted up to two cycles before the bench sees the home awake.
+   * - ``repeated_home_writes``, at the end of ``config``
+     - Port 4 runs on lane 0 alone after a ``phy_rst_n`` reset (lanes 1 to 3 never lock). Streams 0 to 2 each send one flow of home 4 at full rate and stream 3 two more at 30%, and after 90 cycles stream 5 moves the three flows to home 1, so that their later flits wait at lookup while port 4 drains. Stream 5 then writes a home every 32 cycles, faster than port 4 drains: the home of a waiting flow again, a flow of home 1 at its home, a flow of home 2 to port 1 and back, and a flow of home 4 to port 5 and back (flows 19, 20 and 22, which no other phase of the run moves). Each waiting flow must reach port 1 within 60 cycles of the arrival at port 4's peer of the last flit accepted up to eight cycles after the move. The run reports ``home_return_cycles``.
 
 Figures
 -------
@@ -125,6 +133,9 @@ Figures
    * - ``tx_latency_cycles``
      - ``latency``
      - largest over the samples of the first word's appearance on ``lane_tx`` less three ``phy_clk`` periods, from the accepting edge, rounded up to whole ``core_clk`` cycles
+   * - ``home_return_cycles``
+     - ``repeated_home_writes``
+     - largest over the three waiting flows of the time from the acceptance of the last move into the pair (1, 4) to the flow's first flit at port 1's peer, in ``core_clk`` cycles
 
 Running
 -------
@@ -136,7 +147,7 @@ Verilator 5.046 mishandles push, pop and delete on a queue picked from an array 
 Results
 -------
 
-Every run passes on the RTL of this commit, in Verilator and in the four-state simulator, and the runs also pass with seeds 2 to 5. Sign-off's bench check passes all its items at both levels (the partition is tested where it stands, in all six copies), and its figures are those below.
+Every run and every phase alone passes on the RTL of this commit in Verilator, and the twelve runs also pass with seeds 2 to 5. Sign-off's bench check passes all its items at both levels (the partition is tested where it stands, in all six copies), and its figures are those below. In the four-state simulator ``config``, ``steering``, ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``narrowing`` and the phases ``grant_cycle_write``, ``credit_wait_wake``, ``repeated_home_writes`` and ``staggered_wakes`` end with BENCH PASS, but an assertion of the flow table fails in all of them except ``config`` and ``narrowing`` (see `Open misses`_).
 
 .. list-table::
    :header-rows: 1
@@ -155,22 +166,37 @@ Every run passes on the RTL of this commit, in Verilator and in the four-state s
      - 500 cycles
      - ``steering``, against a limit of 1,500
    * - steering recovery at the reset ``STEER_WATERMARK``
-     - 8,750 cycles
+     - 5,500 cycles
      - ``steering`` with ``+steer_watermark=384 +recovery_limit=20000 +watchdog_ns=100000``
    * - return of one busy steered flow
-     - 1,250 cycles, first flit home 12 ns after its last on the carrier
+     - 1,250 cycles, first flit home 13.6 ns after its last on the carrier, for both pairs
      - ``steering_return`` phase of ``steering``, against 2,000 cycles and 60 cycles
+   * - return home after a wake while the carrier held 512 flits
+     - 12.7 ns after the carrier's peer received the 512th
+     - ``credit_wait_wake`` phase of ``steering``, against 60 cycles
+   * - ``home_return_cycles``
+     - 383 cycles, 4 cycles after the carrier's peer received the last flit accepted before the move
+     - ``repeated_home_writes`` phase of ``config``, against 60 cycles
+   * - write offset that lands in a flit's grant cycle
+     - 3 cycles before the flit, and the later flits 13.0 ns after the held one (10.3 ns with a move)
+     - ``grant_cycle_write`` phase of ``config``
+   * - returns home at full load, steered flows of homes 1 to 5 on port 0
+     - 34.5 to 35.5 ns after the home's wake
+     - ``steering``, between two bounds from port 0's deliveries
+   * - returns home against marks of 136 to 307 flits
+     - 13.0 to 14.2 ns after the carrier's peer received the mark's last flit
+     - ``staggered_wakes`` phase of ``steering``, against eight flits before and 60 cycles after
    * - hold buffer at four lanes
      - 1.000 read, 1.000 written
      - ``one_lane``, flits per ``core_clk`` cycle
    * - flits lost to a phy reset
-     - 3
+     - 7
      - ``phy_reset``, against a limit of 16
    * - flits taken after a phy reset with the transmit FIFO full
-     - 537, with 13 dropped by the reset
+     - 537, with 17 dropped by the reset
      - ``phy_reset_credits`` phase of ``phy_reset``, against 512 plus five queues of five
 
-.. list-table:: Run times, Verilator 5.046, one thread
+.. list-table:: Run times in sign-off's bench check, Verilator 5.046, one thread
    :header-rows: 1
    :widths: 16 14 14 16 14 14
 
@@ -182,48 +208,50 @@ Every run passes on the RTL of this commit, in Verilator and in the four-state s
      - CPU
    * - ``workload``
      - 2.8 us
-     - 3.1 s
+     - 2.0 s
      - ``corrupt``
      - 1.9 us
-     - 1.9 s
+     - 1.1 s
    * - ``latency``
      - 1.1 us
-     - 1.1 s
+     - 0.6 s
      - ``config``
-     - 1.8 us
-     - 1.6 s
+     - 3.5 us
+     - 2.2 s
    * - ``contention``
      - 2.8 us
-     - 3.1 s
+     - 1.5 s
      - ``core_reset``
      - 0.8 us
-     - 0.7 s
+     - 0.5 s
    * - ``steering``
-     - 3.9 us
-     - 4.1 s
+     - 7.9 us
+     - 4.9 s
      - ``phy_reset``
      - 2.6 us
-     - 2.9 s
+     - 1.7 s
    * - ``narrowing``
      - 2.0 us
-     - 2.0 s
+     - 1.2 s
      - ``one_lane``
      - 4.0 us
-     - 4.3 s
+     - 2.6 s
    * - ``hint``
      - 2.3 us
-     - 2.3 s
+     - 1.4 s
      - ``last_lane``
      - 1.1 us
-     - 1.3 s
+     - 0.7 s
 
-The twelve runs take about 28 s of CPU time here, on a loaded machine, and 13 to 16 s in sign-off, whose build is faster, against the limit of 40 s. The build takes about 4 minutes with four jobs. The four-state simulator runs ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``config`` and ``narrowing`` in 9 s together, compilation included.
+Sign-off's bench check gives 20.3 s of simulation for the twelve runs together (its figure ``rtl_simulation_s``, 17.7 to 21.3 s over five checks of nearly the same bench), against the limit of 40 s, on a machine loaded by other work. The phases of the drain marks and the waves of paired lookups add 4.0 us to ``steering``, and the phases 1.7 us to ``config``. The bench's own build takes 12 to 18 minutes with three jobs on the same machine, and its runs take about twice sign-off's CPU time.
+
+Line and branch coverage of rtl/ over the twelve runs, by ``make -f tb/coverage.mk coverage``, is 99.8% of lines (878 of 880) and 99.2% of branches (499 of 503), and sign-off's coverage check, which counts otherwise, passes at 99.5% of lines (876 of 880) and 98.7% of branches (296 of 300). Both leave out the same two lines of the revised flow table, 148 and 152 of ``rtl/lpm_flow_table.sv``, and their branches. They pass a home write or a move of a flow on to the read of a later home write of the same flow, and no phase puts two such writes within those cycles. The other branches left out are the scan-mode arms of the clock mux and the reset synchronizer.
 
 A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
 
-Sign-off's mutant check of the top passes both bars with the crossbar's register stage on: 26 of 30 drawn over all modules and 18 of 20 in control logic are caught, one more was proved equivalent. The top is mutated with its partitions as six separate instances, so a fault in one port's power controller has to be met on that port, which is why most power cases run on more than one port and port 5 also answers as a responder. The draw changes with the RTL, and two draws were answered with better tests: port 2's grant count with a bit stuck, which the return phase of ``steering`` now times, and stream 5 kept first after its own grant on one port, which the contention run now sets up on every port. Its survivors are two flow table entries whose flows were not steered while their home slept, the held-port term of the steering rule, the steering watermark compare of port 2, whose wake then comes a few flits late without changing any outcome, and two faults in port 5 that show only in cycles the bench does not reach: a timer enable during reset and the CRC stage's valid during a core reset.
+Sign-off's mutant check of the top passes both bars on the revised flow table: 26 of 30 drawn over all modules and 19 of 20 in control logic are caught, and one more was proved equivalent. The top is mutated with its partitions as six separate instances, so a fault in one port's power controller has to be met on that port, which is why most power cases run on more than one port and port 5 also answers as a responder. The draw changes with the RTL, and draws were answered with better tests: port 2's grant count with a bit stuck, which the return phase of ``steering`` now times, stream 5 kept first after its own grant on one port, which the contention run now sets up on every port, and, on the revised table, the registered mark take of the pair of home 3 and carrier 0 inverted. That fault sent home 3's flows back about 15 ns early at full load without breaking the order of any flow, and ``staggered_wakes`` now catches it. Three survivors change no line that any run prints: bit 3 of a move's flow number stuck at 0 in a flow table register, the drain flag's term for a registered re-take stuck, and the held-port term of the steering rule for one stream and port, although the pairs of lookups in ``steering`` now put every stream on every port. The other two are the steering watermark compare of port 2, whose wake then comes 16 flits late without changing any outcome, and a timer enable of port 5 during reset, which shows only in cycles the bench does not reach.
 
-Sign-off's mutant check of ``lpm_port`` passes: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep from its request alone, which differs only in the few cycles in which its request is high and it is still locked; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
+Sign-off's mutant check of ``lpm_port`` passes with the revised bench: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep from its request alone, which differs only in the few cycles in which its request is high and it is still locked; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
 
 Open misses
 -----------
@@ -236,6 +264,8 @@ Open misses
      - finding
    * - latency figure
      - *Interface* says the figure derived from the first word is never below the true one. When the word appears just after the third ``phy_clk`` edge that follows the write, the derived figure is one below it: one of the 30 samples gives 6 against the seven cycles of the pipeline.
+   * - flow table assertion in four states
+     - With the revised flow table, the simulator's four-state runs report the immediate assertion at line 187 of ``rtl/lpm_flow_table.sv`` (scope ``lpm_tb.dut.u_flow_table``) as failed from 71.2 ns on: 2 times in ``steering``, 3 in ``core_reset``, 4 in ``phy_reset``, 30 in ``latency``, 2,805 in ``workload`` and 5 to 96 in the four phases of the drain marks. The runs still end with BENCH PASS, because the bench cannot see the assertion and the four-state rule in tools/ reads only the last line. The RTL before the revision reports no failure in ``latency`` and ``workload``. The Verilator build of the bench does not evaluate assertions.
    * - receive FIFO and a fast ``phy_clk``
      - The receive FIFO is sized for ``phy_clk`` at its specified period. With ``phy_clk`` at 0.8 ns and the peer sending, it overflows and the RTL's FIFO assertion stops the run, so ``one_lane`` sends nothing to that port while its clock is fast.
 
@@ -248,3 +278,6 @@ Not checked
 * The transmit FIFO is not seen, so a write into a full FIFO shows only as a lost or duplicated flit.
 * Which of the flits in flight a core reset destroys is not predicted. Only stale flits after it are checked.
 * The steering rule's credit condition (all 512 credits back) is checked through per-flow order only.
+* Grants and credit returns are not seen at the pins, so a return home is timed at the peers against the carrier's delivery of its pair's mark, with 60 cycles for the pipeline between them and, where a lower bound is checked, eight flits. The mark is known to a flit in ``credit_wait_wake`` and ``staggered_wakes``. In ``repeated_home_writes`` it is taken as the flits accepted up to eight cycles after the move, which counts up to five flits that waited in stream 3's queue and makes the bound up to 20 ns looser than *Interface* gives. At full load in ``steering`` it is taken from accepted flits, with a slack of about 40 flits.
+* A drain flag that sets a cycle early or late moves a return by less than the spread of the pipeline at the peers, so the flag's timing to the cycle is not checked.
+* Home writes into the waiting pair itself, which *Interface* allows to delay a return until they stop, are not timed. Only the phases' single write into a pair and the order that follows are checked.

@@ -53,7 +53,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the design r
 * The top's placed setup: the flow table's early read for a home write misses the -45 ps gate at -70.9 ps (review row R11); starting it from a register is the RTL fix that remains.
 * The top's wire capacitance on M4 and M7 (8.2% and 5.3% over this layout's fit), M1 at both levels, and about 530 tracks of global-route overflow that detailed routing clears.
 * Bench phases for review rows R26 to R29 and the model's counterexample T1 are not written; R30 (a home that may narrow as its flows return) is neither specified nor built.
-* In four-state runs of the simulator the flow table's invariant on the grants of a written flow (``rtl/lpm_flow_table.sv``, the first assertion) fails from 71 ns in most runs, while every run still ends BENCH PASS; it is not yet known whether unknown values or a real violation cause it ([doc/verification.rst](doc/verification.rst), open misses). The bench's Verilator build, which sign-off runs, does not evaluate it.
+* In four-state runs of the simulator the flow table's invariant on the grants of a written flow (`rtl/lpm_flow_table.sv`, the first assertion) fails from 71 ns in most runs, while every run still ends BENCH PASS; it is not yet known whether unknown values or a real violation cause it ([doc/verification.rst](doc/verification.rst), open misses). The bench's Verilator build, which sign-off runs, does not evaluate it.
 * The hand-off views, the integration notes' figures and the result tables are to be made again on r13 and r18, and `make signoff` has not been run in one piece from a clean checkout.
 
 ## Building and testing

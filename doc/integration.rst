@@ -46,20 +46,20 @@ The outline of the top follows from the partition's height and the partition pit
      - figure
      - run
    * - die of ``brezno_lpm``
-     - 678.996 x 283.500 um
-     - brezno_lpm_r16
+     - 592.596 x 299.700 um
+     - brezno_lpm_r18
    * - core of ``brezno_lpm``
-     - 677.916 x 282.420 um
-     - brezno_lpm_r16
+     - 591.516 x 298.620 um
+     - brezno_lpm_r18
    * - partitions' lower left corners, y = 8.640 um
-     - x = 6.048, 103.248, 200.448, 384.048, 481.248 and 578.448 um
-     - brezno_lpm_r16
-   * - partition pitch, and gap between ``u_port2`` and ``u_port3``
-     - 97.2 um, 89.1 um
-     - brezno_lpm_r16
+     - x = 6.048, 103.248, 200.448, 297.648, 394.848 and 492.048 um
+     - brezno_lpm_r18
+   * - partition pitch, and channel between partitions
+     - 97.2 um, 2.7 um
+     - brezno_lpm_r18
    * - die of ``lpm_port``
      - 94.500 x 204.660 um
-     - lpm_port_r12
+     - lpm_port_r13
 
 The block is placed with its south edge on the die's PHY side. The partitions are placed in orientation N inside it. The abstract declares no ``SYMMETRY``, so a placer that honours it takes the block in orientation N only. Each mirrored placement on the die must be asked for explicitly and checked against the die's track grid.
 
@@ -106,17 +106,17 @@ The block's supplies are ``VDD`` and ``VSS``, brought out as straps on M9 in the
      - figure
      - run
    * - centre of the ``VDD`` bump grid, in block coordinates
-     - (339.498, 141.750) um
-     - brezno_lpm_r16
+     - (296.298, 149.850) um
+     - brezno_lpm_r18
    * - bumps whose centre falls on the block
-     - 65 ``VDD``, 84 ``VSS``
-     - brezno_lpm_r16
+     - 55 ``VDD``, 72 ``VSS``
+     - brezno_lpm_r18
    * - static drop, block's share and measured
-     - 1.5%, 0.94% on ``VDD`` and 0.87% on ``VSS``
-     - brezno_lpm_r16
+     - 1.5%, 0.63% on ``VDD`` and 0.55% on ``VSS``
+     - brezno_lpm_r18
    * - static drop, partition's share and measured
-     - 0.5%, 0.39%
-     - lpm_port_r12
+     - 0.5%, 0.40% on ``VDD`` and 0.36% on ``VSS``
+     - lpm_port_r13
 
 The limit is a static drop of 2% a rail, counted from the bump pads on M9 at 3 mW a SRAM, and the block and its partitions share it. The drop in the bumps, the package and the die's own supply ahead of the pads is not part of it.
 
@@ -125,7 +125,7 @@ Clocks
 
 ``core_clk`` (909 ps) clocks the block's band and the core side of every partition. Each port has its own ``phy_clk_N`` (1,000 ps), asynchronous to ``core_clk`` and to the other ports, which reaches only partition N. The block holds no register on a PHY clock. ``scan_clk`` (10 ns) replaces all seven clocks in scan shift through seven clock muxes, one beside the ``core_clk`` pin and one beside each ``phy_clk_N`` pin, selected by ``scan_mode``. The muxes are glitch-free ``OA222`` cells, which sign-off's timer gives no gating check.
 
-The clock tree balances the block's ``core_clk`` registers to the partitions' own registers, so the arrivals at the block's registers hold the partitions' insertion delay (about 280 ps). The die must balance the registers that drive and take ``sw_*`` to the mean arrival at the block's registers, since the port budgets count from there. The figures below are midway between early and late arrival at the slow corner, with the constraints' 5% derates, as the block's hand-off file ``brezno_lpm_slow_clocks.txt`` gives them.
+The clock tree balances the block's ``core_clk`` registers to the partitions' own registers, so the arrivals at the block's registers hold the partitions' insertion delay (about 325 ps). The die must balance the registers that drive and take ``sw_*`` to the mean arrival at the block's registers, since the port budgets count from there. The figures below are midway between early and late arrival at the slow corner, with the constraints' 5% derates, as the block's hand-off file ``brezno_lpm_slow_clocks.txt`` gives them.
 
 .. list-table::
    :header-rows: 1
@@ -134,18 +134,18 @@ The clock tree balances the block's ``core_clk`` registers to the partitions' ow
    * - arrival, slow corner
      - figure
      - run
-   * - ``core_clk`` at the block's 16,587 registers, mean
-     - 659.2 ps (646.8 to 682.7)
-     - brezno_lpm_r16
+   * - ``core_clk`` at the block's 14,369 registers, mean
+     - 673.1 ps (655.9 to 686.3)
+     - brezno_lpm_r18
    * - ``core_clk`` at the partitions' ``core_clk`` pins, early to late
-     - 373 to 470 ps
-     - brezno_lpm_r16
+     - 316 to 394 ps
+     - brezno_lpm_r18
    * - ``phy_clk_N`` at partition N's ``phy_clk`` pin, early to late
-     - 87 to 126 ps
-     - brezno_lpm_r16
+     - 88 to 127 ps
+     - brezno_lpm_r18
    * - ``core_clk`` inside the partition, its own tree
-     - 279 ps
-     - lpm_port_r12
+     - 325 ps
+     - lpm_port_r13
 
 The Liberty views carry the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -192,11 +192,11 @@ Port budgets
 
 The specification gives the die 410 ps outside the block on ``sw_*`` and 350 ps on ``lane_*``, in func at the slow corner. ``sw_*`` counts from the mean ``core_clk`` arrival at the block's registers, and ``lane_*`` from the ``phy_clk_N`` pin, since the block has no register on a PHY clock. The minimum delay outside is 0 ps on both.
 
-``checks/port_budgets.tcl`` times one instance of the block's Liberty view in OpenSTA with these budgets, the block's clocks at their ports, the reference register's early and late arrival from the clocks file, and the 5% derates that the block's constraints put on a view. Its figures are the slack of the worst path of each group. On the slow corner of run brezno_lpm_r16 they read 1 to 10 ps below sign-off's slack check of the same layout at the same ports.
+``checks/port_budgets.tcl`` times one instance of the block's Liberty view in OpenSTA with these budgets, the block's clocks at their ports, the reference register's early and late arrival from the clocks file, and the 5% derates that the block's constraints put on a view. Its figures are the slack of the worst path of each group. On the slow corner of run brezno_lpm_r16 they read 1 to 10 ps below sign-off's slack check of the same layout at the same ports; the table below is from run brezno_lpm_r18.
 
 .. include:: results/port_budgets.rst
 
-The hold side of the ``sw_*`` inputs is the tightest figure, about 2 ps at each corner in run brezno_lpm_r16, so a die register that launches into them earlier than the block's mean ``core_clk`` arrival takes that time straight off it.
+The hold side of the ``sw_*`` inputs is the tightest figure in run brezno_lpm_r16 (about 2 ps at each corner), so a die register that launches into them earlier than the block's mean ``core_clk`` arrival takes that time straight off it.
 
 SRAM views
 ----------
@@ -212,14 +212,10 @@ Open items
 
    * - item
      - state
-   * - the block's outline
-     - a new layout of the top narrows it to about 592 um. The outline, partition positions, bump counts and clock figures above change with it.
    * - the block's whole sign-off
-     - not ended within a session (run brezno_lpm_r16). Its constraint audits stand open, and sign-off's early run on the routed layout finds the ``scan_clk`` false path in the func constraints matching no path.
+     - not ended within a session, since its constraint audit traces the block's ports one at a time; its other checks pass in runs of their own but for DRC and levels, not run on brezno_lpm_r18, and record, whose first row is being written. Sign-off's early run on the routed layout passes sdc, constrained and exceptions.
    * - core clock insertion
-     - about 689 ps at the block's registers against a goal of 400 ps (run brezno_lpm_r16), since the tree is balanced to the partitions' own
-   * - the centre gap
-     - 89.1 um between ``u_port2`` and ``u_port3`` against the 12 um channel limit
+     - about 704 ps at the block's registers against a goal of 400 ps (run brezno_lpm_r18), since the tree is balanced to the partitions' own 325 ps
    * - SRAM layout and slow and fast views
      - not in the kit; see "SRAM views"
    * - mirrored placement

@@ -43,7 +43,7 @@ Closed:
 * The top without the centre gap: six partitions in one row with 2.7 um channels, an 86.4 um crossbar band set from the first global routes of the revised top, the table in two halves beside the band's centre (runs brezno_lpm_r17 and brezno_lpm_r18).
 * The `scan_clk` false path moved to the layout's constraints, so sign-off's exceptions check passes on the routed top.
 * The partition's route correlation (none of 200 beyond 5%) and its wire RC per layer on M2 to M6 (run lpm_port_r13).
-* Hand-off views of both levels (`make handoff`, [doc/integration.rst](doc/integration.rst)), the result tables ([doc/results.rst](doc/results.rst)) and the technology set-up notes (*Plan*), all made on runs lpm_port_r12 and brezno_lpm_r16 and not yet made again on r13 and r18.
+* Hand-off views of both levels (`make handoff`, hand-off checks 5 of 5), the integration notes ([doc/integration.rst](doc/integration.rst)) and the result tables ([doc/results.rst](doc/results.rst)), made on runs lpm_port_r13 and brezno_lpm_r18, and the technology set-up notes (*Plan*) with `make kit-copies`.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the design review:
 
@@ -54,7 +54,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the design r
 * The top's wire capacitance on M4 and M7 (8.2% and 5.3% over this layout's fit), M1 at both levels, and about 530 tracks of global-route overflow that detailed routing clears.
 * Bench phases for review rows R26 to R29 and the model's counterexample T1 are not written; R30 (a home that may narrow as its flows return) is neither specified nor built.
 * In four-state runs of the simulator the flow table's invariant on the grants of a written flow (`rtl/lpm_flow_table.sv`, the first assertion) fails from 71 ns in most runs, while every run still ends BENCH PASS; it is not yet known whether unknown values or a real violation cause it ([doc/verification.rst](doc/verification.rst), open misses). The bench's Verilator build, which sign-off runs, does not evaluate it.
-* The hand-off views, the integration notes' figures and the result tables are to be made again on r13 and r18, and `make signoff` has not been run in one piece from a clean checkout.
+* `make signoff` has not been run in one piece from a clean checkout, and release 1.0 waits for it.
 
 ## Building and testing
 

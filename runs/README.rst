@@ -125,12 +125,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 4,775
    * - lpm_port_r13_layer_rc_refit
      - partition
-     - sign-off of slack, limits and parasitics
+     - whole sign-off, SIGNOFF PASS with 29 checks (commit 95aa4fa)
      - +23
      - 0
      - +1.9
      - 5
-     - not run
+     - 0 (sign-off)
      - 4,800
    * - brezno_lpm_r01_guides
      - top

@@ -193,3 +193,20 @@ on the core clock and 26 ps on the PHY clock, which the top's tree, balanced to
 279 ps, has to follow.
 
 .. image:: lpm_port_r13_routed.png
+
+Whole sign-off
+--------------
+
+The partition's whole sign-off run on this layout, from a clean export of commit a21efee with the
+top's revised RTL and bench, passed 28 checks and failed record, because the revised bench reports
+``bench_home_return_cycles``, which runs/signoff.csv did not hold. Its bench figures were recorded
+with ``signoff run signoff/lpm_port.toml --only bench --record`` (commit 95aa4fa), and the whole run
+from a clean export of that commit ends in 53 minutes on four jobs:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1885 s
+   PASS  drc          3 of 3 items passed, 3000 s
+   PASS  mutants      2 of 2 items passed, 3182 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lpm_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

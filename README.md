@@ -4,16 +4,16 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r18: the crossbar band along the north edge above the six partitions](runs/brezno_lpm_r18_routed_small.png)
 
-**Status.** The figures below come from commit a21efee (layouts lpm_port_r13 and brezno_lpm_r18) and were recorded at the last commit that changed this file. Neither level is signed off at that commit. The partition's whole sign-off run on r13 passed 28 checks and failed only record, because the revised bench reports a new figure (`bench_home_return_cycles`) that runs/signoff.csv did not hold; the bench's figures were then recorded, and the whole run that would end SIGNOFF PASS is still to be run. The top is laid out without the centre gap on a 592.596 x 299.700 um die with 2.7 um channels, and it is not signed off. Sign-off's slack and electrical checks pass on it (setup +22.0 ps, hold +1.3 ps), and its other checks ran in runs of their own: 23 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, slack, electrical and goals), record fails because runs/signoff.csv has no row for the top yet, which a run with `--record` writes, and DRC and levels were not run on this layout. Its whole sign-off run cannot end within a session, since its constraint audit traces the top's 6,270 ports one at a time at about 1,650 an hour, so sdc, constrained and clocks stand on `tool:` rows, with sign-off's early run on the routed layout passing sdc, constrained and exceptions in their place. The top's insertion delay, route correlation, stage margins, layer RC on M4 and M7, placed setup and global-route overflow stay open (below).
+**Status.** The figures below come from commit a21efee (layouts lpm_port_r13 and brezno_lpm_r18) and were recorded at the last commit that changed this file. **The partition is signed off**: its whole sign-off run on r13, from a clean export of commit 95aa4fa (the layouts of a21efee with the bench's figures recorded), ends SIGNOFF PASS with 29 checks in 53 minutes. A run before it on a21efee passed 28 checks and failed only record, since the revised bench reports a figure (`bench_home_return_cycles`) that runs/signoff.csv did not yet hold. **The top is not signed off.** The top is laid out without the centre gap on a 592.596 x 299.700 um die with 2.7 um channels, and it is not signed off. Sign-off's slack and electrical checks pass on it (setup +22.0 ps, hold +1.3 ps), and its other checks ran in runs of their own: 23 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, slack, electrical and goals), record failed then because runs/signoff.csv had no row for the top, which a later run with `--record` wrote (commit dafd429), levels passes in a run of its own on the partition's signed-off run, and DRC was not run on this layout. Its whole sign-off run cannot end within a session, since its constraint audit traces the top's 6,270 ports one at a time at about 1,650 an hour, so sdc, constrained and clocks stand on `tool:` rows, with sign-off's early run on the routed layout passing sdc, constrained and exceptions in their place. The top's insertion delay, route correlation, stage margins, layer RC on M4 and M7, placed setup and global-route overflow stay open (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane throughput, lowest port and direction | at least 0.995 data flits per `phy_clk` cycle | 0.9998 | bench `+test=workload` |
 | latency, core input to transmit FIFO | at most 8 `core_clk` cycles | 8 | bench `+test=latency` |
-| partition, whole sign-off | SIGNOFF PASS | not reached: 28 checks pass and record fails on the bench's new figure, since recorded | lpm_port_r13 |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit 95aa4fa) | lpm_port_r13 |
 | partition setup and hold (sign-off, every corner and mode) | met | setup +23.2 ps (func, slow), hold +1.9 ps (shift, slow) | lpm_port_r13 |
 | partition static drop | 0.5% of the 2% shared with the top | 0.40% on VDD, 0.36% on VSS (sign-off's ir check) | lpm_port_r13 |
-| top, whole sign-off | SIGNOFF PASS | not reached: the constraint audit cannot end within a session; 23 checks pass in a run of their own, record fails (no row yet), DRC and levels not run; early run on the routed layout: sdc, constrained and exceptions pass | brezno_lpm_r18 |
+| top, whole sign-off | SIGNOFF PASS | not reached: the constraint audit cannot end within a session; 23 checks pass in a run of their own and levels in another, record has its first row since; DRC not run; early run on the routed layout: sdc, constrained and exceptions pass | brezno_lpm_r18 |
 | top setup and hold (sign-off, every corner and mode) | met | setup +22.0 ps (func, slow), hold +1.3 ps (shift, fast) | brezno_lpm_r18 |
 | top static drop | 1.5% of the 2% shared with the partition | 0.63% on VDD, 0.55% on VSS (sign-off's ir check) | brezno_lpm_r18 |
 | top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -137.6 ps at a partition output into `sw_rx_data`; the RTL's worst path -70.9 ps, the flow table's early read for a home write (missed) | brezno_lpm_r18 |
@@ -47,7 +47,7 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the design review:
 
-* The top's whole sign-off run cannot end within a session (constraint audit, `tool:` rows sdc, constrained and clocks). The top's record check needs its first `--record` run, and its DRC and levels checks have not run on r18.
+* The top's whole sign-off run cannot end within a session (constraint audit, `tool:` rows sdc, constrained and clocks). Its DRC has not run on r18.
 * The top's insertion delay (703.8 ps against 400 ps): its registers are balanced to the partitions' registers, which add 325 ps of their own, and the tree's trials found nothing much below 550 ps. It sets most of the top's 35,194 hold delay cells.
 * The top's global-route estimate against extraction (200 of 200 paths beyond 5%) and its stage margins: the routed design's repair, which closed the last hold misses, adds hold cells after global route. Repairing that hold in global route is the next change.
 * The top's placed setup: the flow table's early read for a home write misses the -45 ps gate at -70.9 ps (review row R11); starting it from a register is the RTL fix that remains.

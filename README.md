@@ -63,7 +63,7 @@ The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock
 | command | result |
 |---|---|
 | `make ci` | the CI set |
-| `make signoff` | both levels from the committed sources to GDS, the sign-off command on each, and the project's own checks (outside CI; the top's sign-off run alone takes over six hours on four jobs, and flat timing about 50 minutes) |
+| `make signoff` | both levels from the committed sources to GDS, the partition's whole sign-off run, the top's checks and DRC in runs of their own, its early run, the project's own checks, and last the top's whole run under a two-hour limit, with each step's verdict and time (outside CI; about six and a half hours by the steps' own runs, not yet run in one piece) |
 | `make lpm_port-final` | the partition to GDS, DEF, LEF and Liberty views under build/lpm_port/final |
 | `make brezno_lpm-final` | the top to GDS and DEF under build/brezno_lpm/final |
 | `make lpm_port-figures brezno_lpm-figures` | the project's own layout and timing checks of each routed level |

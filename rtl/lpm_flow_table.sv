@@ -182,7 +182,11 @@ module lpm_flow_table
   // invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((written_granted & (written_granted - 1'b1)) == '0);
+      // the written ports are used on a home write only, and the written flow is unknown
+      // until the first configuration write
+      if (home_valid) begin
+        assert ((written_granted & (written_granted - 1'b1)) == '0);
+      end
       for (int stream = 0; stream < PORTS; stream++) begin
         assert ((pending_match[stream] & (pending_match[stream] - 1'b1)) == '0);
       end

@@ -390,6 +390,11 @@ module lpm_tb;
       "credit_wait_wake": run_credit_wait_wake();
       "repeated_home_writes": run_repeated_home_writes();
       "staggered_wakes": run_staggered_wakes();
+      "move_read_wake": run_move_read_wake();
+      "carrier_reset_wait": run_carrier_reset_wait();
+      "loaded_home_return": run_loaded_home_return();
+      "home_write_read": run_home_write_read();
+      "spaced_home_writes": run_spaced_home_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -479,6 +479,9 @@ task automatic run_steering();
   steering_return(1, 2);
   run_credit_wait_wake();
   run_staggered_wakes();
+  run_move_read_wake();
+  run_carrier_reset_wait();
+  run_loaded_home_return();
 endtask
 
 // narrowing and waking under traffic, from both ends
@@ -1172,6 +1175,8 @@ task automatic run_config();
   config_aliases();
   run_grant_cycle_write();
   run_repeated_home_writes();
+  run_home_write_read();
+  run_spaced_home_writes();
 endtask
 
 // flits of kinds other than data and configuration are taken and dropped at the stream
@@ -2644,5 +2649,579 @@ task automatic run_staggered_wakes();
   clear_numbers(stream_flows[0]);
   for (int port = 1; port < PORTS; port++) begin
     write_port_register(port, port, int'(REG_CONTROL), 32'd0);
+  end
+endtask
+
+// arrival times at a port, in arrival order, of the flits in a set
+function automatic void arrivals_of_set(int port, int from, const ref bit members [longint], ref realtime times [$]);
+  times.delete();
+  for (int index = from; index < arrival_log[port].items.size(); index++) begin
+    if (members.exists(arrival_log[port].items[index])) begin
+      times.push_back(scoreboard.records[arrival_log[port].items[index]].arrived_time);
+    end
+  end
+endfunction
+
+function automatic void mark_waiting(int flow, ref bit members [longint]);
+  foreach (scoreboard.records[id]) begin
+    if (scoreboard.records[id].flow == flow && !scoreboard.records[id].arrived) begin
+      members[id] = 1'b1;
+    end
+  end
+endfunction
+
+task automatic wait_all_awake(string what);
+  for (int port = 0; port < PORTS; port++) begin
+    wait_state(port, STATE_AWAKE, 1500, what);
+  end
+endtask
+
+// flit A of a flow at home on sleeping port 0 is steered to port 1, whose lane 0 alone carries a
+// backlog, while the flow's next flit B reads the table in A's grant cycle. Streams 3 to 5
+// compete for port 1, so that B then waits a few cycles at lookup, and a hint wakes port 0. B must
+// keep the move: an entry that missed it would show port 0 waking and send B there, ahead of A.
+// The hint is moved against the flits by halving until A is steered with port 0 leaving sleep
+// just after A's grant. A third flit C follows once port 0 is awake and must wait for A and B,
+// which a move written to the wrong entry would not make it do; the flow numbers have bit 3 set
+localparam int MOVE_WAKE_EARLIEST = -6;
+localparam int MOVE_WAKE_LATEST = 26;
+localparam int MOVE_WAKE_BACKLOG = 24;
+localparam int MOVE_WAKE_FLOWS [8] = '{24, 30, 42, 60, 72, 90, 108, 156};
+
+int move_wake_trials = 0;
+
+task automatic move_wake_trial(int offset, output int went);
+  flit_t flits [3];
+  int flow;
+  int hint_at;
+  int push_at;
+
+  flow = MOVE_WAKE_FLOWS[move_wake_trials];
+  move_wake_trials++;
+  wait_state(0, STATE_ASLEEP, 1500, "port 0 asleep before a move");
+  for (int index = 0; index < MOVE_WAKE_BACKLOG; index++) begin
+    void'(push_data(1, 1 + PORTS * 30));
+  end
+  cycles(MOVE_WAKE_BACKLOG + 10);
+
+  foreach (flits[index]) begin
+    flits[index] = scoreboard.new_data_flit(0, flow);
+  end
+  scoreboard_must(flits[2], 0);
+  hint_at = (offset < 0) ? -offset : 0;
+  push_at = (offset < 0) ? 0 : offset;
+  for (int step = 0; step <= hint_at + 2 || step <= push_at; step++) begin
+    if (step == hint_at) begin
+      sw_wake_hint[0] = 1'b1;
+    end
+    if (step == hint_at + 2) begin
+      sw_wake_hint[0] = 1'b0;
+    end
+    if (step == push_at) begin
+      for (int stream = 3; stream < PORTS; stream++) begin
+        for (int index = 0; index < 4; index++) begin
+          scoreboard_must(push_data(stream, 1 + PORTS * (28 + stream)), 1);
+        end
+      end
+      push_flit(stream_queue[0], flits[0]);
+      push_flit(stream_queue[0], flits[1]);
+    end
+    cycles(1);
+  end
+  wait_state(0, STATE_AWAKE, 200, "port 0 woken by a hint");
+  push_flit(stream_queue[0], flits[2]);
+
+  foreach (flits[index]) begin
+    wait_delivered(1, flits[index], 800, "flits of a moved flow");
+  end
+  went = port_of(flits[0]);
+  if (went != 0 && went != 1) begin
+    fail($sformatf("flow %0d: flit A went to port %0d, expected port 0 or the first awake port after it", flow, went));
+  end else if (port_of(flits[1]) != went
+      && !(port_of(flits[1]) == 0 && arrival_of(flits[1]) > arrival_of(flits[0]))) begin
+    fail($sformatf("flow %0d: A went to port %0d and B, which read the table in A's grant cycle, to port %0d (hint %0d cycles before the flits)",
+        flow, went, port_of(flits[1]), offset));
+  end
+  trace(0, $sformatf("hint %0d cycles before the flits: A on port %0d, B on port %0d", offset, went, port_of(flits[1])));
+endtask
+
+task automatic run_move_read_wake();
+  int low;
+  int high;
+  int middle;
+  int went;
+
+  push_flit(stream_queue[1], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'd1023));
+  quiet_all();
+  wait_all_awake("ports awake before the moves");
+  foreach (MOVE_WAKE_FLOWS[index]) begin
+    scoreboard_must(push_data(0, MOVE_WAKE_FLOWS[index]), 0);
+  end
+  cycles(40);
+  phy_reset_idle(1, 4'he);
+  wait_usable(1, 4'h1, 200, "lane 0 alone");
+  enable_power(0, 12, 8, 256);
+  peers[0].break_even = '{8, 8, 8, 8};
+
+  low = MOVE_WAKE_EARLIEST;
+  high = MOVE_WAKE_LATEST;
+  move_wake_trial(low, went);
+  if (went != 1) begin
+    fail($sformatf("a hint %0d cycles before the flits did not let A be steered to port 1", low));
+  end
+  move_wake_trial(high, went);
+  if (went != 0) begin
+    fail($sformatf("a hint %0d cycles before the flits did not wake port 0 ahead of A", high));
+  end
+  while (high - low > 1) begin
+    middle = (low + high) / 2;
+    move_wake_trial(middle, went);
+    if (went == 1) begin
+      low = middle;
+    end else begin
+      high = middle;
+    end
+  end
+  note($sformatf("A is steered to port 1 up to a hint %0d cycles before the flits, in %0d trials", low,
+      move_wake_trials));
+
+  quiet_all();
+  write_port_register(0, 0, int'(REG_CONTROL), 32'd0);
+  lane_stuck[1] = 4'h0;
+  wait_usable(1, 4'hf, 400, "lanes 1 to 3 after the relock");
+  wait_state(0, STATE_AWAKE, 400, "power off");
+endtask
+
+// flow 225 of home 3 was steered to port 4, which then lost its lanes and holds its own stream's
+// flits. Home 3 wakes, the flow's next flit waits at lookup with a flit of another flow behind it,
+// and port 4 is reset for a while. Both flits must wait until port 4 has relocked and sent what it
+// was granted up to the mark, and the flow then goes home
+localparam int CARRIER_HELD = 120;
+localparam int CARRIER_RESET_CYCLES = 400;
+localparam int CARRIER_EARLY = 8;
+
+task automatic run_carrier_reset_wait();
+  int flow;
+  int own_flow;
+  int base;
+  int lost_flits;
+  bit marked [longint];
+  realtime mark_times [$];
+  flit_t waiting;
+  flit_t behind;
+  realtime drained_at;
+  realtime early_at;
+  realtime released_at;
+
+  flow = 3 + PORTS * 37;
+  own_flow = 4 + PORTS * 38;
+  quiet_all();
+  wait_all_awake("ports awake before the steered flow");
+  push_flit(stream_queue[4], config_flit(int'(TARGET_TOP), int'(REG_STEER_WATERMARK), 32'd1023));
+  enable_power(3, 12, 8, 256);
+  peers[3].break_even = '{8, 8, 8, 8};
+  wait_state(3, STATE_ASLEEP, 1500, "idle home port");
+  wait_state(4, STATE_AWAKE, 100, "awake carrier");
+  for (int index = 0; index < 4; index++) begin
+    scoreboard_must(push_data(0, flow), 4);
+  end
+  cycles(80);
+
+  // port 4 holds its own flits with its lanes down
+  phy_reset_idle(4, 4'hf);
+  wait_state(4, STATE_WAKING, 80, "relock that does not finish");
+  base = arrival_log[4].items.size();
+  for (int index = 0; index < CARRIER_HELD; index++) begin
+    void'(push_data(4, own_flow));
+  end
+  quiet_streams(400);
+  mark_waiting(own_flow, marked);
+
+  sw_wake_hint[3] = 1'b1;
+  cycles(2);
+  sw_wake_hint[3] = 1'b0;
+  wait_state(3, STATE_AWAKE, 100, "home port woken by a hint");
+  waiting = push_data(0, flow);
+  scoreboard_must(waiting, 3);
+  behind = push_data(0, 5 + PORTS * 38);
+  scoreboard_must(behind, 5);
+  cycles(20);
+
+  // the reset drops what the transmit FIFO holds
+  @(negedge phy_clk[4]);
+  assert_phy_reset(4);
+  foreach (marked[id]) begin
+    scoreboard.records[id].may_be_lost = 1'b1;
+  end
+  cycles(CARRIER_RESET_CYCLES);
+  if (delivered(waiting) || delivered(behind)) begin
+    fail("a flit of stream 0 left while port 4, which holds the mark of the pair (3, 4), was in reset");
+  end
+  if (state_of(3) !== STATE_AWAKE) begin
+    fail("port 3 did not stay awake while a flit of its flow waited on port 4");
+  end
+  lane_stuck[4] = 4'h0;
+  @(negedge phy_clk[4]);
+  release_phy_reset(4);
+  released_at = $realtime;
+
+  wait_delivered(3, waiting, 1500, "flow home after the carrier's reset");
+  wait_delivered(5, behind, 200, "the stream's later flit");
+  cycles(20);
+  arrivals_of_set(4, base, marked, mark_times);
+  lost_flits = CARRIER_HELD - mark_times.size();
+  if (lost_flits > 8 + 1 + PHY_DELAY_CYCLES + 3) begin
+    fail($sformatf("port 4 lost %0d held flits to its reset, its transmit FIFO holds at most 8", lost_flits));
+  end
+  if (delivered(waiting) && mark_times.size() > CARRIER_EARLY) begin
+    drained_at = mark_times[mark_times.size()-1];
+    early_at = mark_times[mark_times.size()-1-CARRIER_EARLY];
+    if (arrival_of(waiting) < early_at || arrival_of(waiting) > drained_at + RETURN_DELAY * core_period_ns) begin
+      fail($sformatf("flow %0d reached port 3 %0.1f ns after port 4 sent the last flit granted before the wake, expected from %0.1f ns to %0d cycles",
+          flow, arrival_of(waiting) - drained_at, early_at - drained_at, RETURN_DELAY));
+    end
+    if (arrival_of(behind) < early_at) begin
+      fail($sformatf("stream 0's flit behind the waiting one left %0.1f ns before port 4 sent its mark", drained_at - arrival_of(behind)));
+    end
+    note($sformatf("flow %0d home %0.1f ns after the reset ended and %0.1f ns after port 4 sent its mark of %0d flits (%0d dropped)",
+        flow, arrival_of(waiting) - released_at, arrival_of(waiting) - drained_at, CARRIER_HELD + 4, lost_flits));
+  end
+  power_off(3);
+endtask
+
+// home 2 relocks holding 512 flits of its own stream, which is then granted each credit it
+// returns. Flow 239, at home on idle port 5, is moved to home 2, and so is flow 238 while port 4
+// holds the mark of the pair (2, 4). Each flow's next flit must be granted at the first credit
+// of port 2 after its request, ahead of stream 2, and no earlier than its flag allows
+localparam int LOADED_CARRIER_FLITS = 40;
+localparam int LOADED_SLACK = 4;
+localparam int LOADED_EARLY = 8;
+
+task automatic run_loaded_home_return();
+  int first_flow;
+  int second_flow;
+  int home_flow;
+  int carrier_flow;
+  int base;
+  int early_grants;
+  int late_grants;
+  bit marked [longint];
+  realtime mark_times [$];
+  flit_t moved [2];
+  realtime drained_at;
+  realtime early_at;
+
+  first_flow = 5 + PORTS * 39;
+  second_flow = 4 + PORTS * 39;
+  home_flow = 2 + PORTS * 39;
+  carrier_flow = 4 + PORTS * 41;
+  quiet_all();
+  wait_all_awake("ports awake before the loaded home");
+  for (int index = 0; index < 3; index++) begin
+    scoreboard_must(push_data(0, first_flow), 5);
+    scoreboard_must(push_data(1, second_flow), 4);
+  end
+  cycles(60);
+
+  // port 2 takes every credit while it relocks
+  phy_reset_idle(2, 4'hf);
+  wait_state(2, STATE_WAKING, 80, "relock that does not finish");
+  clear_numbers(stream_flows[2]);
+  push_number(stream_flows[2], home_flow);
+  stream_rate[2] = 100;
+  cycles(HOLD_FLITS + 60);
+  if (scoreboard.held_for(2) != HOLD_FLITS + 5) begin
+    fail($sformatf("port 2 takes %0d flits with its lanes down, its credits and one full queue give %0d",
+        scoreboard.held_for(2), HOLD_FLITS + 5));
+  end
+
+  // port 4 holds the mark of the pair (2, 4)
+  phy_reset_idle(4, 4'hf);
+  wait_state(4, STATE_WAKING, 80, "relock that does not finish");
+  base = arrival_log[4].items.size();
+  for (int index = 0; index < LOADED_CARRIER_FLITS; index++) begin
+    void'(push_data(4, carrier_flow));
+  end
+  void'(push_data(1, second_flow));
+  void'(push_data(1, second_flow));
+  quiet_streams(200);
+  mark_waiting(carrier_flow, marked);
+  mark_waiting(second_flow, marked);
+
+  lane_stuck[2] = 4'h0;
+  wait_state(2, STATE_AWAKE, 200, "port 2 after its relock");
+  cycles(40);
+
+  // a move home from an empty carrier while port 2 has no credit
+  write_home(3, first_flow, 2);
+  while (scoreboard.home_now[first_flow] != 2) begin
+    cycles(1);
+  end
+  cycles(6);
+  moved[0] = push_data(0, first_flow);
+  scoreboard_must(moved[0], 2);
+  for (int index = 0; index < 3; index++) begin
+    scoreboard_must(push_data(0, first_flow), 2);
+  end
+
+  // a move home while port 4 holds its mark
+  write_home(3, second_flow, 2);
+  while (scoreboard.home_now[second_flow] != 2) begin
+    cycles(1);
+  end
+  cycles(6);
+  moved[1] = push_data(1, second_flow);
+  scoreboard_must(moved[1], 2);
+  for (int index = 0; index < 3; index++) begin
+    scoreboard_must(push_data(1, second_flow), 2);
+  end
+  cycles(100);
+  if (delivered(moved[1])) begin
+    fail($sformatf("flow %0d went home while port 4 still held the flits of its mark", second_flow));
+  end
+  lane_stuck[4] = 4'h0;
+  foreach (moved[index]) begin
+    wait_delivered(2, moved[index], 1500, "a moved flow at a loaded home");
+  end
+  stream_rate[2] = 0;
+  clear_numbers(stream_flows[2]);
+
+  // stream 2's flits accepted after the request were granted after it
+  late_grants = 0;
+  foreach (scoreboard.records[id]) begin
+    if (scoreboard.records[id].flow == home_flow && scoreboard.records[id].arrived && delivered(moved[0])
+        && scoreboard.records[id].accepted_cycle > scoreboard.records[scoreboard.id_in(moved[0])].accepted_cycle + LOADED_SLACK
+        && scoreboard.records[id].arrived_time < arrival_of(moved[0])) begin
+      late_grants++;
+    end
+  end
+  if (late_grants != 0) begin
+    fail($sformatf("flow %0d, moved home from an empty carrier, was granted after %0d flits of stream 2 accepted more than %0d cycles after it",
+        first_flow, late_grants, LOADED_SLACK));
+  end
+
+  // the second flow between the mark's last credits and the next grant of port 2 after them
+  arrivals_of_set(4, base, marked, mark_times);
+  if (mark_times.size() != LOADED_CARRIER_FLITS + 2) begin
+    fail($sformatf("port 4 delivered %0d of the %0d flits of its mark", mark_times.size(), LOADED_CARRIER_FLITS + 2));
+  end else if (delivered(moved[1])) begin
+    drained_at = mark_times[mark_times.size()-1];
+    early_at = mark_times[mark_times.size()-1-LOADED_EARLY];
+    early_grants = 0;
+    late_grants = 0;
+    foreach (scoreboard.records[id]) begin
+      if (scoreboard.records[id].flow == home_flow) begin
+        if (scoreboard.records[id].accepted_time < early_at - 2 * LOADED_EARLY * core_period_ns
+            && (!scoreboard.records[id].arrived || scoreboard.records[id].arrived_time > arrival_of(moved[1]))) begin
+          early_grants++;
+        end
+        if (scoreboard.records[id].arrived && scoreboard.records[id].accepted_time > drained_at + LOADED_SLACK * core_period_ns
+            && scoreboard.records[id].arrived_time < arrival_of(moved[1])) begin
+          late_grants++;
+        end
+      end
+    end
+    if (early_grants != 0) begin
+      fail($sformatf("flow %0d was granted at port 2 ahead of %0d flits of stream 2 accepted before port 4 sent the last %0d flits of its mark",
+          second_flow, early_grants, LOADED_EARLY));
+    end
+    if (late_grants != 0) begin
+      fail($sformatf("flow %0d was granted at port 2 after %0d flits of stream 2 accepted more than %0d cycles after port 4 sent its mark",
+          second_flow, late_grants, LOADED_SLACK));
+    end
+    note($sformatf("flows %0d and %0d home at loaded port 2, %0.1f ns after port 4 sent the mark of the second",
+        first_flow, second_flow, arrival_of(moved[1]) - drained_at));
+  end
+  quiet_all();
+endtask
+
+// a home write that lands in the grant cycle of a flit must reach the next flit of its flow,
+// which reads the table in that cycle. Streams 0 and 1 compete for port 3, so that each of three
+// flits of stream 2 waits a few cycles at lookup, and the write is moved a cycle at a time across
+// them. The flits that keep the old home may then only grow in number, one at a time
+localparam int READ_WRITE_FIRST = -4;
+localparam int READ_WRITE_LAST = 7;
+
+task automatic run_home_write_read();
+  int kept [READ_WRITE_LAST-READ_WRITE_FIRST+1];
+  flit_t flits [3];
+  int flow;
+  int offset;
+
+  quiet_all();
+  wait_all_awake("ports awake before the home writes");
+  for (int index = 0; index <= READ_WRITE_LAST - READ_WRITE_FIRST; index++) begin
+    offset = READ_WRITE_FIRST + index;
+    flow = 3 + PORTS * (20 + index);
+
+    // the flow at port 3, whose last grant goes to stream 4
+    void'(push_data(4, flow));
+    cycles(30);
+    foreach (flits[number]) begin
+      flits[number] = scoreboard.new_data_flit(2, flow);
+    end
+    if (offset < 0) begin
+      write_home(5, flow, 0);
+      cycles(-offset);
+    end
+    for (int stream = 0; stream < 2; stream++) begin
+      for (int number = 0; number < 3; number++) begin
+        scoreboard_must(push_data(stream, 3 + PORTS * (39 + stream)), 3);
+      end
+    end
+    foreach (flits[number]) begin
+      push_flit(stream_queue[2], flits[number]);
+    end
+    if (offset >= 0) begin
+      cycles(offset);
+      write_home(5, flow, 0);
+    end
+    foreach (flits[number]) begin
+      wait_delivered(0, flits[number], 300, "flits beside a home write");
+    end
+    kept[index] = 0;
+    foreach (flits[number]) begin
+      if (port_of(flits[number]) == 3) begin
+        kept[index]++;
+      end else if (port_of(flits[number]) != 0) begin
+        fail($sformatf("flow %0d: a flit went to port %0d, neither its old home 3 nor its new home 0", flow,
+            port_of(flits[number])));
+      end
+    end
+    trace(3, $sformatf("home write %0d cycles after the flits: %0d of 3 flits kept port 3", offset, kept[index]));
+    cycles(10);
+  end
+
+  if (kept[0] != 0 || kept[READ_WRITE_LAST-READ_WRITE_FIRST] != 3) begin
+    fail($sformatf("home writes from %0d to %0d cycles after the flits left %0d and %0d of them at the old home, the span must reach from none to all",
+        READ_WRITE_FIRST, READ_WRITE_LAST, kept[0], kept[READ_WRITE_LAST-READ_WRITE_FIRST]));
+  end
+  for (int index = 1; index <= READ_WRITE_LAST - READ_WRITE_FIRST; index++) begin
+    if (kept[index] != kept[index-1] && kept[index] != kept[index-1] + 1) begin
+      fail($sformatf("a home write %0d cycles after the flits left %0d of 3 at the old home, and one a cycle earlier %0d",
+          READ_WRITE_FIRST + index, kept[index], kept[index-1]));
+    end
+  end
+endtask
+
+// port 4 runs on lane 0 with all its credits taken by five streams. Three moves into the pair
+// (1, 4), 400 cycles apart, come faster than port 4 drains, so their flows must wait until port 4
+// has sent what it held at the last one. A fourth move follows 2,253 cycles after the third, the
+// spacing allowed for one home, and must hold none of them. At zero credits port 4 is granted a flit for
+// each it returns, so its mark is the 512 flits after those delivered at the move, and up to three
+// more that were on their way to the peer
+localparam int CLOSE_WRITE_GAP = 400;
+localparam int HOME_WRITE_SPACING = 2253;
+localparam int SPACED_EARLY = 8;
+localparam int SPACED_IN_FLIGHT = 3;
+
+task automatic run_spaced_home_writes();
+  int moved_flows [4] = '{4 + PORTS * 20, 4 + PORTS * 21, 4 + PORTS * 22, 4 + PORTS * 23};
+  realtime home_at [4];
+  int marks [2];
+  longint pushed;
+  int spacing;
+  int seen;
+  int waited;
+  int mark;
+  realtime drained_at;
+  realtime early_at;
+  string which;
+
+  spacing = HOME_WRITE_SPACING;
+  void'($value$plusargs("home_write_spacing=%d", spacing));
+  quiet_all();
+  wait_all_awake("ports awake before the moves");
+  phy_reset_idle(4, 4'he);
+  wait_usable(4, 4'h1, 200, "lane 0 alone");
+  for (int stream = 0; stream < 5; stream++) begin
+    clear_numbers(stream_flows[stream]);
+    push_number(stream_flows[stream], (stream < 4) ? moved_flows[stream] : 4 + PORTS * 24);
+    stream_rate[stream] = 100;
+  end
+  waited = 0;
+  while (scoreboard.held_for(4) < HOLD_FLITS + 20 && waited < 1500) begin
+    cycles(1);
+    waited++;
+  end
+  if (waited >= 1500) begin
+    fail($sformatf("port 4 holds %0d flits after 1,500 cycles at full load, its credits never ran out", scoreboard.held_for(4)));
+  end
+
+  foreach (home_at[index]) begin
+    home_at[index] = -1.0;
+  end
+  seen = arrival_log[1].items.size();
+  write_home(5, moved_flows[0], 1);
+  cycles(CLOSE_WRITE_GAP);
+  write_home(5, moved_flows[1], 1);
+  cycles(CLOSE_WRITE_GAP);
+  pushed = core_cycle;
+  write_home(5, moved_flows[2], 1);
+  while (scoreboard.home_now[moved_flows[2]] != 1) begin
+    cycles(1);
+  end
+  marks[0] = arrival_log[4].items.size();
+  marks[1] = -1;
+
+  // the returned streams are slowed below port 1's rate, so that a flit at home is not held
+  // behind their backlog
+  waited = 0;
+  while (home_at[3] < 0 && waited < spacing + 2 * HOME_WRITE_SPACING) begin
+    if (core_cycle == pushed + spacing) begin
+      write_home(5, moved_flows[3], 1);
+    end
+    cycles(1);
+    waited++;
+    if (marks[1] < 0 && scoreboard.home_now[moved_flows[3]] == 1) begin
+      marks[1] = arrival_log[4].items.size();
+    end
+    for (; seen < arrival_log[1].items.size(); seen++) begin
+      foreach (moved_flows[index]) begin
+        if (home_at[index] < 0 && scoreboard.records[arrival_log[1].items[seen]].flow == moved_flows[index]) begin
+          home_at[index] = scoreboard.records[arrival_log[1].items[seen]].arrived_time;
+          if (index < 3) begin
+            stream_rate[index] = 25;
+          end
+        end
+      end
+    end
+  end
+  if (marks[1] < 0) begin
+    fail("the spaced move was never applied");
+    marks[1] = marks[0];
+  end
+  cycles(40);
+  quiet_all();
+
+  foreach (moved_flows[index]) begin
+    mark = (index < 3) ? marks[0] : marks[1];
+    which = "spaced";
+    if (index < 3) begin
+      which = "third";
+    end
+    if (home_at[index] < 0) begin
+      fail($sformatf("flow %0d not home within %0d cycles of the last move", moved_flows[index], waited));
+    end else if (arrival_log[4].items.size() < mark + HOLD_FLITS + SPACED_IN_FLIGHT) begin
+      fail($sformatf("flow %0d went home after port 4 sent %0d of the %0d flits granted before its move", moved_flows[index],
+          arrival_log[4].items.size() - mark, HOLD_FLITS));
+    end else begin
+      drained_at = scoreboard.records[arrival_log[4].items[mark+HOLD_FLITS+SPACED_IN_FLIGHT-1]].arrived_time;
+      early_at = scoreboard.records[arrival_log[4].items[mark+HOLD_FLITS-1-SPACED_EARLY]].arrived_time;
+      if (home_at[index] < early_at || home_at[index] > drained_at + RETURN_DELAY * core_period_ns) begin
+        fail($sformatf("flow %0d reached port 1 %0.1f ns after port 4 sent the flits granted up to the %s move, expected from %0.1f ns to %0d cycles",
+            moved_flows[index], home_at[index] - drained_at, which, early_at - drained_at,
+            RETURN_DELAY));
+      end else begin
+        note($sformatf("flow %0d home %0.1f ns after port 4 sent the flits granted up to the %s move, %0d cycles after that move",
+            moved_flows[index], home_at[index] - drained_at, which,
+            int'((home_at[index] - scoreboard.records[arrival_log[4].items[mark-1]].arrived_time) / core_period_ns)));
+      end
+    end
+  end
+  lane_stuck[4] = 4'h0;
+  wait_usable(4, 4'hf, 400, "lanes 1 to 3 after the relock");
+  for (int stream = 0; stream < 5; stream++) begin
+    clear_numbers(stream_flows[stream]);
   end
 endtask

@@ -32,10 +32,10 @@ The plan was reviewed before design work began, in independent passes that had o
    R23, "The plan's placed figure for the top left out that the top places about 2.1 cells for each synthesized cell (19,148 hold cells in an earlier run), so the block places about 260,000 cells, not 228,000.", moderate, "Plan the top at about 94,000 placed cells, and state the block's excess over the 185,000 of the requirements, with the top's clock insertion delay, which sets its hold cells, as the lever.", "placed and routed cell counts of the revised top (run brezno_lpm_r18): 57,891 after placement and 110,430 routed without fill, taps and decap, 35,194 of them hold delay cells, against the plan's 94,000; the block about 282,100 against 185,000", closed
    R24, "A flit of a steered flow that was looked up before its home port woke, and waits for a credit of its carrier, is never granted there once the home is awake. A mark that froze only after the grants of such flits would keep following the carrier's grant count, the flag would never set, and the stream would stop.", serious, "The mark freezes at the end of the first cycle in which the lookups see the home awake, at the carrier's grant count after that cycle's grants.", "``steering``: the home wakes while a steered flit waits at lookup on a carrier without credits (bench, commit 078e49d); the transmit pipeline model, whose check of the return bound fails on a copy in which the mark never freezes (``make model``, passes)", closed
    R25, "A management stream moves some flow's home to port 1 every 2,000 cycles while port 4, draining on one lane, needs 2,250 cycles to send what it holds. If each such write cleared every flag of home 1, the flows waiting on (1, 4) would never return.", serious, "Only a write that changes a flow's home re-takes, and only the pair of the new home and the flow's current port. The specification states the bound on a return under repeated home writes.", "``config``: a home write every 32 cycles while three flows wait on a carrier draining on one lane, each return held to 60 cycles after the last flit accepted up to eight cycles after the move (bench, commit 078e49d, ``home_return_cycles`` 382)", closed
-   R26, "Flow 0's home port 0 sleeps and the flow is on port 1, which then sleeps with all its credits back. Port 2 is awake on one lane with 400 flits held. Stream 2 sends flits A and B of flow 0 back to back. In cycle T, A moves the flow to port 2 while B reads the table for the lookup stage. If that read misses the write of T, B sees port 1, which its peer has woken and the lookups see awake from T+1, and B is granted there and leaves about 1,750 cycles before A. A home write that lands in T is missed in the same way. A flit that reads the table in T still sees the old home, is granted to the flow's current port in T+1, after the re-take of T, and the flag can set before it has left.", serious, "A lookup takes every write to its entry that was decided in the cycle of its table read or earlier, move writes and home writes alike, whether or not the write has reached the table half. State it in *Interface* under Stream columns and in the table of requests that meet.", "``steering``: a move off a sleeping port while the next flit of the flow reads the table and the port then wakes. ``config``: a home write in the cycle in which a flit of the flow reads the table, one cycle behind a flit granted to its carrier. The transmit pipeline model with the table read ahead of the lookup (``make model``). All to be run", open
-   R27, "Flow 0's home port 0 sleeps and the flow is steered to port 1, which runs on one lane and also carries its own flow 1. Flow 0's flits leave, but about 450 flits of flow 1 stay in port 1's hold buffer. Port 0 wakes and the mark of (0, 1) freezes, and then ``phy_rst_n_1`` is held low for 20,000 cycles. The next flit of flow 0 waits at lookup, and holds its stream's traffic to every port, until port 1 has left reset, relocked and sent the held flits, though nothing of flow 0 is left there. The per-flow count of the first pass sent it home at once. Neither the bound nor the Resets table of *Interface* says that a carrier's reset holds such flows and their streams.", moderate, "Keep the wait, because the held flits are not known by flow. State under Drain marks and in the ``phy_rst_n_N`` row of Resets that a flow waiting on a pair whose carrier is in reset or relocking holds its stream until the carrier has sent the flits granted to it up to the mark.", "``steering``: a reset of the carrier while a flow of an awake home waits on it behind older flits of another flow, with the stall and the return checked against the stated rule, to be run", open
-   R28, "The bound asks a management agent that moves flows onto a busy carrier's home to space those writes by the carrier's drain time. The agent cannot read the flow table, so it does not know which flows sit on which carrier, and ``sw_port_state`` does not show a lane width. In the case of R25 with the written flows on port 4, writes every 2,000 cycles hold the flows waiting on (1, 4), and their streams, for as long as the writes go on.", moderate, "Give the rule as a figure for each home port. Home writes that name one home port must be at least 2,253 ``core_clk`` cycles apart (512 flits at one lane), plus the carrier's relock while it sleeps. Otherwise hold such a write in its lookup stage while another lookup holds a flit of a flow on the same pair.", "``config``: home writes into one pair at the stated spacing, each return within the bound, and closer writes showing the stall that the rule describes, to be run", open
-   R29, "The bound sends a waiting flow home three ``core_clk`` cycles after its carrier has sent the flits up to the mark. The flit then only requests its home port, which may have no credit or grant other streams first. With five other streams keeping the home port out of credits, the returning flit waits behind up to five grants, about six cycles, and a testbench held to the stated bound fails on a correct design.", minor, "Bound the wait up to the flit's request of its home port, three cycles after the credit (``host_tx_credit``) of the last flit granted to the carrier up to the mark. The flit is then granted as any request for that port.", "``steering``: the return timed against the restated bound with the home port loaded by other streams, to be run", open
+   R26, "Flow 0's home port 0 sleeps and the flow is on port 1, which then sleeps with all its credits back. Port 2 is awake on one lane with 400 flits held. Stream 2 sends flits A and B of flow 0 back to back. In cycle T, A moves the flow to port 2 while B reads the table for the lookup stage. If that read misses the write of T, B sees port 1, which its peer has woken and the lookups see awake from T+1, and B is granted there and leaves about 1,750 cycles before A. A home write that lands in T is missed in the same way. A flit that reads the table in T still sees the old home, is granted to the flow's current port in T+1, after the re-take of T, and the flag can set before it has left.", serious, "A lookup takes every write to its entry that was decided in the cycle of its table read or earlier, move writes and home writes alike, whether or not the write has reached the table half. State it in *Interface* under Stream columns and in the table of requests that meet.", "``move_read_wake`` at the end of ``steering``: flit A moves a flow off sleeping port 0 to port 1 while flit B reads the table, and port 0 is woken at the last offset that still lets A be steered, found by halving in 7 trials. B keeps port 1 and the flow keeps its order. ``home_write_read`` at the end of ``config``: a home write moved a cycle at a time across three flits that wait at lookup, and the flit that reads the table in the grant cycle of the one before takes the new home. Both pass in sign-off's bench check and fail on a copy of the RTL whose lookup misses a write decided in the cycle of its read. The transmit pipeline model was not run for this row", closed
+   R27, "Flow 0's home port 0 sleeps and the flow is steered to port 1, which runs on one lane and also carries its own flow 1. Flow 0's flits leave, but about 450 flits of flow 1 stay in port 1's hold buffer. Port 0 wakes and the mark of (0, 1) freezes, and then ``phy_rst_n_1`` is held low for 20,000 cycles. The next flit of flow 0 waits at lookup, and holds its stream's traffic to every port, until port 1 has left reset, relocked and sent the held flits, though nothing of flow 0 is left there. The per-flow count of the first pass sent it home at once. Neither the bound nor the Resets table of *Interface* says that a carrier's reset holds such flows and their streams.", moderate, "Keep the wait, because the held flits are not known by flow. State under Drain marks and in the ``phy_rst_n_N`` row of Resets that a flow waiting on a pair whose carrier is in reset or relocking holds its stream until the carrier has sent the flits granted to it up to the mark.", "``carrier_reset_wait`` at the end of ``steering``: ``phy_rst_n_4`` held low for 400 cycles while a flit of flow 225, whose home 3 is awake, waits on port 4 behind 120 flits of port 4's own flow. The flit and its stream's next flit wait through the reset and the relock, and the flow reaches home 12.3 ns after port 4's peer received the last flit of the mark, against 60 cycles. Passes in sign-off's bench check and fails on a copy of the RTL whose drain flag ignores the mark", closed
+   R28, "The bound asks a management agent that moves flows onto a busy carrier's home to space those writes by the carrier's drain time. The agent cannot read the flow table, so it does not know which flows sit on which carrier, and ``sw_port_state`` does not show a lane width. In the case of R25 with the written flows on port 4, writes every 2,000 cycles hold the flows waiting on (1, 4), and their streams, for as long as the writes go on.", moderate, "Give the rule as a figure for each home port. Home writes that name one home port must be at least 2,253 ``core_clk`` cycles apart (512 flits at one lane), plus the carrier's relock while it sleeps. Otherwise hold such a write in its lookup stage while another lookup holds a flit of a flow on the same pair.", "``spaced_home_writes`` at the end of ``config``: port 4 runs on one lane with no credit left. Three moves into (1, 4) 400 cycles apart hold their flows until port 4 has sent the mark of the third, and the flows return 5.6 to 7.6 ns after it. A fourth move 2,253 cycles after the third holds none of them, and its flow returns 5.7 ns after its own mark. Passes in sign-off's bench check. With the fourth move 2,252 cycles after the third, the last of the three flows is held for another drain, so the stated spacing holds by one cycle at this carrier's ``phy_clk`` of 0.999 ns and would not hold at a slower one", open
+   R29, "The bound sends a waiting flow home three ``core_clk`` cycles after its carrier has sent the flits up to the mark. The flit then only requests its home port, which may have no credit or grant other streams first. With five other streams keeping the home port out of credits, the returning flit waits behind up to five grants, about six cycles, and a testbench held to the stated bound fails on a correct design.", minor, "Bound the wait up to the flit's request of its home port, three cycles after the credit (``host_tx_credit``) of the last flit granted to the carrier up to the mark. The flit is then granted as any request for that port.", "``loaded_home_return`` at the end of ``steering``: port 2 has no free credit and grants its own stream at every credit it returns. Flow 238, moved home while port 4 holds a mark of 42 flits, and flow 239, moved home from idle port 5 as in the counterexample T1, are each granted at port 2 ahead of every flit of stream 2 accepted more than four cycles after the moved flit could first request it (its own acceptance for flow 239, the arrival of the mark's last flit at port 4's peer for flow 238). Flow 238 is also granted after every flit of stream 2 accepted 16 cycles before port 4's peer received the eighth flit from the end of the mark. Passes in sign-off's bench check and fails on copies of the RTL whose drain flag ignores the mark or sets 16 cycles late", closed
    R30, "A flow waits on (H, C) long enough that a lane of H passes its idle threshold while the wake holds it off. The wake stops in the cycle in which the drain flag sets, about five cycles before the flow's first flit reaches H's transmit FIFO, and the lane asks to sleep just as the flows return.", minor, "None yet: hold the wake a few cycles after the return, or restart the idle timers on a flit granted to the port; neither is specified.", "``steering``, once specified", open
    I1, "A ``core_rst_n`` reset alone in mid-traffic. The plan relocked every lane of every port on any reset, so the ``phy_clk`` domains, which are not in reset, would cut the flits they are sending and the peers would lose the flits they are gathering, on all six links, for a reset of the core side only.", moderate, "A core reset alone does not relock lanes that are up. Each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, so the sleeping lanes wake.", "``core_reset``", closed
    I2, "With a separate marker after the acknowledge, the responder has given permission but still sends at the old width until its marker leaves. That adds a flit that can be lost and a wait with its own time-out, and crossing requests would put an acknowledge and a marker in each direction.", minor, "The acknowledge is the responder's width marker, and only the requester sends a marker flit. With crossing requests each acknowledge is its sender's marker and no marker flit is sent.", "``narrowing``, ``model/link_handshake.m``", closed

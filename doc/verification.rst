@@ -66,7 +66,7 @@ The scoreboard checks that every accepted data flit reaches exactly one peer wit
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19, the three cases of the drain marks in *Interface*, "Where requests meet", and a timing of the marks run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, and every run ``+watchdog_ns=N``.
+Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19, the three cases of the drain marks in *Interface*, "Where requests meet", a timing of the marks, the cases of design review R26 to R29 and the counterexample T1 of *Models* run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, ``spaced_home_writes`` takes ``+home_write_spacing=CYCLES``, and every run takes ``+watchdog_ns=N``.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +114,18 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
      - With ``STEER_WATERMARK`` at 1023 and port 3 asleep, streams 0 to 3 steer flows 63, 255, 111 and 219 (home 3), one stream at a time, to port 4. Port 4 is reset with its lanes never locking, and these flows and port 4's own (streams 4 and 5) take its 512 credits and fill their queues, so that their flits wait at lookup for a credit at port 4. A hint then wakes port 3, whose power is on with a threshold of 40. For 150 cycles no flit may reach port 3, and port 3 must stay awake. Port 4 then relocks and streams 4 and 5 go on for 150 cycles. Each flow's first flit at home must reach port 3's peer no earlier than the 496th and no later than 60 cycles after the 512th flit that port 4's peer receives after the wake, and the streams must then go on at home. A move written to a wrong entry would leave the flow on port 3 and send it to port 5, past its flits held at port 4.
    * - ``staggered_wakes``, at the end of ``steering``
      - Ports 1 to 5 sleep with thresholds of 12, and stream N (1 to 5) steers flow N + 240 to port 0, one stream at a time. Port 0 is then reset with its lanes never locking and is granted 16 flits of each of these flows, and afterwards stream 0 sends its own flow at full rate, granted a flit a cycle with no other requester, so that the bench knows how many flits port 0 holds in every cycle. Hints wake ports 1 to 5 in turn, about 40 cycles apart, and each home's stream then offers four more flits, which must wait at lookup. Port 0 then relocks. Each flow's first flit at home must reach the peer no earlier than port 0's delivery of its pair's mark less eight flits, and no later than 60 cycles after its mark, where the mark is the 80 steered flits and stream 0's flits accepted up to two cycles before the bench sees the home awake.
+   * - ``move_read_wake``, at the end of ``steering``
+     - Port 0 sleeps with a threshold of 12, and port 1 runs on lane 0 behind a backlog of 24 flits. Stream 0 offers flits A and B of a flow of home 0 back to back, and streams 3 to 5 offer four flits each to port 1 in the same cycle, so that A is steered to port 1 after three of them and B, which reads the table in A's grant cycle, waits three more cycles at lookup. A hint wakes port 0 at an offset from the flits that is halved, between 6 cycles after them and 26 before, down to the last offset at which A is still steered. Port 0 then leaves sleep while B waits. In every trial B must reach A's port, or its home after A has arrived, since a lookup that missed the move would send B to port 0 while it wakes, ahead of A. A third flit C follows once port 0 is awake and must wait at lookup until A and B have left port 1. The flows (24, 30, 42, 60, 72, 90, 108 and 156) have bit 3 set, so that a move written to another entry would let C overtake them.
+   * - ``carrier_reset_wait``, at the end of ``steering``
+     - Flow 225 of home 3 is steered to port 4 while port 3 sleeps, and its flits leave. Port 4's lanes then stay down while stream 4 sends it 120 flits of its own flow, and a hint wakes port 3, which freezes the mark of the pair (3, 4). Stream 0 then offers the next flit of flow 225 and a flit of flow 233 (home 5) behind it, and ``phy_rst_n_4`` is held low for 400 cycles. Neither flit may leave during the reset, and port 3 must stay awake. Port 4 then relocks and sends what it holds. The flit of flow 225 must reach port 3 no earlier than port 4's delivery of the eighth flit from the end of the mark and no later than 60 cycles after its last flit, and the flit behind it no earlier than the same eighth flit. The reset may drop no more than the 16 flits of the transmit FIFO, transmitter and lanes.
+   * - ``loaded_home_return``, at the end of ``steering``
+     - Port 2 relocks without end while stream 2 gives it 512 flits of its own flow, and then relocks and is granted a flit of that flow for every credit it returns, so that it never has a free credit. Flow 239, at home on idle port 5, is moved home to port 2, which is the counterexample T1 of *Models*. Flow 238 is then moved home to port 2 while port 4, with its lanes down, holds a mark of 42 flits, and port 4 relocks 100 cycles later. The next flit of each moved flow must reach port 2 and be granted at the first credit that port 2 returns after the flit's request, ahead of stream 2. Every flit of stream 2 accepted more than four cycles after the flit of flow 239, or more than four cycles after port 4's peer received the mark's last flit, must therefore arrive after it. The flit of flow 238 must also arrive after every flit of stream 2 accepted 16 cycles before port 4's peer received the eighth flit from the end of the mark. Both flows and stream 2 keep their order.
    * - ``repeated_home_writes``, at the end of ``config``
      - Port 4 runs on lane 0 alone after a ``phy_rst_n`` reset (lanes 1 to 3 never lock). Streams 0 to 2 each send one flow of home 4 at full rate and stream 3 two more at 30%, and after 90 cycles stream 5 moves the three flows to home 1, so that their later flits wait at lookup while port 4 drains. Stream 5 then writes a home every 32 cycles, faster than port 4 drains: the home of a waiting flow again, a flow of home 1 at its home, a flow of home 2 to port 1 and back, and a flow of home 4 to port 5 and back (flows 19, 20 and 22, which no other phase of the run moves). Each waiting flow must reach port 1 within 60 cycles of the arrival at port 4's peer of the last flit accepted up to eight cycles after the move. The run reports ``home_return_cycles``.
+   * - ``home_write_read``, at the end of ``config``
+     - Flows of home 3 are moved to port 0 by a home write that is offered from 4 cycles before to 7 cycles after three flits of the flow on stream 2, one trial for each offset. Streams 0 and 1 offer three flits each to port 3 in the same cycle, and a flit of stream 4 before each trial makes the round robin grant them first, so that each flit of stream 2 waits three cycles at lookup and the next one reads the table in its grant cycle. Across the offsets the number of flits that keep port 3 must grow from none to all three, by at most one from one offset to the next. A lookup that missed a write decided in the cycle of its read would keep the old home at one offset and take the new one at the next.
+   * - ``spaced_home_writes``, at the end of ``config``
+     - Port 4 runs on lane 0, and streams 0 to 4 send flows of home 4 to it at full rate until it has no credit left. Stream 5 then moves the flows of streams 0, 1 and 2 to home 1 400 cycles apart, faster than port 4 drains. None of them may reach port 1 before port 4's peer has received the eighth flit from the end of the third move's mark, and each must reach it within 60 cycles after the mark's last flit. With port 4 at zero credits the mark is the 512 flits after those delivered at the move, plus up to three that were on their way to the peer. Stream 5 moves the flow of stream 3 to home 1 2,253 cycles after the third move, the spacing that *Interface* asks of a management agent. That write must hold none of the three flows, and the flow of stream 3 must return within the same bounds of its own mark. Once home, streams 0 to 2 run at 25%, so that port 1 holds no backlog that would delay the last return.
 
 Figures
 -------
@@ -147,7 +157,7 @@ Verilator 5.046 mishandles push, pop and delete on a queue picked from an array 
 Results
 -------
 
-Every run and every phase alone passes on the RTL of this commit in Verilator, and the twelve runs also pass with seeds 2 to 5. Sign-off's bench check passes all its items at both levels (the partition is tested where it stands, in all six copies), and its figures are those below. In the four-state simulator ``config``, ``steering``, ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``narrowing`` and the phases ``grant_cycle_write``, ``credit_wait_wake``, ``repeated_home_writes`` and ``staggered_wakes`` end with BENCH PASS, but an assertion of the flow table fails in all of them except ``config`` and ``narrowing`` (see `Open misses`_).
+Every run and every phase alone passes on the RTL of this commit in Verilator. The twelve runs passed with seeds 2 to 5 before the phases of design review R26 to R29 were added, and ``steering`` and ``config`` pass with them at seeds 2 to 5. Sign-off's bench check of the top passes all its items, and its figures are those below. The partition's bench check (the partition is tested where it stands, in all six copies) passed before these phases and was not run again with them. In the four-state simulator ``config``, ``steering``, ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``narrowing`` and the phases ``grant_cycle_write``, ``credit_wait_wake``, ``repeated_home_writes`` and ``staggered_wakes`` end with BENCH PASS, but an assertion of the flow table fails in all of them except ``config`` and ``narrowing`` (see `Open misses`_). The phases of R26 to R29 have not been run in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +196,24 @@ Every run and every phase alone passes on the RTL of this commit in Verilator, a
    * - returns home against marks of 136 to 307 flits
      - 13.0 to 14.2 ns after the carrier's peer received the mark's last flit
      - ``staggered_wakes`` phase of ``steering``, against eight flits before and 60 cycles after
+   * - move in the grant cycle of a flit whose next flit reads the table, with the old port waking
+     - A steered up to a hint one cycle after the flits, found in 7 trials
+     - ``move_read_wake`` phase of ``steering``
+   * - return home after a reset of the carrier
+     - 12.3 ns after the carrier's peer received the mark's last flit, 169.7 ns after the reset ended
+     - ``carrier_reset_wait`` phase of ``steering``, against eight flits before and 60 cycles after
+   * - returns at a home port without a free credit
+     - both flows inside their bounds from stream 2's acceptances, the second 513.2 ns after its mark, behind the 512 flits that the home holds
+     - ``loaded_home_return`` phase of ``steering``
+   * - flits that keep the old home, by the write's offset from the flits
+     - none up to 2 cycles before, one from 1 before to 1 after, two from 2 to 4 after, all three from 5 after
+     - ``home_write_read`` run alone
+   * - returns under home writes into one pair
+     - 5.6 to 7.6 ns after the mark of the last of three close writes (2,270 to 2,272 cycles after that write), and 5.7 ns after its own mark for the spaced write's flow
+     - ``spaced_home_writes`` phase of ``config``, against eight flits before and 60 cycles after
+   * - closest spacing of home writes into one pair that holds no flow
+     - 2,253 cycles, and at 2,252 the last of three flows is held for another drain
+     - ``spaced_home_writes`` run alone with ``+home_write_spacing`` from 2,244 to 2,253, carrier ``phy_clk`` at 0.999 ns
    * - hold buffer at four lanes
      - 1.000 read, 1.000 written
      - ``one_lane``, flits per ``core_clk`` cycle
@@ -208,44 +236,44 @@ Every run and every phase alone passes on the RTL of this commit in Verilator, a
      - CPU
    * - ``workload``
      - 2.8 us
-     - 2.0 s
+     - 2.1 s
      - ``corrupt``
      - 1.9 us
-     - 1.1 s
+     - 1.5 s
    * - ``latency``
      - 1.1 us
-     - 0.6 s
+     - 0.7 s
      - ``config``
-     - 3.5 us
-     - 2.2 s
+     - 10.2 us
+     - 7.2 s
    * - ``contention``
      - 2.8 us
-     - 1.5 s
+     - 2.0 s
      - ``core_reset``
      - 0.8 us
      - 0.5 s
    * - ``steering``
-     - 7.9 us
-     - 4.9 s
+     - 12.8 us
+     - 8.2 s
      - ``phy_reset``
      - 2.6 us
      - 1.7 s
    * - ``narrowing``
      - 2.0 us
-     - 1.2 s
+     - 1.3 s
      - ``one_lane``
      - 4.0 us
-     - 2.6 s
+     - 2.8 s
    * - ``hint``
      - 2.3 us
-     - 1.4 s
+     - 1.5 s
      - ``last_lane``
      - 1.1 us
      - 0.7 s
 
-Sign-off's bench check gives 20.3 s of simulation for the twelve runs together (its figure ``rtl_simulation_s``, 17.7 to 21.3 s over five checks of nearly the same bench), against the limit of 40 s, on a machine loaded by other work. The phases of the drain marks and the waves of paired lookups add 4.0 us to ``steering``, and the phases 1.7 us to ``config``. The bench's own build takes 12 to 18 minutes with three jobs on the same machine, and its runs take about twice sign-off's CPU time.
+Sign-off's bench check gives 30.4 s of simulation for the twelve runs together (its figure ``rtl_simulation_s``), against the limit of 40 s, on a machine loaded by other work (a load average of about 13 on 15 cores). Before the phases of R26 to R29 it gave 20.3 s, and 17.7 to 21.3 s over five checks of nearly the same bench. The phases of the drain marks, the waves of paired lookups and the phases of R26, R27 and R29 add 8.9 us to ``steering``, and the phases 8.4 us to ``config``, of which ``spaced_home_writes`` takes about 5.5 us because each of its marks drains 512 flits on one lane. The bench's own build takes 12 to 18 minutes with three jobs on the same machine, and its runs take about twice sign-off's CPU time.
 
-Line and branch coverage of rtl/ over the twelve runs, by ``make -f tb/coverage.mk coverage``, is 99.8% of lines (878 of 880) and 99.2% of branches (499 of 503), and sign-off's coverage check, which counts otherwise, passes at 99.5% of lines (876 of 880) and 98.7% of branches (296 of 300). Both leave out the same two lines of the revised flow table, 148 and 152 of ``rtl/lpm_flow_table.sv``, and their branches. They pass a home write or a move of a flow on to the read of a later home write of the same flow, and no phase puts two such writes within those cycles. The other branches left out are the scan-mode arms of the clock mux and the reset synchronizer.
+Sign-off's coverage check passes with the phases of R26 to R29 at 99.5% of lines (877 of 881) and 98.7% of branches (298 of 302). It leaves out lines 147, 148, 151 and 152 of ``rtl/lpm_flow_table.sv`` and the branches of 147 and 151, which pass a home write or a move of a flow on to the read of a later home write of the same flow, because no phase puts two such writes within those cycles. The other branches left out are the scan-mode arms of the clock mux and the reset synchronizer. Before these phases, ``make -f tb/coverage.mk coverage``, which counts otherwise, gave 99.8% of lines (878 of 880) and 99.2% of branches (499 of 503) with the same lines left out, and it was not run again.
 
 A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
 
@@ -280,4 +308,5 @@ Not checked
 * The steering rule's credit condition (all 512 credits back) is checked through per-flow order only.
 * Grants and credit returns are not seen at the pins, so a return home is timed at the peers against the carrier's delivery of its pair's mark, with 60 cycles for the pipeline between them and, where a lower bound is checked, eight flits. The mark is known to a flit in ``credit_wait_wake`` and ``staggered_wakes``. In ``repeated_home_writes`` it is taken as the flits accepted up to eight cycles after the move, which counts up to five flits that waited in stream 3's queue and makes the bound up to 20 ns looser than *Interface* gives. At full load in ``steering`` it is taken from accepted flits, with a slack of about 40 flits.
 * A drain flag that sets a cycle early or late moves a return by less than the spread of the pipeline at the peers, so the flag's timing to the cycle is not checked.
-* Home writes into the waiting pair itself, which *Interface* allows to delay a return until they stop, are not timed. Only the phases' single write into a pair and the order that follows are checked.
+* Home writes into the waiting pair are timed only at port 4 on one lane with all its credits taken, where the spaced write of ``spaced_home_writes`` comes 2,253 cycles after the last close one. A port whose ``phy_clk`` is slower drains its 512 flits later against the same spacing, and no phase runs that case.
+* Grants at a loaded home port are seen only in the order of its peer's arrivals, so ``loaded_home_return`` bounds a returning flit's grant by the acceptance of stream 2's flits, from 16 cycles before the eighth flit from the end of the mark reaches the carrier's peer to four cycles after its last, and not to the cycle.

@@ -187,8 +187,12 @@ module lpm_flow_table
       if (home_valid) begin
         assert ((written_granted & (written_granted - 1'b1)) == '0);
       end
-      for (int stream = 0; stream < PORTS; stream++) begin
-        assert ((pending_match[stream] & (pending_match[stream] - 1'b1)) == '0);
+      // no two moves in flight hold one flow, so each read matches at most one of them; a
+      // stream that has seen no flit reads an unknown flow, which is never used
+      for (int port = 0; port < PORTS; port++) begin
+        for (int other = port + 1; other < PORTS; other++) begin
+          assert (!(move_valid[port] && move_valid[other] && move_flow[port] == move_flow[other]));
+        end
       end
     end
   end

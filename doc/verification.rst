@@ -277,7 +277,7 @@ Sign-off's coverage check passes with the phases of R26 to R29 at 99.5% of lines
 
 A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
 
-Sign-off's mutant check of the top passes both bars on the revised flow table: 26 of 30 drawn over all modules and 19 of 20 in control logic are caught, and one more was proved equivalent. The top is mutated with its partitions as six separate instances, so a fault in one port's power controller has to be met on that port, which is why most power cases run on more than one port and port 5 also answers as a responder. The draw changes with the RTL, and draws were answered with better tests: port 2's grant count with a bit stuck, which the return phase of ``steering`` now times, stream 5 kept first after its own grant on one port, which the contention run now sets up on every port, and, on the revised table, the registered mark take of the pair of home 3 and carrier 0 inverted. That fault sent home 3's flows back about 15 ns early at full load without breaking the order of any flow, and ``staggered_wakes`` now catches it. Three survivors change no line that any run prints: bit 3 of a move's flow number stuck at 0 in a flow table register, the drain flag's term for a registered re-take stuck, and the held-port term of the steering rule for one stream and port, although the pairs of lookups in ``steering`` now put every stream on every port. The other two are the steering watermark compare of port 2, whose wake then comes 16 flits late without changing any outcome, and a timer enable of port 5 during reset, which shows only in cycles the bench does not reach.
+Sign-off's mutant check of the top passes both bars with the phases of R26 to R29: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught, and one more was proved equivalent. Before these phases the same draw gave 26 of 30 and 19 of 20. The top is mutated with its partitions as six separate instances, so a fault in one port's power controller has to be met on that port, which is why most power cases run on more than one port and port 5 also answers as a responder. The draw changes with the RTL, and draws were answered with better tests: port 2's grant count with a bit stuck, which the return phase of ``steering`` now times, stream 5 kept first after its own grant on one port, which the contention run now sets up on every port, and, on the revised table, the registered mark take of the pair of home 3 and carrier 0 inverted. That fault sent home 3's flows back about 15 ns early at full load without breaking the order of any flow, and ``staggered_wakes`` now catches it. Bit 3 of a move's flow number stuck at 0 in a flow table register of port 1 writes a move of flow 24 into the entry of flow 16, and ``move_read_wake`` now catches it, because its third flit then finds flow 24 still at home and overtakes the first two. Two survivors change no line that any run prints: the drain flag's term for a registered re-take stuck, and the held-port term of the steering rule for one stream and port, although the pairs of lookups in ``steering`` now put every stream on every port. The other two are the steering watermark compare of port 2, whose wake then comes 16 flits late without changing any outcome, and a timer enable of port 5 during reset, which shows only in cycles the bench does not reach.
 
 Sign-off's mutant check of ``lpm_port`` passes with the revised bench: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep from its request alone, which differs only in the few cycles in which its request is high and it is still locked; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
 

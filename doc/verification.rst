@@ -271,9 +271,9 @@ Every run and every phase alone passes on the RTL of this commit in Verilator. T
      - 1.1 us
      - 0.7 s
 
-Sign-off's bench check gives 30.4 s of simulation for the twelve runs together (its figure ``rtl_simulation_s``), against the limit of 40 s, on a machine loaded by other work (a load average of about 13 on 15 cores). Before the phases of R26 to R29 it gave 20.3 s, and 17.7 to 21.3 s over five checks of nearly the same bench. The phases of the drain marks, the waves of paired lookups and the phases of R26, R27 and R29 add 8.9 us to ``steering``, and the phases 8.4 us to ``config``, of which ``spaced_home_writes`` takes about 5.5 us because each of its marks drains 512 flits on one lane. The bench's own build takes 12 to 18 minutes with three jobs on the same machine, and its runs take about twice sign-off's CPU time.
+Sign-off's bench check gave 30.4 s and then 24.3 s of simulation for the twelve runs together (its figure ``rtl_simulation_s``), against the limit of 40 s, on a machine loaded by other work (a load average of about 13 on 15 cores). The table above is from the first of these checks. Before the phases of R26 to R29 it gave 20.3 s, and 17.7 to 21.3 s over five checks of nearly the same bench. The phases of the drain marks, the waves of paired lookups and the phases of R26, R27 and R29 add 8.9 us to ``steering``, and the phases 8.4 us to ``config``, of which ``spaced_home_writes`` takes about 5.5 us because each of its marks drains 512 flits on one lane. The bench's own build takes 12 to 18 minutes with three jobs on the same machine, and its runs take about twice sign-off's CPU time.
 
-Sign-off's coverage check passes with the phases of R26 to R29 at 99.5% of lines (877 of 881) and 98.7% of branches (298 of 302). It leaves out lines 147, 148, 151 and 152 of ``rtl/lpm_flow_table.sv`` and the branches of 147 and 151, which pass a home write or a move of a flow on to the read of a later home write of the same flow, because no phase puts two such writes within those cycles. The other branches left out are the scan-mode arms of the clock mux and the reset synchronizer. Before these phases, ``make -f tb/coverage.mk coverage``, which counts otherwise, gave 99.8% of lines (878 of 880) and 99.2% of branches (499 of 503) with the same lines left out, and it was not run again.
+Sign-off's coverage check passes with the phases of R26 to R29 at 99.5% of lines (878 of 882) and 98.7% of branches (298 of 302). It leaves out lines 147, 148, 151 and 152 of ``rtl/lpm_flow_table.sv`` and the branches of 147 and 151, which pass a home write or a move of a flow on to the read of a later home write of the same flow, because no phase puts two such writes within those cycles. The other branches left out are the scan-mode arms of the clock mux and the reset synchronizer. Before these phases, ``make -f tb/coverage.mk coverage``, which counts otherwise, gave 99.8% of lines (878 of 880) and 99.2% of branches (499 of 503) with the same lines left out, and it was not run again.
 
 A trial of the bench against mutants was made before sign-off's own: Yosys placed one-bit mutants in the partition (so that all six ports carry them) and the four-state simulator ran the twelve runs on each. After the bench was strengthened, 29 of 40 were caught. Of the eleven left, four change only scan paths, a synchronizer stage or a clock gate's test enable, and seven changed no link event, flit or figure in the runs that exercise their units.
 

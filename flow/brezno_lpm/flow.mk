@@ -96,7 +96,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(TOP
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/layers.mk $(TOP_FLOW_DIR)/port_buffers.tcl
 	$(TOP_LATE_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW_DIR)/routed_repair.tcl
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(LPM_ROOT)/tools/routed_repair.tcl
 	$(TOP_LATE_FLOW) do-5_2_route
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb

@@ -39,9 +39,10 @@ TOP_ALLOW_CONGESTION ?= 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   $(if $(filter 1,$(TOP_ALLOW_CONGESTION)),-allow_congestion)
 
-# the routed design's own repair on extracted wires, after detailed route
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/routed_repair.tcl
-export TOP_ROUTED_HOLD_MARGIN = 8
+# the routed design's own repair on extracted wires, after detailed route; hold only where it
+# misses, since the cells that it puts in after global route break the route's correlation
+export POST_DETAIL_ROUTE_TCL = $(LPM_ROOT)/tools/routed_repair.tcl
+export TOP_ROUTED_HOLD_MARGIN = -0.5
 export TOP_ROUTED_SETUP_MARGIN = 5
 
 # antennas mended after global and after detailed route

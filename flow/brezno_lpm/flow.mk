@@ -23,10 +23,15 @@ TOP_PARTITION_VIEWS := $(TOP_BUILD)/partition
 TOP_PARTITION_LEF := $(TOP_PARTITION_VIEWS)/lpm_port.lef
 TOP_PARTITION_LIB := $(TOP_PARTITION_VIEWS)/lpm_port_slow.lib
 TOP_PARTITION_FAST_LIB := $(TOP_PARTITION_VIEWS)/lpm_port_fast.lib
-TOP_PARTITION_GDS := $(wildcard $(TOP_PARTITION_VIEWS)/lpm_port.gds)
+# the GDS is named whether or not it is there yet, since make reads its names before the views are
+# copied: as a wildcard it came out empty in a build from scratch, and the top's GDS then held an
+# empty lpm_port, which sign-off's lvs check failed (the partition is not drawn as in its library)
+TOP_PARTITION_GDS := $(TOP_PARTITION_VIEWS)/lpm_port.gds
 $(TOP_PARTITION_LEF):
 	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/flow.mk brezno_lpm-views
 $(TOP_PARTITION_LIB) $(TOP_PARTITION_FAST_LIB): $(TOP_PARTITION_LEF)
+$(TOP_PARTITION_GDS): $(TOP_PARTITION_LEF)
+	@test -f $@ || { echo "no partition GDS: the top's GDS needs the routed partition (make lpm_port-final brezno_lpm-views)"; exit 1; }
 
 .PHONY: brezno_lpm-views
 brezno_lpm-views:

@@ -2,15 +2,15 @@ name,figure,value
 brezno_lpm,bench_home_return_cycles,383
 brezno_lpm,bench_lane_flits_per_cycle,0.9998
 brezno_lpm,bench_tx_latency_cycles,8
-brezno_lpm,cell_area_um2,14300.6
+brezno_lpm,cell_area_um2,12883.5
 brezno_lpm,core_area_um2,176639
 brezno_lpm,die_area_um2,177601
-brezno_lpm,hold_slack_ns,0.00127
+brezno_lpm,hold_slack_ns,0.006
 brezno_lpm,period_ns,0.909
-brezno_lpm,power_mw,74.7643
-brezno_lpm,setup_slack_ns,0.021978
+brezno_lpm,power_mw,70.6437
+brezno_lpm,setup_slack_ns,0.012658
 brezno_lpm,synth_cells,40913
-brezno_lpm,wire_length_um,1.63121e+06
+brezno_lpm,wire_length_um,1.62677e+06
 lpm_port,bench_home_return_cycles,383
 lpm_port,bench_lane_flits_per_cycle,0.9998
 lpm_port,bench_tx_latency_cycles,8

@@ -312,3 +312,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 527
      - 0 (router)
      - see record
+   * - brezno_lpm_r20_refit
+     - top
+     - GDS on the refitted wire RC; sign-off's checks pass in runs of their own but for the constraint audit's; clock skew missed
+     - +12.7
+     - 0
+     - +6.0 (shift, fast)
+     - 793
+     - DRC_CELL
+     - 12,884

@@ -210,3 +210,18 @@ from a clean export of that commit ends in 53 minutes on four jobs:
    PASS  mutants      2 of 2 items passed, 3182 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS lpm_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layout was built again from scratch from commit 302341f, in a new build folder (the
+partition's sources are those of a21efee; the top's flow table assertions and the bench's phases of
+design review R26 to R29 came since). The partition's whole sign-off run from a clean export of that
+commit ends SIGNOFF PASS in 37 minutes on four jobs, with the same setup (+23.2 ps) and hold
+(+1.9 ps) as before, and its record check holds every figure within 2%:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 822 s
+   PASS  bench        16 of 16 items passed, 1724 s
+   PASS  drc          3 of 3 items passed, 2062 s
+   PASS  mutants      2 of 2 items passed, 2220 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS lpm_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

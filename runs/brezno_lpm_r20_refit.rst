@@ -1,0 +1,169 @@
+brezno_lpm r20: the top on the wire RC fitted again, with hold repaired where global route times it
+=====================================================================================================
+
+Run r18 left three of the top's own figures open for one cause. The routed design's repair put
+12,173 hold delay cells in after global route, so the global-route database that the correlation
+and stage checks time did not hold them: 200 of the 200 worst paths were beyond 5%, and the global
+route stage lost 119.2 ps at one endpoint. Its extraction also read the flow's wire capacitance,
+fitted to run r16, 8.2% high on M4 and 5.3% high on M7 (``checks/layer_rc.py``). Commit 302341f
+changes the top's flow at both causes and nothing else. The RTL, floorplan, partition (run
+lpm_port_r13) and the margins of the tree and global-route stages are those of r18.
+
+* ``flow/brezno_lpm/layer_rc.tcl``: resistance (kohm per um) and capacitance (fF per um) of M2 to M7
+  fitted again on r18's extraction: M2 2.97081e-02 and 2.16562e-01, M3 3.13022e-02 and 1.47858e-01,
+  M4 1.80293e-02 and 1.92758e-01, M5 1.89906e-02 and 1.63246e-01, M6 1.18762e-02 and 2.33855e-01,
+  M7 1.25077e-02 and 1.61127e-01.
+* The repair after detailed route, a hook in tools/ because it uses a command of the router's own,
+  now mends hold only where it misses (hold margin -0.5 ps; setup margin 5 ps as before).
+
+With the refit, the tree stage's hold repair converges (+16.5 ps against -14.7 ps on r18, with 12,868
+delay cells against 15,342), global route's repair has 831 hold endpoints to mend against 3,112, and
+the routed repair finds no hold miss: it adds no delay cell and 14 repeaters.
+
+.. figure:: brezno_lpm_r20_routed.png
+
+   The routed top, run r20: the crossbar band along the north edge, above the six partitions.
+
+Hold margin of the routed repair
+--------------------------------
+
+The margin was chosen on three routed layouts of the same flow, each judged by sign-off's slack and
+electrical checks (``--only slack,electrical``, its own ``--out``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - trial
+     - routed repair's hold margin
+     - result
+   * - a
+     - 8 ps, as in r18
+     - 12,485 delay cells put in after global route; the correlation and stage figures stay as on r18
+   * - b
+     - 0
+     - 5,182 delay cells after global route; sign-off setup +10.2 ps, hold +22.4 ps
+   * - c (r20)
+     - -0.5 ps
+     - no delay cell after global route; sign-off setup +12.7 ps (``sw_tx_data[1020]`` to
+       ``held_count[2]``), hold +6.0 ps (shift, fast, from the input ``sw_wake_hint[5]`` to
+       ``u_port5/host_wake_hint``, which crosses the band with no register); electrical clean
+
+At a margin of zero or more the repair also pads every endpoint that meets hold narrowly, most of
+them the ``sw_tx_data`` inputs, and so puts back the cells after global route that broke r18's
+correlation. A trial that also set the clock nets' wire estimate to M5 (``set_wire_rc -clock -layer
+M5`` in the layer file) gave placement and tree databases identical to r20's, bit for bit, and was not
+kept.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - r18
+     - r20
+   * - synthesized cells (sign-off's size check)
+     - 40,919
+     - 40,919 (the same netlist)
+   * - tree stage, flow's worst setup and hold after its repair
+     - not recorded, hold -14.68 ps
+     - +6.44 ps, +16.54 ps
+   * - hold delay cells after the tree
+     - 15,342
+     - 12,868
+   * - hold endpoints mended in global route; cells it put in
+     - 3,112; 13,758
+     - 831; 9,775
+   * - global route overflow after the stage's repairs
+     - 527 tracks on 523 edges
+     - 793 tracks on 780 edges, none short of tracks
+   * - detailed route violations
+     - 0
+     - 0
+   * - routed cells without fill, taps and decap; hold delay cells among them
+     - 110,430; 35,194
+     - 91,747; 19,219
+   * - SLVT share
+     - 10.1%
+     - 10.6% (9,721 cells)
+   * - flow's final report, setup and hold
+     - +5.7 ps, +12.8 ps
+     - +8.20 ps, +4.20 ps
+   * - sign-off setup and hold, every corner and mode
+     - +22.0 ps, +1.3 ps
+     - +12.7 ps, +6.0 ps
+   * - placed worst setup (``report_timing.tcl``, slow corner)
+     - -137.6 ps at a partition output; RTL paths -70.9 ps (the table's early read for a home
+       write), -30.1 ps arbiter
+     - -162.5 ps at a partition output into ``sw_rx_data``; RTL paths -85.4 ps (the same read, 6
+       endpoints), -59.1 ps port to column (10 endpoints), -29.4 ps arbiter
+   * - global route against extraction, 200 worst routed paths
+     - 200 beyond 5%, mean -16.6%, worst -45.7%
+     - 3 beyond 5%, mean +1.40%, worst +6.49% (``sw_tx_data[1020]`` to
+       ``g_stream[3].u_column.held_count[1]``, 344.5 against 323.5 ps)
+   * - flow's RC against the fit to this run's extraction
+     - M4 and M7 capacitance 8.2% and 5.3% high
+     - every fitted layer within 2% (M2 0.995, M3 0.994, M4 1.001, M5 0.982, M6 1.005, M7 0.989
+       of the fit); M1 carries no signal wire
+   * - stage margins at the routed worst slack
+     - tree stage lost 31.9 ps at one endpoint, global route 119.2 ps
+     - routed 1.6 ps; placed -162.5 ps; tree stage +4.8 ps; global route -29.6 ps at
+       ``g_stream[3].u_column.g_slot[3].body[220]``
+   * - ``core_clk`` insertion at the top's registers; skew
+     - 703.8 ps (687 to 718); 30.6 ps
+     - 646.9 ps (623.6 to 675.8); 52.2 ps, over the 45.5 ps limit
+   * - channels between partitions
+     - 2.7 um
+     - 2.7 um
+
+The figures of the table's r20 column that come from the project's checks (correlation, layer RC,
+stages, clock) were read with ``make brezno_lpm-figures`` on the netlist and parasitics of sign-off's
+slack run on r20; the rest come from the flow's logs and reports of the run.
+
+Clock skew
+----------
+
+The refit took 57 ps off the insertion delay and broke the skew limit. The arrivals at the top's
+registers (``checks/clock_skew.tcl`` on the flow's own extraction, which reads 57.5 ps of skew) fall
+by place: the crossbar columns of streams 0, 1 and 5 and their stream columns (``g_stream[N].u_column``) arrive at 630 to
+635 ps on average, those of stream 3 at 659 to 668 ps, the crossbar's register stage at 655 to 668 ps
+and the flow table's halves at 657 and 663 ps. The tree builder reports a skew of 48.4 ps on its own
+tree and about 50 ps more that routing may add, against its ``-max_skew`` of 30 ps, and calls that a
+pass. Four trials from r20's placement, each routed to the end:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - result
+   * - no skew on purpose (``-useful_skew 0 -may_skew 0``)
+     - the same tree (48.4 ps at the tree); skew 58.7 ps routed
+   * - ``-max_skew 15``
+     - the same tree
+   * - a tree built without timing (``-no_timing``)
+     - 34.0 ps at the tree, but 67.0 ps routed; flow setup +12.5 ps, hold +5.3 ps
+   * - the routed tree evened out on extracted wires (the router's own repair of clock trees, skew
+       limit 35 ps, after the routed repair)
+     - its own skew measure, which counts the partitions, from 116.6 to 112.9 ps for 3.4 ps of
+       setup; a second round lost 11.5 ps and was undone
+
+None was kept. The late branches are those into the band's centre, where global route is
+crowded, and the builder's own estimate already foresees the routed spread. The skew stays open in
+the pending list.
+
+Sign-off
+--------
+
+SIGNOFF_RESULTS
+
+The layout was rebuilt from commit 302341f in a new build folder: its DEF is identical to the
+trial's (MD5 7948a41b...), and the flow's final report reads the same setup and hold. The rebuild
+showed a fault of the make files: the partition's GDS was named by a wildcard, which make reads
+before the partition's views are copied, so a top built from scratch merged an empty ``lpm_port``
+into its GDS, and sign-off's lvs check failed (1 of 3 items, ``lpm_port is not drawn as in its
+library``). Commit dd1564c names the file as a path; the GDS merged again holds the partition's
+shapes.

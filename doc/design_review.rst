@@ -45,11 +45,11 @@ Bench runs are named by their ``+test=`` argument. A row is closed when its benc
 
 Rows still open:
 
-* R10: each level's worst slack lost no more than its margin from placement, the tree and global route to the routed design (lpm_port_r12, brezno_lpm_r16; the top's tree stage gained 96.8 ps over its placed slack). The stage check now also times each of the routed design's 200 worst endpoints at every stage: the partition lost at most 5.2 ps at one endpoint after the tree and 0.9 ps after global route, against 10 ps, but the top lost 28.5 ps after the tree at ``g_stream[2].u_column.g_slot[3].body[80]`` (10.6 ps on average over the 200), against its 10 ps: repair put a hold buffer (28.7 ps) on ``sw_tx_data[624]`` after the tree, ahead of the three hold cells that the input already had. After global route it lost at most 6.1 ps. Placement, timed with ideal clocks, is shown but not held to its margin at each endpoint.
-* R11: the partition's placed slack is +42.9 ps (lpm_port_r12). The revised top met the -45 ps gate at -33.3 ps in one trial (brezno_lpm_r17, trial 4), but its final placement reads -70.9 ps on the table's early read for a home write, from the crossbar's register stage through the configuration decoder's select into both halves (run brezno_lpm_r18), and -137.6 ps on one partition output into ``sw_rx_data``, which counts the partition's clock latency before the tree. The routed top meets sign-off's setup. Starting that read from a register, with the flow number taken at the configuration grant, is the RTL fix that remains.
-* R26 to R29: their bench phases are still to be written. The transmit pipeline model found that the first text of the bound on a return home was false while the home port has no credit or grants another stream (its counterexample T1 in *Models*); the bound as restated for R29 counts to the flit's request of its home port, which the model checks.
+* R10: each level's worst slack lost no more than its margin from placement, the tree and global route to the routed design (lpm_port_r12, brezno_lpm_r16). The stage check also times each of the routed design's 200 worst endpoints at every stage. The partition lost at most 3.0 ps after the tree (lpm_port_r13). The top lost 65.0 ps after the tree at ``g_stream[3].u_column.g_slot[3].body[220]`` (3.8 ps on average over the 200) against its 10 ps, and gained at every endpoint after global route (run brezno_lpm_r20); the endpoint takes an ``sw_tx_data`` input, on which global route's hold repair puts delay cells after the tree stage has timed it. Run brezno_lpm_r18 lost 31.9 ps after the tree and 119.2 ps after global route, when the routed design's repair still added hold cells. Placement, timed with ideal clocks, is shown but not held to its margin at each endpoint.
+* R11: the partition's placed slack is +42.9 ps (lpm_port_r12). The revised top met the -45 ps gate at -33.3 ps in one trial (brezno_lpm_r17, trial 4), but its final placement reads -85.4 ps on the table's early read for a home write, from the crossbar's register stage through the configuration decoder's select into both halves, -59.1 ps on port inputs into the stream columns, and -162.5 ps on one partition output into ``sw_rx_data``, which counts the partition's clock latency before the tree (run brezno_lpm_r20; -70.9 ps and -137.6 ps in run brezno_lpm_r18). The routed top meets sign-off's setup. Starting that read from a register, with the flow number taken at the configuration grant, is the RTL fix that remains.
+* R28: the stated spacing of home writes (2,253 ``core_clk`` cycles for one home port) holds by one cycle at a carrier whose ``phy_clk`` runs at 0.999 ns, and would not hold at a slower one (``spaced_home_writes``, in ``config``); see the row. R26, R27 and R29 are closed on their phases, and the model's counterexample T1 has its phase too (*Verification*).
 * R30: the home may narrow at the moment its flows come back (seen in a draft of the ``steering`` phases). The outcome follows the rules and loses no flit, and neither fix is specified or built.
 
-R9 is closed: the revised flow table stands in halves beside the band's centre and the partitions are in one row with 2.7 um channels. The band is 86.4 um, set from the first global routes of the revised top (run brezno_lpm_r17); about 600 tracks stay over capacity after global route's repairs, which detailed routing clears with no violation (run brezno_lpm_r18). R13 is closed: the revised top synthesizes to 40,919 cells (commit c6131a3), within its corrected limit of 90,000 and 135,000 synthesized, and places as 110,430 routed cells (run brezno_lpm_r18), as R23 states. R12 is closed by sign-off's ir check at both levels: the partition drops 0.39% against its 0.5% (lpm_port_r12), and the top 0.94% on VDD and 0.87% on VSS against its 1.5% (brezno_lpm_r16, from the analysis log of the ir check in the top's whole run, which was stopped before it wrote its report). R20 is closed by the top's run on the partition with the new budgets, which meets sign-off's setup and hold (brezno_lpm_r16).
+R9 is closed: the revised flow table stands in halves beside the band's centre and the partitions are in one row with 2.7 um channels. The band is 86.4 um, set from the first global routes of the revised top (run brezno_lpm_r17); about 530 to 800 tracks stay over capacity after global route's repairs, which detailed routing clears with no violation (527 in run brezno_lpm_r18, 793 in run brezno_lpm_r20). R13 is closed: the revised top synthesizes to 40,919 cells (commit c6131a3), within its corrected limit of 90,000 and 135,000 synthesized, and places as 91,747 routed cells (run brezno_lpm_r20; 110,430 in run brezno_lpm_r18), as R23 states. R12 is closed by sign-off's ir check at both levels: the partition drops 0.39% against its 0.5% (lpm_port_r12), and the top 0.94% on VDD and 0.87% on VSS against its 1.5% (brezno_lpm_r16, from the analysis log of the ir check in the top's whole run, which was stopped before it wrote its report). R20 is closed by the top's run on the partition with the new budgets, which meets sign-off's setup and hold (brezno_lpm_r16).
 
 The review of the revised flow table also worked these cases, which held. A home port that wakes while its flows wait freezes their marks in its first awake cycle. One that sleeps again through a handshake opened before they waited, or is reset, sends their flits back to the carrier, and the mark follows the carrier again. Flits of one flow on several streams read one flag and keep each stream's order. The flows of two homes on one carrier wait on separate marks, so grants for the home that is still asleep do not delay the other. A carrier that sleeps while flows wait on it is woken by the flits that it holds. After a core reset every mark loads before a flit can reach a lookup. At every load of a mark the returned count lies between 512 below the mark and the mark itself, and it moves by one at most a cycle, so a wrap of the counts cannot pass the flag. Moves of one flow in consecutive cycles, home writes that point a waiting flow at a sleeping home or at its own carrier, home writes of 6 or 7 and the steering watermark wake behave as specified, and so do the credits returned by a flush. The change adds no stage to the eight cycles from ``sw_tx`` to the transmit FIFO, and a grant no longer writes the table unless the flow moves, though the re-take's pair now follows the cycle's grants in the arbiter. Order within a flow and stream holds once R26 is fixed.

@@ -395,7 +395,7 @@ The top has no register on a PHY clock, so its ``lane_*`` budget counts from the
 
 RTL long paths are fixed in the RTL until placed worst setup slack is no worse than -5% of the period (-45 ps), with scan, clock gates, derates and uncertainty in place. That gate applies to the RTL only. Placement repair aims first at +40 ps on paths that cross a partition edge, which covers the clock derate of about 40 ps that those paths only see once the clock tree is built, and then at the loss measured from each stage to sign-off on this block. The stage margin table at both levels records those losses in runs/.
 
-The clock derate of about 40 ps in the cycle budget is 5% early and 5% late of a 400 ps insertion delay. The top does not reach it. Its ``core_clk`` registers are balanced to the partitions' registers, which sit about 325 ps behind the partition's clock pin (run lpm_port_r13), and the pins lie up to 300 um from the clock mux at the north edge, which the tree crosses in four or five buffers of 35 to 65 ps on M4 to M6. The top's registers therefore see about 700 ps (run brezno_lpm_r18), and the tree's trials in run brezno_lpm_r17, including a hand-built trunk, found none much below 550 ps with the partitions balanced. The larger derate falls on paths inside the top and across the partition edge, which still meet sign-off's setup, and it sets most of the top's hold cells on the port inputs, which count from the mean arrival with no minimum delay.
+The clock derate of about 40 ps in the cycle budget is 5% early and 5% late of a 400 ps insertion delay. The top does not reach it. Its ``core_clk`` registers are balanced to the partitions' registers, which sit about 325 ps behind the partition's clock pin (run lpm_port_r13), and the pins lie up to 300 um from the clock mux at the north edge, which the tree crosses in four or five buffers of 35 to 65 ps on M4 to M6. The top's registers therefore see about 650 ps (647 ps in run brezno_lpm_r20, 704 ps in run brezno_lpm_r18 before its wire capacitance was fitted again), and the tree's trials in run brezno_lpm_r17, including a hand-built trunk, found none much below 550 ps with the partitions balanced. The larger derate falls on paths inside the top and across the partition edge, which still meet sign-off's setup, and it sets most of the top's hold cells on the port inputs, which count from the mean arrival with no minimum delay.
 
 SLVT cells are at most 35% of the cells at each level, and LVT and RVT are free.
 
@@ -425,7 +425,7 @@ The limit is twice the logic estimate, and the synthesized netlist may reach 1.5
 
 The first runs corrected both estimates. The partition synthesizes to about 19,000 cells (19,050 in run lpm_port_r13) and places as about 28,600 with its clock tree and hold cells, and it stays far inside its limit. The top's first table, 256 entries of 16 bits with six read ports of 256 to 1 and a write on every grant, took about 31,600 of its 62,239 synthesized cells (run brezno_lpm_r16). The revised table, six bits an entry written only on a move, with drain marks per pair of ports, brings the top to 40,919 synthesized cells and 14,369 registers (commit c6131a3), against the corrected estimate of about 45,000.
 
-Placed, the top is larger than its logic. In run brezno_lpm_r18 it has 57,891 cells after placement and 110,430 routed, without fill, taps and decap, of which 35,194 are hold delay cells: about 15,300 put in after the clock tree and 13,800 more in global route's repair, with the rest from the routed design's repair and cells that repair resized. They come from the top's clock insertion of about 700 ps under the 5% derate against port inputs with no minimum delay, and from the scan chains' shift paths, and the insertion cannot fall much while the top's registers are balanced to the partitions', which add about 325 ps of their own (run brezno_lpm_r17). The top thus places about 110,000 cells against the plan's 94,000, and the block about 110,400 + 6 x 28,616 = 282,100 against the 185,000 that the requirements estimate. The top's insertion delay is the lever on that excess.
+Placed, the top is larger than its logic. In run brezno_lpm_r20 it has 57,848 cells after placement (without taps and the six partitions) and 91,747 routed, without fill, taps and decap, of which 19,219 are hold delay cells: 12,868 put in after the clock tree and the rest in global route's repair, with cells that repair resized; the routed design's repair adds none. They come from the top's clock insertion of about 650 ps under the 5% derate against port inputs with no minimum delay, and from the scan chains' shift paths, and the insertion cannot fall much while the top's registers are balanced to the partitions', which add about 325 ps of their own (run brezno_lpm_r17). Run brezno_lpm_r18, whose wire capacitance on M4 and M7 read 8.2% and 5.3% high and whose routed repair padded hold after global route, had 110,430 routed cells and 35,194 hold delay cells. The top thus places about 92,000 cells against the plan's 94,000, and the block about 91,700 + 6 x 28,616 = 263,400 against the 185,000 that the requirements estimate. The top's insertion delay is the lever on that excess.
 
 Technology set-up
 -----------------

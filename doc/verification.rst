@@ -157,7 +157,7 @@ Verilator 5.046 mishandles push, pop and delete on a queue picked from an array 
 Results
 -------
 
-Every run and every phase alone passes on the RTL of this commit in Verilator. The twelve runs passed with seeds 2 to 5 before the phases of design review R26 to R29 were added, and ``steering`` and ``config`` pass with them at seeds 2 to 5. Sign-off's bench check of the top passes all its items, and its figures are those below. The partition's bench check (the partition is tested where it stands, in all six copies) passed before these phases and was not run again with them. In the four-state simulator ``config``, ``steering``, ``latency``, ``core_reset``, ``phy_reset``, ``workload``, ``narrowing`` and the phases ``grant_cycle_write``, ``credit_wait_wake``, ``repeated_home_writes`` and ``staggered_wakes`` end with BENCH PASS, but an assertion of the flow table fails in all of them except ``config`` and ``narrowing`` (see `Open misses`_). The phases of R26 to R29 have not been run in the four-state simulator.
+Every run and every phase alone passes on the RTL of this commit in Verilator. The twelve runs passed with seeds 2 to 5 before the phases of design review R26 to R29 were added, and ``steering`` and ``config`` pass with them at seeds 2 to 5. Sign-off's bench check of the top passes all its items, and its figures are those below. The partition's bench check (the partition is tested where it stands, in all six copies) passes with them too (16 of 16 items, in the partition's whole sign-off run from an export of commit 302341f). In the four-state simulator (the rule in tools/, which fails a run that exits non-zero or logs an error, a fatal or a failed assertion, and one whose last line is not BENCH PASS) all twelve runs and the fourteen phases alone pass on commit 302341f with no error: 0.5 to 3.1 s a run, one thread each. Before the flow table's assertions were qualified (commits 280765e and da3b87a) the same rule failed ``latency`` and ``workload`` with 30 and 2,805 errors: the flow written by a configuration write and the read flow of a stream that has seen no flit are not reset, and the old checks read them while unknown. The new check, that no two moves in flight hold one flow, fails 59 times in ``steering`` on a copy whose port 0 also writes its moves into port 5.
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +292,6 @@ Open misses
      - finding
    * - latency figure
      - *Interface* says the figure derived from the first word is never below the true one. When the word appears just after the third ``phy_clk`` edge that follows the write, the derived figure is one below it: one of the 30 samples gives 6 against the seven cycles of the pipeline.
-   * - flow table assertion in four states
-     - With the revised flow table, the simulator's four-state runs report the immediate assertion at line 187 of ``rtl/lpm_flow_table.sv`` (scope ``lpm_tb.dut.u_flow_table``) as failed from 71.2 ns on: 2 times in ``steering``, 3 in ``core_reset``, 4 in ``phy_reset``, 30 in ``latency``, 2,805 in ``workload`` and 5 to 96 in the four phases of the drain marks. The runs still end with BENCH PASS, because the bench cannot see the assertion and the four-state rule in tools/ reads only the last line. The RTL before the revision reports no failure in ``latency`` and ``workload``. The Verilator build of the bench does not evaluate assertions.
    * - receive FIFO and a fast ``phy_clk``
      - The receive FIFO is sized for ``phy_clk`` at its specified period. With ``phy_clk`` at 0.8 ns and the peer sending, it overflows and the RTL's FIFO assertion stops the run, so ``one_lane`` sends nothing to that port while its clock is fast.
 

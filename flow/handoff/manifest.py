@@ -126,7 +126,11 @@ def main():
             print(f"signed off: {' '.join(matched)} is sign-off's input {key}")
     for key in sorted(signed):
         if key.endswith(".gds") and not any(sums.get(name) == signed[key] for name in sums):
-            print(f"not signed off: {key} in sign-off's inputs differs from the hand-off's GDS")
+            if Path(key).name != f"{args.level}.gds":
+                # a macro's own GDS, such as the partition's at the top, which its own level hands off
+                print(f"macro: {key} is the GDS of a macro that sign-off read beside this level's, handed off with its own level")
+            else:
+                print(f"not signed off: {key} in sign-off's inputs differs from the hand-off's GDS")
 
     gds = folder / f"{args.level}.gds"
     if gds.exists():

@@ -47,16 +47,16 @@ The outline of the top follows from the partition's height and the partition pit
      - run
    * - die of ``brezno_lpm``
      - 592.596 x 299.700 um
-     - brezno_lpm_r18
+     - brezno_lpm_r20
    * - core of ``brezno_lpm``
      - 591.516 x 298.620 um
-     - brezno_lpm_r18
+     - brezno_lpm_r20
    * - partitions' lower left corners, y = 8.640 um
      - x = 6.048, 103.248, 200.448, 297.648, 394.848 and 492.048 um
-     - brezno_lpm_r18
+     - brezno_lpm_r20
    * - partition pitch, and channel between partitions
      - 97.2 um, 2.7 um
-     - brezno_lpm_r18
+     - brezno_lpm_r20
    * - die of ``lpm_port``
      - 94.500 x 204.660 um
      - lpm_port_r13
@@ -107,13 +107,13 @@ The block's supplies are ``VDD`` and ``VSS``, brought out as straps on M9 in the
      - run
    * - centre of the ``VDD`` bump grid, in block coordinates
      - (296.298, 149.850) um
-     - brezno_lpm_r18
+     - brezno_lpm_r20
    * - bumps whose centre falls on the block
      - 55 ``VDD``, 72 ``VSS``
-     - brezno_lpm_r18
+     - brezno_lpm_r20
    * - static drop, block's share and measured
-     - 1.5%, 0.63% on ``VDD`` and 0.55% on ``VSS``
-     - brezno_lpm_r18
+     - 1.5%, 0.59% on ``VDD`` and 0.58% on ``VSS``
+     - brezno_lpm_r20
    * - static drop, partition's share and measured
      - 0.5%, 0.40% on ``VDD`` and 0.36% on ``VSS``
      - lpm_port_r13
@@ -135,14 +135,14 @@ The clock tree balances the block's ``core_clk`` registers to the partitions' ow
      - figure
      - run
    * - ``core_clk`` at the block's 14,369 registers, mean
-     - 673.1 ps (655.9 to 686.3)
-     - brezno_lpm_r18
+     - 616.6 ps (595.4 to 646.8)
+     - brezno_lpm_r20
    * - ``core_clk`` at the partitions' ``core_clk`` pins, early to late
-     - 316 to 394 ps
-     - brezno_lpm_r18
+     - 255 to 344 ps
+     - brezno_lpm_r20
    * - ``phy_clk_N`` at partition N's ``phy_clk`` pin, early to late
      - 88 to 127 ps
-     - brezno_lpm_r18
+     - brezno_lpm_r20
    * - ``core_clk`` inside the partition, its own tree
      - 325 ps
      - lpm_port_r13
@@ -192,11 +192,11 @@ Port budgets
 
 The specification gives the die 410 ps outside the block on ``sw_*`` and 350 ps on ``lane_*``, in func at the slow corner. ``sw_*`` counts from the mean ``core_clk`` arrival at the block's registers, and ``lane_*`` from the ``phy_clk_N`` pin, since the block has no register on a PHY clock. The minimum delay outside is 0 ps on both.
 
-``checks/port_budgets.tcl`` times one instance of the block's Liberty view in OpenSTA with these budgets, the block's clocks at their ports, the reference register's early and late arrival from the clocks file, and the 5% derates that the block's constraints put on a view. Its figures are the slack of the worst path of each group. On the slow corner of run brezno_lpm_r16 they read 1 to 10 ps below sign-off's slack check of the same layout at the same ports; the table below is from run brezno_lpm_r18.
+``checks/port_budgets.tcl`` times one instance of the block's Liberty view in OpenSTA with these budgets, the block's clocks at their ports, the reference register's early and late arrival from the clocks file, and the 5% derates that the block's constraints put on a view. Its figures are the slack of the worst path of each group. On the slow corner of run brezno_lpm_r16 they read 1 to 10 ps below sign-off's slack check of the same layout at the same ports; the table below is from run brezno_lpm_r20.
 
 .. include:: results/port_budgets.rst
 
-The hold side of the ``sw_*`` inputs is the tightest figure in run brezno_lpm_r16 (about 2 ps at each corner), so a die register that launches into them earlier than the block's mean ``core_clk`` arrival takes that time straight off it.
+The hold side of the ``sw_*`` inputs is the tightest figure (+4.8 ps at the fast corner, at ``sw_wake_hint[5]``, in run brezno_lpm_r20), so a die register that launches into them earlier than the block's mean ``core_clk`` arrival takes that time straight off it.
 
 SRAM views
 ----------
@@ -213,9 +213,9 @@ Open items
    * - item
      - state
    * - the block's whole sign-off
-     - not ended within a session, since its constraint audit traces the block's ports one at a time; its other checks pass in runs of their own but for DRC and levels, not run on brezno_lpm_r18, and record, whose first row is being written. Sign-off's early run on the routed layout passes sdc, constrained and exceptions.
+     - not ended within a session, since its constraint audit traces the block's ports one at a time; every other check passes in runs of its own on brezno_lpm_r20, DRC included. Sign-off's early run on the routed layout passes sdc, constrained and exceptions.
    * - core clock insertion
-     - about 704 ps at the block's registers against a goal of 400 ps (run brezno_lpm_r18), since the tree is balanced to the partitions' own 325 ps
+     - about 647 ps at the block's registers against a goal of 400 ps, and a skew of 52.2 ps against 45.5 ps (run brezno_lpm_r20); the tree is balanced to the partitions' own 325 ps
    * - SRAM layout and slow and fast views
      - not in the kit; see "SRAM views"
    * - mirrored placement

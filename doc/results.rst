@@ -1,7 +1,7 @@
 Results
 =======
 
-These are the reference tables of the routed partition and top. Each table is written by ``checks/result_tables.py`` (``make result-tables``) from the outputs that ``make lpm_port-figures brezno_lpm-figures`` leave in ``build/figures``, and names the runs it was made from. The generator refuses a data file that is newer than its level's log, since a bad case of ``make figure-cases`` writes its own paths and endpoints into the same folder. The tables below come from the partition's run lpm_port_r13 and the top's run brezno_lpm_r18.
+These are the reference tables of the routed partition and top. Each table is written by ``checks/result_tables.py`` (``make result-tables``) from the outputs that ``make lpm_port-figures brezno_lpm-figures`` leave in ``build/figures``, and names the runs it was made from. The generator refuses a data file that is newer than its level's log, since a bad case of ``make figure-cases`` writes its own paths and endpoints into the same folder. The tables below come from the partition's run lpm_port_r13 and the top's run brezno_lpm_r20.
 
 Resistance and capacitance per layer
 ------------------------------------
@@ -17,7 +17,7 @@ Setup margins of placement, clock tree and global route
 
 Each stage's repair aims at a setup margin, so that the slack that the later stages lose is already in hand. ``checks/stage_slack.tcl`` times the routed design's 200 worst setup endpoints in func at the slow corner with the extracted parasitics, then times the same endpoints in the databases of placement (``3_place.odb``, ideal clocks), the tree (``4_cts.odb``) and global route (``5_1_grt.odb``), each with the flow's wire resistance and capacitance and the estimate of that stage. The loss of a stage is its slack less the routed slack, endpoint by endpoint. The table gives the margin that the flow sets for the stage, the loss at the worst slack of each, and the mean and worst loss over the 200 endpoints with the number beyond the margin. The last column is the margin that would have covered every one of the 200. The loss at each endpoint is listed in ``doc/results/stage_endpoints.tsv``.
 
-Placement is timed before the clock tree and before hold repair. In runs lpm_port_r12, lpm_port_r13, brezno_lpm_r16 and brezno_lpm_r18 nearly all of the 200 endpoints lost more than the placement margin of 40 ps, which *Plan*, "Timing budgets", sets for the clock derate that paths across a partition edge see once the tree is built, although the loss at the worst slack stayed within it. A negative loss is slack gained after the stage.
+Placement is timed before the clock tree and before hold repair. In runs lpm_port_r12, lpm_port_r13, brezno_lpm_r16, brezno_lpm_r18 and brezno_lpm_r20 nearly all of the 200 endpoints lost more than the placement margin of 40 ps, which *Plan*, "Timing budgets", sets for the clock derate that paths across a partition edge see once the tree is built, although the loss at the worst slack stayed within it. A negative loss is slack gained after the stage.
 
 .. include:: results/stage_margins.rst
 
@@ -28,4 +28,4 @@ Global route against extraction
 
 .. include:: results/correlation.rst
 
-On run brezno_lpm_r18 every one of the top's 200 paths reads short in the global-route database, because the routed design's repair put hold cells on these ``sw_tx_data`` input paths after global route: the database that global route left does not hold them. The same repair shows in the stage margins as the global-route stage's loss at those endpoints. Run brezno_lpm_r16, whose layout had no repair after global route, had none of its 200 paths beyond 5% (worst +3.9%).
+On run brezno_lpm_r20 three of the top's 200 paths are beyond 5%, all of them ``sw_tx_data`` inputs into the column of stream 3, next to the band's centre, where the global-route estimate reads 5.0% to 6.5% over the extracted delay. On run brezno_lpm_r18 every one of the 200 read short in the global-route database, because the routed design's repair put hold cells on these input paths after global route, so that the database that global route left did not hold them; the same repair showed in the stage margins as the global-route stage's loss at those endpoints. Run brezno_lpm_r20 repairs hold after detailed route only where it misses, which put no cell in, and its wire capacitance is fitted again on r18's extraction. In the stage margins of r20 the tree stage loses 65.0 ps at one endpoint, an ``sw_tx_data`` input on which global route's hold repair puts delay cells after the tree stage has timed it; that these cells make the loss is inferred and was not traced.

@@ -1,26 +1,32 @@
-# the whole sign-off, outside CI: each level from the committed sources to GDS, the sign-off command on
-# it, then the project's own checks. Steps in one group run side by side; every step runs even after an
-# earlier one fails, each prints its verdict and time as it ends, and the summary decides. The top's
-# whole run comes last, under a time limit, because its constraint audit traces the top's ports one at a
-# time and does not end within a session: a stopped run leaves the verdicts of every step before it
-# From the steps' own runs on lpm_port_r13 and brezno_lpm_r18 the groups take about 15, 40, 130, 20,
-# 30 and 15 minutes, so with the whole run's two hours the target ends in about six and a half hours
+# the whole sign-off, outside CI: each level from the committed sources to GDS, the sign-off command's
+# whole run on each, then the project's own checks. Steps in one group run side by side; every step
+# runs even after an earlier one fails, each prints its verdict and time as it ends, and the summary
+# decides. The top's whole run is the long pole: its constraint audit traces the top's 6,270 ports one
+# at a time, twice, at about 2,800 to 3,200 ports an hour (run brezno_lpm_r20), so the run takes about
+# four hours and starts as soon as the top is laid out, under a time limit that leaves the session
+# room to end; a stopped run leaves each check's verdict that it reached in build/signoff/brezno_lpm.txt.
+# The top's own checks read its extraction, so they wait for its parasitics check.
+# From the steps' own runs on lpm_port_r13 and brezno_lpm_r20: layouts about 10 minutes, the partition's
+# whole run 37, the top's about 230, its own checks about 50 after the parasitics, so the target ends
+# in about four and a half hours
 SIGNOFF_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_DRC_JOBS ?= 6
-SIGNOFF_TOP_WHOLE_SECONDS ?= 7200
+SIGNOFF_TOP_WHOLE_SECONDS ?= 19800
 SIGNOFF_OUT := build/signoff
-SIGNOFF_GROUPS := lpm_port-layout "brezno_lpm-layout lpm_port-signoff" "brezno_lpm-checks brezno_lpm-drc" \
-  brezno_lpm-early "lpm_port-own brezno_lpm-own" "scan-shift reset-x coverage" brezno_lpm-signoff
+SIGNOFF_GROUPS := lpm_port-layout "brezno_lpm-layout lpm_port-signoff" \
+  "brezno_lpm-signoff lpm_port-own brezno_lpm-own scan-shift reset-x coverage"
 
-# checks of the top that its whole run makes, apart from drc and the four that read the constraint audit
+# every check of the top's whole run but drc and the four that read the constraint audit; with drc
+# and the early run, the checks of the top in runs of their own, for a layout not yet worth a whole run:
+# make signoff-brezno_lpm-checks signoff-brezno_lpm-drc signoff-brezno_lpm-early
 SIGNOFF_TOP_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,electrical,rebuilt,levels,goals,faults,record
 
 .PHONY: signoff $(addprefix signoff-,lpm_port-layout brezno_lpm-layout lpm_port-signoff brezno_lpm-checks brezno_lpm-drc \
   brezno_lpm-early lpm_port-own brezno_lpm-own scan-shift reset-x coverage brezno_lpm-signoff)
 
 signoff:
-	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.verdict; start=$$(date +%s); \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.verdict $(SIGNOFF_OUT)/brezno_lpm.txt; start=$$(date +%s); \
 	for group in $(SIGNOFF_GROUPS); do \
 	  for step in $$group; do \
 	    ( step_start=$$(date +%s); \
@@ -71,8 +77,13 @@ signoff-brezno_lpm-early:
 signoff-lpm_port-own:
 	$(MAKE) --no-print-directory lpm_port-figures LPM_PORT_SIGNOFF=$(LPM_BUILD)/signoff/lpm_port
 
+# the whole run writes its extraction once its parasitics check has passed; a run that stops first
+# leaves no verdict line, and this step fails
 signoff-brezno_lpm-own:
-	$(MAKE) --no-print-directory brezno_lpm-figures TOP_SIGNOFF=$(LPM_BUILD)/signoff/brezno_lpm_checks
+	@waited=0; until grep -qE '^[A-Z/]+ +parasitics|^SIGNOFF ' $(SIGNOFF_OUT)/brezno_lpm.txt 2>/dev/null \
+	  || [ $$waited -ge $(SIGNOFF_TOP_WHOLE_SECONDS) ]; do sleep 60; waited=$$((waited + 60)); done
+	grep -qE '^PASS +parasitics' $(SIGNOFF_OUT)/brezno_lpm.txt
+	$(MAKE) --no-print-directory brezno_lpm-figures TOP_SIGNOFF=$(LPM_BUILD)/signoff/brezno_lpm
 
 signoff-scan-shift:
 	$(MAKE) --no-print-directory scan-shift scan-shift-cases
@@ -83,8 +94,10 @@ signoff-reset-x:
 signoff-coverage:
 	$(MAKE) --no-print-directory coverage coverage-cases
 
-# the whole run of the top, alone on the machine, stopped at the time limit
+# the whole run of the top, stopped at the time limit; its log is written from the start, since the
+# own checks wait on it
 signoff-brezno_lpm-signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/brezno_lpm.txt
 	timeout --signal=INT $(SIGNOFF_TOP_WHOLE_SECONDS) signoff run signoff/brezno_lpm.toml -j $(SIGNOFF_TOP_JOBS) \
 	  | tee $(SIGNOFF_OUT)/brezno_lpm.txt
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/brezno_lpm.txt

@@ -11,6 +11,9 @@ $(TOP_SYNTH)/brezno_lpm.v: $(TOP_RTL) $(TOP_SOURCES) $(LPM_ROOT)/constraints/bre
 # clock tree of the top: skew bounded so that the registers on port paths stay near the mean arrival
 # that the port budgets count from, the partitions' insertion delay taken from their views; the
 # PHY clocks' trees reach only their partition and are not delayed to match the core clock's
-# leaf clusters of up to 64 sinks within 120 um: the default clusters gave the strip 17 levels and
-# 699 ps of insertion on the first full pass's placement, these 14 levels and 626 ps
-TOP_CTS_ARGS := -buf_list {$(LPM_CLOCK_BUFFERS)} -max_skew 30 -sink_clustering_enable -sink_clustering_size 64 -sink_clustering_max_diameter 120 -repair_clock_nets -no_tree_balance
+# leaf clusters of up to 32 sinks within 60 um: the default clusters gave the strip 17 levels and
+# 699 ps of insertion on the first full pass's placement, and clusters of 64 within 120 um 14 levels
+# and 626 ps, but on run brezno_lpm_r20 a skew of 52.2 ps at sign-off against 45.5 ps, the builder's
+# own tree 48.4 ps; with 32 within 60 um its tree reads 27.4 ps and the routed top 28.9 ps at
+# sign-off, for about 55 ps more insertion
+TOP_CTS_ARGS := -buf_list {$(LPM_CLOCK_BUFFERS)} -max_skew 30 -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 60 -repair_clock_nets -no_tree_balance

@@ -90,12 +90,16 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(TOP_FLOW_DIR
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_FLOW_DIR)/place_repair.tcl
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# from the tree on, both corners and one target a stage, each restarting from the stage before it
+# from the tree on, both corners and one target a stage, each restarting from the stage before it; the
+# tree's options stand in a file that is rewritten only when they change, so that new options build
+# the tree again
 TOP_LATE_FLOW = $(TOP_FLOW) TOP_LATE_STAGES=1 CTS_ARGS='$(TOP_CTS_ARGS)'
+TOP_CTS_ARGS_FILE := $(TOP_BUILD)/cts_args.txt
+$(shell mkdir -p $(TOP_BUILD) && echo '$(TOP_CTS_ARGS)' | cmp -s - $(TOP_CTS_ARGS_FILE) || echo '$(TOP_CTS_ARGS)' > $(TOP_CTS_ARGS_FILE))
 TOP_ROUTE_SETTINGS := $(TOP_FLOW_DIR)/route.mk
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(TOP_FLOW_DIR)/post_cts.tcl \
-  $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc $(TOP_PARTITION_FAST_LIB)
+  $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc $(TOP_PARTITION_FAST_LIB) $(TOP_CTS_ARGS_FILE)
 	$(TOP_LATE_FLOW) do-cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/global_route.tcl $(TOP_FLOW_DIR)/layers.mk $(TOP_FLOW_DIR)/port_buffers.tcl

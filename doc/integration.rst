@@ -213,7 +213,7 @@ Open items
    * - item
      - state
    * - the block's whole sign-off
-     - not ended within a session, since its constraint audit traces the block's ports one at a time; every other check passes in runs of its own on brezno_lpm_r20, DRC included. Sign-off's early run on the routed layout passes sdc, constrained and exceptions.
+     - not yet ended: it takes about five hours, since its constraint audit traces the block's ports one at a time in each mode, and the run on brezno_lpm_r20 was stopped in the audit. Every other check passes in runs of its own on brezno_lpm_r20, DRC included; sign-off's early run on the routed layout passes sdc, constrained and exceptions, and clocks is not yet judged.
    * - core clock insertion
      - about 647 ps at the block's registers against a goal of 400 ps, and a skew of 52.2 ps against 45.5 ps (run brezno_lpm_r20); the tree is balanced to the partitions' own 325 ps
    * - SRAM layout and slow and fast views

@@ -319,5 +319,14 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 0
      - +6.0 (shift, fast)
      - 793
-     - DRC_CELL
+     - 0 (sign-off, 360 of 1,800 windows)
      - 12,884
+   * - brezno_lpm_r21 (in the r20 record)
+     - top
+     - GDS with smaller clock-tree leaf clusters; sign-off's slack and electrical checks only; skew 28.9 ps
+     - +18.7
+     - 0
+     - +4.5
+     - not recorded
+     - not run
+     - not recorded

@@ -151,14 +151,105 @@ pass. Four trials from r20's placement, each routed to the end:
      - its own skew measure, which counts the partitions, from 116.6 to 112.9 ps for 3.4 ps of
        setup; a second round lost 11.5 ps and was undone
 
-None was kept. The late branches are those into the band's centre, where global route is
-crowded, and the builder's own estimate already foresees the routed spread. The skew stays open in
-the pending list.
+Two more trials came later in the session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - result
+   * - non-default rules on every level of the tree but the leaves (``-apply_ndr full``)
+     - the same tree
+   * - leaf clusters of up to 32 sinks within 60 um, in place of 64 within 120 um
+     - 27.4 ps at the tree; routed, skew 32.0 ps and insertion 698.6 ps on the flow's extraction
+       (57.5 ps and 645.5 ps for r20 on the same reading); the tree stage's hold repair put 14,570
+       delay cells and ended at -22.7 ps; flow setup +6.3 ps, hold +6.0 ps. Sign-off's slack and electrical checks on
+       it (their own ``--out``): setup +18.7 ps, hold +4.5 ps, electrical clean; the clock check on
+       sign-off's extraction reads 28.9 ps of skew and 702.5 ps of insertion
+
+The smaller clusters are taken into the flow after this run (run brezno_lpm_r21, below):
+with them the builder's own skew fell from 48.4 to 27.4 ps, so the wide leaf clusters account for
+much of r20's spread, at about 50 ps more insertion and 1,700 more hold cells after the tree. The skew
+of r20 stays open in the pending list.
 
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+Every check of the whole run but sdc, constrained and clocks ran on r20 in runs of their own, each
+with its own ``--out``, from a clean export of commit 302341f, on a layout rebuilt from scratch
+(below). One run of 28
+checks on six jobs, which also wrote the top's figures into runs/signoff.csv with ``--record``
+(40 minutes):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 376 s
+   PASS  rtl          6 of 6 items passed, 557 s
+   PASS  bench        21 of 21 items passed, 1109 s
+   PASS  slack        42 of 42 items passed, 1437 s
+   PASS  coverage     3 of 3 items passed, 1459 s
+   PASS  gatesim      24 of 24 items passed, 1825 s
+   PASS  power        9 of 9 items passed, 1928 s
+   PASS  routing      6 of 6 items passed, 1971 s
+   PASS  ir           2 of 2 items passed, 2309 s
+   PASS  mutants      2 of 2 items passed, 2334 s
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL brezno_lpm (not signed off): 22 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc, clocks, sdc, constrained, exceptions, levels
+
+and lvs, drc, levels and sign-off's early run on the routed DEF, each in a run of its own:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 652 s
+   PASS  drc          3 of 3 items passed, 5470 s
+           note: the deck ran on 360 of the die's 1800 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 30 s
+   (early run)
+   PASS  exceptions   3 of 3 items passed, 1050 s
+   PASS  constrained  19 of 19 items passed, 1052 s
+   PASS  sdc          26 of 26 items passed, 1059 s
+
+The lvs failure of the first run is the make fault below; lvs passes on the GDS merged again. The
+static drop is 0.59% on VDD and 0.58% on VSS against the top's 1.5%. Mutants: 27 of 30 caught over
+all modules and 19 of 20 in control, with the survivors that *Verification* describes. Flat timing
+across both levels (``make brezno_lpm-figures``, with the partition's netlist and parasitics from
+its whole run) is clean: func setup +12.7 ps and hold +17.0 ps at the slow corner, func hold +4.9 ps
+at the fast corner, shift hold +28.7 ps and +9.7 ps. Scan shift passes through all 89 chains.
+
+The whole run
+-------------
+
+The whole run was started on r20 from a clean export of commit 2bba8d6 at 13:18 on six jobs, and a
+run of sdc, constrained and clocks alone on two jobs at 12:24, each with its own ``--out``. Both
+were stopped unfinished when this record was written, in the constraint audit, which these three
+checks read. The audit traces each mode's ports one at a time, before the exceptions and again
+after them, func first and shift after it. Its progress is the count of ``before-port`` and
+``after-port`` lines in ``timing/MODE/SS/audit.tsv``:
+
+.. code-block:: text
+
+   run of sdc, constrained and clocks            whole run
+   12:49:51  func audit starts                   13:37:37  func audit starts
+   12:59:20  before-port     10                  14:14:40  before-port  1,410
+   13:17:42  before-port    993                  14:36:49  before-port  5,595
+   13:45:22  before-port  5,391                  15:02:59  before-port  6,268, after-port    421
+   14:08:05  before-port  6,268, after-port 36   15:25:57  after-port   1,525
+   14:36:49  after-port   1,525
+   15:13:04  after-port   6,244
+   15:13:44  func audit ends, shift audit starts
+   15:25:46  shift before-port 202
+
+The pace is 2,800 to 3,300 ports an hour where each port has its own paths, and several thousand an
+hour over the ``lane_*`` buses. func took 2 hours 24 minutes for both passes. With shift about as
+long, a whole run takes about five hours: it can end within a session if it starts at the
+session's beginning, which the pace of about 1,650 ports an hour on run brezno_lpm_r16 did not
+allow. By 15:56 the whole run had passed 23 checks with the verdicts of the runs of their own
+above, drc among them (8,580 s), and its func audit was about to end; its shift audit was still to
+come when the session ended. sdc, constrained and clocks are therefore
+not yet judged by the whole run on r20; sign-off's early run passes sdc, constrained and exceptions
+on the routed layout, and the project's own clock check, which stands in for clocks, fails on the
+skew of 52.2 ps.
 
 The layout was rebuilt from commit 302341f in a new build folder: its DEF is identical to the
 trial's (MD5 7948a41b...), and the flow's final report reads the same setup and hold. The rebuild
@@ -167,3 +258,14 @@ before the partition's views are copied, so a top built from scratch merged an e
 into its GDS, and sign-off's lvs check failed (1 of 3 items, ``lpm_port is not drawn as in its
 library``). Commit dd1564c names the file as a path; the GDS merged again holds the partition's
 shapes.
+
+Run r21
+-------
+
+Commit 2aa625c takes the smaller leaf clusters into the top's flow, and its make files build the
+tree again when the tree's options change. Run brezno_lpm_r21 is the trial above: the flow's stages
+from the tree on, with these options, from r20's placement, which the flow builds the same from
+scratch. Sign-off on r21 so far: setup +18.7 ps and hold +4.5 ps, electrical clean, skew 28.9 ps
+and insertion 702.5 ps at the top's registers. A build of the committed flow from scratch was not
+run in this session, no other check has run on r21, and every other figure of this record and of
+the README is r20's.

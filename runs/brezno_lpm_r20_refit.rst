@@ -126,7 +126,7 @@ slack run on r20; the rest come from the flow's logs and reports of the run.
 Clock skew
 ----------
 
-The refit took 57 ps off the insertion delay and broke the skew limit. The arrivals at the top's
+With the refit the insertion delay fell by 57 ps and the skew rose over its limit. The arrivals at the top's
 registers (``checks/clock_skew.tcl`` on the flow's own extraction, which reads 57.5 ps of skew) fall
 by place: the crossbar columns of streams 0, 1 and 5 and their stream columns (``g_stream[N].u_column``) arrive at 630 to
 635 ps on average, those of stream 3 at 659 to 668 ps, the crossbar's register stage at 655 to 668 ps
@@ -151,7 +151,7 @@ pass. Four trials from r20's placement, each routed to the end:
      - its own skew measure, which counts the partitions, from 116.6 to 112.9 ps for 3.4 ps of
        setup; a second round lost 11.5 ps and was undone
 
-Two more trials came later in the session:
+Two more trials followed:
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +170,7 @@ Two more trials came later in the session:
 
 The smaller clusters are taken into the flow after this run (run brezno_lpm_r21, below):
 with them the builder's own skew fell from 48.4 to 27.4 ps, so the wide leaf clusters account for
-much of r20's spread, at about 50 ps more insertion and 1,700 more hold cells after the tree. The skew
+much of r20's spread, at about 55 ps more insertion and 1,700 more hold cells after the tree. The skew
 of r20 stays open in the pending list.
 
 Sign-off
@@ -246,7 +246,7 @@ long, a whole run takes about five hours: it can end within a session if it star
 session's beginning, which the pace of about 1,650 ports an hour on run brezno_lpm_r16 did not
 allow. By 15:56 the whole run had passed 23 checks with the verdicts of the runs of their own
 above, drc among them (8,580 s), and its func audit was about to end; its shift audit was still to
-come when the session ended. sdc, constrained and clocks are therefore
+come when the run was stopped. sdc, constrained and clocks are therefore
 not yet judged by the whole run on r20; sign-off's early run passes sdc, constrained and exceptions
 on the routed layout, and the project's own clock check, which stands in for clocks, fails on the
 skew of 52.2 ps.
@@ -266,6 +266,6 @@ Commit 2aa625c takes the smaller leaf clusters into the top's flow, and its make
 tree again when the tree's options change. Run brezno_lpm_r21 is the trial above: the flow's stages
 from the tree on, with these options, from r20's placement, which the flow builds the same from
 scratch. Sign-off on r21 so far: setup +18.7 ps and hold +4.5 ps, electrical clean, skew 28.9 ps
-and insertion 702.5 ps at the top's registers. A build of the committed flow from scratch was not
-run in this session, no other check has run on r21, and every other figure of this record and of
+and insertion 702.5 ps at the top's registers. A build of the committed flow from scratch has not
+run yet, no other check has run on r21, and every other figure of this record and of
 the README is r20's.

@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r20: the crossbar band along the north edge above the six partitions](runs/brezno_lpm_r20_routed_small.png)
 
-**Status.** The figures below come from commit 302341f (layouts lpm_port_r13 and brezno_lpm_r20, both built again from scratch from that commit) and were recorded at the last commit that changed this file. The top's flow at the head of this repository lays out run brezno_lpm_r21 (clock-tree leaf clusters of 32 sinks within 60 um, commit 2aa625c), on which only sign-off's slack and electrical checks have run (setup +18.7 ps, hold +4.5 ps) and the clock skew reads 28.9 ps; every other top figure here is r20's. **The partition is signed off**: its whole sign-off run, from a clean export of commit 302341f, ends SIGNOFF PASS with 29 checks in 37 minutes. **The top is not signed off.** It is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Every check of its whole run but the three that read the constraint audit passes in runs of its own on r20: 22 checks in one run (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, corners, parasitics, slack, electrical and goals), which also wrote the top's figures into runs/signoff.csv with `--record`, and lvs, levels and drc each in a run of its own. Its whole sign-off run takes about five hours, since its constraint audit traces the top's 6,268 ports one at a time in each mode, before and after the exceptions (func took 2 hours 24 minutes on r20). The whole run started in this session was stopped unfinished in the audit, so sdc, constrained and clocks are not yet judged by it on r20: sign-off's early run on the routed layout passes sdc, constrained and exceptions, and the project's own clock check fails on the skew. The top's clock skew and insertion delay, route correlation, stage margin after the tree, placed setup, M1's RC and global-route overflow stay open (below).
+**Status.** The figures below come from commit 302341f (layouts lpm_port_r13 and brezno_lpm_r20, both built again from scratch from that commit) and were recorded at the last commit that changed this file. The top's flow at the head of this repository lays out run brezno_lpm_r21 (clock-tree leaf clusters of 32 sinks within 60 um, commit 2aa625c), on which only sign-off's slack and electrical checks have run (setup +18.7 ps, hold +4.5 ps) and the clock skew reads 28.9 ps; every other top figure here is r20's. **The partition is signed off**: its whole sign-off run, from a clean export of commit 302341f, ends SIGNOFF PASS with 29 checks in 37 minutes. **The top is not signed off.** It is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Every check of its whole run but the three that read the constraint audit passes in runs of its own on r20: 22 checks in one run (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, corners, parasitics, slack, electrical and goals), which also wrote the top's figures into runs/signoff.csv with `--record`, and lvs, levels and drc each in a run of its own. Its whole sign-off run takes about five hours, since its constraint audit traces the top's 6,268 ports one at a time in each mode, before and after the exceptions (func took 2 hours 24 minutes on r20). The whole run started on r20 was stopped unfinished in the audit, so sdc, constrained and clocks are not yet judged by it on r20: sign-off's early run on the routed layout passes sdc, constrained and exceptions, and the project's own clock check fails on the skew. The top's clock skew and insertion delay, route correlation, stage margin after the tree, placed setup, M1's RC and global-route overflow stay open (below).
 
 | target | specification | measured | run |
 |---|---|---|---|

@@ -1,18 +1,19 @@
 # the whole sign-off, outside CI: each level from the committed sources to GDS, the sign-off command's
 # whole run on each, then the project's own checks. Steps in one group run side by side; every step
 # runs even after an earlier one fails, each prints its verdict and time as it ends, and the summary
-# decides. The top's whole run is the long pole: its constraint audit traces the top's 6,270 ports one
-# at a time, twice, at about 2,800 to 3,200 ports an hour (run brezno_lpm_r20), so the run takes about
-# four hours and starts as soon as the top is laid out, under a time limit that leaves the session
-# room to end; a stopped run leaves each check's verdict that it reached in build/signoff/brezno_lpm.txt.
-# The top's own checks read its extraction, so they wait for its parasitics check.
+# decides. The top's whole run is the long pole: its constraint audit traces the top's 6,268 ports one
+# at a time, before the exceptions and again after them, at about 2,800 to 3,300 ports an hour, each
+# mode in a session of its own; on six jobs func and shift run side by side, and the whole run on
+# brezno_lpm_r20 took 2 hours 41 minutes. It starts as soon as the top is laid out, under a time limit;
+# a stopped run leaves each check's verdict that it reached in build/signoff/brezno_lpm.txt. The top's
+# own checks read its extraction, so they wait for its parasitics check.
 # From the steps' own runs on lpm_port_r13 and brezno_lpm_r20: layouts about 10 minutes, the partition's
-# whole run 37, the top's about 230, its own checks about 50 after the parasitics, so the target ends
-# in about four and a half hours
+# whole run 37, the top's 161, its own checks about 50 after its parasitics, so the target ends in
+# about three hours
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_DRC_JOBS ?= 6
-SIGNOFF_TOP_WHOLE_SECONDS ?= 19800
+SIGNOFF_TOP_WHOLE_SECONDS ?= 14400
 SIGNOFF_OUT := build/signoff
 SIGNOFF_GROUPS := lpm_port-layout "brezno_lpm-layout lpm_port-signoff" \
   "brezno_lpm-signoff lpm_port-own brezno_lpm-own scan-shift reset-x coverage"

@@ -213,7 +213,7 @@ Open items
    * - item
      - state
    * - the block's whole sign-off
-     - not yet ended: it takes about five hours, since its constraint audit traces the block's ports one at a time in each mode, and the run on brezno_lpm_r20 was stopped in the audit. Every other check passes in runs of its own on brezno_lpm_r20, DRC included; sign-off's early run on the routed layout passes sdc, constrained and exceptions, and clocks is not yet judged.
+     - on brezno_lpm_r20 the whole run ends in 2 hours 40 minutes with 29 checks passed and fails record alone, since the block's recorded figures were written by a run without the constraint audit and the partitions' power; the next whole run with ``--record`` writes them
    * - core clock insertion
      - about 647 ps at the block's registers against a goal of 400 ps, and a skew of 52.2 ps against 45.5 ps (run brezno_lpm_r20); the tree is balanced to the partitions' own 325 ps
    * - SRAM layout and slow and fast views

@@ -314,7 +314,7 @@ One row per run that decided something, failed runs included. Each run has a rec
      - see record
    * - brezno_lpm_r20_refit
      - top
-     - GDS on the refitted wire RC; sign-off's checks pass in runs of their own but for the constraint audit's; clock skew missed
+     - GDS on the refitted wire RC; whole sign-off: 29 checks pass, record fails (figures recorded by a partial run); clock skew missed
      - +12.7
      - 0
      - +6.0 (shift, fast)

@@ -220,36 +220,53 @@ at the fast corner, shift hold +28.7 ps and +9.7 ps. Scan shift passes through a
 The whole run
 -------------
 
-The whole run was started on r20 from a clean export of commit 2bba8d6 at 13:18 on six jobs, and a
-run of sdc, constrained and clocks alone on two jobs at 12:24, each with its own ``--out``. Both
-were stopped unfinished when this record was written, in the constraint audit, which these three
-checks read. The audit traces each mode's ports one at a time, before the exceptions and again
-after them, func first and shift after it. Its progress is the count of ``before-port`` and
-``after-port`` lines in ``timing/MODE/SS/audit.tsv``:
+The whole run was started on r20 from a clean export of commit 2bba8d6 at 13:18 on six jobs, with
+its own ``--out``, and ended at 15:58, after 2 hours 40 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8580 s
+   PASS  exceptions   3 of 3 items passed, 9582 s
+   PASS  clocks       10 of 10 items passed, 9583 s
+   PASS  constrained  19 of 19 items passed, 9584 s
+   PASS  sdc          26 of 26 items passed, 9592 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       12 of 14 items passed, 0 s
+           fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+           fail power_mw: 332.49, recorded as 70.644 (within 1.41)
+   SIGNOFF FAIL brezno_lpm (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but record passes, with the verdicts of the runs of their own above. Record fails on the
+top's row of runs/signoff.csv, which the run of 28 checks wrote: that run had no constraint audit,
+so the audit's four figures are missing, and no levels check, so its power is the top's own
+70.644 mW, where the whole run adds the partitions' power from the partition's run (70.644 + 6 x
+43.642 = 332.496 mW). The figures are to be recorded by the next whole run with ``--record``; until
+then a pending row lists the miss.
+
+The constraint audit traces each mode's ports one at a time, before the exceptions and again after
+them, each mode in a session of its own. On six jobs func and shift ran side by side; in a run of
+sdc, constrained and clocks alone on two jobs, started at 12:24, they ran in turn. Its progress is
+the count of ``before-port`` and ``after-port`` lines in ``timing/MODE/SS/audit.tsv``:
 
 .. code-block:: text
 
    run of sdc, constrained and clocks            whole run
-   12:49:51  func audit starts                   13:37:37  func audit starts
-   12:59:20  before-port     10                  14:14:40  before-port  1,410
-   13:17:42  before-port    993                  14:36:49  before-port  5,595
-   13:45:22  before-port  5,391                  15:02:59  before-port  6,268, after-port    421
-   14:08:05  before-port  6,268, after-port 36   15:25:57  after-port   1,525
-   14:36:49  after-port   1,525
-   15:13:04  after-port   6,244
+   12:49:51  func audit starts                   13:37:37  func and shift audits start
+   12:59:20  before-port     10                  14:14:40  func before-port  1,410
+   13:17:42  before-port    993                  14:36:49  func before-port  5,595
+   13:45:22  before-port  5,391                  15:02:59  func after-port     421
+   14:08:05  before-port  6,268, after-port 36   15:25:57  func after-port   1,525
+   14:36:49  after-port   1,525                  15:57:19  func after-port   6,244; shift ended
+   15:13:04  after-port   6,244                  15:58:25  the run ends
    15:13:44  func audit ends, shift audit starts
    15:25:46  shift before-port 202
 
 The pace is 2,800 to 3,300 ports an hour where each port has its own paths, and several thousand an
-hour over the ``lane_*`` buses. func took 2 hours 24 minutes for both passes. With shift about as
-long, a whole run takes about five hours: it can end within a session if it starts at the
-session's beginning, which the pace of about 1,650 ports an hour on run brezno_lpm_r16 did not
-allow. By 15:56 the whole run had passed 23 checks with the verdicts of the runs of their own
-above, drc among them (8,580 s), and its func audit was about to end; its shift audit was still to
-come when the run was stopped. sdc, constrained and clocks are therefore
-not yet judged by the whole run on r20; sign-off's early run passes sdc, constrained and exceptions
-on the routed layout, and the project's own clock check, which stands in for clocks, fails on the
-skew of 52.2 ps.
+hour over the ``lane_*`` buses, so that one mode's two passes take about 2 hours 20 minutes. The
+earlier pace of about 1,650 ports an hour on run brezno_lpm_r16 kept the
+whole run from ending within a session; at this pace and with the modes side by side it ends in
+under three hours.
 
 The layout was rebuilt from commit 302341f in a new build folder: its DEF is identical to the
 trial's (MD5 7948a41b...), and the flow's final report reads the same setup and hold. The rebuild

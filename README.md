@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r20: the crossbar band along the north edge above the six partitions](runs/brezno_lpm_r20_routed_small.png)
 
-**Status.** The figures below come from commit 302341f (layouts lpm_port_r13 and brezno_lpm_r20, both built again from scratch from that commit) and were recorded at the last commit that changed this file. The top's flow at the head of this repository lays out run brezno_lpm_r21 (clock-tree leaf clusters of 32 sinks within 60 um, commit 2aa625c), on which only sign-off's slack and electrical checks have run (setup +18.7 ps, hold +4.5 ps) and the clock skew reads 28.9 ps; every other top figure here is r20's. **The partition is signed off**: its whole sign-off run, from a clean export of commit 302341f, ends SIGNOFF PASS with 29 checks in 37 minutes. **The top is not signed off.** It is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Every check of its whole run but the three that read the constraint audit passes in runs of its own on r20: 22 checks in one run (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, corners, parasitics, slack, electrical and goals), which also wrote the top's figures into runs/signoff.csv with `--record`, and lvs, levels and drc each in a run of its own. Its whole sign-off run takes about five hours, since its constraint audit traces the top's 6,268 ports one at a time in each mode, before and after the exceptions (func took 2 hours 24 minutes on r20). The whole run started on r20 was stopped unfinished in the audit, so sdc, constrained and clocks are not yet judged by it on r20: sign-off's early run on the routed layout passes sdc, constrained and exceptions, and the project's own clock check fails on the skew. The top's clock skew and insertion delay, route correlation, stage margin after the tree, placed setup, M1's RC and global-route overflow stay open (below).
+**Status.** The figures below come from commit 302341f (layouts lpm_port_r13 and brezno_lpm_r20, both built again from scratch from that commit) and were recorded at the last commit that changed this file. The top's flow at the head of this repository lays out run brezno_lpm_r21 (clock-tree leaf clusters of 32 sinks within 60 um, commit 2aa625c), on which only sign-off's slack and electrical checks have run (setup +18.7 ps, hold +4.5 ps) and the clock skew reads 28.9 ps; every other top figure here is r20's. **The partition is signed off**: its whole sign-off run, from a clean export of commit 302341f, ends SIGNOFF PASS with 29 checks in 37 minutes. **The top is not signed off.** It is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Its whole sign-off run on r20, from a clean export of commit 2bba8d6, ends in 2 hours 40 minutes with 29 checks passed, sdc, constrained, clocks, exceptions, DRC and LVS among them, and fails record alone: the top's row of runs/signoff.csv was written with `--record` by a run of 28 checks, which had neither the constraint audit's four figures nor the partitions' power that a whole run adds (332.49 mW against 70.644 mW). The next whole run with `--record` writes them; a pending row lists the miss. The top's clock skew and insertion delay, route correlation, stage margin after the tree, placed setup, M1's RC and global-route overflow stay open (below).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -13,7 +13,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 | partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit 302341f) | lpm_port_r13 |
 | partition setup and hold (sign-off, every corner and mode) | met | setup +23.2 ps (func, slow), hold +1.9 ps (shift, slow) | lpm_port_r13 |
 | partition static drop | 0.5% of the 2% shared with the top | 0.40% on VDD, 0.36% on VSS (sign-off's ir check) | lpm_port_r13 |
-| top, whole sign-off | SIGNOFF PASS | not reached: the whole run takes about five hours and was stopped in its constraint audit; 22 checks pass in one run of their own, lvs, levels and DRC each in another; early run on the routed layout: sdc (26 of 26), constrained (19 of 19) and exceptions (3 of 3) pass | brezno_lpm_r20 |
+| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on record alone, 29 checks pass (2 h 40 min); the top's recorded figures lack the audit's and the partitions' power | brezno_lpm_r20 |
 | top setup and hold (sign-off, every corner and mode) | met | setup +12.7 ps (func, slow), hold +6.0 ps (shift, fast) | brezno_lpm_r20 |
 | top static drop | 1.5% of the 2% shared with the partition | 0.59% on VDD, 0.58% on VSS (sign-off's ir check) | brezno_lpm_r20 |
 | top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -162.5 ps at a partition output into `sw_rx_data`; the RTL's worst path -85.4 ps, the flow table's early read for a home write (missed) | brezno_lpm_r20 |
@@ -48,7 +48,7 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the design review:
 
-* The top's whole sign-off run, which takes about five hours and so has to start at a session's beginning; it alone judges sdc, constrained and clocks on r20.
+* The top's record check, which fails only because its figures in runs/signoff.csv were written by a run of 28 checks; a whole run with `--record` is to write them, and then the top can sign off.
 * The top's clock skew on r20 (52.2 ps against 45.5 ps, 30.6 ps on r18): smaller leaf clusters bring it to 28.9 ps on r21, which the flow now builds and whose other checks are still to run. The insertion delay (646.9 ps on r20, 702.5 ps on r21, against 400 ps): the registers are balanced to the partitions' registers, which add 325 ps of their own.
 * The top's global-route estimate against extraction (3 of 200 paths beyond 5%, worst +6.49%) and its stage margin after the tree (65.0 ps lost at one endpoint, into which global route's hold repair puts delay cells).
 * The top's placed setup: the flow table's early read for a home write misses the -45 ps gate at -85.4 ps (review row R11); starting it from a register is the RTL fix that remains.
@@ -63,7 +63,7 @@ The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock
 | command | result |
 |---|---|
 | `make ci` | the CI set |
-| `make signoff` | both levels from the committed sources to GDS, the sign-off command's whole run on each, the project's own checks, scan shift, the four-state reset run and coverage, with each step's verdict and time (outside CI; about four and a half hours by the steps' own runs on lpm_port_r13 and brezno_lpm_r20, the top's whole run under a limit of 5.5 hours; not yet run in one piece). `make signoff-brezno_lpm-checks signoff-brezno_lpm-drc signoff-brezno_lpm-early` run the top's checks in runs of their own |
+| `make signoff` | both levels from the committed sources to GDS, the sign-off command's whole run on each, the project's own checks, scan shift, the four-state reset run and coverage, with each step's verdict and time (outside CI; about three hours by the steps' own runs on lpm_port_r13 and brezno_lpm_r20, the top's whole run under a limit of four hours; not yet run in one piece). `make signoff-brezno_lpm-checks signoff-brezno_lpm-drc signoff-brezno_lpm-early` run the top's checks in runs of their own |
 | `make lpm_port-final` | the partition to GDS, DEF, LEF and Liberty views under build/lpm_port/final |
 | `make brezno_lpm-final` | the top to GDS and DEF under build/brezno_lpm/final |
 | `make lpm_port-figures brezno_lpm-figures` | the project's own layout and timing checks of each routed level |

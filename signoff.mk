@@ -4,11 +4,11 @@
 # decides. The top's whole run is the long pole: its constraint audit traces the top's 6,268 ports one
 # at a time, before the exceptions and again after them, at about 2,800 to 3,300 ports an hour, each
 # mode in a session of its own; on six jobs func and shift run side by side, and the whole run on
-# brezno_lpm_r20 took 2 hours 41 minutes. It starts as soon as the top is laid out, under a time limit;
+# brezno_lpm_r20 took 2 hours 40 minutes. It starts as soon as the top is laid out, under a time limit;
 # a stopped run leaves each check's verdict that it reached in build/signoff/brezno_lpm.txt. The top's
 # own checks read its extraction, so they wait for its parasitics check.
 # From the steps' own runs on lpm_port_r13 and brezno_lpm_r20: layouts about 10 minutes, the partition's
-# whole run 37, the top's 161, its own checks about 50 after its parasitics, so the target ends in
+# whole run 37, the top's 160, its own checks about 50 after its parasitics, so the target ends in
 # about three hours
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 6

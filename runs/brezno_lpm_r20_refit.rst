@@ -283,6 +283,12 @@ Commit 2aa625c takes the smaller leaf clusters into the top's flow, and its make
 tree again when the tree's options change. Run brezno_lpm_r21 is the trial above: the flow's stages
 from the tree on, with these options, from r20's placement, which the flow builds the same from
 scratch. Sign-off on r21 so far: setup +18.7 ps and hold +4.5 ps, electrical clean, skew 28.9 ps
-and insertion 702.5 ps at the top's registers. A build of the committed flow from scratch has not
-run yet, no other check has run on r21, and every other figure of this record and of
-the README is r20's.
+and insertion 702.5 ps at the top's registers. The committed flow built from scratch in a new
+build folder (commit 9af702e, ``make lpm_port-final`` then ``make brezno_lpm-final``, 16 minutes)
+gives the trial's DEF bit for bit (MD5 25b983f0...), and its merged GDS holds the partition's
+shapes. No other check has run on r21, and every other figure of this record and of the README is
+r20's.
+
+.. figure:: brezno_lpm_r21_routed.png
+
+   The routed top, run r21.

@@ -4,7 +4,7 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r20: the crossbar band along the north edge above the six partitions](runs/brezno_lpm_r20_routed_small.png)
 
-**Status.** The figures below come from commit 302341f (layouts lpm_port_r13 and brezno_lpm_r20, both built again from scratch from that commit) and were recorded at the last commit that changed this file. The top's flow at the head of this repository lays out run brezno_lpm_r21 (clock-tree leaf clusters of 32 sinks within 60 um, commit 2aa625c), on which only sign-off's slack and electrical checks have run (setup +18.7 ps, hold +4.5 ps) and the clock skew reads 28.9 ps; every other top figure here is r20's. **The partition is signed off**: its whole sign-off run, from a clean export of commit 302341f, ends SIGNOFF PASS with 29 checks in 37 minutes. **The top is not signed off.** It is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Its whole sign-off run on r20, from a clean export of commit 2bba8d6, ends in 2 hours 40 minutes with 29 checks passed, sdc, constrained, clocks, exceptions, DRC and LVS among them, and fails record alone: the top's row of runs/signoff.csv was written with `--record` by a run of 28 checks, which had neither the constraint audit's four figures nor the partitions' power that a whole run adds (332.49 mW against 70.644 mW). The next whole run with `--record` writes them; a pending row lists the miss. The top's clock skew and insertion delay, route correlation, stage margin after the tree, placed setup, M1's RC and global-route overflow stay open (below).
+**Status.** The figures below come from commit 302341f (layouts lpm_port_r13 and brezno_lpm_r20, both built again from scratch from that commit) and were recorded at the last commit that changed this file. The top's flow at the head of this repository lays out run brezno_lpm_r21 (clock-tree leaf clusters of 32 sinks within 60 um, commit 2aa625c), which a build from scratch reproduces bit for bit, on which only sign-off's slack and electrical checks have run (setup +18.7 ps, hold +4.5 ps) and the clock skew reads 28.9 ps; every other top figure here is r20's. **The partition is signed off**: its whole sign-off run, from a clean export of commit 302341f, ends SIGNOFF PASS with 29 checks in 37 minutes. **The top is not signed off.** It is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Its whole sign-off run on r20, from a clean export of commit 2bba8d6, ends in 2 hours 40 minutes with 29 checks passed, sdc, constrained, clocks, exceptions, DRC and LVS among them, and fails record alone: the top's row of runs/signoff.csv was written with `--record` by a run of 28 checks, which had neither the constraint audit's four figures nor the partitions' power that a whole run adds (332.49 mW against 70.644 mW). The next whole run with `--record` writes them; a pending row lists the miss. The top's clock skew and insertion delay, route correlation, stage margin after the tree, placed setup, M1's RC and global-route overflow stay open (below).
 
 | target | specification | measured | run |
 |---|---|---|---|

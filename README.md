@@ -58,7 +58,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the design r
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit dd1564c it took 3,595 s (10 passed, 0 failed), on a machine that ran sign-off's DRC (five jobs), early and constraint-audit runs and the project's own checks and hand-off beside it; at commit 30e2a91 it took 2,243 s beside two runs of ten jobs. The coverage lane on two threads sets the time, and alone on four threads coverage took 716 s.
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit 00ef97c it took 2,985 s (10 passed, 0 failed) alone on the machine, and 3,595 s at commit dd1564c beside sign-off runs. The coverage lane on two threads sets the time, most of it the compiler on the coverage build's largest file; alone on four threads coverage took 716 s at commit 30e2a91.
 
 | command | result |
 |---|---|

@@ -110,7 +110,7 @@ Vectors are packed by port, port 0 in the low bits: stream or port N uses ``sw_t
      - awake
      - at least one lane is usable
 
-A lane is usable when ``lane_relock_done`` is high and ``lane_pd_req`` is low, asleep when ``lane_pd_req`` is high (whatever ``lane_relock_done`` shows, since a lane whose request has just risen, or that the peer has just woken, is counted as asleep until the request falls), and relocking when both are low. The state is taken from synchronized copies of the lane signals, so it follows them by two or three ``core_clk`` cycles.
+A lane is usable when ``lane_relock_done`` is high and ``lane_pd_req`` is low, asleep when ``lane_pd_req`` is high (whatever ``lane_relock_done`` shows, since a lane whose request has just risen, or that the peer has just woken, is counted as asleep until the request falls), and relocking when both are low. The state is taken from synchronized copies of the lane signals. It follows ``lane_pd_req`` by two or three ``core_clk`` cycles, and ``lane_relock_done``, which the partition registers on ``phy_clk`` first, by one ``phy_clk`` cycle more.
 
 Ports of the partition
 ----------------------
@@ -148,7 +148,7 @@ The partition carries the same signals for one port, with these differences.
    * - ``host_cfg_valid``, ``host_cfg_addr``, ``host_cfg_data``
      - in
      - 1, 8, 32
-     - a register write, one per cycle at most
+     - a register write, one per cycle at most, ignored at the first two ``core_clk`` edges after ``core_rst_n`` rises
    * - ``phy_clk``, ``phy_rst_n``
      - in
      - 1, 1
@@ -214,7 +214,7 @@ A flit from the core with a kind other than data or configuration is taken from 
 Registers
 ---------
 
-Registers are written by configuration flits and cannot be read. A write to an address that is not listed, or to bits beyond a field, has no effect. Every register returns to its reset value on a ``core_rst_n`` reset, and no other reset changes it.
+Registers are written by configuration flits and cannot be read. A write to an address that is not listed has no effect, and data bits beyond a field are ignored. Every register returns to its reset value on a ``core_rst_n`` reset, and no other reset changes it.
 
 Configuration flits are routed by their target field.
 
@@ -283,7 +283,7 @@ Configuration flits are routed by their target field.
      - 256
      - ``core_clk`` cycles that an end waits for an answer, a marker or a lane before it repeats or gives up
 
-The hardware uses clamped values, and the registers hold what was written. The threshold in use for lane L is the written threshold raised to ``BREAK_EVEN``\ L + 1 if it is lower, and then lowered to 2\ :sup:`20` - 2 if it is higher, so that the saturating timer can reach it and a lane never sleeps for less than its break-even time. The watermark in use is at most ``WATERMARK_MAX`` (480), because the transmit FIFO and the pipeline hold flits that the hold buffer can then never reach. The time-out in use is at least 32.
+The hardware uses clamped values, and the registers hold what was written. The threshold in use for lane L is the written threshold raised to ``BREAK_EVEN``\ L + 1 if it is lower, and then lowered to 2\ :sup:`20` - 2 if it is higher, so that the saturating timer can reach it and a lane never sleeps for less than its break-even time. ``BREAK_EVEN`` above 2\ :sup:`20` - 3 is not allowed. The watermark in use is at most ``WATERMARK_MAX`` (480), because the transmit FIFO and the pipeline hold flits that the hold buffer can then never reach. The time-out in use is at least 32.
 
 A partition register write takes effect two cycles after ``host_cfg_valid``. A flit that follows a configuration flit on the same stream is looked up only after that flit's write has been applied. Writes to a partition are not ordered against data flits on other streams.
 
@@ -355,6 +355,8 @@ A lane is enabled when it is usable and the transmitter has not sent its width m
 
 The first word of a flit written into the transmit FIFO at a ``core_clk`` edge appears on ``lane_tx`` after the third or fourth following ``phy_clk`` edge, when the transmitter is idle and a lane is enabled.
 
+The transmitter takes ``lane_relock_done`` through a ``phy_clk`` register. When every lane goes down, it finishes the flit in progress and may start one more in the cycle of the fall. Those words are lost with the link.
+
 Receive path
 ------------
 
@@ -368,7 +370,7 @@ Lane power
 Idle timers
 ~~~~~~~~~~~
 
-Each lane has a 20-bit idle timer that counts ``core_clk`` cycles and saturates at 2\ :sup:`20` - 1. The timer of every usable lane restarts at 0 in a cycle in which a data flit is written into the transmit FIFO or leaves on ``sw_rx``. The timer of a lane that is not usable stays at 0, so a lane that becomes usable after a relock, whether a hint, a wake condition or the peer woke it, waits a full threshold before it is asked to sleep again. A timer has reached its threshold when it is equal to it or above it, so a timer that passed the threshold while a hint or a wake condition held requests off makes the request as soon as they end.
+Each lane has a 20-bit idle timer that counts ``core_clk`` cycles and saturates at 2\ :sup:`20` - 1. The timer of every usable lane restarts at 0 in a cycle in which a data flit is written into the transmit FIFO or a flit of kind 1 leaves on ``sw_rx``, whatever its CRC. The timer of a lane that is not usable stays at 0, so a lane that becomes usable after a relock, whether a hint, a wake condition or the peer woke it, waits a full threshold before it is asked to sleep again. A timer has reached its threshold when it is equal to it or above it, so a timer that passed the threshold while a hint or a wake condition held requests off makes the request as soon as they end.
 
 Sleep
 ~~~~~
@@ -381,13 +383,13 @@ Lanes sleep one at a time from lane 3 down. A port requests sleep for lane L whe
 * for lane 0, the transmit path is empty: no flit in the CRC stage, the hold buffer, the merge stage or the transmit FIFO, and no ``host_tx_valid``,
 * no wake condition holds (below), and no refusal was received in the last time-out period.
 
-The request is a sleep request flit with the mask of lane L and a new sequence number (one more than the last, modulo 256). The handshake then runs as follows.
+The request is a sleep request flit with the mask of lane L and a new sequence number (one more than that of the last request opened, whether or not that request was sent, modulo 256). The handshake then runs as follows.
 
 #. The responder acknowledges a new request when ``POWER_ENABLE`` is set, the mask names exactly its highest usable lane L with every lane above asleep, its own timer of lane L is above ``BREAK_EVEN``\ L, no wake condition holds, for lane 0 its own transmit path is empty, and it has no handshake in progress other than its own request for the same lane (crossing requests). Otherwise it refuses.
 #. The acknowledge is the responder's width marker. The requester, on receiving it, sends a marker flit for lane L with the sequence number of its request. Each end stops using lane L right after its own marker.
 #. An end raises ``lane_pd_req`` for lane L once its own marker has left the transmitter and it has received the peer's marker. The lane is asleep when ``lane_relock_done`` falls.
 
-Requests that cross are agreement. An end whose own request for lane L is open and not yet answered, and that receives the peer's request for lane L, acknowledges it if the conditions above hold, and that acknowledge is its marker. The peer's acknowledge of its own request is then the peer's marker, and no marker flit is sent. A refusal that arrives after the end has sent its own acknowledge is ignored.
+Requests that cross are agreement. An end whose own request for lane L is open and not yet answered, and that receives the peer's request for lane L, acknowledges it if the conditions above hold, and that acknowledge is its marker. The peer's acknowledge of its own request is then the peer's marker, and no marker flit is sent. A refusal that arrives after the end has sent its own acknowledge is ignored. If the peer refuses instead, the marker flit that it sends for its own request once it has the end's acknowledge is the peer's marker.
 
 Repeats and time-outs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +405,7 @@ Each wait in the handshake is bounded by the time-out in use.
 * An answer or marker whose sequence number or mask does not match the open handshake is ignored, and so is any link control flit while no handshake is open, except a request.
 * A link control flit that finds no lane enabled (a refusal made while the end's last lane is closed) is not sent. The peer's time-out covers it.
 
-The sequence counter and the memory of the last acknowledged request are cleared by the port's ``phy_rst_n`` and by no other reset. A ``core_rst_n`` reset leaves the link up with flits on it, and a flit still on the link must never meet a reused sequence number, whereas a ``phy_rst_n`` reset takes every lane of the link down and so clears it.
+The sequence counter and the memory of the last acknowledged request are cleared by the port's ``phy_rst_n`` and by no other reset. A ``core_rst_n`` reset leaves the link up with flits on it, and a flit still on the link must never meet a reused sequence number, whereas a ``phy_rst_n`` reset takes every lane of the link down and so clears it. The first request after a ``phy_rst_n`` reset carries sequence number 0.
 
 After a refusal the requester waits one time-out period before it requests again. When no lane is up, every handshake in progress ends.
 
@@ -417,7 +419,7 @@ Every sleeping lane is woken, by lowering its ``lane_pd_req``, when a wake condi
 * ``host_wake_hint`` is high,
 * ``POWER_ENABLE`` is clear.
 
-A wake condition that arises during a handshake is latched and acted on when the handshake ends. For lane 0, a data flit that arrives (``host_tx_valid``) before the end has sent its marker cancels the request. The end's handshake ends, it ignores the answer and keeps using the lane, and the peer gives up at its time-out. The marker counts as sent in the cycle in which the merge stage takes it, and a flit that arrives in that cycle cancels the request instead. A flit that arrives after the marker is sent finds the lane still usable and bypasses into the transmit FIFO behind the marker, or is held. It leaves when the lane has slept and woken again, or when the handshake gives up, and it is a wake condition once the lane is no longer usable.
+A wake condition that arises during a handshake is latched and acted on when the handshake ends. For lane 0, a data flit that arrives (``host_tx_valid``) before the end has sent its marker cancels the request. The end's handshake ends, it ignores the answer and keeps using the lane, and the peer gives up at its time-out. The marker counts as sent in the cycle in which the merge stage takes it, and a flit that arrives in that cycle cancels the request instead. In a crossing, the cancel also withdraws the end's acknowledge if the merge stage has not taken it. The peer's request then gets no answer, and its repeat is refused. A flit that arrives after the marker is sent finds the lane still usable and bypasses into the transmit FIFO behind the marker, or is held. It leaves when the lane has slept and woken again, or when the handshake gives up, and it is a wake condition once the lane is no longer usable.
 
 A wake started by the peer shows as ``lane_relock_done`` rising while the local ``lane_pd_req`` is still high. The port then lowers its request. A woken lane is usable from the cycle in which ``lane_relock_done`` is high and ``lane_pd_req`` is low, and the transmitter enables it from the next flit.
 

@@ -149,7 +149,8 @@ module brezno_lpm
   for (genvar stream = 0; stream < PORTS; stream++) begin : g_stream
     lpm_stream_column u_column (
       .clk(core_clock),
-      .rst_n(rst_n),
+      .core_rst_n(core_rst_n),
+      .scan_mode(scan_mode),
       .scan_en(scan_en),
       .tx_valid(sw_tx_valid[stream]),
       .tx_body(sw_tx_data[FLIT_BITS*stream+FLIT_BITS-1:FLIT_BITS*stream+FLIT_BITS-BODY_BITS]),
@@ -216,7 +217,8 @@ module brezno_lpm
   // crossbar
   lpm_crossbar u_crossbar (
     .clk(core_clock),
-    .rst_n(rst_n),
+    .core_rst_n(core_rst_n),
+    .scan_mode(scan_mode),
     .scan_en(scan_en),
     .broadcast(broadcast),
     .grant(grant),

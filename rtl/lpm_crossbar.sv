@@ -2,7 +2,8 @@ module lpm_crossbar
   import lpm_pkg::*;
 (
   input  logic                               clk,
-  input  logic                               rst_n,
+  input  logic                               core_rst_n,
+  input  logic                               scan_mode,
   input  logic                               scan_en,
 
   // broadcast buses, and the grants and wakes of the centre at the coming edge
@@ -72,10 +73,13 @@ module lpm_crossbar
     logic                                 valid_n;
     logic                                 wake_q;
 
-    // local copy of the core reset, as in the stream columns
-    always_ff @(posedge clk) begin
-      column_rst_n <= rst_n;
-    end
+    // reset synchronizer of the column's own, as in the stream columns
+    lpm_reset_sync u_reset_sync (
+      .clk(clk),
+      .rst_in_n(core_rst_n),
+      .scan_mode(scan_mode),
+      .rst_out_n(column_rst_n)
+    );
 
     // select registered from the centre's grant
     always_ff @(posedge clk) begin
@@ -164,7 +168,7 @@ module lpm_crossbar
 
     // invariants
     always_ff @(posedge clk) begin
-      if (rst_n && column_rst_n) begin
+      if (column_rst_n) begin
         assert ((bus_stream[0] & (bus_stream[0] - 1'b1)) == '0 || !bus_valid);
       end
     end

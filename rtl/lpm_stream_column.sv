@@ -2,7 +2,8 @@ module lpm_stream_column
   import lpm_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  core_rst_n,
+  input  logic                  scan_mode,
   input  logic                  scan_en,
 
   // switch core stream, bits 255:32
@@ -59,12 +60,15 @@ module lpm_stream_column
     return (held < 3'(DEPTH)) | ((held == 3'(DEPTH)) & (hold == '0));
   endfunction
 
-  // local copy of the core reset
-  // the synchronizer stands at the centre, so the column takes its reset a cycle later from a
-  // register of its own and no reset path crosses half the strip into the column's fan-out
-  always_ff @(posedge clk) begin
-    column_rst_n <= rst_n;
-  end
+  // reset synchronizer of the column's own
+  // the column asserts its reset with the raw core reset, so tx_ready is low at the first edge in
+  // reset, and no synchronized reset has to cross half the strip from the centre
+  lpm_reset_sync u_reset_sync (
+    .clk(clk),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(column_rst_n)
+  );
 
   // intake, other kinds dropped
   // every accepted flit is written into the free slot and only the pointer decides whether it
@@ -159,7 +163,7 @@ module lpm_stream_column
 
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n && column_rst_n) begin
+    if (column_rst_n) begin
       assert (held_count <= 3'(SLOTS));
       assert (!(granted && held_count == '0));
     end

@@ -85,8 +85,8 @@ reason = "bits 31:0 of each stream's flit are ignored by the specification"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
-reason = "the core reset asserts asynchronously into the top's reset synchronizer and releases through its two stages"
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "g_stream*.u_column.u_reset_sync.stage1", "g_stream*.u_column.u_reset_sync.stage2", "u_crossbar.g_column*.u_reset_sync.stage1", "u_crossbar.g_column*.u_reset_sync.stage2"]
+reason = "the core reset asserts asynchronously into the reset synchronizers of the centre and of each stream and destination column, and releases through their two stages"
 
 # each partition synchronizes its raw resets in both of its domains, and its own sign-off checks those chains
 [[crossing]]

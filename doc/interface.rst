@@ -404,10 +404,12 @@ Each wait in the handshake is bounded by the time-out in use.
 * An end that has raised ``lane_pd_req`` and does not see ``lane_relock_done`` fall within the time-out lowers the request and uses the lane again. This also covers a peer that raises its request late, or lowers it before this end raises its own (as a core reset of the peer does): the lane goes down only while both requests are high, so it stays up, and each end lowers its request at its own time-out. The time-out in use must exceed the time from an end's request to the peer's, the marker's flight plus the peer's receive path, which the floor of 32 cycles does with a four-cycle link.
 * An answer or marker whose sequence number or mask does not match the open handshake is ignored, and so is any link control flit while no handshake is open, except a request.
 * A link control flit that finds no lane enabled (a refusal made while the end's last lane is closed) is not sent. The peer's time-out covers it.
+* A link control flit made before every lane went down is not sent after the lanes relock, wherever it waits (in the merge stage, the transmit FIFO or behind data flits). Data flits keep their order and are sent.
+* A request that arrives while no lane is up is neither answered nor refused.
 
 The sequence counter and the memory of the last acknowledged request are cleared by the port's ``phy_rst_n`` and by no other reset. A ``core_rst_n`` reset leaves the link up with flits on it, and a flit still on the link must never meet a reused sequence number, whereas a ``phy_rst_n`` reset takes every lane of the link down and so clears it. The first request after a ``phy_rst_n`` reset carries sequence number 0.
 
-After a refusal the requester waits one time-out period before it requests again. When no lane is up, every handshake in progress ends.
+After a refusal the requester waits one time-out period before it requests again. When no lane is up, every handshake in progress ends, and so does every answer that has not yet been sent.
 
 Wake
 ~~~~

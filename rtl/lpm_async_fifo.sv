@@ -98,7 +98,9 @@ module lpm_async_fifo
   end
 
   // write side
-  assign write_accepted = write_rst_n && write_enable;
+  // the entries take no reset, so their gate enables follow the write alone; a write while the
+  // pointers are held in reset lands in an entry that is never read
+  assign write_accepted = write_enable;
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin

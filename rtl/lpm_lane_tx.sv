@@ -8,7 +8,11 @@ module lpm_lane_tx
   // transmit FIFO
   input  logic                       fifo_valid,
   input  logic [FLIT_BITS-1:0]       fifo_data,
+  input  logic [EPOCH_BITS-1:0]      fifo_epoch,
   output logic                       fifo_read,
+
+  // link drops, Gray-counted for the core side
+  output logic [EPOCH_BITS-1:0]      link_epoch,
 
   // lane state
   input  logic [LANES-1:0]           lanes_up,
@@ -39,6 +43,9 @@ module lpm_lane_tx
   logic [LANES-1:0][WORD_BITS-1:0] lane_word;
   logic [LANES-1:0]                lane_word_valid;
   logic                            marker_flit;
+  logic                            link_up;
+  logic                            control_flit;
+  logic                            stale;
 
   lpm_sync #(
     .WIDTH(LANES)
@@ -49,15 +56,33 @@ module lpm_lane_tx
     .sync_out(closing_synced)
   );
 
+  // link drops
+  // every fall of the last lane ends the link's handshakes, and the core side tags each flit with
+  // the count that it has seen, so a link control flit written before a drop is known here
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      link_up <= 1'b0;
+      link_epoch <= '0;
+    end else begin
+      link_up <= lanes_up != '0;
+      if (link_up && lanes_up == '0) begin
+        link_epoch <= {link_epoch[0], !link_epoch[1]};
+      end
+    end
+  end
+
   // lanes in use, fixed for the whole flit
   assign lane_enable = lanes_up & ~lane_pd_req & ~marker_sent;
-  assign starting = !busy && fifo_valid && lane_enable != '0;
+  assign control_flit = fifo_data[KIND_HI:KIND_LO] == KIND_CONTROL;
+  assign stale = control_flit && fifo_epoch != link_epoch;
+  assign starting = !busy && fifo_valid && !stale && lane_enable != '0;
   assign active = busy || starting;
   assign lanes = busy ? flit_lanes : lane_enable;
   assign first_word = busy ? next_word : 3'd0;
 
-  // a link control flit that finds no lane enabled is dropped, and the peer's time-out covers it
-  assign discarding = !busy && fifo_valid && lane_enable == '0 && fifo_data[KIND_HI:KIND_LO] == KIND_CONTROL;
+  // a link control flit from before a link drop, or one that finds no lane enabled, is dropped
+  // and the peer's time-out covers it
+  assign discarding = !busy && fifo_valid && control_flit && (stale || lane_enable == '0);
   assign fifo_read = starting || discarding;
 
   always_comb begin

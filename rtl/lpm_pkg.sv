@@ -28,6 +28,7 @@ package lpm_pkg;
   localparam int TIMER_BITS = 20;
   localparam logic [TIMER_BITS-1:0] TIMER_MAX = '1;
   localparam int SEQ_BITS = 8;
+  localparam int EPOCH_BITS = 2;
 
   // scan chains per level
   localparam int PORT_SCAN_CHAINS = 12;

@@ -57,11 +57,14 @@ module lpm_port
   logic [HOLD_ADDR_BITS:0]          hold_occupancy;
   logic                             tx_fifo_write;
   logic [FLIT_BITS-1:0]             tx_fifo_write_data;
+  logic [EPOCH_BITS-1:0]            tx_fifo_write_epoch;
   logic [FIFO_POINTER_BITS-1:0]     tx_fifo_count;
   logic                             tx_fifo_released;
   logic [FLIT_BITS-1:0]             tx_fifo_released_data;
+  logic [EPOCH_BITS-1:0]            tx_fifo_released_epoch;
   logic                             tx_fifo_valid;
   logic [FLIT_BITS-1:0]             tx_fifo_data;
+  logic [EPOCH_BITS-1:0]            tx_fifo_epoch;
   logic                             tx_fifo_read;
   logic                             data_written;
   logic                             path_empty;
@@ -76,6 +79,8 @@ module lpm_port
   logic [LANES-1:0]                 closing;
   logic [LANES-1:0]                 marker_sent;
   logic [LANES-1:0]                 lanes_up;
+  logic [EPOCH_BITS-1:0]            link_epoch;
+  logic [EPOCH_BITS-1:0]            phy_link_epoch;
 
   logic                             rx_flit_valid;
   logic [FLIT_BITS-1:0]             rx_flit;
@@ -179,6 +184,7 @@ module lpm_port
     .control_sequence(control_tx_sequence),
     .control_taken(control_tx_taken),
     .lane_available(lane_available),
+    .link_epoch(link_epoch),
     .hold_write_valid(hold_write_valid),
     .hold_write_data(hold_write_data),
     .hold_read_request(hold_read_request),
@@ -187,6 +193,7 @@ module lpm_port
     .hold_occupancy(hold_occupancy),
     .fifo_write(tx_fifo_write),
     .fifo_write_data(tx_fifo_write_data),
+    .fifo_write_epoch(tx_fifo_write_epoch),
     .fifo_count(tx_fifo_count),
     .fifo_released(tx_fifo_released),
     .fifo_released_data(tx_fifo_released_data),
@@ -195,19 +202,21 @@ module lpm_port
     .path_empty(path_empty)
   );
 
-  lpm_async_fifo u_tx_fifo (
+  lpm_async_fifo #(
+    .WIDTH(FLIT_BITS + EPOCH_BITS)
+  ) u_tx_fifo (
     .scan_en(scan_en),
     .write_clk(core_clk),
     .write_rst_n(core_link_reset_n),
     .write_enable(tx_fifo_write),
-    .write_data(tx_fifo_write_data),
+    .write_data({tx_fifo_write_epoch, tx_fifo_write_data}),
     .write_count(tx_fifo_count),
     .released(tx_fifo_released),
-    .released_data(tx_fifo_released_data),
+    .released_data({tx_fifo_released_epoch, tx_fifo_released_data}),
     .read_clk(phy_clk),
     .read_rst_n(phy_link_reset_n),
     .read_valid(tx_fifo_valid),
-    .read_data(tx_fifo_data),
+    .read_data({tx_fifo_epoch, tx_fifo_data}),
     .read_enable(tx_fifo_read)
   );
 
@@ -217,7 +226,9 @@ module lpm_port
     .link_rst_n(phy_link_reset_n),
     .fifo_valid(tx_fifo_valid),
     .fifo_data(tx_fifo_data),
+    .fifo_epoch(tx_fifo_epoch),
     .fifo_read(tx_fifo_read),
+    .link_epoch(phy_link_epoch),
     .lanes_up(lanes_up),
     .lane_pd_req(lane_pd_req),
     .closing(closing),
@@ -314,6 +325,8 @@ module lpm_port
     .closing(closing),
     .marker_sent(marker_sent),
     .lanes_up(lanes_up),
+    .phy_link_epoch(phy_link_epoch),
+    .link_epoch(link_epoch),
     .lane_pd_req(lane_pd_req),
     .port_state(host_port_state)
   );

@@ -41,6 +41,8 @@ module lpm_power_ctrl
   output logic [LANES-1:0]                 closing,
   input  logic [LANES-1:0]                 marker_sent,
   input  logic [LANES-1:0]                 lanes_up,
+  input  logic [EPOCH_BITS-1:0]            phy_link_epoch,
+  output logic [EPOCH_BITS-1:0]            link_epoch,
   output logic [LANES-1:0]                 lane_pd_req,
   output logic [1:0]                       port_state
 );
@@ -48,6 +50,8 @@ module lpm_power_ctrl
   localparam logic [TIMER_BITS-1:0] TIMER_TOP = TIMER_MAX - 1'b1;
 
   logic [LANES-1:0]                 lane_up;
+  logic [EPOCH_BITS-1:0]            epoch_seen;
+  logic                             link_dropped;
   logic [LANES-1:0]                 marker_left;
   logic [LANES-1:0]                 pd_seen;
   logic [LANES-1:0]                 pd_request;
@@ -153,6 +157,28 @@ module lpm_power_ctrl
     .sync_out(lane_pd_req)
   );
 
+  lpm_sync #(
+    .WIDTH(EPOCH_BITS)
+  ) u_epoch_sync (
+    .clk(clk),
+    .rst_n(link_rst_n),
+    .async_in(phy_link_epoch),
+    .sync_out(epoch_seen)
+  );
+
+  // link drops as counted by the transmitter
+  // a drop ends every handshake and every answer still to be sent, and the merge stage tags each
+  // flit with the count before it, so the transmitter drops the link control flits of the old link
+  always_ff @(posedge clk) begin
+    if (!link_rst_n) begin
+      link_epoch <= '0;
+    end else begin
+      link_epoch <= epoch_seen;
+    end
+  end
+
+  assign link_dropped = epoch_seen != link_epoch;
+
   // lane views
   assign usable = lane_up & ~pd_request;
   assign asleep = ~lane_up & pd_request;
@@ -245,7 +271,7 @@ module lpm_power_ctrl
     && !wake_latched
     && lane_zero_clear
     && (!handshake_open || (asking && !responding && control_rx_mask == handshake_mask));
-  assign refuse = request_received && !answer_again && !accept;
+  assign refuse = request_received && !answer_again && !accept && lane_up != '0;
 
   // own request
   assign start = !handshake_open
@@ -267,7 +293,7 @@ module lpm_power_ctrl
   assign give_up = handshake_open && marker_gone && !peer_marker && expired;
   assign fall_missed = handshake_open && pd_raised && (lane_up & handshake_mask) != '0 && expired;
   assign repeat_due = handshake_open && asking && !marker_gone && !need_request && expired;
-  assign finish = handshake_open && (lane_up == '0 || cancel || refusal_received || slept || give_up || fall_missed);
+  assign finish = handshake_open && (lane_up == '0 || link_dropped || cancel || refusal_received || slept || give_up || fall_missed);
 
   // control flit to send: answers first, then the marker, refusals and requests
   assign control_tx_valid = need_ack || need_marker || need_refuse || need_request;
@@ -409,7 +435,7 @@ module lpm_power_ctrl
 
   // a refusal waits for the merge stage, and a newer one replaces it
   always_ff @(posedge clk) begin
-    if (!link_rst_n) begin
+    if (!link_rst_n || link_dropped) begin
       need_refuse <= 1'b0;
     end else if (refuse) begin
       need_refuse <= 1'b1;

@@ -17,6 +17,7 @@ module lpm_tx_merge
   input  logic [SEQ_BITS-1:0]          control_sequence,
   output logic                         control_taken,
   input  logic                         lane_available,
+  input  logic [EPOCH_BITS-1:0]        link_epoch,
 
   // hold buffer
   output logic                         hold_write_valid,
@@ -29,6 +30,7 @@ module lpm_tx_merge
   // transmit FIFO
   output logic                         fifo_write,
   output logic [FLIT_BITS-1:0]         fifo_write_data,
+  output logic [EPOCH_BITS-1:0]        fifo_write_epoch,
   input  logic [FIFO_POINTER_BITS-1:0] fifo_count,
   input  logic                         fifo_released,
   input  logic [FLIT_BITS-1:0]         fifo_released_data,
@@ -38,10 +40,12 @@ module lpm_tx_merge
   output logic                         path_empty
 );
 
+  logic                         link_up;
   logic [FLIT_BITS-1:0]         control_flit;
   logic                         merge_valid;
   logic                         merge_holds_data;
   logic [FLIT_BITS-1:0]         merge_flit;
+  logic [EPOCH_BITS-1:0]        merge_epoch;
   logic                         in_flight;
   logic                         room;
   logic                         take_control;
@@ -52,6 +56,16 @@ module lpm_tx_merge
   logic [FIFO_POINTER_BITS-1:0] data_queued;
   logic [FIFO_POINTER_BITS-1:0] returns_pending;
   logic [FIFO_POINTER_BITS-1:0] returns_due;
+
+  // link reset, taken at one edge
+  // the link reset asserts asynchronously, so it is synchronized before any decision here uses it,
+  // and every take, the credit sums and the idle-timer restarts change at the same edge
+  lpm_sync u_link_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .async_in(link_rst_n),
+    .sync_out(link_up)
+  );
 
   // link control flit with its CRC
   always_comb begin
@@ -68,9 +82,9 @@ module lpm_tx_merge
   assign room = fifo_count + FIFO_POINTER_BITS'(in_flight) < FIFO_POINTER_BITS'(FIFO_DEPTH);
 
   // a waiting control flit keeps the other flits out even in a cycle in which it may not be taken
-  assign take_control = link_rst_n && room && control_valid && !control_hold;
-  assign take_held = link_rst_n && room && !control_valid && lane_available && hold_occupancy != '0;
-  assign take_bypass = link_rst_n && room && !control_valid && lane_available && hold_occupancy == '0 && flit_valid;
+  assign take_control = link_up && room && control_valid && !control_hold;
+  assign take_held = link_up && room && !control_valid && lane_available && hold_occupancy != '0;
+  assign take_bypass = link_up && room && !control_valid && lane_available && hold_occupancy == '0 && flit_valid;
 
   assign control_taken = take_control;
   assign hold_read_request = take_held;
@@ -90,18 +104,20 @@ module lpm_tx_merge
 
   always_ff @(posedge clk) begin
     merge_flit <= control_valid ? control_flit : flit;
+    merge_epoch <= link_epoch;
   end
 
   assign fifo_write = in_flight;
   assign fifo_write_data = hold_read_valid ? hold_read_data : merge_flit;
+  assign fifo_write_epoch = hold_read_valid ? link_epoch : merge_epoch;
 
   // credits: one per data flit that leaves the FIFO or is lost to a flush
   assign data_write = hold_read_valid || (merge_valid && merge_holds_data);
-  assign data_written = link_rst_n && data_write;
+  assign data_written = link_up && data_write;
   assign released_data = fifo_released && fifo_released_data[KIND_HI:KIND_LO] != KIND_CONTROL;
 
   always_ff @(posedge clk) begin
-    if (!link_rst_n) begin
+    if (!link_up) begin
       data_queued <= '0;
     end else begin
       data_queued <= data_queued + FIFO_POINTER_BITS'(data_write) - FIFO_POINTER_BITS'(released_data);
@@ -109,7 +125,7 @@ module lpm_tx_merge
   end
 
   always_comb begin
-    if (link_rst_n) begin
+    if (link_up) begin
       returns_due = returns_pending + FIFO_POINTER_BITS'(released_data);
     end else begin
       returns_due = returns_pending + data_queued + FIFO_POINTER_BITS'(data_write);

@@ -94,8 +94,8 @@ reason = "in func the synchronizers' scan bypass muxes, with scan_mode held at 0
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_power_ctrl.pd_request", "u_power_ctrl.u_pd_sync.stage2", "u_power_ctrl.closing", "u_lane_tx.marker_sent", "u_lane_rx.lanes_up"]
-reason = "Gray-coded FIFO pointers and single-bit flags, each through a two-flop synchronizer"
+from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_power_ctrl.pd_request", "u_power_ctrl.u_pd_sync.stage2", "u_power_ctrl.closing", "u_lane_tx.marker_sent", "u_lane_tx.link_epoch", "u_lane_rx.lanes_up"]
+reason = "Gray-coded FIFO pointers, the Gray-coded count of link drops and single-bit flags, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

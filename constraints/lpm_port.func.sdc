@@ -65,9 +65,10 @@ set_output_delay {*}$phy_outside -max $lane_output_budget $lane_outputs
 set_output_delay {*}$phy_outside -min 0 $lane_outputs
 
 # crossings between core_clk and phy_clk
-# the FIFO pointers and synchronized flags cross through two-flop synchronizers; one destination
-# period bounds the skew between the Gray-coded bits
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
+# the FIFO pointers and synchronized flags cross through two-flop synchronizers; the core side
+# changes its Gray-coded pointers as often as every 909 ps, so the launching period, the shorter
+# of the two, bounds every bit
+set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
 # the same crossing, towards the core side
 set_max_delay 909 -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
 # a synchronizer needs no hold check across asynchronous clocks

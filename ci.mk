@@ -6,7 +6,7 @@
 CI_OUT := build/ci
 CI_LANES := function_top function_port layout top coverage
 CI_LANE_function_top := function-brezno_lpm
-CI_LANE_function_port := function-lpm_port reset-x kit-copies
+CI_LANE_function_port := function-lpm_port reset-x reset-logic kit-copies
 CI_LANE_layout := lpm_port-ci early-lpm_port scan-shift-lpm_port
 CI_LANE_top := brezno_lpm-synth early-brezno_lpm
 CI_LANE_coverage := coverage

@@ -315,10 +315,65 @@ reset-x-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$passed -gt 0 -a $$failed -eq 0
 
+# no register, memory or partition input outside the reset synchronizers may take logic from an
+# asynchronously asserted reset, unless asserting that reset alone holds the register at a constant.
+# Each level is read into generic gates with scan_mode tied low, and the partition stands as a black
+# box at the top
+RESET_LOGIC_DIR := $(LPM_BUILD)/verify/reset_logic
+RESET_LOGIC_RTL_lpm_port = $(LPM_PORT_RTL)
+RESET_LOGIC_RTL_brezno_lpm = $(filter-out %/lpm_port.sv,$(TOP_RTL))
+
+# run LEVEL OUT SOURCES: the netlist, then the check on it
+define reset_logic_run
+mkdir -p $(2); rm -f $(2)/netlist.json; \
+yosys -q -e '.' -l $(2)/netlist.log -p "read_verilog -lib $(LPM_ROOT)/checks/reset_stubs.v; \
+  $$(test $(1) = brezno_lpm && echo "read_slang --ignore-assertions --top lpm_port $(LPM_PORT_RTL); blackbox lpm_port;") \
+  read_slang --ignore-assertions --keep-hierarchy --top $(1) $(3); hierarchy -top $(1); \
+  setattr -unset keep_hierarchy; setattr -mod -unset keep_hierarchy; proc; flatten; memory; techmap; opt_clean; \
+  write_json $(2)/netlist.json" > $(2)/netlist.out 2>&1 \
+  || { echo "RESET LOGIC FAIL: no netlist"; tail -3 $(2)/netlist.out; grep -m3 ": error:" $(2)/netlist.log; exit 1; }; \
+python3 $(LPM_ROOT)/checks/reset_logic.py --netlist $(2)/netlist.json --top $(1) --memory fakeram_256x128 \
+  --clock-gate ICGx1_ASAP7_75t_R --tie scan_mode=0 --held $(2)/held.txt > $(2)/report.txt; status=$$?; \
+cat $(2)/report.txt; test $$status -eq 0 && grep -q '^RESET LOGIC PASS' $(2)/report.txt
+endef
+
+.PHONY: reset-logic reset-logic-lpm_port reset-logic-brezno_lpm reset-logic-cases
+reset-logic: reset-logic-lpm_port reset-logic-brezno_lpm
+reset-logic-lpm_port reset-logic-brezno_lpm: reset-logic-%:
+	@echo "$*:"; $(call reset_logic_run,$*,$(RESET_LOGIC_DIR)/$*,$(RESET_LOGIC_RTL_$*))
+
+# each case edits one RTL file, and the level whose sources hold it must then be refused with a finding
+reset-logic-cases:
+	@passed=0; failed=0; \
+	port="$$(echo $(RESET_LOGIC_RTL_lpm_port))"; top="$$(echo $(RESET_LOGIC_RTL_brezno_lpm))"; \
+	for case in $(LPM_ROOT)/tests/cases/reset_logic_*.sed; do \
+	  name=$$(basename $$case .sed); out=$(RESET_LOGIC_DIR)/case_$$name; rm -rf $$out; mkdir -p $$out; \
+	  file=$(LPM_ROOT)/$$(sed -n '1s/^# //p' $$case); \
+	  sed -f $$case $$file > $$out/$$(basename $$file); \
+	  if cmp -s $$file $$out/$$(basename $$file); then \
+	    echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  swap="s|[^ ]*/$$(basename $$file)|$$out/$$(basename $$file)|"; \
+	  if [ "$$(echo $$port | sed "$$swap")" != "$$port" ]; then level=lpm_port; sources=$$(echo $$port | sed "$$swap"); \
+	  elif [ "$$(echo $$top | sed "$$swap")" != "$$top" ]; then level=brezno_lpm; sources=$$(echo $$top | sed "$$swap"); \
+	  else echo "$$name: $$(basename $$file) is not among the sources"; failed=$$((failed + 1)); continue; fi; \
+	  if ( $(call reset_logic_run,$$level,$$out,$$sources) ) > $$out/case.log 2>&1; then \
+	    echo "$$name: passed, but should fail"; failed=$$((failed + 1)); \
+	  elif grep -q '^RESET LOGIC FAIL: [0-9]' $$out/case.log && grep -q '^FAIL: ' $$out/case.log; then \
+	    echo "$$name: refused on $$level, $$(grep -m1 '^FAIL: ' $$out/case.log | cut -c7-)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: the check did not run"; tail -5 $$out/case.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$passed -gt 0 -a $$failed -eq 0
+
 # the checks that CI can run after the partition's placement
-.PHONY: ci-reset-x ci-scan-shift-lpm_port
+.PHONY: ci-reset-x ci-reset-logic ci-scan-shift-lpm_port
 ci-reset-x:
 	$(MAKE) --no-print-directory reset-x reset-x-cases
+
+ci-reset-logic:
+	$(MAKE) --no-print-directory reset-logic reset-logic-cases
 
 ci-scan-shift-lpm_port:
 	$(MAKE) --no-print-directory scan-shift-lpm_port scan-shift-cases

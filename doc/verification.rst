@@ -281,6 +281,30 @@ Sign-off's mutant check of the top passes both bars with the phases of R26 to R2
 
 Sign-off's mutant check of ``lpm_port`` passes with the revised bench: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep from its request alone, which differs only in the few cycles in which its request is high and it is still locked; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
 
+Reset logic
+-----------
+
+A reset synchronizer asserts its output at any point in the cycle, so a register that takes logic from that output can see part of its fan-in settle on the old value and part on the new one, or go metastable. Zero-delay simulation never shows this. The reset logic check therefore requires that no register, memory or partition input outside the synchronizers takes logic from an asynchronously asserted reset, unless asserting that reset holds the register at a constant.
+
+Each level is read into generic gates with ``scan_mode`` tied low. The partition stands as a black box at the top, since it is checked on its own. The resets are the outputs of the flops with an asynchronous clear or load and everything computed from them. The two stages of each synchronizer are exempt. For every other register the check takes the cone of its next state, which includes its enables and, on a gated clock, the enables of every clock gate on its clock path (the gated clock is read as the clock while enabled). A reset that reaches this cone is set to its asserted value, every other input is unknown, and the next state is evaluated in three values (0, 1 and X). The register passes only if that next state is a constant. A memory macro or partition input that a reset reaches fails in every case, because a memory is never reset and the partition's check takes its inputs as plain data. A register left unknown is also simulated on 256 random settings of its other inputs. Where these give both values it is shown not to be constant, and the check notes every register where they do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``lpm_port``
+     - ``brezno_lpm``
+   * - commit 07877be
+     - fails on 39 endpoints
+     - passes
+   * - commit 0659209
+     - passes
+     - passes
+
+At commit 07877be the partition's link reset ``core_link_reset_n`` reached ``returns_pending``, ``host_tx_credit``, the four idle timers, the hold buffer's pointers, occupancy and staging register, the ``ce_in``, ``we_in`` and ``addr_in`` pins of its four SRAMs and the eight entries of the transmit FIFO, and ``phy_link_reset_n`` the eight entries of the receive FIFO. Every register listed was shown not to be constant. ``merge_valid`` and ``merge_holds_data`` were not listed, because the same reset gated every term of their next state and so held them at 0. Three bad cases in tests/cases put a reset back into logic after the mend (into the bypass decision, into the FIFO's write enable and out of the home entries' gate enables at the top), and each is refused. A run of both levels takes about 15 s, and the cases about 20 s.
+
+Three-valued evaluation is conservative, because it loses the correlation of a net that reconverges, so it can flag a register that is in fact held at a constant. None did on these commits. A register that the reset holds at a constant passes although its input changes asynchronously when the reset asserts, since it settles at the next edge while the reset stays asserted. Clock paths are followed through buffers, inverters, clock gates and muxes with a tied select, and a clock through any other logic stops the check.
+
 Open misses
 -----------
 

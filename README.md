@@ -58,7 +58,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the design r
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit 00ef97c it took 2,985 s (10 passed, 0 failed) alone on the machine, and 3,595 s at commit dd1564c beside sign-off runs. The coverage lane on two threads sets the time, most of it the compiler on the coverage build's largest file; alone on four threads coverage took 716 s at commit 30e2a91.
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, the reset logic check, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit 00ef97c it took 2,985 s (10 passed, 0 failed) alone on the machine, and 3,595 s at commit dd1564c beside sign-off runs. The coverage lane on two threads sets the time, most of it the compiler on the coverage build's largest file; alone on four threads coverage took 716 s at commit 30e2a91.
 
 | command | result |
 |---|---|
@@ -71,6 +71,7 @@ The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock
 | `make scan-shift reset-x coverage` | scan shift, the four-state reset run and coverage |
 | `make handoff` | each level's views for chip integration under build/handoff, with a manifest each ([doc/integration.rst](doc/integration.rst)); about 33 minutes, most of it three clock sessions of the top |
 | `make handoff-checks handoff-cases` | both abstracts read back into the router, the top's timing views against the port budgets at three corners, and their bad cases |
+| `make reset-logic reset-logic-cases` | no register, memory or partition input of either level takes logic from an asynchronously asserted reset that does not hold it, and the check's bad cases |
 | `make kit-copies kit-copies-cases` | no committed file holds the content of a kit file, and its bad cases |
 | `make result-tables` | the generated tables of [doc/results.rst](doc/results.rst) from the figures of both levels and the hand-off's budget check |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |

@@ -101,7 +101,7 @@ Clocks, modes and resets
 
 There are two modes, ``func`` and ``shift``. The clock muxes that select ``scan_clk`` are placed at the top only, one for ``core_clk`` near its pin and one for each ``phy_clk_N`` beside partition N. The partition therefore has no ``scan_clk`` port. Its shift-mode constraints create a clock named ``scan_clk`` on both ``core_clk`` and ``phy_clk``, so one timing view of the partition serves both modes at the top. ``scan_mode`` is static and is set by case analysis in both modes, and ``scan_en`` is 1 in shift and 0 in func.
 
-No ASAP7 scan flop has an asynchronous reset, so functional flops use a synchronous reset or none. Each level synchronizes ``core_rst_n`` and ``phy_rst_n`` where they enter their domains, with asynchronous assertion and synchronous release, and the synchronizer is bypassed in ``scan_mode``. The synchronizers of the two levels can release one cycle apart. The top therefore grants a port nothing while the port reports the reset state, and no port accepts a transfer while the logic behind it is in reset.
+No ASAP7 scan flop has an asynchronous reset, so functional flops use a synchronous reset or none. Each level synchronizes ``core_rst_n`` and ``phy_rst_n`` where they enter their domains, with asynchronous assertion and synchronous release, and the synchronizer is bypassed in ``scan_mode``. Because the synchronized resets assert at any point in the cycle, they only reset registers. Where a reset must also steer logic, as the partition's link reset does in the merge stage, it passes through a two-flop synchronizer first, so that every register that it steers changes at one edge. The synchronizers of the two levels can release one cycle apart. The top therefore grants a port nothing while the port reports the reset state, and no port accepts a transfer while the logic behind it is in reset.
 
 A reset of one domain alone behaves as follows, and the full table is in *Interface*, "Resets". A ``core_rst_n`` reset clears the top and the core domain of every partition, hold buffers and registers included, and flushes every asynchronous FIFO. The ``phy_clk`` domains keep running, so lanes that are up stay up, each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, which wakes the sleeping lanes. A ``phy_rst_n_N`` reset clears only port N's ``phy_clk`` domain and flushes that port's FIFOs. The flits dropped from the transmit FIFO return their credits, while the hold buffer, the registers and the top keep their state. The PHY of the port is reset with it, so the lanes go down at both ends, relock when the reset ends, and restart at four lanes on a flit boundary.
 
@@ -153,7 +153,7 @@ The latency limit is 8 ``core_clk`` cycles from the edge that accepts a flit on 
      - spare
      - a mid-strip crossbar register (``CROSSBAR_BUS_STAGE``), used only if placed timing asks for it
 
-The lookup, the arbiter and the flow table sit together at the centre, so that the loop from a request through its grant to the next lookup stays inside the centre. Every path that leaves the centre is registered at its far end: the grant in the stream's column and in the destination's column, the steering wake in the destination's column, and a copy of the core reset in every column. The first placement had the lookup in the columns, and that loop crossed half the strip twice in one cycle (run brezno_lpm_r04, -627 ps). Moving it to the centre took the transport edge 1 from the spares (run brezno_lpm_r05). The longest crossbar route, from a corner column to the far destination, is about 540 um in one cycle, which is why the last spare is kept for a mid-strip register. The bench's ``+test=latency`` run measures the figure.
+The lookup, the arbiter and the flow table sit together at the centre, so that the loop from a request through its grant to the next lookup stays inside the centre. Every path that leaves the centre is registered at its far end: the grant in the stream's column and in the destination's column, the steering wake in the destination's column. Every column synchronizes ``core_rst_n`` itself, so no synchronized reset leaves the centre, and a column's ready and valid outputs are low from the first edge in reset. The first placement had the lookup in the columns, and that loop crossed half the strip twice in one cycle (run brezno_lpm_r04, -627 ps). Moving it to the centre took the transport edge 1 from the spares (run brezno_lpm_r05). The longest crossbar route, from a corner column to the far destination, is about 540 um in one cycle, which is why the last spare is kept for a mid-strip register. The bench's ``+test=latency`` run measures the figure.
 
 Throughput is one flit per port per cycle in each direction. On the lanes that is one data flit per ``phy_clk`` cycle per port at four lanes, with the core side held back by ready. The bench reports it as ``lane_flits_per_cycle`` from the sustained ``+test=workload`` run, whose activity also feeds power analysis.
 

@@ -142,7 +142,7 @@ module lpm_async_fifo
   assign released_data = select(seen_entry, storage);
 
   always @(posedge write_clk) begin
-    if (write_accepted) begin
+    if (write_rst_n && write_accepted) begin
       assert (write_count != BITS'(DEPTH));
     end
   end

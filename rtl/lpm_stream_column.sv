@@ -33,6 +33,7 @@ module lpm_stream_column
   localparam int HOLD_CYCLES = CROSSBAR_BUS_STAGE ? 3 : 2;
 
   logic                              column_rst_n;
+  logic                              queue_ready;
   logic                              accept;
   logic                              enqueue;
   logic [3:0]                        tx_kind;
@@ -61,8 +62,7 @@ module lpm_stream_column
   endfunction
 
   // reset synchronizer of the column's own
-  // the column asserts its reset with the raw core reset, so tx_ready is low at the first edge in
-  // reset, and no synchronized reset has to cross half the strip from the centre
+  // no synchronized reset has to cross half the strip from the centre
   lpm_reset_sync u_reset_sync (
     .clk(clk),
     .rst_in_n(core_rst_n),
@@ -73,7 +73,7 @@ module lpm_stream_column
   // intake, other kinds dropped
   // every accepted flit is written into the free slot and only the pointer decides whether it
   // is kept, which keeps the kind off the gate enables
-  assign accept = tx_valid & tx_ready;
+  assign accept = tx_valid & queue_ready;
   assign tx_kind = tx_body[KIND_HI-BODY_LO:KIND_LO-BODY_LO];
   assign enqueue = accept & ((tx_kind == KIND_DATA) | (tx_kind == KIND_CONFIG));
 
@@ -112,7 +112,7 @@ module lpm_stream_column
       read_pointer <= '0;
       held_count <= '0;
       hold_count <= '0;
-      tx_ready <= 1'b0;
+      queue_ready <= 1'b0;
     end else begin
       if (enqueue) begin
         write_pointer <= next_slot(write_pointer);
@@ -122,9 +122,14 @@ module lpm_stream_column
       end
       held_count <= granted ? sent_count : kept_count;
       hold_count <= granted ? sent_hold : kept_hold;
-      tx_ready <= granted ? sent_ready : kept_ready;
+      queue_ready <= granted ? sent_ready : kept_ready;
     end
   end
+
+  // ready to the core
+  // the synchronizer's output falls as soon as core_rst_n does, so the stream sees ready low at the
+  // first edge in reset; inside, the column's registers take that edge as their reset
+  assign tx_ready = queue_ready & column_rst_n;
 
   // transport to the centre
   always_ff @(posedge clk) begin

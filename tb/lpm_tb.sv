@@ -395,6 +395,8 @@ module lpm_tb;
       "loaded_home_return": run_loaded_home_return();
       "home_write_read": run_home_write_read();
       "spaced_home_writes": run_spaced_home_writes();
+      "core_reset_ready": run_core_reset_ready();
+      "relock_stale_control": run_relock_stale_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

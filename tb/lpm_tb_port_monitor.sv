@@ -37,6 +37,8 @@ module lpm_tb_port_monitor
   int remaining;
   bit phy_checks;
   int core_reset_edges;
+  realtime link_drop_time;
+  bit cut_by_drop;
 
   // core side
   int computed [8];
@@ -46,6 +48,7 @@ module lpm_tb_port_monitor
   initial begin
     words = 0;
     core_reset_edges = 0;
+    link_drop_time = -1.0;
     disabled = '0;
     pd_before = '0;
     relock_before = '0;
@@ -255,10 +258,19 @@ module lpm_tb_port_monitor
       end
     end
 
+    // the peer's reset takes every lane down at once. The flit under way goes on to its last
+    // word, and one more may start in the next cycle, before the port has seen the lanes fall.
+    // Their words are lost on the lanes
+    if (!peer_reset_n[port] && lane_relock_done == 0 && relock_before != 0) begin
+      link_drop_time = $realtime;
+    end
+    cut_by_drop = link_drop_time >= 0 && ((words == 0) ? $realtime : first_word_time)
+        <= link_drop_time + 1.5 * phy_period_ns[port];
+
     if (phy_checks) begin
       // words only on usable lanes that have not carried their marker
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_tx_valid[lane] && (!lane_relock_done[lane] || lane_pd_req[lane])) begin
+        if (lane_tx_valid[lane] && (!lane_relock_done[lane] || lane_pd_req[lane]) && !cut_by_drop) begin
           fail($sformatf("port %0d: word on lane %0d, which is not usable", port, lane));
         end
         if (lane_tx_valid[lane] && disabled[lane]) begin

@@ -1268,6 +1268,7 @@ task automatic run_core_reset();
   end
   wait_usable(1, 4'hf, 200, "lanes after the core reset");
   cycles(500);
+  run_core_reset_ready();
 endtask
 
 // one port's phy reset alone in mid-traffic
@@ -1345,6 +1346,7 @@ task automatic run_phy_reset();
   end
   power_off(2);
   run_phy_reset_credits();
+  run_relock_stale_control();
 endtask
 
 // one lane, then four with the hold buffer written and read in every cycle
@@ -3223,5 +3225,509 @@ task automatic run_spaced_home_writes();
   wait_usable(4, 4'hf, 400, "lanes 1 to 3 after the relock");
   for (int stream = 0; stream < 5; stream++) begin
     clear_numbers(stream_flows[stream]);
+  end
+endtask
+
+// the core reset falls at points spread over a core_clk cycle while every stream offers a flit
+// in every cycle. sw_tx_ready must be low just before every edge from the first after the fall
+// to the second after the rise, at which the top's synchronizer releases. The columns may
+// release a cycle later than the top, so nothing is asked of the edges after that
+localparam int READY_SWEEP_FIRST_PS = 20;
+localparam int READY_SWEEP_STEP_PS = 88;
+localparam int READY_SWEEP_OFFSETS = 11;
+localparam int READY_SWEEP_HELD = 6;
+
+task automatic forget_before_core_reset();
+  scoreboard.mark_tx_may_be_lost(-1);
+  for (int port = 0; port < PORTS; port++) begin
+    scoreboard.mark_rx_may_be_lost(port);
+    scoreboard.rx_loss_window[port] = 1'b1;
+    stream_first_ready_cycle[port] = -1;
+    dut_may_request[port] = 1'b0;
+  end
+  stale_reset_time = $realtime;
+  registers.reset();
+  scoreboard.reset_flow_table();
+endtask
+
+task automatic ready_sweep_trial(int offset_ps, output bit ready_in_reset);
+  logic [PORTS-1:0] ready;
+  logic [PORTS-1:0] valid;
+  realtime edge_time;
+  longint release_cycle;
+  int waited;
+  int edge_count;
+  int after_rise;
+  int transfers;
+  string high_at;
+
+  // an edge E0 after which every stream offers a flit and is ready
+  waited = 0;
+  @(posedge core_clk);
+  edge_time = $realtime;
+  #0.001;
+  while ((sw_tx_ready !== '1 || sw_tx_valid !== '1) && waited < 200) begin
+    @(posedge core_clk);
+    edge_time = $realtime;
+    #0.001;
+    waited++;
+  end
+  if (waited >= 200) begin
+    fail($sformatf("core reset %0d ps after an edge: sw_tx_ready %b and sw_tx_valid %b, never all high in 200 cycles",
+        offset_ps, sw_tx_ready, sw_tx_valid));
+  end
+
+  #(edge_time + offset_ps / 1000.0 - $realtime);
+  assert_core_reset();
+  forget_before_core_reset();
+
+  // ready and valid just before E1, E2 and so on, to the second edge after the rise
+  high_at = "";
+  transfers = 0;
+  edge_count = 0;
+  after_rise = 0;
+  release_cycle = -1;
+  while (after_rise < 2) begin
+    #(edge_time + core_period_ns - 0.001 - $realtime);
+    ready = sw_tx_ready;
+    valid = sw_tx_valid;
+    @(posedge core_clk);
+    edge_time = $realtime;
+    edge_count++;
+    if (core_rst_n === 1'b1) begin
+      after_rise++;
+    end
+    if (ready !== '0) begin
+      high_at = {high_at, $sformatf(" E%0d (%b)", edge_count, ready)};
+      transfers += $countones(ready & valid);
+    end
+    if (edge_count == READY_SWEEP_HELD) begin
+      @(negedge core_clk);
+      #(0.1 + random_source.below(300) / 1000.0);
+      release_core_reset();
+      release_cycle = core_cycle;
+    end
+  end
+
+  ready_in_reset = high_at != "";
+  if (ready_in_reset) begin
+    fail($sformatf("core reset %0d ps after an edge: sw_tx_ready high at%s before the top's synchronizer released, %0d transfers accepted in reset",
+        offset_ps, high_at, transfers));
+  end else begin
+    note($sformatf("core reset %0d ps after an edge: sw_tx_ready low at all %0d edges from the fall to the release",
+        offset_ps, edge_count));
+  end
+
+  // traffic goes on as after the core_reset run's reset
+  #40;
+  for (int port = 0; port < PORTS; port++) begin
+    scoreboard.rx_loss_window[port] = 1'b0;
+  end
+  cycles(10);
+  for (int port = 0; port < PORTS; port++) begin
+    if (stream_first_ready_cycle[port] < 0 || stream_first_ready_cycle[port] > release_cycle + 8) begin
+      fail($sformatf("stream %0d: sw_tx_ready not high within 8 cycles of the core reset's release", port));
+    end
+  end
+  cycles(40);
+endtask
+
+task automatic run_core_reset_ready();
+  int high_count;
+  bit ready_in_reset;
+  for (int port = 0; port < PORTS; port++) begin
+    stream_rate[port] = 100;
+    stream_own_percent[port] = 100;
+    peer_rate[port] = 70;
+  end
+  cycles(60);
+  high_count = 0;
+  for (int step = 0; step < READY_SWEEP_OFFSETS; step++) begin
+    ready_sweep_trial(READY_SWEEP_FIRST_PS + step * READY_SWEEP_STEP_PS, ready_in_reset);
+    high_count += ready_in_reset;
+  end
+  note($sformatf("core reset sweep: sw_tx_ready high in reset at %0d of %0d offsets", high_count, READY_SWEEP_OFFSETS));
+  cycles(300);
+endtask
+
+// flits on each port's lane_tx and lane_rx, gathered in lane order, so that a run can find link
+// control flits by their fields and tell when one left or reached the port
+typedef struct {
+  flit_t flit;
+  realtime started;
+  realtime ended;
+} seen_flit_t;
+
+class link_log;
+  seen_flit_t sent [$];
+  seen_flit_t received [$];
+  seen_flit_t sending;
+  int sent_count;
+  seen_flit_t receiving;
+  int received_count;
+endclass
+
+link_log link_logs [PORTS];
+bit link_watch [PORTS] = '{default: 1'b0};
+
+for (genvar port = 0; port < PORTS; port++) begin : g_link_log
+  initial begin
+    link_logs[port] = new();
+  end
+
+  always @(posedge phy_clk[port]) begin
+    if (link_watch[port]) begin
+      if (lane_tx_valid[port*LANES +: LANES] == 0) begin
+        link_logs[port].sent_count = 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_tx_valid[port*LANES + lane] === 1'b1) begin
+          if (link_logs[port].sent_count == 0) begin
+            link_logs[port].sending.started = $realtime;
+          end
+          link_logs[port].sending.flit[link_logs[port].sent_count*WORD_BITS +: WORD_BITS] =
+              lane_tx_data[(port*LANES + lane)*WORD_BITS +: WORD_BITS];
+          link_logs[port].sent_count++;
+          if (link_logs[port].sent_count == LANES) begin
+            link_logs[port].sending.ended = $realtime;
+            link_logs[port].sent.push_back(link_logs[port].sending);
+            link_logs[port].sent_count = 0;
+          end
+        end
+      end
+
+      // the port's receiver drops a partly gathered flit when no lane is up
+      if (lane_relock_done[port*LANES +: LANES] == 0) begin
+        link_logs[port].received_count = 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_rx_valid[port*LANES + lane] === 1'b1) begin
+          if (link_logs[port].received_count == 0) begin
+            link_logs[port].receiving.started = $realtime;
+          end
+          link_logs[port].receiving.flit[link_logs[port].received_count*WORD_BITS +: WORD_BITS] =
+              lane_rx_data[(port*LANES + lane)*WORD_BITS +: WORD_BITS];
+          link_logs[port].received_count++;
+          if (link_logs[port].received_count == LANES) begin
+            link_logs[port].receiving.ended = $realtime;
+            link_logs[port].received.push_back(link_logs[port].receiving);
+            link_logs[port].received_count = 0;
+          end
+        end
+      end
+    end
+  end
+end
+
+// link control fields as Interface places them: kind 255:252, opcode 243:240, lane mask
+// 239:236 and sequence number 235:228
+localparam logic [3:0] LINK_CONTROL_KIND = 4'h3;
+localparam logic [3:0] LINK_REQUEST = 4'h1;
+localparam logic [3:0] LINK_ACKNOWLEDGE = 4'h2;
+localparam logic [3:0] LINK_REFUSE = 4'h3;
+localparam logic [3:0] LINK_MARKER = 4'h4;
+
+function automatic bit is_link_control(flit_t flit, logic [3:0] opcode, logic [3:0] mask);
+  return flit[255:252] == LINK_CONTROL_KIND && flit[243:240] == opcode && flit[239:236] == mask;
+endfunction
+
+function automatic string link_control_name(flit_t flit);
+  string names [5] = '{"opcode 0", "sleep request", "acknowledge", "refusal", "marker"};
+  string name;
+  name = (flit[243:240] <= 4) ? names[flit[243:240]] : $sformatf("opcode %0d", flit[243:240]);
+  return $sformatf("%s, lane mask %b, sequence %0d", name, flit[239:236], flit[235:228]);
+endfunction
+
+// the first control flit of an opcode and mask that the port began to send in a span of time
+function automatic int find_sent(int port, logic [3:0] opcode, logic [3:0] mask, realtime from, realtime to);
+  foreach (link_logs[port].sent[index]) begin
+    if (link_logs[port].sent[index].started > from && link_logs[port].sent[index].started <= to
+        && is_link_control(link_logs[port].sent[index].flit, opcode, mask)) begin
+      return index;
+    end
+  end
+  return -1;
+endfunction
+
+// the first that reached the port whole after a time
+function automatic int find_received(int port, logic [3:0] opcode, logic [3:0] mask, realtime after);
+  foreach (link_logs[port].received[index]) begin
+    if (link_logs[port].received[index].ended > after
+        && is_link_control(link_logs[port].received[index].flit, opcode, mask)) begin
+      return index;
+    end
+  end
+  return -1;
+endfunction
+
+// a control flit of an ended handshake begun after a time: one with its mask and sequence
+// number, or any answer, since the peer makes no request after its reset
+function automatic int find_stale(int port, logic [3:0] mask, logic [7:0] seq, realtime after);
+  flit_t flit;
+  foreach (link_logs[port].sent[index]) begin
+    flit = link_logs[port].sent[index].flit;
+    if (link_logs[port].sent[index].started > after && flit[255:252] == LINK_CONTROL_KIND
+        && ((flit[239:236] == mask && flit[235:228] == seq) || flit[243:240] == LINK_ACKNOWLEDGE
+        || flit[243:240] == LINK_REFUSE)) begin
+      return index;
+    end
+  end
+  return -1;
+endfunction
+
+task automatic wait_received(int port, logic [3:0] opcode, logic [3:0] mask, realtime after, int limit, string what,
+    output int index);
+  int waited;
+  waited = 0;
+  index = find_received(port, opcode, mask, after);
+  while (index < 0 && waited < limit) begin
+    cycles(1);
+    waited++;
+    index = find_received(port, opcode, mask, after);
+  end
+  if (index < 0) begin
+    fail($sformatf("port %0d: %s: not on lane_rx within %0d cycles", port, what, limit));
+  end
+endtask
+
+// the peer's phy_rst_n takes every lane of the link down while the port's own stays high. The
+// words on the lanes at the drop are lost, so the data flits that the port had sent and the
+// peer had not gathered by then may be missing, and no others
+task automatic drop_link(int port, output realtime dropped, output realtime relocked, output int wire_flits);
+  longint id;
+  int waited;
+  #(random_source.below(900) / 1000.0);
+  peer_reset_n[port] = 1'b0;
+  dropped = $realtime;
+  #(4.0 + random_source.below(3001) / 1000.0);
+  peer_reset_n[port] = 1'b1;
+  if (relock_of(port) !== 4'h0) begin
+    fail($sformatf("port %0d: lane_relock_done %b at the end of the peer's reset", port, relock_of(port)));
+  end
+
+  // the lanes stay down for more than 20 cycles, and the transmitter stops within two flits
+  repeat (8) @(posedge phy_clk[port]);
+  #0.1;
+  wire_flits = 0;
+  foreach (link_logs[port].sent[index]) begin
+    if (link_logs[port].sent[index].flit[255:252] == KIND_DATA) begin
+      id = identity_of(link_logs[port].sent[index].flit);
+      if (scoreboard.records.exists(id) && !scoreboard.records[id].arrived && !scoreboard.records[id].may_be_lost) begin
+        scoreboard.records[id].may_be_lost = 1'b1;
+        wire_flits++;
+      end
+    end
+  end
+
+  waited = 0;
+  while (relock_of(port) === 4'h0 && waited < 200) begin
+    cycles(1);
+    waited++;
+  end
+  relocked = $realtime;
+  if (waited >= 200) begin
+    fail($sformatf("port %0d: no lane relocked within 200 cycles of the peer's reset", port));
+  end
+endtask
+
+// the monitor counts a lane's idle time from the data flits it sees leave, and those that waited
+// across the relock were written long before, so the port is kept from asking for a lane after it
+task automatic keep_lanes_after_relock(int port, int lowest);
+  for (int lane = lowest; lane < LANES; lane++) begin
+    write_port_register(port, port, int'(REG_THRESHOLD0) + lane, 32'd200000);
+  end
+endtask
+
+// every flit of a burst is delivered once and in order, except those lost on the lanes. At the
+// drop these hold the words of the last PHY_DELAY_CYCLES + 1 cycles, the rest of the flit under
+// way and the flit that may start in the next cycle
+task automatic wait_burst(int port, flit_t flits [$], int width, int wire_flits, string what);
+  int waited;
+  int missing;
+  int most;
+  waited = 0;
+  missing = flits.size();
+  while (missing > wire_flits && waited < 600) begin
+    cycles(1);
+    waited++;
+    missing = 0;
+    foreach (flits[index]) begin
+      missing += !delivered(flits[index]);
+    end
+  end
+  if (missing > wire_flits) begin
+    fail($sformatf("port %0d: %s: %0d data flits of the burst not delivered, %0d were on the lanes at the drop", port,
+        what, missing, wire_flits));
+  end
+  most = ((PHY_DELAY_CYCLES + 1) * width + LANES - 1) / LANES + 2;
+  if (wire_flits > most) begin
+    fail($sformatf("port %0d: %s: %0d data flits lost at the drop, %0d lanes hold at most %0d", port, what,
+        wire_flits, width, most));
+  end
+endtask
+
+localparam int STALE_REFUSAL_PORT = 0;
+localparam int STALE_REFUSAL_FLITS = 40;
+localparam int STALE_REFUSAL_DELAYS [9] = '{0, 5, 10, 15, 20, 25, 30, 35, 39};
+localparam int STALE_MARKER_PORT = 1;
+localparam int STALE_MARKER_FLITS = 10;
+localparam int STALE_MARKER_DELAYS [7] = '{0, 3, 6, 9, 12, 15, 18};
+
+// lane 0 alone is up and the transmit FIFO is full when the peer asks for lane 0. The port refuses,
+// and the link drops while the refusal waits behind the data flits
+task automatic stale_refusal_trial(int delay, inout int probes, inout int stale_count);
+  int port;
+  int index;
+  int wire_flits;
+  logic [7:0] seq;
+  flit_t flits [$];
+  realtime start;
+  realtime dropped;
+  realtime relocked;
+  bit queued;
+  string outcome;
+  string when;
+
+  port = STALE_REFUSAL_PORT;
+  narrow_to_lane_zero(port, 1'b0);
+  start = $realtime;
+  for (int number = 0; number < STALE_REFUSAL_FLITS; number++) begin
+    flits.push_back(push_data(port, port + PORTS * 37));
+  end
+  keep_lanes_after_relock(port, 1);
+  wait_delivered(port, flits[0], 100, "first flit of the burst");
+  peers[port].request_lane(0);
+  wait_received(port, LINK_REQUEST, 4'b0001, start, 100, "the peer's request for lane 0", index);
+  if (index < 0) begin
+    return;
+  end
+  seq = link_logs[port].received[index].flit[235:228];
+  cycles(delay);
+
+  drop_link(port, dropped, relocked, wire_flits);
+  wait_usable(port, 4'hf, 300, "relock after the peer's reset");
+  wait_burst(port, flits, 1, wire_flits, "refusal behind the burst");
+  cycles(50);
+
+  if (find_sent(port, LINK_ACKNOWLEDGE, 4'b0001, start, $realtime) >= 0) begin
+    fail($sformatf("port %0d: acknowledged the peer's request for lane 0 with its transmit path full", port));
+  end
+  queued = find_sent(port, LINK_REFUSE, 4'b0001, start, dropped) < 0;
+  probes += queued;
+  index = find_stale(port, 4'b0001, seq, relocked);
+  if (index >= 0) begin
+    stale_count++;
+    fail($sformatf("port %0d: stale %s sent after the relock, %0.1f ns after the link dropped %0d cycles after the request arrived",
+        port, link_control_name(link_logs[port].sent[index].flit), link_logs[port].sent[index].started - dropped, delay));
+  end
+  outcome = (index >= 0) ? "a stale flit" : "nothing stale";
+  when = queued ? "not yet sent" : "already sent";
+  note($sformatf("port %0d: link dropped %0d cycles after the request for lane 0 (sequence %0d) arrived, refusal %s; %s after the relock, %0d flits lost at the drop",
+      port, delay, seq, when, outcome, wire_flits));
+endtask
+
+// lanes 0 and 1 are up and the port asks for lane 1. A burst follows the request, the peer
+// acknowledges, and the link drops while the port's marker waits behind the burst
+task automatic stale_marker_trial(int delay, inout int probes, inout int stale_count);
+  int port;
+  int index;
+  int wire_flits;
+  logic [7:0] seq;
+  flit_t flits [$];
+  realtime start;
+  realtime dropped;
+  realtime relocked;
+  bit queued;
+  string outcome;
+  string when;
+
+  port = STALE_MARKER_PORT;
+  power_off(port);
+  enable_power(port, 40, 24, 200);
+  write_port_register(port, port, int'(REG_THRESHOLD0), 32'd200000);
+  write_port_register(port, port, int'(REG_THRESHOLD0) + 1, 32'd200000);
+  peers[port].break_even = '{8, 8, 8, 8};
+  peers[port].timeout = 150;
+  wait_usable(port, 4'h3, 1500, "narrowing to lanes 0 and 1");
+  wait_lane_down(port, 2, 100, "narrowing to lanes 0 and 1");
+  cycles(60);
+
+  start = $realtime;
+  write_port_register(port, port, int'(REG_THRESHOLD0) + 1, 32'd40);
+  index = -1;
+  for (int waited = 0; waited < 100 && index < 0; waited++) begin
+    cycles(1);
+    index = find_sent(port, LINK_REQUEST, 4'b0010, start, $realtime);
+  end
+  if (index < 0) begin
+    fail($sformatf("port %0d: no request for lane 1 within 100 cycles of its threshold write", port));
+    return;
+  end
+  seq = link_logs[port].sent[index].flit[235:228];
+  for (int number = 0; number < STALE_MARKER_FLITS; number++) begin
+    flits.push_back(push_data(port, port + PORTS * 37));
+  end
+  keep_lanes_after_relock(port, 1);
+  wait_received(port, LINK_ACKNOWLEDGE, 4'b0010, start, 100, "the peer's acknowledge of lane 1", index);
+  if (index < 0) begin
+    return;
+  end
+  cycles(delay);
+
+  drop_link(port, dropped, relocked, wire_flits);
+  wait_usable(port, 4'hf, 300, "relock after the peer's reset");
+  wait_burst(port, flits, 2, wire_flits, "marker behind the burst");
+  cycles(50);
+
+  queued = find_sent(port, LINK_MARKER, 4'b0010, start, dropped) < 0;
+  probes += queued;
+  index = find_stale(port, 4'b0010, seq, relocked);
+  if (index >= 0) begin
+    stale_count++;
+    fail($sformatf("port %0d: stale %s sent after the relock, %0.1f ns after the link dropped %0d cycles after the acknowledge arrived",
+        port, link_control_name(link_logs[port].sent[index].flit), link_logs[port].sent[index].started - dropped, delay));
+  end
+  outcome = (index >= 0) ? "a stale flit" : "nothing stale";
+  when = queued ? "not yet sent" : "already sent";
+  note($sformatf("port %0d: link dropped %0d cycles after the acknowledge of lane 1 (sequence %0d) arrived, marker %s; %s after the relock, %0d flits lost at the drop",
+      port, delay, seq, when, outcome, wire_flits));
+endtask
+
+task automatic stale_refusals(output int probes, output int stale_count);
+  probes = 0;
+  stale_count = 0;
+  foreach (STALE_REFUSAL_DELAYS[index]) begin
+    stale_refusal_trial(STALE_REFUSAL_DELAYS[index], probes, stale_count);
+  end
+  power_off(STALE_REFUSAL_PORT);
+endtask
+
+task automatic stale_markers(output int probes, output int stale_count);
+  probes = 0;
+  stale_count = 0;
+  foreach (STALE_MARKER_DELAYS[index]) begin
+    stale_marker_trial(STALE_MARKER_DELAYS[index], probes, stale_count);
+  end
+  power_off(STALE_MARKER_PORT);
+endtask
+
+// a link control flit queued behind data flits when the peer's phy reset takes the whole link down
+// belongs to a handshake that has ended, and must not be sent after the relock
+task automatic run_relock_stale_control();
+  int refusal_probes;
+  int refusals;
+  int marker_probes;
+  int markers;
+  quiet_all();
+  link_watch[STALE_REFUSAL_PORT] = 1'b1;
+  link_watch[STALE_MARKER_PORT] = 1'b1;
+  fork
+    stale_refusals(refusal_probes, refusals);
+    stale_markers(marker_probes, markers);
+  join
+  note($sformatf("link drops: stale refusal in %0d of %0d trials (%0d dropped with it queued), stale marker in %0d of %0d (%0d queued)",
+      refusals, $size(STALE_REFUSAL_DELAYS), refusal_probes, markers, $size(STALE_MARKER_DELAYS), marker_probes));
+  if (refusal_probes < $size(STALE_REFUSAL_DELAYS) / 2 || marker_probes < $size(STALE_MARKER_DELAYS) / 2) begin
+    fail("link drops: fewer than half the trials dropped the link with the control flit still queued");
   end
 endtask

@@ -38,6 +38,7 @@ module lpm_tb_port_monitor
   bit phy_checks;
   int core_reset_edges;
   realtime link_drop_time;
+  bit peer_reset_seen;
   bit cut_by_drop;
 
   // core side
@@ -49,6 +50,7 @@ module lpm_tb_port_monitor
     words = 0;
     core_reset_edges = 0;
     link_drop_time = -1.0;
+    peer_reset_seen = 1'b0;
     disabled = '0;
     pd_before = '0;
     relock_before = '0;
@@ -148,7 +150,8 @@ module lpm_tb_port_monitor
         end
       end
       OP_SLEEP_ACK, OP_SLEEP_NAK: begin
-        if (seq != peers[port].last_seq || lane != peers[port].requested_lane) begin
+        // the peer's reset clears its request before the last word of an answer cut by it
+        if (!cut_by_drop && (seq != peers[port].last_seq || lane != peers[port].requested_lane)) begin
           fail($sformatf("port %0d: answer (opcode %0d, lane %0d, seq %0d) to a request the peer did not make", port,
               opcode_of(flit), lane, seq));
         end
@@ -258,14 +261,15 @@ module lpm_tb_port_monitor
       end
     end
 
-    // the peer's reset takes every lane down at once. The flit under way goes on to its last
-    // word, and one more may start in the next cycle, before the port has seen the lanes fall.
-    // Their words are lost on the lanes
-    if (!peer_reset_n[port] && lane_relock_done == 0 && relock_before != 0) begin
+    // the peer's reset takes every lane down at the first edge that sees it. The flit under way
+    // goes on to its last word, and one more may start at the next edge, before the port has
+    // seen the lanes fall. Their words are lost with the link
+    if (!peer_reset_n[port] && !peer_reset_seen) begin
       link_drop_time = $realtime;
     end
+    peer_reset_seen = !peer_reset_n[port];
     cut_by_drop = link_drop_time >= 0 && ((words == 0) ? $realtime : first_word_time)
-        <= link_drop_time + 1.5 * phy_period_ns[port];
+        <= link_drop_time + 2.5 * phy_period_ns[port];
 
     if (phy_checks) begin
       // words only on usable lanes that have not carried their marker

@@ -37,6 +37,9 @@ module lpm_tb_port_monitor
   int remaining;
   bit phy_checks;
   int core_reset_edges;
+  realtime link_drop_time;
+  bit peer_reset_seen;
+  bit cut_by_drop;
 
   // core side
   int computed [8];
@@ -46,6 +49,8 @@ module lpm_tb_port_monitor
   initial begin
     words = 0;
     core_reset_edges = 0;
+    link_drop_time = -1.0;
+    peer_reset_seen = 1'b0;
     disabled = '0;
     pd_before = '0;
     relock_before = '0;
@@ -145,7 +150,8 @@ module lpm_tb_port_monitor
         end
       end
       OP_SLEEP_ACK, OP_SLEEP_NAK: begin
-        if (seq != peers[port].last_seq || lane != peers[port].requested_lane) begin
+        // the peer's reset clears its request before the last word of an answer cut by it
+        if (!cut_by_drop && (seq != peers[port].last_seq || lane != peers[port].requested_lane)) begin
           fail($sformatf("port %0d: answer (opcode %0d, lane %0d, seq %0d) to a request the peer did not make", port,
               opcode_of(flit), lane, seq));
         end
@@ -255,10 +261,20 @@ module lpm_tb_port_monitor
       end
     end
 
+    // the peer's reset takes every lane down at the first edge that sees it. The flit under way
+    // goes on to its last word, and one more may start at the next edge, before the port has
+    // seen the lanes fall. Their words are lost with the link
+    if (!peer_reset_n[port] && !peer_reset_seen) begin
+      link_drop_time = $realtime;
+    end
+    peer_reset_seen = !peer_reset_n[port];
+    cut_by_drop = link_drop_time >= 0 && ((words == 0) ? $realtime : first_word_time)
+        <= link_drop_time + 2.5 * phy_period_ns[port];
+
     if (phy_checks) begin
       // words only on usable lanes that have not carried their marker
       for (int lane = 0; lane < LANES; lane++) begin
-        if (lane_tx_valid[lane] && (!lane_relock_done[lane] || lane_pd_req[lane])) begin
+        if (lane_tx_valid[lane] && (!lane_relock_done[lane] || lane_pd_req[lane]) && !cut_by_drop) begin
           fail($sformatf("port %0d: word on lane %0d, which is not usable", port, lane));
         end
         if (lane_tx_valid[lane] && disabled[lane]) begin

@@ -88,6 +88,13 @@ from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "g_stream*.u_column.u_reset_sync.stage1", "g_stream*.u_column.u_reset_sync.stage2", "u_crossbar.g_column*.u_reset_sync.stage1", "u_crossbar.g_column*.u_reset_sync.stage2"]
 reason = "the core reset asserts asynchronously into the reset synchronizers of the centre and of each stream and destination column, and releases through their two stages"
 
+# the stream columns' registers take their synchronizer's output as a synchronous reset
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_stream[*].u_column.arrival_valid", "g_stream[*].u_column.held_count", "g_stream[*].u_column.hold_count", "g_stream[*].u_column.queue_ready", "g_stream[*].u_column.read_pointer", "g_stream[*].u_column.write_pointer"]
+reason = "in func each stream column's reset synchronizer passes only its second stage on through its scan bypass mux, with scan_mode held at 0; synthesis built the mux with a consensus term (OA222), so the raw pin still meets the column's synchronous resets in the netlist, though they do not depend on it, as the equivalence with the RTL proves"
+
 # each partition synchronizes its raw resets in both of its domains, and its own sign-off checks those chains
 [[crossing]]
 scheme = "other"

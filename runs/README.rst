@@ -132,6 +132,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 5
      - 0 (sign-off)
      - 4,800
+   * - lpm_port_r14_link_reset_mend
+     - partition
+     - link reset synchronized in the merge stage, link control flits of a dropped link dropped, 909 ps crossing bound; whole sign-off, SIGNOFF PASS with 28 checks (commit 6a869cd)
+     - +21
+     - 0
+     - +7.8
+     - not recorded
+     - 0 (sign-off)
+     - 4,785
    * - brezno_lpm_r01_guides
      - top
      - detailed placement

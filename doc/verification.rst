@@ -66,7 +66,7 @@ The scoreboard checks that every accepted data flit reaches exactly one peer wit
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19, the three cases of the drain marks in *Interface*, "Where requests meet", a timing of the marks, the cases of design review R26 to R29 and the counterexample T1 of *Models* run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, ``spaced_home_writes`` takes ``+home_write_spacing=CYCLES``, and every run takes ``+watchdog_ns=N``.
+Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19, the three cases of the drain marks in *Interface*, "Where requests meet", a timing of the marks, the cases of design review R26 to R29, the counterexample T1 of *Models* and two reset cases run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, ``spaced_home_writes`` takes ``+home_write_spacing=CYCLES``, and every run takes ``+watchdog_ns=N``.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,10 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
      - Port 2 relocks without end while stream 2 gives it 512 flits of its own flow, and then relocks and is granted a flit of that flow for every credit it returns, so that it never has a free credit. Flow 239, at home on idle port 5, is moved home to port 2, which is the counterexample T1 of *Models*. Flow 238 is then moved home to port 2 while port 4, with its lanes down, holds a mark of 42 flits, and port 4 relocks 100 cycles later. The next flit of each moved flow must reach port 2 and be granted at the first credit that port 2 returns after the flit's request, ahead of stream 2. Every flit of stream 2 accepted more than four cycles after the flit of flow 239, or more than four cycles after port 4's peer received the mark's last flit, must therefore arrive after it. The flit of flow 238 must also arrive after every flit of stream 2 accepted 16 cycles before port 4's peer received the eighth flit from the end of the mark. Both flows and stream 2 keep their order.
    * - ``repeated_home_writes``, at the end of ``config``
      - Port 4 runs on lane 0 alone after a ``phy_rst_n`` reset (lanes 1 to 3 never lock). Streams 0 to 2 each send one flow of home 4 at full rate and stream 3 two more at 30%, and after 90 cycles stream 5 moves the three flows to home 1, so that their later flits wait at lookup while port 4 drains. Stream 5 then writes a home every 32 cycles, faster than port 4 drains: the home of a waiting flow again, a flow of home 1 at its home, a flow of home 2 to port 1 and back, and a flow of home 4 to port 5 and back (flows 19, 20 and 22, which no other phase of the run moves). Each waiting flow must reach port 1 within 60 cycles of the arrival at port 4's peer of the last flit accepted up to eight cycles after the move. The run reports ``home_return_cycles``.
+   * - ``core_reset_ready``, at the end of ``core_reset``
+     - All six streams offer a flit in every cycle with ``sw_tx_ready`` high, and ``core_rst_n`` falls at eleven points from 20 ps to 900 ps after an edge, each held for six edges. ``sw_tx_ready`` sampled just before each ``core_clk`` edge must be low from the first edge after the fall until the top's synchronizer releases, and no flit may be taken at those edges. Traffic must then run as after ``core_reset``.
+   * - ``relock_stale_control``, at the end of ``phy_reset``
+     - The link of a port drops as if its peer's PHY were reset for 4 to 7 ns, while a link control flit of the port waits behind data flits. On port 0 lanes 3 to 1 are asleep, 40 data flits fill the transmit path, and the peer's request for lane 0 is refused, with the drop from 0 to 39 cycles after the request. On port 1 lanes 3 and 2 are asleep, and the port's own request for lane 1 is acknowledged just after a burst of ten data flits, so its marker waits behind them. After the relock no refusal, acknowledge or flit with the old handshake's mask and sequence number may start on the lanes, and every data flit not on the lanes at the drop must reach the peer once and in order.
    * - ``home_write_read``, at the end of ``config``
      - Flows of home 3 are moved to port 0 by a home write that is offered from 4 cycles before to 7 cycles after three flits of the flow on stream 2, one trial for each offset. Streams 0 and 1 offer three flits each to port 3 in the same cycle, and a flit of stream 4 before each trial makes the round robin grant them first, so that each flit of stream 2 waits three cycles at lookup and the next one reads the table in its grant cycle. Across the offsets the number of flits that keep port 3 must grow from none to all three, by at most one from one offset to the next. A lookup that missed a write decided in the cycle of its read would keep the old home at one offset and take the new one at the next.
    * - ``spaced_home_writes``, at the end of ``config``
@@ -322,6 +326,8 @@ Open misses
 Not checked
 -----------
 
+* When a peer's reset drops the link, the words of the flit under way and of one more flit that starts at the next edge are not checked against the lanes' state, and an answer cut off by the drop is not matched against the peer's request, which the reset has cleared. ``relock_stale_control`` counts data flits that were on the lanes at the drop as lost, within a bound of the flits the lanes can hold, and cannot see which control flits were still queued, only which had not started on the lanes.
+* A reset of the peer alone restarts the peer's sequence numbers at 0 while the port keeps its memory of the last acknowledged request, so a fresh request that matches that memory would be refused as a late repeat, at the cost of one time-out. No run makes that case.
 * The threshold of 2\ :sup:`20` - 2 in use is never reached, because a run would need a million cycles. Only the absence of a request is checked.
 * ``scan_mode`` and ``scan_en`` are held low. The scan chains are checked by their own simulation.
 * Timer values are not observed directly, only the times of requests and answers, with a margin of a few cycles.

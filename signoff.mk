@@ -90,7 +90,7 @@ signoff-scan-shift:
 	$(MAKE) --no-print-directory scan-shift scan-shift-cases
 
 signoff-reset-x:
-	$(MAKE) --no-print-directory reset-x reset-x-cases
+	$(MAKE) --no-print-directory reset-x reset-x-cases reset-logic reset-logic-cases
 
 signoff-coverage:
 	$(MAKE) --no-print-directory coverage coverage-cases

@@ -4,7 +4,9 @@
 # decides. The top's whole run is the long pole: its constraint audit traces the top's 6,268 ports one
 # at a time, before the exceptions and again after them, at about 2,800 to 3,300 ports an hour, each
 # mode in a session of its own; on six jobs func and shift run side by side, and the whole run on
-# brezno_lpm_r20 took 2 hours 40 minutes. It starts as soon as the top is laid out, under a time limit;
+# brezno_lpm_r20 took 2 hours 40 minutes. On brezno_lpm_r23, beside CI and other sign-off runs, its
+# checks waited for memory and the audit started only after 2 hours 20 minutes, so the limit is five
+# hours. The run starts as soon as the top is laid out, under that limit;
 # a stopped run leaves each check's verdict that it reached in build/signoff/brezno_lpm.txt. The top's
 # own checks read its extraction, so they wait for its parasitics check.
 # From the steps' own runs on lpm_port_r13 and brezno_lpm_r20: layouts about 10 minutes, the partition's
@@ -13,7 +15,7 @@
 SIGNOFF_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_DRC_JOBS ?= 6
-SIGNOFF_TOP_WHOLE_SECONDS ?= 14400
+SIGNOFF_TOP_WHOLE_SECONDS ?= 18000
 SIGNOFF_OUT := build/signoff
 SIGNOFF_GROUPS := lpm_port-layout "brezno_lpm-layout lpm_port-signoff" \
   "brezno_lpm-signoff lpm_port-own brezno_lpm-own scan-shift reset-x coverage"

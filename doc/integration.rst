@@ -47,19 +47,19 @@ The outline of the top follows from the partition's height and the partition pit
      - run
    * - die of ``brezno_lpm``
      - 592.596 x 299.700 um
-     - brezno_lpm_r20
+     - brezno_lpm_r23
    * - core of ``brezno_lpm``
      - 591.516 x 298.620 um
-     - brezno_lpm_r20
+     - brezno_lpm_r23
    * - partitions' lower left corners, y = 8.640 um
      - x = 6.048, 103.248, 200.448, 297.648, 394.848 and 492.048 um
-     - brezno_lpm_r20
+     - brezno_lpm_r23
    * - partition pitch, and channel between partitions
      - 97.2 um, 2.7 um
-     - brezno_lpm_r20
+     - brezno_lpm_r23
    * - die of ``lpm_port``
      - 94.500 x 204.660 um
-     - lpm_port_r13
+     - lpm_port_r14
 
 The block is placed with its south edge on the die's PHY side. The partitions are placed in orientation N inside it. The abstract declares no ``SYMMETRY``, so a placer that honours it takes the block in orientation N only. Each mirrored placement on the die must be asked for explicitly and checked against the die's track grid.
 
@@ -107,16 +107,16 @@ The block's supplies are ``VDD`` and ``VSS``, brought out as straps on M9 in the
      - run
    * - centre of the ``VDD`` bump grid, in block coordinates
      - (296.298, 149.850) um
-     - brezno_lpm_r20
+     - brezno_lpm_r23
    * - bumps whose centre falls on the block
      - 55 ``VDD``, 72 ``VSS``
-     - brezno_lpm_r20
+     - brezno_lpm_r23
    * - static drop, block's share and measured
-     - 1.5%, 0.59% on ``VDD`` and 0.58% on ``VSS``
-     - brezno_lpm_r20
+     - 1.5%, 0.59% on ``VDD`` and 0.53% on ``VSS``
+     - brezno_lpm_r23
    * - static drop, partition's share and measured
-     - 0.5%, 0.40% on ``VDD`` and 0.36% on ``VSS``
-     - lpm_port_r13
+     - 0.5%, 0.41% on ``VDD`` and 0.36% on ``VSS``
+     - lpm_port_r14
 
 The limit is a static drop of 2% a rail, counted from the bump pads on M9 at 3 mW a SRAM, and the block and its partitions share it. The drop in the bumps, the package and the die's own supply ahead of the pads is not part of it.
 
@@ -125,7 +125,7 @@ Clocks
 
 ``core_clk`` (909 ps) clocks the block's band and the core side of every partition. Each port has its own ``phy_clk_N`` (1,000 ps), asynchronous to ``core_clk`` and to the other ports, which reaches only partition N. The block holds no register on a PHY clock. ``scan_clk`` (10 ns) replaces all seven clocks in scan shift through seven clock muxes, one beside the ``core_clk`` pin and one beside each ``phy_clk_N`` pin, selected by ``scan_mode``. The muxes are glitch-free ``OA222`` cells, which sign-off's timer gives no gating check.
 
-The clock tree balances the block's ``core_clk`` registers to the partitions' own registers, so the arrivals at the block's registers hold the partitions' insertion delay (about 325 ps). The die must balance the registers that drive and take ``sw_*`` to the mean arrival at the block's registers, since the port budgets count from there. The figures below are midway between early and late arrival at the slow corner, with the constraints' 5% derates, as the block's hand-off file ``brezno_lpm_slow_clocks.txt`` gives them.
+The clock tree balances the block's ``core_clk`` registers to the partitions' own registers, so the arrivals at the block's registers hold the partitions' insertion delay (about 300 ps). The die must balance the registers that drive and take ``sw_*`` to the mean arrival at the block's registers, since the port budgets count from there. The figures below are midway between early and late arrival at the slow corner, with the constraints' 5% derates, as the block's hand-off file ``brezno_lpm_slow_clocks.txt`` gives them.
 
 .. list-table::
    :header-rows: 1
@@ -134,18 +134,18 @@ The clock tree balances the block's ``core_clk`` registers to the partitions' ow
    * - arrival, slow corner
      - figure
      - run
-   * - ``core_clk`` at the block's 14,369 registers, mean
-     - 616.6 ps (595.4 to 646.8)
-     - brezno_lpm_r20
+   * - ``core_clk`` at the block's 14,381 registers, mean
+     - 635.1 ps (619.3 to 650.7)
+     - brezno_lpm_r23
    * - ``core_clk`` at the partitions' ``core_clk`` pins, early to late
-     - 255 to 344 ps
-     - brezno_lpm_r20
+     - 323 to 406 ps
+     - brezno_lpm_r23
    * - ``phy_clk_N`` at partition N's ``phy_clk`` pin, early to late
-     - 88 to 127 ps
-     - brezno_lpm_r20
+     - 88 to 128 ps
+     - brezno_lpm_r23
    * - ``core_clk`` inside the partition, its own tree
-     - 325 ps
-     - lpm_port_r13
+     - 302 ps
+     - lpm_port_r14
 
 The Liberty views carry the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 
@@ -192,11 +192,11 @@ Port budgets
 
 The specification gives the die 410 ps outside the block on ``sw_*`` and 350 ps on ``lane_*``, in func at the slow corner. ``sw_*`` counts from the mean ``core_clk`` arrival at the block's registers, and ``lane_*`` from the ``phy_clk_N`` pin, since the block has no register on a PHY clock. The minimum delay outside is 0 ps on both.
 
-``checks/port_budgets.tcl`` times one instance of the block's Liberty view in OpenSTA with these budgets, the block's clocks at their ports, the reference register's early and late arrival from the clocks file, and the 5% derates that the block's constraints put on a view. Its figures are the slack of the worst path of each group. On the slow corner of run brezno_lpm_r16 they read 1 to 10 ps below sign-off's slack check of the same layout at the same ports; the table below is from run brezno_lpm_r20.
+``checks/port_budgets.tcl`` times one instance of the block's Liberty view in OpenSTA with these budgets, the block's clocks at their ports, the reference register's early and late arrival from the clocks file, and the 5% derates that the block's constraints put on a view. Its figures are the slack of the worst path of each group. On the slow corner of run brezno_lpm_r16 they read 1 to 10 ps below sign-off's slack check of the same layout at the same ports; the table below is from run brezno_lpm_r23.
 
 .. include:: results/port_budgets.rst
 
-The hold side of the ``sw_*`` inputs is the tightest figure (+4.8 ps at the fast corner, at ``sw_wake_hint[5]``, in run brezno_lpm_r20), so a die register that launches into them earlier than the block's mean ``core_clk`` arrival takes that time straight off it.
+The ``sw_*`` inputs have the tightest figures (setup +6.9 ps at the slow corner and hold +7.7 ps at the fast corner, in run brezno_lpm_r23), so a die register that launches into them earlier or later than the block's mean ``core_clk`` arrival takes that time straight off one of them.
 
 SRAM views
 ----------
@@ -213,9 +213,9 @@ Open items
    * - item
      - state
    * - the block's whole sign-off
-     - on brezno_lpm_r20 the whole run ends in 2 hours 40 minutes with 29 checks passed and fails record alone, since the block's recorded figures were written by a run without the constraint audit and the partitions' power; the next whole run with ``--record`` writes them
+     - on brezno_lpm_r23 the whole run had passed its slack, ir, lvs, bench and 14 other checks when this was written, and its constraint audit, DRC, gate-level simulation and mutants had not ended; the early run on the routed layout passes sdc, constrained and exceptions. The block is not signed off until a whole run ends SIGNOFF PASS
    * - core clock insertion
-     - about 647 ps at the block's registers against a goal of 400 ps, and a skew of 52.2 ps against 45.5 ps (run brezno_lpm_r20); the tree is balanced to the partitions' own 325 ps
+     - 665.9 ps on average at the block's registers against a goal of 400 ps, with a skew of 34.2 ps within its 45.5 ps (run brezno_lpm_r23, on sign-off's extraction); the tree is balanced to the partitions' own 302 ps
    * - SRAM layout and slow and fast views
      - not in the kit; see "SRAM views"
    * - mirrored placement

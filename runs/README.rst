@@ -339,3 +339,21 @@ One row per run that decided something, failed runs included. Each run has a rec
      - not recorded
      - not run
      - not recorded
+   * - brezno_lpm_r22 (in the r23 record)
+     - top
+     - GDS with a reset synchronizer in each column; sign-off's slack, electrical, crossings and routing pass; the whole run stopped at gatesim (an assertion at time 0) and the bench's new phase (ready high at the first edge in reset)
+     - not recorded
+     - 0
+     - not recorded
+     - 348
+     - 0 (router)
+     - not recorded
+   * - brezno_lpm_r23_column_resets
+     - top
+     - GDS with the ready output gated by the column's synchronized reset, on partition r14; the whole sign-off run had passed slack, ir, lvs, bench and the other checks listed in the record, and had not ended (audit, DRC, gate-level simulation, mutants); the early run passes sdc, constrained and exceptions
+     - +8.9
+     - 0
+     - +3.2 (shift, fast)
+     - 284
+     - 0 (router); sign-off drc not ended
+     - not recorded

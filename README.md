@@ -2,68 +2,70 @@
 
 Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up switch die. It sits between the switch core (north) and the PHYs of six ports of four 64 Gb/s lanes (south), puts idle lanes to sleep one at a time under a handshake with the link peer, holds the flits of a sleeping or relocking port in SRAM and drains them in order, and steers flows away from sleeping ports. It is written in SystemVerilog for ASAP7 at 1.1 GHz, as a top `brezno_lpm` with six instances `u_port0` to `u_port5` of one hardened partition `lpm_port`, each with four `fakeram_256x128` SRAMs.
 
-![The routed top, run brezno_lpm_r20: the crossbar band along the north edge above the six partitions](runs/brezno_lpm_r20_routed_small.png)
+![The routed top, run brezno_lpm_r23: the crossbar band along the north edge above the six partitions](runs/brezno_lpm_r23_routed_small.png)
 
-**Status.** The figures below come from commit 302341f (layouts lpm_port_r13 and brezno_lpm_r20, both built again from scratch from that commit) and were recorded at the last commit that changed this file. The top's flow at the head of this repository lays out run brezno_lpm_r21 (clock-tree leaf clusters of 32 sinks within 60 um, commit 2aa625c), which a build from scratch reproduces bit for bit, on which only sign-off's slack and electrical checks have run (setup +18.7 ps, hold +4.5 ps) and the clock skew reads 28.9 ps; every other top figure here is r20's. **The partition is signed off**: its whole sign-off run, from a clean export of commit 302341f, ends SIGNOFF PASS with 29 checks in 37 minutes. **The top is not signed off.** It is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Its whole sign-off run on r20, from a clean export of commit 2bba8d6, ends in 2 hours 40 minutes with 29 checks passed, sdc, constrained, clocks, exceptions, DRC and LVS among them, and fails record alone: the top's row of runs/signoff.csv was written with `--record` by a run of 28 checks, which had neither the constraint audit's four figures nor the partitions' power that a whole run adds (332.49 mW against 70.644 mW). The next whole run with `--record` writes them; a pending row lists the miss. The top's clock skew and insertion delay, route correlation, stage margin after the tree, placed setup, M1's RC and global-route overflow stay open (below).
+**Status.** The figures below come from commit 3ffbb26, whose layouts lpm_port_r14 and brezno_lpm_r23 a build from scratch reproduces bit for bit, and were recorded at the last commit that changed this file. That commit mends four design defects: the stream columns' `sw_tx_ready` at the first edges of a core reset, link control flits sent after a link drop, the partition's link reset used as logic, and the 1,000 ps bound on the `core_clk` to `phy_clk` crossing (now 909 ps). **The partition is signed off**: its whole sign-off run ends SIGNOFF PASS with 28 checks, from clean exports of commits 2ead7fb and 6a869cd (the later commits change the bench and the top alone; the partition's bench and mutant checks at the head run in CI). **The top is not signed off at this commit.** Its whole sign-off run on brezno_lpm_r23, from a clean export of commit 3ffbb26 on six jobs with `--record`, had passed 21 checks when this was written (lock, size, structure, placement, design, crossings, equiv, lvs, grid, macros, power, parasitics, electrical, slack, corners, coverage, ir, rtl, bench, gatesim and routing; failed: none) and was still running mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record; the constraint audit alone takes about two hours, and the run ended with the session. The rest stands on runs of their own at the same commit: sign-off's early run on the routed layout passes sdc 26 of 26, constrained 19 of 19 and exceptions 3 of 3, and CI's run of the lock, design, bench and mutant checks passes both levels.  The top is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Its clock insertion delay, route correlation, stage margins after the tree and global route, placed setup, M1's RC and global-route overflow stay open (below), and so does the partition's stage margin after the tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane throughput, lowest port and direction | at least 0.995 data flits per `phy_clk` cycle | 0.9998 | bench `+test=workload` |
 | latency, core input to transmit FIFO | at most 8 `core_clk` cycles | 8 | bench `+test=latency` |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (commit 302341f) | lpm_port_r13 |
-| partition setup and hold (sign-off, every corner and mode) | met | setup +23.2 ps (func, slow), hold +1.9 ps (shift, slow) | lpm_port_r13 |
-| partition static drop | 0.5% of the 2% shared with the top | 0.40% on VDD, 0.36% on VSS (sign-off's ir check) | lpm_port_r13 |
-| top, whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on record alone, 29 checks pass (2 h 40 min); the top's recorded figures lack the audit's and the partitions' power | brezno_lpm_r20 |
-| top setup and hold (sign-off, every corner and mode) | met | setup +12.7 ps (func, slow), hold +6.0 ps (shift, fast) | brezno_lpm_r20 |
-| top static drop | 1.5% of the 2% shared with the partition | 0.59% on VDD, 0.58% on VSS (sign-off's ir check) | brezno_lpm_r20 |
-| top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -162.5 ps at a partition output into `sw_rx_data`; the RTL's worst path -85.4 ps, the flow table's early read for a home write (missed) | brezno_lpm_r20 |
-| partition utilization, routed | 56% | 56.1% | lpm_port_r13 |
-| cells, synthesized | at most 84,000 partition, 135,000 top | 19,046 partition, 40,913 top (sign-off's size check) | lpm_port_r13, brezno_lpm_r20 |
-| cells, routed without fill, taps and decap | about 28,000 partition and 94,000 top (the plan) | 28,616 partition; 91,747 top, 19,219 of them hold delay cells; about 263,400 for the block against 185,000 | lpm_port_r13, brezno_lpm_r20 |
-| channels between partitions | at most 12 um | 2.7 um | brezno_lpm_r20 |
-| die | 19,340.4 um2 partition (locked) | 94.500 x 204.660 um; top 592.596 x 299.700 um (177,601 um2) | lpm_port_r13, brezno_lpm_r20 |
-| SLVT share | at most 35% of cells | 0% partition, 10.6% top | lpm_port_r13, brezno_lpm_r20 |
-| clock skew and insertion, `core_clk` | 5% of the period, 400 ps | partition 34.6 ps and 325 ps insertion; top 52.2 ps and 646.9 ps (both missed); 28.9 ps and 702.5 ps on r21 (insertion missed) | lpm_port_r13, brezno_lpm_r20, brezno_lpm_r21 |
-| flat timing across both levels | met | func setup +12.7 ps (slow) and hold +4.9 ps (fast), shift hold +28.7 ps (slow) and +9.7 ps (fast), all clean | brezno_lpm_r20 with lpm_port_r13 |
-| global route against extraction, 200 worst paths | within 5% | partition none beyond, worst +2.32%; top 3 beyond, worst +6.49%, mean +1.40% (missed) | lpm_port_r13, brezno_lpm_r20 |
-| RC per layer M1 to M7, fitted to extraction | the flow's values within 5% | partition M2 to M6 within; top M2 to M7 within 2%; M1 cannot be fitted (missed) | lpm_port_r13, brezno_lpm_r20 |
-| setup margins of placement, tree and global route | the slack lost after each within the margin | partition within; top: the tree stage lost 65.0 ps at one endpoint against 10 ps (3.8 ps on average over the 200 worst), global route within (missed) | lpm_port_r13, brezno_lpm_r20 |
-| global route overflow | none before detailed route | 793 tracks on 780 edges, none short of tracks; detailed route clean (missed) | brezno_lpm_r20 |
-| equivalence with the RTL | proved | synthesized and routed netlists of both levels, by sign-off's equiv and rtl checks | lpm_port_r13, brezno_lpm_r20 |
-| scan shift through every chain | every chain shifts | 89 top chains pass | `make scan-shift-brezno_lpm` on brezno_lpm_r20 |
-| line and branch coverage over all bench runs | 90% each | met at both levels (sign-off's coverage check passes) | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | top 27 of 30 and 19 of 20 in control; partition 27 of 30 and 19 of 20 | sign-off mutants |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (commits 2ead7fb and 6a869cd) | lpm_port_r14 |
+| partition setup and hold (sign-off, every corner and mode) | met | setup +21.0 ps (func, slow), hold +7.8 ps (func, fast) | lpm_port_r14 |
+| partition static drop | 0.5% of the 2% shared with the top | 0.41% on VDD, 0.36% on VSS (sign-off's ir check) | lpm_port_r14 |
+| top, whole sign-off | SIGNOFF PASS | not reached: 21 checks passed in the whole run, which was still running mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record (see Status) | brezno_lpm_r23 |
+| top setup and hold (sign-off, every corner and mode) | met | setup +8.9 ps (func, slow, `sw_tx_valid[0]` into a stream column), hold +3.2 ps (shift, fast, a partition output to `lane_tx_data[996]`) | brezno_lpm_r23 |
+| top static drop | 1.5% of the 2% shared with the partition | 0.59% on VDD, 0.53% on VSS (sign-off's ir check) | brezno_lpm_r23 |
+| top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -58.2 ps on the flow table's early read for a home write (missed, review row R11); arbiter -26.9 ps | brezno_lpm_r23 |
+| partition utilization, routed | 56% | 56.0% | lpm_port_r14 |
+| cells, synthesized | at most 84,000 partition, 135,000 top | 19,062 partition (sign-off's size check), 40,892 top (synthesis's count; sign-off's size check passes) | lpm_port_r14, brezno_lpm_r23 |
+| cells, routed without fill and taps | about 28,000 partition and 94,000 top (the plan) | 28,215 partition; 94,275 top (the utilization check's counts); about 263,600 for the block against 185,000 | lpm_port_r14, brezno_lpm_r23 |
+| channels between partitions | at most 12 um | 2.7 um | brezno_lpm_r23 |
+| die | 19,340.4 um2 partition (locked) | 94.500 x 204.660 um; top 592.596 x 299.700 um (177,601 um2) | lpm_port_r14, brezno_lpm_r23 |
+| SLVT share | at most 35% of cells | 0% partition, 9.1% top | lpm_port_r14, brezno_lpm_r23 |
+| clock skew and insertion, `core_clk` | 5% of the period, 400 ps | partition 28.7 ps and 301.7 ps; top 34.2 ps and 665.9 ps (insertion missed) | lpm_port_r14, brezno_lpm_r23 |
+| flat timing across both levels | met | func setup +8.9 ps (slow) and hold +8.4 ps (fast), shift hold +28.2 ps (slow) and +4.9 ps (fast), all clean | brezno_lpm_r23 with lpm_port_r14 |
+| global route against extraction, 200 worst paths | within 5% | partition none beyond, worst +4.25%; top 3 beyond, worst +9.63%, mean +1.58% (missed) | lpm_port_r14, brezno_lpm_r23 |
+| RC per layer M1 to M7, fitted to extraction | the flow's values within 5% | partition M2 to M6 within 3.3%; top M2 to M7 within 4%; M1 cannot be fitted (missed) | lpm_port_r14, brezno_lpm_r23 |
+| setup margins of placement, tree and global route | the slack lost after each within the margin | partition: the tree stage lost 21.4 ps at one endpoint against 10 ps (missed); top: the tree stage lost 635.3 ps and global route 568.0 ps at one stream column register (missed) | lpm_port_r14, brezno_lpm_r23 |
+| global route overflow | none before detailed route | 284 tracks on 282 edges, none short of tracks; detailed route clean (missed) | brezno_lpm_r23 |
+| no register, memory or partition input takes logic from an asynchronously asserted reset that does not reset it | met | met at both levels (`make reset-logic`) | commit 3ffbb26 |
+| equivalence with the RTL | proved | synthesized and routed netlists of both levels, by sign-off's equiv and rtl checks | lpm_port_r14, brezno_lpm_r23 |
+| scan shift through every chain | every chain shifts | 89 top chains pass | `make scan-shift-brezno_lpm` on brezno_lpm_r23 |
+| line and branch coverage over all bench runs | 90% each | partition 100% and 99.4%; top met (sign-off's coverage check) | lpm_port_r14, brezno_lpm_r23 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 19 of 20; top 27 of 30 and 19 of 20 (CI's run of sign-off's mutant check at this commit) | lpm_port_r14, brezno_lpm_r23 |
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)) with the revised flow table: entries of home and current port written on a move, and drain marks per pair of home and carrier port that freeze by cycles at the home's wake and are re-taken by a home write for the written flow's pair alone. The design review of the change ([doc/design_review.rst](doc/design_review.rst), rows R21 to R30) and the Murphi model of the transmit pipeline on the new rule ([doc/models.rst](doc/models.rst), `make model`), whose counterexample to the first text of the return bound led to the restated bound.
-* The RTL of both levels with the revised table (40,913 synthesized cells at the top against 62,239), and the self-checking bench with phases for review rows R21, R24 to R27 and R29 and the model's counterexample T1 ([doc/verification.rst](doc/verification.rst)). All twelve runs and fourteen phases pass in the four-state simulator with no failed assertion.
-* The top without the centre gap: six partitions in one row with 2.7 um channels, an 86.4 um crossbar band set from the first global routes of the revised top, the table in two halves beside the band's centre (runs brezno_lpm_r17 to brezno_lpm_r20).
-* The top's wire RC per layer on M2 to M7, within 2% of the fit to its own extraction, and hold repaired where global route times it, so that the top's routed design adds no hold cell after global route (run brezno_lpm_r20).
-* The `scan_clk` false path moved to the layout's constraints, so sign-off's exceptions check passes on the routed top.
-* The partition's route correlation (none of 200 beyond 5%) and its wire RC per layer on M2 to M6 (run lpm_port_r13).
-* Hand-off views of both levels (`make handoff`, hand-off checks 5 of 5, bad cases 4 of 4 refused), the integration notes ([doc/integration.rst](doc/integration.rst)) and the result tables ([doc/results.rst](doc/results.rst)), made on runs lpm_port_r13 and brezno_lpm_r20, and the technology set-up notes (*Plan*) with `make kit-copies`.
+* The specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)) with the revised flow table, and ten statements of *Interface* corrected or added where a testbench writer had to guess (the port state's lag behind `lane_relock_done`, the first sequence number after a PHY reset, the transmitter when every lane falls, register writes just after a core reset and others). The design review of the revised table ([doc/design_review.rst](doc/design_review.rst), rows R21 to R30) and the Murphi model of the transmit pipeline ([doc/models.rst](doc/models.rst), `make model`).
+* Four design defects, each with a test that fails before its mend and passes after it: `sw_tx_ready` is low from the first edge of a core reset, since each column synchronizes `core_rst_n` itself and gates its ready output with it (bench phase `core_reset_ready`); a link control flit made before every lane went down is never sent after the relock, since the transmitter counts link drops and the merge stage tags each flit with the count it has seen (phase `relock_stale_control`); the partition's link reset passes a two-flop synchronizer before the merge stage uses it as logic, and the FIFOs' entry gates follow the write alone (`make reset-logic`, which at commit 07877be lists 39 endpoints); the `core_clk` to `phy_clk` bound is 909 ps in the partition's constraints and in the flat view. Runs lpm_port_r14 and brezno_lpm_r22 and r23.
+* The top's clock skew, 34.2 ps against 45.5 ps, with leaf clusters of up to 32 sinks within 60 um (run brezno_lpm_r23).
+* The RTL of both levels (its synthesized cell counts are in sign-off's size check), and the self-checking bench with phases for review rows R21, R24 to R27 and R29, the model's counterexample T1 and the two reset cases ([doc/verification.rst](doc/verification.rst)).
+* The top without the centre gap: six partitions in one row with 2.7 um channels, an 86.4 um crossbar band, the table in two halves beside the band's centre (runs brezno_lpm_r17 to brezno_lpm_r20).
+* The top's and the partition's wire RC per layer on M2 to M7 and M2 to M6, within 4% of the fit to their own extractions.
+* Hand-off views of both levels (`make handoff` on runs lpm_port_r14 and brezno_lpm_r23, hand-off checks 5 of 5, bad cases 4 of 4 refused), the integration notes ([doc/integration.rst](doc/integration.rst)) and the result tables ([doc/results.rst](doc/results.rst)) on the same runs, and the technology set-up notes (*Plan*) with `make kit-copies`.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the design review:
 
-* The top's record check, which fails only because its figures in runs/signoff.csv were written by a run of 28 checks; a whole run with `--record` is to write them, and then the top can sign off.
-* The top's clock skew on r20 (52.2 ps against 45.5 ps, 30.6 ps on r18): smaller leaf clusters bring it to 28.9 ps on r21, which the flow now builds and whose other checks are still to run. The insertion delay (646.9 ps on r20, 702.5 ps on r21, against 400 ps): the registers are balanced to the partitions' registers, which add 325 ps of their own.
-* The top's global-route estimate against extraction (3 of 200 paths beyond 5%, worst +6.49%) and its stage margin after the tree (65.0 ps lost at one endpoint, into which global route's hold repair puts delay cells).
-* The top's placed setup: the flow table's early read for a home write misses the -45 ps gate at -85.4 ps (review row R11); starting it from a register is the RTL fix that remains.
-* M1's RC at both levels, which carries no signal wire, and about 800 tracks of global-route overflow that detailed routing clears.
+* The top's whole sign-off on r23: 21 checks passed and mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record had not ended when the session stopped; the next whole run with `--record` also writes the top's figures in runs/signoff.csv, which are still r20's, so record fails until then (pending row `brezno_lpm:record`).
+* The top's insertion delay (665.9 ps against 400 ps): the registers are balanced to the partitions' registers, which add about 300 ps of their own.
+* The top's global-route estimate against extraction (3 of 200 paths beyond 5%, worst +9.63%) and its stage margins after the tree and global route (635.3 and 568.0 ps lost at a stream column register whose paths take the raw core reset through the synchronizer's scan bypass mux), and the partition's stage margin after the tree (21.4 ps lost at one endpoint).
+* The top's placed setup: the flow table's early read for a home write misses the -45 ps gate at -58.2 ps (review row R11); starting it from a register is the RTL fix that remains.
+* M1's RC at both levels, which carries no signal wire, and 284 tracks of global-route overflow that detailed routing clears.
 * Review row R28 (the stated spacing of home writes holds by one cycle at a carrier whose `phy_clk` runs at 0.999 ns) and R30 (a home that may narrow as its flows return), neither specified nor built.
+* A reset of the peer alone restarts its sequence numbers while the port keeps its memory of the last acknowledged request, so a fresh request that matches it is refused as a late repeat at the cost of one time-out (found while writing the reset tests; not specified and not changed).
 * `make signoff` has not been run in one piece from a clean checkout, and release 1.0 waits for it.
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, the reset logic check, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit 00ef97c it took 2,985 s (10 passed, 0 failed) alone on the machine, and 3,595 s at commit dd1564c beside sign-off runs. The coverage lane on two threads sets the time, most of it the compiler on the coverage build's largest file; alone on four threads coverage took 716 s at commit 30e2a91.
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, the reset logic check, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit 3ffbb26 it took 5,407 s (11 passed, 0 failed) beside two sign-off runs, and 2,985 s at commit 00ef97c alone on the machine. The coverage lane on two threads sets the time, most of it the compiler on the coverage build's largest file; alone on four threads coverage took 716 s at commit 30e2a91.
 
 | command | result |
 |---|---|
 | `make ci` | the CI set |
-| `make signoff` | both levels from the committed sources to GDS, the sign-off command's whole run on each, the project's own checks, scan shift, the four-state reset run and coverage, with each step's verdict and time (outside CI; about three hours by the steps' own runs on lpm_port_r13 and brezno_lpm_r20, the top's whole run under a limit of four hours; not yet run in one piece). `make signoff-brezno_lpm-checks signoff-brezno_lpm-drc signoff-brezno_lpm-early` run the top's checks in runs of their own |
+| `make signoff` | both levels from the committed sources to GDS, the sign-off command's whole run on each, the project's own checks, scan shift, the four-state reset run and coverage, with each step's verdict and time (outside CI; about three hours by the steps' own runs on lpm_port_r13 and brezno_lpm_r20 alone on the machine, the top's whole run under a limit of five hours; not yet run in one piece). `make signoff-brezno_lpm-checks signoff-brezno_lpm-drc signoff-brezno_lpm-early` run the top's checks in runs of their own |
 | `make lpm_port-final` | the partition to GDS, DEF, LEF and Liberty views under build/lpm_port/final |
 | `make brezno_lpm-final` | the top to GDS and DEF under build/brezno_lpm/final |
 | `make lpm_port-figures brezno_lpm-figures` | the project's own layout and timing checks of each routed level |

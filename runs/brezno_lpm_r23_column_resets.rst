@@ -97,8 +97,15 @@ Whole sign-off, from a clean export of commit 3ffbb26 on six jobs with ``--recor
    PASS  rtl          6 of 6 items passed, 8428 s
    PASS  bench        21 of 21 items passed, 8956 s
    PASS  gatesim      24 of 24 items passed, 9481 s
+   PASS  routing      6 of 6 items passed, 10110 s
 
-The run had not ended when this was recorded: mutants, routing, drc, clocks, sdc, constrained, exceptions, levels, goals, faults and record were still to come, the constraint audit of func and shift among them, which started at about 8,500 s and takes about two hours. Its slack check reads setup +8.9 ps (func, slow, ``sw_tx_valid[0]`` to ``g_stream[0].u_column.write_pointer[2]``) and hold +3.2 ps (shift, fast, from ``u_port3`` to ``lane_tx_data[996]``), and its ir check 0.59% on VDD and 0.53% on VSS. Its bench check passes 21 of 21 items with the phases ``core_reset_ready`` and ``relock_stale_control``. Sign-off's early run on the routed layout, a run of its own from the same export, passes sdc (26 of 26), constrained (19 of 19) and exceptions (3 of 3). 
+The run had not ended when this was recorded: mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record were still to come, the constraint audit of func and shift among them, which started at about 8,500 s and takes about two hours. Its slack check reads setup +8.9 ps (func, slow, ``sw_tx_valid[0]`` to ``g_stream[0].u_column.write_pointer[2]``) and hold +3.2 ps (shift, fast, from ``u_port3`` to ``lane_tx_data[996]``), and its ir check 0.59% on VDD and 0.53% on VSS. Its bench check passes 21 of 21 items with the phases ``core_reset_ready`` and ``relock_stale_control``. Sign-off's early run on the routed layout, a run of its own from the same export, passes sdc (26 of 26), constrained (19 of 19) and exceptions (3 of 3).
+
+The levels check needs a passing run of the partition on the same GDS and RTL. The partition's run
+that this build first carried was a copy of the one from 6a869cd, made on another build folder whose
+GDS differs in its bytes, and a levels run of its own failed on it ("no run of its own has judged
+this GDS"). A whole run of the partition on this build, from a clean export of the head, was under
+way when this was recorded, so the top's levels check had that run to read only if it ended first.
 
 Own checks on the whole run's extraction (``make brezno_lpm-figures``, ``make brezno_lpm-reports``):
 

@@ -49,7 +49,7 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the design review:
 
-* The top's whole sign-off on r23: 21 checks passed and mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record had not ended when the session stopped; the next whole run with `--record` also writes the top's figures in runs/signoff.csv, which are still r20's, so record fails until then (pending row `brezno_lpm:record`).
+* The top's whole sign-off on r23: 21 checks passed and mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record had not ended when the session stopped; the next whole run with `--record` also writes the top's figures in runs/signoff.csv, which are still r20's, so record fails until then (pending row `brezno_lpm:record`). Its levels check needs a passing run of the partition on the same GDS, and the partition's whole run on this build had not ended either.
 * The top's insertion delay (665.9 ps against 400 ps): the registers are balanced to the partitions' registers, which add about 300 ps of their own.
 * The top's global-route estimate against extraction (3 of 200 paths beyond 5%, worst +9.63%) and its stage margins after the tree and global route (635.3 and 568.0 ps lost at a stream column register whose paths take the raw core reset through the synchronizer's scan bypass mux), and the partition's stage margin after the tree (21.4 ps lost at one endpoint).
 * The top's placed setup: the flow table's early read for a home write misses the -45 ps gate at -58.2 ps (review row R11); starting it from a register is the RTL fix that remains.

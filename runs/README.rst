@@ -350,7 +350,7 @@ One row per run that decided something, failed runs included. Each run has a rec
      - not recorded
    * - brezno_lpm_r23_column_resets
      - top
-     - GDS with the ready output gated by the column's synchronized reset, on partition r14; the whole sign-off run had passed slack, ir, lvs, bench and the other checks listed in the record, and had not ended (audit, DRC, gate-level simulation, mutants); the early run passes sdc, constrained and exceptions
+     - GDS with the ready output gated by the column's synchronized reset, on partition r14; the whole sign-off run had passed slack, ir, lvs, bench and the other checks listed in the record, and had not ended (audit, DRC, mutants; gate-level simulation had passed); the early run passes sdc, constrained and exceptions; levels passes in a run of its own on the partition's whole run (SIGNOFF PASS) on the same GDS at ddc08c7
      - +8.9
      - 0
      - +3.2 (shift, fast)

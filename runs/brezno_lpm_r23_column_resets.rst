@@ -167,3 +167,38 @@ between these readings was not traced, and the rows in signoff/pending carry the
 
 The hand-off views were made again on r14 and r23 (``make handoff``; ``make handoff-checks
 handoff-cases``: every check passes and the 4 bad cases are refused), and the result tables with them.
+
+The partition's run on this build, and the levels check
+-------------------------------------------------------
+
+Both levels were built again from scratch from commit ddc08c7 in a clone with an empty build folder
+(partition r14 in 2 minutes 4 seconds, then the top in 5 minutes 43 seconds; top DEF md5 b25042c9
+again). The partition's whole sign-off, from a clean export of ddc08c7 with ``build`` linked to that
+folder, on four jobs with ``--record``, took 3 hours 29 minutes; for most of it one compile ran at a
+time. It left runs/signoff.csv unchanged:
+
+.. code-block:: text
+
+   PASS  macros       7 of 7 items passed, 4345 s
+   PASS  slack        45 of 45 items passed, 4432 s
+   PASS  sdc          21 of 21 items passed, 8708 s
+   PASS  crossings    7 of 7 items passed, 10296 s
+   PASS  bench        16 of 16 items passed, 12232 s
+   PASS  gatesim      24 of 24 items passed, 12439 s
+   PASS  drc          3 of 3 items passed, 12450 s
+   PASS  mutants      2 of 2 items passed, 12554 s
+   N/A   levels       no macro is a hardened block
+   SIGNOFF PASS lpm_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's levels check, in a run of its own from the same export with its own output folder, then
+passes on that run:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 12 s
+   SIGNOFF PARTIAL brezno_lpm (not signed off): 1 passed; not run: lock, design, bench, ...
+
+No whole run of the top was started on this build: at the partition's pace the top's, 2 hours 40
+minutes alone on r20, could not have ended in the time that was left. Its drc, clocks, goals and
+record checks still have no verdict on r23, and record fails until a whole run with ``--record``
+writes the top's row.

@@ -4,16 +4,16 @@ Brezno-LPM is the link power manager and hold buffer for six ports of a scale-up
 
 ![The routed top, run brezno_lpm_r23: the crossbar band along the north edge above the six partitions](runs/brezno_lpm_r23_routed_small.png)
 
-**Status.** The figures below come from commit 3ffbb26, whose layouts lpm_port_r14 and brezno_lpm_r23 a build from scratch reproduces bit for bit, and were recorded at the last commit that changed this file. That commit mends four design defects: the stream columns' `sw_tx_ready` at the first edges of a core reset, link control flits sent after a link drop, the partition's link reset used as logic, and the 1,000 ps bound on the `core_clk` to `phy_clk` crossing (now 909 ps). **The partition is signed off**: its whole sign-off run ends SIGNOFF PASS with 28 checks, from clean exports of commits 2ead7fb and 6a869cd (the later commits change the bench and the top alone; the partition's bench and mutant checks at the head run in CI). **The top is not signed off at this commit.** Its whole sign-off run on brezno_lpm_r23, from a clean export of commit 3ffbb26 on six jobs with `--record`, had passed 21 checks when this was written (lock, size, structure, placement, design, crossings, equiv, lvs, grid, macros, power, parasitics, electrical, slack, corners, coverage, ir, rtl, bench, gatesim and routing; failed: none) and was still running mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record; the constraint audit alone takes about two hours, and the run ended with the session. The rest stands on runs of their own at the same commit: sign-off's early run on the routed layout passes sdc 26 of 26, constrained 19 of 19 and exceptions 3 of 3, and CI's run of the lock, design, bench and mutant checks passes both levels.  The top is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Its clock insertion delay, route correlation, stage margins after the tree and global route, placed setup, M1's RC and global-route overflow stay open (below), and so does the partition's stage margin after the tree.
+**Status.** The figures below come from commit 3ffbb26, whose layouts lpm_port_r14 and brezno_lpm_r23 a build from scratch reproduces bit for bit, and were recorded at the last commit that changed this file. That commit mends four design defects: the stream columns' `sw_tx_ready` at the first edges of a core reset, link control flits sent after a link drop, the partition's link reset used as logic, and the 1,000 ps bound on the `core_clk` to `phy_clk` crossing (now 909 ps). **The partition is signed off**: its whole sign-off run ends SIGNOFF PASS with 28 checks, from clean exports of commits 2ead7fb and 6a869cd, and again from a clean export of commit ddc08c7 in the build folder that holds brezno_lpm_r23 (3 h 29 min on four jobs; the figures in runs/signoff.csv came out unchanged). **The top is not signed off at this commit.** Its whole sign-off run on brezno_lpm_r23, from a clean export of commit 3ffbb26 on six jobs with `--record`, had passed 21 checks when this was written (lock, size, structure, placement, design, crossings, equiv, lvs, grid, macros, power, parasitics, electrical, slack, corners, coverage, ir, rtl, bench, gatesim and routing; failed: none) and was still running mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record; the constraint audit alone takes about two hours, and the run ended with the session. The rest stands on runs of their own: sign-off's early run on the routed layout passes sdc 26 of 26, constrained 19 of 19 and exceptions 3 of 3 (commit 3ffbb26), CI's run of the lock, design, bench and mutant checks passes both levels (commit ddc08c7), and the levels check, run on its own after the partition's whole run on the same GDS at commit ddc08c7, passes 1 of 1. No whole run of the top has ended since, so drc, clocks, goals and record have no verdict on r23, and record fails until a whole run with `--record` writes the top's row.  The top is laid out on a 592.596 x 299.700 um die with 2.7 um channels. Its clock insertion delay, route correlation, stage margins after the tree and global route, placed setup, M1's RC and global-route overflow stay open (below), and so does the partition's stage margin after the tree.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane throughput, lowest port and direction | at least 0.995 data flits per `phy_clk` cycle | 0.9998 | bench `+test=workload` |
 | latency, core input to transmit FIFO | at most 8 `core_clk` cycles | 8 | bench `+test=latency` |
-| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (commits 2ead7fb and 6a869cd) | lpm_port_r14 |
+| partition, whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (commits 2ead7fb, 6a869cd and ddc08c7) | lpm_port_r14 |
 | partition setup and hold (sign-off, every corner and mode) | met | setup +21.0 ps (func, slow), hold +7.8 ps (func, fast) | lpm_port_r14 |
 | partition static drop | 0.5% of the 2% shared with the top | 0.41% on VDD, 0.36% on VSS (sign-off's ir check) | lpm_port_r14 |
-| top, whole sign-off | SIGNOFF PASS | not reached: 21 checks passed in the whole run, which was still running mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record (see Status) | brezno_lpm_r23 |
+| top, whole sign-off | SIGNOFF PASS | not reached: 21 checks passed in the whole run, which was still running mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record when it ended with the session; levels passes in a run of its own at commit ddc08c7 (see Status) | brezno_lpm_r23 |
 | top setup and hold (sign-off, every corner and mode) | met | setup +8.9 ps (func, slow, `sw_tx_valid[0]` into a stream column), hold +3.2 ps (shift, fast, a partition output to `lane_tx_data[996]`) | brezno_lpm_r23 |
 | top static drop | 1.5% of the 2% shared with the partition | 0.59% on VDD, 0.53% on VSS (sign-off's ir check) | brezno_lpm_r23 |
 | top setup after placement repair | no worse than -45 ps (-5% of 909 ps) | -58.2 ps on the flow table's early read for a home write (missed, review row R11); arbiter -26.9 ps | brezno_lpm_r23 |
@@ -49,7 +49,7 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending) or the design review:
 
-* The top's whole sign-off on r23: 21 checks passed and mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record had not ended when the session stopped; the next whole run with `--record` also writes the top's figures in runs/signoff.csv, which are still r20's, so record fails until then (pending row `brezno_lpm:record`). Its levels check needs a passing run of the partition on the same GDS, and the partition's whole run on this build had not ended either.
+* The top's whole sign-off on r23: 21 checks passed and mutants, drc, clocks, sdc, constrained, exceptions, levels, goals and record had not ended when the session stopped; the next whole run with `--record` also writes the top's figures in runs/signoff.csv, which are still r20's, so record fails until then (pending row `brezno_lpm:record`). The partition's whole run on the same build now passes (commit ddc08c7), and the top's levels check passes on it in a run of its own. That partition run took 3 h 29 min where earlier ones took 23 to 53 minutes, its checks running one at a time for most of it; at that pace the top's whole run, 2 h 40 min alone on r20, could not end in the time left, so it was not started.
 * The top's insertion delay (665.9 ps against 400 ps): the registers are balanced to the partitions' registers, which add about 300 ps of their own.
 * The top's global-route estimate against extraction (3 of 200 paths beyond 5%, worst +9.63%) and its stage margins after the tree and global route (635.3 and 568.0 ps lost at a stream column register whose paths take the raw core reset through the synchronizer's scan bypass mux), and the partition's stage margin after the tree (21.4 ps lost at one endpoint).
 * The top's placed setup: the flow table's early read for a home write misses the -45 ps gate at -58.2 ps (review row R11); starting it from a register is the RTL fix that remains.

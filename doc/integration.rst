@@ -213,7 +213,7 @@ Open items
    * - item
      - state
    * - the block's whole sign-off
-     - on brezno_lpm_r23 the whole run had passed its slack, ir, lvs, bench and 14 other checks when this was written, and its gate-level simulation had passed, and its constraint audit, DRC and mutants had not ended; the early run on the routed layout passes sdc, constrained and exceptions, and the levels check passes in a run of its own on the partition's passing whole run on the same GDS (commit ddc08c7). The block is not signed off until a whole run ends SIGNOFF PASS
+     - on brezno_lpm_r23 the whole run had passed its slack, ir, lvs, bench and 17 other checks, gate-level simulation among them, when this was written, and its constraint audit, DRC and mutants had not ended; the early run on the routed layout passes sdc, constrained and exceptions, and the levels check passes in a run of its own on the partition's passing whole run on the same GDS (commit ddc08c7). The block is not signed off until a whole run ends SIGNOFF PASS
    * - core clock insertion
      - 665.9 ps on average at the block's registers against a goal of 400 ps, with a skew of 34.2 ps within its 45.5 ps (run brezno_lpm_r23, on sign-off's extraction); the tree is balanced to the partitions' own 302 ps
    * - SRAM layout and slow and fast views

@@ -8,7 +8,7 @@ Clocks and resets
 
 ``core_clk`` runs at 1.1 GHz (909 ps). Each port has its own ``phy_clk`` at 1.0 GHz, asynchronous to ``core_clk`` and to the other ports. ``scan_clk`` (10 ns) replaces both in scan shift. Every ``sw_*`` and ``host_*`` signal is synchronous to ``core_clk``. Every ``lane_*`` signal of port N is synchronous to ``phy_clk_N``.
 
-``core_rst_n`` and each ``phy_rst_n_N`` are active low and may be asserted and released at any time, independently. Each is synchronized inside the block (asynchronous assertion, release after two edges of the clock that it enters), so an input must stay low for at least three cycles of the slower clock that it resets. What each reset does is given under `Resets`_.
+``core_rst_n`` and each ``phy_rst_n_N`` are active low and may be asserted and released at any time, independently. Each is synchronized inside the block (asynchronous assertion, release after two edges of the clock that it enters), so an input must stay low for at least three cycles of the slower clock that it resets. A port's core domain takes a ``phy_rst_n_N`` reset through a further two-flop synchronizer, two or three ``core_clk`` edges after the input falls, so that its transmit path changes at one edge. What each reset does is given under `Resets`_.
 
 Ports of the top
 ----------------
@@ -447,7 +447,7 @@ Resets
    * - ``core_rst_n``
      - Resets the top and the core domain of every partition: queues, flow table, credits (512 each), registers, the hold buffers, the timers and every handshake, but not the link sequence counter or the memory of the last acknowledged request (see `Repeats and time-outs`_). ``sw_tx_ready`` is low until the top's synchronizer releases. Both sides of every port's two asynchronous FIFOs are flushed. The ``phy_clk`` domains keep running: each transmitter finishes the flit it holds and each receiver keeps its alignment, and words that arrive while the FIFOs are flushed are dropped. Every ``lane_pd_req`` falls within three ``phy_clk`` cycles of the reset's assertion and stays low after it, so every sleeping lane wakes.
    * - ``phy_rst_n_N``
-     - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The flits in the transmit FIFO are dropped, and their credits are returned: the core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the FIFO's read pointer until both sides have left reset, so a flush neither loses nor adds a credit. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. Flows of other home ports that wait at lookup to return from port N hold their streams until port N has sent the flits granted to it up to their pairs' marks. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
+     - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The core domain takes the reset two or three ``core_clk`` edges after ``phy_rst_n_N`` falls, and a flit that reaches the port before then is treated as one that arrived before the reset: it waits in the hold buffer, or it is in the transmit FIFO when the FIFO is flushed. The port drops the flits in the transmit FIFO, at most ``FIFO_DEPTH``, and the one in the transmitter, and no other (words already on the lanes go down with them), and the dropped flits' credits are returned: the core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the FIFO's read pointer until both sides have left reset, so a flush neither loses nor adds a credit. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. Flows of other home ports that wait at lookup to return from port N hold their streams until port N has sent the flits granted to it up to their pairs' marks. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
 
 A port reports reset from the cycle in which either of its resets reaches its core domain until two cycles after both have been released there. The top grants a port nothing while it reports reset, so a flit or credit can never be lost to the release of the two levels' synchronizers one cycle apart. The first flit offered on ``sw_tx`` in the first cycle in which ``sw_tx_ready`` is high is taken.
 

@@ -101,7 +101,7 @@ Clocks, modes and resets
 
 There are two modes, ``func`` and ``shift``. The clock muxes that select ``scan_clk`` are placed at the top only, one for ``core_clk`` near its pin and one for each ``phy_clk_N`` beside partition N. The partition therefore has no ``scan_clk`` port. Its shift-mode constraints create a clock named ``scan_clk`` on both ``core_clk`` and ``phy_clk``, so one timing view of the partition serves both modes at the top. ``scan_mode`` is static and is set by case analysis in both modes, and ``scan_en`` is 1 in shift and 0 in func.
 
-No ASAP7 scan flop has an asynchronous reset, so functional flops use a synchronous reset or none. Each level synchronizes ``core_rst_n`` and ``phy_rst_n`` where they enter their domains, with asynchronous assertion and synchronous release, and the synchronizer is bypassed in ``scan_mode``. Because the synchronized resets assert at any point in the cycle, they only reset registers. Where a reset must also steer logic, as the partition's link reset does in the merge stage, it passes through a two-flop synchronizer first, so that every register that it steers changes at one edge. The synchronizers of the two levels can release one cycle apart. The top therefore grants a port nothing while the port reports the reset state, and no port accepts a transfer while the logic behind it is in reset.
+No ASAP7 scan flop has an asynchronous reset, so functional flops use a synchronous reset or none. Each level synchronizes ``core_rst_n`` and ``phy_rst_n`` where they enter their domains, with asynchronous assertion and synchronous release, and the synchronizer is bypassed in ``scan_mode``. Because the synchronized resets assert at any point in the cycle, they only reset registers. Where a reset must also steer logic, as the partition's link reset does in the merge stage, it passes through a two-flop synchronizer first, and that register also resets every register that works with the merge stage (the transmit FIFO's write side and the power controller's link state), so that all of them change at one edge. A port's core domain therefore takes a ``phy_rst_n`` reset two or three ``core_clk`` edges late, as *Interface*, "Resets", states. The synchronizers of the two levels can release one cycle apart. The top therefore grants a port nothing while the port reports the reset state, and no port accepts a transfer while the logic behind it is in reset.
 
 A reset of one domain alone behaves as follows, and the full table is in *Interface*, "Resets". A ``core_rst_n`` reset clears the top and the core domain of every partition, hold buffers and registers included, and flushes every asynchronous FIFO. The ``phy_clk`` domains keep running, so lanes that are up stay up, each transmitter finishes its flit and each receiver keeps its alignment. Every ``lane_pd_req`` is released, which wakes the sleeping lanes. A ``phy_rst_n_N`` reset clears only port N's ``phy_clk`` domain and flushes that port's FIFOs. The flits dropped from the transmit FIFO return their credits, while the hold buffer, the registers and the top keep their state. The PHY of the port is reset with it, so the lanes go down at both ends, relock when the reset ends, and restart at four lanes on a flit boundary.
 

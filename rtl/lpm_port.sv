@@ -36,6 +36,7 @@ module lpm_port
 
   logic                             core_reset_n;
   logic                             core_link_reset_n;
+  logic                             core_link_up;
   logic                             phy_reset_n;
   logic                             phy_link_reset_n;
   logic                             core_phy_reset_n;
@@ -95,7 +96,10 @@ module lpm_port
   logic [LANES-1:0]                 control_rx_mask;
   logic [SEQ_BITS-1:0]              control_rx_sequence;
 
-  // resets; the link reset flushes the FIFOs on either input
+  // resets; the link reset flushes the FIFOs on either input. In the core domain the merge stage takes
+  // it through a two-flop synchronizer (core_link_up), which also resets the transmit FIFO's write
+  // side and the power controller's link state, so that all of them change at one edge; the receive
+  // FIFO's read side, which works only with its write side, takes it at once like that side
   assign link_rst_n = core_rst_n && phy_rst_n;
 
   lpm_reset_sync u_core_reset_sync (
@@ -199,7 +203,8 @@ module lpm_port
     .fifo_released_data(tx_fifo_released_data),
     .host_tx_credit(host_tx_credit),
     .data_written(data_written),
-    .path_empty(path_empty)
+    .path_empty(path_empty),
+    .link_up(core_link_up)
   );
 
   lpm_async_fifo #(
@@ -207,7 +212,7 @@ module lpm_port
   ) u_tx_fifo (
     .scan_en(scan_en),
     .write_clk(core_clk),
-    .write_rst_n(core_link_reset_n),
+    .write_rst_n(core_link_up),
     .write_enable(tx_fifo_write),
     .write_data({tx_fifo_write_epoch, tx_fifo_write_data}),
     .write_count(tx_fifo_count),
@@ -295,7 +300,7 @@ module lpm_port
   lpm_power_ctrl u_power_ctrl (
     .clk(core_clk),
     .rst_n(core_reset_n),
-    .link_rst_n(core_link_reset_n),
+    .link_rst_n(core_link_up),
     .sequence_rst_n(core_phy_reset_n),
     .phy_clk(phy_clk),
     .phy_link_rst_n(phy_link_reset_n),

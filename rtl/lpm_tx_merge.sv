@@ -37,10 +37,12 @@ module lpm_tx_merge
 
   output logic                         host_tx_credit,
   output logic                         data_written,
-  output logic                         path_empty
+  output logic                         path_empty,
+
+  // the link reset as the takes see it, for the core-side registers that work with this stage
+  output logic                         link_up
 );
 
-  logic                         link_up;
   logic [FLIT_BITS-1:0]         control_flit;
   logic                         merge_valid;
   logic                         merge_holds_data;
@@ -59,7 +61,8 @@ module lpm_tx_merge
 
   // link reset, taken at one edge
   // the link reset asserts asynchronously, so it is synchronized before any decision here uses it,
-  // and every take, the credit sums and the idle-timer restarts change at the same edge
+  // and every take, the credit sums and the idle-timer restarts change at the same edge; the
+  // transmit FIFO's write side and the power controller's link state are reset by the same register
   lpm_sync u_link_sync (
     .clk(clk),
     .rst_n(rst_n),

@@ -92,13 +92,13 @@ scheme = "other"
 from = ["core_rst_n"]
 reason = "in func the synchronizers' scan bypass muxes, with scan_mode held at 0, pass only the synchronized reset on; synthesis built each mux with a consensus term (OA222), so the raw pin still meets the synchronous resets in the netlist, though they do not depend on it, as the equivalence with the RTL proves"
 
-# the link reset is synchronized once more in the merge stage, so that every decision it makes there
-# changes at one edge, and the count of link drops is held at 0 while it is asserted
+# the link reset is synchronized once more in the merge stage, and that register resets the merge
+# stage's decisions, the transmit FIFO's write side and the power controller's link state at one edge
 [[crossing]]
 scheme = "other"
 from = ["phy_rst_n"]
-to = ["u_tx_merge.u_link_sync.stage1", "u_power_ctrl.link_epoch"]
-reason = "the core-side link reset, which phy_rst_n asserts asynchronously, enters these registers as data: the first stage of the merge stage's two-flop synchronizer of that reset, and the count of link drops, which the reset holds at 0; with scan_mode held at 0 the reset synchronizer's scan bypass mux passes only its second stage on, and the raw pin meets them through the mux's consensus term (OA222), as for core_rst_n"
+to = ["u_tx_merge.u_link_sync.stage1"]
+reason = "the core-side link reset, which phy_rst_n asserts asynchronously, enters the first stage of the merge stage's two-flop synchronizer of that reset as data; with scan_mode held at 0 the reset synchronizer's scan bypass mux passes only its second stage on, and the raw pin meets it through the mux's consensus term (OA222), as for core_rst_n"
 
 [[crossing]]
 scheme = "synchroniser"

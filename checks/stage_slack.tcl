@@ -199,7 +199,12 @@ if {$stage eq "routed"} {
       fail "no setup path to $end in the $stage stage"
       continue
     }
-    puts $handle [format "%.3f %s" [get_property [lindex $paths 0] slack] $end]
+    # one path comes from each path group, so a reset's max-delay group can come before the clock's
+    set least [get_property [lindex $paths 0] slack]
+    foreach path [lrange $paths 1 end] {
+      set least [expr {min($least, [get_property $path slack])}]
+    }
+    puts $handle [format "%.3f %s" $least $end]
   }
 }
 close $handle

@@ -66,7 +66,7 @@ The scoreboard checks that every accepted data flit reaches exactly one peer wit
 Runs
 ----
 
-Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19, the three cases of the drain marks in *Interface*, "Where requests meet", a timing of the marks, the cases of design review R26 to R29, the counterexample T1 of *Models* and two reset cases run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, ``spaced_home_writes`` takes ``+home_write_spacing=CYCLES``, and every run takes ``+watchdog_ns=N``.
+Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five cases of design review R15 to R19, the three cases of the drain marks in *Interface*, "Where requests meet", a timing of the marks, the cases of design review R26 to R29, the counterexample T1 of *Models* and three reset cases run as phases at the end of the runs named below, and each phase can also be run alone by its own name. ``+seed=N`` changes the stimulus, and ``+trace=PORT`` prints the link events of one port. The ``steering`` run also takes ``+steer_watermark=N`` and ``+recovery_limit=CYCLES``, ``spaced_home_writes`` takes ``+home_write_spacing=CYCLES``, and every run takes ``+watchdog_ns=N``.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +126,8 @@ Each run is selected by ``+test=NAME``. Sign-off allows twelve runs, so the five
      - All six streams offer a flit in every cycle with ``sw_tx_ready`` high, and ``core_rst_n`` falls at eleven points from 20 ps to 900 ps after an edge, each held for six edges. ``sw_tx_ready`` sampled just before each ``core_clk`` edge must be low from the first edge after the fall until the top's synchronizer releases, and no flit may be taken at those edges. Traffic must then run as after ``core_reset``.
    * - ``relock_stale_control``, at the end of ``phy_reset``
      - The link of a port drops as if its peer's PHY were reset for 4 to 7 ns, while a link control flit of the port waits behind data flits. On port 0 lanes 3 to 1 are asleep, 40 data flits fill the transmit path, and the peer's request for lane 0 is refused, with the drop from 0 to 39 cycles after the request. On port 1 lanes 3 and 2 are asleep, and the port's own request for lane 1 is acknowledged just after a burst of ten data flits, so its marker waits behind them. After the relock no refusal, acknowledge or flit with the old handshake's mask and sequence number may start on the lanes, and every data flit not on the lanes at the drop must reach the peer once and in order.
+   * - ``phy_reset_drain``, at the end of ``phy_reset``
+     - ``phy_rst_n`` falls 24 times on each of two ports, at points spread over the ``core_clk`` cycle, and is held low for 3 to 6 ns. Port 4 runs at four lanes while stream 4 offers a flit of one flow in every cycle, so that its transmit FIFO is full and flits reach the port in the cycles after the fall. Port 3 runs on lane 0 alone (lanes 1 to 3 never lock) and is given 40 flits back to back, so that its hold buffer drains into the transmit FIFO, and the reset falls 0 to 5 cycles after the last of them is accepted. The flits that a reset loses must be consecutive in the port's order: first any whose last word was on ``lane_tx`` within five ``phy_clk`` cycles of the fall, which covers the PHY's delay of four, then the oldest of the rest. No more than nine of them may be flits that had not left ``lane_tx`` whole, the eight of the transmit FIFO and the one part way out of the transmitter. Both ports are then reset with their lanes down and loaded by three streams each, and each must take exactly 512 flits plus five per stream.
    * - ``home_write_read``, at the end of ``config``
      - Flows of home 3 are moved to port 0 by a home write that is offered from 4 cycles before to 7 cycles after three flits of the flow on stream 2, one trial for each offset. Streams 0 and 1 offer three flits each to port 3 in the same cycle, and a flit of stream 4 before each trial makes the round robin grant them first, so that each flit of stream 2 waits three cycles at lookup and the next one reads the table in its grant cycle. Across the offsets the number of flits that keep port 3 must grow from none to all three, by at most one from one offset to the next. A lookup that missed a write decided in the cycle of its read would keep the old home at one offset and take the new one at the next.
    * - ``spaced_home_writes``, at the end of ``config``

@@ -19,7 +19,7 @@ BENCH_RUNS := workload latency contention steering narrowing hint corrupt config
 # cases that run at the end of other runs, since sign-off takes twelve runs, and alone by name
 BENCH_PHASES := last_lane_loss phy_reset_credits steering_return pd_release hint_relock grant_cycle_write \
   credit_wait_wake repeated_home_writes staggered_wakes move_read_wake carrier_reset_wait loaded_home_return \
-  home_write_read spaced_home_writes core_reset_ready relock_stale_control
+  home_write_read spaced_home_writes core_reset_ready relock_stale_control phy_reset_drain
 BENCH_BINARY := $(BENCH_DIR)/obj/Vlpm_tb
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS) $(BENCH_PHASES))

@@ -397,6 +397,7 @@ module lpm_tb;
       "spaced_home_writes": run_spaced_home_writes();
       "core_reset_ready": run_core_reset_ready();
       "relock_stale_control": run_relock_stale_control();
+      "phy_reset_drain": run_phy_reset_drain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

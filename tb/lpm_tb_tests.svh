@@ -1347,6 +1347,7 @@ task automatic run_phy_reset();
   power_off(2);
   run_phy_reset_credits();
   run_relock_stale_control();
+  run_phy_reset_drain();
 endtask
 
 // one lane, then four with the hold buffer written and read in every cycle
@@ -3730,4 +3731,194 @@ task automatic run_relock_stale_control();
   if (refusal_probes < $size(STALE_REFUSAL_DELAYS) / 2 || marker_probes < $size(STALE_MARKER_DELAYS) / 2) begin
     fail("link drops: fewer than half the trials dropped the link with the control flit still queued");
   end
+endtask
+
+// a phy reset drops the flits in the transmit FIFO, the one in the transmitter and the words on the
+// lanes, and nothing that waits in the hold buffer or reaches the port later. Port 4 runs at four
+// lanes under full load, and port 3 on lane 0 alone drains a burst from its hold buffer
+localparam int DRAIN_TRIALS = 24;
+localparam int DRAIN_WIDE_PORT = 4;
+localparam int DRAIN_WIDE_FLITS = 120;
+localparam int DRAIN_WIDE_LEAD = 100;
+localparam int DRAIN_NARROW_PORT = 3;
+localparam int DRAIN_NARROW_FLITS = 40;
+
+// one reset while the port sends a burst of one flow. The lost flits must be consecutive: some whose
+// words were on lane_tx at the fall, then the oldest of the rest, of which the FIFO and the
+// transmitter hold at most FIFO_DEPTH + 1. The flit part way out on lane_tx is the one in the
+// transmitter, so only flits that had left whole are set against the lanes
+task automatic drain_trial(int port, int burst, bit after_burst, int lead, realtime offset, realtime hold,
+    logic [3:0] lanes, output int beyond);
+  int logged;
+  int whole;
+  bit partial;
+  int lost;
+  int first_lost;
+  int last_lost;
+  int wire_lost;
+  realtime fall;
+  realtime first_edge;
+  realtime ended [$];
+  flit_t flits [$];
+
+  logged = link_logs[port].sent.size();
+  for (int number = 0; number < burst; number++) begin
+    flits.push_back(push_data(port, port + PORTS * 41));
+  end
+  if (after_burst) begin
+    while (!scoreboard.records.exists(scoreboard.id_in(flits[burst - 1]))) begin
+      cycles(1);
+    end
+  end
+  cycles(lead);
+
+  // the fall, and what lane_tx had carried by then
+  #offset;
+  assert_phy_reset(port);
+  fall = $realtime;
+  scoreboard.mark_tx_may_be_lost(port);
+  @(posedge phy_clk[port]);
+  first_edge = $realtime;
+  #0.1;
+  whole = 0;
+  for (int index = logged; index < link_logs[port].sent.size(); index++) begin
+    if (whole < burst && identity_of(link_logs[port].sent[index].flit) == scoreboard.id_in(flits[whole])) begin
+      ended.push_back(link_logs[port].sent[index].ended);
+      whole++;
+    end
+  end
+  partial = link_logs[port].sent_count != 0;
+  #(hold - ($realtime - fall));
+  release_phy_reset(port);
+
+  wait_usable(port, lanes, 300, "relock after the phy reset");
+  wait_delivered(port, flits[burst - 1], 800, "last flit of the burst");
+  cycles(20);
+
+  // lost flits
+  lost = 0;
+  first_lost = -1;
+  last_lost = -1;
+  wire_lost = 0;
+  foreach (flits[index]) begin
+    if (!delivered(flits[index])) begin
+      if (first_lost < 0) begin
+        first_lost = index;
+      end
+      last_lost = index;
+      lost++;
+      if (index < whole) begin
+        wire_lost++;
+
+        // the PHY holds the words of the last PHY_DELAY_CYCLES edges, and the bound keeps one edge spare
+        if (ended[index] < first_edge - (PHY_DELAY_CYCLES + 0.5) * phy_period_ns[port]) begin
+          fail($sformatf("port %0d: flit %0d of the burst lost, it left lane_tx %0.1f ns before the phy reset", port,
+              index, fall - ended[index]));
+        end
+      end
+    end
+  end
+  beyond = lost - wire_lost;
+  if (lost > 0 && last_lost - first_lost + 1 != lost) begin
+    fail($sformatf("port %0d: the phy reset lost %0d flits of the burst between flits %0d and %0d, which are not consecutive",
+        port, lost, first_lost, last_lost));
+  end
+  if (lost > 0 && first_lost > whole) begin
+    fail($sformatf("port %0d: the phy reset lost flit %0d of the burst and flit %0d, older and not on lane_tx, was sent",
+        port, first_lost, whole));
+  end
+  if (beyond > FIFO_DEPTH + 1) begin
+    fail($sformatf("port %0d: the phy reset lost %0d flits that had not left lane_tx whole, the transmit FIFO and the transmitter hold %0d",
+        port, beyond, FIFO_DEPTH + 1));
+  end
+  note($sformatf("port %0d: phy reset %0.3f ns after an edge for %0.3f ns, %0d flits lost: %0d whole on lane_tx, %0d beyond (%s part way out)",
+      port, offset, hold, lost, wire_lost, beyond, partial ? "one" : "none"));
+endtask
+
+// four lanes, with the transmit FIFO full and the stream offering a flit in every cycle
+task automatic drain_wide(output string counts, output int worst);
+  int beyond;
+  counts = "";
+  worst = 0;
+  for (int trial = 0; trial < DRAIN_TRIALS; trial++) begin
+    drain_trial(DRAIN_WIDE_PORT, DRAIN_WIDE_FLITS, 1'b0, DRAIN_WIDE_LEAD, (20 + trial * 37) / 1000.0,
+        3.0 + (trial * 7 % DRAIN_TRIALS) * 3.0 / DRAIN_TRIALS, 4'hf, beyond);
+    counts = {counts, $sformatf(" %0d", beyond)};
+    worst = (beyond > worst) ? beyond : worst;
+  end
+endtask
+
+// lane 0 alone, the hold buffer draining into the FIFO, and the reset 0 to 5 cycles after the
+// burst's last flit is accepted. Lanes 1 to 3 never lock, because the port restarts at four lanes
+// after each reset and narrowing again would take most of the run
+task automatic drain_narrow(output string counts, output int worst);
+  int beyond;
+  counts = "";
+  worst = 0;
+  phy_reset_idle(DRAIN_NARROW_PORT, 4'he);
+  wait_usable(DRAIN_NARROW_PORT, 4'h1, 300, "lane 0 alone");
+  for (int trial = 0; trial < DRAIN_TRIALS; trial++) begin
+    drain_trial(DRAIN_NARROW_PORT, DRAIN_NARROW_FLITS, 1'b1, trial % 6, (20 + (trial * 7 % DRAIN_TRIALS) * 37) / 1000.0,
+        3.0 + (trial * 11 % DRAIN_TRIALS) * 3.0 / DRAIN_TRIALS, 4'h1, beyond);
+    counts = {counts, $sformatf(" %0d", beyond)};
+    worst = (beyond > worst) ? beyond : worst;
+  end
+endtask
+
+// both ports are then reset with their lanes down, three streams load each, and each must take
+// exactly 512 flits plus five per stream
+task automatic drain_credits();
+  int held [2];
+  realtime loaded_from;
+  fork
+    phy_reset_idle(DRAIN_NARROW_PORT, 4'hf);
+    phy_reset_idle(DRAIN_WIDE_PORT, 4'hf);
+  join
+  cycles(40);
+  loaded_from = $realtime;
+  for (int stream = 0; stream < PORTS; stream++) begin
+    clear_numbers(stream_flows[stream]);
+    for (int index = 0; index < 6; index++) begin
+      push_number(stream_flows[stream], ((stream < 3) ? DRAIN_NARROW_PORT : DRAIN_WIDE_PORT)
+          + PORTS * ((stream % 3) * 6 + index));
+    end
+    stream_rate[stream] = 100;
+  end
+  cycles(700);
+  held = '{0, 0};
+  foreach (scoreboard.records[id]) begin
+    if (scoreboard.records[id].accepted_time > loaded_from && !scoreboard.records[id].arrived) begin
+      held[scoreboard.records[id].stream >= 3]++;
+    end
+  end
+  if (held[0] != HOLD_FLITS + 3 * 5 || held[1] != HOLD_FLITS + 3 * 5) begin
+    fail($sformatf("ports %0d and %0d take %0d and %0d flits with their lanes down after the phy resets, credits and three full queues give %0d",
+        DRAIN_NARROW_PORT, DRAIN_WIDE_PORT, held[0], held[1], HOLD_FLITS + 3 * 5));
+  end
+  quiet_all();
+  lane_stuck[DRAIN_NARROW_PORT] = 4'h0;
+  lane_stuck[DRAIN_WIDE_PORT] = 4'h0;
+  drain(3000);
+  for (int stream = 0; stream < PORTS; stream++) begin
+    clear_numbers(stream_flows[stream]);
+  end
+endtask
+
+task automatic run_phy_reset_drain();
+  string wide_counts;
+  string narrow_counts;
+  int wide_worst;
+  int narrow_worst;
+  quiet_all();
+  link_watch[DRAIN_WIDE_PORT] = 1'b1;
+  link_watch[DRAIN_NARROW_PORT] = 1'b1;
+  fork
+    drain_wide(wide_counts, wide_worst);
+    drain_narrow(narrow_counts, narrow_worst);
+  join
+  note($sformatf("phy resets at four lanes: flits lost beyond lane_tx%s (at most %0d)", wide_counts, wide_worst));
+  note($sformatf("phy resets at one lane: flits lost beyond lane_tx%s (at most %0d)", narrow_counts, narrow_worst));
+  drain_credits();
+  link_watch[DRAIN_WIDE_PORT] = 1'b0;
+  link_watch[DRAIN_NARROW_PORT] = 1'b0;
 endtask

@@ -73,7 +73,7 @@ $(LPM_PORT_RESULTS)/3_3_place_gp.odb: $(LPM_PORT_RESULTS)/3_2_place_iop.odb
 $(LPM_PORT_RESULTS)/3_place.odb: $(LPM_PORT_RESULTS)/3_3_place_gp.odb $(LPM_ROOT)/flow/lpm_port/place_repair.tcl
 	$(LPM_PORT_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(LPM_PORT_RESULTS)/4_cts.odb: $(LPM_PORT_RESULTS)/3_place.odb $(addprefix $(LPM_ROOT)/flow/lpm_port/,cts.mk cts_before.tcl cts_after.tcl shift_mode.tcl) $(LPM_ROOT)/constraints/lpm_port.shift.sdc
+$(LPM_PORT_RESULTS)/4_cts.odb: $(LPM_PORT_RESULTS)/3_place.odb $(addprefix $(LPM_ROOT)/flow/lpm_port/,cts.mk cts_before.tcl cts_after.tcl shift_mode.tcl) $(addprefix $(LPM_ROOT)/constraints/,lpm_port.shift.sdc lpm_port.shift_layout.sdc)
 	$(LPM_PORT_FLOW) do-cts
 
 $(LPM_PORT_RESULTS)/5_1_grt.odb: $(LPM_PORT_RESULTS)/4_cts.odb $(addprefix $(LPM_ROOT)/flow/lpm_port/,route.mk shift_mode.tcl)

@@ -25,18 +25,19 @@ foreach {pattern cells} [list {/lane_(rx_data|rx_valid|relock_done)\[} $::env(TO
   puts "[llength $pins] partition inputs like $pattern, $cells delay cells each"
 }
 
-# in shift every clock comes from scan_clk, and a partition's lane_pd_req output, which leaves a
-# synchronizer with little logic behind it, must then hold past the top's mean core clock arrival,
-# which lies about 220 ps after the partition's PHY clock pin; func, which the flow times, counts
-# these outputs from the PHY clock port instead, so each gets the smallest delay cell here
+# in shift every clock comes from scan_clk, and a partition's lane outputs must then hold past the
+# top's mean core clock arrival, which lies about 220 ps after the partition's PHY clock pin; func,
+# which the flow times, counts these outputs from the PHY clock port instead, so each gets the
+# smallest delay cell here. lane_pd_req leaves a synchronizer with little logic behind it, and the
+# lane data and valid outputs missed by up to 8.2 ps at 254 pins on the partition of run lpm_port_r15
 set request_pins [get_pins -of_objects [get_cells -filter "ref_name == lpm_port" *] -filter "direction == output"]
-set request_pins [lsearch -all -inline -regexp [lmap pin $request_pins {get_full_name $pin}] {/lane_pd_req\[}]
+set request_pins [lsearch -all -inline -regexp [lmap pin $request_pins {get_full_name $pin}] {/lane_(pd_req|tx_data|tx_valid)\[}]
 foreach pin $request_pins {
   for {set cell 0} {$cell < $::env(TOP_REQUEST_HOLD_CELLS)} {incr cell} {
     set_dont_touch [insert_buffer -buffer_cell [lindex $::env(LPM_HOLD_BUFFERS) 0] -net [get_nets -of_objects [get_pins $pin]] -buffer_name request_hold -net_name request_hold]
   }
 }
-puts "[llength $request_pins] partition outputs like /lane_pd_req\[, $::env(TOP_REQUEST_HOLD_CELLS) smallest delay cells each"
+puts "[llength $request_pins] partition lane outputs, $::env(TOP_REQUEST_HOLD_CELLS) smallest delay cells each"
 
 # hold is repaired with the delay cells, which the dont-use list bars from every other repair
 repair_timing_helper -setup

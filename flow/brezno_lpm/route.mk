@@ -43,7 +43,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # misses, since the cells that it puts in after global route break the route's correlation
 export POST_DETAIL_ROUTE_TCL = $(LPM_ROOT)/tools/routed_repair.tcl
 export TOP_ROUTED_HOLD_MARGIN = -0.5
-export TOP_ROUTED_SETUP_MARGIN = 5
+# sign-off read four stream column inputs 9.7 ps below this repair's own aim of 5 ps on the top of
+# run brezno_lpm_r24, so it aims at 15
+export TOP_ROUTED_SETUP_MARGIN = 15
 
 # antennas mended after global and after detailed route
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3

@@ -7,3 +7,21 @@ repair_routed_timing -hold_margin $::env(TOP_ROUTED_HOLD_MARGIN) -setup_margin $
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 report_worst_slack -max
 report_worst_slack -min
+
+# scripted edits of the routed design, pairs of instance and cell from the flow's settings, for the
+# last misses that sign-off reads after the repair; each changed cell is placed and its nets routed
+# again, and the design is extracted anew
+if {[llength $::env(TOP_ROUTED_EDITS)]} {
+  follow_edits
+  foreach {instance cell} $::env(TOP_ROUTED_EDITS) {
+    set kept [[[ord::get_db_block] findInst $instance] isDoNotTouch]
+    unset_dont_touch [get_cells $instance]
+    replace_cell $instance $cell
+    if {$kept} {
+      set_dont_touch [get_cells $instance]
+    }
+  }
+  puts "routed edits: [follow_edits -detailed -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]"
+  report_worst_slack -max
+  report_worst_slack -min
+}

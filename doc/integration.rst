@@ -213,9 +213,9 @@ Open items
    * - item
      - state
    * - the block's whole sign-off
-     - on brezno_lpm_r23 the whole run had passed its slack, ir, lvs, bench and 17 other checks, gate-level simulation among them, when this was written, and its constraint audit, DRC and mutants had not ended; the early run on the routed layout passes sdc, constrained and exceptions, and the levels check passes in a run of its own on the partition's passing whole run on the same GDS (commit ddc08c7). The block is not signed off until a whole run ends SIGNOFF PASS
-   * - core clock insertion
-     - 665.9 ps on average at the block's registers against a goal of 400 ps, with a skew of 34.2 ps within its 45.5 ps (run brezno_lpm_r23, on sign-off's extraction); the tree is balanced to the partitions' own 302 ps
+     - the layouts are now lpm_port_r15 and brezno_lpm_r24, and the views above are still those of lpm_port_r14 and brezno_lpm_r23, since ``make handoff`` was not run again. The partition's whole run on r15 is in its run record. On brezno_lpm_r24 sign-off's slack check passes (setup +0.8 ps, hold +0.2 ps) with 17 other checks in a run of their own, and no whole run of the block has ended on r23 or r24. The block is not signed off until a whole run ends SIGNOFF PASS
+   * - core clock insertion and skew
+     - 671.1 ps on average at the block's registers against a goal of 400 ps, and a skew of 58.9 ps against 45.5 ps (run brezno_lpm_r24, on sign-off's extraction); the tree is balanced to the partitions' own registers, about 300 ps behind their clock pin
    * - SRAM layout and slow and fast views
      - not in the kit; see "SRAM views"
    * - mirrored placement

@@ -287,6 +287,8 @@ Sign-off's mutant check of the top passes both bars with the phases of R26 to R2
 
 Sign-off's mutant check of ``lpm_port`` passes with the revised bench: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep from its request alone, which differs only in the few cycles in which its request is high and it is still locked; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
 
+On lpm_port_r15, with the transmit FIFO's write side reset with the merge stage and the phase ``phy_reset_drain``, the partition's whole sign-off run draws anew and catches 27 of 30 and 18 of 20 in control. Its survivors are the stuck path-empty term of the merge stage, lane 2 counted asleep from its request alone and a synchronizer stage that is never reset, as before, the lane receiver's gathering compare, and, new, the link reset held high in the reset of the power controller's ``release_delay``. That mutant lets the port state leave reset without its two-cycle delay after a link reset, and no run looks at the port state in those cycles. It needs a better test, which was not written.
+
 Reset logic
 -----------
 
@@ -329,6 +331,8 @@ Not checked
 -----------
 
 * When a peer's reset drops the link, the words of the flit under way and of one more flit that starts at the next edge are not checked against the lanes' state, and an answer cut off by the drop is not matched against the peer's request, which the reset has cleared. ``relock_stale_control`` counts data flits that were on the lanes at the drop as lost, within a bound of the flits the lanes can hold, and cannot see which control flits were still queued, only which had not started on the lanes.
+* At four lanes ``phy_reset_drain`` cannot tell the transmit FIFO's write side reset two edges before the merge stage from the design of this commit, since either loses at most nine flits there. The fault shows only at one lane, and only through the flit part way out on ``lane_tx``, in 7 of 24 resets (commit 66bedb1). Lanes 1 to 3 of that case never lock, where *Interface*'s case has them asleep, because narrowing again after each reset would cost about 300 cycles a trial.
+* The transmit FIFO's write side takes a phy reset two or three ``core_clk`` edges after its read side, which resets at the next ``phy_clk`` edge. The write side sees the read pointer return to its reset value through its own two-flop synchronizer, so in zero-delay simulation that value never arrives before the merge stage's synchronized reset. On silicon the order also needs the reset's path through ``phy_clk``'s synchronizer and the read pointer to be no faster than its path to the merge stage's synchronizer, which no timing check bounds. Were it faster by a register's metastable window, the write side could count a read pointer that went backwards for one cycle, releasing entries that were never sent or taking one flit too many. No run or check covers this.
 * A reset of the peer alone restarts the peer's sequence numbers at 0 while the port keeps its memory of the last acknowledged request, so a fresh request that matches that memory would be refused as a late repeat, at the cost of one time-out. No run makes that case.
 * The threshold of 2\ :sup:`20` - 2 in use is never reached, because a run would need a million cycles. Only the absence of a request is checked.
 * ``scan_mode`` and ``scan_en`` are held low. The scan chains are checked by their own simulation.

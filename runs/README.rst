@@ -141,6 +141,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - not recorded
      - 0 (sign-off)
      - 4,785
+   * - lpm_port_r15_fifo_write_reset
+     - partition
+     - transmit FIFO's write side reset with the merge stage, lane outputs held 20 ps longer in the layout's shift constraints; whole sign-off, SIGNOFF PASS with 28 checks (commit 7824945); the first build, without the lane output change, failed slack on shift-mode hold (-4.0 ps)
+     - +17
+     - 0
+     - +4.4
+     - not recorded
+     - 0 (sign-off)
+     - 4,867
    * - brezno_lpm_r01_guides
      - top
      - detailed placement
@@ -357,3 +366,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 284
      - 0 (router); sign-off drc not ended
      - not recorded
+   * - brezno_lpm_r24_lane_output_hold
+     - top
+     - GDS on partition r15 with a delay cell on every partition lane output, the routed repair aimed at 15 ps and two routed edits; slack and 17 other checks pass in a run of their own, no whole sign-off run; two earlier builds failed slack (setup -4.7 ps and shift hold -8.2 ps, then setup -2.9 ps and hold -0.3 ps)
+     - +0.8
+     - 0
+     - +0.2
+     - 383
+     - 0 (router); sign-off drc not run
+     - 12,942

@@ -11,19 +11,19 @@ brezno_lpm,power_mw,70.6437
 brezno_lpm,setup_slack_ns,0.012658
 brezno_lpm,synth_cells,40913
 brezno_lpm,wire_length_um,1.62677e+06
-lpm_port,bench_home_return_cycles,383
+lpm_port,bench_home_return_cycles,382
 lpm_port,bench_lane_flits_per_cycle,0.9998
 lpm_port,bench_tx_latency_cycles,8
-lpm_port,cell_area_um2,4785.11
+lpm_port,cell_area_um2,4866.66
 lpm_port,core_area_um2,18698.8
 lpm_port,die_area_um2,19340.4
-lpm_port,excepted_endpoints,2306
+lpm_port,excepted_endpoints,2308
 lpm_port,exceptions,11
-lpm_port,hold_slack_ns,0.007778
+lpm_port,hold_slack_ns,0.004415
 lpm_port,max_delays_ns,0.909
 lpm_port,period_ns,0.909
-lpm_port,power_mw,43.8084
-lpm_port,setup_slack_ns,0.020983
-lpm_port,synth_cells,19076
-lpm_port,timed_endpoints,29898
-lpm_port,wire_length_um,261939
+lpm_port,power_mw,44.1678
+lpm_port,setup_slack_ns,0.017354
+lpm_port,synth_cells,19038
+lpm_port,timed_endpoints,29902
+lpm_port,wire_length_um,264148

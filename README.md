@@ -63,7 +63,7 @@ Open, each with its figure in [signoff/pending](signoff/pending) or the design r
 
 ## Building and testing
 
-The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, the reset logic check, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit 3ffbb26 it took 5,407 s (11 passed, 0 failed) beside two sign-off runs, and 2,985 s at commit 00ef97c alone on the machine. The coverage lane on two threads sets the time, most of it the compiler on the coverage build's largest file; alone on four threads coverage took 716 s at commit 30e2a91.
+The test command is `.ci/run`, which runs `make ci`: the sign-off command's lock, design, bench and mutant checks on both levels, the four-state reset run, the reset logic check, line and branch coverage, the partition's synthesis, floorplan, scan and placement with its constraint, floorplan and scan checks and the equivalence proofs, scan shift through the placed partition's chains, early sign-off of both levels, and the check that no kit file is committed. It prints a line `N passed, N failed`. Its steps run in five lanes side by side within 14 threads (ci.mk). From a fresh clone with an empty HOME at commit e8f8cf9 it took 4,720 s (11 passed, 0 failed) alone on the machine, the partition's function lane (bench and mutants) setting the time at 4,669 s; at commit 3ffbb26 it took 5,407 s beside two sign-off runs. The coverage lane on two threads sets the time, most of it the compiler on the coverage build's largest file; alone on four threads coverage took 716 s at commit 30e2a91.
 
 | command | result |
 |---|---|

@@ -57,7 +57,7 @@ Checks
    * - ``sw_rx_valid``, ``sw_rx_data``, ``sw_rx_crc_err``
      - Every flit that the peer sent arrives once, in order and within 120 ns, with ``sw_rx_crc_err`` matching its CRC. Link control flits with a good CRC never arrive.
    * - ``sw_port_state``
-     - Reset while either reset of the port is low, otherwise the state given by the lane signals at the port's pins one to six cycles earlier. Reset is also accepted for 24 cycles after a release.
+     - Reset while either reset of the port is low, and at the first four ``core_clk`` edges after a ``core_rst_n`` release and the first six after a ``phy_rst_n`` release (two edges in the reset synchronizer, two more in the further synchronizer of a phy reset, and the two cycles of *Interface*, "Resets"). Otherwise the state given by the lane signals at the port's pins one to six cycles earlier. Reset is also accepted for 24 cycles after a release.
    * - every output above
      - Never unknown once the first reset has acted.
 
@@ -287,7 +287,7 @@ Sign-off's mutant check of the top passes both bars with the phases of R26 to R2
 
 Sign-off's mutant check of ``lpm_port`` passes with the revised bench: 27 of 30 drawn over all modules and 19 of 20 in control logic are caught (two more were proved equivalent and one set aside). Its survivors are a stuck path-empty term of the merge stage, which shows only in the cycle in which a flit reaches an idle port at its lane 0 threshold; lane 2 counted asleep from its request alone, which differs only in the few cycles in which its request is high and it is still locked; a synchronizer stage that is never reset; and one compare in the lane receiver's gathering.
 
-On lpm_port_r15, with the transmit FIFO's write side reset with the merge stage and the phase ``phy_reset_drain``, the partition's whole sign-off run draws anew and catches 27 of 30 and 18 of 20 in control. Its survivors are the stuck path-empty term of the merge stage, lane 2 counted asleep from its request alone and a synchronizer stage that is never reset, as before, the lane receiver's gathering compare, and, new, the link reset held high in the reset of the power controller's ``release_delay``. That mutant lets the port state leave reset without its two-cycle delay after a link reset, and no run looks at the port state in those cycles. It needs a better test, which was not written.
+On lpm_port_r15, with the transmit FIFO's write side reset with the merge stage and the phase ``phy_reset_drain``, the partition's whole sign-off run draws anew and catches 27 of 30 and 18 of 20 in control. Its survivors are the stuck path-empty term of the merge stage, lane 2 counted asleep from its request alone and a synchronizer stage that is never reset, as before, the lane receiver's gathering compare, and, new, the link reset held high in the reset of the power controller's ``release_delay``. That mutant lets the port state leave reset without its two-cycle delay after a link reset. The port monitor now requires the state to read reset at the first six ``core_clk`` edges after a ``phy_rst_n`` release and the first four after a ``core_rst_n`` release (see Checks). With the mutant written into a copy of the RTL, ``phy_reset``, ``contention``, ``phy_reset_credits`` and ``phy_reset_drain`` fail at the sixth edge after a phy reset's release and ``core_reset`` passes; all twelve runs and seventeen phases pass on the RTL. Sign-off's mutant check was not run again with this bench on lpm_port_r15.
 
 Reset logic
 -----------

@@ -45,6 +45,9 @@ module lpm_tb_port_monitor
   int computed [8];
   bit state_ok;
   realtime reset_age;
+  realtime release_seen;
+  int release_edges;
+  string released;
 
   initial begin
     words = 0;
@@ -360,6 +363,22 @@ module lpm_tb_port_monitor
     end
     computed[0] = port_state_of(lane_relock_done, lane_pd_req);
     reset_age = $realtime - reset_assert_time[port];
+
+    // the port reports reset until two cycles after both resets have been released in its core
+    // domain: a core_rst_n release reaches it after two core_clk edges, a phy_rst_n release after two
+    // more in the further synchronizer, so the state reads reset at the first four or six edges
+    if (reset_release_time[port] != release_seen) begin
+      release_seen = reset_release_time[port];
+      release_edges = 0;
+    end
+    if (!core_in_reset && !phy_in_reset[port] && $realtime > release_seen) begin
+      release_edges++;
+      released = release_seen == core_release_time ? "core" : "phy";
+      if (release_edges <= (released == "core" ? 4 : 6) && sw_port_state !== STATE_RESET) begin
+        fail($sformatf("port %0d: sw_port_state %0d at core_clk edge %0d after the release of its %s reset", port,
+            sw_port_state, release_edges, released));
+      end
+    end
 
     if (core_in_reset && $realtime > judge_from) begin
       if (reset_age > 4 * core_period_ns && sw_port_state !== STATE_RESET) begin

@@ -141,8 +141,15 @@ module lpm_async_fifo
   assign released = seen_gray != read_gray_synced;
   assign released_data = select(seen_entry, storage);
 
+  // the write side's reset can be a register of the write domain, which holds its start value until
+  // the first edges, so the check starts once that reset has been seen low
+  bit write_reset_seen = 1'b0;
+
   always @(posedge write_clk) begin
-    if (write_rst_n && write_accepted) begin
+    if (!write_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end
+    if (write_reset_seen && write_rst_n && write_accepted) begin
       assert (write_count != BITS'(DEPTH));
     end
   end

@@ -158,7 +158,7 @@ The partition carries the same signals for one port, with these differences.
      - 1, 1, ``PORT_SCAN_CHAINS``, ``PORT_SCAN_CHAINS``
      - test; the partition has no ``scan_clk`` port, since the top's clock muxes feed it
 
-The top grants a port a flit only when it holds a credit for the port and the port's state is not reset. The grant is decided a few cycles before ``host_tx_valid``, so a flit can still arrive in the first cycles of a ``phy_clk`` reset, and the partition then holds it in the hold buffer. The partition holds at most 512 flits, which the credit count guarantees.
+The top grants a port a flit only when it holds a credit for the port and the port's state is not reset. The grant is decided a few cycles before ``host_tx_valid``, so a flit can still arrive in the first cycles of a ``phy_clk`` reset, and the partition then holds it in the hold buffer, unless it arrives before the core domain takes the reset (see `Resets`_). The partition holds at most 512 flits, which the credit count guarantees.
 
 Flits
 -----
@@ -449,7 +449,7 @@ Resets
    * - ``phy_rst_n_N``
      - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The core domain takes the reset two or three ``core_clk`` edges after ``phy_rst_n_N`` falls, and a flit that reaches the port before then is treated as one that arrived before the reset: it waits in the hold buffer, or it is in the transmit FIFO when the FIFO is flushed. The port drops the flits in the transmit FIFO, at most ``FIFO_DEPTH``, and the one in the transmitter, and no other (words already on the lanes go down with them), and the dropped flits' credits are returned: the core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the FIFO's read pointer until both sides have left reset, so a flush neither loses nor adds a credit. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. Flows of other home ports that wait at lookup to return from port N hold their streams until port N has sent the flits granted to it up to their pairs' marks. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
 
-A port reports reset from the cycle in which either of its resets reaches its core domain until two cycles after both have been released there. The top grants a port nothing while it reports reset, so a flit or credit can never be lost to the release of the two levels' synchronizers one cycle apart. The first flit offered on ``sw_tx`` in the first cycle in which ``sw_tx_ready`` is high is taken.
+A port reports reset from the edge after its core domain takes either reset until four cycles after both have been released there. The top grants a port nothing while it reports reset, so a flit or credit can never be lost to the release of the two levels' synchronizers one cycle apart. The first flit offered on ``sw_tx`` in the first cycle in which ``sw_tx_ready`` is high is taken.
 
 Where requests meet
 -------------------

@@ -8,7 +8,7 @@ CI_LANES := function_top function_port layout top coverage
 CI_LANE_function_top := function-brezno_lpm
 CI_LANE_function_port := function-lpm_port reset-x reset-logic kit-copies
 CI_LANE_layout := lpm_port-ci early-lpm_port scan-shift-lpm_port
-CI_LANE_top := brezno_lpm-synth early-brezno_lpm
+CI_LANE_top := brezno_lpm-synth early-brezno_lpm bench-order
 CI_LANE_coverage := coverage
 CI_THREADS_function_top := 5
 CI_THREADS_function_port := 3
@@ -68,6 +68,9 @@ ci-brezno_lpm-synth:
 
 ci-early-brezno_lpm:
 	signoff run signoff/brezno_lpm.toml --early build/brezno_lpm/synth/brezno_lpm.v -j $(CI_STEP_JOBS) --out $(CI_OUT)/early_brezno_lpm
+
+ci-bench-order:
+	$(MAKE) --no-print-directory -f tb/bench.mk bench-order BENCH_JOBS=$(CI_STEP_JOBS)
 
 ci-kit-copies:
 	$(MAKE) --no-print-directory kit-copies kit-copies-cases

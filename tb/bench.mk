@@ -45,3 +45,27 @@ $(addprefix bench-,$(BENCH_RUNS) $(BENCH_PHASES)): bench-%: $(BENCH_BINARY)
 
 bench: $(BENCH_BINARY)
 	@status=0; for run in $(BENCH_RUNS); do $(MAKE) -s -f tb/bench.mk bench-$$run || status=1; done; exit $$status
+
+# the bench with the merge stage's link reset forced one core_clk edge late at every port, and a check
+# of each port's credits (tb/lpm_tb_link_order.sv); RTL only, since it reads names inside the block
+ORDER_DIR ?= build/tb_order
+ORDER_RUNS := phy_reset core_reset phy_reset_credits phy_reset_drain
+ORDER_BINARY := $(ORDER_DIR)/obj/Vlpm_tb_link_order
+
+.PHONY: bench-order $(addprefix order-,$(ORDER_RUNS))
+
+$(ORDER_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES) tb/lpm_tb_link_order.sv
+	@mkdir -p $(ORDER_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS) \
+	  --top lpm_tb_link_order -Itb -Itb/ref $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) tb/lpm_tb_link_order.sv \
+	  -Mdir $(ORDER_DIR)/obj > $(ORDER_DIR)/build.log 2>&1 || (tail -40 $(ORDER_DIR)/build.log; exit 1)
+
+$(addprefix order-,$(ORDER_RUNS)): order-%: $(ORDER_BINARY)
+	@$(ORDER_BINARY) +test=$* $(if $(BENCH_SEED),+seed=$(BENCH_SEED)) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ORDER_DIR)/$*.log 2>&1; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(ORDER_DIR)/$*.log | tail -1); \
+	printf 'order %-18s %s\n' $* "$${last:-BENCH CRASH}"; \
+	test "$$(grep -v '^- ' $(ORDER_DIR)/$*.log | grep -v '^$$' | tail -1)" = "BENCH PASS"
+
+bench-order: $(ORDER_BINARY)
+	@status=0; for run in $(ORDER_RUNS); do $(MAKE) -s -f tb/bench.mk order-$$run || status=1; done; exit $$status

@@ -37,6 +37,9 @@ package lpm_tb_pkg;
 
   // outputs are judged only once the first reset has had a few edges to act
   realtime judge_from = 12.0;
+  // core_clk edges that a port's merge stage takes a phy reset late by, beyond the two of its
+  // synchronizer; set only by a top that forces the late resolution
+  int link_sync_late_edges = 0;
   realtime reset_assert_time [PORTS] = '{default: 0};
   realtime reset_release_time [PORTS] = '{default: 0};
   logic [1:0] state_history [PORTS][HISTORY_CYCLES];

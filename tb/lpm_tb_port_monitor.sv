@@ -374,7 +374,8 @@ module lpm_tb_port_monitor
     if (!core_in_reset && !phy_in_reset[port] && $realtime > release_seen) begin
       release_edges++;
       released = release_seen == core_release_time ? "core" : "phy";
-      if (release_edges <= (released == "core" ? 4 : 6) && sw_port_state !== STATE_RESET) begin
+      if (release_edges <= (released == "core" ? 4 : 6) && sw_port_state !== STATE_RESET
+          && (link_sync_late_edges == 0 || reset_age > (4 + link_sync_late_edges) * core_period_ns)) begin
         fail($sformatf("port %0d: sw_port_state %0d at core_clk edge %0d after the release of its %s reset", port,
             sw_port_state, release_edges, released));
       end
@@ -405,7 +406,7 @@ module lpm_tb_port_monitor
 
       // the reported state follows the lane signals by two or three cycles
       if (phy_in_reset[port]) begin
-        if (reset_age > 4 * core_period_ns && sw_port_state !== STATE_RESET) begin
+        if (reset_age > (4 + link_sync_late_edges) * core_period_ns && sw_port_state !== STATE_RESET) begin
           fail($sformatf("port %0d: sw_port_state %0d during the port's phy reset", port, sw_port_state));
         end
       end else begin

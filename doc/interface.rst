@@ -449,7 +449,7 @@ Resets
    * - ``phy_rst_n_N``
      - Resets port N's ``phy_clk`` domain and flushes both sides of its two asynchronous FIFOs. The core domain takes the reset two or three ``core_clk`` edges after ``phy_rst_n_N`` falls, and a flit that reaches the port before then is treated as one that arrived before the reset: it waits in the hold buffer, or it is in the transmit FIFO when the FIFO is flushed. The port drops the flits in the transmit FIFO, at most ``FIFO_DEPTH``, and the one in the transmitter, and no other (words already on the lanes go down with them), and the dropped flits' credits are returned: the core domain counts the data flits in the transmit FIFO whose credits are outstanding, returns that many on the flush, and ignores the FIFO's read pointer until both sides have left reset, so a flush neither loses nor adds a credit. The hold buffer, the registers and the top are not reset. The port reports the reset state, the top grants it nothing, and flits that arrive from the crossbar are held in the hold buffer. Flows of other home ports that wait at lookup to return from port N hold their streams until port N has sent the flits granted to it up to their pairs' marks. The lanes go down with the PHY and relock when the reset ends, and the port restarts at four lanes with no handshake open.
 
-A port reports reset from the edge after its core domain takes either reset until four cycles after both have been released there. The top grants a port nothing while it reports reset, so a flit or credit can never be lost to the release of the two levels' synchronizers one cycle apart. The first flit offered on ``sw_tx`` in the first cycle in which ``sw_tx_ready`` is high is taken.
+A port reports reset from the edge after its core domain takes either reset until four cycles after both have been released there, and up to three cycles longer after a reset shorter than 6 ns whose synchronizers resolve late. The top grants a port nothing while it reports reset, so a flit or credit can never be lost to the release of the two levels' synchronizers one cycle apart. The first flit offered on ``sw_tx`` in the first cycle in which ``sw_tx_ready`` is high is taken.
 
 Where requests meet
 -------------------

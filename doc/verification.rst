@@ -158,6 +158,10 @@ Running
 
 ``make -f tb/bench.mk bench`` builds the bench with Verilator under ``build/tb`` and runs all twelve runs with ``+period_ns=0.909``, printing each run's result, time and figures. ``make -f tb/bench.mk bench-NAME`` runs one, or one of the phases alone. Four-state runs in the simulator are in tools/.
 
+``make -f tb/bench.mk bench-order`` builds a second top, ``lpm_tb_link_order``, under ``build/tb_order``. It holds ``lpm_tb`` unchanged and forces each port's merge stage to take the core-side link reset one ``core_clk`` edge later than in a zero-delay run, as a late resolution of its synchronizer would, while the transmit FIFO's read side still takes the reset at its own edges. It adds one check at every port: no credit comes back on ``host_tx_credit`` for a flit that the top did not give on ``host_tx_valid``, and no more than 512 flits are outstanding. It runs ``phy_reset``, ``core_reset``, ``phy_reset_credits`` and ``phy_reset_drain``. Because it reads names inside ``dut``, it runs on the RTL only and is not part of sign-off's bench.
+
+All four runs of ``bench-order`` pass on the RTL of this commit. On the RTL before the transmit FIFO's read side held its pointer for the write side (commit c6f1d16), ``phy_reset`` and ``phy_reset_credits`` fail when port 2 returns a credit for a flit that was never given and the arbiter's credit assertion stops the run, and ``phy_reset_drain`` stops at the transmit FIFO's assertion of a write into a full FIFO at port 3.
+
 Verilator 5.046 mishandles push, pop and delete on a queue picked from an array of queues by a variable index, so every per-port queue in the bench is an object reached through a handle.
 
 Results
@@ -332,7 +336,6 @@ Not checked
 
 * When a peer's reset drops the link, the words of the flit under way and of one more flit that starts at the next edge are not checked against the lanes' state, and an answer cut off by the drop is not matched against the peer's request, which the reset has cleared. ``relock_stale_control`` counts data flits that were on the lanes at the drop as lost, within a bound of the flits the lanes can hold, and cannot see which control flits were still queued, only which had not started on the lanes.
 * At four lanes ``phy_reset_drain`` cannot tell the transmit FIFO's write side reset two edges before the merge stage from the design of this commit, since either loses at most nine flits there. The fault shows only at one lane, and only through the flit part way out on ``lane_tx``, in 7 of 24 resets (commit 66bedb1). Lanes 1 to 3 of that case never lock, where *Interface*'s case has them asleep, because narrowing again after each reset would cost about 300 cycles a trial.
-* The transmit FIFO's write side takes a phy reset two or three ``core_clk`` edges after its read side, which resets at the next ``phy_clk`` edge. The write side sees the read pointer return to its reset value through its own two-flop synchronizer, so in zero-delay simulation that value never arrives before the merge stage's synchronized reset. On silicon the order also needs the reset's path through ``phy_clk``'s synchronizer and the read pointer to be no faster than its path to the merge stage's synchronizer, which no timing check bounds. Were it faster by a register's metastable window, the write side could count a read pointer that went backwards for one cycle, releasing entries that were never sent or taking one flit too many. No run or check covers this.
 * A reset of the peer alone restarts the peer's sequence numbers at 0 while the port keeps its memory of the last acknowledged request, so a fresh request that matches that memory would be refused as a late repeat, at the cost of one time-out. No run makes that case.
 * The threshold of 2\ :sup:`20` - 2 in use is never reached, because a run would need a million cycles. Only the absence of a request is checked.
 * ``scan_mode`` and ``scan_en`` are held low. The scan chains are checked by their own simulation.

@@ -18,6 +18,7 @@ module lpm_async_fifo
   // read side
   input  logic                         read_clk,
   input  logic                         read_rst_n,
+  input  logic                         read_pointer_rst_n,
   output logic                         read_valid,
   output logic [WIDTH-1:0]             read_data,
   input  logic                         read_enable
@@ -76,6 +77,7 @@ module lpm_async_fifo
   logic [BITS-1:0]              pointer_difference;
   logic                         write_accepted;
   logic                         read_accepted;
+  logic                         read_enabled;
   logic [DEPTH-1:0][WIDTH-1:0]  storage;
 
   // storage, one gated clock an entry
@@ -155,10 +157,17 @@ module lpm_async_fifo
   end
 
   // read side
+  // reads stop at the edge after read_rst_n falls; the read pointer and the write pointer's
+  // synchronizer return to their start only while read_pointer_rst_n is low, which the write side
+  // asserts once it is in reset itself, so the write side never sees its read pointer move but by reads
+  always_ff @(posedge read_clk) begin
+    read_enabled <= read_rst_n && read_pointer_rst_n;
+  end
+
   assign read_accepted = read_valid && read_enable;
 
   always_ff @(posedge read_clk) begin
-    if (!read_rst_n) begin
+    if (!read_pointer_rst_n) begin
       read_gray <= FIRST_GRAY;
       read_entry <= FIRST_ENTRY;
     end else if (read_accepted) begin
@@ -172,12 +181,12 @@ module lpm_async_fifo
     .RESET_VALUE(FIRST_GRAY)
   ) u_write_sync (
     .clk(read_clk),
-    .rst_n(read_rst_n),
+    .rst_n(read_pointer_rst_n),
     .async_in(write_gray),
     .sync_out(write_gray_synced)
   );
 
-  assign read_valid = write_gray_synced != read_gray;
+  assign read_valid = read_enabled && write_gray_synced != read_gray;
   assign read_data = select(read_entry, storage);
 
 endmodule

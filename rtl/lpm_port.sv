@@ -37,6 +37,8 @@ module lpm_port
   logic                             core_reset_n;
   logic                             core_link_reset_n;
   logic                             core_link_up;
+  logic                             core_link_released;
+  logic                             tx_read_held_n;
   logic                             phy_reset_n;
   logic                             phy_link_reset_n;
   logic                             core_phy_reset_n;
@@ -97,9 +99,10 @@ module lpm_port
   logic [SEQ_BITS-1:0]              control_rx_sequence;
 
   // resets; the link reset flushes the FIFOs on either input. In the core domain the merge stage takes
-  // it through a two-flop synchronizer (core_link_up), which also resets the transmit FIFO's write
-  // side and the power controller's link state, so that all of them change at one edge; the receive
-  // FIFO's read side, which works only with its write side, takes it at once like that side
+  // it through a two-flop synchronizer, and its link comes up (core_link_up) only once the transmit
+  // FIFO's read side has held its pointer at the start; core_link_up also resets the FIFO's write side
+  // and the power controller's link state, so that all of them change at one edge. The receive FIFO's
+  // read side, which works only with its write side, takes the link reset at once like that side
   assign link_rst_n = core_rst_n && phy_rst_n;
 
   lpm_reset_sync u_core_reset_sync (
@@ -204,7 +207,18 @@ module lpm_port
     .host_tx_credit(host_tx_credit),
     .data_written(data_written),
     .path_empty(path_empty),
-    .link_up(core_link_up)
+    .link_up(core_link_up),
+    .link_released(core_link_released),
+    .read_held_n(tx_read_held_n)
+  );
+
+  // the transmit FIFO's read pointer is held at its start while the merge stage's link reset, carried
+  // into the phy_clk domain, is low, so it moves only once the write side is in reset
+  lpm_sync u_tx_read_hold_sync (
+    .clk(phy_clk),
+    .rst_n(1'b1),
+    .async_in(core_link_released),
+    .sync_out(tx_read_held_n)
   );
 
   lpm_async_fifo #(
@@ -220,6 +234,7 @@ module lpm_port
     .released_data({tx_fifo_released_epoch, tx_fifo_released_data}),
     .read_clk(phy_clk),
     .read_rst_n(phy_link_reset_n),
+    .read_pointer_rst_n(tx_read_held_n),
     .read_valid(tx_fifo_valid),
     .read_data({tx_fifo_epoch, tx_fifo_data}),
     .read_enable(tx_fifo_read)
@@ -265,6 +280,7 @@ module lpm_port
     .released_data(),
     .read_clk(core_clk),
     .read_rst_n(core_link_reset_n),
+    .read_pointer_rst_n(core_link_reset_n),
     .read_valid(rx_fifo_valid),
     .read_data(rx_fifo_data),
     .read_enable(1'b1)

@@ -40,7 +40,11 @@ module lpm_tx_merge
   output logic                         path_empty,
 
   // the link reset as the takes see it, for the core-side registers that work with this stage
-  output logic                         link_up
+  output logic                         link_up,
+  // the link reset taken here, for the transmit FIFO's read side, and that side's answer: low while
+  // its read pointer is held at its start
+  output logic                         link_released,
+  input  logic                         read_held_n
 );
 
   logic [FLIT_BITS-1:0]         control_flit;
@@ -58,17 +62,42 @@ module lpm_tx_merge
   logic [FIFO_POINTER_BITS-1:0] data_queued;
   logic [FIFO_POINTER_BITS-1:0] returns_pending;
   logic [FIFO_POINTER_BITS-1:0] returns_due;
+  logic                         read_held_n_synced;
+  logic                         read_hold_seen;
 
   // link reset, taken at one edge
   // the link reset asserts asynchronously, so it is synchronized before any decision here uses it,
   // and every take, the credit sums and the idle-timer restarts change at the same edge; the
-  // transmit FIFO's write side and the power controller's link state are reset by the same register
+  // transmit FIFO's write side and the power controller's link state are reset by the same signal
   lpm_sync u_link_sync (
     .clk(clk),
     .rst_n(rst_n),
     .async_in(link_rst_n),
-    .sync_out(link_up)
+    .sync_out(link_released)
   );
+
+  // the FIFO's read side holds its pointer at its start from the time it sees link_released low until
+  // it sees it high; the link comes up only once that hold has been seen here, so the write side
+  // leaves reset with the read pointer at its start, whatever the order in which the two domains
+  // take the reset
+  lpm_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_hold_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .async_in(read_held_n),
+    .sync_out(read_held_n_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!read_held_n_synced) begin
+      read_hold_seen <= 1'b1;
+    end else if (!link_released) begin
+      read_hold_seen <= 1'b0;
+    end
+  end
+
+  assign link_up = link_released && read_hold_seen;
 
   // link control flit with its CRC
   always_comb begin

@@ -102,8 +102,9 @@ reason = "the core-side link reset, which phy_rst_n asserts asynchronously, ente
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_power_ctrl.pd_request", "u_power_ctrl.u_pd_sync.stage2", "u_power_ctrl.closing", "u_lane_tx.marker_sent", "u_lane_tx.link_epoch", "u_lane_rx.lanes_up"]
-reason = "Gray-coded FIFO pointers, the Gray-coded count of link drops and single-bit flags, each through a two-flop synchronizer"
+from = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_power_ctrl.pd_request", "u_power_ctrl.u_pd_sync.stage2", "u_power_ctrl.closing", "u_lane_tx.marker_sent", "u_lane_tx.link_epoch", "u_lane_rx.lanes_up", "u_tx_merge.u_link_sync.stage2", "u_tx_read_hold_sync.stage2"]
+gated_by = ["u_tx_merge.read_hold_seen"]
+reason = "Gray-coded FIFO pointers, the Gray-coded count of link drops and single-bit flags, each through a two-flop synchronizer; the merge stage's link reset and the transmit FIFO's read-pointer hold are a request and its answer, so the write side leaves reset only once its read pointer has been held at the start, and that pointer moves only once the write side is in reset, whatever the order in which the two domains see one reset; the core-side synchronizers are cleared with that link reset, which the merge stage's register of the answer completes"
 
 [[crossing]]
 scheme = "qualified"

@@ -46,11 +46,9 @@ export TOP_ROUTED_HOLD_MARGIN = -0.5
 # sign-off read four stream column inputs 9.7 ps below this repair's own aim of 5 ps on the top of
 # run brezno_lpm_r24, so it aims at 15
 export TOP_ROUTED_SETUP_MARGIN = 15
-# edits after the repair, on run brezno_lpm_r24: the input buffer of sw_wake_hint[0], a delay cell
-# that left its path into u_port0 at -2.9 ps of setup, becomes a plain buffer, with hold at +14.1 ps
-# in the router's reading; the delay cell before lane_tx_data[1011], short by 0.3 ps of shift-mode
-# hold, becomes the next larger one
-export TOP_ROUTED_EDITS = input3044 BUFx2_ASAP7_75t_R request_hold57588 HB2xp67_ASAP7_75t_R
+# edits after the repair, pairs of instance and cell; the names are those of one build, so a new
+# layout starts with none (run brezno_lpm_r24's two edits are in this file at commit 59b737a)
+export TOP_ROUTED_EDITS =
 
 # antennas mended after global and after detailed route
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3

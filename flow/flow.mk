@@ -76,7 +76,7 @@ $(LPM_PORT_RESULTS)/3_place.odb: $(LPM_PORT_RESULTS)/3_3_place_gp.odb $(LPM_ROOT
 $(LPM_PORT_RESULTS)/4_cts.odb: $(LPM_PORT_RESULTS)/3_place.odb $(addprefix $(LPM_ROOT)/flow/lpm_port/,cts.mk cts_before.tcl cts_after.tcl shift_mode.tcl) $(addprefix $(LPM_ROOT)/constraints/,lpm_port.shift.sdc lpm_port.shift_layout.sdc)
 	$(LPM_PORT_FLOW) do-cts
 
-$(LPM_PORT_RESULTS)/5_1_grt.odb: $(LPM_PORT_RESULTS)/4_cts.odb $(addprefix $(LPM_ROOT)/flow/lpm_port/,route.mk shift_mode.tcl)
+$(LPM_PORT_RESULTS)/5_1_grt.odb: $(LPM_PORT_RESULTS)/4_cts.odb $(addprefix $(LPM_ROOT)/flow/lpm_port/,route.mk shift_mode.tcl global_route_before.tcl)
 	$(LPM_PORT_FLOW) do-5_1_grt
 
 $(LPM_PORT_RESULTS)/5_2_route.odb: $(LPM_PORT_RESULTS)/5_1_grt.odb

@@ -10,3 +10,4 @@ export POST_CTS_TCL = $(LPM_ROOT)/flow/lpm_port/cts_after.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+export LPM_HOLD_BUFFER_PERCENT = 40

@@ -71,6 +71,13 @@ foreach entry $::sram_clock_pins {
   puts [format "%s/clk on leaf %s of %s, %.1f um from its driver" $name [$best getName] $root [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# phy_clk's tree one buffer longer
+# in shift one clock drives both trees, and the lane outputs leave phy_clk's tree about 100 ps before
+# the early gated registers of core_clk's tree that the shift budgets count from; with the core tree
+# near 320 ps sign-off read 24 to 42 lane outputs short of shift hold at the fast corner, by up to 4.1 ps
+insert_buffer -net [get_nets -of_objects [get_ports phy_clk]] -buffer_cell BUFx8_ASAP7_75t_R -buffer_name phy_clk_delay -net_name phy_clk_delay
+detailed_placement
+
 # port budgets now count from the mean arrival at the registers, in both modes
 source $::env(LPM_ROOT)/flow/lpm_port/shift_mode.tcl
 set_propagated_clock [all_clocks]
@@ -82,7 +89,11 @@ report_worst_slack -min
 # of them stands for a chain of buffers on the short scan links
 repair_timing_helper -setup
 unset_dont_use $::env(LPM_HOLD_BUFFERS)
-repair_timing_helper -hold
+# hold is repaired down to no setup slack, as global route's repair of both at once does: held to
+# the setup margin here, the lane outputs kept shift hold misses that global route padded after this
+# stage had timed their setup. It takes about 5,000 delay cells, more than the default share of the
+# design, at which the repair had stopped with host inputs still short
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(LPM_HOLD_BUFFER_PERCENT) -verbose
 set_dont_use $::env(LPM_HOLD_BUFFERS)
 detailed_placement
 check_placement -verbose

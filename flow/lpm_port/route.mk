@@ -1,5 +1,5 @@
 # global route with repair on its parasitics in both modes, antennas mended before and after detailed route
-export PRE_GLOBAL_ROUTE_TCL = $(LPM_ROOT)/flow/lpm_port/shift_mode.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LPM_ROOT)/flow/lpm_port/global_route_before.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -81,16 +81,32 @@ LEVEL_PARASITICS_brezno_lpm ?= $(TOP_SIGNOFF)/parasitics
 CORNER_LIBS_SS = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt)_SS)) $(LPM_SRAM_LIB)
 CORNER_LIBS_FF = $(foreach vt,$(LPM_FREE_VTS) $(LPM_LIMITED_VTS),$(LPM_LIBS_$(vt)_FF)) $(LPM_SRAM_LIB)
 
+# flat timing reads a copy of the kit's sequential Liberty in which each clock gate's arc to GCLK
+# has no when condition. With the condition the timer passes no edge through a gate whose SE is held
+# at 1, so in shift every gated register lost its clock and the port budgets counted from the mean
+# of the ungated registers alone; sign-off's timer clocks them all
+FLAT_LIBERTY := $(LPM_FIGURES)/flat/liberty
+flat_liberty = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(FLAT_LIBERTY)/$(notdir $(lib)),$(lib)))
+FLAT_LIBS_SS = $(call flat_liberty,$(CORNER_LIBS_SS))
+FLAT_LIBS_FF = $(call flat_liberty,$(CORNER_LIBS_FF))
+FLAT_LIBERTY_COPIES = $(filter $(FLAT_LIBERTY)/%,$(FLAT_LIBS_SS) $(FLAT_LIBS_FF))
+$(FLAT_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@grep -q '^ *when : "(ENA) + (!ENA \* SE)";$$' $< || { echo "$<: no clock gate condition to take out"; exit 1; }
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@
+
 # flat timing of the top with the partitions' netlists linked under it and their parasitics read
 # by instance
 FLAT_SDC_func = $(LPM_ROOT)/constraints/brezno_lpm.func_flat.sdc
 FLAT_SDC_shift = $(LPM_ROOT)/constraints/brezno_lpm.shift_flat.sdc
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 $(foreach session,$(FLAT_SESSIONS),$(eval FLAT_TIMING_$(session) = LPM_MODE=$(word 1,$(subst _, ,$(session))) \
-  LPM_CORNER=$(word 2,$(subst _, ,$(session))) LPM_LIBS="$$(CORNER_LIBS_$(word 2,$(subst _, ,$(session))))" \
+  LPM_CORNER=$(word 2,$(subst _, ,$(session))) LPM_LIBS="$$(FLAT_LIBS_$(word 2,$(subst _, ,$(session))))" \
   LPM_SDC=$$(FLAT_SDC_$(word 1,$(subst _, ,$(session)))) LPM_TOP_NETLIST=$$(LEVEL_NETLIST_brezno_lpm) \
   LPM_PORT_NETLIST=$$(LEVEL_NETLIST_lpm_port) LPM_TOP_SPEF=$$(LEVEL_PARASITICS_brezno_lpm)/$(word 2,$(subst _, ,$(session))).spef \
   LPM_PORT_SPEF=$$(LEVEL_PARASITICS_lpm_port)/$(word 2,$(subst _, ,$(session))).spef))
+
+$(foreach session,$(FLAT_SESSIONS),$(LPM_FIGURES)/flat/$(session).passed) figure-case-flat figure-case-flat_shift: $(FLAT_LIBERTY_COPIES)
 
 # the flat sessions run one after another, each alone on the machine
 .PHONY: flat-timing
@@ -189,6 +205,7 @@ FIGURE_CASES := \
   utilization:brezno_lpm:partition_moved_east:between.u_port4.and.u_port5 \
   flat:brezno_lpm:flat_partition_fast:hold.in.u_port2: \
   flat_shift:brezno_lpm:flat_scan_enable_free:shift.SS.hold.in.u_port5: \
+  flat_shift:brezno_lpm:flat_gate_unclocked:registers.take.no.clock \
   clock:lpm_port:clock_leaf_slow:skew \
   layer_rc:lpm_port:layer_rc_m5_resistance:M5.resistance \
   correlation:lpm_port:correlation_heavy_wires:[1-9][0-9][0-9]*.of.200.paths.differ.by.more.than.5% \

@@ -104,6 +104,20 @@ dict for {kind names} $missing {
 set ::clock_tree_built 1
 read_sdc $::env(LPM_SDC)
 set_propagated_clock [all_clocks]
+
+# every register takes a clock: one that the timer leaves unclocked has no check, and the port
+# budgets' mean arrival leaves it out
+set clocked {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    dict set clocked $pin 1
+  }
+}
+set unclocked [lmap pin [all_registers -edge_triggered -clock_pins] {expr {[dict exists $clocked $pin] ? [continue] : [get_full_name $pin]}}]
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] registers take no clock in $mode at $corner, such as [lindex $unclocked 0]"
+}
+
 # the checks that sign-off's timer makes besides setup and hold
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1

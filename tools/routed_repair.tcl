@@ -14,7 +14,11 @@ report_worst_slack -min
 if {[llength $::env(TOP_ROUTED_EDITS)]} {
   follow_edits
   foreach {instance cell} $::env(TOP_ROUTED_EDITS) {
-    set kept [[[ord::get_db_block] findInst $instance] isDoNotTouch]
+    set found [[ord::get_db_block] findInst $instance]
+    if {$found eq "NULL"} {
+      error "routed edits: no instance $instance in this layout, whose edits must be named anew"
+    }
+    set kept [$found isDoNotTouch]
     unset_dont_touch [get_cells $instance]
     replace_cell $instance $cell
     if {$kept} {

@@ -134,6 +134,9 @@ RC_LAYERS_lpm_port = M1 M2 M3 M4 M5 M6
 RC_LAYERS_brezno_lpm = M1 M2 M3 M4 M5 M6 M7
 FLOW_RC_lpm_port = $(FLOW_HOME)/platforms/asap7/setRC.tcl $(LPM_ROOT)/flow/lpm_port/layer_rc.tcl
 FLOW_RC_brezno_lpm = $(FLOW_HOME)/platforms/asap7/setRC.tcl $(LPM_ROOT)/flow/brezno_lpm/layer_rc.tcl
+# the top's flow estimates with the extraction rules from the tree on, and its stages are timed so
+LATE_RC_lpm_port =
+LATE_RC_brezno_lpm = $(LPM_ROOT)/tools/brezno_lpm_estimates.tcl
 LAYER_RC_CHECK = python3 $(LPM_ROOT)/checks/layer_rc.py --tolerance 0.05 --least-length 100 \
   --liberty $(firstword $(LPM_LIBS_RVT_SS))
 $(LPM_FIGURES)/%/rcx.spef: $(LPM_ROOT)/checks/extract_parasitics.tcl
@@ -159,7 +162,7 @@ LEVEL_TIMING_brezno_lpm = LPM_DESIGN=brezno_lpm LPM_LIBS="$(CORNER_LIBS_SS) $(TO
 GLOBAL_ROUTE_DATABASE_lpm_port ?= $(LPM_PORT_RESULTS)/5_1_grt.odb
 GLOBAL_ROUTE_DATABASE_brezno_lpm ?= $(TOP_RESULTS)/5_1_grt.odb
 CORRELATION_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LEVEL_TIMING_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
-  LPM_ODB=$(GLOBAL_ROUTE_DATABASE_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_PATH_COUNT=200 LPM_TOLERANCE=0.05 \
+  LPM_ODB=$(GLOBAL_ROUTE_DATABASE_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_LATE_RC="$(LATE_RC_$(1))" LPM_PATH_COUNT=200 LPM_TOLERANCE=0.05 \
   LPM_PATHS=$(LPM_FIGURES)/$(1)/paths.tsv
 
 # setup slack of each level after placement, the tree and global route, against what it loses by the
@@ -175,7 +178,7 @@ STAGE_MARGINS_brezno_lpm = place $(call flow_setting,TOP_PLACE_MARGIN,$(LPM_ROOT
 STAGE_RESULTS_lpm_port ?= $(LPM_PORT_RESULTS)
 STAGE_RESULTS_brezno_lpm ?= $(TOP_RESULTS)
 STAGE_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(LEVEL_TIMING_$(1)) LPM_NETLIST=$(LEVEL_NETLIST_$(1)) LPM_SPEF=$(LEVEL_PARASITICS_$(1))/SS.spef \
-  LPM_FLOW_RESULTS=$(STAGE_RESULTS_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_MARGINS="$(STAGE_MARGINS_$(1))" \
+  LPM_FLOW_RESULTS=$(STAGE_RESULTS_$(1)) LPM_FLOW_RC="$(FLOW_RC_$(1))" LPM_LATE_RC="$(LATE_RC_$(1))" LPM_MARGINS="$(STAGE_MARGINS_$(1))" \
   LPM_RESULTS=$(LPM_FIGURES)/$(1)
 
 # rules that name the tools

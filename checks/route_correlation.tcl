@@ -65,7 +65,7 @@ if {$phase eq "routed"} {
 
 # global-route phase: the same paths on the flow's estimate, with the flow's layer resistance and capacitance
 read_db $::env(LPM_ODB)
-foreach file $::env(LPM_FLOW_RC) {
+foreach file [concat $::env(LPM_FLOW_RC) $::env(LPM_LATE_RC)] {
   source $file
 }
 source $::env(LPM_EDIT)

@@ -144,6 +144,11 @@ if {$stage eq "routed"} {
   foreach file $::env(LPM_FLOW_RC) {
     source $file
   }
+  if {$stage ne "place"} {
+    foreach file $::env(LPM_LATE_RC) {
+      source $file
+    }
+  }
   source $::env(LPM_EDIT)
   estimate_parasitics [expr {$stage eq "global_route" ? "-global_routing" : "-placement"}]
 }

@@ -4,6 +4,12 @@ ifeq ($(TOP_LATE_STAGES),1)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_SS)) $(TOP_PARTITION_LIB)
 export FAST_LIB_FILES = $(foreach vt,$(TOP_VTS),$(LPM_LIBS_$(vt)_FF)) $(TOP_PARTITION_FAST_LIB)
+# from the tree on, estimates follow the kit's extraction rules as well as the fitted layer values.
+# On the layer values alone the tree was balanced on leaf arrivals that strayed from extraction by
+# 8 ps (one standard deviation), so its skew depended on the placement, and global route read the
+# trunk's nets at about twice their extracted capacitance and the leaves 108 ps late, which misled
+# its repair. With the rules the two estimates stray by 3 ps and 2 ps
+export LAYER_PARASITICS_FILE = $(LPM_ROOT)/tools/brezno_lpm_estimates.tcl
 endif
 export SETUP_SLACK_MARGIN = 10
 # hold is repaired after the tree to a margin that covers sign-off's reading of the port inputs, which

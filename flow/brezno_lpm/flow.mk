@@ -98,7 +98,8 @@ TOP_CTS_ARGS_FILE := $(TOP_BUILD)/cts_args.txt
 $(shell mkdir -p $(TOP_BUILD) && echo '$(TOP_CTS_ARGS)' | cmp -s - $(TOP_CTS_ARGS_FILE) || echo '$(TOP_CTS_ARGS)' > $(TOP_CTS_ARGS_FILE))
 TOP_ROUTE_SETTINGS := $(TOP_FLOW_DIR)/route.mk
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(TOP_FLOW_DIR)/post_cts.tcl $(LPM_ROOT)/tools/brezno_lpm_estimates.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_SETTINGS) $(TOP_FLOW_DIR)/post_cts.tcl $(TOP_FLOW_DIR)/port_buffers.tcl \
+  $(LPM_ROOT)/tools/brezno_lpm_estimates.tcl \
   $(LPM_ROOT)/constraints/brezno_lpm.flow.sdc $(TOP_PARTITION_FAST_LIB) $(TOP_CTS_ARGS_FILE)
 	$(TOP_LATE_FLOW) do-cts
 

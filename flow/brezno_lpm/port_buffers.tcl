@@ -6,7 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set buffer_cell $::env(TOP_PORT_BUFFER)
-global_route -start_incremental
+set routed [grt::have_routes]
+if {$routed} {
+  global_route -start_incremental
+}
 set count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -34,5 +37,7 @@ foreach bterm [$block getBTerms] {
   incr count
 }
 detailed_placement
-global_route -end_incremental
+if {$routed} {
+  global_route -end_incremental
+}
 puts "$count port buffers inserted"

@@ -39,6 +39,10 @@ foreach pin $request_pins {
 }
 puts "[llength $request_pins] partition lane outputs, $::env(TOP_REQUEST_HOLD_CELLS) smallest delay cells each"
 
+# the input buffers that placement repair took out come back after global route, so they are put
+# in here too, and the tree stage times and pads those inputs as they will be routed
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
+
 # hold is repaired with the delay cells, which the dont-use list bars from every other repair
 repair_timing_helper -setup
 unset_dont_use $::env(LPM_HOLD_BUFFERS)

@@ -115,7 +115,7 @@ if {$stage eq "summary"} {
   finish
 }
 
-foreach name {LPM_SDC} {
+foreach name {LPM_SDC LPM_SIGNOFF_FACTS} {
   if {![file readable $::env($name)]} {
     fail "$name: no file $::env($name)"
   }
@@ -158,6 +158,59 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# port budgets from sign-off's reference registers
+# each session takes the register nearest the mean arrival on its own parasitics, and the router's
+# timer credits the clock path that this register shares with a launching one, up to 39 ps where
+# both sit on one leaf. Sign-off's timer gives no such credit, so every stage is timed from the
+# registers that sign-off took, with the budgets as it read them (in ns)
+set replayed 0
+set replayed_ports {}
+set handle [open $::env(LPM_SIGNOFF_FACTS)]
+while {[gets $handle line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ni {set_input_delay set_output_delay}} {
+    continue
+  }
+  lassign [lrange $fields 1 end] command delay
+  set options {}
+  set port ""
+  foreach word [lrange $fields 3 end] {
+    switch -glob -- $word {
+      -add_delay {}
+      clocks:* { lappend options [get_clocks [string range $word 7 end]] }
+      pins:* {
+        set pin [get_pins -quiet [string range $word 5 end]]
+        if {$pin eq ""} {
+          fail "sign-off's reference [string range $word 5 end] is not in the $stage stage"
+          set port ""
+          break
+        }
+        lappend options $pin
+      }
+      ports:* { set port [get_ports [string range $word 6 end]] }
+      default { lappend options $word }
+    }
+  }
+  if {$port eq ""} {
+    continue
+  }
+  # the first budget of a port replaces the one read above, later ones for other clocks add to it
+  set key [list $command [get_full_name $port] [lsearch -inline -regexp $options {^-(min|max)$}]]
+  if {[dict exists $replayed_ports $key]} {
+    lappend options -add_delay
+  }
+  dict set replayed_ports $key 1
+  $command [expr {$delay * 1000.0}] {*}$options $port
+  incr replayed
+}
+close $handle
+if {!$replayed} {
+  fail "no port budget in $::env(LPM_SIGNOFF_FACTS)"
+}
+if {[llength $failures]} {
+  finish
+}
+
 set worst ""
 foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
   set slack [get_property $path slack]
@@ -175,42 +228,52 @@ set handle [open [file join $::env(LPM_RESULTS) $stage.slack] w]
 puts $handle [format %.3f $worst]
 close $handle
 
-# the routed design, timed first, writes its worst endpoints; each earlier stage writes its slack at
-# the same endpoints
+# sign-off's worst endpoints of the routed design; every stage, the routed one first, writes its own
+# slack at each of them
 set endpoint_count 200
-set handle [open [file join $::env(LPM_RESULTS) $stage.endpoints] w]
 if {$stage eq "routed"} {
-  set seen {}
-  foreach path [find_timing_paths -path_delay max -group_path_count $endpoint_count -endpoint_path_count 1 -sort_by_slack] {
-    set end [get_full_name [get_property $path endpoint]]
-    if {[dict exists $seen $end] || [dict size $seen] >= $endpoint_count} {
+  set ends {}
+  set handle [open $::env(LPM_SIGNOFF_FACTS)]
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    if {[lrange $fields 0 1] ne {slack max}} {
       continue
     }
-    dict set seen $end 1
-    puts $handle [format "%.3f %s" [get_property $path slack] $end]
+    lassign [lrange $fields 4 5] slack end
+    if {![dict exists $ends $end] || $slack < [dict get $ends $end]} {
+      dict set ends $end $slack
+    }
+  }
+  close $handle
+  set ranked [lsort -real -index 1 [lmap {end slack} $ends {list $end $slack}]]
+  set targets [lmap entry [lrange $ranked 0 [expr {$endpoint_count - 1}]] {lindex $entry 0}]
+  if {![llength $targets]} {
+    fail "no setup slack in $::env(LPM_SIGNOFF_FACTS)"
   }
 } else {
-  dict for {end slack} [read_endpoints [file join $::env(LPM_RESULTS) routed.endpoints]] {
-    set target [get_pins -quiet $end]
-    if {$target eq ""} {
-      set target [get_ports -quiet $end]
-    }
-    if {$target eq ""} {
-      fail "the routed endpoint $end is not in the $stage stage"
-      continue
-    }
-    set paths [find_timing_paths -path_delay max -to $target -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
-      fail "no setup path to $end in the $stage stage"
-      continue
-    }
-    # one path comes from each path group, so a reset's max-delay group can come before the clock's
-    set least [get_property [lindex $paths 0] slack]
-    foreach path [lrange $paths 1 end] {
-      set least [expr {min($least, [get_property $path slack])}]
-    }
-    puts $handle [format "%.3f %s" $least $end]
+  set targets [dict keys [read_endpoints [file join $::env(LPM_RESULTS) routed.endpoints]]]
+}
+set handle [open [file join $::env(LPM_RESULTS) $stage.endpoints] w]
+foreach end $targets {
+  set target [get_pins -quiet $end]
+  if {$target eq ""} {
+    set target [get_ports -quiet $end]
   }
+  if {$target eq ""} {
+    fail "the routed endpoint $end is not in the $stage stage"
+    continue
+  }
+  set paths [find_timing_paths -path_delay max -to $target -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    fail "no setup path to $end in the $stage stage"
+    continue
+  }
+  # one path comes from each path group, so a reset's max-delay group can come before the clock's
+  set least [get_property [lindex $paths 0] slack]
+  foreach path [lrange $paths 1 end] {
+    set least [expr {min($least, [get_property $path slack])}]
+  }
+  puts $handle [format "%.3f %s" $least $end]
 }
 close $handle
 finish

@@ -63,8 +63,19 @@ audit:
 Lock, size, structure, placement, design, grid, parasitics, corners, rtl and macros passed as well.
 The static drop is 0.67% on the worse rail and the power 70.032 mW, both by sign-off's own figures.
 
-Not run on r24: drc, gatesim, bench, coverage, mutants, clocks, sdc, constrained, exceptions, levels,
-goals and record. CI runs the bench and mutant checks of both levels on the RTL of the head.
+A whole run was started later from a clean clone of commit 7c75a6c, on eight jobs with
+``--record``, in the build folder of partition r15's passing run. It did not end: the machine
+stopped after 2 hours 45 minutes, with drc (360 windows) and the constraint audit of func and shift
+still running, and its report was lost with the build folder. By then lock, size, placement,
+structure, design, crossings, lvs (7 of 7), grid, equiv, macros, rtl, parasitics, electrical, slack
+(42 of 42), corners, bench (21 of 21), coverage, power, routing, ir and mutants had passed, and
+gatesim had failed 0 of 24: every test at the random start (``+verilator+rand+reset+2``, seed 3),
+on the synthesized and on the final netlist, stopped at time 0 on the transmit FIFO's assertion of a
+write into a full FIFO in ``u_port3.u_tx_fifo``. The FIFO's write side is reset by the merge stage's
+synchronized link reset, a register, which reads its random start value before the first edges, so
+the write count could read full while the write side was not yet in reset. Seeds 1 and 2 passed.
+The assertion now starts once that reset has been seen low (commit 0f1890c), which leaves both
+levels' synthesized netlists as they were. No whole run of the top has ended on r24.
 
 Own checks
 ----------

@@ -72,7 +72,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(LPM_ROOT) -f $(FLOW_HOME)/Makefile 
   OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/usr/bin/false DONT_USE_CELLS="$(filter $(addprefix %_,$(TOP_VT_TAGS)),$(LPM_DONT_USE_CELLS))" \
   LPM_ROOT=$(LPM_ROOT) LPM_BUILD=$(LPM_BUILD) NUM_CORES=$(TOP_THREADS)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/brezno_lpm.v $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(LPM_ROOT)/constraints/brezno_lpm.layout.sdc $(TOP_CONFIG) $(TOP_PARTITION_LEF) $(TOP_FLOW_DIR)/layer_rc.tcl
+$(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH)/brezno_lpm.v $(LPM_ROOT)/constraints/brezno_lpm.func.sdc $(LPM_ROOT)/constraints/brezno_lpm.layout.sdc $(TOP_CONFIG) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) $(TOP_FLOW_DIR)/layer_rc.tcl
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH)/brezno_lpm.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(LPM_ROOT)/constraints/brezno_lpm.layout.sdc $(TOP_RESULTS)/1_2_yosys.sdc

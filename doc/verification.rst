@@ -167,7 +167,7 @@ Verilator 5.046 mishandles push, pop and delete on a queue picked from an array 
 Results
 -------
 
-Every run and every phase alone passes on the RTL of this commit in Verilator. The twelve runs passed with seeds 2 to 5 before the phases of design review R26 to R29 were added, and ``steering`` and ``config`` pass with them at seeds 2 to 5. Sign-off's bench check of the top passes all its items, and its figures are those below. The partition's bench check (the partition is tested where it stands, in all six copies) passes with them too (16 of 16 items, in the partition's whole sign-off run from an export of commit 302341f). In the four-state simulator (the rule in tools/, which fails a run that exits non-zero or logs an error, a fatal or a failed assertion, and one whose last line is not BENCH PASS) all twelve runs and the fourteen phases alone pass on commit 302341f with no error: 0.5 to 3.1 s a run, one thread each. Before the flow table's assertions were qualified (commits 280765e and da3b87a) the same rule failed ``latency`` and ``workload`` with 30 and 2,805 errors: the flow written by a configuration write and the read flow of a stream that has seen no flit are not reset, and the old checks read them while unknown. The new check, that no two moves in flight hold one flow, fails 59 times in ``steering`` on a copy whose port 0 also writes its moves into port 5.
+Every run and every phase alone passes on the RTL of this commit in Verilator. The twelve runs passed with seeds 2 to 5 before the phases of design review R26 to R29 were added, and ``steering`` and ``config`` pass with them at seeds 2 to 5. Sign-off's bench check of the top passes all its items, and its figures are those below. The partition's bench check (the partition is tested where it stands, in all six copies) passes with them too (16 of 16 items, in the partition's whole sign-off run from a clone of commit 692b677). In the four-state simulator (the rule in tools/, which fails a run that exits non-zero or logs an error, a fatal or a failed assertion, and one whose last line is not BENCH PASS) all twelve runs and the fourteen phases alone pass on commit 302341f with no error: 0.5 to 3.1 s a run, one thread each. Before the flow table's assertions were qualified (commits 280765e and da3b87a) the same rule failed ``latency`` and ``workload`` with 30 and 2,805 errors: the flow written by a configuration write and the read flow of a stream that has seen no flit are not reset, and the old checks read them while unknown. The new check, that no two moves in flight hold one flow, fails 59 times in ``steering`` on a copy whose port 0 also writes its moves into port 5.
 
 .. list-table::
    :header-rows: 1

@@ -150,6 +150,15 @@ One row per run that decided something, failed runs included. Each run has a rec
      - not recorded
      - 0 (sign-off)
      - 4,867
+   * - lpm_port_r16_read_pointer_hold
+     - partition
+     - transmit FIFO's read pointer held for the write side, the tree stage's hold repair in full, wires estimated before each mode's budgets, lane power-down synchronizers at their pins; whole sign-off, SIGNOFF PASS with 28 checks (commit 692b677); a trial build of the new RTL on r15's flow failed slack on shift-mode hold (-1.2 ps)
+     - +19.9
+     - 0
+     - +8.4
+     - 3
+     - 0 (sign-off)
+     - 4,898
    * - brezno_lpm_r01_guides
      - top
      - detailed placement
@@ -375,3 +384,12 @@ One row per run that decided something, failed runs included. Each run has a rec
      - 383
      - 0 (router); sign-off drc not run
      - 12,942
+   * - brezno_lpm_r25_extraction_estimates
+     - top
+     - GDS on partition r16, wire estimates with the extraction rules from the tree on, input buffers back before the tree stage, no routed edits; slack and 18 other checks pass in a run of their own, no whole sign-off run; three trials of the tree stage's margin, placed setup and overflow not kept (two failed hold)
+     - +14.5
+     - 0
+     - +8.4
+     - 273 (global route's own); 916 into detailed route
+     - 0 (router); sign-off drc not run
+     - 12,872
